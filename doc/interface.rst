@@ -1,0 +1,200 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, protocols and registers of Reelfoot-HQS
+.. ----------------------------------------------------------------------------
+
+=============================
+Reelfoot-HQS interface
+=============================
+
+1. Ports
+========
+
+All ports are scalars or packed vectors. Inputs with a budget are registered
+at the boundary with no logic between the pin and its flip-flop, except
+``gnt_ready``, which drives the grant register's hold enable. Outputs come
+straight from flip-flops. Budgets count from the mean clock arrival at the
+registers. The ports are listed below.
+
+===================  ===  =====  ===========  ============  ==================================
+Port                 Dir  Width  Clock        Budget        Function
+===================  ===  =====  ===========  ============  ==================================
+``clk``              in   1      ..           ..            scheduler clock, 800 MHz
+``rst_n``            in   1      async        1.25 ns max   ``clk`` domain reset, active low
+``qm_valid``         in   1      ``clk``      500 ps        event valid
+``qm_subscriber``    in   10     ``clk``      500 ps        event subscriber
+``qm_length``        in   14     ``clk``      500 ps        head-packet length in bytes
+``qm_backlog``       in   1      ``clk``      500 ps        subscriber has a packet
+``qm_ready``         out  1      ``clk``      560 ps        event accepted when high
+``gnt_valid``        out  1      ``clk``      560 ps        grant valid
+``gnt_subscriber``   out  10     ``clk``      560 ps        granted subscriber
+``gnt_port``         out  3      ``clk``      560 ps        its port (``gnt_subscriber[9:7]``)
+``gnt_committed``    out  1      ``clk``      560 ps        1 committed, 0 excess
+``gnt_ready``        in   1      ``clk``      500 ps        grant taken when high
+``port_ready``       in   8      ``clk``      680 ps        MAC port may take grants
+``reg_clk``          in   1      ..           ..            register clock, 100 MHz
+``reg_rst_n``        in   1      async        1.25 ns max   ``reg_clk`` domain reset
+``csr_req``          in   1      ``reg_clk``  4.5 ns        register request
+``csr_write``        in   1      ``reg_clk``  4.5 ns        1 write, 0 read
+``csr_addr``         in   16     ``reg_clk``  4.5 ns        word address
+``csr_wdata``        in   32     ``reg_clk``  4.5 ns        write data
+``csr_ack``          out  1      ``reg_clk``  4.5 ns        acknowledge
+``csr_rdata``        out  32     ``reg_clk``  4.5 ns        read data, valid with ``csr_ack``
+``scan_en``          in   1      both         4.5 ns        scan shift enable (shift mode)
+``scan_in``          in   9      both         4.5 ns        chains 0 to 7 ``clk``, 8 ``reg_clk``
+``scan_out``         out  9      both         4.5 ns        chain outputs, 0 until stitched
+``test_mode``        in   1      static       ..            bypasses reset synchronizers
+===================  ===  =====  ===========  ============  ==================================
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0 and
+``scan_out`` carries no meaning.
+
+2. Event interface
+==================
+
+An event is transferred at a rising edge of ``clk`` at which ``qm_valid``
+and ``qm_ready`` are both high. ``qm_valid`` may wait for ``qm_ready``, and
+the event's fields must be stable while ``qm_valid`` is high and not yet
+accepted. ``qm_ready`` is low while the ``clk`` domain is in reset, during
+the initialization walk and while the four-entry event FIFO is full.
+
+The queue manager answers each grant that it takes with exactly one event
+for the same subscriber: ``qm_backlog`` 1 with the new head length, or 0
+when the queue is empty. Until that answer is accepted the subscriber gets
+no further grant. Any other event is a status event, which sets the
+subscriber's backlog bit and, when ``qm_backlog`` is 1, its head length. A
+status event for a subscriber that is already backlogged overwrites its head
+length. The sustained grant rate holds when each answer is accepted within
+four cycles of its grant's handshake.
+
+A status event is applied within 64 cycles of its acceptance when no grant
+uses its bank, and the subscriber can be granted in the pick after that.
+
+3. Grant interface
+==================
+
+A grant is transferred at a rising edge of ``clk`` at which ``gnt_valid``
+and ``gnt_ready`` are both high. A grant, once shown, keeps ``gnt_valid``
+and its fields unchanged until it is taken. New grants appear only at every
+second edge, so after a grant is taken ``gnt_valid`` may be low for one
+cycle even when more work is waiting. Each grant is for a subscriber whose
+backlog bit was set, and at most one grant per subscriber is outstanding:
+between a grant's handshake and the acceptance of its answer no other grant
+for that subscriber is shown.
+
+``gnt_committed`` is 1 for a grant made in committed mode, which debits the
+committed and peak buckets of the subscriber, its class and its port, and 0
+for a grant made in excess mode, which debits only the peak buckets.
+
+4. Port-ready interface
+=======================
+
+``port_ready[p]`` is sampled at every rising edge of ``clk``. While it is
+low, no new pick chooses port ``p``. Grants already in the pick stages, the
+skid register and the grant register are still shown: after the first edge
+at which ``port_ready[p]`` is sampled low, at most four grants for port
+``p`` are loaded into the grant register. A change of ``port_ready`` takes
+effect for the picks that start two cycles after it is sampled.
+
+5. Register port
+================
+
+5.1 Protocol
+------------
+
+The register port uses a four-phase request and acknowledge in ``reg_clk``.
+The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
+``csr_wdata`` and keeps them stable until ``csr_ack`` is high. It then lowers
+``csr_req``, and the block lowers ``csr_ack`` after it sees ``csr_req`` low.
+A new request may start once ``csr_ack`` is low. ``csr_rdata`` is valid while
+``csr_ack`` is high after a read and is 0 after a write. Every access is
+acknowledged, including those to unmapped addresses, which read 0 and ignore
+writes. Writes to read-only fields are ignored.
+
+While the ``clk`` domain is in reset or walking, accesses are held and not
+acknowledged. An access completes within 200 ``reg_clk`` cycles of
+``csr_req`` once the walk has ended, also when every grant falls in the
+bank of the addressed subscriber.
+
+5.2 Address map
+---------------
+
+Addresses are word addresses. The map is listed below. Each port, class and
+subscriber has a block of eight words, whose layout is given in section 5.3.
+
+===================  ===================  =============================================
+Address              Name                 Contents
+===================  ===================  =============================================
+0x0000               ``ID``               0x48515301, read-only
+0x0001               ``TICK``             [15:0] tick counter, read-only
+0x0100 + 8 * p       port ``p`` block     ``p`` from 0 to 7
+0x0200 + 8 * c       class ``c`` block    ``c = {port, class}``, 0 to 63
+0x2000 + 8 * s       subscriber block     ``s = {port, class, index}``, 0 to 1,023
+===================  ===================  =============================================
+
+5.3 Shaper block
+----------------
+
+Each block has the words below. Levels are sign-extended to 32 bits. A
+level, timestamp or deficit read back is the value stored at the last
+operation on that shaper, not refreshed to the time of the read.
+
+======  ==============  ====  ====================================================
+Offset  Name            Kind  Fields
+======  ==============  ====  ====================================================
+0       ``RATES``       RW    [15:0] committed rate, [31:16] peak rate
+1       ``BURSTS``      RW    [15:0] committed burst, [31:16] peak burst
+2       ``WEIGHT``      RW    [3:0] weight; subscribers only: [17:4] deficit and
+                              [31:18] head length, read-only
+3       ``STATE``       RO    [0] committed-eligible, [1] peak-eligible;
+                              subscribers only: [2] backlog, [3] credit
+4       ``CLEVEL``      RO    committed level
+5       ``PLEVEL``      RO    peak level
+6       ``STAMP``       RO    [15:0] timestamp
+7       ..              ..    reads 0
+======  ==============  ====  ====================================================
+
+A write to ``RATES``, ``BURSTS`` or ``WEIGHT`` takes effect for every
+operation that reads the shaper's words after the write's acknowledge. The
+new rate applies to the whole time elapsed since the shaper's last refresh.
+
+6. Requests that meet
+=====================
+
+The outcomes below hold wherever two requests meet on one subscriber, class,
+port or bank.
+
+=======================================  ======================================================
+Case                                     Outcome
+=======================================  ======================================================
+answer against the grant's write-back    merged if accepted before G6, else applied by an
+                                         answer operation; the result is the same, and the
+                                         subscriber is blocked until it is applied
+register write against a grant           the two never overlap; whichever starts first
+                                         completes first, and the written field holds the
+                                         written value once the write is acknowledged
+register read against a grant            free order; the read returns the words before or
+                                         after the grant's update, never a mixture
+sweeper against a grant                  the two never overlap; a refresh that waits for a
+                                         grant on the same subscriber runs after it
+status event against a grant             the event waits until the grant's write-back; the
+                                         subscriber's backlog and head length are the event's
+two grants in one class or port          every grant's debit is applied in grant order
+                                         (forwarding, section 6.3 of the specification)
+event FIFO full                          ``qm_ready`` low; no event is lost or reordered
+``gnt_ready`` low                        the grant is held; picks stop once the grant and skid
+                                         registers are full; no grant is lost or repeated
+``port_ready`` falling                   at most four further grants for that port (section 4)
+grants all in one bank                   background requests for that bank wait at most 16
+                                         edges before the bank is masked for one pick
+=======================================  ======================================================
+
+7. Resets
+=========
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Their effects
+and minimum lengths (70 ns and 40 ns) are given in the specification,
+section 8. Both clocks must run while either reset is asserted. After
+``rst_n`` ends, ``qm_ready`` rises once the 256-cycle initialization walk
+has ended, and ``gnt_valid`` stays low until configured, backlogged
+subscribers exist. After ``reg_rst_n`` ends, a request raised in the first
+``reg_clk`` cycle is held and served.

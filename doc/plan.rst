@@ -1,0 +1,547 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : Reelfoot-HQS specification
+.. ----------------------------------------------------------------------------
+
+==============================
+Reelfoot-HQS specification
+==============================
+
+1. Design
+=========
+
+Reelfoot-HQS is the egress hierarchical QoS shaper-scheduler behind one
+200 Gb/s output of a buffered crossbar. One instance schedules 1,024
+subscriber queues (8 ports, 8 classes per port, 16 subscribers per class) and
+issues at most one grant every two cycles of ``clk`` at 800 MHz, which is
+400 M grants/s. It is one flat hardened level, ``reelfoot_hqs``, on ASAP7
+with the approved cell list, with 14 SRAM macros and about 50,000 standard
+cells.
+
+Each subscriber, class and port has a committed and a peak token bucket.
+Buckets are refreshed lazily: an operation reads a bucket's level and
+timestamp, adds the elapsed time times the rate, caps the result at the
+burst, debits the packet length and compares. A three-stage selection tree
+(port, class, subscriber) picks the next subscriber with weighted round robin
+at every level, committed traffic ahead of excess. Subscriber state lives in
+twelve single-port SRAMs in four banks, class state in two two-port register
+files, and port state in flip-flops.
+
+The subscriber index is ``{port[2:0], class[2:0], index[3:0]}``. The class
+number used below is ``{port, class}``. The bank of a subscriber is
+``index[1:0]`` and its row in the bank is ``{port, class, index[3:2]}``.
+The parameter ``SUBSCRIBERS_PER_CLASS`` (12 to 16, default 16) sets how many
+indexes of each class exist. Indexes at or above it have no bitmap bits, are
+never granted, and their register addresses are unmapped.
+
+2. Fields and units
+===================
+
+Time is counted in ticks of 8 ``clk`` cycles (10 ns). A 16-bit tick counter
+starts at 0 when the ``clk`` domain leaves reset and advances every eighth
+cycle. The fields of every bucket and scheduler are listed below.
+
+=============  =====  ===================  =======================================
+Field          Bits   Unit                 Notes
+=============  =====  ===================  =======================================
+rate           16     1/256 byte per tick  1 = 3.125 Mb/s, 64,000 = 200 Gb/s
+burst          16     64 bytes             bucket cap is ``burst * 64``
+level          24     byte                 two's complement
+timestamp      16     tick                 tick of the last refresh
+elapsed        15     tick                 ``min(now - timestamp mod 2^16, 2^15 - 1)``
+length         14     byte                 head-packet length, 0 to 16,383
+weight         4      share                a share of ``weight + 1``
+deficit        14     4 bytes              two's complement, -8,192 to 8,191
+=============  =====  ===================  =======================================
+
+2.1 Bucket arithmetic
+---------------------
+
+Every operation on a bucket performs these steps in order, with the tick
+``now`` that the operation samples at stage G2.
+
+1. Refresh: ``level = min(level + ((elapsed * rate) >> 8), burst * 64)``.
+   The sum is formed in 25 bits, so it never wraps. A level above a lowered
+   burst is cut to the burst.
+2. Debit: a committed grant subtracts the length from the committed and the
+   peak bucket. An excess grant subtracts it from the peak bucket only.
+   Other operations subtract nothing. The result saturates at -2^23.
+3. Compare: a bucket conforms when its level is greater than zero.
+4. The timestamp becomes ``now``.
+
+The truncation in step 1 can lose less than one byte per refresh. Over any
+interval of ``T`` ticks a bucket with rate ``r`` and burst ``b`` therefore
+passes at most ``b * 64 + r * T / 256 + 16,383`` bytes. The last term is the
+one packet that may take a level from just above zero to below it.
+
+2.2 Eligibility
+---------------
+
+A subscriber, class or port is committed-eligible when both its committed
+and its peak bucket conform, and peak-eligible when its peak bucket conforms.
+After reset every rate and burst is 0, so nothing is eligible until the
+register port configures it.
+
+2.3 Weighted round robin
+------------------------
+
+Ports within the block and classes within a port are served by pick
+counters. Each port and each class has a counter that is loaded with
+``weight + 1`` when a round starts at its level. A pick takes, in rotating
+priority, a candidate whose counter is non-zero and decrements that counter.
+When no candidate has a non-zero counter, a new round starts: every counter
+of that level (all ports, or all classes of the port) is reloaded and the
+pick proceeds among all candidates.
+
+Subscribers within a class are served by deficit round robin. The deficit is
+held in the weight memory, and the credit bitmap marks subscribers with
+credit in the current round. A grant first adds the quantum when the
+subscriber's credit bit was set and its deficit is not positive (the quantum
+owed from a round start), then subtracts ``(length + 3) >> 2``, saturating at
+-8,192. The quantum is ``(weight + 1) * 256``, which is ``(weight + 1)``
+kilobytes, and additions saturate at 8,191. The credit bit written back is
+``deficit > 0``.
+
+A class starts a new subscriber round only when the subscriber stage is
+serving that class, finds available candidates, and none of them has credit.
+The class then toggles its round bit, sets the credit bit of all 16 of its
+subscribers, and picks among the candidates in rotating priority. Every
+operation carries the round bit of its class from its read to G5. When the
+bit has changed in between, G5 adds the quantum before the debit, so that a
+round start during the update is not lost when G6 writes the credit bit.
+
+Waiting for a round start until the serving class has no candidate with
+credit keeps the weights exact when the subscriber with credit is briefly
+blocked by its own update (a subscriber of weight 15 against one of weight 1
+gets 16 grants to 2, not 1 to 1).
+
+3. Scheduling
+=============
+
+3.1 Availability and modes
+--------------------------
+
+A subscriber is available to a pick when its backlog bit is set, it is not
+blocked (section 4.3), and its bank is not masked for that pick (section
+5.3). A pick is made either in committed mode or in excess mode.
+
+=========  =====================================================================
+Mode       The subscriber, its class and its port must be
+=========  =====================================================================
+committed  available and committed-eligible, class and port committed-eligible
+excess     available and peak-eligible, class and port peak-eligible
+=========  =====================================================================
+
+A port also needs its ``port_ready`` bit, registered at the boundary. Every
+level serves committed work ahead of excess work: a pick is made in excess
+mode only when no ready port has committed work.
+
+3.2 Pick stages
+---------------
+
+A pick starts every second cycle and runs in three one-cycle stages: port,
+class and subscriber. The port stage of one pick runs in the same cycle as
+the subscriber stage of the previous pick.
+
+* The port stage chooses the mode, then a port by the port counters, among
+  ready ports that are eligible in that mode and whose class summary shows an
+  eligible class with a candidate.
+* The class stage chooses a class of that port by the class counters.
+* The subscriber stage takes the class's 16-bit group of each bitmap, masks
+  blocked subscribers and masked banks, applies the credit rule of section
+  2.3 and runs a 16-way rotating-priority select. Its result loads the grant
+  register or, when that is held, the skid register.
+
+The class summaries hold, for each class and mode, one bit for one or more
+candidates and one bit for two or more. They are registered one cycle after
+a grant register load, so a subscriber that loads the grant register at edge
+0 is counted as blocked by the port stage that starts at edge 1 and serves
+the pick loading at edge 4. The port stage also masks the class that the
+previous pick's class stage chose unless that class has two or more
+candidates. The summaries count a blocked subscriber as available for the
+pick in which it will be released, and as blocked for the picks before.
+
+A pick that finds no candidate in its subscriber stage loads nothing. This
+can happen when a summary's prediction fails (for example when a released
+subscriber's update made it ineligible) and costs one grant slot.
+
+3.3 Grant register and handshake
+--------------------------------
+
+The grant register drives ``gnt_valid``, ``gnt_subscriber``, ``gnt_port``
+and ``gnt_committed`` from flip-flops. It loads only at the even edges of
+the two-cycle pick phase, from the skid register when that is full and
+otherwise from the subscriber stage, and only when it is empty or its grant
+is taken at that edge. ``gnt_ready`` drives the register's hold enable
+directly, so a grant is taken at the first edge at which ``gnt_valid`` and
+``gnt_ready`` are both high, and a grant once shown stays unchanged until
+taken. The pick stages stall from a registered copy of ``gnt_ready`` so that
+no pick is started that the grant and skid registers could not hold.
+
+3.4 Throughput
+--------------
+
+With four or more available and eligible subscribers in at least two banks,
+all ports ready, ``gnt_ready`` high and answers accepted within four cycles
+of each grant handshake, the block issues one grant every two cycles (400 M
+grants/s), in any classes and ports.
+
+4. Grant loop
+=============
+
+4.1 Stage budget
+----------------
+
+A grant's update runs in the stages below. Edge 0 loads the grant register.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+G0     grant register and outputs valid, subscriber blocked, SRAM address
+       driven for the bank's three macros (captured at edge 1)
+G1     SRAM read, data registered beside the macros at edge 2
+G2     bank select, tick sampled, elapsed time from the timestamp, clamp to
+       15 bits, class and port timestamps forwarded
+G3     first multiplier stage (committed and peak, 15 x 16)
+G4     second multiplier stage
+G5     add to level, cap at burst, debit by length, compare, deficit update,
+       class and port levels forwarded
+G6     bitmap and summary update (edge 7), write data staged
+G7     SRAM write (edge 8)
+=====  ======================================================================
+
+The subscriber is available to the subscriber stage of the pick that loads
+the grant register at edge 8. A blocked subscriber therefore returns on the
+fourth pick after its own. Background operations run through the same
+stages, one cycle out of phase with the grants.
+
+4.2 Operations
+--------------
+
+Every update of a subscriber is an operation that enters the in-flight list
+and runs through G0 to G7.
+
+=========  ===================================================================
+Kind       Effect
+=========  ===================================================================
+grant      refresh, debit, compare, deficit update, head length from a merged
+           answer; writes bucket and weight words
+refresh    refresh and compare (sweeper); writes the bucket word
+event      refresh and compare, backlog bit and head length from a status
+           event; writes bucket and weight words
+answer     backlog bit and head length from an answer that arrived after its
+           grant's merge point; refresh and compare
+register   read of any word, or write of a writable field with the other
+           fields kept (section 6)
+=========  ===================================================================
+
+4.3 Blocking and the in-flight list
+-----------------------------------
+
+A subscriber is blocked from the cycle its pick is decided (into the grant or
+the skid register) until its grant's bucket write-back is done and its
+answer event has been applied. It is also blocked while any other operation
+on it is in flight. The in-flight list has 8 entries. An operation on a
+subscriber that is already in the list waits until the older one has
+written back, and a subscriber in the list is not picked, so two operations
+on one subscriber never overlap. A subscriber picked into the skid register
+enters the list at that pick, so a background operation that starts later
+waits for the grant.
+
+4.4 Answers
+-----------
+
+The queue manager answers each accepted grant with exactly one event for
+that subscriber. An event accepted before its grant's G6 merges its backlog
+bit and head length into the grant's write-back and needs no bank slot.
+A later answer becomes an answer operation. Either way the subscriber's
+backlog bit and head length afterwards equal the answer's, and the
+subscriber stays blocked until the answer is applied.
+
+5. Bank slot plan
+=================
+
+5.1 Edges
+---------
+
+Each subscriber memory has four banks, one macro each, and the three macros
+of a bank are accessed together. Every macro is single-port, so a bank serves
+one access per edge. Grant reads are captured at odd edges and grant
+write-backs at even edges, because the grant register loads only at even
+edges, so the two never meet. At each edge the banks that no grant uses
+serve background operations in this priority: a buffered write, then a
+background read. A background operation reads at an even edge and writes
+at an odd edge. A background write that loses its edge to a grant read
+waits in its bank's one-entry write buffer and retires at the bank's next
+free edge. The arbiter starts no background read on a bank whose buffer is
+full, and an operation in the buffer stays in the in-flight list until it
+retires.
+
+5.2 Background requests
+-----------------------
+
+Background requests come from four sources, served in this order: answers,
+register accesses, status events and the sweeper. The initialization walk
+owns every bank for its 256 cycles (section 8.3).
+
+5.3 Bank masking
+----------------
+
+When every grant falls in one bank that bank has no free edge. A background
+request that has waited 16 edges for its bank therefore masks that bank at
+the subscriber stage for one pick. This costs a grant only when every
+available subscriber is in the masked bank.
+
+5.4 Sweeper
+-----------
+
+The sweeper has two duties.
+
+* It refreshes backlogged subscribers that are neither blocked nor
+  committed-eligible, so that they regain eligibility as their buckets
+  refill. It examines one class per cycle in rotation and requests at most
+  one such refresh per class examined.
+* It walks every subscriber in index order, one every 128 cycles, so that
+  each subscriber is refreshed within 131,072 cycles (16,384 ticks). No
+  elapsed time then reaches the 15-bit clamp and no 16-bit timestamp is
+  ambiguous, so the clamp never stops a bucket short of its burst.
+
+6. Parent pipeline
+==================
+
+6.1 Work
+--------
+
+The parent pipeline updates the class and port buckets of every grant in
+step with G2 to G5, with four 15 x 16 multipliers (class committed and peak,
+port committed and peak). Class levels and timestamps sit in one two-port
+register file and class rates and bursts in the other. Both are read at G1
+and the level file is written at G7. The eight port shapers are flip-flops,
+written at G7 too. The class and port eligibility bits are flip-flops,
+updated at G6.
+
+6.2 Refresh of non-conforming shapers
+-------------------------------------
+
+A shaper that does not conform gets no grants and so no lazy refresh from
+them. In every cycle in which no grant enters the parent pipeline, it
+refreshes the next class or port, round robin over the 72, that is not
+committed-eligible and has a backlogged subscriber, so each is refreshed
+within about 150 cycles. It also walks all 72 shapers, one every 128 cycles,
+for the same reason as the sweeper.
+
+6.3 Forwarding
+--------------
+
+Because the pipeline can start an operation in every cycle, up to six older
+operations on the same class or port may not yet have written when a
+younger one reads at G1. The younger operation therefore takes:
+
+* at G2 the timestamp of the youngest older operation on its class or port,
+  from the operations in G3 to G7 and a history of the writes of the last
+  two cycles;
+* at G5 the levels of the youngest older operation on its class or port,
+  from the operations in G6 and G7 and a history of the writes of the last
+  five cycles.
+
+The youngest match takes priority. Register writes of class and port rates
+and bursts go to the rate file and port flip-flops between operations and
+are seen by operations that read after the write's acknowledge.
+
+7. Events
+=========
+
+Events enter a four-entry FIFO. ``qm_ready`` is high when the FIFO has room,
+the ``clk`` domain is out of reset and the initialization walk has ended.
+An event for a subscriber whose answer is outstanding (a grant for it was
+taken and no event for it accepted since) is that grant's answer. Any other
+event is a status event: it sets the backlog bit to ``qm_backlog`` and, when
+that is 1, the head length to ``qm_length``. The FIFO splits answers from
+status events, so that an answer never waits behind a status event that is
+waiting for a bank slot.
+
+8. Resets and initialization
+============================
+
+8.1 Reset structure
+-------------------
+
+Each reset is synchronized into its own domain by a two-stage synchronizer
+with asynchronous assertion. Flip-flops use a synchronous reset from the
+synchronizer, because the scan flip-flops have no asynchronous reset, so only
+the synchronizer stages use the asynchronous-reset cell. While a domain's
+synchronized reset is asserted every clock gate of that domain is open, so
+that the synchronous reset reaches every flip-flop. Both clocks must run
+while either reset is asserted.
+
+8.2 What each reset does
+------------------------
+
+``reg_rst_n`` alone clears the ``reg_clk`` domain: ``csr_ack`` falls, the
+register port returns to idle and its ready flag clears. The ``clk`` domain
+keeps its state. A register write whose request had already crossed into
+``clk`` may or may not take effect, and no acknowledge is given for it.
+
+``rst_n`` alone clears the ``clk`` domain and the handshake state it owns.
+The ``reg_clk`` domain first sees ``rst_n`` through a two-stage synchronizer
+and clears its ready flag, which stops ``csr_ack`` from rising. The ``clk``
+domain starts its internal reset only when the cleared flag has been
+synchronized back into ``clk``. Until then it stops accepting events and
+loading grants but keeps its state. This order keeps ``csr_ack`` and the read
+data of an access in progress free of any change caused by the reset. An
+access pending when ``rst_n`` asserts is held and completed after the
+initialization walk: a write is applied to the reset state and a read returns
+the value after the walk. An access already acknowledged completes normally.
+
+8.3 Initialization walk
+-----------------------
+
+When the ``clk`` domain leaves reset, an initialization walk writes every
+word of every memory with zero in 256 cycles. ``qm_ready`` stays low and
+register accesses wait until it ends, and the register port's ready flag is
+then set through a synchronizer.
+
+8.4 Minimum lengths
+-------------------
+
+The minimum reset lengths cover the synchronizers of both domains plus two
+edges of the domain's clock with the synchronized reset asserted.
+
+=============  ==============================================  ============
+Reset          Path                                            Minimum
+=============  ==============================================  ============
+``rst_n``      3 ``reg_clk`` edges to clear the flag, 1 to     70 ns
+               register it, 3 ``clk`` edges back, 2 ``clk``
+               edges asserted, rounded up
+``reg_rst_n``  2 ``reg_clk`` synchronizer edges and 2 edges    40 ns
+               asserted
+=============  ==============================================  ============
+
+9. Clocking and clock gating
+============================
+
+``clk`` (1.25 ns) clocks everything but the register port's boundary and
+crossing, which ``reg_clk`` (10 ns, asynchronous) clocks. The four-phase
+request and acknowledge of the register port cross through two-stage
+synchronizers, and the address, data and read data are held stable while
+the synchronized level that qualifies them is asserted.
+
+The idle target is met by gating whole pipelines near the clock root. Root
+gates serve the subscriber pipeline, the parent pipeline, the pick stages,
+the event FIFO, the register decode and the port shapers, and one gate per
+class serves its 64 bitmap bits. Each root gate's enable comes straight from
+a flip-flop placed beside the gate that predicts activity one cycle ahead.
+In idle (configured subscribers, no events, no grants) only the tick
+counter, the sweeper's slow walk, the synchronizers and the enable
+flip-flops toggle, and the pipelines run only for the walk's operations.
+
+10. Scan
+========
+
+Every flip-flop except the reset synchronizers is a scan flip-flop. Chains 0
+to 7 are in the ``clk`` domain and balanced to within one flip-flop, and
+chain 8 holds the ``reg_clk`` domain. The clock gates take ``scan_en`` on
+their test-enable pin. ``test_mode`` bypasses the reset synchronizers. The
+SRAM enables are held low while ``scan_en`` is high. Scan ports are declared
+in the RTL with outputs tied low until stitching. Flip-flops are swapped for
+scan flip-flops after the floorplan, and the chains are stitched by location
+after the first global placement. No chain ends on a synchronizer's first
+stage.
+
+11. Floorplan and power grid
+============================
+
+11.1 Outline
+------------
+
+The outline is a rectangle of width to height near 3:2 at 52% starting
+utilization. The plan's estimate is 7,300 um2 of standard cells at placement
+(7,500 scan flip-flops at 0.36 um2 and 42,500 other cells at 0.11 um2) and
+7,491 um2 of macros (eight 256x64 macros of 702.2 um2, four 256x32 macros of
+351.1 um2 and two 64x64 register files of 234.1 um2). At 52% the core is
+about 28,500 um2, or 207 x 138 um. The floorplan script recomputes the
+outline from the measured cell area.
+
+11.2 Macros
+-----------
+
+The bank macros stand in four columns, banks 0 and 1 at the west edge and
+banks 2 and 3 at the east edge. Each column holds the bucket, rate and weight
+macros of one bank, stacked north to south (42 um each, 130 um with two
+2 um gaps). The outer columns are flush with the core edge. Every column's
+pin edge faces the core centre, so the west columns are mirrored, with an
+8 um channel on the pin side for pin access and hold buffers and 2 um
+elsewhere. Taps are placed in every row segment, including the short rows
+in the channels, and every segment is held to the 30 um tap distance. The
+register files sit at the south centre beside the parent pipeline.
+
+11.3 Logic and pins
+-------------------
+
+The subscriber pipeline and bank multiplexers take the centre, the selection
+tree lies under the north pins, the register port and crossing lie by the
+south pins, and the port shapers and port stage lie in the north-east near
+``port_ready``. The queue-manager and grant ports, ``clk`` and ``rst_n`` are
+on the north edge, ``port_ready`` at the north end of the east edge, and the
+register port, scan, ``test_mode``, ``reg_clk`` and ``reg_rst_n`` on the
+south edge.
+
+11.4 Power grid
+---------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 rails
+with M2 followpins, M5 and M6 straps over the whole core and the macros
+(reaching the macros' M4 supply pins), sparse M7 straps and a dense M8 and
+M9 mesh. The block's supply pins are its M9 straps. The static IR-drop limit
+is 2.5% per rail (17.5 mV at 0.7 V), with SRAM power of 1.5 mW per 256x64,
+1.0 mW per 256x32 and 0.9 mW per 64x64 macro. In a chip the drop of the
+levels above adds to this, so the block's share is the whole 2.5% only at
+its own pins.
+
+12. Approved cell list
+======================
+
+A script derives the don't-use list from the installed kit's R, L and SL
+Liberty files. It bars every logic cell below x1 drive (``xp`` in the drive
+suffix), every AND-OR compound cell (AO, AOI, OA, OAI and the A2O1A1I,
+A2O1A1O1I and O2A1O1I forms) with three or more transistors in series in any
+stack, counted from its Liberty function, and every full adder, half adder
+and majority cell. The non-inverting AND-OR cells are judged like the
+inverting ones, because they are built on the same inverting stage. Tap,
+filler and decap cells have no drive strength and stay on the list. The SRAM
+threshold flavour and the multi-bit flip-flops with placeholder timing are
+not used. SLVT is at most 28% of logic instances, counted without tap, filler
+and decap cells. Every checkpoint, clock tree, hold and tie cells included,
+holds zero instances outside the list.
+
+13. Sizes and margins
+=====================
+
+13.1 Cell budget
+----------------
+
+The cell estimate by unit is listed below. The sizing parameter
+``SUBSCRIBERS_PER_CLASS`` is set after the first synthesis so that the placed
+cell count comes nearest 50,000.
+
+=============================  ======
+Unit                           Cells
+=============================  ======
+selection tree                 20,000
+six multipliers                10,000
+rest of the bucket pipelines    8,000
+bank arbiter and sweeper        6,000
+register port                   3,000
+port shapers, FIFO and glue     4,000
+=============================  ======
+
+13.2 Timing budget
+------------------
+
+The deepest logic is the multiplier (two stages), the G5
+add-cap-debit-compare with its forwarding, the subscriber stage's group
+select plus 16-way pick, and ``gnt_ready`` into the grant register's hold
+enable. Each is planned within one cycle at SS with 5% OCV, 30 ps
+uncertainty and scan flip-flops. ``gnt_ready`` has about 650 ps after its
+500 ps input budget. The SRAMs' clock-to-output is 218 ps in their typical
+view, derated by 10%, and their read data is registered beside the macros
+at G1.
