@@ -68,10 +68,15 @@ Every operation on a bucket performs these steps in order, with the tick
 3. Compare: a bucket conforms when its level is greater than zero.
 4. The timestamp becomes ``now``.
 
-The truncation in step 1 can lose less than one byte per refresh. Over any
-interval of ``T`` ticks a bucket with rate ``r`` and burst ``b`` therefore
-passes at most ``b * 64 + r * T / 256 + 16,383`` bytes. The last term is the
-one packet that may take a level from just above zero to below it.
+The truncation in step 1 loses less than one byte at each write-back. A
+grant always writes its result back. A refresh without a debit writes back
+only when it adds at least 64 bytes or its elapsed time is at least 2^14
+ticks, and otherwise updates only the eligibility bits. The stored level and
+timestamp then still describe the same bucket, so a slow shaper that is
+refreshed often loses at most 1/64 of its rate instead of all of it. Over any
+interval of ``T`` ticks a bucket with rate ``r`` and burst ``b`` passes at
+most ``b * 64 + r * T / 256 + 16,383`` bytes. The last term is the one packet
+that may take a level from just above zero to below it.
 
 2.2 Eligibility
 ---------------
@@ -314,10 +319,11 @@ The sweeper has two duties.
 The parent pipeline updates the class and port buckets of every grant in
 step with G2 to G5, with four 15 x 16 multipliers (class committed and peak,
 port committed and peak). Class levels and timestamps sit in one two-port
-register file and class rates and bursts in the other. Both are read at G1
-and the level file is written at G7. The eight port shapers are flip-flops,
-written at G7 too. The class and port eligibility bits are flip-flops,
-updated at G6.
+register file and class rates and bursts in the other. Both are addressed in
+G1 and read at edge 2, and the level file is written at G7. The eight port
+shapers are flip-flops, written at G7 too, and each field is read where it is
+first needed (timestamp and rates at G2, bursts and levels at G4). The class
+and port eligibility bits are flip-flops, updated at G6.
 
 6.2 Refresh of non-conforming shapers
 -------------------------------------
@@ -334,16 +340,21 @@ for the same reason as the sweeper.
 
 Because the pipeline can start an operation in every cycle, up to six older
 operations on the same class or port may not yet have written when a
-younger one reads at G1. The younger operation therefore takes:
+younger one reads at edge 2. The younger operation therefore takes:
 
 * at G2 the timestamp of the youngest older operation on its class or port,
-  from the operations in G3 to G7 and a history of the writes of the last
-  two cycles;
+  from the operations in G3 to G7 and the word written at the edge of its
+  read;
 * at G5 the levels of the youngest older operation on its class or port,
-  from the operations in G6 and G7 and a history of the writes of the last
-  five cycles.
+  from the operation in G6, and from the operation in G7 and the words
+  written in the last three cycles, which are selected one cycle ahead in
+  G4.
 
-The youngest match takes priority. Register writes of class and port rates
+The youngest match takes priority. Operations that do not write back
+(section 2.1) are not forwarded. Taken together these cover every older
+operation whose write falls after the younger one's read, also when
+refreshes fill the cycles between grants and the pipeline writes in every
+cycle. Register writes of class and port rates
 and bursts go to the rate file and port flip-flops between operations and
 are seen by operations that read after the write's acknowledge.
 
@@ -368,7 +379,10 @@ waiting for a bank slot.
 Each reset is synchronized into its own domain by a two-stage synchronizer
 with asynchronous assertion. Flip-flops use a synchronous reset from the
 synchronizer, because the scan flip-flops have no asynchronous reset, so only
-the synchronizer stages use the asynchronous-reset cell. While a domain's
+the synchronizer stages use the asynchronous-reset cell. The boundary
+registers of inputs have no reset, so that no logic stands between a pin and
+its flip-flop. They load their pins at every edge, and the logic behind them
+ignores them until the domain is out of reset. While a domain's
 synchronized reset is asserted every clock gate of that domain is open, so
 that the synchronous reset reaches every flip-flop. Both clocks must run
 while either reset is asserted.

@@ -1,0 +1,185 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and their tests
+.. ----------------------------------------------------------------------------
+
+=============================
+Reelfoot-HQS design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below gives the failing case, its severity, the fix
+taken into the specification (or the reason for none) and the bench run,
+assertion or flow run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A port with a low peak rate empties its bucket and is skipped by the
+       port stage, so it is never refreshed and never granted again. Class
+       shapers freeze the same way and their timestamps wrap.
+     - high
+     - The parent pipeline refreshes non-conforming shapers with backlog in
+       its free slots and walks all 72 within 2^15 ticks
+       (specification 6.2).
+     - ``shaping``: class and port peak rates well below the offered load,
+       long-run rate of each shaper against its configuration.
+   * - R2
+     - Two classes alternating at full rate: the second grant of a class
+       reads the level before the first grant's debit is written, so half
+       the debits are lost.
+     - high
+     - Timestamp forwarding at G2 and level forwarding at G5 from every
+       older operation on the class or port (specification 6.3).
+     - ``classes``: two and three classes of one port alternating, class
+       levels and rates checked against the model.
+   * - R3
+     - With one packet of credit per round, three subscribers still show
+       credit from before their updates land, no round starts and three
+       picks are lost.
+     - high
+     - A round starts when the serving class has candidates and none has
+       credit; a round bit travels with each operation (specification 2.3).
+     - ``weights`` and ``workload``: one packet of credit per round at
+       400 M grants/s.
+   * - R4
+     - The port stage cannot see the previous pick's subscriber, takes a
+       port whose only candidate is being granted and finds nothing.
+     - high
+     - Two-or-more summary bits and the previous-pick class mask
+       (specification 3.2).
+     - ``weights``: one committed against three excess subscribers, and
+       single-subscriber classes under class weights of two or more, at
+       400 M grants/s.
+   * - R5
+     - All grants in one bank use every edge of it, so background work for
+       that bank waits as long as the traffic lasts.
+     - high
+     - A request that has waited 16 edges masks its bank for one pick
+       (specification 5.3).
+     - ``onebank``: a register access and a new-backlog subscriber served
+       within the stated bounds.
+   * - R6
+     - A registered ``gnt_ready`` shows a taken grant for one more cycle,
+       which is taken twice.
+     - high
+     - ``gnt_ready`` drives the grant register's hold enable directly, with
+       a skid register (specification 3.3).
+     - ``handshake``: random, long-low and toggling ``gnt_ready``; bench
+       assertion that a grant stays stable until taken and is counted once.
+   * - R7
+     - Synchronous reset does not reach flip-flops behind closed clock
+       gates, so outputs are unknown after reset.
+     - high
+     - Every gate of a domain is open while its synchronized reset is
+       asserted (specification 8.1).
+     - Bench assertion of no unknown output after reset; gate-level runs
+       from random and all-ones starts; four-state simulation.
+   * - R8
+     - ``rst_n`` during a read completes it with read data of zero.
+     - high
+     - A ready flag in ``reg_clk`` stops ``csr_ack``; the pending access is
+       held and completed after the walk (specification 8.2).
+     - ``reset_clk``: ``rst_n`` in each cycle of a read and of a write.
+       ``reset_reg``: ``reg_rst_n`` likewise.
+   * - R9
+     - A 12-bit elapsed clamp refills a slow subscriber at a fraction of its
+       rate inside the walk period.
+     - medium
+     - 15-bit clamp and a walk within 2^15 ticks (specification 5.4).
+     - ``shaping``: a slow subscriber idle longer than 4,096 ticks, level
+       read back against elapsed time times rate.
+   * - R10
+     - Short rows in the channels between macro columns get no taps.
+     - medium
+     - The floorplan script places taps in every row segment and checks the
+       tap distance (specification 11.2).
+     - Floorplan check in CI and ``signoff run --early`` on the placed
+       database.
+   * - R11
+     - The cell limit of 100,000 lets a netlist of 150,000 cells pass.
+     - medium
+     - None. The cell count is an estimate that synthesis settings move by
+       half, so the limit is a ceiling and the estimate is tracked by the
+       sizing parameter.
+     - Placed cell count and sizing parameter recorded in the runs table
+       at every synthesis.
+
+2. Second review
+================
+
+A second reading of the plan gave the cases below. Each holds for the plan
+as first written, and each fix is now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Refreshes let the parent pipeline write every cycle, so a two-entry
+       history misses a 9,000-byte debit that wrote three cycles before a
+       64-byte grant's G5.
+     - high
+     - Level forwarding from the writes of the last five cycles and
+       timestamp forwarding from the last two (specification 6.3).
+     - ``classes``: 9,000-byte then 64-byte grant on one class with
+       refreshes of other classes running.
+   * - S2
+     - A subscriber of weight 15 is blocked by its own update while the
+       only other subscriber has no credit, a round starts, and the two
+       alternate 1:1.
+     - high
+     - A round starts only when the subscriber stage serves the class and
+       finds no candidate with credit (specification 2.3).
+     - ``weights``: weights 15 and 1 with eight ports busy.
+   * - S3
+     - A grant held for an odd number of cycles lets the next grant load at
+       an odd edge, so its read meets an earlier grant's write-back in one
+       bank.
+     - high
+     - The grant register loads only at even edges, also from the skid
+       register (specification 3.3).
+     - ``handshake``: odd-length stalls with consecutive grants in one
+       bank.
+   * - S4
+     - Clearing the ready flag asynchronously from ``rst_n`` can make
+       ``csr_ack`` metastable or lose the access.
+     - high
+     - ``rst_n`` is synchronized into ``reg_clk``, and the ``clk`` domain's
+       internal reset starts only after the cleared flag is confirmed back
+       (specification 8.2).
+     - ``reset_clk``: ``rst_n`` in each cycle of an access; crossing check
+       of the sign-off command.
+   * - S5
+     - A subscriber waiting in the skid register is not in the in-flight
+       list, so a register write to it is overwritten by the grant's
+       write-back after its acknowledge.
+     - high
+     - A pick into the skid register enters the in-flight list
+       (specification 4.3).
+     - ``registers``: register writes to a subscriber while it is granted
+       with ``gnt_ready`` low.
+   * - S6
+     - A block reaches the summaries one cycle too late for the port stage
+       two picks on, so one subscriber on port 0 against sixteen on port 1
+       gives 300 M grants/s.
+     - high
+     - Summaries are registered one cycle after the grant register load
+       (specification 3.2).
+     - ``ports``: one subscriber on port 0 against sixteen on port 1 at
+       400 M grants/s.
