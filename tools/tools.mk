@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# tools.mk : how each flow step calls its tool
+# ----------------------------------------------------------------------------
+
+# Synthesis: gatesyn with the project's script, one run per netlist
+SYNTH_RUN     = gatesyn tools/synth.tcl
+
+# Layout stages and layout checks: laypnr on OpenROAD Tcl scripts
+LAYOUT_RUN    = laypnr -threads $(THREADS) -no_splash -exit
+
+# Sign-off
+SIGNOFF_RUN   = signoff run
