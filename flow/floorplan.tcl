@@ -1,0 +1,234 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : outline, bank columns, pins and taps
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+open_stage $::env(FLOW_INPUT)
+
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site_name]
+    if {$found ne "NULL" && $found ne ""} {
+        set site $found
+    }
+}
+set site_width   [expr {[$site getWidth] / double($dbu)}]
+set row_height    [expr {[$site getHeight] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Outline from the measured cell area
+# ----------------------------------------------------------------------------
+
+# Flip-flops that the scan stage swaps are counted at the scan cell's area.
+set scan_area [expr {[[[ord::get_db] findMaster $scan_master] getArea] / double($dbu * $dbu)}]
+set cell_area  0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getArea] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match DFFHQN* [$master getName]]} {
+        set cell_area [expr {$cell_area + $scan_area}]
+        incr flop_count
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set core_area    [expr {($cell_area + $macro_area) / $utilization}]
+set core_height  [expr {sqrt($core_area / $aspect_ratio)}]
+
+# Bank column height sets the least core height.
+set column_master [dict create bucket_ram fakeram_256x64 rate_ram fakeram_256x64 weight_ram fakeram7_256x32]
+set column_height $north_channel
+foreach kind $column_order {
+    set master [[ord::get_db] findMaster [dict get $column_master $kind]]
+    set column_height [expr {$column_height + [$master getHeight] / double($dbu) + $macro_gap}]
+}
+set column_height [expr {$column_height - $macro_gap}]
+if {$core_height < $column_height} {
+    puts "Core height raised from [format %.1f $core_height] um to the bank columns' [format %.1f $column_height] um"
+    set core_height $column_height
+}
+set core_width   [expr {$core_area / $core_height}]
+
+set rows         [expr {int(ceil($core_height / $row_height))}]
+set sites        [expr {int(ceil($core_width / $site_width))}]
+set core_width   [expr {$sites * $site_width}]
+set core_height  [expr {$rows * $row_height}]
+set die_width    [expr {$core_width + 2 * $core_margin}]
+set die_height   [expr {$core_height + 2 * $core_margin}]
+
+puts "Outline derivation"
+puts [format "  standard cells     %9.1f um2  (%d flip-flops at %.4f um2 as scan cells)" $cell_area $flop_count $scan_area]
+puts [format "  macros             %9.1f um2" $macro_area]
+puts [format "  utilization        %9.2f" $utilization]
+puts [format "  core area          %9.1f um2" [expr {$core_width * $core_height}]]
+puts [format "  core               %9.3f x %.3f um (%d rows of %d sites), ratio %.2f" \
+    $core_width $core_height $rows $sites [expr {$core_width / $core_height}]]
+puts [format "  die                %9.3f x %.3f um" $die_width $die_height]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -site      $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Starting utilization, kept for the floorplan check
+odb::dbDoubleProperty_create $block floorplan_cell_area  $cell_area
+odb::dbDoubleProperty_create $block floorplan_macro_area $macro_area
+
+# ----------------------------------------------------------------------------
+# Bank columns
+# ----------------------------------------------------------------------------
+
+set core     [$block getCoreArea]
+set core_xl  [expr {[$core xMin] / double($dbu)}]
+set core_yl  [expr {[$core yMin] / double($dbu)}]
+set core_xh  [expr {[$core xMax] / double($dbu)}]
+set core_yh  [expr {[$core yMax] / double($dbu)}]
+
+proc find_macro {block master_name pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master_name named $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# place_macro snaps the origin to the pin grid, which can take up to a grid
+# step off the gap below; the macro then moves up until the gap holds.
+proc place_above {inst x y orientation} {
+    global dbu
+    set least $y
+    for {set try 0} {$try < 10} {incr try} {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        set box [$inst getBBox]
+        if {[$box yMin] / double($dbu) >= $least - 1e-6} {
+            return [expr {[$box yMax] / double($dbu)}]
+        }
+        set y [expr {$y + $least - [$box yMin] / double($dbu) + 0.001}]
+    }
+    error "[$inst getName] cannot be placed at or above $least um"
+}
+
+set column_width 0.0
+foreach kind $column_order {
+    set master [[ord::get_db] findMaster [dict get $column_master $kind]]
+    set column_width [expr {max($column_width, [$master getWidth] / double($dbu))}]
+}
+
+# Pins are on each macro's west edge at R0. West columns are mirrored so that
+# their pins face the core centre. A column aligns its macros on the back
+# edge, so the outer columns are flush with the core edge.
+foreach column $bank_columns {
+    lassign $column bank side position
+    if {$side eq "west"} {
+        set back [expr {$position eq "outer" ? $core_xl : $core_xl + $column_width + $pin_channel}]
+        set orientation MY
+    } else {
+        set back [expr {$position eq "outer" ? $core_xh : $core_xh - $column_width - $pin_channel}]
+        set orientation R0
+    }
+    set next_y $core_yl
+    foreach kind [lreverse $column_order] {
+        set inst   [find_macro $block [dict get $column_master $kind] "*${kind}_${bank}*"]
+        set width  [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        set x [expr {$side eq "west" ? $back : $back - $width}]
+        set next_y [expr {[place_above $inst $x $next_y $orientation] + $macro_gap}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Register files
+# ----------------------------------------------------------------------------
+
+# Side by side at the south centre, pins facing away from each other, so the
+# parent pipeline can sit on both sides.
+set core_centre [expr {($core_xl + $core_xh) / 2}]
+set level_rf [find_macro $block fakeregfile_64x64 "*[lindex $register_files 0]*"]
+set rate_rf  [find_macro $block fakeregfile_64x64 "*[lindex $register_files 1]*"]
+set rf_width [expr {[[$level_rf getMaster] getWidth] / double($dbu)}]
+place_macro -macro_name [$level_rf getName] \
+    -location [list [expr {$core_centre - $macro_gap / 2 - $rf_width}] $core_yl] -orientation R0
+place_macro -macro_name [$rate_rf getName] \
+    -location [list [expr {$core_centre + $macro_gap / 2}] $core_yl] -orientation MY
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+# Every row piece gets taps at equal steps no longer than the tap pitch, so
+# the short rows in the channels between columns are tapped too.
+set tap      [[ord::get_db] findMaster $tap_master]
+set tap_width    [$tap getWidth]
+set tap_count 0
+foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set xl     [$box xMin]
+    set xh     [$box xMax]
+    set length [expr {($xh - $xl) / double($dbu)}]
+    set pieces [expr {max(1, int(ceil($length / $tap_pitch)))}]
+    set step   [$row getSpacing]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+        set centre [expr {$xl + ($piece + 0.5) * ($xh - $xl) / $pieces}]
+        set x [expr {$xl + int(round(($centre - $tap_width / 2.0 - $xl) / $step)) * $step}]
+        set x [expr {min(max($x, $xl), $xh - $tap_width)}]
+        set inst [odb::dbInst_create $block $tap "TAP_[incr tap_count]"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts "Placed $tap_count taps in [llength [$block getRows]] row pieces"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc port_names {block patterns} {
+    set names {}
+    foreach term [$block getBTerms] {
+        set name [$term getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# North and south pins stay between the inner columns' channels, and
+# port_ready enters the east edge above the east columns.
+set logic_xl [expr {$core_xl + 2 * ($column_width + $pin_channel)}]
+set logic_xh [expr {$core_xh - 2 * ($column_width + $pin_channel)}]
+set column_top [expr {$core_yh - $north_channel}]
+
+set_io_pin_constraint -pin_names [port_names $block $north_pins] -region top:$logic_xl-$logic_xh
+set_io_pin_constraint -pin_names [port_names $block $east_pins] -region right:[expr {$column_top + 1}]-[expr {$core_yh}]
+set_io_pin_constraint -pin_names [port_names $block $south_pins] -region bottom:$logic_xl-$logic_xh
+
+set rf_xl [expr {$core_centre - $macro_gap / 2 - $rf_width}]
+set rf_xh [expr {$core_centre + $macro_gap / 2 + $rf_width}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude bottom:$rf_xl-$rf_xh
+
+save_stage 1_floorplan

@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : flow settings by stage
+# ----------------------------------------------------------------------------
+
+set platform_dir       $::env(FLOW_HOME)/platforms/asap7
+set design_top         reelfoot_hqs
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set flavours           {R L SL}
+set macro_masters      {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+set site_name          asap7sc7p5t
+set tap_master         TAPCELL_ASAP7_75t_R
+set scan_master        SDFHx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization        0.52
+set aspect_ratio       1.5
+set core_margin        1.08
+set pin_channel        8.0
+set macro_gap          2.0
+set north_channel      8.0
+set macro_keepout      1.0
+set tap_pitch          40.0
+
+# Bank columns from west to east, each listed north to south
+set bank_columns {
+    {0 west outer}
+    {1 west inner}
+    {2 east inner}
+    {3 east outer}
+}
+set column_order       {bucket_ram rate_ram weight_ram}
+set register_files     {u_class_level_rf u_class_rate_rf}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal   M4
+set pin_layer_vertical     M5
+set north_pins             {qm_* gnt_* clk rst_n}
+set east_pins              {port_ready*}
+set south_pins             {csr_* scan_* test_mode reg_clk reg_rst_n}
+set async_inputs           {rst_n reg_rst_n}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layer_bottom    M1
+set signal_layer_top       M7
+set route_layer_bottom     M2
+set supply_layer_top       M9
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width             0.018
+set rail_pitch             0.54
+set m5_width               0.12
+set m5_spacing             0.072
+set m5_pitch               5.4
+set m5_offset              0.3
+set m6_width               0.288
+set m6_spacing             0.096
+set m6_pitch               5.4
+set m6_offset              0.513
+set m7_width               0.544
+set m7_spacing             0.384
+set m7_pitch               21.6
+set m7_offset              2.0
+set m8_width               1.6
+set m8_spacing             1.0
+set m8_pitch               10.8
+set m8_offset              2.0
+set m9_width               1.6
+set m9_spacing             1.0
+set m9_pitch               10.8
+set m9_offset              2.0
+set m6_m7_cut_pitch        0.078
+set m8_m9_cut_pitch        0.114
+set m8_resistance          8.4e-3
+set m9_resistance          8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density          0.62
+set place_seed             1
+set scan_clk_chains        8
