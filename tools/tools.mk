@@ -10,3 +10,7 @@ LAYOUT_RUN    = laypnr -threads $(THREADS) -no_splash -exit
 
 # Sign-off
 SIGNOFF_RUN   = signoff run
+
+# Equivalence of the placed netlist with the RTL: eqcheck, on a reference
+# that gatesyn writes
+include tools/eqcheck.mk
