@@ -100,6 +100,32 @@ scan:      $(BUILD)/3_scan_swap.odb
 place:     $(BUILD)/6_detail_place.odb
 
 # ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV        := $(BUILD)/equivalence
+EQUIV_WALL_S := 300
+
+.PHONY: equivalence ci-flow
+
+# A second run of the synthesis script writes the reference, the stages that
+# guide the proof and the list of libraries. It should rebuild $(NETLIST)
+# byte for byte. Where it does not, the proof still holds but may take longer.
+$(EQUIV)/inputs/reference.v: $(BUILD)/synth.hash $(NETLIST) $(CELLS)/dont_use.txt $(EQUIV_REFERENCE_SCRIPT)
+	@rm -rf $(EQUIV)/inputs && mkdir -p $(EQUIV)/inputs
+	$(call run,$(LOGS)/equivalence_reference.log,$(EQUIV_REFERENCE_RUN) $(BUILD)/rtl_files.txt $(CELLS)/dont_use.txt constraints/func.sdc $(EQUIV)/inputs $(THREADS))
+	@cmp -s $(EQUIV)/inputs/synth.v $(NETLIST) || echo "note: the reference run built another netlist than $(NETLIST)"
+
+$(BUILD)/6_detail_place.v: $(BUILD)/6_detail_place.odb $(EQUIV_NETLIST_SCRIPT)
+	$(call run,$(LOGS)/6_detail_place_netlist.log,FLOW_INPUT=$< FLOW_OUTPUT=$@ $(EQUIV_NETLIST_RUN))
+
+equivalence: $(EQUIV)/inputs/reference.v $(BUILD)/6_detail_place.v
+	$(call run,$(LOGS)/equivalence.log,$(EQUIV_RUN) $(EQUIV) $(BUILD)/6_detail_place.v placed $(THREADS) $(EQUIV_WALL_S))
+	@tail -n 1 $(LOGS)/equivalence.log
+
+ci-flow: all equivalence early
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -128,13 +154,27 @@ define expect_failure
 	@grep -c '^FAIL' $(1) | sed 's/^/  FAIL lines: /'
 endef
 
-check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb
+check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb $(EQUIV)/inputs/reference.v $(BUILD)/6_detail_place.v
 	$(call expect_failure,$(LOGS)/case_cells.log,tclsh scripts/check_cells.tcl $(CELLS)/approved.txt "$(MACROS)" $(SLVT_MAX_PCT) tests/cases/barred_cell.v)
 	$(call expect_failure,$(LOGS)/case_design.log,$(LAYOUT_ENV) FLOW_SDC=tests/cases/bad_constraints.sdc FLOW_INPUT=$(BUILD)/5_scan_stitch.odb $(LAYOUT_RUN) flow/check_design.tcl)
 	$(call expect_failure,$(LOGS)/case_floorplan.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_floorplan.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
+	@tclsh tests/cases/inverted_gate.tcl gnt_valid $(BUILD)/6_detail_place.v $(EQUIV)/inputs/inverted_gate.v
+	$(call expect_failure,$(LOGS)/case_equivalence.log,$(EQUIV_RUN) $(EQUIV) $(EQUIV)/inputs/inverted_gate.v inverted_gate $(THREADS) $(EQUIV_WALL_S))
+	@grep -q '^FAIL: .* not equivalent' $(LOGS)/case_equivalence.log || { echo "$(LOGS)/case_equivalence.log: failed without a difference"; exit 1; }
 
 early: $(BUILD)/6_detail_place.odb
-	$(SIGNOFF_RUN) $(SIGNOFF_TOML) --early $(BUILD)/6_detail_place.def
+	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) --early $(BUILD)/6_detail_place.def --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+# The bench on the RTL, the design description and the locked limits
+TEST_CHECKS ?= lock,design,bench
+
+.PHONY: test
+test:
+	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) --only $(TEST_CHECKS) --out build/signoff/test
 
 clean:
 	rm -rf $(BUILD)
