@@ -55,7 +55,7 @@ An event is transferred at a rising edge of ``clk`` at which ``qm_valid``
 and ``qm_ready`` are both high. ``qm_valid`` may wait for ``qm_ready``, and
 the event's fields must be stable while ``qm_valid`` is high and not yet
 accepted. ``qm_ready`` is low while the ``clk`` domain is in reset, during
-the initialization walk and while the four-entry event FIFO is full.
+the initialization walk and while four events wait in the event FIFO.
 
 The queue manager answers each grant that it takes with exactly one event
 for the same subscriber: ``qm_backlog`` 1 with the new head length, or 0
@@ -113,7 +113,9 @@ writes. Writes to read-only fields are ignored.
 While the ``clk`` domain is in reset or walking, accesses are held and not
 acknowledged. An access completes within 200 ``reg_clk`` cycles of
 ``csr_req`` once the walk has ended, also when every grant falls in the
-bank of the addressed subscriber.
+bank of the addressed subscriber. An access to a subscriber whose grant is
+held by ``gnt_ready`` low waits until that grant has been taken and written
+back.
 
 5.2 Address map
 ---------------
@@ -136,7 +138,9 @@ Address              Name                 Contents
 
 Each block has the words below. Levels are sign-extended to 32 bits. A
 level, timestamp or deficit read back is the value stored at the last
-operation on that shaper, not refreshed to the time of the read.
+write-back of that shaper, not refreshed to the time of the read. A refresh
+that gains less than 64 bytes in either bucket updates only the eligibility
+bits (specification, section 2.1).
 
 ======  ==============  ====  ====================================================
 Offset  Name            Kind  Fields

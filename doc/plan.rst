@@ -70,8 +70,9 @@ Every operation on a bucket performs these steps in order, with the tick
 
 The truncation in step 1 loses less than one byte at each write-back. A
 grant always writes its result back. A refresh without a debit writes back
-only when it adds at least 64 bytes or its elapsed time is at least 2^14
-ticks, and otherwise updates only the eligibility bits. The stored level and
+only when the additions to both of its buckets are at least 64 bytes each or
+its elapsed time is at least 2^14 ticks, and otherwise updates only the
+eligibility bits. The stored level and
 timestamp then still describe the same bucket, so a slow shaper that is
 refreshed often loses at most 1/64 of its rate instead of all of it. Over any
 interval of ``T`` ticks a bucket with rate ``r`` and burst ``b`` passes at
@@ -303,8 +304,9 @@ The sweeper has two duties.
 
 * It refreshes backlogged subscribers that are neither blocked nor
   committed-eligible, so that they regain eligibility as their buckets
-  refill. It examines one class per cycle in rotation and requests at most
-  one such refresh per class examined.
+  refill. It examines one class every second cycle in rotation, sharing the
+  group read of the subscriber stage, and requests at most one such refresh
+  per class examined.
 * It walks every subscriber in index order, one every 128 cycles, so that
   each subscriber is refreshed within 131,072 cycles (16,384 ticks). No
   elapsed time then reaches the 15-bit clamp and no 16-bit timestamp is
@@ -351,7 +353,10 @@ younger one reads at edge 2. The younger operation therefore takes:
   G4.
 
 The youngest match takes priority. Operations that do not write back
-(section 2.1) are not forwarded. Taken together these cover every older
+(section 2.1) are not forwarded, and a refresh still in G3 or G4 has not yet
+decided, so it is passed over. The younger operation then refreshes from the
+state before that refresh, which gives the same level because a refresh has
+no debit. Taken together these cover every older
 operation whose write falls after the younger one's read, also when
 refreshes fill the cycles between grants and the pipeline writes in every
 cycle. Register writes of class and port rates
@@ -361,7 +366,10 @@ are seen by operations that read after the write's acknowledge.
 7. Events
 =========
 
-Events enter a four-entry FIFO. ``qm_ready`` is high when the FIFO has room,
+Events enter a FIFO of four entries with one more for the event that is in
+the boundary register while the registered ``qm_ready`` falls, so that
+``qm_ready`` stays high until four events wait. ``qm_ready`` is high when the
+FIFO has room,
 the ``clk`` domain is out of reset and the initialization walk has ended.
 An event for a subscriber whose answer is outstanding (a grant for it was
 taken and no event for it accepted since) is that grant's answer. Any other
