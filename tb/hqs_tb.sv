@@ -181,7 +181,6 @@ module hqs_tb;
   logic [7:0]   port_target;
   logic [7:0]   port_random;
   int           port_hold      [PORTS];
-  logic [7:0]   prev_port_ready;
   longint       port_low_edge  [PORTS];
   int           port_low_loads [PORTS];
   longint       resume_deadline[PORTS];
@@ -1228,11 +1227,11 @@ module hqs_tb;
 
   // Windows on both buckets of a shaper. A subscriber is blocked until its
   // write-back, so one packet of at most the largest length takes its level
-  // below zero; for a class or port the bound is the specification's 16,383
-  // bytes. How deep a parent level can fall follows from the pick timing: a
-  // pick sees a class or port bit that G6 updated 3 cycles before its load,
-  // so up to four more grants, at most two of each subscriber, follow the
-  // one that took the level below zero.
+  // below zero; a class or port is allowed one packet of the longest length,
+  // 16,383 bytes. How deep a parent level can fall follows from the pick
+  // timing: a pick sees a class or port bit that G6 updated 3 cycles before
+  // its load, so up to four more grants, at most two of each subscriber,
+  // follow the one that took the level below zero.
   function automatic void attach_windows(int shaper, int largest, int subscribers);
     string  name;
     longint overshoot;
@@ -2367,19 +2366,22 @@ module hqs_tb;
     wait_cycles(80);
     check_shaper(quiet);
 
-    // Status event against a grant held in the grant register
+    // Status event against a grant held in the grant register. Accesses to
+    // the subscriber wait for the grant, so its outcome is read after it: the
+    // grant debits the old head, and the answer, with backlog 0, leaves the
+    // head length of the status event
     held = mixed[0];
     ready_mode = READY_LOW;
-    add_packets(held, 3, 100, 100);
+    add_packets(held, 1, 100, 100);
     while (gnt_valid !== 1'b1)
       @(posedge clk);
     wait_cycles(4);
     push_status(held, 1'b1, 555);
     wait_cycles(150);
-    check_shaper(held);
     ready_mode = READY_HIGH;
-    stop_packets(held);
     wait_quiet();
+    if (book.backlog[held] || book.head_length[held] != 555)
+      fail("bench: the held grant's answer did not end the queue");
     check_shaper(held);
 
     // Event FIFO full: every grant in bank 0, status events to bank 0 on a
@@ -2452,6 +2454,34 @@ module hqs_tb;
     csr_read_word(shaper_address(shaper, WORD_WEIGHT), data);
     if (data !== 32'h0)
       fail($sformatf("%s WEIGHT reads 0x%08h after a write of 0xfffffff0", shaper_name(shaper), data));
+  endtask
+
+  // Every subscriber granted once: packets of 64 bytes for all 1,024, then
+  // each must have exactly one more grant, with the mode given
+  task automatic grant_every_subscriber(bit committed);
+    longint grants_before    [SUBSCRIBERS];
+    longint committed_before [SUBSCRIBERS];
+    int     missing;
+    string  mode;
+    mode = committed ? "committed" : "excess";
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
+      grants_before[subscriber]    = loads_sub[subscriber];
+      committed_before[subscriber] = committed_sub[subscriber];
+      add_packets(subscriber, 1, 64, 64);
+    end
+    wait_quiet();
+    missing = 0;
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
+      if (loads_sub[subscriber] - grants_before[subscriber] != 1 ||
+          committed_sub[subscriber] - committed_before[subscriber] != committed) begin
+        missing++;
+        if (missing <= 8)
+          fail($sformatf("subscriber %0d got %0d grants, %0d committed, for its one %s packet", subscriber,
+                         loads_sub[subscriber] - grants_before[subscriber],
+                         committed_sub[subscriber] - committed_before[subscriber], mode));
+      end
+    end
+    $display("every subscriber granted once in %s mode: %0d misses", mode, missing);
   endtask
 
   task automatic run_registers();
@@ -2605,6 +2635,30 @@ module hqs_tb;
     end
     check_shaper(pair[0]);
     check_shaper(pair[1]);
+
+    // Every subscriber block written, and every subscriber granted, first
+    // in excess mode under classes without committed rate, then committed
+    pulse_rst(RST_MIN_NS);
+    wait_live();
+    port_target = 8'hff;
+    for (int port = 0; port < PORTS; port++)
+      configure_full(port_shaper(port), 0);
+    for (int number = 0; number < CLASSES; number++)
+      configure(class_shaper(number), 0, RATE_FULL, 0, BURST_FULL, 0);
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      configure(subscriber, RATE_FULL - subscriber, RATE_FULL - 2 * subscriber, BURST_FULL - subscriber,
+                BURST_FULL - 3 * subscriber, 0);
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber += 37)
+      for (int word = 0; word < 3; word++)
+        csr_expect(shaper_address(subscriber, word));
+    grant_every_subscriber(1'b0);
+
+    // The classes regain committed eligibility at their next refresh, which
+    // the walk of the 72 shapers brings within 9,216 cycles
+    for (int number = 0; number < CLASSES; number++)
+      configure_full(class_shaper(number), 0);
+    wait_cycles(72 * 128 + 200);
+    grant_every_subscriber(1'b1);
   endtask
 
   // ==========================================================================
@@ -3043,7 +3097,7 @@ module hqs_tb;
       "handshake": watchdog_cycles = 100000;
       "ports":     watchdog_cycles = 60000;
       "events":    watchdog_cycles = 100000;
-      "registers": watchdog_cycles = 120000;
+      "registers": watchdog_cycles = 300000;
       "onebank":   watchdog_cycles = 60000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
