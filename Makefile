@@ -169,8 +169,8 @@ early: $(BUILD)/6_detail_place.odb
 # Tests
 # ----------------------------------------------------------------------------
 
-# The bench on the RTL, the design description and the locked limits
-TEST_CHECKS ?= lock,design,bench
+# The bench and its mutants on the RTL, the design description and the locked limits
+TEST_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test
 test:
