@@ -14,3 +14,4 @@ SIGNOFF_RUN   = signoff run
 # Equivalence of the placed netlist with the RTL: eqcheck, on a reference
 # that gatesyn writes
 include tools/eqcheck.mk
+include tools/sim.mk
