@@ -178,3 +178,16 @@ test:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# The committed picture is generated here from the placed checkpoint.
+PICTURE ?= doc/images/placement.png
+
+.PHONY: picture
+picture: $(BUILD)/6_detail_place.odb
+	@mkdir -p $(dir $(PICTURE)) $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_PNG=$(PICTURE) \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
