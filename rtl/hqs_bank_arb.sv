@@ -82,6 +82,10 @@ module hqs_bank_arb
   input  logic [15:0]          aux_committed,
   input  logic [15:0]          aux_busy,
   input  logic [63:0]          class_backlog,
+  output logic                 sweeper_view,
+  output logic [9:0]           sweeper_subscriber,
+  output logic                 sweeper_start,
+  input  logic                 sweeper_conflict,
 
   // memories
   output logic [3:0]           bucket_enable,
@@ -300,15 +304,22 @@ module hqs_bank_arb
   logic        examine;
   logic [15:0] sweep_cand;
   logic [15:0] mapped;
+  logic        sweeper_valid;
+  logic        sweeper_read;
+  logic        sweeper_read_q;
+  logic [5:0]  sweeper_read_class_q;
+  logic        sweeper_safe;
 
   always_comb begin
     for (int j = 0; j < 16; j++) mapped[j] = j < SUBSCRIBERS_PER_CLASS;
   end
 
-  assign examine    = grant_edge & pick_clock_on & ~state_read & ~sweep_request
+  assign examine    = grant_edge & pick_clock_on & ~state_read & ~walk_request & ~sweep_request
                     & (|class_backlog) & init_done;
-  assign aux_valid  = grant_edge & (state_read | examine);
-  assign aux_class  = state_read ? state_class : sweep_class;
+  assign aux_valid  = grant_edge & (state_read | examine | sweeper_read);
+  assign aux_class  = state_read ? state_class
+                    : sweeper_read ? sweeper_subscriber[9:4]
+                    : sweep_class;
   assign sweep_cand = aux_backlog & ~aux_committed & ~aux_busy & mapped;
 
   always_ff @(posedge clk) begin
@@ -353,8 +364,6 @@ module hqs_bank_arb
   logic                head_go;
   logic                reg_go;
   logic                sweep_go;
-  logic [9:0]          sweeper_subscriber;
-  logic                sweeper_valid;
   logic [ENTRIES-1:0]  sweeper_hit;
   logic                sweeper_in_list;
   logic                sweeper_busy;
@@ -402,6 +411,25 @@ module hqs_bank_arb
   assign walk_drop  = walk_request & sweeper_granted;
   assign sweep_drop = ~walk_request & sweep_request & sweeper_granted;
 
+  // A waiting walk or sweeper request points the group read at its class at
+  // each grant edge, for the check of the picks in progress in the decision
+  // cycle after it. Without that read it starts only on a class with no
+  // backlog.
+  assign sweeper_read = grant_edge & pick_clock_on & ~state_read & sweeper_valid & init_done;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweeper_read_q       <= 1'b0;
+      sweeper_read_class_q <= 6'd0;
+    end else begin
+      sweeper_read_q       <= sweeper_read;
+      sweeper_read_class_q <= sweeper_subscriber[9:4];
+    end
+  end
+
+  assign sweeper_view = sweeper_read_q & (sweeper_read_class_q == sweeper_subscriber[9:4]);
+  assign sweeper_safe = sweeper_view ? ~sweeper_conflict : ~class_backlog[sweeper_subscriber[9:4]];
+
   logic active;
   logic reg_ready;
   logic head_ready;
@@ -412,7 +440,8 @@ module hqs_bank_arb
   assign active      = ~grant_edge & ~walking & pipe_clock_on;
   assign reg_ready   = (reg_state == REG_PENDING) & ~reg_busy & (reg_in_list | new_entry_ok);
   assign head_ready  = head_valid & ~head_in_list & new_entry_ok & event_clock_on;
-  assign sweep_ready = sweeper_valid & ~sweeper_busy & ~sweeper_granted & (sweeper_in_list | new_entry_ok);
+  assign sweep_ready = sweeper_valid & ~sweeper_busy & ~sweeper_granted & (sweeper_in_list | new_entry_ok)
+                     & sweeper_safe;
 
   assign answer_start  = active & (|answer_go);
   assign answer_onehot = answer_go & (~answer_go + 8'd1);
@@ -426,6 +455,7 @@ module hqs_bank_arb
   assign sweep_start = active & ~answer_start & ~reg_go & ~head_go & sweep_go & ~walk_request;
   assign walk_start  = active & ~answer_start & ~reg_go & ~head_go & sweep_go & walk_request;
   assign new_start   = reg_start | head_start | sweep_start | walk_start;
+  assign sweeper_start = sweep_start | walk_start;
   assign head_pop    = head_merge | head_start;
 
   assign reuse_entry = (reg_start & reg_in_list) | ((sweep_start | walk_start) & sweeper_in_list);

@@ -59,6 +59,11 @@ module hqs_select
   input  prediction_t               expect_g4,
   input  prediction_t               expect_g6,
 
+  input  logic                      sweeper_view,
+  input  logic [9:0]                sweeper_subscriber,
+  input  logic                      sweeper_start,
+  output logic                      sweeper_conflict,
+
   input  logic                      aux_valid,
   input  logic [5:0]                aux_class,
   output logic [15:0]               aux_backlog,
@@ -620,6 +625,79 @@ module hqs_select
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Walk and sweeper refresh checks
+  // --------------------------------------------------------------------------
+
+  // A walk or sweeper refresh that starts at an odd edge blocks its subscriber
+  // at once, while the pick in the class stage and the port stage after it
+  // decide on summaries that still count the subscriber. The refresh waits
+  // while it would take the last candidate of a class that the class stage
+  // may choose, and otherwise the summaries registered at its start leave the
+  // subscriber out. The group read of this cycle shows the refresh's class.
+  logic [15:0] sweeper_onehot;
+  logic        sweeper_committed;
+  logic        sweeper_peak;
+  logic [1:0]  rest_committed;
+  logic [1:0]  rest_peak;
+  logic        sole_committed;
+  logic        sole_peak;
+  logic        sweeper_class_open;
+  logic        sweeper_chosen;
+  logic        sweeper_expect_committed4;
+  logic        sweeper_expect_committed6;
+  logic        sweeper_expect_peak4;
+  logic        sweeper_expect_peak6;
+  logic        keep_two_committed;
+  logic        keep_two_peak;
+  logic        lose_two_committed;
+  logic        lose_two_peak;
+  logic [63:0] sweeper_class_onehot;
+  logic [63:0] drop_committed;
+  logic [63:0] drop_peak;
+
+  // subscriber and the rest of its class
+  assign sweeper_onehot    = 16'd1 << sweeper_subscriber[3:0];
+  assign sweeper_committed = sweeper_view & (|(group_committed & sweeper_onehot));
+  assign sweeper_peak      = sweeper_view & (|(group_peak & sweeper_onehot));
+  assign rest_committed    = count_two(group_committed & ~sweeper_onehot);
+  assign rest_peak         = count_two(group_peak & ~sweeper_onehot);
+  assign sole_committed    = sweeper_committed & ~rest_committed[0];
+  assign sole_peak         = sweeper_peak & ~rest_peak[0];
+
+  // class stage conflict
+  assign sweeper_class_open = ps_valid & ps_port[sweeper_subscriber[9:7]] & ps_avail[sweeper_subscriber[6:4]];
+  assign sweeper_conflict   = sweeper_class_open & (ps_mode ? sole_peak : sole_committed);
+
+  // two-or-more bit of the chosen class
+  assign sweeper_chosen            = ps_valid & ps_port[sweeper_subscriber[9:7]]
+                                   & class_winner[sweeper_subscriber[6:4]];
+  assign sweeper_expect_committed4 = expect_g4.valid & expect_g4.committed
+                                   & (expect_g4.class_id == sweeper_subscriber[9:4]);
+  assign sweeper_expect_committed6 = expect_g6.valid & expect_g6.committed
+                                   & (expect_g6.class_id == sweeper_subscriber[9:4]);
+  assign sweeper_expect_peak4      = expect_g4.valid & expect_g4.peak
+                                   & (expect_g4.class_id == sweeper_subscriber[9:4]);
+  assign sweeper_expect_peak6      = expect_g6.valid & expect_g6.peak
+                                   & (expect_g6.class_id == sweeper_subscriber[9:4]);
+  assign keep_two_committed        = rest_committed[1]
+                                   | (rest_committed[0] & (sweeper_expect_committed4 | sweeper_expect_committed6))
+                                   | (sweeper_expect_committed4 & sweeper_expect_committed6);
+  assign keep_two_peak             = rest_peak[1]
+                                   | (rest_peak[0] & (sweeper_expect_peak4 | sweeper_expect_peak6))
+                                   | (sweeper_expect_peak4 & sweeper_expect_peak6);
+  assign lose_two_committed        = sweeper_start & sweeper_chosen & sweeper_committed & ~keep_two_committed;
+  assign lose_two_peak             = sweeper_start & sweeper_chosen & sweeper_peak & ~keep_two_peak;
+
+  // one-or-more bit of the subscriber's class
+  assign sweeper_class_onehot = 64'd1 << sweeper_subscriber[9:4];
+  assign drop_committed       = {64{sweeper_start & sole_committed
+                                    & ~sweeper_expect_committed4 & ~sweeper_expect_committed6}}
+                              & sweeper_class_onehot;
+  assign drop_peak            = {64{sweeper_start & sole_peak
+                                    & ~sweeper_expect_peak4 & ~sweeper_expect_peak6}}
+                              & sweeper_class_onehot;
+
   // Registered at the edge after a grant edge, for the port stage that starts
   // there.
   always_ff @(posedge pick_clk) begin
@@ -629,10 +707,10 @@ module hqs_select
       sum_two_committed_q <= 1'b0;
       sum_two_peak_q      <= 1'b0;
     end else if (!grant_edge) begin
-      sum_any_committed_q <= any_committed;
-      sum_any_peak_q      <= any_peak;
-      sum_two_committed_q <= chosen_two_committed;
-      sum_two_peak_q      <= chosen_two_peak;
+      sum_any_committed_q <= any_committed & ~drop_committed;
+      sum_any_peak_q      <= any_peak & ~drop_peak;
+      sum_two_committed_q <= chosen_two_committed & ~lose_two_committed;
+      sum_two_peak_q      <= chosen_two_peak & ~lose_two_peak;
     end
   end
 

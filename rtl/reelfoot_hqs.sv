@@ -296,6 +296,10 @@ module reelfoot_hqs
   logic [15:0]              aux_busy;
   logic [63:0]              class_backlog;
   logic [63:0]              class_round;
+  logic                     sweeper_view;
+  logic [9:0]               sweeper_subscriber;
+  logic                     sweeper_start;
+  logic                     sweeper_conflict;
 
   hqs_select #(
     .SUBSCRIBERS_PER_CLASS (SUBSCRIBERS_PER_CLASS)
@@ -346,6 +350,10 @@ module reelfoot_hqs
     .clear_subscriber   (g0_op.subscriber),
     .expect_g4          (expect_g4),
     .expect_g6          (expect_g6),
+    .sweeper_view       (sweeper_view),
+    .sweeper_subscriber (sweeper_subscriber),
+    .sweeper_start      (sweeper_start),
+    .sweeper_conflict   (sweeper_conflict),
     .aux_valid          (aux_valid),
     .aux_class          (aux_class),
     .aux_backlog        (aux_backlog),
@@ -497,6 +505,10 @@ module reelfoot_hqs
     .aux_committed     (aux_committed),
     .aux_busy          (aux_busy),
     .class_backlog     (class_backlog),
+    .sweeper_view      (sweeper_view),
+    .sweeper_subscriber(sweeper_subscriber),
+    .sweeper_start     (sweeper_start),
+    .sweeper_conflict  (sweeper_conflict),
     .bucket_enable     (bucket_enable),
     .bucket_write      (bucket_write),
     .rate_enable       (rate_enable),
