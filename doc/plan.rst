@@ -166,9 +166,19 @@ previous pick's class stage chose unless that class has two or more
 candidates. The summaries count a blocked subscriber as available for the
 pick in which it will be released, and as blocked for the picks before.
 
+A walk or sweeper refresh, which can wait without harm, does not start on a
+subscriber that is the only candidate (in the pick's mode) of a class that
+the class stage in progress may choose. When it starts, the summaries drop
+the subscriber at once if it was its class's only candidate, and the chosen
+class's two-or-more bit is cleared when fewer than two candidates remain.
+
 A pick that finds no candidate in its subscriber stage loads nothing. This
 can happen when a summary's prediction fails (for example when a released
-subscriber's update made it ineligible) and costs one grant slot.
+subscriber's update made it ineligible) and costs one grant slot. A
+background write that waits in its bank's write buffer has already restored
+its bitmap bits at G6, so the summaries count the subscriber before its
+write retires, and a pick can lose its slot that way too. Register
+operations and status events are not kept off a class's only candidate.
 
 3.3 Grant register and handshake
 --------------------------------
@@ -306,7 +316,8 @@ The sweeper has two duties.
   committed-eligible, so that they regain eligibility as their buckets
   refill. It examines one class every second cycle in rotation, sharing the
   group read of the subscriber stage, and requests at most one such refresh
-  per class examined.
+  per class examined. It pauses while a walk or sweeper request waits, since
+  the group read then serves the waiting request's class.
 * It walks every subscriber in index order, one every 128 cycles, so that
   each subscriber is refreshed within 131,072 cycles (16,384 ticks). No
   elapsed time then reaches the 15-bit clamp and no 16-bit timestamp is
