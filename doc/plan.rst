@@ -199,7 +199,9 @@ no pick is started that the grant and skid registers could not hold.
 With four or more available and eligible subscribers in at least two banks,
 all ports ready, ``gnt_ready`` high and answers accepted within four cycles
 of each grant handshake, the block issues one grant every two cycles (400 M
-grants/s), in any classes and ports.
+grants/s), in any classes and ports. The write-buffer path of section 3.2 is
+the one exception still open: it has been seen to cost one slot in 12,000
+cycles in 3 of 240 stimulus seeds of the sustained run.
 
 4. Grant loop
 =============
