@@ -121,10 +121,22 @@ module hqs_event_in
     end
   end
 
-  assign head_valid      = count != 3'd0;
-  assign head_subscriber = fifo_subscriber[read_pointer];
-  assign head_backlog    = fifo_backlog[read_pointer];
-  assign head_length     = fifo_length[read_pointer];
+  assign head_valid = count != 3'd0;
+
+  // Head select. The pointer never passes the last slot, but its unused codes
+  // read the last slot too, so that no code reads past the array.
+  always_comb begin
+    head_subscriber = fifo_subscriber[FIFO_DEPTH-1];
+    head_backlog    = fifo_backlog[FIFO_DEPTH-1];
+    head_length     = fifo_length[FIFO_DEPTH-1];
+    for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
+      if (read_pointer == 3'(i)) begin
+        head_subscriber = fifo_subscriber[i];
+        head_backlog    = fifo_backlog[i];
+        head_length     = fifo_length[i];
+      end
+    end
+  end
 
   always_comb begin
     queue_valid[FIFO_DEPTH]      = held_valid;
