@@ -17,6 +17,7 @@ name="$3"
 threads="$4"
 wall="$5"
 template="$(realpath tools/eqcheck_job.yaml)"
+accepted_x="$(realpath tools/eqcheck_x.txt)"
 
 fail() {
   echo "FAIL: $netlist: $*"
@@ -31,10 +32,16 @@ inputs="$work/inputs"
 # Inputs
 # ----------------------------------------------------------------------------
 
-for file in reference.v reference.v.boxes liberty.txt stages/hints.lec; do
+for file in reference.v reference.v.boxes reference.findings liberty.txt stages/hints.lec; do
   [ -s "$inputs/$file" ] || fail "$inputs/$file is missing"
 done
 [ -s "$netlist" ] || fail "the netlist is missing"
+[ -s "$accepted_x" ] || fail "tools/eqcheck_x.txt is missing"
+
+# The job lets any value pass where the RTL has x, so the places of x in the
+# reference must be the ones accepted, no more and no fewer.
+x_change="$(diff <(grep '^x ' "$accepted_x" | sort) <(grep '^x ' "$inputs/reference.findings" | sort))"
+[ -z "$x_change" ] || fail "the x in the reference differ from $accepted_x (< accepted, > found): $(echo $x_change)"
 
 # The netlist has to lie below the working folder.
 if [ "$(realpath "$netlist")" != "$inputs/$name.v" ]; then
