@@ -54,9 +54,9 @@ top (group read, glue)       5,969
 Decision
 ========
 
-The planned size is about 50,000 cells. The same flow with
-``SUBSCRIBERS_PER_CLASS`` 12 (run r02) gives 61,997 cells at synthesis and
-65,554 logic cells at placement, against 70,707 and 74,692 here, so 12 comes
-nearest the plan and is taken. Both are above 50,000, because the bitmaps
+The planned size is about 50,000 cells. The same commit and flow, run in a
+scratch copy with ``SUBSCRIBERS_PER_CLASS`` 12, gave 61,997 cells at
+synthesis and 65,554 logic cells at placement, against 70,707 and 74,692
+here, so 12 comes nearest the plan and is taken (run r02). Both are above 50,000, because the bitmaps
 and the parent pipeline's flip-flops cost more than the plan's estimate. No
 function was cut or added for the size.

@@ -16,7 +16,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
 read_def $def_file
 
 # Cells and macros, without the grid and the signal wires
-save_image -resolution 0.4 \
+save_image -resolution 0.25 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
