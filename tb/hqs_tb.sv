@@ -113,6 +113,7 @@ module hqs_tb;
   random_source rng;
   grant_book    book;
   tick_estimate ticks;
+  int           subscribers_per_class;
 
   // Models of every bucket, and windows where a test attaches them
   bucket_model  committed_model  [SHAPERS];
@@ -260,6 +261,36 @@ module hqs_tb;
     if (shaper < PORT_SHAPER)
       return $sformatf("class %0d", shaper - CLASS_SHAPER);
     return $sformatf("port %0d", shaper - PORT_SHAPER);
+  endfunction
+
+  // ==========================================================================
+  // Subscribers that exist
+  // ==========================================================================
+
+  function automatic bit subscriber_exists(int subscriber);
+    return (subscriber & 15) < subscribers_per_class;
+  endfunction
+
+  // The subscriber itself, or the highest existing one of its class and bank
+  // below it
+  function automatic int existing(int subscriber);
+    while (!subscriber_exists(subscriber))
+      subscriber -= 4;
+    return subscriber;
+  endfunction
+
+  function automatic int existing_of(int port, int class_in_port, int index);
+    return existing(subscriber_of(port, class_in_port, index));
+  endfunction
+
+  // Shaper of a word address, or -1 for ID, TICK, unmapped addresses and
+  // the blocks of subscribers that do not exist
+  function automatic int mapped_shaper(int address, output int word);
+    int shaper;
+    shaper = decode_shaper(address, word);
+    if (shaper >= 0 && is_subscriber(shaper) && !subscriber_exists(shaper))
+      return -1;
+    return shaper;
   endfunction
 
   // ==========================================================================
@@ -509,6 +540,9 @@ module hqs_tb;
     committed  = gnt_committed;
 
     // Fields and phase
+    if (!subscriber_exists(subscriber))
+      fail($sformatf("grant for subscriber %0d, whose index %0d is at or above the %0d that exist", subscriber,
+                     subscriber & 15, subscribers_per_class));
     if (port != port_of(subscriber))
       fail($sformatf("gnt_port %0d for subscriber %0d of port %0d", port, subscriber, port_of(subscriber)));
     if (!parity_known) begin
@@ -897,7 +931,7 @@ module hqs_tb;
   function automatic void written(int address, logic [31:0] data);
     int shaper;
     int word;
-    shaper = decode_shaper(address, word);
+    shaper = mapped_shaper(address, word);
     if (shaper < 0)
       return;
     case (word)
@@ -925,7 +959,7 @@ module hqs_tb;
       exact = 0;
       return 0;
     end
-    shaper = decode_shaper(address, word);
+    shaper = mapped_shaper(address, word);
     if (shaper < 0)
       return 32'h0;
     case (word)
@@ -967,7 +1001,7 @@ module hqs_tb;
     int          word;
     server_read(address, data);
     expected = expected_word(address, exact);
-    shaper   = decode_shaper(address, word);
+    shaper   = mapped_shaper(address, word);
     if (exact && data !== expected)
       fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h", address, data, expected));
     if (!exact && shaper >= 0 && word == WORD_WEIGHT && data[3:0] !== expected[3:0])
@@ -1380,6 +1414,41 @@ module hqs_tb;
     check_tick();
   endtask
 
+  // Subscribers per class, from the RATES words of indexes 11 to 15 of the
+  // last class: a word that exists keeps a write and is cleared again, one
+  // that does not reads 0. Bursts stay 0, so the buckets keep level 0.
+  task automatic find_subscribers_per_class();
+    logic [31:0] pattern;
+    logic [31:0] data;
+    bit          acknowledged;
+    bit          present [16];
+    int          address;
+    for (int index = 11; index < 16; index++) begin
+      address = shaper_address(subscriber_of(7, 7, index), WORD_RATES);
+      pattern = {16'(index), 16'ha5c3};
+      csr_access(1'b1, address, pattern, data, acknowledged, 200);
+      csr_access(1'b0, address, 32'h0, data, acknowledged, 200);
+      if (!acknowledged)
+        fail($sformatf("read of 0x%04h cut off", address));
+      present[index] = data === pattern;
+      if (data !== pattern && data !== 32'h0)
+        fail($sformatf("RATES at 0x%04h reads 0x%08h after a write of 0x%08h", address, data, pattern));
+      if (present[index])
+        csr_access(1'b1, address, 32'h0, data, acknowledged, 200);
+    end
+
+    // Indexes below the count exist, those at or above it do not
+    subscribers_per_class = 11;
+    while (subscribers_per_class < 16 && present[subscribers_per_class])
+      subscribers_per_class++;
+    for (int index = subscribers_per_class; index < 16; index++)
+      if (present[index])
+        fail($sformatf("index %0d exists above the absent index %0d", index, subscribers_per_class));
+    if (subscribers_per_class < 12)
+      fail($sformatf("index %0d absent, at least 12 subscribers per class exist", subscribers_per_class));
+    $display("subscribers per class: %0d", subscribers_per_class);
+  endtask
+
   task automatic pulse_rst(real length_ns);
     rst_fall_time = $realtime;
     rst_n = 1'b0;
@@ -1419,7 +1488,7 @@ module hqs_tb;
     subscribers[4] = subscriber_of(1, 2, 1);
     subscribers[5] = subscriber_of(1, 2, 6);
     subscribers[6] = subscriber_of(1, 3, 3);
-    subscribers[7] = subscriber_of(1, 3, 12);
+    subscribers[7] = existing_of(1, 3, 12);
   endfunction
 
   // Four subscribers of bank 0 on ports 0 and 1
@@ -1428,7 +1497,7 @@ module hqs_tb;
     subscribers[0] = subscriber_of(0, 4, 0);
     subscribers[1] = subscriber_of(0, 5, 4);
     subscribers[2] = subscriber_of(1, 4, 8);
-    subscribers[3] = subscriber_of(1, 5, 12);
+    subscribers[3] = existing_of(1, 5, 12);
   endfunction
 
   task automatic configure_set(int subscribers []);
@@ -1460,7 +1529,7 @@ module hqs_tb;
       configure(port_shaper(port), RATE_FULL, RATE_FULL, BURST_FULL, BURST_FULL, rng.range(0, 1));
       for (int group = 0; group < 4; group++) begin
         int subscriber;
-        subscriber = subscriber_of(port, 2 * group, 4 * group + ((port + group) & 3));
+        subscriber = existing_of(port, 2 * group, 4 * group + ((port + group) & 3));
         subscribers[4 * port + group] = subscriber;
         configure(class_shaper(class_of(subscriber)), RATE_FULL, RATE_FULL, BURST_FULL, BURST_FULL,
                   rng.range(0, 3));
@@ -1503,7 +1572,7 @@ module hqs_tb;
       configure_full(port_shaper(port), 0);
       for (int group = 0; group < 4; group++) begin
         configure_full(class_shaper(port * 8 + 2 * group), 0);
-        configure_full(subscriber_of(port, 2 * group, 4 * group + ((port + group) & 3)), 0);
+        configure_full(existing_of(port, 2 * group, 4 * group + ((port + group) & 3)), 0);
       end
     end
     port_target = 8'hff;
@@ -1537,7 +1606,8 @@ module hqs_tb;
 
   // The configured subscribers that the walk refreshed since a cycle lie one
   // every 128 cycles (16 ticks) in index order. Only shapers with a rate
-  // write back on a refresh, so only they show the walk.
+  // write back on a refresh, so only they show the walk. Absent indexes keep
+  // their slots, as the bound of 131,072 cycles for every subscriber implies.
   task automatic check_walk_order(longint since);
     logic [31:0] data;
     longint      reference;
@@ -1547,7 +1617,7 @@ module hqs_tb;
     for (int index = 0; index < 32; index++) begin
       longint tick;
       int     subscriber;
-      subscriber = subscriber_of(index / 4, 2 * (index % 4), 4 * (index % 4) + ((index / 4 + index % 4) & 3));
+      subscriber = existing_of(index / 4, 2 * (index % 4), 4 * (index % 4) + ((index / 4 + index % 4) & 3));
       csr_read_word(shaper_address(subscriber, WORD_STAMP), data);
       tick = ticks.unwrap(int'(data[15:0]), cycle);
       if (tick < ticks.high(since))
@@ -1832,7 +1902,7 @@ module hqs_tb;
     for (int index = 0; index < 4; index++) begin
       credit_set[index] = subscriber_of(0, 0, index);
       share_set[index]  = subscriber_of(0, 2, index);
-      single_set[index] = subscriber_of(3, index, 5 * index);
+      single_set[index] = existing_of(3, index, 5 * index);
     end
     committed_one = subscriber_of(1, 0, 0);
     excess_set    = new[3];
@@ -2193,7 +2263,7 @@ module hqs_tb;
     spread = new[12];
     for (int port = 0; port < 4; port++)
       for (int index = 0; index < 3; index++)
-        spread[3 * port + index] = subscriber_of(port, index, 5 * index + port);
+        spread[3 * port + index] = existing_of(port, index, 5 * index + port);
     configure_set(spread);
     latency_low  = 0;
     latency_high = 3;
@@ -2224,7 +2294,7 @@ module hqs_tb;
       int busy [];
       busy = new[4];
       for (int index = 0; index < 4; index++)
-        busy[index] = subscriber_of(5, index, 5 * index);
+        busy[index] = existing_of(5, index, 5 * index);
       configure_set(busy);
       port_target  = 8'h20;
       start_all(busy, 40, 60);
@@ -2242,11 +2312,13 @@ module hqs_tb;
       check_set(busy);
     end
 
-    // One subscriber on port 0 against sixteen on port 1
+    // One subscriber on port 0 against sixteen on port 1, which fill class 6
+    // of that port and go on in class 7
     single = subscriber_of(0, 6, 0);
     crowd  = new[16];
     for (int index = 0; index < 16; index++)
-      crowd[index] = subscriber_of(1, 6, index);
+      crowd[index] = (index < subscribers_per_class) ? subscriber_of(1, 6, index) :
+                     subscriber_of(1, 7, index - subscribers_per_class);
     configure_path(single, 0);
     configure_set(crowd);
     port_target = 8'hff;
@@ -2264,17 +2336,65 @@ module hqs_tb;
     wait_quiet();
     check_path(single);
     check_shaper(class_shaper(14));
+    if (subscribers_per_class < 16)
+      check_shaper(class_shaper(15));
   endtask
 
   // ==========================================================================
   // events: answers, status events and the event FIFO
   // ==========================================================================
 
+  // A read or write of a subscriber whose lone grant is held may wait for the
+  // grant to be taken, and completes within the usual bound once it is. The
+  // accesses that follow get the usual bound too. Nothing else is in flight,
+  // so an access that waits for the wrong operation waits for good.
+  task automatic access_held_grant(int subscriber, int trial);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          acknowledged;
+    bit          write;
+    int          word;
+    int          address;
+    realtime     ack_before;
+    realtime     release_time;
+    write   = trial % 2 == 1;
+    word    = (trial % 4 == 0) ? WORD_STAMP : WORD_WEIGHT;
+    address = shaper_address(subscriber, word);
+    value   = 32'(rng.range(0, 15));
+    ready_mode = READY_LOW;
+    add_packets(subscriber, 1, 100, 100);
+    while (gnt_valid !== 1'b1)
+      @(posedge clk);
+    ack_before = last_ack_time;
+    fork
+      csr_access(write, address, value, data, acknowledged, 0);
+      begin
+        wait_cycles(300);
+        release_time = $realtime;
+        ready_mode   = READY_HIGH;
+        while (last_ack_time == ack_before && $realtime - release_time < 400.0 * REG_CLK_HALF_NS)
+          @(posedge clk);
+        if (last_ack_time == ack_before)
+          fail($sformatf("access to 0x%04h not acknowledged within 200 reg_clk cycles of the held grant's release",
+                         address));
+      end
+    join
+    if (acknowledged && write)
+      written(address, value);
+    if (acknowledged && !write && word == WORD_WEIGHT && data[3:0] !== shadow_weight[subscriber][3:0])
+      fail($sformatf("weight at 0x%04h reads %0d during a held grant, expected %0d", address, data[3:0],
+                     shadow_weight[subscriber][3:0]));
+    wait_quiet();
+    csr_expect(address);
+    check_shaper(subscriber);
+  endtask
+
   task automatic run_events();
     int     mixed [];
     int     quiet;
     int     held;
     int     flood [];
+    int     per_bank;
     int     bank_traffic [];
     longint count;
     real    rate;
@@ -2384,6 +2504,10 @@ module hqs_tb;
       fail("bench: the held grant's answer did not end the queue");
     check_shaper(held);
 
+    // Accesses against held grants, in every bank
+    foreach (mixed[index])
+      access_held_grant(mixed[index], index);
+
     // Event FIFO full: every grant in bank 0, status events to bank 0 on a
     // port whose subscribers have no rate
     bank_set(bank_traffic);
@@ -2393,9 +2517,10 @@ module hqs_tb;
     port_target  = 8'h03;
     start_all(bank_traffic, 40, 40);
     wait_cycles(200);
-    flood = new[24];
+    flood    = new[24];
+    per_bank = (subscribers_per_class + 3) / 4;
     for (int index = 0; index < 24; index++)
-      flood[index] = subscriber_of(3, index / 4, 4 * (index % 4));
+      flood[index] = subscriber_of(3, index / per_bank, 4 * (index % per_bank));
     count = qm_wait_cycles;
     foreach (flood[index]) begin
       push_status(flood[index], 1'b1, 100 + index);
@@ -2456,22 +2581,55 @@ module hqs_tb;
       fail($sformatf("%s WEIGHT reads 0x%08h after a write of 0xfffffff0", shaper_name(shaper), data));
   endtask
 
-  // Every subscriber granted once: packets of 64 bytes for all 1,024, then
-  // each must have exactly one more grant, with the mode given
-  task automatic grant_every_subscriber(bit committed);
-    longint grants_before    [SUBSCRIBERS];
-    longint committed_before [SUBSCRIBERS];
-    int     missing;
-    string  mode;
+  // Every subscriber granted once: a packet of 64 bytes for each one that
+  // exists, then each must have exactly one more grant, with the mode given.
+  // With held set, the ports stay closed until every status event has been
+  // applied and every STATE word read: backlog, and both buckets eligible
+  // after the refresh of the event.
+  task automatic grant_every_subscriber(bit committed, bit held);
+    longint      grants_before    [SUBSCRIBERS];
+    longint      committed_before [SUBSCRIBERS];
+    int          missing;
+    int          granted;
+    string       mode;
+    logic [31:0] data;
     mode = committed ? "committed" : "excess";
+    if (held)
+      set_ports(8'h00);
     for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
       grants_before[subscriber]    = loads_sub[subscriber];
       committed_before[subscriber] = committed_sub[subscriber];
-      add_packets(subscriber, 1, 64, 64);
+      if (subscriber_exists(subscriber))
+        add_packets(subscriber, 1, 64, 64);
+    end
+
+    // Backlog of every subscriber
+    if (held) begin
+      while (status_sub.size() > 0 || event_on)
+        @(posedge clk);
+      wait_cycles(100);
+      missing = 0;
+      for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
+        if (!subscriber_exists(subscriber))
+          continue;
+        csr_read_word(shaper_address(subscriber, WORD_STATE), data);
+        if (data[2:0] !== 3'b111 || data[31:4] !== 28'h0) begin
+          missing++;
+          if (missing <= 8)
+            fail($sformatf("subscriber %0d STATE 0x%08h after its status event, expected backlog and eligible",
+                           subscriber, data));
+        end
+      end
+      $display("STATE of every backlogged subscriber: %0d wrong", missing);
+      set_ports(8'hff);
     end
     wait_quiet();
     missing = 0;
+    granted = 0;
     for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
+      if (!subscriber_exists(subscriber))
+        continue;
+      granted++;
       if (loads_sub[subscriber] - grants_before[subscriber] != 1 ||
           committed_sub[subscriber] - committed_before[subscriber] != committed) begin
         missing++;
@@ -2481,7 +2639,7 @@ module hqs_tb;
                          committed_sub[subscriber] - committed_before[subscriber], mode));
       end
     end
-    $display("every subscriber granted once in %s mode: %0d misses", mode, missing);
+    $display("every subscriber granted once in %s mode: %0d subscribers, %0d misses", mode, granted, missing);
   endtask
 
   task automatic run_registers();
@@ -2539,6 +2697,8 @@ module hqs_tb;
     sample[13] = 'h2aa;
     sample[14] = 'h3f0;
     sample[15] = 'h00f;
+    foreach (sample[index])
+      sample[index] = existing(sample[index]);
     for (int shaper = CLASS_SHAPER; shaper < SHAPERS; shaper++)
       for (int word = 0; word < 3; word++)
         csr_write_word(shaper_address(shaper, word), rng.next());
@@ -2557,6 +2717,28 @@ module hqs_tb;
           csr_expect(shaper_address(sample[index], word));
     for (int index = 0; index < 8; index++)
       csr_expect(shaper_address(8 * index + 3, WORD_RATES));
+
+    // Blocks of absent subscribers read 0 and keep no write, in every class,
+    // and the blocks of the same bank that a lost index bit would reach
+    // keep their words
+    for (int number = 0; number < CLASSES; number++) begin
+      int absent;
+      for (int index = subscribers_per_class; index < 16; index++) begin
+        csr_write_word(shaper_address(16 * number + index, WORD_RATES), rng.next() | 1);
+        csr_expect(shaper_address(16 * number + index, WORD_RATES));
+      end
+      if (subscribers_per_class == 16)
+        continue;
+      absent = 16 * number + subscribers_per_class + number % (16 - subscribers_per_class);
+      csr_write_word(shaper_address(absent, WORD_BURSTS), rng.next() | 1);
+      csr_write_word(shaper_address(absent, WORD_WEIGHT), rng.next() | 1);
+      for (int word = 0; word < 8; word++)
+        csr_expect(shaper_address(absent, word));
+      for (int word = 0; word < 3; word++) begin
+        csr_expect(shaper_address(absent & ~4, word));
+        csr_expect(shaper_address(absent & ~8, word));
+      end
+    end
 
     // Read-only words of shapers with nothing configured
     restore_zero(port_shaper(7));
@@ -2636,8 +2818,9 @@ module hqs_tb;
     check_shaper(pair[0]);
     check_shaper(pair[1]);
 
-    // Every subscriber block written, and every subscriber granted, first
-    // in excess mode under classes without committed rate, then committed
+    // Every subscriber block written, those of absent subscribers too, and
+    // every subscriber granted, first in excess mode under classes without
+    // committed rate, then committed
     pulse_rst(RST_MIN_NS);
     wait_live();
     port_target = 8'hff;
@@ -2651,14 +2834,17 @@ module hqs_tb;
     for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber += 37)
       for (int word = 0; word < 3; word++)
         csr_expect(shaper_address(subscriber, word));
-    grant_every_subscriber(1'b0);
+    if (subscribers_per_class < 16)
+      for (int subscriber = subscribers_per_class; subscriber < SUBSCRIBERS; subscriber += 16)
+        csr_expect(shaper_address(subscriber, WORD_RATES));
+    grant_every_subscriber(1'b0, 1'b1);
 
     // The classes regain committed eligibility at their next refresh, which
     // the walk of the 72 shapers brings within 9,216 cycles
     for (int number = 0; number < CLASSES; number++)
       configure_full(class_shaper(number), 0);
     wait_cycles(72 * 128 + 200);
-    grant_every_subscriber(1'b1);
+    grant_every_subscriber(1'b1, 1'b0);
   endtask
 
   // ==========================================================================
@@ -2678,8 +2864,8 @@ module hqs_tb;
     bank_traffic = new[6];
     newcomers    = new[6];
     for (int index = 0; index < 6; index++) begin
-      bank_traffic[index] = subscriber_of(index / 3, index % 3, 4 * ((index * 3) % 4));
-      newcomers[index]    = subscriber_of(2 + index % 2, index / 2, 4 * index % 16);
+      bank_traffic[index] = existing_of(index / 3, index % 3, 4 * ((index * 3) % 4));
+      newcomers[index]    = existing_of(2 + index % 2, index / 2, 4 * index % 16);
     end
     slow = subscriber_of(4, 0, 8);
     configure_set(bank_traffic);
@@ -3082,6 +3268,7 @@ module hqs_tb;
     rng   = new(seed);
     book  = new();
     ticks = new();
+    subscribers_per_class = 16;
     for (int shaper = 0; shaper < SHAPERS; shaper++) begin
       committed_model[shaper] = new();
       peak_model[shaper]      = new();
@@ -3097,7 +3284,7 @@ module hqs_tb;
       "handshake": watchdog_cycles = 100000;
       "ports":     watchdog_cycles = 60000;
       "events":    watchdog_cycles = 100000;
-      "registers": watchdog_cycles = 300000;
+      "registers": watchdog_cycles = 550000;
       "onebank":   watchdog_cycles = 60000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
@@ -3105,6 +3292,7 @@ module hqs_tb;
     endcase
 
     power_on_reset();
+    find_subscribers_per_class();
     started = 1;
     if (test_name != "workload" && test_name != "idle" && test_name != "shaping" && test_name != "weights" &&
         test_name != "classes" && test_name != "handshake" && test_name != "ports" && test_name != "events" &&
