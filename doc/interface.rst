@@ -113,9 +113,9 @@ writes. Writes to read-only fields are ignored.
 While the ``clk`` domain is in reset or walking, accesses are held and not
 acknowledged. An access completes within 200 ``reg_clk`` cycles of
 ``csr_req`` once the walk has ended, also when every grant falls in the
-bank of the addressed subscriber. An access to a subscriber whose grant is
-held by ``gnt_ready`` low waits until that grant has been taken and written
-back.
+bank of the addressed subscriber. An access to a subscriber with a grant in
+flight waits for that grant's write-back, which does not wait for the
+grant's handshake, so the bound also holds while ``gnt_ready`` is low.
 
 5.2 Address map
 ---------------
