@@ -201,7 +201,8 @@ all ports ready, ``gnt_ready`` high and answers accepted within four cycles
 of each grant handshake, the block issues one grant every two cycles (400 M
 grants/s), in any classes and ports. The write-buffer path of section 3.2 is
 the one exception still open: it has been seen to cost one slot in 12,000
-cycles in 3 of 240 stimulus seeds of the sustained run.
+cycles in a few stimulus seeds of the sustained run (one of 60 at 12
+subscribers a class).
 
 4. Grant loop
 =============
