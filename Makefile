@@ -19,7 +19,7 @@ CELLS        := $(BUILD)/cells
 NETLIST      := $(BUILD)/synth/reelfoot_hqs.v
 LOGS         := $(BUILD)/logs
 SDC_FILES    := $(wildcard constraints/*.sdc)
-FLOW_COMMON  := flow/settings.tcl flow/setup.tcl tools/tools.mk $(CELLS)/dont_use.txt $(SDC_FILES)
+FLOW_COMMON  := flow/settings.tcl flow/setup.tcl flow/synchronizer_stage.tcl tools/tools.mk $(CELLS)/dont_use.txt $(SDC_FILES)
 LAYOUT_ENV    = FLOW_BUILD=$(BUILD) FLOW_DONT_USE=$(CELLS)/dont_use.txt
 
 # ----------------------------------------------------------------------------

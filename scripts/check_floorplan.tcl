@@ -505,24 +505,7 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $plain_flops] == 0}] chains \
     "[llength $plain_flops] flip-flops or latches outside the chains besides the reset synchronizers"
 
-# A synchronizer's first stage: its data starts at a register of another
-# clock, with the mode's constants, or at an asynchronous input through at
-# most one gate. Domains go by the clock port that each register's clock pin
-# traces back to.
-proc first_stage {inst} {
-    global domain
-    set data [sta::db_to_sta_pin [$inst findITerm D]]
-    foreach start [get_fanin -to $data -startpoints_only -trace_arcs enabled] {
-        if {[get_property $start is_port]} {
-            continue
-        }
-        set register [sta::sta_to_db_inst [get_cells -of_objects $start]]
-        if {[dict exists $domain $register] && [dict get $domain $register] ne [dict get $domain $inst]} {
-            return 1
-        }
-    }
-    return [near_async_input [$inst findITerm D] 1]
-}
+source flow/synchronizer_stage.tcl
 
 # Whether an input pin reaches an asynchronous input port through buffers,
 # inverters and at most the given number of other gates
