@@ -65,45 +65,6 @@ foreach inst [$block getInsts] {
 
 source flow/synchronizer_stage.tcl
 
-# Whether an input pin reaches an asynchronous input port through buffers,
-# inverters and at most the given number of other gates
-proc near_async_input {iterm gates} {
-    global async_inputs
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
-        foreach bterm [$net getBTerms] {
-            return [expr {[$bterm getName] in $async_inputs}]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return 0
-        }
-        set master [$driver getMaster]
-        if {[regexp {^(BUF|INV)} [$master getName]]} {
-            set iterm [$driver findITerm A]
-            continue
-        }
-        if {$gates == 0 || [$master isSequential]} {
-            return 0
-        }
-        foreach input [$driver getITerms] {
-            if {[$input isInputSignal] && [near_async_input $input [expr {$gates - 1}]]} {
-                return 1
-            }
-        }
-        return 0
-    }
-    return 0
-}
-
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
