@@ -18,9 +18,12 @@ Run    Commit   SPC  Stage         WNS (ps)  TNS  Hold   Overflow  DRC  Area    
 r01    12bf425  16   detail place  +40.8     0    -5.5   0.100     ..   10,146  74,692
 r02    623dc74  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
 r03    dbcdc8e  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
+r04    24477e4  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
 =====  =======  ===  ============  ========  ===  =====  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
 cells the logic cells at the last stage, taps left out. DRC is not counted
-before routing. Run r03 repeated r02 after the scan stitch and the floorplan
-check came to share one procedure, and gave the same placement.
+before routing. Runs r03 and r04 repeated r02 after the scan stitch and the
+floorplan check came to share their synchronizer procedures, and gave the
+same placement. The failed equivalence run of the first clean CI is recorded
+in ``e01_equivalence_no_answer.rst``.
