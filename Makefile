@@ -1,12 +1,10 @@
 # ----------------------------------------------------------------------------
-# Makefile : synthesis, layout through placement and the project checks
+# Makefile : synthesis, layout, sign-off and the project checks
 # ----------------------------------------------------------------------------
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 .DELETE_ON_ERROR:
-
-include tools/tools.mk
 
 DESIGN_JSON  ?= design.json
 BUILD        ?= build/flow
@@ -16,11 +14,22 @@ MACROS       := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 SLVT_MAX_PCT := 28
 
 CELLS        := $(BUILD)/cells
+FINAL        := $(BUILD)/final
+DESIGN_TOP   := reelfoot_hqs
+PYTHON_EXE   ?= python3
 NETLIST      := $(BUILD)/synth/reelfoot_hqs.v
 LOGS         := $(BUILD)/logs
 SDC_FILES    := $(wildcard constraints/*.sdc)
 FLOW_COMMON  := flow/settings.tcl flow/setup.tcl flow/synchronizer_stage.tcl tools/tools.mk $(CELLS)/dont_use.txt $(SDC_FILES)
-LAYOUT_ENV    = FLOW_BUILD=$(BUILD) FLOW_DONT_USE=$(CELLS)/dont_use.txt
+LAYOUT_ENV    = FLOW_BUILD=$(BUILD) FLOW_DONT_USE=$(CELLS)/dont_use.txt FLOW_HOOKS=$(LAYOUT_HOOKS)
+
+# Final netlist, parasitics and constraints for the gate-level checks
+FINAL_NETLIST := $(FINAL)/$(DESIGN_TOP).v
+FINAL_SPEF    := $(FINAL)/$(DESIGN_TOP).spef
+FINAL_SDC     := $(FINAL)/$(DESIGN_TOP).sdc
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -41,7 +50,7 @@ define run
 	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn scan place check check-cells check-design check-floorplan check-cases early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final check check-cells check-design check-floorplan check-cases early clean FORCE
 
 all: place check
 
@@ -93,11 +102,37 @@ $(eval $(call stage,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/2_pdn.odb))
 $(eval $(call stage,4_global_place,flow/place_global.tcl,$(BUILD)/3_scan_swap.odb))
 $(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_place.odb))
 $(eval $(call stage,6_detail_place,flow/place_detail.tcl,$(BUILD)/5_scan_stitch.odb))
+$(eval $(call stage,7_cts,flow/cts.tcl,$(BUILD)/6_detail_place.odb))
+$(eval $(call stage,8_global_route,flow/route_global.tcl,$(BUILD)/7_cts.odb))
+$(eval $(call stage,9_detail_route,flow/route_detail.tcl,$(BUILD)/8_global_route.odb))
+$(eval $(call stage,9_eco,flow/eco.tcl,$(BUILD)/9_detail_route.odb))
+$(eval $(call stage,10_final,flow/final.tcl,$(BUILD)/9_eco.odb))
 
 floorplan: $(BUILD)/1_floorplan.odb
 pdn:       $(BUILD)/2_pdn.odb
 scan:      $(BUILD)/3_scan_swap.odb
 place:     $(BUILD)/6_detail_place.odb
+cts:       $(BUILD)/7_cts.odb
+route:     $(BUILD)/9_detail_route.odb
+final:     $(BUILD)/10_final.odb $(FINAL)/$(DESIGN_TOP).gds
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The routed DEF with the cell layouts merged in. The kit's memories have
+# abstract views only, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,R L SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_*.lef)) \
+                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS    := $(foreach flavour,R L SL,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_*.gds))
+
+$(FINAL)/$(DESIGN_TOP).gds: $(BUILD)/10_final.odb scripts/gds_merge.py
+	$(call run,$(LOGS)/gds.log,$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL)/$(DESIGN_TOP).def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN_TOP) $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake*' --out $@.tmp)
+	@mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
@@ -131,11 +166,17 @@ ci-flow: all equivalence early
 
 check: check-cells check-design check-floorplan check-cases
 
+PLACED_CHECKPOINTS := $(NETLIST) $(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place,$(BUILD)/$(stage).def)
+ROUTED_CHECKPOINTS := $(foreach stage,7_cts 8_global_route 9_detail_route 9_eco,$(BUILD)/$(stage).def) $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
+
 check-cells: $(CELLS)/approved.txt $(NETLIST) $(BUILD)/6_detail_place.odb
-	$(call run,$(LOGS)/check_cells.log,tclsh scripts/check_cells.tcl $(CELLS)/approved.txt "$(MACROS)" $(SLVT_MAX_PCT) \
-	    $(NETLIST) $(BUILD)/1_floorplan.def $(BUILD)/2_pdn.def $(BUILD)/3_scan_swap.def $(BUILD)/4_global_place.def \
-	    $(BUILD)/5_scan_stitch.def $(BUILD)/6_detail_place.def)
+	$(call run,$(LOGS)/check_cells.log,tclsh scripts/check_cells.tcl $(CELLS)/approved.txt "$(MACROS)" $(SLVT_MAX_PCT) $(PLACED_CHECKPOINTS))
 	@tail -q -n 1 $(LOGS)/check_cells.log
+
+# The same on every checkpoint from synthesis to the final layout
+check-cells-routed: $(CELLS)/approved.txt $(NETLIST) $(BUILD)/10_final.odb
+	$(call run,$(LOGS)/check_cells_routed.log,tclsh scripts/check_cells.tcl $(CELLS)/approved.txt "$(MACROS)" $(SLVT_MAX_PCT) $(PLACED_CHECKPOINTS) $(ROUTED_CHECKPOINTS))
+	@tail -q -n 1 $(LOGS)/check_cells_routed.log
 
 check-design: $(BUILD)/5_scan_stitch.odb
 	$(call run,$(LOGS)/check_design_func.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/5_scan_stitch.odb $(LAYOUT_RUN) flow/check_design.tcl)
@@ -145,6 +186,10 @@ check-design: $(BUILD)/5_scan_stitch.odb
 check-floorplan: $(BUILD)/6_detail_place.odb
 	$(call run,$(LOGS)/check_floorplan.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/6_detail_place.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	@tail -q -n 1 $(LOGS)/check_floorplan.log
+
+check-floorplan-routed: $(BUILD)/10_final.odb
+	$(call run,$(LOGS)/check_floorplan_routed.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/10_final.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl)
+	@tail -q -n 1 $(LOGS)/check_floorplan_routed.log
 
 # Each check must fail on its bad input in tests/cases.
 define expect_failure
@@ -169,8 +214,9 @@ early: $(BUILD)/6_detail_place.odb
 # Tests
 # ----------------------------------------------------------------------------
 
-# The bench and its mutants on the RTL, the design description and the locked limits
-TEST_CHECKS ?= lock,design,bench,mutants
+# The bench, its coverage and its mutants on the RTL, the design description
+# and the locked limits
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test
 test:
@@ -183,11 +229,38 @@ clean:
 # Layout picture
 # ----------------------------------------------------------------------------
 
-# The committed picture is generated here from the placed checkpoint.
-PICTURE ?= doc/images/placement.png
+# The committed pictures are generated here from the placed and the final
+# checkpoints.
+PICTURE        ?= doc/images/placement.png
+ROUTED_PICTURE ?= doc/images/routed.png
 
-.PHONY: picture
+.PHONY: picture routed-picture
 picture: $(BUILD)/6_detail_place.odb
 	@mkdir -p $(dir $(PICTURE)) $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_PNG=$(PICTURE) \
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+routed-picture: $(BUILD)/10_final.odb
+	@mkdir -p $(dir $(ROUTED_PICTURE)) $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN_TOP).def PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_WIRES=1 \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run on the final layout, then the project's own checks,
+# each on the same build. Every check runs, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/reelfoot_hqs
+OWN_CHECKS  := check-cells-routed check-floorplan-routed scan-shift xprop power-ratio \
+               check-cases gate-sim-cases power-cases
+
+.PHONY: signoff
+signoff: final
+	@failed=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory BUILD=$(BUILD) $$check; then echo "PASS  $$check"; \
+	    else echo "FAIL  $$check"; failed=1; fi; \
+	done; \
+	exit $$failed

@@ -25,9 +25,10 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$reg_outside -max 4500 $scan_reg_outputs
     set_output_delay {*}$reg_outside -min 0    $scan_reg_outputs
 
-    # scan_en reaches the flip-flops and clock gates of both clocks.
+    # scan_en is launched against clk alone. A second delay against reg_clk
+    # put the early reg_clk tree in front of every clk flip-flop's hold check.
+    # The reg_clk flip-flops still see scan_en, from clk, with ten
+    # nanoseconds of setup and the clk tree's latency of hold margin.
     set_input_delay  {*}$clk_outside -max 4500 [get_ports scan_en]
     set_input_delay  {*}$clk_outside -min 0    [get_ports scan_en]
-    set_input_delay  {*}$reg_outside -max 4500 -add_delay [get_ports scan_en]
-    set_input_delay  {*}$reg_outside -min 0    -add_delay [get_ports scan_en]
 }

@@ -96,3 +96,45 @@ set m9_resistance          8.9e-3
 set place_density          0.62
 set place_seed             1
 set scan_clk_chains        8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set timing_corners         {slow fast}
+set clock_wire_layer       M5
+set macro_clock_pins       {clk rclk wclk}
+set clock_root_buffer      BUFx24_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+set clock_max_skew         40
+
+# ----------------------------------------------------------------------------
+# Timing repair (ps)
+# ----------------------------------------------------------------------------
+
+set setup_margin           10
+set hold_margin            15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment       0.2
+set route_end_iteration    64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set filler_masters         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set eco_setup_margin       5
+set eco_hold_margin        5
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set port_buffer            BUFx2_ASAP7_75t_R
+set clock_ports            {clk reg_clk}

@@ -342,17 +342,31 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Routed signal wires, shape by shape
+set decoder [odb::dbWireDecoder]
+set routed_nets 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWire] eq ""} {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || $wire eq ""} {
         continue
     }
-    foreach layer $target_supply_layers {
-        if {[lsearch [[$net getWire] getLayers] $layer] >= 0} {
+    incr routed_nets
+    set layers {}
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && $layer ne ""} {
+            dict set layers [$layer getName] 1
+        }
+    }
+    foreach layer [dict keys $layers] {
+        if {[lsearch $order $layer] > $top_index} {
             puts "      signal net [$net getName] routed on $layer"
             incr high_signal
         }
     }
 }
+puts "note  layers: $routed_nets routed signal nets read"
 verdict [expr {$high_signal == 0}] layers "$high_signal signal shapes above $target_signal_top or supply pins off $supply_layer_top"
 
 foreach layer $target_supply_layers {

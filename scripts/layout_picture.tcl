@@ -15,11 +15,13 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
 }
 read_def $def_file
 
-# Cells and macros, without the grid and the signal wires
+# Cells and macros without the grid. A routed layout shows its signal and
+# clock wires too.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 save_image -resolution 0.25 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
+    -display_option [list Nets/Signal $wires] \
+    -display_option [list Nets/Clock $wires] \
     -display_option {Misc/Instances/Names false} \
     $png_file
