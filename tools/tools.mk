@@ -7,6 +7,7 @@ SYNTH_RUN     = gatesyn tools/synth.tcl
 
 # Layout stages and layout checks: laypnr on OpenROAD Tcl scripts
 LAYOUT_RUN    = laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOKS  = tools/hooks
 
 # Sign-off
 SIGNOFF_RUN   = signoff run
@@ -15,3 +16,5 @@ SIGNOFF_RUN   = signoff run
 # that gatesyn writes
 include tools/eqcheck.mk
 include tools/sim.mk
+include tools/gate_sim.mk
+include tools/power.mk
