@@ -172,12 +172,16 @@ the class stage in progress may choose. When it starts, the summaries drop
 the subscriber at once if it was its class's only candidate, and the chosen
 class's two-or-more bit is cleared when fewer than two candidates remain.
 
+A background operation restores its subscriber's candidate bits at G6, one
+cycle before its write. When that write loses its edge (section 5.1), the
+bits are masked in that cycle and in every later cycle in which the write
+still waits, except the cycle that ends at the edge where it retires. The
+summaries and the subscriber stage therefore do not count a subscriber whose
+write is still in the buffer.
+
 A pick that finds no candidate in its subscriber stage loads nothing. This
 can happen when a summary's prediction fails (for example when a released
-subscriber's update made it ineligible) and costs one grant slot. A
-background write that waits in its bank's write buffer has already restored
-its bitmap bits at G6, so the summaries count the subscriber before its
-write retires, and a pick can lose its slot that way too. Register
+subscriber's update made it ineligible) and costs one grant slot. Register
 operations and status events are not kept off a class's only candidate.
 
 3.3 Grant register and handshake
@@ -199,10 +203,7 @@ no pick is started that the grant and skid registers could not hold.
 With four or more available and eligible subscribers in at least two banks,
 all ports ready, ``gnt_ready`` high and answers accepted within four cycles
 of each grant handshake, the block issues one grant every two cycles (400 M
-grants/s), in any classes and ports. The write-buffer path of section 3.2 is
-the one exception still open: it has been seen to cost one slot in 12,000
-cycles in a few stimulus seeds of the sustained run (one of 60 at 12
-subscribers a class).
+grants/s), in any classes and ports.
 
 4. Grant loop
 =============
@@ -306,9 +307,9 @@ owns every bank for its 256 cycles (section 8.3).
 ----------------
 
 When every grant falls in one bank that bank has no free edge. A background
-request that has waited 16 edges for its bank therefore masks that bank at
-the subscriber stage for one pick. This costs a grant only when every
-available subscriber is in the masked bank.
+request or buffered write that has waited 16 edges for its bank therefore
+masks that bank at the subscriber stage for one pick. This costs a grant only
+when every available subscriber is in the masked bank.
 
 5.4 Sweeper
 -----------

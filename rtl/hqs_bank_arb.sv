@@ -70,6 +70,8 @@ module hqs_bank_arb
 
   // selection
   output logic [3:0]           bank_mask,
+  output logic [3:0]           held_valid,
+  output logic [3:0][7:0]      held_row,
   output logic [8:0]           block_valid,
   output logic [8:0][9:0]      block_subscriber,
   output logic [7:0]           busy_valid,
@@ -610,6 +612,17 @@ module hqs_bank_arb
     end
   end
 
+  // Mask the candidate bits of a background write that loses its edge or
+  // still waits at this one. Its G6 has already restored them, and the
+  // summaries would offer a subscriber that stays in the list until the
+  // write retires.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      held_valid[b] = (buffer_valid[b] & ~bank_retire[b]) | bank_conflict[b];
+      held_row[b]   = buffer_valid[b] ? buffer_row[b] : g7_subscriber[9:2];
+    end
+  end
+
   // background operations that finish at this edge
   logic       done_g7;
   logic [3:0] done_bank;
@@ -767,8 +780,9 @@ module hqs_bank_arb
   // Bank masking
   // --------------------------------------------------------------------------
 
-  // A request that has waited 16 edges for its bank masks the bank for the
-  // next pick. Waits are counted in the decision cycles, two edges apart.
+  // A request or buffered write that has waited 16 edges for its bank masks
+  // the bank for the next pick. Waits are counted in the decision cycles, two
+  // edges apart.
   logic [3:0]      bank_waiting;
   logic [3:0]      answer_bank_hit;
   logic [3:0][2:0] wait_count;
@@ -780,11 +794,12 @@ module hqs_bank_arb
       if (answer_ready[i]) answer_bank_hit[entry_subscriber[i][1:0]] = 1'b1;
     end
     for (int b = 0; b < 4; b++) begin
-      bank_waiting[b] = ~bank_ok[b]
-                      & (answer_bank_hit[b]
-                        | (reg_ready & (reg_subscriber[1:0] == 2'(b)))
-                        | (head_ready & (head_subscriber[1:0] == 2'(b)))
-                        | (sweep_ready & (sweeper_subscriber[1:0] == 2'(b))));
+      bank_waiting[b] = held_valid[b]
+                      | (~bank_ok[b]
+                        & (answer_bank_hit[b]
+                          | (reg_ready & (reg_subscriber[1:0] == 2'(b)))
+                          | (head_ready & (head_subscriber[1:0] == 2'(b)))
+                          | (sweep_ready & (sweeper_subscriber[1:0] == 2'(b)))));
     end
   end
 

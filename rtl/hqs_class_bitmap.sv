@@ -35,6 +35,9 @@ module hqs_class_bitmap #(
   input  logic        expect_committed,
   input  logic        expect_peak,
 
+  // subscribers whose background write waits for its bank
+  input  logic [15:0] held,
+
   output logic [15:0] backlog,
   output logic [15:0] cand_committed,
   output logic [15:0] cand_peak,
@@ -107,8 +110,8 @@ module hqs_class_bitmap #(
       end
 
       assign backlog[j]        = backlog_q;
-      assign cand_committed[j] = committed_q;
-      assign cand_peak[j]      = peak_q;
+      assign cand_committed[j] = committed_q & ~held[j];
+      assign cand_peak[j]      = peak_q & ~held[j];
       assign credit[j]         = credit_q;
     end else begin : g_unmapped
       assign backlog[j]        = 1'b0;

@@ -48,6 +48,8 @@ module hqs_select
   input  logic                      event_valid,
   input  logic [9:0]                event_subscriber,
   input  logic [3:0]                bank_mask,
+  input  logic [3:0]                held_valid,
+  input  logic [3:0][7:0]           held_row,
 
   input  bitmap_write_t             bitmap_write,
   input  logic                      write_next_valid,
@@ -494,18 +496,33 @@ module hqs_select
 
   logic [15:0] write_onehot;
   logic [15:0] clear_onehot;
+  logic [15:0] held_index;
 
   assign write_onehot = 16'd1 << bitmap_write.subscriber[3:0];
   assign clear_onehot = 16'd1 << clear_subscriber[3:0];
 
+  // subscribers with a background write waiting, one per bank
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      held_index[j] = held_valid[j % 4] & (held_row[j % 4][1:0] == 2'(j / 4));
+    end
+  end
+
   for (genvar c = 0; c < 64; c++) begin : g_class
-    logic enable_next;
-    logic expect4;
-    logic expect6;
+    logic        enable_next;
+    logic        expect4;
+    logic        expect6;
+    logic [15:0] held;
 
     assign enable_next = (!grant_edge & class_choice[c])
                        | (!grant_edge & start_valid & (start_class == 6'(c)))
                        | (write_next_valid & (write_next_class == 6'(c)));
+
+    always_comb begin
+      for (int j = 0; j < 16; j++) begin
+        held[j] = held_index[j] & (held_row[j % 4][7:2] == 6'(c));
+      end
+    end
 
     assign expect4              = expect_g4.valid & (expect_g4.class_id == 6'(c));
     assign expect6              = expect_g6.valid & (expect_g6.class_id == 6'(c));
@@ -538,6 +555,7 @@ module hqs_select
       .write_credit_value   (bitmap_write.credit),
       .expect_committed     (expect_committed4[c] | expect_committed6[c]),
       .expect_peak          (expect_peak4[c] | expect_peak6[c]),
+      .held                 (held),
       .backlog              (backlog_bits[c]),
       .cand_committed       (committed_bits[c]),
       .cand_peak            (peak_bits[c]),

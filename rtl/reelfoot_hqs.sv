@@ -274,6 +274,8 @@ module reelfoot_hqs
   logic [ENTRIES-1:0]       busy_valid;
   logic [ENTRIES-1:0][9:0]  busy_subscriber;
   logic [3:0]               bank_mask;
+  logic [3:0]               held_valid;
+  logic [3:0][7:0]          held_row;
   bitmap_write_t            bitmap_write;
   op_t                      g0_op;
   logic                     state_read;
@@ -341,6 +343,8 @@ module reelfoot_hqs
     .event_valid        (event_valid),
     .event_subscriber   (qm_subscriber_q),
     .bank_mask          (bank_mask),
+    .held_valid         (held_valid),
+    .held_row           (held_row),
     .bitmap_write       (bitmap_write),
     .write_next_valid   (write_next_valid),
     .write_next_class   (write_next_class),
@@ -493,6 +497,8 @@ module reelfoot_hqs
     .reg_done          (reg_done),
     .reg_rdata         (reg_rdata),
     .bank_mask         (bank_mask),
+    .held_valid        (held_valid),
+    .held_row          (held_row),
     .block_valid       (arb_block_valid),
     .block_subscriber  (arb_block_subscriber),
     .busy_valid        (busy_valid),
