@@ -36,10 +36,11 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 
 # $(BUILD)/NAME.hash changes only when the contents of a stage's inputs do,
-# so make reruns a stage for a real change and not for a newer date.
+# so make reruns a stage for a real change and not for a newer date or
+# another build folder.
 define stamp
 	@mkdir -p $(BUILD) $(LOGS)
-	@sha256sum $(2) | sha256sum > $(BUILD)/$(1).hash.new
+	@sha256sum $(2) | cut -d " " -f 1 | sha256sum > $(BUILD)/$(1).hash.new
 	@if cmp -s $(BUILD)/$(1).hash.new $(BUILD)/$(1).hash; then rm $(BUILD)/$(1).hash.new; \
 	 else mv $(BUILD)/$(1).hash.new $(BUILD)/$(1).hash; fi
 endef

@@ -471,6 +471,25 @@ In idle (configured subscribers, no events, no grants) only the tick
 counter, the sweeper's slow walk, the synchronizers and the enable
 flip-flops toggle, and the pipelines run only for the walk's operations.
 
+9.1 Clock trees
+---------------
+
+The ``clk`` tree is built below the root gates from LVT buffers, a BUFx24
+at the root and BUFx4 to BUFx16f below it, with at most 24 sinks within
+40 um per leaf and a 40 ps skew limit. Clock wires are estimated on M5. The
+tree builder puts macros on a branch of their own, which clocked the SRAMs
+about 250 ps after the registers beside them and failed hold into their
+inputs by 131 ps. The macros' clock pins are therefore taken off the clock
+nets before the tree is built. Afterwards each macro gets a copy of the
+register leaf buffer nearest its clock pin, fed from that buffer's input and
+placed beside the pin, so that it is clocked at the latency of its
+neighbours. ``reg_clk`` has a two-level tree of its own.
+
+Once the tree stands, the constraints are read again, so that the port
+budgets count from the registers' mean clock arrival. From then on every
+stage times mode ``func`` and mode ``shift`` at the slow and fast corners
+together, and hold is repaired in both modes with a 15 ps margin.
+
 10. Scan
 ========
 
@@ -495,8 +514,26 @@ utilization. The plan's estimate is 7,300 um2 of standard cells at placement
 (7,500 scan flip-flops at 0.36 um2 and 42,500 other cells at 0.11 um2) and
 7,491 um2 of macros (eight 256x64 macros of 702.2 um2, four 256x32 macros of
 351.1 um2 and two 64x64 register files of 234.1 um2). At 52% the core is
-about 28,500 um2, or 207 x 138 um. The floorplan script recomputes the
-outline from the measured cell area.
+about 28,500 um2, or 207 x 138 um.
+
+The outline was fixed at RTL freeze from the frozen RTL's netlist, measured
+at the start of placement with every flip-flop counted at the scan cell's
+area. The derivation is given in the table below.
+
+==============================  =====================================
+Item                            Value
+==============================  =====================================
+standard cells                  9,067.1 um2 (10,092 flip-flops)
+macros                          7,490.6 um2
+starting utilization            52%
+core                            218.592 x 145.800 um, 31,870.7 um2
+rows and sites                  540 rows of 4,048 sites
+width to height                 1.50
+die (1.08 um margin)            220.752 x 147.960 um
+==============================  =====================================
+
+The floorplan script builds this outline and repeats the derivation in its
+log, so that a later netlist's distance from 52% can be read there.
 
 11.2 Macros
 -----------
@@ -533,6 +570,16 @@ is 2.5% per rail (17.5 mV at 0.7 V), with SRAM power of 1.5 mW per 256x64,
 1.0 mW per 256x32 and 0.9 mW per 64x64 macro. In a chip the drop of the
 levels above adds to this, so the block's share is the whole 2.5% only at
 its own pins.
+
+11.5 Routing
+------------
+
+Signals are routed on M2 to M7, with M1 used only inside the cells' pins.
+Global routing reduces every layer's capacity by 20%. After detailed
+routing, the design is extracted and a scripted repair stage fixes what the
+extracted timing still misses. It routes only the nets that its new or
+moved cells touch, and every other wire stays. Filler cells of each
+threshold flavour then fill the rows.
 
 12. Approved cell list
 ======================
@@ -582,3 +629,48 @@ uncertainty and scan flip-flops. ``gnt_ready`` has about 650 ps after its
 500 ps input budget. The SRAMs' clock-to-output is 218 ps in their typical
 view, derated by 10%, and their read data is registered beside the macros
 at G1.
+
+14. Sign-off
+============
+
+The installed sign-off command judges the routed block in modes ``func`` and
+``shift`` at SS, TT and FF. The project's own scripts cover what it does not
+measure. They are listed below, and each one has been seen to fail on a bad
+input kept in ``tests/cases``.
+
+==========================  ================================================
+Check                       Method
+==========================  ================================================
+approved cells and SLVT     every checkpoint from synthesis to the final
+                            DEF and netlist, tie, clock and hold cells
+                            included, against the derived list, with SLVT
+                            at most 28% of logic instances
+floorplan and scan targets  the final database against the outline, macro,
+                            pin, tap, layer and chain targets
+scan shift                  the final netlist in the four-state simulator,
+                            a random pattern shifted through all nine
+                            chains at once, each chain's length and
+                            inversion traced from the netlist and measured
+reset to known outputs      the final netlist in the four-state simulator
+                            from an unknown start, both resets at their
+                            minimum lengths, ``qm_ready``, ``gnt_valid``
+                            and ``csr_ack`` known from reset onward
+idle power                  standard-cell power of the bench's idle run over
+                            that of its workload run, final netlist, TT
+                            libraries and extracted parasitics, at most 15%
+==========================  ================================================
+
+In the scan shift check, ``test_mode`` and ``scan_en`` are high and both
+clocks run at 100 MHz for twice the longest chain plus 64 cycles. Every
+output bit must equal the input bit from one chain length earlier, with the
+chain's parity, and may not be unknown once the chain is full. The length
+at which the pattern first appears must equal the traced length. Cells have
+no delays in either simulation, so shift timing rests on static timing.
+
+The power check simulates each run once on the final netlist with zero
+delay and records the design's switching in the window that the run's
+``FIGURE`` lines give. The layout tool then reads the TT libraries, the
+extracted parasitics and that activity, and the 14 macros are left out of
+both figures. The check fails if fewer than 95% of the pins have activity.
+Glitch power is not counted.
+

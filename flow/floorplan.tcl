@@ -55,8 +55,13 @@ if {$core_height < $column_height} {
 }
 set core_width   [expr {$core_area / $core_height}]
 
-set rows         [expr {int(ceil($core_height / $row_height))}]
-set sites        [expr {int(ceil($core_width / $site_width))}]
+set derived_rows  [expr {int(ceil($core_height / $row_height))}]
+set derived_sites [expr {int(ceil($core_width / $site_width))}]
+
+# The outline was fixed at RTL freeze from this derivation. It is repeated
+# here so that the log shows how far the netlist has moved since.
+set rows         $core_rows
+set sites        $core_sites
 set core_width   [expr {$sites * $site_width}]
 set core_height  [expr {$rows * $row_height}]
 set die_width    [expr {$core_width + 2 * $core_margin}]
@@ -66,6 +71,9 @@ puts "Outline derivation"
 puts [format "  standard cells     %9.1f um2  (%d flip-flops at %.4f um2 as scan cells)" $cell_area $flop_count $scan_area]
 puts [format "  macros             %9.1f um2" $macro_area]
 puts [format "  utilization        %9.2f" $utilization]
+puts [format "  derived core       %9d rows of %d sites" $derived_rows $derived_sites]
+puts [format "  fixed core         %9d rows of %d sites, utilization %.3f" $rows $sites \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "  core area          %9.1f um2" [expr {$core_width * $core_height}]]
 puts [format "  core               %9.3f x %.3f um (%d rows of %d sites), ratio %.2f" \
     $core_width $core_height $rows $sites [expr {$core_width / $core_height}]]

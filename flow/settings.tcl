@@ -21,6 +21,9 @@ set scan_master        SDFHx1_ASAP7_75t_R
 
 set utilization        0.52
 set aspect_ratio       1.5
+# Outline fixed at RTL freeze: 218.592 x 145.800 um of core
+set core_rows          540
+set core_sites         4048
 set core_margin        1.08
 set pin_channel        8.0
 set macro_gap          2.0
