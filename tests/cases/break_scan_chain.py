@@ -23,10 +23,24 @@ with open(input_path) as source:
     text = source.read()
 
 
+# Port, repair and hold buffers may stand between a net and the next scan
+# input, so the search goes on through buffers.
 def scan_loads(net):
-    loads = [instance for instance, pin in netlist.loads.get(net, []) if pin == "SI"]
+    loads = []
+    queue = [net]
+    seen = set(queue)
+    while queue:
+        current = queue.pop()
+        for instance, pin in netlist.loads.get(current, []):
+            if pin == "SI":
+                loads.append(instance)
+            elif netlist.instances[instance][0].startswith("BUF"):
+                output = netlist.pin_net(instance, "Y")
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    queue.append(output)
     if len(loads) != 1:
-        sys.exit(f"{len(loads)} scan inputs on net {net}, one expected")
+        sys.exit(f"{len(loads)} scan inputs behind net {net}, one expected")
     return loads[0]
 
 
