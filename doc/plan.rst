@@ -516,7 +516,8 @@ utilization. The plan's estimate is 7,300 um2 of standard cells at placement
 351.1 um2 and two 64x64 register files of 234.1 um2). At 52% the core is
 about 28,500 um2, or 207 x 138 um.
 
-The outline was fixed at RTL freeze from the frozen RTL's netlist, measured
+The RTL was frozen at commit 33aa503, and the outline was fixed then from
+the frozen RTL's netlist, measured
 at the start of placement with every flip-flop counted at the scan cell's
 area. The derivation is given in the table below.
 

@@ -6,10 +6,12 @@
 Runs
 ====
 
-Each row is one run of the flow at four threads,
-by commit. Setup and hold are the worst slacks in mode ``func`` at SS, by
-ideal clocks at placement, with 5% derates, 30 ps setup and 8 ps hold
-uncertainty. Overflow is the global placer's final overflow. Runs that
+Each row is one run of the flow at four threads, by commit. Up to r04,
+setup and hold are the worst slacks in mode ``func`` at SS by ideal clocks
+at placement. From r05 on they are the sign-off command's worst slacks over
+modes ``func`` and ``shift`` and corners SS, TT and FF, on the routed layout
+with extracted parasitics. All runs have 5% derates, 30 ps setup and 8 ps
+hold uncertainty. Overflow is the global placer's final overflow. Runs that
 decided something have a record of their own.
 
 =====  =======  ===  ============  ========  ===  =====  ========  ===  ======  ======
@@ -19,6 +21,9 @@ r01    12bf425  16   detail place  +40.8     0    -5.5   0.100     ..   10,146  
 r02    623dc74  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
 r03    dbcdc8e  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
 r04    24477e4  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
+r05    24477e4  12   final, GDS    +50.1     0    -184.6 0.099     0    9,482   69,266
+r06    51ab7e0  12   final, GDS    +48.4     0    +11.8  0.099     0    9,570   70,122
+r07    9c161d9  12   final, GDS    +33.7     0    +9.9   0.099     0    9,738   72,864
 =====  =======  ===  ============  ========  ===  =====  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -27,3 +32,11 @@ before routing. Runs r03 and r04 repeated r02 after the scan stitch and the
 floorplan check came to share their synchronizer procedures, and gave the
 same placement. The failed equivalence run of the first clean CI is recorded
 in ``e01_equivalence_no_answer.rst``.
+
+Run r05 used the netlist and placement of 24477e4 with the first versions of
+the clock tree, routing and final stages, before they were committed. Runs
+r06 and r07 are the committed flow, r07 on the frozen RTL and its fixed
+outline. From r05 on, area and cells are the sign-off command's figures for
+placed standard cells without fill, decap and taps, and DRC is the deck's
+count beyond the markers that stock blocks also have. The first full passes
+are recorded in ``r05_first_full_pass.rst``.
