@@ -202,6 +202,8 @@ endef
 
 check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb $(EQUIV)/inputs/reference.v $(BUILD)/6_detail_place.v
 	$(call expect_failure,$(LOGS)/case_cells.log,tclsh scripts/check_cells.tcl $(CELLS)/approved.txt "$(MACROS)" $(SLVT_MAX_PCT) tests/cases/barred_cell.v)
+	$(call expect_failure,$(LOGS)/case_slvt.log,tclsh scripts/check_cells.tcl $(CELLS)/approved.txt "$(MACROS)" $(SLVT_MAX_PCT) tests/cases/slvt_heavy.v)
+	@grep -q 'SLVT, above' $(LOGS)/case_slvt.log || { echo "$(LOGS)/case_slvt.log: failed for another reason"; exit 1; }
 	$(call expect_failure,$(LOGS)/case_design.log,$(LAYOUT_ENV) FLOW_SDC=tests/cases/bad_constraints.sdc FLOW_INPUT=$(BUILD)/5_scan_stitch.odb $(LAYOUT_RUN) flow/check_design.tcl)
 	$(call expect_failure,$(LOGS)/case_floorplan.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_floorplan.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	@tclsh tests/cases/inverted_gate.tcl gnt_valid $(BUILD)/6_detail_place.v $(EQUIV)/inputs/inverted_gate.v
