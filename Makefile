@@ -51,7 +51,7 @@ define run
 	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn scan place cts route final check check-cells check-design check-floorplan check-cases early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final handoff check check-cells check-design check-floorplan check-cases early clean FORCE
 
 all: place check
 
@@ -134,6 +134,26 @@ $(FINAL)/$(DESIGN_TOP).gds: $(BUILD)/10_final.odb scripts/gds_merge.py
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN_TOP) $(addprefix --lef ,$(GDS_LEFS)) \
 	    $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake*' --out $@.tmp)
 	@mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# A timing view for each corner, each in a session of its own, and the
+# abstract with the slow one. With the final DEF, netlist, parasitics,
+# constraints and GDS they make the hand-off set.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/10_final.odb flow/views.tcl $(FLOW_COMMON)
+	$(call run,$(LOGS)/views_$*.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/10_final.odb FLOW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_slow.lib
+
+.PHONY: handoff
+handoff: final $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).lef
+	@ls -l $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).spef $(FINAL)/$(DESIGN_TOP).sdc \
+	    $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_*.lib
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL

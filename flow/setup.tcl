@@ -15,7 +15,7 @@ proc open_stage {checkpoint {constraints 1} {corners {}}} {
     global platform_dir flavours macro_masters design_top sdc_file dont_use_list corner_liberty
 
     set vt_names {R RVT L LVT SL SLVT}
-    set corner_libs {slow SS fast FF}
+    set corner_libs {slow SS typical TT fast FF}
     if {[llength $corners]} {
         define_corners {*}$corners
     }
