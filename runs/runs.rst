@@ -24,6 +24,7 @@ r04    24477e4  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   
 r05    24477e4  12   final, GDS    +50.1     0    -184.6 0.099     0    9,482   69,266
 r06    51ab7e0  12   final, GDS    +48.4     0    +11.8  0.099     0    9,570   70,122
 r07    9c161d9  12   final, GDS    +33.7     0    +9.9   0.099     0    9,738   72,864
+r08    7e7576c  12   final, GDS    +33.7     0    +9.9   0.099     0    9,738   72,864
 =====  =======  ===  ============  ========  ===  =====  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -39,4 +40,7 @@ r06 and r07 are the committed flow, r07 on the frozen RTL and its fixed
 outline. From r05 on, area and cells are the sign-off command's figures for
 placed standard cells without fill, decap and taps, and DRC is the deck's
 count beyond the markers that stock blocks also have. The first full passes
-are recorded in ``r05_first_full_pass.rst``.
+are recorded in ``r05_first_full_pass.rst``. Run r08 was ``make signoff
+THREADS=8`` on a clean clone. It rebuilt the block from synthesis to GDS,
+ran the whole sign-off and every project check in 29 min 53 s, and gave
+r07's figures exactly, so the record check passed on all 22 items.
