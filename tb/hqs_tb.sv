@@ -1568,12 +1568,22 @@ module hqs_tb;
   task automatic run_idle();
     logic [31:0] data;
     longint      idle_start_cycle;
+    int          walked [];
+
+    // Four subscribers of every port, and index 0 of every class, which
+    // follows the slots of the absent indexes
+    walked = new[PORTS * 4 + CLASSES];
     for (int port = 0; port < PORTS; port++) begin
       configure_full(port_shaper(port), 0);
       for (int group = 0; group < 4; group++) begin
+        walked[port * 4 + group] = existing_of(port, 2 * group, 4 * group + ((port + group) & 3));
         configure_full(class_shaper(port * 8 + 2 * group), 0);
-        configure_full(existing_of(port, 2 * group, 4 * group + ((port + group) & 3)), 0);
+        configure_full(walked[port * 4 + group], 0);
       end
+    end
+    for (int number = 0; number < CLASSES; number++) begin
+      walked[PORTS * 4 + number] = number * 16;
+      configure_full(number * 16, 0);
     end
     port_target = 8'hff;
     ready_mode  = READY_HIGH;
@@ -1599,7 +1609,7 @@ module hqs_tb;
         fail($sformatf("%s last refreshed at tick %0d, the walk of 72 shapers takes %0d ticks", shaper_name(shaper),
                        tick, PARENT_WALK_TICKS));
     end
-    check_walk_order(idle_start_cycle);
+    check_walk_order(walked, idle_start_cycle);
     check_tick();
     expect_no_grant = 0;
   endtask
@@ -1608,39 +1618,63 @@ module hqs_tb;
   // every 128 cycles (16 ticks) in index order. Only shapers with a rate
   // write back on a refresh, so only they show the walk. Absent indexes keep
   // their slots, as the bound of 131,072 cycles for every subscriber implies.
-  task automatic check_walk_order(longint since);
+  // A subscriber whose slot fell between the cycle and its read, with a
+  // margin, must have been refreshed.
+  task automatic check_walk_order(int subscribers [], longint since);
     logic [31:0] data;
+    longint      stamp      [];
+    longint      read_cycle [];
     longint      reference;
     int          visited;
     int          reference_index;
-    visited = 0;
-    for (int index = 0; index < 32; index++) begin
-      longint tick;
-      int     subscriber;
-      subscriber = existing_of(index / 4, 2 * (index % 4), 4 * (index % 4) + ((index / 4 + index % 4) & 3));
-      csr_read_word(shaper_address(subscriber, WORD_STAMP), data);
-      tick = ticks.unwrap(int'(data[15:0]), cycle);
-      if (tick < ticks.high(since))
+    stamp      = new[subscribers.size()];
+    read_cycle = new[subscribers.size()];
+    visited    = 0;
+    foreach (subscribers[index]) begin
+      csr_read_word(shaper_address(subscribers[index], WORD_STAMP), data);
+      stamp[index]      = ticks.unwrap(int'(data[15:0]), cycle);
+      read_cycle[index] = cycle;
+    end
+    foreach (subscribers[index]) begin
+      longint offset;
+      if (stamp[index] < ticks.high(since))
         continue;
       visited++;
       if (visited == 1) begin
-        reference       = tick;
-        reference_index = subscriber;
-      end else begin
-        longint offset;
-        offset = (tick - reference - 16 * (subscriber - reference_index)) % 16384;
-        if (offset > 8192)
-          offset -= 16384;
-        if (offset < -8192)
-          offset += 16384;
-        if (offset > 4 || offset < -4)
-          fail($sformatf("walk refreshed subscriber %0d at tick %0d, %0d ticks off one every 128 cycles",
-                         subscriber, tick, offset));
+        reference       = stamp[index];
+        reference_index = subscribers[index];
+        continue;
       end
+      offset = (stamp[index] - reference - 16 * (subscribers[index] - reference_index)) % 16384;
+      if (offset > 8192)
+        offset -= 16384;
+      if (offset < -8192)
+        offset += 16384;
+      if (offset > 4 || offset < -4)
+        fail($sformatf("walk refreshed subscriber %0d at tick %0d, %0d ticks off one every 128 cycles",
+                       subscribers[index], stamp[index], offset));
     end
-    $display("walk: %0d of 32 configured subscribers refreshed since the window opened", visited);
-    if (visited < 2)
+    $display("walk: %0d of %0d configured subscribers refreshed since the window opened", visited,
+             subscribers.size());
+    if (visited < 2) begin
       fail($sformatf("walk refreshed %0d configured subscribers in the window, at least 2 lie in its path", visited));
+      return;
+    end
+
+    // Slots in the window that the walk passed over
+    foreach (subscribers[index]) begin
+      longint slot;
+      if (stamp[index] >= ticks.high(since))
+        continue;
+      slot = reference + 16 * (subscribers[index] - reference_index);
+      while (slot > ticks.low(read_cycle[index]))
+        slot -= 16384;
+      while (slot + 16384 <= ticks.low(read_cycle[index]))
+        slot += 16384;
+      if (slot >= ticks.high(since) + 8 && slot <= ticks.low(read_cycle[index]) - 8)
+        fail($sformatf("walk did not refresh subscriber %0d, whose slot at tick %0d lies in the window",
+                       subscribers[index], slot));
+    end
   endtask
 
   // ==========================================================================
@@ -1662,6 +1696,7 @@ module hqs_tb;
     longint start_tick;
     longint end_tick;
     int     slow_level [3];
+    int     slow_peak  [3];
     longint slow_tick  [3];
 
     flow_a1 = subscriber_of(0, 0, 0);
@@ -1710,17 +1745,15 @@ module hqs_tb;
     configure_full(port_shaper(4), 0);
     configure_full(class_shaper(32), 0);
     configure(slow[0], 3 * 256, 3 * 256, 1000, 1000, 0);
-    configure(slow[1], 3 * 256, 3 * 256, 40, 40, 0);
+    configure(slow[1], 3 * 256, 3 * 256, 44, 44, 0);
     configure(slow[2], 500, 500, 1000, 1000, 0);
 
     // Slow subscribers: refreshed by a status event, then read back
     foreach (slow[index])
       push_status(slow[index], 1'b0, 0);
     wait_cycles(100);
-    for (int index = 0; index < 3; index++) begin
-      int peak_level;
-      check_shaper_values(slow[index], slow_tick[index], slow_level[index], peak_level);
-    end
+    for (int index = 0; index < 3; index++)
+      check_shaper_values(slow[index], slow_tick[index], slow_level[index], slow_peak[index]);
 
     // Windows on every shaper that carries the flows
     attach_windows(class_shaper(0), 1024, 2);
@@ -1768,7 +1801,8 @@ module hqs_tb;
       stop_lower(saturated[index], end_tick);
     end
 
-    // Slow subscribers after more than 4,096 idle ticks
+    // Slow subscribers after more than 4,096 idle ticks. The burst of 44
+    // (2,816 bytes) caps the second one with bit 8 of its level set.
     foreach (slow[index])
       push_status(slow[index], 1'b0, 0);
     wait_cycles(100);
@@ -1777,6 +1811,7 @@ module hqs_tb;
       int     level;
       int     peak_level;
       int     expected;
+      int     expected_peak;
       bit     conform;
       check_shaper_values(slow[index], tick, level, peak_level);
       if (tick - slow_tick[index] <= 4096)
@@ -1784,11 +1819,17 @@ module hqs_tb;
       expected = bucket_operation(slow_level[index], int'(slow_tick[index]), int'(tick),
                                   int'(shadow_rates[slow[index]][15:0]), int'(shadow_bursts[slow[index]][15:0]), 0,
                                   conform);
-      $display("slow subscriber %0d: level %0d after %0d idle ticks, expected %0d", slow[index], level,
-               tick - slow_tick[index], expected);
+      expected_peak = bucket_operation(slow_peak[index], int'(slow_tick[index]), int'(tick),
+                                       int'(shadow_rates[slow[index]][31:16]), int'(shadow_bursts[slow[index]][31:16]),
+                                       0, conform);
+      $display("slow subscriber %0d: levels %0d and %0d after %0d idle ticks, expected %0d and %0d", slow[index],
+               level, peak_level, tick - slow_tick[index], expected, expected_peak);
       if (level > expected || level < expected - 3)
         fail($sformatf("slow subscriber %0d level %0d after %0d idle ticks, expected %0d", slow[index], level,
                        tick - slow_tick[index], expected));
+      if (peak_level > expected_peak || peak_level < expected_peak - 3)
+        fail($sformatf("slow subscriber %0d peak level %0d after %0d idle ticks, expected %0d", slow[index],
+                       peak_level, tick - slow_tick[index], expected_peak));
     end
 
     set_ports(8'h00);
@@ -1888,6 +1929,7 @@ module hqs_tb;
     int     share_set [];
     int     class_set [];
     int     port_set [];
+    int     all_classes [];
     longint earlier [];
     longint later [];
     longint served [];
@@ -2064,6 +2106,42 @@ module hqs_tb;
     wait_quiet();
     check_path(share_set[3]);
     check_shaper(class_shaper(22));
+
+    // Class weights 0 to 7 in every port, rotated by one class from port to
+    // port, one subscriber a class. Ports of equal weight pick each port once
+    // in eight, so a subscriber is back before its class is chosen again.
+    all_classes = new[CLASSES];
+    for (int port = 0; port < PORTS; port++)
+      configure_full(port_shaper(port), 0);
+    for (int number = 0; number < CLASSES; number++) begin
+      all_classes[number] = subscriber_of(number / 8, number % 8, 8 + number % 4);
+      configure_full(class_shaper(number), (number + number / 8) % 8);
+      configure_full(all_classes[number], 0);
+    end
+    start_all(all_classes, 64, 64);
+    wait_cycles(1000);
+    begin
+      longint class_before [];
+      longint class_after [];
+      int     weights [];
+      snapshot_classes(0, CLASSES, class_before);
+      measure(8000, count, rate);
+      snapshot_classes(0, CLASSES, class_after);
+      $display("class weights in every port: %0.1f M grants/s", rate);
+      if (rate < 400.0)
+        fail($sformatf("class weights in every port: %0.1f M grants/s", rate));
+      weights = new[8];
+      for (int port = 0; port < PORTS; port++) begin
+        served = new[8];
+        for (int index = 0; index < 8; index++) begin
+          served[index]  = class_after[port * 8 + index] - class_before[port * 8 + index];
+          weights[index] = (port * 8 + index + port) % 8;
+        end
+        compare_picks($sformatf("classes of port %0d", port), served, weights);
+      end
+    end
+    stop_all(all_classes);
+    wait_quiet();
   endtask
 
   // ==========================================================================
