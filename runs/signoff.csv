@@ -1,8 +1,8 @@
 name,figure,value
 reelfoot_hqs,bench_cycles,53381
 reelfoot_hqs,bench_grant_rate_mps,400
-reelfoot_hqs,bench_idle_end_ns,34620.6
-reelfoot_hqs,bench_idle_start_ns,14620.6
+reelfoot_hqs,bench_idle_end_ns,46418.1
+reelfoot_hqs,bench_idle_start_ns,26418.1
 reelfoot_hqs,bench_onebank_grant_rate_mps,388.8
 reelfoot_hqs,bench_workload_end_ns,51989.4
 reelfoot_hqs,bench_workload_start_ns,21988.1
