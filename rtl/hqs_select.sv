@@ -685,7 +685,7 @@ module hqs_select
 
   // class stage conflict
   assign sweeper_class_open = ps_valid & ps_port[sweeper_subscriber[9:7]] & ps_avail[sweeper_subscriber[6:4]];
-  assign sweeper_conflict   = sweeper_class_open & (ps_mode ? sole_peak : sole_committed);
+  assign sweeper_conflict   = sweeper_class_open & (ps_mode ? sole_committed : sole_peak);
 
   // two-or-more bit of the chosen class
   assign sweeper_chosen            = ps_valid & ps_port[sweeper_subscriber[9:7]]
