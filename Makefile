@@ -274,14 +274,16 @@ routed-picture: $(BUILD)/10_final.odb
 
 # The whole sign-off run on the final layout, then the project's own checks,
 # each on the same build. Every check runs, and the target fails if any did.
-SIGNOFF_OUT ?= build/signoff/reelfoot_hqs
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs
+SIGNOFF_FLAGS ?=
 OWN_CHECKS  := check-cells-routed check-floorplan-routed scan-shift xprop power-ratio \
                check-cases gate-sim-cases power-cases
 
 .PHONY: signoff
 signoff: final
 	@failed=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory BUILD=$(BUILD) $$check; then echo "PASS  $$check"; \
 	    else echo "FAIL  $$check"; failed=1; fi; \
