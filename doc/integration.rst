@@ -8,7 +8,7 @@ Reelfoot-HQS integration notes
 
 ``reelfoot_hqs`` is delivered as one hardened block on ASAP7. These notes
 give what a chip needs to place, supply, clock and time it. The figures are
-from run r07, whose sign-off summary is in the runs folder.
+from run r09, the last full sign-off run.
 
 1. Hand-off set
 ===============
@@ -46,7 +46,7 @@ edge, and the register port, scan, ``test_mode``, ``reg_clk`` and
 ``VSS`` are pins on the block's M9 straps, and the chip grid should join
 them from above along their whole length.
 
-The static drop inside the block was 1.68% (11.8 mV) with each supply fed
+The static drop inside the block was 1.69% (11.8 mV) with each supply fed
 over all its M9 pins, so the chip's grid down to those pins may add at most
 0.8% for the total to stay within the 2.5% limit.
 
@@ -55,17 +55,17 @@ over all its M9 pins, so the chip's grid down to those pins may add at most
 
 The table gives the mean clock arrival at the block's registers.
 
-=========  ========  ========  ========
-Clock      SS        TT        FF
-=========  ========  ========  ========
-``clk``    233 ps    175 ps    143 ps
-``reg_clk`` 99 ps    75 ps     61 ps
-=========  ========  ========  ========
+===========  ========  ========  ========
+Clock        SS        TT        FF
+===========  ========  ========  ========
+``clk``      221 ps    166 ps    135 ps
+``reg_clk``  86 ps     63 ps     50 ps
+===========  ========  ========  ========
 
 Every port has a buffer of its own beside its pin, and the port budgets are
 met against the mean arrival above (500 ps for the north inputs, 560 ps for
 the grant outputs, 680 ps for ``port_ready`` and 4.5 ns for the south
-ports). Hold inside the block has at least 9.9 ps of slack at FF. A flat
+ports). Hold inside the block has at least 13.8 ps of slack at FF. A flat
 chip analysis can read a few picoseconds less, so the chip's clock at the
 block's pins should not arrive later than the block's own views assume.
 

@@ -25,6 +25,7 @@ r05    24477e4  12   final, GDS    +50.1     0    -184.6 0.099     0    9,482   
 r06    51ab7e0  12   final, GDS    +48.4     0    +11.8  0.099     0    9,570   70,122
 r07    9c161d9  12   final, GDS    +33.7     0    +9.9   0.099     0    9,738   72,864
 r08    7e7576c  12   final, GDS    +33.7     0    +9.9   0.099     0    9,738   72,864
+r09    c2b1621  12   final, GDS    +28.2     0    +13.8  0.099     0    9,696   71,687
 =====  =======  ===  ============  ========  ===  =====  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -43,4 +44,7 @@ count beyond the markers that stock blocks also have. The first full passes
 are recorded in ``r05_first_full_pass.rst``. Run r08 was ``make signoff
 THREADS=8`` on a clean clone. It rebuilt the block from synthesis to GDS,
 ran the whole sign-off and every project check in 29 min 53 s, and gave
-r07's figures exactly, so the record check passed on all 22 items.
+r07's figures exactly, so the record check passed on all 22 items. Run r09 was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` after the post-freeze fix 45cd856, which renewed
+``signoff.csv``. It ended ``SIGNOFF OPEN`` with the shift-mode output
+budgets as the one open item, and every project check passed.
