@@ -2933,6 +2933,8 @@ module hqs_tb;
     int          bank_traffic [];
     int          newcomers [];
     int          slow;
+    int          paired [4];
+    int          singles [4];
     longint      count;
     real         rate;
     longint      latest;
@@ -3000,6 +3002,46 @@ module hqs_tb;
     wait_quiet();
     check_set(bank_traffic);
     check_shaper(slow);
+
+    // Excess-only single candidates under sweeper refresh
+    for (int port = 5; port < 8; port++)
+      configure(port_shaper(port), 0, RATE_FULL, 0, BURST_FULL, 0);
+    foreach (paired[index]) begin
+      paired[index] = existing_of(5 + index % 3, index / 3, 4 * (index / 3) + index % 2);
+      configure_full(class_shaper(class_of(paired[index])), 0);
+      configure_full(paired[index], 0);
+    end
+    foreach (singles[index]) begin
+      singles[index] = existing_of(5 + index % 3, 4 + index / 3, 4 * (index % 3));
+      configure_full(class_shaper(class_of(singles[index])), 0);
+      configure(singles[index], 0, RATE_FULL, 0, BURST_FULL, 0);
+    end
+
+    // The passes wait 0 to 3 extra cycles before starting the traffic,
+    // because a lost slot shows only at some alignments with the sweeper
+    for (int shift = 0; shift < 4; shift++) begin
+      wait_cycles(shift);
+      start_all(paired, 64, 64);
+      start_all(singles, 64, 64);
+      wait_cycles(1000);
+
+      // Every slot must load while the two banks hold four candidates. The
+      // gap limit fails any cycle that passes two cycles without a load.
+      flow_gap_limit = 2;
+      measure(5000, count, rate);
+      flow_gap_limit = 0;
+      $display("excess-only singles under refresh, shift %0d: %0d grants in 5000 cycles, %0.3f M grants/s", shift,
+               count, rate);
+      if (count < 2500)
+        fail($sformatf("excess-only singles under refresh, shift %0d: %0d grants in 5000 cycles, below 2500", shift,
+                       count));
+      stop_all(paired);
+      stop_all(singles);
+      wait_quiet();
+    end
+    foreach (singles[index])
+      if (loads_sub[singles[index]] == 0)
+        fail($sformatf("excess-only subscriber %0d never granted", singles[index]));
   endtask
 
   // ==========================================================================
@@ -3363,7 +3405,7 @@ module hqs_tb;
       "ports":     watchdog_cycles = 60000;
       "events":    watchdog_cycles = 100000;
       "registers": watchdog_cycles = 550000;
-      "onebank":   watchdog_cycles = 60000;
+      "onebank":   watchdog_cycles = 90000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
       default:     watchdog_cycles = 1000;
