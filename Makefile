@@ -150,7 +150,6 @@ $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/10_final.odb flow/views.tcl $(FLOW_COMMON
 
 $(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_slow.lib
 
-.PHONY: handoff
 handoff: final $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).lef
 	@ls -l $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).spef $(FINAL)/$(DESIGN_TOP).sdc \
 	    $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_*.lib
