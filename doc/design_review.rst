@@ -68,7 +68,8 @@ assertion or flow run that covers it. Bench runs are named by their
      - A request that has waited 16 edges masks its bank for one pick
        (specification 5.3).
      - ``onebank``: a register access and a new-backlog subscriber served
-       within the stated bounds.
+       within the stated bounds, and every grant slot taken while
+       sweeper-refreshed excess subscribers share the bank.
    * - R6
      - A registered ``gnt_ready`` shows a taken grant for one more cycle,
        which is taken twice.
@@ -84,7 +85,8 @@ assertion or flow run that covers it. Bench runs are named by their
      - Every gate of a domain is open while its synchronized reset is
        asserted (specification 8.1).
      - Bench assertion of no unknown output after reset; gate-level runs
-       from random and all-ones starts; four-state simulation.
+       from random and all-ones starts; four-state reset run of the final
+       netlist (``make xprop``).
    * - R8
      - ``rst_n`` during a read completes it with read data of zero.
      - high

@@ -15,19 +15,19 @@ from run r09, the last full sign-off run.
 
 ``make handoff`` builds the set listed below from a clean checkout.
 
-=================================  ==========================================
-File                               Contents
-=================================  ==========================================
-``final/reelfoot_hqs.gds``         layout with fill; the macros are abstract
-``final/reelfoot_hqs.def``         routed layout
-``final/reelfoot_hqs.v``           final netlist without fill cells
-``final/reelfoot_hqs.spef``        parasitics, one set of RC rules
-``final/reelfoot_hqs.sdc``         constraints of mode ``func`` as timed
-``views/reelfoot_hqs.lef``         abstract, every used layer blocked
-``views/reelfoot_hqs_slow.lib``    timing view at SS
-``views/reelfoot_hqs_typical.lib`` timing view at TT
-``views/reelfoot_hqs_fast.lib``    timing view at FF
-=================================  ==========================================
+==================================  ==========================================
+File                                Contents
+==================================  ==========================================
+``final/reelfoot_hqs.gds``          layout with fill; the macros are abstract
+``final/reelfoot_hqs.def``          routed layout
+``final/reelfoot_hqs.v``            final netlist without fill cells
+``final/reelfoot_hqs.spef``         parasitics, one set of RC rules
+``final/reelfoot_hqs.sdc``          constraints of mode ``func`` as timed
+``views/reelfoot_hqs.lef``          abstract, every used layer blocked
+``views/reelfoot_hqs_slow.lib``     timing view at SS
+``views/reelfoot_hqs_typical.lib``  timing view at TT
+``views/reelfoot_hqs_fast.lib``     timing view at FF
+==================================  ==========================================
 
 The paths are under ``build/flow``. Each timing view is written in a session
 of its own with only its corner loaded, and without the port drivers of the

@@ -14,19 +14,19 @@ with extracted parasitics. All runs have 5% derates, 30 ps setup and 8 ps
 hold uncertainty. Overflow is the global placer's final overflow. Runs that
 decided something have a record of their own.
 
-=====  =======  ===  ============  ========  ===  =====  ========  ===  ======  ======
-Run    Commit   SPC  Stage         WNS (ps)  TNS  Hold   Overflow  DRC  Area    Cells
-=====  =======  ===  ============  ========  ===  =====  ========  ===  ======  ======
-r01    12bf425  16   detail place  +40.8     0    -5.5   0.100     ..   10,146  74,692
-r02    623dc74  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
-r03    dbcdc8e  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
-r04    24477e4  12   detail place  +46.8     0    -5.4   0.099     ..   9,169   66,432
-r05    24477e4  12   final, GDS    +50.1     0    -184.6 0.099     0    9,482   69,266
-r06    51ab7e0  12   final, GDS    +48.4     0    +11.8  0.099     0    9,570   70,122
-r07    9c161d9  12   final, GDS    +33.7     0    +9.9   0.099     0    9,738   72,864
-r08    7e7576c  12   final, GDS    +33.7     0    +9.9   0.099     0    9,738   72,864
-r09    c2b1621  12   final, GDS    +28.2     0    +13.8  0.099     0    9,696   71,687
-=====  =======  ===  ============  ========  ===  =====  ========  ===  ======  ======
+===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
+Run  Commit   SPC  Stage         WNS (ps)  TNS  Hold    Overflow  DRC  Area    Cells
+===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
+r01  12bf425  16   detail place  +40.8     0    -5.5    0.100     ..   10,146  74,692
+r02  623dc74  12   detail place  +46.8     0    -5.4    0.099     ..   9,169   66,432
+r03  dbcdc8e  12   detail place  +46.8     0    -5.4    0.099     ..   9,169   66,432
+r04  24477e4  12   detail place  +46.8     0    -5.4    0.099     ..   9,169   66,432
+r05  24477e4  12   final, GDS    +50.1     0    -184.6  0.099     0    9,482   69,266
+r06  51ab7e0  12   final, GDS    +48.4     0    +11.8   0.099     0    9,570   70,122
+r07  9c161d9  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   72,864
+r08  7e7576c  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   72,864
+r09  c2b1621  12   final, GDS    +28.2     0    +13.8   0.099     0    9,696   71,687
+===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
 cells the logic cells at the last stage, taps left out. DRC is not counted
@@ -47,4 +47,6 @@ ran the whole sign-off and every project check in 29 min 53 s, and gave
 r07's figures exactly, so the record check passed on all 22 items. Run r09 was ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` after the post-freeze fix 45cd856, which renewed
 ``signoff.csv``. It ended ``SIGNOFF OPEN`` with the shift-mode output
-budgets as the one open item, and every project check passed.
+budgets as the one open item, and every project check passed. It is
+recorded in ``r09_excess_refresh_fix.rst``, and its summary is in
+``s03_signoff_r09.rst``.
