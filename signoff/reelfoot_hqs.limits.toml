@@ -33,10 +33,10 @@ modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Ports, north edge
+# Ports, north edge: the budgets hold in both modes
 [[timing.port]]
 name = "qm_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
@@ -44,7 +44,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "gnt_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
@@ -53,7 +53,7 @@ load_ff = 4.0
 # Ports, east edge
 [[timing.port]]
 name = "port_ready*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.680]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -97,3 +97,8 @@ min = 400.0
 [[goal]]
 figure = "macro_area_um2"
 min = 7490.0
+
+# Outline fixed at RTL freeze: 52% starting utilization, near 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 32663.0
