@@ -118,6 +118,23 @@ route:     $(BUILD)/9_detail_route.odb
 final:     $(BUILD)/10_final.odb $(FINAL)/$(DESIGN_TOP).gds
 
 # ----------------------------------------------------------------------------
+# Cell counts
+# ----------------------------------------------------------------------------
+
+# Cells by unit at each size. This include stays out of tools.mk, whose
+# contents are part of every stage's stamp.
+include tools/units.mk
+
+# Cells that each layout stage adds to the synthesized netlist. The rule
+# reads the checkpoints as they stand and builds none of them.
+LAYOUT_CHECKPOINTS := $(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
+                          7_cts 8_global_route 9_detail_route 9_eco,$(BUILD)/$(stage).def)
+
+.PHONY: placed-growth
+placed-growth:
+	@$(PYTHON_EXE) scripts/placed_growth.py $(NETLIST) $(LAYOUT_CHECKPOINTS)
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 
