@@ -14,8 +14,8 @@ Reelfoot-HQS is the egress hierarchical QoS shaper-scheduler behind one
 subscriber queues (8 ports, 8 classes per port, 16 subscribers per class) and
 issues at most one grant every two cycles of ``clk`` at 800 MHz, which is
 400 M grants/s. It is one flat hardened level, ``reelfoot_hqs``, on ASAP7
-with the approved cell list, with 14 SRAM macros and about 50,000 standard
-cells.
+with the approved cell list, with 14 SRAM macros and about 66,000 standard
+cells after synthesis (section 13.1).
 
 Each subscriber, class and port has a committed and a peak token bucket.
 Buckets are refreshed lazily: an operation reads a bucket's level and
@@ -604,20 +604,79 @@ holds zero instances outside the list.
 13.1 Cell budget
 ----------------
 
-The cell estimate by unit is listed below. The sizing parameter
-``SUBSCRIBERS_PER_CLASS`` is set after the first synthesis so that the placed
-cell count comes nearest 50,000.
+The block is built with ``SUBSCRIBERS_PER_CLASS`` at 12, the bottom of its
+range, because the first estimate of about 50,000 cells was exceeded at
+either end of the range (runs r01 and r02). The planned size is the
+measured count at 12: about 66,000 cells after synthesis and about 72,000
+placed.
 
-=============================  ======
-Unit                           Cells
-=============================  ======
-selection tree                 20,000
-six multipliers                10,000
-rest of the bucket pipelines    8,000
-bank arbiter and sweeper        6,000
-register port                   3,000
-port shapers, FIFO and glue     4,000
-=============================  ======
+The table below gives the first estimate of each unit and its count in run
+u01, which synthesized the six units with their borders kept, at 12 and 16
+subscribers a class. The bitmaps, multipliers and port shapers are counted
+as their flip-flops and the logic that feeds those flip-flops alone. The
+reasons give the figures at 12.
+
+============================  ========  ======  ======  =======================================
+Unit                          Estimate  At 12   At 16   Reason for the difference
+============================  ========  ======  ======  =======================================
+selection tree                20,000    34,542  44,099  The class bitmaps with their round
+                                                        bits, pointers and clock gates take
+                                                        19,952 cells, 6.5 for each of the
+                                                        3,072 bitmap bits. The rest takes
+                                                        14,590, of which the class
+                                                        round-robin counters take 2,752, the
+                                                        class summaries 2,852, and logic that
+                                                        feeds several registers, such as the
+                                                        class and subscriber picks, 7,238.
+six multipliers               10,000    5,654   5,619   Below the estimate. Each 15 x 16
+                                                        product is built as two 15 x 8
+                                                        products with 38 product flip-flops,
+                                                        about 940 cells, and the sum of the
+                                                        two is counted in the pipelines.
+rest of the bucket pipelines  8,000     16,362  16,575  The 3,444 flip-flops (1,744 in the
+                                                        subscriber pipeline, 1,700 in the
+                                                        parent pipeline) are 43% of the
+                                                        estimate before any logic. In the
+                                                        parent pipeline the level forwarding
+                                                        into G5 and the level history behind
+                                                        it take 1,417 cells, the G5 refill and
+                                                        cap registers 1,353, the register
+                                                        read multiplexer 1,413 and the class
+                                                        weights 898.
+bank arbiter and sweeper      6,000     5,246   5,308   Within the estimate.
+register port                 3,000     677     683     Below the estimate. The read
+                                                        multiplexers of the registers are
+                                                        counted in the pipelines that hold
+                                                        them.
+port shapers, FIFO and glue   4,000     4,141   3,926   Near the estimate. The port shapers
+                                                        take 3,163 cells (1,072 flip-flops),
+                                                        the event FIFO 714 and the top 264.
+total                         51,000    66,622  76,210  Borders kept.
+flat netlist                            65,526  74,893  The flow's netlist. Logic is shared
+                                                        across the units, so it is 1.7% (12)
+                                                        and 1.8% (16) smaller.
+============================  ========  ======  ======  =======================================
+
+Placement and repair add cells to the synthesized netlist. In run r09 the
+65,526 synthesized cells became 71,687 placed cells, counted without taps,
+fill and macros, which is 9.4% more. The growth is listed below by source.
+
+==========================================  ======
+Source                                      Cells
+==========================================  ======
+timing repair buffers and remapped gates    3,191
+hold buffers                                2,106
+clock tree buffers                          575
+port buffers                                151
+tie cells, one for each load                138
+total                                       6,161
+==========================================  ======
+
+The repair figure is net of the 1,913 synthesized gates that the repair
+removed or remapped, and timing-driven global placement adds 3,132 of it. The scan
+swap replaces 10,092 flip-flops one for one, and the nine scan output gates
+replace nine buffers, so neither changes the count. The 3,240 taps are not
+counted.
 
 13.2 Timing budget
 ------------------

@@ -50,3 +50,7 @@ SIGNOFF_FLAGS=--record`` after the post-freeze fix 45cd856, which renewed
 budgets as the one open item, and every project check passed. It is
 recorded in ``r09_excess_refresh_fix.rst``, and its summary is in
 ``s03_signoff_r09.rst``.
+
+Run u01 was not a layout run. It counted the synthesized cells by unit at
+12 and 16 subscribers a class, and the cells that the layout stages of r09
+added, for the specification's cell budget. It has a record of its own.
