@@ -19,8 +19,8 @@ set unit_modules {hqs_select hqs_sub_pipe hqs_parent_pipe hqs_bank_arb hqs_csr h
 
 # The flow's script runs unchanged, with two of its commands wrapped. Reading
 # the design sets the size and, in mode borders, keeps the six units whole,
-# so that no logic is shared across them. The netlist is then written with
-# the unit's path in front of every cell name.
+# so that nothing but constants is shared across them. The netlist is then
+# written with the unit's path in front of every cell name.
 rename read_rtl flow_read_rtl
 proc read_rtl {args} {
     if {"-top" in $args} {
