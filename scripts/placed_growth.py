@@ -13,15 +13,15 @@ import netlist_reader
 
 # Kinds of instance by master first, then by name; first match wins
 KINDS = [
-    ("macros",           "master", r"fake(ram|regfile)"),
-    ("taps",             "name",   r"TAP_\d+$"),
-    ("fill",             "master", r"FILLER"),
-    ("tie cells",        "master", r"TIE(HI|LO)"),
-    ("clock tree",       "name",   r"clkbuf_|clkload"),
-    ("hold buffers",     "name",   r"hold\d+$"),
-    ("port buffers",     "name",   r"(input|output)\d+$|port_buffer_"),
-    ("scan output gates", "name",  r"u_scan_out_gate_\d+$"),
-    ("repair cells",     "name",   r"(rebuffer|remap|split|gain|load_slew|max_cap|max_length|wire)\d+$"),
+    ("macros",            "master", r"fake(ram|regfile)"),
+    ("taps",              "name",   r"TAP_\d+$"),
+    ("fill",              "master", r"FILLER"),
+    ("tie cells",         "master", r"TIE(HI|LO)"),
+    ("clock tree",        "name",   r"clkbuf_|clkload"),
+    ("hold buffers",      "name",   r"hold\d+$"),
+    ("port buffers",      "name",   r"(input|output)\d+$|port_buffer_"),
+    ("scan output gates", "name",   r"u_scan_out_gate_\d+$"),
+    ("repair cells",      "name",   r"(rebuffer|remap|split|gain|load_slew|max_cap|max_length|wire)\d+$"),
 ]
 
 # Instances that the placed cell count leaves out
