@@ -29,7 +29,7 @@ files, and port state in flip-flops.
 The subscriber index is ``{port[2:0], class[2:0], index[3:0]}``. The class
 number used below is ``{port, class}``. The bank of a subscriber is
 ``index[1:0]`` and its row in the bank is ``{port, class, index[3:2]}``.
-The parameter ``SUBSCRIBERS_PER_CLASS`` (12 to 16, default 16) sets how many
+The parameter ``SUBSCRIBERS_PER_CLASS`` (12 to 16, built with 12) sets how many
 indexes of each class exist. Indexes at or above it have no bitmap bits, are
 never granted, and their register addresses are unmapped.
 
