@@ -268,6 +268,48 @@ routed-picture: $(BUILD)/10_final.odb
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Layout reports
+# ----------------------------------------------------------------------------
+
+# These read a finished run's checkpoints as they stand and never rebuild
+# them, so that any build folder can be reported on.
+REPORTS         := $(BUILD)/reports
+PATH_REPORTS    := $(addprefix $(REPORTS)/,paths_setup_func_ss.txt paths_hold_func_ff.txt paths_hold_shift_ff.txt)
+UNIT_PICTURE    ?= doc/images/units.png
+DENSITY_PICTURE ?= doc/images/density.png
+PICTURE_CELLS   := --platform $(PLATFORM_DIR) $(addprefix --macro ,$(MACROS))
+
+# $(call need,FILES) stops when a checkpoint file is missing.
+define need
+	@for file in $(1); do test -f $$file || { echo "$$file: missing, build it with make final"; exit 1; }; done
+	@mkdir -p $(REPORTS) $(LOGS)
+endef
+
+.PHONY: paths-report unit-picture density-map
+
+# One session per corner: setup at the slow one, hold in both modes at the
+# fast one.
+paths-report:
+	$(call need,$(BUILD)/10_final.odb $(FINAL_SPEF) $(CELLS)/dont_use.txt)
+	@rm -f $(PATH_REPORTS) $(REPORTS)/paths_summary.txt
+	$(call run,$(LOGS)/paths_slow.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/10_final.odb FLOW_CORNER=slow $(LAYOUT_RUN) scripts/paths_report.tcl)
+	$(call run,$(LOGS)/paths_fast.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/10_final.odb FLOW_CORNER=fast $(LAYOUT_RUN) scripts/paths_report.tcl)
+	$(call run,$(LOGS)/paths_summary.log,$(PYTHON_EXE) scripts/paths_summary.py $(PATH_REPORTS) --out $(REPORTS)/paths_summary.txt)
+	@grep -h ': path ' $(LOGS)/paths_slow.log $(LOGS)/paths_fast.log
+
+unit-picture:
+	$(call need,$(FINAL)/$(DESIGN_TOP).def $(FINAL_NETLIST))
+	$(call run,$(LOGS)/unit_picture.log,$(PYTHON_EXE) scripts/unit_picture.py --def $(FINAL)/$(DESIGN_TOP).def \
+	    --netlist $(FINAL_NETLIST) $(PICTURE_CELLS) --out $(UNIT_PICTURE))
+	@cat $(LOGS)/unit_picture.log
+
+density-map:
+	$(call need,$(BUILD)/6_detail_place.def $(FINAL)/$(DESIGN_TOP).def)
+	$(call run,$(LOGS)/density_map.log,$(PYTHON_EXE) scripts/density_map.py --def placed=$(BUILD)/6_detail_place.def \
+	    --def final=$(FINAL)/$(DESIGN_TOP).def $(PICTURE_CELLS) --png $(DENSITY_PICTURE) --text $(REPORTS)/density.txt)
+	@cat $(REPORTS)/density.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
