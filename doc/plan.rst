@@ -560,6 +560,20 @@ on the north edge, ``port_ready`` at the north end of the east edge, and the
 register port, scan, ``test_mode``, ``reg_clk`` and ``reg_rst_n`` on the
 south edge.
 
+The placement of run r09 is shown below beside its final layout coloured by
+unit, in which cells that synthesis left without a unit's name take the unit
+of the cells they connect to.
+
+.. list-table::
+   :widths: 50 50
+
+   * - .. image:: images/placement.png
+          :width: 100%
+          :alt: Placed standard cells of run r09 between the four bank columns
+     - .. image:: images/units.png
+          :width: 100%
+          :alt: Final placement of run r09 with each unit in its own colour
+
 11.4 Power grid
 ---------------
 
