@@ -139,20 +139,37 @@ $(FINAL)/$(DESIGN_TOP).gds: $(BUILD)/10_final.odb scripts/gds_merge.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# A timing view for each corner, each in a session of its own, and the
-# abstract with the slow one. With the final DEF, netlist, parasitics,
-# constraints and GDS they make the hand-off set.
+# A timing view for each mode and corner, each in a session of its own, with
+# the clock arrivals that the port budgets count from. The abstract comes
+# with the func view at SS.
 VIEWS        := $(BUILD)/views
+VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
+VIEW_NAMES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner)))
 
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/10_final.odb flow/views.tcl $(FLOW_COMMON)
-	$(call run,$(LOGS)/views_$*.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/10_final.odb FLOW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl)
+# $(call view,MODE,CORNER)
+define view
+$(VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib $(VIEWS)/$(DESIGN_TOP)_$(1)_$(2)_reference.txt &: $(BUILD)/10_final.odb flow/views.tcl $(FLOW_COMMON)
+	$$(call run,$(LOGS)/views_$(1)_$(2).log,$(LAYOUT_ENV) FLOW_SDC=constraints/$(1).sdc FLOW_INPUT=$(BUILD)/10_final.odb FLOW_CORNER=$(2) $(LAYOUT_RUN) flow/views.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(mode),$(corner)))))
 
-$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_slow.lib
+$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_func_slow.lib
+$(FINAL)/$(DESIGN_TOP).def $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) $(FINAL)/$(DESIGN_TOP)_shift.sdc: $(BUILD)/10_final.odb
 
-handoff: final $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).lef
-	@ls -l $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).spef $(FINAL)/$(DESIGN_TOP).sdc \
-	    $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_*.lib
+# The hand-off set, copied into one folder with its checksums. The func
+# constraints take the mode's name there.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_FILES := $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v \
+                 $(FINAL)/$(DESIGN_TOP).spef $(FINAL)/$(DESIGN_TOP).sdc $(FINAL)/$(DESIGN_TOP)_shift.sdc \
+                 $(VIEWS)/$(DESIGN_TOP).lef $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(name).lib $(VIEWS)/$(name)_reference.txt)
+
+handoff: final $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@cp $(HANDOFF_FILES) $(HANDOFF)/
+	@mv $(HANDOFF)/$(DESIGN_TOP).sdc $(HANDOFF)/$(DESIGN_TOP)_func.sdc
+	@cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL

@@ -26,6 +26,7 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 write_verilog -remove_cells $filler_masters $final_dir/$design_top.v
 write_sdc $final_dir/$design_top.sdc
+write_sdc -mode shift $final_dir/${design_top}_shift.sdc
 write_def $final_dir/$design_top.def
 save_stage 10_final
 
