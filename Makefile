@@ -51,7 +51,7 @@ define run
 	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn scan place cts route final handoff check check-cells check-design check-floorplan check-cases early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final handoff views-check check check-cells check-design check-floorplan check-cases early clean FORCE
 
 all: place check
 
@@ -170,6 +170,29 @@ handoff: final $(HANDOFF_FILES)
 	@mv $(HANDOFF)/$(DESIGN_TOP).sdc $(HANDOFF)/$(DESIGN_TOP)_func.sdc
 	@cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Views against the flat block
+# ----------------------------------------------------------------------------
+
+# Port timing of each view in a wrapper and of the flat block, each mode and
+# corner in a session of its own, and the table of the two
+VIEWS_CHECK     := $(BUILD)/views_check
+VIEWS_TOLERANCE ?= 3.0
+
+# $(call views_check,MODE,CORNER,SIDE)
+define views_check
+$(VIEWS_CHECK)/$(1)_$(2)_$(3).tsv: $(VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib $(VIEWS)/$(DESIGN_TOP).lef $(BUILD)/10_final.odb scripts/check_views.tcl
+	@mkdir -p $(VIEWS_CHECK)
+	$$(call run,$(LOGS)/views_check_$(1)_$(2)_$(3).log,$(LAYOUT_ENV) FLOW_SDC=constraints/$(1).sdc FLOW_CORNER=$(2) VIEW_SIDE=$(3) VIEW_REPORT=$$@ $(LAYOUT_RUN) scripts/check_views.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(eval $(call views_check,$(mode),$(corner),$(side))))))
+
+VIEWS_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(VIEWS_CHECK)/$(mode)_$(corner)_$(side).tsv)))
+
+views-check: $(VIEWS_REPORTS) scripts/compare_views.tcl
+	$(call run,$(LOGS)/views_check.log,tclsh scripts/compare_views.tcl $(VIEWS_TOLERANCE) $(VIEWS_CHECK)/table.txt $(VIEWS_REPORTS))
+	@cat $(VIEWS_CHECK)/table.txt
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
