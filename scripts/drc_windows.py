@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# drc_windows.py : windows and markers of sign-off DRC draws
+# ----------------------------------------------------------------------------
+
+import collections
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+# Die and window grid
+DIE_WIDTH = 220.752
+DIE_HEIGHT = 147.960
+COLUMNS = 23
+ROWS = 15
+SIGNAL_LAYERS = (21, 25, 35, 45)
+
+
+def window_cell(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    xs = []
+    ys = []
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer not in SIGNAL_LAYERS:
+            continue
+        box = top.dbbox_per_layer(index)
+        if box.empty():
+            continue
+        xs.append(box.center().x)
+        ys.append(box.center().y)
+    if not xs:
+        sys.exit(f"FAIL: no signal layer in {path}")
+    xs.sort()
+    ys.sort()
+    column = int(xs[len(xs) // 2] / (DIE_WIDTH / COLUMNS))
+    row = int(ys[len(ys) // 2] / (DIE_HEIGHT / ROWS))
+    return column, row
+
+
+def markers(path):
+    counts = collections.Counter()
+    with open(path) as report:
+        for line in report:
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit(f"FAIL: unparsed marker line in {path}: {line.strip()}")
+            counts[fields[0]] += 1
+    return counts
+
+
+draws = {}
+for folder in sys.argv[1:]:
+    windows = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+    if not windows:
+        sys.exit(f"FAIL: no window GDS in {folder}/drc")
+    cells = sorted(window_cell(path) for path in windows)
+    counts = markers(os.path.join(folder, "drc", "violations.txt"))
+    draws[folder] = set(cells)
+    print(f"draw {folder}: {len(cells)} windows of {COLUMNS * ROWS}, {sum(counts.values())} markers")
+    for rule, count in counts.most_common():
+        print(f"  {rule:16s} {count:6d}")
+    print("  windows (column, row): " + " ".join(f"{c},{r}" for c, r in cells))
+
+union = set().union(*draws.values())
+print(f"union: {len(union)} of {COLUMNS * ROWS} windows")
