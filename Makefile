@@ -268,6 +268,24 @@ routed-picture: $(BUILD)/10_final.odb
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Root clock gates
+# ----------------------------------------------------------------------------
+
+# The report reads the build folder as it stands and rebuilds nothing, so a
+# finished build elsewhere can be reported too. With GATE_SPEF empty it times
+# an earlier checkpoint, such as GATE_INPUT=$(BUILD)/8_global_route.odb, on
+# placement estimates.
+GATE_INPUT  ?= $(BUILD)/10_final.odb
+GATE_SPEF   ?= $(FINAL_SPEF)
+GATE_REPORT ?= $(BUILD)/reports/clock_gates.txt
+
+.PHONY: gate-report
+gate-report:
+	@mkdir -p $(dir $(GATE_REPORT))
+	$(call run,$(GATE_REPORT:.txt=.log),$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(GATE_INPUT) GATE_SPEF=$(GATE_SPEF) GATE_REPORT=$(GATE_REPORT) $(LAYOUT_RUN) scripts/clock_gate_report.tcl)
+	@cat $(GATE_REPORT)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

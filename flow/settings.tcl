@@ -113,6 +113,10 @@ set clock_cluster_size     24
 set clock_cluster_diameter 40
 set clock_max_skew         40
 
+# Root gates and the enable pin of their cell
+set root_gates             u_gate_*.u_cell
+set root_gate_enable       ENA
+
 # ----------------------------------------------------------------------------
 # Timing repair (ps)
 # ----------------------------------------------------------------------------

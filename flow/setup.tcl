@@ -98,3 +98,111 @@ proc stage_hook {name} {
         uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Root clock gates
+# ----------------------------------------------------------------------------
+
+# Kind of a master by its Liberty view: buffer, inverter, gate (a clock
+# gate), register, memory or logic.
+proc cell_kind {master} {
+    global cell_kinds
+    set name [$master getName]
+    if {[info exists cell_kinds($name)]} {
+        return $cell_kinds($name)
+    }
+    set kind logic
+    set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$lib_cell ne ""} {
+        foreach {property value} {is_buffer buffer is_inverter inverter is_clock_gate gate is_sequential register is_memory memory} {
+            if {[get_property $lib_cell $property]} {
+                set kind $value
+                break
+            }
+        }
+    }
+    set cell_kinds($name) $kind
+    return $kind
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc signal_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The register that drives a pin through buffers and inverters, followed by
+# those cells, or an empty list if logic or a port drives it.
+proc register_behind {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return {}
+        }
+        switch [cell_kind [$driver getMaster]] {
+            register {
+                return [linsert $chain 0 $driver]
+            }
+            buffer - inverter {
+                lappend chain $driver
+                set net [[signal_input $driver] getNet]
+            }
+            default {
+                return {}
+            }
+        }
+    }
+    return {}
+}
+
+# Root gates by name, each as {gate register cells}, where cells are the
+# buffers and inverters between the register and the gate's enable.
+proc root_gate_pairs {} {
+    global root_gates root_gate_enable
+    set pairs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $root_gates [$inst getName]]} {
+            continue
+        }
+        set path [register_behind [$inst findITerm $root_gate_enable]]
+        if {![llength $path]} {
+            error "[$inst getName]: no register drives $root_gate_enable through buffers and inverters"
+        }
+        lappend pairs [list $inst [lindex $path 0] [lrange $path 1 end]]
+    }
+    if {![llength $pairs]} {
+        error "no instance matches $root_gates"
+    }
+    return [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $pairs]
+}
+
+# The port that a clock pin is reached from through buffers and inverters.
+proc clock_port_behind {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [lindex $ports 0]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [cell_kind [$driver getMaster]] ni {buffer inverter}} {
+            return ""
+        }
+        set net [[signal_input $driver] getNet]
+    }
+    return ""
+}
