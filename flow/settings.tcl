@@ -116,6 +116,10 @@ set clock_max_skew         40
 # Root gates and the enable pin of their cell
 set root_gates             u_gate_*.u_cell
 set root_gate_enable       ENA
+# Each gate's band, 4.32 x 0.54 um, holds 8.64 um of row for the largest
+# gate (2.59 um), its register (1.35 um) and the cells between them.
+set root_band_sites        80
+set root_band_rows         2
 
 # ----------------------------------------------------------------------------
 # Timing repair (ps)
