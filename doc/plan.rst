@@ -485,6 +485,38 @@ register leaf buffer nearest its clock pin, fed from that buffer's input and
 placed beside the pin, so that it is clocked at the latency of its
 neighbours. ``reg_clk`` has a two-level tree of its own.
 
+The root gates are placed before global placement. Each gate, its enable
+flip-flop and the inverter between them are fenced in a band of their own,
+4.32 um wide and two rows high, and the six bands are stacked down from the
+core's north edge under the ``clk`` pin, where the tree builder places the
+root buffer. The cells stay free to be sized, and the repair takes every
+root gate to ICGx8DC. A root gate counts as near the clock root within
+10 um of the root buffer, a quarter of a leaf's 40 um span, and its enable
+flip-flop must lie within 2 um of the gate.
+
+The tree builder connects each root gate at the depth that balances its
+branch against the rest of the tree. The table below gives these figures
+for the routed layout of run r10 at SS, with late arrivals. Depth counts
+the tree buffers between the root buffer and the gate.
+
+===================  ==========  ===========  =====  ============  ============
+Gate                 Flip-flops  From root    Depth  Gate arrival  Mean arrival
+                                 buffer (um)         (ps)          (ps)
+===================  ==========  ===========  =====  ============  ============
+subscriber pipeline  2,587       4.0          0      49.5          229.9
+parent pipeline      1,852       4.9          1      75.4          234.6
+port shapers         1,072       3.8          1      84.9          233.6
+pick stages          650         6.4          1      82.2          238.8
+event FIFO           139         5.5          4      168.1         246.7
+register decode      87          7.7          2      116.2         238.5
+===================  ==========  ===========  =====  ============  ============
+
+The branches of the event FIFO and the register decode are short, so the
+builder delays their gates by four and two buffers, which also drive
+ungated branches and lie within 10 um of the root buffer. Every enable
+flip-flop lies within 0.7 um of its gate. The flip-flops of ``clk`` arrive
+within 37.2 ps of each other, under the 40 ps skew limit.
+
 Once the tree stands, the constraints are read again, so that the port
 budgets count from the registers' mean clock arrival. From then on every
 stage times mode ``func`` and mode ``shift`` at the slow and fast corners
