@@ -26,6 +26,7 @@ r06  51ab7e0  12   final, GDS    +48.4     0    +11.8   0.099     0    9,570   7
 r07  9c161d9  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   72,864
 r08  7e7576c  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   72,864
 r09  c2b1621  12   final, GDS    +28.2     0    +13.8   0.099     0    9,696   71,687
+r10  5976f93  12   final, GDS    +52.7     0    +14.2   0.100     ..   9,795   73,097
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -50,3 +51,9 @@ SIGNOFF_FLAGS=--record`` after the post-freeze fix 45cd856, which renewed
 budgets as the one open item, and every project check passed. It is
 recorded in ``r09_excess_refresh_fix.rst``, and its summary is in
 ``s03_signoff_r09.rst``.
+
+Run r10 places the root clock gates under the ``clk`` pin (5976f93). It ran
+the flow to GDS at four threads and only the sign-off command's timing and
+layout groups, so its DRC count is missing. Its area and cells were counted
+from the final layout in the way that gives r09's sign-off figures. Its
+record is "r10: root gates at the clock root".
