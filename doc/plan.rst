@@ -584,15 +584,24 @@ register files sit at the south centre beside the parent pipeline.
 11.3 Logic and pins
 -------------------
 
-The subscriber pipeline and bank multiplexers take the centre, the selection
-tree lies under the north pins, the register port and crossing lie by the
-south pins, and the port shapers and port stage lie in the north-east near
-``port_ready``. The queue-manager and grant ports, ``clk`` and ``rst_n`` are
-on the north edge, ``port_ready`` at the north end of the east edge, and the
-register port, scan, ``test_mode``, ``reg_clk`` and ``reg_rst_n`` on the
-south edge.
+The queue-manager and grant ports, ``clk`` and ``rst_n`` are on the north
+edge, ``port_ready`` at the north end of the east edge, and the register
+port, scan, ``test_mode``, ``reg_clk`` and ``reg_rst_n`` on the south edge.
+The six root clock gates stand under the ``clk`` pin (section 9.1).
 
-The placement of run r09 is shown below beside its final layout coloured by
+No region is set for any unit. The global placer arranges the units by
+their connections at a target density of 0.62, which leaves about a third
+of the row area empty. In the placement of run r11 the selection tree takes
+the north and the centre under the north pins, the subscriber pipeline lies
+against the west bank columns, with the bank arbiter, sweeper and event
+FIFO north of it, and the parent pipeline and port shapers take the south
+centre around the register files, with the register port between them and
+the south pins. No logic stands beside the east columns, and the read data
+of banks 2 and 3 crosses the selection tree. The first plan put the
+subscriber pipeline in the centre and the port shapers in the north-east. The voids
+inside the placed area are explained in the run record of r11.
+
+The placement of run r11 is shown below beside its final layout coloured by
 unit, in which cells that synthesis left without a unit's name take the unit
 of the cells they connect to.
 
@@ -601,10 +610,10 @@ of the cells they connect to.
 
    * - .. image:: images/placement.png
           :width: 100%
-          :alt: Placed standard cells of run r09 between the four bank columns
+          :alt: Placed standard cells of run r11 between the four bank columns
      - .. image:: images/units.png
           :width: 100%
-          :alt: Final placement of run r09 with each unit in its own colour
+          :alt: Final placement of run r11 with each unit in its own colour
 
 11.4 Power grid
 ---------------
