@@ -185,3 +185,82 @@ as first written, and each fix is now in the specification.
        (specification 3.2).
      - ``ports``: one subscriber on port 0 against sixteen on port 1 at
        400 M grants/s.
+
+3. Closure review
+=================
+
+A reading of the first full sign-off run (r09) against the requirements
+gave the findings below. Each names the run or test that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The limits gave the north and east port budgets for mode ``func``
+       alone, so the output delays of ``qm_ready`` and the grant outputs in
+       mode ``shift`` had no budget, while the specification gives them with
+       no mode.
+     - medium
+     - The revised limits hold these budgets in both modes and fix the die
+       area found at RTL freeze.
+     - Sign-off ``sdc`` and ``constrained`` checks, runs s04, r10 and r11.
+   * - C2
+     - Five mutants survived the default draw: two root or class clock-gate
+       enables forced open, one clock gate's test pin forced high, the
+       sweeper's drop of a picked subscriber, and a buffered background
+       write held on a class's only candidate.
+     - medium
+     - MUTANT_FIX
+     - MUTANT_COVER
+   * - C3
+     - The DRC deck runs on 69 of the die's 345 windows, so a marker outside
+       the draw goes unseen.
+     - medium
+     - Two more draws on the final GDS, with every marker class compared
+       with the stock classes.
+     - Run r11 record, section 4 (default draw and seeds 2 and 3).
+   * - C4
+     - The worst paths were not read, so what limits the margin and what
+       to try next were not known.
+     - low
+     - ``make paths-report`` gives the five worst setup paths at SS and
+       hold paths at FF in both modes.
+     - Run r11 record, section 3.
+   * - C5
+     - No flow step placed the root clock gates, which stood 72 to 135 um
+       from the root buffer with their enable flip-flops up to 42 um away.
+     - medium
+     - Each gate, its enable flip-flop and its inverter are fenced in a
+       band under the ``clk`` pin before global placement (specification
+       9.1).
+     - ``make gate-report``, runs r10 and r11: gates within 8 um of the root
+       buffer, enable slack at least +809 ps in ``func`` at SS.
+   * - C6
+     - The specification planned about 50,000 cells against 71,687 placed.
+     - low
+     - The cell budget is corrected by unit from measured synthesis at 12
+       and 16 subscribers a class (specification 13.1).
+     - ``make cell-units`` and ``make placed-growth``, run u01.
+   * - C7
+     - The placement picture shows voids inside the placed area, and the
+       units do not stand where the specification put them.
+     - low
+     - The specification's section 11.3 describes the placement as built;
+       the voids follow from the placer's density target.
+     - ``make unit-picture`` and ``make density-map``, run r11 record,
+       section 5.
+   * - C8
+     - The timing views gave the grant outputs' clock to output 28 ps early
+       at SS, because the view writer leaves the derates off output and
+       clock arcs.
+     - medium
+     - The view script scales those arcs by the derated-to-plain ratio, and
+       views are written per mode and corner.
+     - ``make views-check``: every view figure within 3 ps of the flat
+       block (integration notes, section on timing views).

@@ -26,7 +26,8 @@ r06  51ab7e0  12   final, GDS    +48.4     0    +11.8   0.099     0    9,570   7
 r07  9c161d9  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   72,864
 r08  7e7576c  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   72,864
 r09  c2b1621  12   final, GDS    +28.2     0    +13.8   0.099     0    9,696   71,687
-r10  5976f93  12   final, GDS    +52.7     0    +14.2   0.100     ..   9,795   73,097
+r10  5976f93  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
+r11  444b895  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -51,6 +52,17 @@ SIGNOFF_FLAGS=--record`` after the post-freeze fix 45cd856, which renewed
 budgets as the one open item, and every project check passed. It is
 recorded in ``r09_excess_refresh_fix.rst``, and its summary is in
 ``s03_signoff_r09.rst``.
+
+Run s04 was ``make signoff THREADS=8`` on a clean clone of 974e89b, which
+took the revised limits. It rebuilt r09's layout and gave the block's first
+``SIGNOFF PASS`` (``s04_signoff_revised_limits.rst``). The whole sign-off of
+r10's flow on a clean clone of the merge 06b698f also passed, with the DRC
+count in the table. Run r11 is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of 444b895. It repeated r10's
+final DEF byte for byte, ended ``SIGNOFF PASS`` with every project check
+passing, and renewed ``signoff.csv``. Its record, ``r11_closure.rst``, also
+holds the root gates, the worst paths, three DRC draws and the placement
+voids.
 
 Run u01 was not a layout run. It counted the synthesized cells by unit at
 12 and 16 subscribers a class, and the cells that the layout stages of r09
