@@ -9,9 +9,10 @@ Reelfoot-HQS integration notes
 ``reelfoot_hqs`` is delivered as one hardened block on ASAP7, with its own
 clock trees for ``clk`` and ``reg_clk``, its scan chains and its M9 supply
 straps. These notes give what a chip needs to place, supply, clock, time and
-test it. The layout figures are from the final database of run r09
-(commit c2b1621). The timing views and their comparison with the flat block
-were made from that same database.
+test it. The figures are from run r11, the closure run, which passed the
+sign-off command and the project's own checks on commit 444b895. The
+layout figures were read from its final database, and the timing views and
+their comparison with the flat block were made from that same database.
 
 1. Hand-off set
 ===============
@@ -22,33 +23,36 @@ together with the file ``SHA256SUMS``. Every file comes from the final routed
 database and its extracted parasitics. None of it is committed. The files are
 listed below.
 
-=====================================  ==================================================
-File                                   Contents
-=====================================  ==================================================
-``reelfoot_hqs.gds``                   routed layout with fill and the cell layouts
-                                       merged in, the 14 macros as abstract cells
-``reelfoot_hqs.def``                   routed layout
-``reelfoot_hqs.v``                     final netlist without fill cells
-``reelfoot_hqs.spef``                  extracted parasitics, one set of RC rules
-``reelfoot_hqs_func.sdc``              constraints of mode ``func`` as the final stage
-                                       timed them
-``reelfoot_hqs_shift.sdc``             constraints of mode ``shift`` as the final stage
-                                       timed them
-``reelfoot_hqs.lef``                   abstract, every used layer blocked, pins and
-                                       M9 supply pins
-``reelfoot_hqs_func_slow.lib``         timing view, mode ``func``, SS
-``reelfoot_hqs_func_typical.lib``      timing view, mode ``func``, TT
-``reelfoot_hqs_func_fast.lib``         timing view, mode ``func``, FF
-``reelfoot_hqs_shift_slow.lib``        timing view, mode ``shift``, SS
-``reelfoot_hqs_shift_typical.lib``     timing view, mode ``shift``, TT
-``reelfoot_hqs_shift_fast.lib``        timing view, mode ``shift``, FF
-``*_reference.txt``                    for each view, the register that the port
-                                       budgets count from and its early and late
-                                       clock arrival
-=====================================  ==================================================
+=====================================  ==========  ==========================================
+File                                   Build       Contents
+                                       folder
+=====================================  ==========  ==========================================
+``reelfoot_hqs.gds``                   ``final``   routed layout with fill and the cell
+                                                   layouts merged in, the 14 macros as
+                                                   abstract cells
+``reelfoot_hqs.def``                   ``final``   routed layout
+``reelfoot_hqs.v``                     ``final``   final netlist without fill cells
+``reelfoot_hqs.spef``                  ``final``   extracted parasitics, one set of RC rules
+``reelfoot_hqs_func.sdc``              ``final``   constraints of mode ``func`` as the final
+                                                   stage timed them
+``reelfoot_hqs_shift.sdc``             ``final``   constraints of mode ``shift`` as the
+                                                   final stage timed them
+``reelfoot_hqs.lef``                   ``views``   abstract, every used layer blocked, pins
+                                                   and M9 supply pins
+``reelfoot_hqs_func_slow.lib``         ``views``   timing view, mode ``func``, SS
+``reelfoot_hqs_func_typical.lib``      ``views``   timing view, mode ``func``, TT
+``reelfoot_hqs_func_fast.lib``         ``views``   timing view, mode ``func``, FF
+``reelfoot_hqs_shift_slow.lib``        ``views``   timing view, mode ``shift``, SS
+``reelfoot_hqs_shift_typical.lib``     ``views``   timing view, mode ``shift``, TT
+``reelfoot_hqs_shift_fast.lib``        ``views``   timing view, mode ``shift``, FF
+``*_reference.txt``                    ``views``   for each view, the register that the port
+                                                   budgets count from and its early and late
+                                                   clock arrival
+=====================================  ==========  ==========================================
 
-The build folder keeps the same files under ``final/`` and ``views/``, where
-the func constraints are named ``reelfoot_hqs.sdc``.
+The build folder column gives where each file is kept under ``build/flow``
+before it is copied. In ``final/`` the func constraints are named
+``reelfoot_hqs.sdc``.
 
 Each view is written in a session of its own, with only its corner loaded
 and from the constraints of its mode, without the port drivers of the
@@ -101,20 +105,21 @@ Pin                      Edge    Layer  Position (um)
 =======================  ======  =====  ==================
 
 Bus pins are interleaved where their ranges overlap. The pin centres were
-read from the final database of run r09.
+read from the final database of run r11, and every pin stands where it stood
+in run r09.
 
-The input pin loads in the SS func view are 0.6 to 1.1 fF for the data
-inputs, with the exceptions listed below, and the outputs accept up to
-92.2 fF and 320 ps of transition.
+The input pin loads in the SS func view of run r11 are 0.6 to 1.0 fF for
+the data inputs and ``reg_rst_n``, with the exceptions listed below, and the
+outputs accept up to 92.2 fF and 320 ps of transition.
 
 ==============================  ============
 Pin                             Load (fF)
 ==============================  ============
-``port_ready[7:0]``             0.6 to 10.1
-``test_mode``                   13.8
-``reg_clk``                     4.2
-``clk``                         2.4
-``rst_n``, ``reg_rst_n``        2.2, 2.1
+``port_ready[7:0]``             0.6 to 6.3
+``test_mode``                   10.3
+``clk``                         3.1
+``reg_clk``                     3.1
+``rst_n``                       2.5
 ==============================  ============
 
 2.2 Supplies
@@ -126,13 +131,15 @@ join the straps from above along their whole length. The straps are listed
 below.
 
 =======  =====  =======  ==========  ==========================  ============
-Net      Layer  Straps   Width (um)  x of first and last (um)    Pitch (um)
+Net      Layer  Straps   Width (um)  Left edge of first and      Pitch (um)
+                                     last strap (um)
 =======  =====  =======  ==========  ==========================  ============
 ``VDD``  M9     20       1.6         4.88 to 210.08              10.8
 ``VSS``  M9     21       1.6         2.28 to 218.28              10.8
 =======  =====  =======  ==========  ==========================  ============
 
-Every strap runs from y = 1.071 to 146.889 um.
+Every strap runs from y = 1.071 to 146.889 um. The straps were read from the
+final database of run r11 and are the same as in run r09.
 
 2.3 Static IR drop
 ------------------
@@ -140,16 +147,18 @@ Every strap runs from y = 1.071 to 146.889 um.
 The static IR-drop limit is 2.5% per rail (17.5 mV at 0.7 V) at the cells,
 and it covers the chip's grid down to the block's pins as well as the
 block's own drop. The drop inside the block, with each rail fed over all
-its M9 pins, is given below with the share left to the chip grid. The
-analysis drew 47.5 mW in all. Its SRAM currents rest on the macro power
-that the specification assumes (1.5 mW per 256x64, 1.0 mW per 256x32 and
-0.9 mW per 64x64 macro), so the figures are estimates.
+its M9 pins, was measured by the sign-off command in run r11 and is given
+below with the share left to the chip grid. Both rails drop most at the
+register file ``u_class_level_rf``. The analysis drew 47.7 mW in all. Its
+SRAM currents rest on the macro power that the specification assumes
+(1.5 mW per 256x64, 1.0 mW per 256x32 and 0.9 mW per 64x64 macro), so the
+figures are estimates.
 
 =======  ================  =============================  =========
 Rail     Block drop        Left to the chip grid          Run
 =======  ================  =============================  =========
-``VDD``  1.69% (11.8 mV)   0.81% (5.7 mV)                 r09
-``VSS``  1.57% (11.0 mV)   0.93% (6.5 mV)                 r09
+``VDD``  1.68% (11.8 mV)   0.82% (5.7 mV)                 r11
+``VSS``  1.57% (11.0 mV)   0.93% (6.5 mV)                 r11
 =======  ================  =============================  =========
 
 3. Clocks
@@ -160,30 +169,69 @@ run at 100 MHz in mode ``shift``. The two clocks are asynchronous to each
 other. Each has its own tree inside the block, and the chip's tree should
 end at the ``clk`` and ``reg_clk`` pins.
 
+3.1 Arrival at the registers
+----------------------------
+
 The table gives the clock arrival at the block's registers after a clock
 edge at its pin, with no driver on the pin and the 5% derates of the block's
 constraints. The mean is midway between early and late arrival over all
-registers. The minimum and maximum include the macros' clock pins. The
-reference is the register that the port budgets count from (section 4.1).
-The views carry the minimum and maximum as their clock tree arcs.
+registers and macros. The minimum and maximum include the macros' clock
+pins. The reference is the register that the port budgets count from
+(section 4.1). The views carry the minimum and maximum as their clock tree
+arcs.
 
 ===========  ======  ========  =======  =======  =================  =====
 Clock        Corner  Mean      Minimum  Maximum  Reference          Run
                                                  (early / late)
 ===========  ======  ========  =======  =======  =================  =====
-``clk``      SS      208.0 ps  182.1    271.1    191.05 / 224.95    r09
-``clk``      TT      156.9 ps  137.1    211.3    144.67 / 169.20    r09
-``clk``      FF      128.5 ps  110.6    178.1    118.32 / 138.72    r09
-``reg_clk``  SS      61.9 ps   56.6     67.4     57.40 / 66.35      r09
-``reg_clk``  TT      47.7 ps   43.3     51.9     44.33 / 51.06      r09
-``reg_clk``  FF      39.7 ps   35.7     43.4     36.91 / 42.48      r09
+``clk``      SS      202.8 ps  172.3    269.4    186.93 / 218.68    r11
+``clk``      TT      154.3 ps  132.1    206.1    142.24 / 166.45    r11
+``clk``      FF      127.0 ps  109.6    169.6    117.17 / 136.75    r11
+``reg_clk``  SS      63.0 ps   56.5     68.9     58.68 / 67.30      r11
+``reg_clk``  TT      48.1 ps   43.8     52.5     44.64 / 51.44      r11
+``reg_clk``  FF      39.6 ps   35.5     43.2     36.92 / 42.40      r11
 ===========  ======  ========  =======  =======  =================  =====
 
-The block's own constraints drive the clock pins from a BUFx2 cell, which
-adds its delay to every arrival. With it the sign-off command measured mean
-arrivals of 221.4, 166.1 and 135.1 ps for ``clk`` and 85.9, 62.9 and
-50.1 ps for ``reg_clk`` at SS, TT and FF in run r09. The views and the
-figures in this document leave that driver out.
+The maximum of ``clk`` is the latest macro clock pin at every corner. The
+block's own constraints drive the clock pins from a BUFx2 cell, which adds
+its delay to every arrival. With it the sign-off command measured mean
+arrivals of 221.1, 166.6 and 135.7 ps for ``clk`` and 80.7, 59.7 and
+47.6 ps for ``reg_clk`` at SS, TT and FF in run r11. The views and the
+other figures in this document leave that driver out.
+
+3.2 Root clock gates
+--------------------
+
+The ``clk`` pin drives one cell, the BUFx24 root buffer of the tree, whose
+centre is 8.3 um from the pin. The six root clock gates stand beside it
+under the pin, every gate within 8 um of the root buffer and every enable
+flip-flop within 0.7 um of its gate. The table gives their places from the
+gate report of run r11. Depth counts the tree buffers between the root
+buffer and the gate, and distances are Manhattan distances between cell
+centres.
+
+=========================  ===============  ===========  =====  ============
+Gate                       Gated logic      From root    Depth  Enable
+                                            buffer (um)         flip-flop to
+                                                                gate (um)
+=========================  ===============  ===========  =====  ============
+``u_gate_sub_pipe``        subscriber       4.0          0      0.7
+                           pipeline
+``u_gate_parent_pipe``     parent pipeline  4.9          1      0.5
+``u_gate_port_shapers``    port shapers     3.8          1      0.5
+``u_gate_pick``            pick stages      6.4          1      0.5
+``u_gate_csr``             register decode  7.7          2      0.5
+``u_gate_event``           event FIFO       5.5          4      0.3
+=========================  ===============  ===========  =====  ============
+
+A chip that drives ``clk`` therefore loads only the root buffer and its
+short wire (3.1 fF in the SS func view), and every gated branch and every
+enable flip-flop takes its clock from that one buffer beside the pin. The
+chip's clock arrival at the pin adds equally to the whole tree. The gates'
+enable paths are launched and captured below the root buffer, so the chip's
+clock does not time them. With the BUFx2 driver of the block's constraints,
+the gates' clock pins see the edge 49.5 to 168.1 ps after it reaches the pin
+at SS.
 
 4. Port timing
 ==============
@@ -194,7 +242,7 @@ figures in this document leave that driver out.
 Every input is registered at the boundary, except ``gnt_ready``, which
 drives the grant register's hold enable, and every output comes from a
 flip-flop. No timed port path passes through a macro. The budgets count
-from the clock arrival at the reference register of each clock (section 3),
+from the clock arrival at the reference register of each clock (section 3.1),
 late for setup and early for hold. The minimum input and output delay is 0 for every
 port. The budgets are listed below.
 
@@ -250,36 +298,37 @@ pessimism removed there (CRPR) is credited to the output's slack. A view
 cannot carry that credit, so it is taken off the flat figure before the
 comparison and listed on its own.
 
-The table gives the figures of mode ``func`` in ps, view first and flat
-block second. Slack is the worst over the group, and clock to output is
-the latest and earliest change at an output after the clock edge at the
-block's pin. CRPR is the flat block's credit on setup and hold slack.
+The table gives the figures of mode ``func`` in ps from run r11, view
+first and flat block second. Slack is the worst over the group, and clock
+to output is the latest and earliest change at an output after the clock
+edge at the block's pin. CRPR is the flat block's credit on setup and hold
+slack, in that order.
 
 ===================  ======  ===============  =============  =========  ==============  ==============
 Group                Corner  Setup slack      Hold slack     CRPR       Clock to        Clock to
                                                                         output, late    output, early
 ===================  ======  ===============  =============  =========  ==============  ==============
-``qm_*`` in          SS      520.7 / 521.0    52.0 / 52.1    ..         ..              ..
-``gnt_ready``        SS      260.6 / 261.0    68.4 / 68.4    ..         ..              ..
-``port_ready``       SS      284.9 / 285.3    76.6 / 73.8    ..         ..              ..
-``csr_*`` in         SS      5333.7 / 5333.8  47.5 / 47.4    ..         ..              ..
-``qm_ready``         SS      403.7 / 412.0    148.0 / 156.1  8.0 / 7.9  447.3 / 447.2   380.9 / 380.9
-``gnt_*`` out        SS      256.3 / 264.7    150.5 / 158.6  8.0 / 7.9  594.7 / 594.5   383.4 / 383.4
-``csr_*`` out        SS      5217.6 / 5226.6  133.9 / 137.0  8.6 / 3.1  309.8 / 309.4   208.2 / 208.2
-``qm_*`` in          TT      588.5 / 588.1    29.2 / 28.7    ..         ..              ..
-``gnt_ready``        TT      406.1 / 405.8    43.2 / 42.6    ..         ..              ..
-``port_ready``       TT      364.4 / 364.1    52.4 / 51.8    ..         ..              ..
-``csr_*`` in         TT      5380.1 / 5380.2  26.7 / 26.6    ..         ..              ..
-``qm_ready``         TT      492.5 / 498.0    90.0 / 95.4    5.9 / 5.8  312.2 / 312.1   267.2 / 267.2
-``gnt_*`` out        TT      397.7 / 403.3    95.9 / 101.3   5.9 / 5.8  407.0 / 406.8   273.1 / 273.1
-``csr_*`` out        TT      5306.4 / 5313.2  85.9 / 88.3    6.6 / 2.3  207.9 / 207.7   145.0 / 145.0
-``qm_*`` in          FF      616.8 / 616.7    17.7 / 17.5    ..         ..              ..
-``gnt_ready``        FF      486.9 / 486.8    28.6 / 28.3    ..         ..              ..
-``port_ready``       FF      408.1 / 407.9    36.6 / 36.4    ..         ..              ..
-``csr_*`` in         FF      5402.8 / 5402.9  16.9 / 16.8    ..         ..              ..
-``qm_ready``         FF      542.3 / 546.9    56.3 / 60.8    4.7 / 4.7  236.1 / 236.0   203.0 / 203.0
-``gnt_*`` out        FF      476.5 / 481.1    62.9 / 67.4    4.7 / 4.7  301.9 / 301.7   209.6 / 209.6
-``csr_*`` out        FF      5355.2 / 5357.4  58.5 / 60.5    2.0 / 2.0  151.7 / 151.5   109.0 / 109.0
+``qm_*`` in          SS      496.6 / 496.7    77.3 / 77.1    ..         ..              ..
+``gnt_ready``        SS      292.8 / 292.8    91.5 / 91.3    ..         ..              ..
+``port_ready``       SS      284.2 / 284.2    58.9 / 57.6    ..         ..              ..
+``csr_*`` in         SS      5301.6 / 5301.6  53.3 / 53.0    ..         ..              ..
+``qm_ready``         SS      413.0 / 416.8    135.0 / 138.6  3.6 / 3.7  434.0 / 433.6   361.7 / 361.7
+``gnt_*`` out        SS      338.7 / 342.5    125.0 / 128.5  3.6 / 3.6  508.2 / 507.9   351.7 / 351.7
+``csr_*`` out        SS      5177.1 / 5180.4  121.9 / 130.7  3.1 / 8.9  351.5 / 351.2   197.2 / 197.2
+``qm_*`` in          TT      571.2 / 571.4    44.2 / 44.2    ..         ..              ..
+``gnt_ready``        TT      433.7 / 433.9    54.5 / 54.6    ..         ..              ..
+``port_ready``       TT      362.0 / 362.2    39.5 / 38.3    ..         ..              ..
+``csr_*`` in         TT      5359.7 / 5359.7  29.8 / 29.7    ..         ..              ..
+``qm_ready``         TT      498.3 / 501.3    81.5 / 84.4    2.7 / 2.7  303.9 / 303.8   255.9 / 256.1
+``gnt_*`` out        TT      451.0 / 454.0    81.6 / 84.4    2.7 / 2.7  351.2 / 351.1   256.0 / 256.0
+``csr_*`` out        TT      5281.9 / 5284.3  77.6 / 79.9    2.3 / 2.3  232.8 / 232.7   137.0 / 137.0
+``qm_*`` in          FF      606.0 / 606.0    28.4 / 28.4    ..         ..              ..
+``gnt_ready``        FF      505.8 / 505.8    33.9 / 33.9    ..         ..              ..
+``port_ready``       FF      406.5 / 406.6    28.3 / 27.0    ..         ..              ..
+``csr_*`` in         FF      5391.7 / 5391.7  18.9 / 18.9    ..         ..              ..
+``qm_ready``         FF      546.5 / 548.9    51.3 / 53.6    2.3 / 2.3  230.7 / 230.5   196.1 / 196.1
+``gnt_*`` out        FF      513.8 / 516.2    54.2 / 56.5    2.2 / 2.2  263.4 / 263.2   199.0 / 199.0
+``csr_*`` out        FF      5340.8 / 5342.8  52.4 / 54.3    1.8 / 1.9  166.1 / 166.0   102.8 / 102.8
 ===================  ======  ===============  =============  =========  ==============  ==============
 
 In mode ``shift`` the shift views give the same figures for the register
@@ -291,26 +340,26 @@ low and untimed. The scan ports are given below in the same form.
 Group                            Corner  Setup slack      Hold slack     CRPR       Clock to        Clock to
                                                                                     output, late    output, early
 ===============================  ======  ===============  =============  =========  ==============  ==============
-``scan_in``, ``scan_en``         SS      4191.9 / 4192.2  43.7 / 43.6    ..         ..              ..
-``scan_out``                     SS      5030.7 / 5039.2  208.6 / 211.9  8.0 / 3.2  630.3 / 630.0   283.0 / 283.1
-``scan_in``, ``scan_en``         TT      4597.7 / 4597.3  27.6 / 27.6    ..         ..              ..
-``scan_out``                     TT      5174.9 / 5180.4  135.4 / 137.8  5.8 / 2.4  439.8 / 439.6   194.5 / 194.5
-``scan_in``, ``scan_en``         FF      4820.0 / 4819.9  17.6 / 17.4    ..         ..              ..
-``scan_out``                     FF      5256.2 / 5260.9  93.6 / 95.5    4.7 / 1.9  332.1 / 331.9   144.0 / 144.0
+``scan_in``, ``scan_en``         SS      4260.4 / 4260.4  55.3 / 55.1    ..         ..              ..
+``scan_out``                     SS      4989.1 / 4993.0  289.1 / 292.8  3.7 / 3.6  667.8 / 667.5   375.3 / 375.5
+``scan_in``, ``scan_en``         TT      4643.9 / 4644.1  36.2 / 36.2    ..         ..              ..
+``scan_out``                     TT      5153.3 / 5156.4  184.0 / 187.0  2.8 / 2.8  458.9 / 458.7   253.3 / 253.4
+``scan_in``, ``scan_en``         FF      4852.9 / 4853.0  25.1 / 25.1    ..         ..              ..
+``scan_out``                     FF      5246.1 / 5248.5  124.4 / 126.8  2.2 / 2.2  341.1 / 340.9   184.3 / 184.4
 ===============================  ======  ===============  =============  =========  ==============  ==============
 
 Every figure of the six views is within 3 ps of the flat block once the
 CRPR credit is taken off. The largest difference is the hold slack of
-``port_ready`` at SS, 2.8 ps better in the view. Those pins carry up to
-10.1 fF of wire before their first cell, which the view gives as pin
-capacitance, so the driver's delay into it is a little larger than into
-the real wire and the view is that much optimistic on hold.
+``port_ready`` at SS and FF, 1.3 ps better in the view. Four of those pins
+load 4.7 to 6.3 fF, mostly wire before their first cell, which the view
+gives as pin capacitance. The driver's delay into it is a little larger
+than into the real wire, so the view is that much optimistic on hold.
 
-The func views written before the derates were added to their
+In run r09, the func views written before the derates were added to their
 clock-to-output and clock tree arcs failed the same check on 36 figures.
 Their grant outputs changed 28.1 ps too early at the latest and 20.2 ps
 too late at the earliest, which hid 20 ps of hold pessimism from the chip.
-The outputs of the ``gnt_*`` group compare as follows.
+The outputs of the ``gnt_*`` group of run r09 compare as follows.
 
 ================================  ======  ==============  =============
 Figure, ``gnt_*`` outputs         Corner  Before the fix  After the fix
@@ -326,26 +375,27 @@ clock to output, early            FF      220.6 / 209.6   209.6 / 209.6
 4.4 Hold margin at the boundary
 -------------------------------
 
-Hold inside the block had at least 13.8 ps of slack at FF in both modes in
-run r09. At the boundary a chip timed flat sees the figures of section 4.3.
+Hold inside the block had at least 14.2 ps of slack at FF in both modes in
+run r11. At the boundary a chip timed flat sees the figures of section 4.3.
 With the minimum delays of 0, an input meets hold if its data reaches the
 driver of the pin no earlier than the reference's early arrival less the
 group's hold slack, after the clock edge at the block's clock pin. The
-earliest such arrivals are listed below for mode ``func``.
+earliest such arrivals of run r11 are listed below for mode ``func``, each
+from the smaller of the view's and the flat block's hold slack.
 
 ===============  ========  ========  ========
 Inputs           SS        TT        FF
 ===============  ========  ========  ========
-``qm_*``         139.0 ps  116.0 ps  100.8 ps
-``gnt_ready``    122.7 ps  102.1 ps  90.0 ps
-``port_ready``   117.3 ps  92.9 ps   81.9 ps
-``csr_*``        10.0 ps   17.7 ps   20.1 ps
+``qm_*``         109.8 ps  98.0 ps   88.8 ps
+``gnt_ready``    95.6 ps   87.7 ps   83.3 ps
+``port_ready``   129.3 ps  103.9 ps  90.2 ps
+``csr_*``        5.7 ps    14.9 ps   18.0 ps
 ===============  ========  ========  ========
 
 A chip path into an input meets hold when its launching register's clock
 arrival, counted from the clock edge at the block's pin, plus its delay to
 the pin is at least the figure above. The outputs change no earlier than
-the early clock-to-output figures of section 4.3, for example 209.6 ps
+the early clock-to-output figures of section 4.3, for example 199.0 ps
 after the clock edge at the block's pin for the grant outputs at FF. A
 receiving register in the chip meets hold if its clock arrives no later
 than that, less its hold time and plus the wire to it.
@@ -356,7 +406,7 @@ than that, less its hold time and plus the wire to it.
 Scan runs with ``test_mode`` and ``scan_en`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and both resets are
 held released while the chains shift. The chains were traced from the final
-netlist of run r09 by ``scripts/trace_scan_chains.py``, and they are listed
+netlist of run r11 by ``scripts/trace_scan_chains.py``, and they are listed
 below. An inverting chain gives the complement of its input at its output.
 
 ========  ===========  ===========  ======  =========
@@ -416,8 +466,8 @@ every corner with derates of 0.90 and 1.10. The following figures rest on
 them and are estimates:
 
 * internal setup and hold slack on the paths into and out of the SRAMs
-  (the worst setup path at SS, +28.2 ps in run r09, is between two
-  registers of the parent pipeline and does not involve them);
+  (the worst setup path at SS, +52.7 ps in run r11, is between two
+  registers of the subscriber pipeline and does not involve them);
 * the block's power, and the IR drop of section 2.3, whose SRAM currents
   are assumed values.
 
@@ -433,8 +483,11 @@ The following were not checked:
 * the views at other port drivers and loads than those of the block's
   constraints.
 
-``make handoff views-check`` on a clean clone at three threads took 8 min
-and gave every file of the set byte for byte, and the same comparison
-table, except the GDS. Its merge stamps the time of writing into the
-library and structure headers, which were the only records that differed,
-so the GDS checksum changes from one build to the next.
+``make handoff views-check`` at three threads, on a copy of run r11's build
+in which the layout stages were not run again, took 2 min 16 s and passed.
+A second build of the same sources from synthesis on (commit 06b698f,
+which differs from 444b895 only in a run record) gave every file of the set
+byte for byte, and the same comparison table, except the GDS. Compared
+record by record, the GDS files of the three merges differ only in the time
+stamps of their library and structure headers, so the GDS checksum changes
+from one build to the next.
