@@ -2929,6 +2929,31 @@ module hqs_tb;
   // onebank: all traffic in one bank
   // ==========================================================================
 
+  // One packet for each subscriber in turn, each granted within 88 cycles of
+  // its status event although every grant falls in its bank
+  task automatic newcomer_grants(int newcomers [], string setting, bit written_first);
+    longint latest;
+    longint waited;
+    latest = 0;
+    foreach (newcomers[index]) begin
+      longint earlier;
+      earlier = loads_sub[newcomers[index]];
+      if (written_first)
+        csr_write_word(shaper_address(newcomers[index], WORD_WEIGHT), rng.range(0, 15));
+      add_packets(newcomers[index], 1, 40, 40);
+      for (int count_wait = 0; loads_sub[newcomers[index]] == earlier && count_wait < 2000; count_wait++)
+        @(posedge clk);
+      waited = last_load_cycle - status_accepted[newcomers[index]];
+      if (waited > latest)
+        latest = waited;
+      if (loads_sub[newcomers[index]] == earlier || waited > 88)
+        fail($sformatf("subscriber %0d of the busy bank not granted within 88 cycles of its status event (%0d), %s",
+                       newcomers[index], waited, setting));
+      wait_cycles(50);
+    end
+    $display("status event to grant in the busy bank %s: at most %0d cycles", setting, latest);
+  endtask
+
   task automatic run_onebank();
     int          bank_traffic [];
     int          newcomers [];
@@ -2937,8 +2962,6 @@ module hqs_tb;
     int          singles [4];
     longint      count;
     real         rate;
-    longint      latest;
-    longint      waited;
     logic [31:0] data;
 
     bank_traffic = new[6];
@@ -2978,27 +3001,23 @@ module hqs_tb;
     $display("register access in the busy bank: at most %0d reg_clk cycles", worst_csr_latency);
 
     // New backlog in the busy bank
-    latest = 0;
-    foreach (newcomers[index]) begin
-      longint earlier;
-      earlier = loads_sub[newcomers[index]];
-      add_packets(newcomers[index], 1, 40, 40);
-      for (int count_wait = 0; loads_sub[newcomers[index]] == earlier && count_wait < 2000; count_wait++)
-        @(posedge clk);
-      waited = last_load_cycle - status_accepted[newcomers[index]];
-      if (waited > latest)
-        latest = waited;
-      if (loads_sub[newcomers[index]] == earlier || waited > 88)
-        fail($sformatf("subscriber %0d of the busy bank not granted within 88 cycles of its status event (%0d)",
-                       newcomers[index], waited));
-      wait_cycles(50);
-    end
-    $display("status event to grant in the busy bank: at most %0d cycles", latest);
+    newcomer_grants(newcomers, "beside the slow subscriber", 1'b0);
 
     wait_cycles(8000);
     stop_lower(slow, ticks.low(cycle));
-    stop_all(bank_traffic);
     stop_packets(slow);
+    for (int count_wait = 0; (book.backlog[slow] || book.outstanding[slow]) && count_wait < 4000; count_wait++)
+      @(posedge clk);
+    if (book.backlog[slow] || book.outstanding[slow])
+      fail($sformatf("slow subscriber %0d still backlogged 4000 cycles after its last packet", slow));
+    wait_cycles(200);
+
+    // With the slow subscriber idle, a register write to an idle newcomer is
+    // the only background work in the bank. If its write-back loses its edge,
+    // the buffered write must still mask the bank after 16 edges and retire
+    // before the status event behind it can run.
+    newcomer_grants(newcomers, "after a register write", 1'b1);
+    stop_all(bank_traffic);
     wait_quiet();
     check_set(bank_traffic);
     check_shaper(slow);
@@ -3042,6 +3061,24 @@ module hqs_tb;
     foreach (singles[index])
       if (loads_sub[singles[index]] == 0)
         fail($sformatf("excess-only subscriber %0d never granted", singles[index]));
+
+    // The slow subscriber regains eligibility only through the sweeper, which
+    // must keep visiting its class while the singles are refreshed and
+    // granted. Its grants may each cost a slot, so no gap limit applies.
+    start_all(paired, 64, 64);
+    start_all(singles, 64, 64);
+    add_packets(slow, -1, 200, 200);
+    wait_cycles(1000);
+    committed_window[slow].start_lower(ticks.high(cycle));
+    peak_window[slow].start_lower(ticks.high(cycle));
+    wait_cycles(5000);
+    $display("slow subscriber beside the excess-only singles: committed %0.1f of %0d (rate units)",
+             committed_window[slow].measured_rate(ticks.low(cycle)), committed_window[slow].rate);
+    stop_lower(slow, ticks.low(cycle));
+    stop_all(paired);
+    stop_all(singles);
+    stop_packets(slow);
+    wait_quiet();
   endtask
 
   // ==========================================================================
