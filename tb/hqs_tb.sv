@@ -206,6 +206,10 @@ module hqs_tb;
   int           recent_peak      [CLASSES + PORTS][8];
   int           recent_next      [CLASSES + PORTS];
 
+  // Grants of one port in load order, while a test records them
+  int           order_port;
+  int           order_sub [$];
+
   // Expectations that tests switch on
   bit           expect_no_grant;
   bit           expect_qm_ready;
@@ -234,6 +238,7 @@ module hqs_tb;
   int           completed_before;
   int           held_over;
   longint       worst_csr_latency;
+  int           ack_hold_max;
 
   // ==========================================================================
   // Reporting
@@ -572,6 +577,8 @@ module hqs_tb;
     check_eligibility(subscriber, committed, load);
     apply_debits(subscriber, committed, length, load);
 
+    if (port == order_port)
+      order_sub.push_back(subscriber);
     loads++;
     loads_port[port]++;
     loads_class[class_of(subscriber)]++;
@@ -905,6 +912,16 @@ module hqs_tb;
       worst_csr_latency = waited;
     read_data    = csr_rdata;
     acknowledged = 1;
+
+    // The request may stay high for a while after the acknowledge, which
+    // must then stay high with it
+    if (ack_hold_max > 0)
+      repeat (rng.range(0, ack_hold_max)) begin
+        @(posedge reg_clk);
+        #(REG_DRIVE_NS);
+        if (reg_rst_n !== 1'b1)
+          break;
+      end
     csr_req   = 1'b0;
     csr_write = rng.next();
     csr_addr  = rng.next();
@@ -2728,7 +2745,9 @@ module hqs_tb;
     int          shown;
     int          other;
 
-    // Identity and tick
+    // Identity and tick, with the request held up to three cycles past the
+    // acknowledge here and for the unmapped addresses
+    ack_hold_max = 3;
     csr_expect(ADDR_ID);
     check_tick();
     csr_write_word(ADDR_ID, 32'h0);
@@ -2764,6 +2783,7 @@ module hqs_tb;
       csr_write_word(unmapped[index], rng.next());
       csr_expect(unmapped[index]);
     end
+    ack_hold_max = 0;
 
     // Every port and class block, and subscribers on every address bit
     sample = new[16];
@@ -2923,6 +2943,66 @@ module hqs_tb;
       configure_full(class_shaper(number), 0);
     wait_cycles(72 * 128 + 200);
     grant_every_subscriber(1'b1, 1'b0);
+
+    // Rotating priority in every port
+    for (int port = 0; port < PORTS; port++)
+      check_rotation(port);
+  endtask
+
+  // Five subscribers in each class of a port, three packets each, all
+  // backlogged before the port is released. With equal weights the classes
+  // must follow each other in strict rotation. Within a class every
+  // subscriber must appear in any ten of its class's grants, which leaves
+  // room for a walk refresh that holds one of them back for a turn.
+  task automatic check_rotation(int port);
+    int indexes [5] = '{0, 3, 5, 8, 10};
+    int members [];
+    int per_class [8][$];
+    int last_class;
+    int reported;
+    members = new[40];
+    for (int number = 0; number < 40; number++)
+      members[number] = subscriber_of(port, number / 5, indexes[number % 5]);
+    set_ports(8'h00);
+    foreach (members[index])
+      add_packets(members[index], 3, 64, 64);
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    wait_cycles(100);
+    order_sub.delete();
+    order_port = port;
+    set_ports(8'hff);
+    wait_quiet();
+    order_port = -1;
+
+    if (order_sub.size() != 120)
+      fail($sformatf("port %0d: %0d grants for 120 packets", port, order_sub.size()));
+    reported = 0;
+    last_class = -1;
+    foreach (order_sub[index]) begin
+      int number;
+      number = (order_sub[index] >> 4) & 7;
+      if (last_class >= 0 && number != (last_class + 1) % 8 && reported < 4) begin
+        fail($sformatf("port %0d: class %0d granted after class %0d, out of rotation", port, number, last_class));
+        reported++;
+      end
+      last_class = number;
+      per_class[number].push_back(order_sub[index]);
+    end
+    for (int number = 0; number < 8; number++)
+      for (int first = 0; first + 10 <= per_class[number].size(); first++)
+        for (int member = 0; member < 5; member++) begin
+          bit seen;
+          seen = 0;
+          for (int index = first; index < first + 10; index++)
+            if (per_class[number][index] == members[number * 5 + member])
+              seen = 1;
+          if (!seen && reported < 4) begin
+            fail($sformatf("port %0d: subscriber %0d missing from ten grants of its class", port,
+                           members[number * 5 + member]));
+            reported++;
+          end
+        end
   endtask
 
   // ==========================================================================
@@ -3426,6 +3506,8 @@ module hqs_tb;
     book  = new();
     ticks = new();
     subscribers_per_class = 16;
+    order_port            = -1;
+    ack_hold_max          = 0;
     for (int shaper = 0; shaper < SHAPERS; shaper++) begin
       committed_model[shaper] = new();
       peak_model[shaper]      = new();
