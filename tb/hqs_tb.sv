@@ -1586,6 +1586,7 @@ module hqs_tb;
     logic [31:0] data;
     longint      idle_start_cycle;
     int          walked [];
+    int          rateless [5] = '{1, 2, 3, 17, 33};
 
     // Four subscribers of every port, and index 0 of every class, which
     // follows the slots of the absent indexes
@@ -1628,7 +1629,61 @@ module hqs_tb;
     end
     check_walk_order(walked, idle_start_cycle);
     check_tick();
+
+    // Beyond the power window: every class with rates but no committed
+    // burst, so that none is committed-eligible, and the subscriber walk
+    // into its second pass
+    for (int number = 0; number < CLASSES; number++)
+      configure(class_shaper(number), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
+    while (cycle < walk_end_cycle + 131072 + 64 * 128 + 1000)
+      @(posedge clk);
+
+    // The first pass has now reached every index
+    check_walk_order(walked, idle_start_cycle);
+
+    // Subscribers without rates gain nothing at a refresh, so only the
+    // elapsed-time rule writes them back, at their second walk refresh
+    foreach (rateless[index]) begin
+      longint age;
+      csr_read_word(shaper_address(rateless[index], WORD_STAMP), data);
+      age = ticks.high(cycle) - ticks.unwrap(int'(data[15:0]), cycle);
+      if (age > 16384 + 64)
+        fail($sformatf("subscriber %0d without rates last written back %0d ticks ago, beyond one walk of 16,384",
+                       rateless[index], age));
+    end
+
+    // No class has backlog, so only the walk of the 72 shapers refreshes them
+    check_parent_walk();
     expect_no_grant = 0;
+  endtask
+
+  // Timestamps of every class and port against one walk step every 16 ticks
+  // in shaper order, 1,152 ticks a round
+  task automatic check_parent_walk();
+    logic [31:0] data;
+    longint      stamp [CLASSES + PORTS];
+    longint      phase;
+    int          reported;
+    for (int index = 0; index < CLASSES + PORTS; index++) begin
+      csr_read_word(shaper_address(index < CLASSES ? class_shaper(index) : port_shaper(index - CLASSES), WORD_STAMP),
+                    data);
+      stamp[index] = ticks.unwrap(int'(data[15:0]), cycle);
+    end
+    phase    = stamp[0];
+    reported = 0;
+    for (int index = 1; index < CLASSES + PORTS; index++) begin
+      longint offset;
+      offset = (stamp[index] - phase - 16 * index) % PARENT_WALK_TICKS;
+      if (offset >= PARENT_WALK_TICKS / 2)
+        offset -= PARENT_WALK_TICKS;
+      if (offset < -PARENT_WALK_TICKS / 2)
+        offset += PARENT_WALK_TICKS;
+      if ((offset > 2 || offset < -2) && reported < 4) begin
+        fail($sformatf("%s refreshed at tick %0d, %0d ticks off its walk step", shaper_name(index < CLASSES ?
+                       class_shaper(index) : port_shaper(index - CLASSES)), stamp[index], offset));
+        reported++;
+      end
+    end
   endtask
 
   // The configured subscribers that the walk refreshed since a cycle lie one
@@ -3516,7 +3571,7 @@ module hqs_tb;
 
     case (test_name)
       "workload":  watchdog_cycles = 60000;
-      "idle":      watchdog_cycles = 60000;
+      "idle":      watchdog_cycles = 200000;
       "shaping":   watchdog_cycles = 120000;
       "weights":   watchdog_cycles = 100000;
       "classes":   watchdog_cycles = 120000;
