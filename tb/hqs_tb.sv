@@ -3098,6 +3098,9 @@ module hqs_tb;
     longint      count;
     real         rate;
     logic [31:0] data;
+    int          neighbour;
+    longint      window_start;
+    int          stamp_moves;
 
     bank_traffic = new[6];
     newcomers    = new[6];
@@ -3199,14 +3202,30 @@ module hqs_tb;
 
     // The slow subscriber regains eligibility only through the sweeper, which
     // must keep visiting its class while the singles are refreshed and
-    // granted. Its grants may each cost a slot, so no gap limit applies.
+    // granted. Its grants may each cost a slot, so no gap limit applies. Its
+    // idle neighbour has rates, so any refresh of it writes back, but only
+    // the walk may refresh it, at most once in the window.
+    neighbour = subscriber_of(4, 0, 6);
+    configure_full(neighbour, 0);
     start_all(paired, 64, 64);
     start_all(singles, 64, 64);
     add_packets(slow, -1, 200, 200);
     wait_cycles(1000);
     committed_window[slow].start_lower(ticks.high(cycle));
     peak_window[slow].start_lower(ticks.high(cycle));
-    wait_cycles(5000);
+    window_start = cycle;
+    stamp_moves  = 0;
+    csr_read_word(shaper_address(neighbour, WORD_STAMP), data);
+    while (cycle - window_start < 5000) begin
+      logic [31:0] stamp;
+      csr_read_word(shaper_address(neighbour, WORD_STAMP), stamp);
+      if (stamp !== data)
+        stamp_moves++;
+      data = stamp;
+    end
+    if (stamp_moves > 1)
+      fail($sformatf("idle subscriber %0d refreshed %0d times in %0d cycles, the walk refreshes it once in 131,072",
+                     neighbour, stamp_moves, cycle - window_start));
     $display("slow subscriber beside the excess-only singles: committed %0.1f of %0d (rate units)",
              committed_window[slow].measured_rate(ticks.low(cycle)), committed_window[slow].rate);
     stop_lower(slow, ticks.low(cycle));
