@@ -2344,6 +2344,53 @@ module hqs_tb;
     if (loads_sub[blocked[0]] != 0 || loads_sub[blocked[2]] != 0)
       fail("grant through a shaper of rate 0");
     stop_all(blocked);
+
+    // A lone class of two subscribers in port 2, which has the larger
+    // weight, beside four subscribers of port 3, in each class position and
+    // in both modes. A class whose only candidate is being picked must not
+    // be offered to the next pick, so every grant slot must load.
+    set_ports(8'h00);
+    wait_quiet();
+    configure_full(port_shaper(2), 3);
+    configure_full(port_shaper(3), 0);
+    configure_full(class_shaper(24), 0);
+    for (int index = 0; index < 4; index++)
+      configure_full(subscriber_of(3, 0, index), 0);
+    for (int number = 0; number < 8; number++) begin
+      configure_full(class_shaper(16 + number), 0);
+      configure_full(subscriber_of(2, number, 4), 0);
+      configure_full(subscriber_of(2, number, 10), 0);
+    end
+    for (int committed = 1; committed >= 0; committed--) begin
+      if (!committed) begin
+        configure(port_shaper(2), 0, RATE_FULL, 0, BURST_FULL, 3);
+        configure(port_shaper(3), 0, RATE_FULL, 0, BURST_FULL, 0);
+      end
+      for (int number = 0; number < 8; number++)
+        lone_class_rate(number, committed);
+    end
+  endtask
+
+  task automatic lone_class_rate(int number, bit committed);
+    int     members [6];
+    longint count;
+    real    rate;
+    members[0] = subscriber_of(2, number, 4);
+    members[1] = subscriber_of(2, number, 10);
+    for (int index = 0; index < 4; index++)
+      members[2 + index] = subscriber_of(3, 0, index);
+    start_all(members, 64, 64);
+    set_ports(8'h0c);
+    wait_cycles(300);
+    flow_gap_limit = 2;
+    measure(1000, count, rate);
+    flow_gap_limit = 0;
+    if (count < 500)
+      fail($sformatf("lone class %0d beside port 3, %s: %0d grants in 1000 cycles", 16 + number,
+                     committed ? "committed" : "excess", count));
+    stop_all(members);
+    set_ports(8'h00);
+    wait_quiet();
   endtask
 
   // ==========================================================================
@@ -3593,7 +3640,7 @@ module hqs_tb;
       "idle":      watchdog_cycles = 200000;
       "shaping":   watchdog_cycles = 120000;
       "weights":   watchdog_cycles = 100000;
-      "classes":   watchdog_cycles = 120000;
+      "classes":   watchdog_cycles = 160000;
       "handshake": watchdog_cycles = 100000;
       "ports":     watchdog_cycles = 60000;
       "events":    watchdog_cycles = 100000;
