@@ -3207,6 +3207,29 @@ module hqs_tb;
     check_set(bank_traffic);
     check_shaper(slow);
 
+    // Twelve subscribers of one bank keep every slot filled while the
+    // register request blocks one of them, so the request is served only
+    // through the bank mask. Each access must still meet its bound.
+    for (int bank = 0; bank < 4; bank++) begin
+      int crowd [];
+      crowd = new[12];
+      foreach (crowd[index]) begin
+        crowd[index] = subscriber_of(index / 6, (index / 3) % 2, 4 * (index % 3) + bank);
+        configure_full(crowd[index], 0);
+      end
+      start_all(crowd, 40, 40);
+      wait_cycles(500);
+      worst_csr_latency = 0;
+      for (int trial = 0; trial < 4; trial++) begin
+        csr_expect(shaper_address(crowd[3 * trial], WORD_RATES));
+        csr_write_word(shaper_address(crowd[3 * trial + 1], WORD_WEIGHT), rng.range(0, 15));
+      end
+      $display("register access with twelve subscribers in bank %0d: at most %0d reg_clk cycles", bank,
+               worst_csr_latency);
+      stop_all(crowd);
+      wait_quiet();
+    end
+
     // Excess-only single candidates under sweeper refresh
     for (int port = 5; port < 8; port++)
       configure(port_shaper(port), 0, RATE_FULL, 0, BURST_FULL, 0);
@@ -3645,7 +3668,7 @@ module hqs_tb;
       "ports":     watchdog_cycles = 60000;
       "events":    watchdog_cycles = 100000;
       "registers": watchdog_cycles = 550000;
-      "onebank":   watchdog_cycles = 90000;
+      "onebank":   watchdog_cycles = 110000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
       default:     watchdog_cycles = 1000;
