@@ -913,8 +913,8 @@ module hqs_tb;
     read_data    = csr_rdata;
     acknowledged = 1;
 
-    // The request may stay high for a while after the acknowledge, which
-    // must then stay high with it
+    // csr_req may stay high for a while after the acknowledge, and csr_ack
+    // must then stay high until it falls
     if (ack_hold_max > 0)
       repeat (rng.range(0, ack_hold_max)) begin
         @(posedge reg_clk);
