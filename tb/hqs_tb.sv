@@ -206,6 +206,10 @@ module hqs_tb;
   int           recent_peak      [CLASSES + PORTS][8];
   int           recent_next      [CLASSES + PORTS];
 
+  // Grants of one port in load order, while a test records them
+  int           order_port;
+  int           order_sub [$];
+
   // Expectations that tests switch on
   bit           expect_no_grant;
   bit           expect_qm_ready;
@@ -234,6 +238,7 @@ module hqs_tb;
   int           completed_before;
   int           held_over;
   longint       worst_csr_latency;
+  int           ack_hold_max;
 
   // ==========================================================================
   // Reporting
@@ -572,6 +577,8 @@ module hqs_tb;
     check_eligibility(subscriber, committed, load);
     apply_debits(subscriber, committed, length, load);
 
+    if (port == order_port)
+      order_sub.push_back(subscriber);
     loads++;
     loads_port[port]++;
     loads_class[class_of(subscriber)]++;
@@ -905,6 +912,16 @@ module hqs_tb;
       worst_csr_latency = waited;
     read_data    = csr_rdata;
     acknowledged = 1;
+
+    // csr_req may stay high for a while after the acknowledge, and csr_ack
+    // must then stay high until it falls
+    if (ack_hold_max > 0)
+      repeat (rng.range(0, ack_hold_max)) begin
+        @(posedge reg_clk);
+        #(REG_DRIVE_NS);
+        if (reg_rst_n !== 1'b1)
+          break;
+      end
     csr_req   = 1'b0;
     csr_write = rng.next();
     csr_addr  = rng.next();
@@ -1569,6 +1586,7 @@ module hqs_tb;
     logic [31:0] data;
     longint      idle_start_cycle;
     int          walked [];
+    int          rateless [5] = '{1, 2, 3, 17, 33};
 
     // Four subscribers of every port, and index 0 of every class, which
     // follows the slots of the absent indexes
@@ -1611,7 +1629,61 @@ module hqs_tb;
     end
     check_walk_order(walked, idle_start_cycle);
     check_tick();
+
+    // Beyond the power window: every class with rates but no committed
+    // burst, so that none is committed-eligible, and the subscriber walk
+    // into its second pass
+    for (int number = 0; number < CLASSES; number++)
+      configure(class_shaper(number), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
+    while (cycle < walk_end_cycle + 131072 + 64 * 128 + 1000)
+      @(posedge clk);
+
+    // The first pass has now reached every index
+    check_walk_order(walked, idle_start_cycle);
+
+    // Subscribers without rates gain nothing at a refresh, so only the
+    // elapsed-time rule writes them back, at their second walk refresh
+    foreach (rateless[index]) begin
+      longint age;
+      csr_read_word(shaper_address(rateless[index], WORD_STAMP), data);
+      age = ticks.high(cycle) - ticks.unwrap(int'(data[15:0]), cycle);
+      if (age > 16384 + 64)
+        fail($sformatf("subscriber %0d without rates last written back %0d ticks ago, beyond one walk of 16,384",
+                       rateless[index], age));
+    end
+
+    // No class has backlog, so only the walk of the 72 shapers refreshes them
+    check_parent_walk();
     expect_no_grant = 0;
+  endtask
+
+  // Timestamps of every class and port against one walk step every 16 ticks
+  // in shaper order, 1,152 ticks a round
+  task automatic check_parent_walk();
+    logic [31:0] data;
+    longint      stamp [CLASSES + PORTS];
+    longint      phase;
+    int          reported;
+    for (int index = 0; index < CLASSES + PORTS; index++) begin
+      csr_read_word(shaper_address(index < CLASSES ? class_shaper(index) : port_shaper(index - CLASSES), WORD_STAMP),
+                    data);
+      stamp[index] = ticks.unwrap(int'(data[15:0]), cycle);
+    end
+    phase    = stamp[0];
+    reported = 0;
+    for (int index = 1; index < CLASSES + PORTS; index++) begin
+      longint offset;
+      offset = (stamp[index] - phase - 16 * index) % PARENT_WALK_TICKS;
+      if (offset >= PARENT_WALK_TICKS / 2)
+        offset -= PARENT_WALK_TICKS;
+      if (offset < -PARENT_WALK_TICKS / 2)
+        offset += PARENT_WALK_TICKS;
+      if ((offset > 2 || offset < -2) && reported < 4) begin
+        fail($sformatf("%s refreshed at tick %0d, %0d ticks off its walk step", shaper_name(index < CLASSES ?
+                       class_shaper(index) : port_shaper(index - CLASSES)), stamp[index], offset));
+        reported++;
+      end
+    end
   endtask
 
   // The configured subscribers that the walk refreshed since a cycle lie one
@@ -2272,6 +2344,53 @@ module hqs_tb;
     if (loads_sub[blocked[0]] != 0 || loads_sub[blocked[2]] != 0)
       fail("grant through a shaper of rate 0");
     stop_all(blocked);
+
+    // A lone class of two subscribers in port 2, which has the larger
+    // weight, beside four subscribers of port 3, in each class position and
+    // in both modes. A class whose only candidate is being picked must not
+    // be offered to the next pick, so every grant slot must load.
+    set_ports(8'h00);
+    wait_quiet();
+    configure_full(port_shaper(2), 3);
+    configure_full(port_shaper(3), 0);
+    configure_full(class_shaper(24), 0);
+    for (int index = 0; index < 4; index++)
+      configure_full(subscriber_of(3, 0, index), 0);
+    for (int number = 0; number < 8; number++) begin
+      configure_full(class_shaper(16 + number), 0);
+      configure_full(subscriber_of(2, number, 4), 0);
+      configure_full(subscriber_of(2, number, 10), 0);
+    end
+    for (int committed = 1; committed >= 0; committed--) begin
+      if (!committed) begin
+        configure(port_shaper(2), 0, RATE_FULL, 0, BURST_FULL, 3);
+        configure(port_shaper(3), 0, RATE_FULL, 0, BURST_FULL, 0);
+      end
+      for (int number = 0; number < 8; number++)
+        lone_class_rate(number, committed);
+    end
+  endtask
+
+  task automatic lone_class_rate(int number, bit committed);
+    int     members [6];
+    longint count;
+    real    rate;
+    members[0] = subscriber_of(2, number, 4);
+    members[1] = subscriber_of(2, number, 10);
+    for (int index = 0; index < 4; index++)
+      members[2 + index] = subscriber_of(3, 0, index);
+    start_all(members, 64, 64);
+    set_ports(8'h0c);
+    wait_cycles(300);
+    flow_gap_limit = 2;
+    measure(1000, count, rate);
+    flow_gap_limit = 0;
+    if (count < 500)
+      fail($sformatf("lone class %0d beside port 3, %s: %0d grants in 1000 cycles", 16 + number,
+                     committed ? "committed" : "excess", count));
+    stop_all(members);
+    set_ports(8'h00);
+    wait_quiet();
   endtask
 
   // ==========================================================================
@@ -2728,7 +2847,9 @@ module hqs_tb;
     int          shown;
     int          other;
 
-    // Identity and tick
+    // Identity and tick, with the request held up to three cycles past the
+    // acknowledge here and for the unmapped addresses
+    ack_hold_max = 3;
     csr_expect(ADDR_ID);
     check_tick();
     csr_write_word(ADDR_ID, 32'h0);
@@ -2764,6 +2885,7 @@ module hqs_tb;
       csr_write_word(unmapped[index], rng.next());
       csr_expect(unmapped[index]);
     end
+    ack_hold_max = 0;
 
     // Every port and class block, and subscribers on every address bit
     sample = new[16];
@@ -2923,11 +3045,96 @@ module hqs_tb;
       configure_full(class_shaper(number), 0);
     wait_cycles(72 * 128 + 200);
     grant_every_subscriber(1'b1, 1'b0);
+
+    // Rotating priority in every port
+    for (int port = 0; port < PORTS; port++)
+      check_rotation(port);
+  endtask
+
+  // Five subscribers in each class of a port, three packets each, all
+  // backlogged before the port is released. With equal weights the classes
+  // must follow each other in strict rotation. Within a class every
+  // subscriber must appear in any ten of its class's grants, which leaves
+  // room for a walk refresh that holds one of them back for a turn.
+  task automatic check_rotation(int port);
+    int indexes [5] = '{0, 3, 5, 8, 10};
+    int members [];
+    int per_class [8][$];
+    int last_class;
+    int reported;
+    members = new[40];
+    for (int number = 0; number < 40; number++)
+      members[number] = subscriber_of(port, number / 5, indexes[number % 5]);
+    set_ports(8'h00);
+    foreach (members[index])
+      add_packets(members[index], 3, 64, 64);
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    wait_cycles(100);
+    order_sub.delete();
+    order_port = port;
+    set_ports(8'hff);
+    wait_quiet();
+    order_port = -1;
+
+    if (order_sub.size() != 120)
+      fail($sformatf("port %0d: %0d grants for 120 packets", port, order_sub.size()));
+    reported = 0;
+    last_class = -1;
+    foreach (order_sub[index]) begin
+      int number;
+      number = (order_sub[index] >> 4) & 7;
+      if (last_class >= 0 && number != (last_class + 1) % 8 && reported < 4) begin
+        fail($sformatf("port %0d: class %0d granted after class %0d, out of rotation", port, number, last_class));
+        reported++;
+      end
+      last_class = number;
+      per_class[number].push_back(order_sub[index]);
+    end
+    for (int number = 0; number < 8; number++)
+      for (int first = 0; first + 10 <= per_class[number].size(); first++)
+        for (int member = 0; member < 5; member++) begin
+          bit seen;
+          seen = 0;
+          for (int index = first; index < first + 10; index++)
+            if (per_class[number][index] == members[number * 5 + member])
+              seen = 1;
+          if (!seen && reported < 4) begin
+            fail($sformatf("port %0d: subscriber %0d missing from ten grants of its class", port,
+                           members[number * 5 + member]));
+            reported++;
+          end
+        end
   endtask
 
   // ==========================================================================
   // onebank: all traffic in one bank
   // ==========================================================================
+
+  // One packet for each subscriber in turn, each granted within 88 cycles of
+  // its status event although every grant falls in its bank
+  task automatic newcomer_grants(int newcomers [], string setting, bit written_first);
+    longint latest;
+    longint waited;
+    latest = 0;
+    foreach (newcomers[index]) begin
+      longint earlier;
+      earlier = loads_sub[newcomers[index]];
+      if (written_first)
+        csr_write_word(shaper_address(newcomers[index], WORD_WEIGHT), rng.range(0, 15));
+      add_packets(newcomers[index], 1, 40, 40);
+      for (int count_wait = 0; loads_sub[newcomers[index]] == earlier && count_wait < 2000; count_wait++)
+        @(posedge clk);
+      waited = last_load_cycle - status_accepted[newcomers[index]];
+      if (waited > latest)
+        latest = waited;
+      if (loads_sub[newcomers[index]] == earlier || waited > 88)
+        fail($sformatf("subscriber %0d of the busy bank not granted within 88 cycles of its status event (%0d), %s",
+                       newcomers[index], waited, setting));
+      wait_cycles(50);
+    end
+    $display("status event to grant in the busy bank %s: at most %0d cycles", setting, latest);
+  endtask
 
   task automatic run_onebank();
     int          bank_traffic [];
@@ -2937,9 +3144,10 @@ module hqs_tb;
     int          singles [4];
     longint      count;
     real         rate;
-    longint      latest;
-    longint      waited;
     logic [31:0] data;
+    int          neighbour;
+    longint      window_start;
+    int          stamp_moves;
 
     bank_traffic = new[6];
     newcomers    = new[6];
@@ -2978,30 +3186,49 @@ module hqs_tb;
     $display("register access in the busy bank: at most %0d reg_clk cycles", worst_csr_latency);
 
     // New backlog in the busy bank
-    latest = 0;
-    foreach (newcomers[index]) begin
-      longint earlier;
-      earlier = loads_sub[newcomers[index]];
-      add_packets(newcomers[index], 1, 40, 40);
-      for (int count_wait = 0; loads_sub[newcomers[index]] == earlier && count_wait < 2000; count_wait++)
-        @(posedge clk);
-      waited = last_load_cycle - status_accepted[newcomers[index]];
-      if (waited > latest)
-        latest = waited;
-      if (loads_sub[newcomers[index]] == earlier || waited > 88)
-        fail($sformatf("subscriber %0d of the busy bank not granted within 88 cycles of its status event (%0d)",
-                       newcomers[index], waited));
-      wait_cycles(50);
-    end
-    $display("status event to grant in the busy bank: at most %0d cycles", latest);
+    newcomer_grants(newcomers, "beside the slow subscriber", 1'b0);
 
     wait_cycles(8000);
     stop_lower(slow, ticks.low(cycle));
-    stop_all(bank_traffic);
     stop_packets(slow);
+    for (int count_wait = 0; (book.backlog[slow] || book.outstanding[slow]) && count_wait < 4000; count_wait++)
+      @(posedge clk);
+    if (book.backlog[slow] || book.outstanding[slow])
+      fail($sformatf("slow subscriber %0d still backlogged 4000 cycles after its last packet", slow));
+    wait_cycles(200);
+
+    // With the slow subscriber idle, a register write to an idle newcomer is
+    // the only background work in the bank. If its write-back loses its edge,
+    // the buffered write must still mask the bank after 16 edges and retire
+    // before the status event behind it can run.
+    newcomer_grants(newcomers, "after a register write", 1'b1);
+    stop_all(bank_traffic);
     wait_quiet();
     check_set(bank_traffic);
     check_shaper(slow);
+
+    // Twelve subscribers of one bank keep every slot filled while the
+    // register request blocks one of them, so the request is served only
+    // through the bank mask. Each access must still meet its bound.
+    for (int bank = 0; bank < 4; bank++) begin
+      int crowd [];
+      crowd = new[12];
+      foreach (crowd[index]) begin
+        crowd[index] = subscriber_of(index / 6, (index / 3) % 2, 4 * (index % 3) + bank);
+        configure_full(crowd[index], 0);
+      end
+      start_all(crowd, 40, 40);
+      wait_cycles(500);
+      worst_csr_latency = 0;
+      for (int trial = 0; trial < 4; trial++) begin
+        csr_expect(shaper_address(crowd[3 * trial], WORD_RATES));
+        csr_write_word(shaper_address(crowd[3 * trial + 1], WORD_WEIGHT), rng.range(0, 15));
+      end
+      $display("register access with twelve subscribers in bank %0d: at most %0d reg_clk cycles", bank,
+               worst_csr_latency);
+      stop_all(crowd);
+      wait_quiet();
+    end
 
     // Excess-only single candidates under sweeper refresh
     for (int port = 5; port < 8; port++)
@@ -3042,6 +3269,40 @@ module hqs_tb;
     foreach (singles[index])
       if (loads_sub[singles[index]] == 0)
         fail($sformatf("excess-only subscriber %0d never granted", singles[index]));
+
+    // The slow subscriber regains eligibility only through the sweeper, which
+    // must keep visiting its class while the singles are refreshed and
+    // granted. Its grants may each cost a slot, so no gap limit applies. Its
+    // idle neighbour has rates, so any refresh of it writes back, but only
+    // the walk may refresh it, at most once in the window.
+    neighbour = subscriber_of(4, 0, 6);
+    configure_full(neighbour, 0);
+    start_all(paired, 64, 64);
+    start_all(singles, 64, 64);
+    add_packets(slow, -1, 200, 200);
+    wait_cycles(1000);
+    committed_window[slow].start_lower(ticks.high(cycle));
+    peak_window[slow].start_lower(ticks.high(cycle));
+    window_start = cycle;
+    stamp_moves  = 0;
+    csr_read_word(shaper_address(neighbour, WORD_STAMP), data);
+    while (cycle - window_start < 5000) begin
+      logic [31:0] stamp;
+      csr_read_word(shaper_address(neighbour, WORD_STAMP), stamp);
+      if (stamp !== data)
+        stamp_moves++;
+      data = stamp;
+    end
+    if (stamp_moves > 1)
+      fail($sformatf("idle subscriber %0d refreshed %0d times in %0d cycles, the walk refreshes it once in 131,072",
+                     neighbour, stamp_moves, cycle - window_start));
+    $display("slow subscriber beside the excess-only singles: committed %0.1f of %0d (rate units)",
+             committed_window[slow].measured_rate(ticks.low(cycle)), committed_window[slow].rate);
+    stop_lower(slow, ticks.low(cycle));
+    stop_all(paired);
+    stop_all(singles);
+    stop_packets(slow);
+    wait_quiet();
   endtask
 
   // ==========================================================================
@@ -3389,6 +3650,8 @@ module hqs_tb;
     book  = new();
     ticks = new();
     subscribers_per_class = 16;
+    order_port            = -1;
+    ack_hold_max          = 0;
     for (int shaper = 0; shaper < SHAPERS; shaper++) begin
       committed_model[shaper] = new();
       peak_model[shaper]      = new();
@@ -3397,15 +3660,15 @@ module hqs_tb;
 
     case (test_name)
       "workload":  watchdog_cycles = 60000;
-      "idle":      watchdog_cycles = 60000;
+      "idle":      watchdog_cycles = 200000;
       "shaping":   watchdog_cycles = 120000;
       "weights":   watchdog_cycles = 100000;
-      "classes":   watchdog_cycles = 120000;
+      "classes":   watchdog_cycles = 160000;
       "handshake": watchdog_cycles = 100000;
       "ports":     watchdog_cycles = 60000;
       "events":    watchdog_cycles = 100000;
       "registers": watchdog_cycles = 550000;
-      "onebank":   watchdog_cycles = 90000;
+      "onebank":   watchdog_cycles = 110000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
       default:     watchdog_cycles = 1000;
