@@ -50,3 +50,6 @@ SIGNOFF_FLAGS=--record`` after the post-freeze fix 45cd856, which renewed
 budgets as the one open item, and every project check passed. It is
 recorded in ``r09_excess_refresh_fix.rst``, and its summary is in
 ``s03_signoff_r09.rst``.
+
+The mutants check with three draws, and the bench phases added for it, are
+recorded in ``m01_mutant_draws.rst``.
