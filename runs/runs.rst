@@ -70,6 +70,10 @@ added, for the specification's cell budget. It has a record of its own.
 
 Run r10 places the root clock gates under the ``clk`` pin (5976f93). It ran
 the flow to GDS at four threads and only the sign-off command's timing and
-layout groups, so its DRC count is missing. Its area and cells were counted
+layout groups. Its DRC count is from the whole sign-off of the same flow on
+06b698f. Its area and cells were counted
 from the final layout in the way that gives r09's sign-off figures. Its
 record is "r10: root gates at the clock root".
+
+The mutants check with three draws, and the bench phases added for it, are
+recorded in ``m01_mutant_draws.rst``.
