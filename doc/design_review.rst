@@ -216,8 +216,11 @@ gave the findings below. Each names the run or test that now covers it.
        sweeper's drop of a picked subscriber, and a buffered background
        write held on a class's only candidate.
      - medium
-     - MUTANT_FIX
-     - MUTANT_COVER
+     - Bench phases from the specification inside existing runs, and two
+       more draws; no change to the design or the draw.
+     - ``onebank`` catches 92 and 98. The gate mutants 7, 12 and 99 stay
+       listed with their causes in run m01, which also gives the three
+       draws' figures.
    * - C3
      - The DRC deck runs on 69 of the die's 345 windows, so a marker outside
        the draw goes unseen.

@@ -306,7 +306,26 @@ opened another void at x = 146 to 161 um, and raised the wire length by
 6. Mutants
 ==========
 
-MUTANT_SECTION
+Run r11's mutants check ran the bench as it stood at 444b895 and caught 28
+of 30 and 17 of 20 in the default draw. The bench phases added afterwards,
+and the two other draws (seeds 2 and 3), are recorded in
+``m01_mutant_draws.rst``. With the final bench the three draws catch 28 of
+30 and 19 of 20, 26 of 30 and 17 of 20, and 26 of 30 and 16 of 20. Of the
+five survivors of r09's default draw, the sweeper's drop of a picked
+subscriber (98) and the buffered write held on a class's only candidate
+(92) are now caught by phases of the ``onebank`` run.
+
+The other three do not fail any test. Two force a class bitmap gate open,
+one through its enable (99) and one through its test pin (12). Every
+flip-flop behind such a gate changes only at an event that the enable
+predicts a cycle ahead, so forcing it open adds only edges at which nothing
+changes, and the twelve runs gave the same outputs in every cycle. The
+bench reads only the ports, so it cannot see a gated clock, and the idle
+power check is where these gates count. The third forces the register
+decode gate open (7). An access then ends one ``clk`` cycle sooner at each
+end, which moves ``csr_ack`` by one ``reg_clk`` cycle in some accesses. The
+specification bounds an access only from above, so no test follows from
+it.
 
 7. Left unchecked
 =================
