@@ -28,6 +28,7 @@ r08  7e7576c  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   7
 r09  c2b1621  12   final, GDS    +28.2     0    +13.8   0.099     0    9,696   71,687
 r10  5976f93  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
 r11  444b895  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
+r12  bf4ff82  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -62,7 +63,10 @@ SIGNOFF_FLAGS=--record`` on a clean clone of 444b895. It repeated r10's
 final DEF byte for byte, ended ``SIGNOFF PASS`` with every project check
 passing, and renewed ``signoff.csv``. Its record, ``r11_closure.rst``, also
 holds the root gates, the worst paths, three DRC draws and the placement
-voids.
+voids. Run r12 is the release run of 1.0, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean clone of bf4ff82 with the final bench.
+It ended ``SIGNOFF PASS`` under the release bars, and its record is
+``r12_release.rst``.
 
 Run u01 was not a layout run. It counted the synthesized cells by unit at
 12 and 16 subscribers a class, and the cells that the layout stages of r09
