@@ -10,7 +10,8 @@ Release 1.0 of ``reelfoot_hqs`` is commit bf4ff82, tagged ``v1.0``. The
 release run r12, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
 clean clone of that commit, ended ``SIGNOFF PASS`` under the release bars, and
 every project check passed. The commits after bf4ff82 change only
-documents and run records.
+documents, run records and one column name of the gate report, none of
+which the sign-off run reads.
 
 1. Contents
 ===========

@@ -124,3 +124,9 @@ the project's checks, ``check-cells-routed``, ``check-floorplan-routed``,
 ``check-cases``, ``gate-sim-cases`` and ``power-cases`` were not run. The
 RTL is unchanged, so the bench, its coverage and its mutants were not run
 again.
+
+Afterwards ``make signoff THREADS=8`` on a clean clone of 06b698f, which
+merged this flow, ran every group and every project check on the same
+layout and ended ``SIGNOFF PASS`` (28 passed). Its DRC default draw found
+no marker beyond the stock classes, and its figures equal those above. Run
+r11 repeated that layout with ``--record`` (``r11_closure.rst``).

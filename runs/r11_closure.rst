@@ -102,13 +102,13 @@ each with its enable flip-flop beside it. From r10 on, the global placement
 script fences each gate, its enable flip-flop and the inverter between them
 in a band under the ``clk`` pin (section 9.1). The table below is from
 ``make gate-report`` on the routed database at SS with extracted
-parasitics. Lead is the mean clock arrival of the gate's flip-flops less the
+parasitics. Below is the mean clock arrival of the gate's flip-flops less the
 arrival at the gate's clock pin, and level counts the tree buffers between
 the root buffer and the gate. Slacks are those of the enable pin's setup
 check.
 
 =======================  =====  =====  ========  ======  ======  ============  =============
-Gate                     From   Level  Gate      Sinks   Lead    Enable, func  Enable, shift
+Gate                     From   Level  Gate      Sinks   Below   Enable, func  Enable, shift
                          root                    mean
                          (um)          (ps)      (ps)    (ps)    (ps)          (ps)
 =======================  =====  =====  ========  ======  ======  ============  =============

@@ -26,6 +26,7 @@ r06  51ab7e0  12   final, GDS    +48.4     0    +11.8   0.099     0    9,570   7
 r07  9c161d9  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   72,864
 r08  7e7576c  12   final, GDS    +33.7     0    +9.9    0.099     0    9,738   72,864
 r09  c2b1621  12   final, GDS    +28.2     0    +13.8   0.099     0    9,696   71,687
+s04  974e89b  12   final, GDS    +28.2     0    +13.8   0.099     0    9,696   71,687
 r10  5976f93  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
 r11  444b895  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
 r12  bf4ff82  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097

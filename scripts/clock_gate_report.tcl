@@ -211,11 +211,11 @@ lappend lines ""
 lappend lines "2. Clock arrival"
 lappend lines ""
 lappend lines "A branch holds the flip-flops and memories reached through buffers and"
-lappend lines "inverters. Gate is the arrival at the gate's clock pin, and lead the"
-lappend lines "flip-flops' mean arrival less it."
+lappend lines "inverters. Gate is the arrival at the gate's clock pin, and below the"
+lappend lines "flip-flops' mean arrival less it (the insertion delay below the gate)."
 lappend lines ""
 lappend lines [format "%-20s %7s %7s %10s %7s %7s %7s %9s %7s" \
-    Branch Gate Lead Flip-flops Min Mean Max Memories Latest]
+    Branch Gate Below Flip-flops Min Mean Max Memories Latest]
 
 set branches {}
 foreach pair $pairs {
@@ -234,9 +234,9 @@ foreach record $branches {
     lassign $record label gate_arrival sinks
     lassign [spread $sinks register] count low mean high
     lassign [spread $sinks memory] memories - - latest
-    set lead [expr {$gate_arrival eq "" || $mean eq "" ? "" : $mean - $gate_arrival}]
+    set below [expr {$gate_arrival eq "" || $mean eq "" ? "" : $mean - $gate_arrival}]
     lappend lines [format "%-20s %7s %7s %10d %7s %7s %7s %9d %7s" $label [cell_text $gate_arrival] \
-        [cell_text $lead] $count [cell_text $low] [cell_text $mean] [cell_text $high] $memories [cell_text $latest]]
+        [cell_text $below] $count [cell_text $low] [cell_text $mean] [cell_text $high] $memories [cell_text $latest]]
     if {$count} {
         lappend lows $low
         lappend highs $high
