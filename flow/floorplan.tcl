@@ -38,27 +38,47 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-set core_height  [expr {sqrt($core_area / $aspect_ratio)}]
-
-# Bank column height sets the least core height.
+# Bank column height, with the north channel above it, sets the core height.
 set column_master [dict create bucket_ram fakeram_256x64 rate_ram fakeram_256x64 weight_ram fakeram7_256x32]
-set column_height $north_channel
+set column_height 0.0
+set column_width  0.0
 foreach kind $column_order {
     set master [[ord::get_db] findMaster [dict get $column_master $kind]]
     set column_height [expr {$column_height + [$master getHeight] / double($dbu) + $macro_gap}]
+    set column_width  [expr {max($column_width, [$master getWidth] / double($dbu))}]
 }
 set column_height [expr {$column_height - $macro_gap}]
-if {$core_height < $column_height} {
-    puts "Core height raised from [format %.1f $core_height] um to the bank columns' [format %.1f $column_height] um"
-    set core_height $column_height
-}
-set core_width   [expr {$core_area / $core_height}]
+set core_height   [expr {ceil(($column_height + $north_channel) / $row_height) * $row_height}]
 
-set derived_rows  [expr {int(ceil($core_height / $row_height))}]
+# Area the macros and their keep-outs take from the rows. Each macro takes
+# its keep-out on its sides away from the core edge and one gap or keep-out
+# above it; the register files stand side by side on the south edge with a
+# keep-out round the pair. The log gives the row area that cut_rows leaves.
+set rf_master [[ord::get_db] findMaster fakeregfile_64x64]
+set rf_width  [expr {[$rf_master getWidth] / double($dbu)}]
+set rf_height [expr {[$rf_master getHeight] / double($dbu)}]
+set blocked 0.0
+foreach column $bank_columns {
+    lassign $column bank side position
+    set sides [expr {$position eq "outer" ? 1 : 2}]
+    foreach kind $column_order {
+        set master [[ord::get_db] findMaster [dict get $column_master $kind]]
+        set width  [expr {[$master getWidth] / double($dbu)}]
+        set height [expr {[$master getHeight] / double($dbu)}]
+        set blocked [expr {$blocked + ($width + $sides * $macro_keepout) * ($height + max($macro_gap, $macro_keepout))}]
+    }
+}
+set blocked [expr {$blocked + (2 * $rf_width + $macro_gap + 2 * $macro_keepout) * ($rf_height + $macro_keepout)}]
+
+# Rows for the cells at the planned row utilization, counting the growth
+# from this netlist to the routed layout that release 1.0 measured.
+set row_need    [expr {$cell_area * $layout_growth / $row_utilization}]
+set core_width  [expr {($row_need + $blocked) / $core_height}]
+
+set derived_rows  [expr {int(round($core_height / $row_height))}]
 set derived_sites [expr {int(ceil($core_width / $site_width))}]
 
-# The outline was fixed at RTL freeze from this derivation. It is repeated
+# The outline is fixed in the settings from this derivation. It is repeated
 # here so that the log shows how far the netlist has moved since.
 set rows         $core_rows
 set sites        $core_sites
@@ -66,18 +86,26 @@ set core_width   [expr {$sites * $site_width}]
 set core_height  [expr {$rows * $row_height}]
 set die_width    [expr {$core_width + 2 * $core_margin}]
 set die_height   [expr {$core_height + 2 * $core_margin}]
+set row_area     [expr {$core_width * $core_height - $blocked}]
 
 puts "Outline derivation"
 puts [format "  standard cells     %9.1f um2  (%d flip-flops at %.4f um2 as scan cells)" $cell_area $flop_count $scan_area]
+puts [format "  routed estimate    %9.1f um2  (growth %.3f)" [expr {$cell_area * $layout_growth}] $layout_growth]
 puts [format "  macros             %9.1f um2" $macro_area]
-puts [format "  utilization        %9.2f" $utilization]
+puts [format "  bank column        %9.3f um high, %.3f um wide" $column_height $column_width]
+puts [format "  macros and keep-out%9.1f um2 out of the rows" $blocked]
+puts [format "  row utilization    %9.3f planned" $row_utilization]
 puts [format "  derived core       %9d rows of %d sites" $derived_rows $derived_sites]
-puts [format "  fixed core         %9d rows of %d sites, utilization %.3f" $rows $sites \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "  fixed core         %9d rows of %d sites, row utilization %.3f" $rows $sites \
+    [expr {$cell_area * $layout_growth / $row_area}]]
 puts [format "  core area          %9.1f um2" [expr {$core_width * $core_height}]]
-puts [format "  core               %9.3f x %.3f um (%d rows of %d sites), ratio %.2f" \
+puts [format "  core               %9.3f x %.3f um (%d rows of %d sites), ratio %.3f" \
     $core_width $core_height $rows $sites [expr {$core_width / $core_height}]]
-puts [format "  die                %9.3f x %.3f um" $die_width $die_height]
+puts [format "  die                %9.3f x %.3f um, %.1f um2, ratio %.3f" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+if {$derived_rows != $rows || $derived_sites != $sites} {
+    puts "  the netlist has moved from the fixed outline's derivation"
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -128,12 +156,6 @@ proc place_above {inst x y orientation} {
     error "[$inst getName] cannot be placed at or above $least um"
 }
 
-set column_width 0.0
-foreach kind $column_order {
-    set master [[ord::get_db] findMaster [dict get $column_master $kind]]
-    set column_width [expr {max($column_width, [$master getWidth] / double($dbu))}]
-}
-
 # Pins are on each macro's west edge at R0. West columns are mirrored so that
 # their pins face the core centre. A column aligns its macros on the back
 # edge, so the outer columns are flush with the core edge.
@@ -164,7 +186,6 @@ foreach column $bank_columns {
 set core_centre [expr {($core_xl + $core_xh) / 2}]
 set level_rf [find_macro $block fakeregfile_64x64 "*[lindex $register_files 0]*"]
 set rate_rf  [find_macro $block fakeregfile_64x64 "*[lindex $register_files 1]*"]
-set rf_width [expr {[[$level_rf getMaster] getWidth] / double($dbu)}]
 place_macro -macro_name [$level_rf getName] \
     -location [list [expr {$core_centre - $macro_gap / 2 - $rf_width}] $core_yl] -orientation R0
 place_macro -macro_name [$rate_rf getName] \
@@ -181,6 +202,15 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+set row_sites 0
+foreach row [$block getRows] {
+    incr row_sites [$row getSiteCount]
+}
+set row_area [expr {$row_sites * $site_width * $row_height}]
+puts [format "Rows after the keep-outs: %.1f um2, row utilization %.3f at the routed estimate" \
+    $row_area [expr {$cell_area * $layout_growth / $row_area}]]
+odb::dbDoubleProperty_create $block floorplan_row_area $row_area
 
 # Every row piece gets taps at equal steps no longer than the tap pitch, so
 # the short rows in the channels between columns are tapped too.
