@@ -282,6 +282,8 @@ check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb $(EQUIV)/inputs/re
 	@grep -q 'SLVT, above' $(LOGS)/case_slvt.log || { echo "$(LOGS)/case_slvt.log: failed for another reason"; exit 1; }
 	$(call expect_failure,$(LOGS)/case_design.log,$(LAYOUT_ENV) FLOW_SDC=tests/cases/bad_constraints.sdc FLOW_INPUT=$(BUILD)/5_scan_stitch.odb $(LAYOUT_RUN) flow/check_design.tcl)
 	$(call expect_failure,$(LOGS)/case_floorplan.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_floorplan.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
+	$(call expect_failure,$(LOGS)/case_outline.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_outline.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
+	@grep -q '^FAIL  outline: die .* at most' $(LOGS)/case_outline.log || { echo "$(LOGS)/case_outline.log: the outline was not failed"; exit 1; }
 	@tclsh tests/cases/inverted_gate.tcl gnt_valid $(BUILD)/6_detail_place.v $(EQUIV)/inputs/inverted_gate.v
 	$(call expect_failure,$(LOGS)/case_equivalence.log,$(EQUIV_RUN) $(EQUIV) $(EQUIV)/inputs/inverted_gate.v inverted_gate $(THREADS) $(EQUIV_WALL_S))
 	@grep -q '^FAIL: .* not equivalent' $(LOGS)/case_equivalence.log || { echo "$(LOGS)/case_equivalence.log: failed without a difference"; exit 1; }

@@ -267,3 +267,105 @@ gave the findings below. Each names the run or test that now covers it.
        views are written per mode and corner.
      - ``make views-check``: every view figure within 3 ps of the flat
        block (integration notes, section on timing views).
+
+4. Floorplan review of release 1.1
+==================================
+
+The floorplan plan of release 1.1 (specification, sections 11.1 to 11.4)
+was reviewed against the rest of the specification before its first recorded
+run. The review read the plan and the scripts that build it, and measured a
+placement of the planned outline that had been taken to detailed placement
+and stopped. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The outer pin channel, 4 um of rows, may not hold the outer bank's
+       read registers and the hold buffers at its inputs. The review's
+       figure of 122% counted cell widths as areas. At cell areas the
+       demand is about 56 um2 beside each 256x64 macro (64 scan flip-flops
+       with their gates and five buffers for each of 74 inputs) on 165 um2
+       of rows, about 34%.
+     - low
+     - None. The channel stays 6 um.
+     - Density map and hold at FF after hold repair, run record of the
+       chosen outline.
+   * - F2
+     - Nothing keeps the read registers beside the macros. In the stopped
+       placement the bucket read registers of banks 2 and 3 stood 95 to
+       120 um from their macros, so up to 128 unregistered SRAM outputs
+       cross the logic at the bucket macros' height.
+     - medium
+     - None before the first run. The timing-driven placer decides between
+       a long SRAM output path and a long bank-select path.
+     - Worst setup paths at global route into and out of the read
+       registers, and the congestion map at the bucket macros' height.
+   * - F3
+     - The placement density target of 0.72 is 0.1 above a row
+       utilization that counts the nearly empty channel rows. The logic
+       between the columns stood at 0.66 after detailed placement, before
+       the clock tree, hold buffers and repair.
+     - medium
+     - Section 11.1 says that the logic is denser than the planned row
+       utilization.
+     - Global-route overflow per layer and the congestion map; density map
+       after hold repair.
+   * - F4
+     - The pin placer put 92 of 105 south pins within 9 um of the register
+       files' pin edges, whose rows already hold 64 write-mask ties and the
+       hold buffers of each file.
+     - medium
+     - The south pins keep 5 um clear of the register files' span and all
+       pins are spread evenly over their ranges (section 11.3).
+     - Floorplan log and DEF; congestion map round the register files.
+   * - F5
+     - The pin placer runs before any cell is placed and put ``clk`` 27 um
+       east of the centre, and the root gate bands follow it.
+     - medium
+     - ``clk`` stands on the track nearest the north centre (section 11.3).
+     - Clock skew and ``make gate-report`` of the chosen outline, hold at
+       SS and FF in both modes.
+   * - F6
+     - With the new column positions an M5 strap pair crossed the pin edges
+       of the outer 256x64 macros, and the grid left 110 M4 to M5 vias out
+       and removed 110 more (PDN-0110 and PDN-0195).
+     - high
+     - The M5 offset is derived from the macro edges (section 11.4). The
+       grid stage then reports neither warning.
+     - Grid stage log; sign-off IR-drop check.
+   * - F7
+     - The north channel came out 3.99 um, and ``port_ready``'s range was
+       derived from the settings, not from the placed columns.
+     - low
+     - The range starts at the east columns' placed top plus the keep-out.
+     - Floorplan check, pins and north channel.
+   * - F8
+     - Bank 3's read data crosses the inner east column as well as the
+       logic, about 125 um, not the logic's width alone.
+     - low
+     - Section 11.2 corrected.
+     - Worst setup paths at global route.
+   * - F9
+     - The 3:2 alternative was set aside partly for the south pins' room,
+       which the review found sufficient, and the south pin count was
+       given as 103 where the RTL has 105.
+     - low
+     - Section 11.2 keeps the split bank as the reason.
+     - None needed.
+   * - F10
+     - Section 11.2 no longer stated the tap rule that the floorplan check
+       holds.
+     - low
+     - Restated in section 11.2.
+     - Floorplan check, taps.
+
+Power density rises with the smaller outline, since the same power sits on
+23% less area, and the plan gives no IR estimate for release 1.1. The
+sign-off IR-drop check of the chosen outline covers it.

@@ -541,79 +541,146 @@ stage.
 11.1 Outline
 ------------
 
-The outline is a rectangle of width to height near 3:2 at 52% starting
-utilization. The plan's estimate is 7,300 um2 of standard cells at placement
-(7,500 scan flip-flops at 0.36 um2 and 42,500 other cells at 0.11 um2) and
-7,491 um2 of macros (eight 256x64 macros of 702.2 um2, four 256x32 macros of
-351.1 um2 and two 64x64 register files of 234.1 um2). At 52% the core is
-about 28,500 um2, or 207 x 138 um.
+Release 1.1 recovers area: the die is at most 25,500 um2, a rectangle of
+width to height between 1.3 and 1.7, with every interface on the edge it had
+in release 1.0. The chip places one instance per crossbar output, 32 in all,
+so each square micrometre of the block counts 32 times.
 
-The RTL was frozen at commit 33aa503, and the outline was fixed then from
-the frozen RTL's netlist, measured
-at the start of placement with every flip-flop counted at the scan cell's
-area. The derivation is given in the table below.
+Release 1.0 was sized at 52% starting utilization, counting the macros, on a
+3:2 core of 218.592 x 145.800 um (die 220.752 x 147.960 um, 32,662 um2). Its
+routed layout used 40.5% of its rows, with sparse tiles along the north
+channel, behind the inner columns and east of x = 166 um (run r11).
 
-==============================  =====================================
+The 1.1 outline is derived from the frozen netlist in three steps, which the
+floorplan script repeats in its log:
+
+1. The height follows the bank columns. A column of three macros, 42 um each
+   with two 1 um gaps, is 128 um high, and the north channel above it adds
+   4 um. The core is the next whole number of rows above 132 um.
+2. The cells' area at the routed layout is the netlist's, measured at the
+   floorplan with every flip-flop at the scan cell's area, times the growth
+   that release 1.0 measured from that point to its routed layout
+   (9,067.1 um2 to 9,795.2 um2, 1.080, run r11).
+3. The width gives that area rows at a row utilization of 0.62, added to the
+   area that the macros and their keep-outs take from the rows. At 0.62 the
+   die is about 2% under the target. The rows in the outer pin channels and
+   the north channel count in the 0.62 but hold few cells, so the logic
+   between the columns is denser than that.
+
+==============================  ==========================================
 Item                            Value
-==============================  =====================================
-standard cells                  9,067.1 um2 (10,092 flip-flops)
+==============================  ==========================================
+standard cells at floorplan     9,084.1 um2 (10,092 flip-flops as scan cells)
+routed estimate                 9,810.8 um2 (growth 1.080)
 macros                          7,490.6 um2
-starting utilization            52%
-core                            218.592 x 145.800 um, 31,870.7 um2
-rows and sites                  540 rows of 4,048 sites
-width to height                 1.50
-die (1.08 um margin)            220.752 x 147.960 um
-==============================  =====================================
+macros and keep-outs            8,535.5 um2 out of the rows (estimate)
+planned row utilization         0.62
+core                            184.518 x 132.030 um, 24,361.9 um2
+rows and sites                  489 rows of 3,417 sites
+rows after the keep-outs        15,758.2 um2, row utilization 0.623
+die (1.08 um margin)            186.678 x 134.190 um, 25,050.3 um2
+width to height                 1.391 (die), 1.398 (core)
+==============================  ==========================================
 
-The floorplan script builds this outline and repeats the derivation in its
-log, so that a later netlist's distance from 52% can be read there.
+The outline is then fixed in the flow settings, and the floorplan script
+prints the derivation beside it, so that a later netlist's distance from it
+can be read in the log.
 
 11.2 Macros
 -----------
 
-The bank macros stand in four columns, banks 0 and 1 at the west edge and
-banks 2 and 3 at the east edge. Each column holds the bucket, rate and weight
-macros of one bank, stacked north to south (42 um each, 130 um with two
-2 um gaps). The outer columns are flush with the core edge. Every column's
-pin edge faces the core centre, so the west columns are mirrored, with an
-8 um channel on the pin side for pin access and hold buffers and 2 um
-elsewhere. Taps are placed in every row segment, including the short rows
-in the channels, and every segment is held to the 30 um tap distance. The
-register files sit at the south centre beside the parent pipeline.
+The arrangement follows the data flow of the grant loop (section 4.1). The
+grant register's subscriber selects one bank, and G0 drives the address of
+that bank's three macros, which capture it at edge 1. G1 reads them, and the
+read data is registered beside the macros at edge 2. G2 selects the bank's
+word in the subscriber pipeline, and G7 writes the bucket and weight words
+back into the same bank. Background operations use the banks that no grant
+uses in the same way. So all twelve bank macros talk to the subscriber
+pipeline and the bank arbiter alone, and a bank's three macros always move
+together. The selection tree and the port shapers never reach a bank macro.
+The parent pipeline reads the two register files at edge 2 and writes the
+level file at G7; nothing else reaches them.
+
+The arrangement of release 1.0 is kept, with the stacking and channels made
+tighter:
+
+* The bank macros stand in four columns, banks 0 and 1 at the west edge and
+  banks 2 and 3 at the east edge, each holding the bucket, rate and weight
+  macros of one bank north to south. The outer columns are flush with the
+  core edge. A column aligns its macros on its back edge.
+* The macros of a column are stacked with 1 um gaps. Every macro has a 1 um
+  keep-out, so the keep-outs of two stacked macros meet in the gap and no
+  row is lost. Release 1.0's 2 um gaps held no row either.
+* Every column's pin edge faces the core centre, so the west columns are
+  mirrored. The outer column's pins face a 6 um channel between it and the
+  inner column, 4 um of rows after the keep-outs. It holds the outer bank's
+  G1 registers and the hold buffers at its inputs. The inner columns' pins
+  face the logic. The outer bank's 353 signal nets cross the inner column on
+  M6, the only horizontal signal layer above the macros, whose M1 to M4 are
+  obstructed. Over the 128 um column M6 has about 2,000 tracks, and about
+  1,380 after the straps and the 20% routing adjustment.
+* A 4 um north channel, 3 um of rows, runs above every column. ``port_ready``
+  enters the east edge there, and wires reach the rows above the columns.
+* Taps are placed in every row piece, including the short rows in the
+  channels, and every piece is held to the 30 um tap distance.
+* The register files stand side by side at the south centre, backs 1 um
+  apart and pins facing away from each other, so that the parent pipeline
+  can sit on both sides of them.
+
+Between the inner columns' pin edges the logic has 105.6 um of width, against
+135.7 um in release 1.0. The read data of bank 2 crosses at most that width
+to the bank select, and bank 3's crosses the inner east column as well, about
+125 um in all.
+
+Four other arrangements were set aside:
+
+* A 3:2 outline. At 25,500 um2 a 3:2 core is 128 um high, so a column of
+  three holds only with no north channel, and the east column, flush with
+  the core edge, then leaves ``port_ready`` no entry on the east edge.
+  Cutting the columns to two macros and moving the four weight macros
+  elsewhere, such as a row at the south centre, parts a bank's three macros:
+  one bank's G0 address and G7 write data go to two places, and the weight
+  word reaches the bank select from a second site.
+* All four banks at the west edge. The subscriber pipeline would face every
+  bank, but every column's pins face east, so the nets of three banks cross
+  the easternmost column on M6: 1,059 nets on its 1,380 tracks before any
+  other wire. With two pairs of columns facing each other across a shared
+  channel, 1,412 cross it.
+* Two banks back to back at the core centre, pins facing west and east.
+  The logic splits into two parts with a 36 um wall of macros between them,
+  and the traffic between the selection tree, the subscriber pipeline and
+  the parent pipeline crosses the wall on M6.
+* Macros turned by 90 degrees, pins north or south. Their M4 supply pins
+  would then run upright, parallel to the M5 straps that reach them, and
+  their signal pins would be met across the M4 direction.
+
+The project's floorplan check (section 14) holds the built floorplan to
+this plan: the die area and ratio, the macros' sides, orientations, stacking
+gaps and channels, the pin edges and the layers.
 
 11.3 Logic and pins
 -------------------
 
 The queue-manager and grant ports, ``clk`` and ``rst_n`` are on the north
-edge, ``port_ready`` at the north end of the east edge, and the register
-port, scan, ``test_mode``, ``reg_clk`` and ``reg_rst_n`` on the south edge.
-The six root clock gates stand under the ``clk`` pin (section 9.1).
+edge, ``port_ready`` on the east edge in the north channel above the east
+columns, and the register port, scan, ``test_mode``, ``reg_clk`` and
+``reg_rst_n`` on the south edge. The north and south pins lie between two
+points 6 um inside the inner columns' pin edges, and the south pins leave
+out the span of the register files and 5 um on each side of it, whose rows
+hold the files' write-mask ties and the hold buffers of their inputs. The
+pins of each edge are spread evenly over their ranges in port order, on the
+nearest track, and ``clk`` stands on the track nearest the north centre. Pins are on M4 on
+the east edge and on M5 on the north and south edges. The six root clock
+gates stand under the ``clk`` pin (section 9.1).
 
 No region is set for any unit. The global placer arranges the units by
-their connections at a target density of 0.62, which leaves about a third
-of the row area empty. In the placement of run r11 the selection tree takes
-the north and the centre under the north pins, the subscriber pipeline lies
-against the west bank columns, with the bank arbiter, sweeper and event
-FIFO north of it, and the parent pipeline and port shapers take the south
-centre around the register files, with the register port between them and
-the south pins. No logic stands beside the east columns, and the read data
-of banks 2 and 3 crosses the selection tree. The first plan put the
-subscriber pipeline in the centre and the port shapers in the north-east. The voids
-inside the placed area are explained in the run record of r11.
-
-The placement of run r11 is shown below beside its final layout coloured by
-unit, in which cells that synthesis left without a unit's name take the unit
-of the cells they connect to.
-
-.. list-table::
-   :widths: 50 50
-
-   * - .. image:: images/placement.png
-          :width: 100%
-          :alt: Placed standard cells of run r11 between the four bank columns
-     - .. image:: images/units.png
-          :width: 100%
-          :alt: Final placement of run r11 with each unit in its own colour
+their connections at a target density of 0.72, 0.1 above the planned row
+utilization, so that every bin keeps room for its wires. The plan expects
+the selection tree under the north pins, the subscriber pipeline and the
+bank arbiter between the bank columns, and the parent pipeline and port
+shapers around the register files at the south, with the register port
+between them and the south pins. The placement as built is described in
+the closure record of release 1.1.
 
 11.4 Power grid
 ---------------
@@ -621,11 +688,16 @@ of the cells they connect to.
 Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 rails
 with M2 followpins, M5 and M6 straps over the whole core and the macros
 (reaching the macros' M4 supply pins), sparse M7 straps and a dense M8 and
-M9 mesh. The block's supply pins are its M9 straps. The static IR-drop limit
-is 2.5% per rail (17.5 mV at 0.7 V), with SRAM power of 1.5 mW per 256x64,
-1.0 mW per 256x32 and 0.9 mW per 64x64 macro. In a chip the drop of the
-levels above adds to this, so the block's share is the whole 2.5% only at
-its own pins.
+M9 mesh. Each layer's straps keep release 1.0's width, spacing and pitch,
+counted from the core's south-west corner: M5 and M6 at a 5.4 um pitch, M7
+at 21.6 um, M8 and M9 at 10.8 um, so the smaller outline has fewer straps
+and the same density of metal. An M5 strap pair across a macro's side edge
+loses its vias to the macro's M4 supply pins, so the M5 offset is put in the
+middle of the widest span, within one pitch, that no macro edge crosses. The block's supply pins are its M9 straps.
+The static IR-drop limit is 2.5% per rail (17.5 mV at 0.7 V), with SRAM
+power of 1.5 mW per 256x64, 1.0 mW per 256x32 and 0.9 mW per 64x64 macro.
+In a chip the drop of the levels above adds to this, so the block's share
+is the whole 2.5% only at its own pins.
 
 11.5 Routing
 ------------

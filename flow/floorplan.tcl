@@ -255,18 +255,85 @@ proc port_names {block patterns} {
 }
 
 # North and south pins stay between the inner columns' channels, and
-# port_ready enters the east edge above the east columns.
+# port_ready enters the east edge above the east columns' keep-out.
 set logic_xl [expr {$core_xl + 2 * ($column_width + $pin_channel)}]
 set logic_xh [expr {$core_xh - 2 * ($column_width + $pin_channel)}]
-set column_top [expr {$core_yh - $north_channel}]
+set column_top $core_yl
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] / double($dbu) > $core_centre} {
+        set column_top [expr {max($column_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+}
 
-set_io_pin_constraint -pin_names [port_names $block $north_pins] -region top:$logic_xl-$logic_xh
-set_io_pin_constraint -pin_names [port_names $block $east_pins] -region right:[expr {$column_top + 1}]-[expr {$core_yh}]
-set_io_pin_constraint -pin_names [port_names $block $south_pins] -region bottom:$logic_xl-$logic_xh
+# Pins are spread evenly over their ranges in port order, on the nearest
+# track, because the pin placer runs before any cell is placed and crowds
+# them at one end of a range. clk stands at the north centre, so that the
+# root buffer and the root gate bands under it are central to every
+# register.
+proc nearest_track {block layer position} {
+    global dbu
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+    set best ""
+    foreach track $tracks {
+        if {$best eq "" || abs($track - $position * $dbu) < abs($best - $position * $dbu)} {
+            set best $track
+        }
+    }
+    return [expr {$best / double($dbu)}]
+}
 
-set rf_xl [expr {$core_centre - $macro_gap / 2 - $rf_width}]
-set rf_xh [expr {$core_centre + $macro_gap / 2 + $rf_width}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude bottom:$rf_xl-$rf_xh
+proc spread_pins {block names edge ranges layer_name} {
+    global dbu pin_length
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set width [expr {[$layer getWidth] / double($dbu)}]
+    set die   [$block getDieArea]
+    set total 0.0
+    foreach range $ranges {
+        set total [expr {$total + [lindex $range 1] - [lindex $range 0]}]
+    }
+    set step  [expr {$total / [llength $names]}]
+    set index 0
+    foreach range $ranges {
+        lassign $range low high
+        for {set along [expr {$low + $step / 2}]} {$along < $high && $index < [llength $names]} {set along [expr {$along + $step}]} {
+            set position [nearest_track $block $layer $along]
+            switch $edge {
+                north { set location [list $position [expr {[$die yMax] / double($dbu)}]]; set size [list $width $pin_length] }
+                south { set location [list $position [expr {[$die yMin] / double($dbu)}]]; set size [list $width $pin_length] }
+                east  { set location [list [expr {[$die xMax] / double($dbu)}] $position]; set size [list $pin_length $width] }
+            }
+            place_pin -pin_name [lindex $names $index] -layer $layer_name -location $location \
+                -pin_size $size -force_to_die_boundary
+            incr index
+        }
+    }
+    if {$index != [llength $names]} {
+        error "placed $index of [llength $names] pins on the $edge edge"
+    }
+}
+
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
+set clock_x    [nearest_track $block [[[ord::get_db] getTech] findLayer $pin_layer_vertical] $die_centre]
+place_pin -pin_name clk -layer $pin_layer_vertical \
+    -location [list $clock_x [expr {[[$block getDieArea] yMax] / double($dbu)}]] \
+    -pin_size [list [expr {[[[[ord::get_db] getTech] findLayer $pin_layer_vertical] getWidth] / double($dbu)}] $pin_length] \
+    -force_to_die_boundary
+
+# North pins on both sides of clk, half of them each
+set north_names [lsearch -all -inline -not -exact [port_names $block $north_pins] clk]
+set half        [expr {[llength $north_names] / 2}]
+spread_pins $block [lrange $north_names 0 [expr {$half - 1}]] north [list [list $logic_xl [expr {$clock_x - 1}]]] $pin_layer_vertical
+spread_pins $block [lrange $north_names $half end] north [list [list [expr {$clock_x + 1}] $logic_xh]] $pin_layer_vertical
+
+spread_pins $block [port_names $block $east_pins] east \
+    [list [list [expr {$column_top + $macro_keepout}] $core_yh]] $pin_layer_horizontal
+
+# The south pins keep clear of the register files' pin edges, whose rows
+# already hold the write-mask ties and the hold buffers of their inputs.
+set rf_xl [expr {$core_centre - $macro_gap / 2 - $rf_width - $rf_pin_clearance}]
+set rf_xh [expr {$core_centre + $macro_gap / 2 + $rf_width + $rf_pin_clearance}]
+spread_pins $block [port_names $block $south_pins] south \
+    [list [list $logic_xl $rf_xl] [list $rf_xh $logic_xh]] $pin_layer_vertical
 
 save_stage 1_floorplan

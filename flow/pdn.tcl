@@ -15,6 +15,42 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# M5 strap offset
+# ----------------------------------------------------------------------------
+
+# An M5 strap pair across a macro's side edge loses its vias to the macro's
+# M4 supply pins. The pair's offset is put in the middle of the widest span,
+# within one pitch, that no macro edge crosses.
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set core_xl [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set edges   {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach x [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] {
+            lappend edges [expr {fmod($x / double($dbu) - $core_xl, $m5_pitch)}]
+        }
+    }
+}
+set edges [lsort -real -unique $edges]
+lappend edges [expr {[lindex $edges 0] + $m5_pitch}]
+set pair  [expr {2 * $m5_width + $m5_spacing}]
+set widest 0.0
+for {set index 1} {$index < [llength $edges]} {incr index} {
+    set low  [lindex $edges [expr {$index - 1}]]
+    set span [expr {[lindex $edges $index] - $low}]
+    if {$span > $widest} {
+        set widest $span
+        set m5_offset [expr {fmod($low + ($span - $pair) / 2, $m5_pitch)}]
+    }
+}
+if {$widest < $pair + 0.2} {
+    error "no span of [format %.3f $widest] um between macro edges holds the M5 strap pair"
+}
+set m5_offset [expr {round($m5_offset / 0.012) * 0.012}]
+puts [format "M5 strap offset %.3f um, in a span of %.3f um free of macro edges" $m5_offset $widest]
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 

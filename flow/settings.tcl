@@ -55,6 +55,8 @@ set north_pins             {qm_* gnt_* clk rst_n}
 set east_pins              {port_ready*}
 set south_pins             {csr_* scan_* test_mode reg_clk reg_rst_n}
 set async_inputs           {rst_n reg_rst_n}
+set pin_length             0.084
+set rf_pin_clearance       5.0
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -74,7 +76,6 @@ set rail_pitch             0.54
 set m5_width               0.12
 set m5_spacing             0.072
 set m5_pitch               5.4
-set m5_offset              0.3
 set m6_width               0.288
 set m6_spacing             0.096
 set m6_pitch               5.4

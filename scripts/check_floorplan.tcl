@@ -11,12 +11,14 @@ source flow/setup.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-set target_utilization     0.52
-set target_ratio           1.5
-set ratio_tolerance        0.05
+set target_die_area        25500.0
+set target_ratio_min       1.3
+set target_ratio_max       1.7
+set target_row_utilization 0.62
 set utilization_tolerance  0.01
-set target_pin_channel     8.0
-set target_macro_gap       2.0
+set target_pin_channel     6.0
+set target_macro_gap       1.0
+set target_north_channel   4.0
 set target_signal_top      M7
 set target_supply_layers   {M8 M9}
 set target_tap_distance    30.0
@@ -74,27 +76,31 @@ proc box_um {box} {
 # Utilization and outline
 # ----------------------------------------------------------------------------
 
-verdict [expr {abs($utilization - $target_utilization) < 1e-6}] settings \
-    "starting utilization $utilization, target $target_utilization"
-verdict [expr {abs($aspect_ratio - $target_ratio) < 1e-6}] settings \
-    "aspect ratio $aspect_ratio, target $target_ratio"
+verdict [expr {abs($row_utilization - $target_row_utilization) < 1e-6}] settings \
+    "planned row utilization $row_utilization, target $target_row_utilization"
+
+set die_width   [expr {([$die xMax] - [$die xMin]) / $dbu}]
+set die_height  [expr {([$die yMax] - [$die yMin]) / $dbu}]
+set die_area    [expr {$die_width * $die_height}]
+set ratio       [expr {$die_width / $die_height}]
+verdict [expr {$die_area <= $target_die_area}] outline \
+    [format "die %.3f x %.3f um, %.1f um2, at most %.0f planned" $die_width $die_height $die_area $target_die_area]
+verdict [expr {$ratio >= $target_ratio_min && $ratio <= $target_ratio_max}] outline \
+    [format "die ratio %.3f, %.1f to %.1f planned" $ratio $target_ratio_min $target_ratio_max]
 
 set core_width  [expr {$core_xh - $core_xl}]
 set core_height [expr {$core_yh - $core_yl}]
 set core_area   [expr {$core_width * $core_height}]
-set ratio       [expr {$core_width / $core_height}]
-verdict [expr {abs($ratio - $target_ratio) <= $ratio_tolerance}] outline \
-    [format "core %.2f x %.2f um, ratio %.3f" $core_width $core_height $ratio]
 
-set cell_property  [odb::dbDoubleProperty_find $block floorplan_cell_area]
-set macro_property [odb::dbDoubleProperty_find $block floorplan_macro_area]
-if {$cell_property eq "NULL" || $cell_property eq "" || $macro_property eq "NULL" || $macro_property eq ""} {
-    verdict 0 utilization "the floorplan did not record the cell and macro area it was sized for"
+set cell_property [odb::dbDoubleProperty_find $block floorplan_cell_area]
+set row_property  [odb::dbDoubleProperty_find $block floorplan_row_area]
+if {$cell_property eq "NULL" || $cell_property eq "" || $row_property eq "NULL" || $row_property eq ""} {
+    verdict 0 utilization "the floorplan did not record the cell and row area it was sized for"
 } else {
-    set start [expr {([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
-    verdict [expr {abs($start - $target_utilization) <= $utilization_tolerance}] utilization \
-        [format "starting utilization %.3f (%.1f um2 cells, %.1f um2 macros)" $start \
-            [$cell_property getValue] [$macro_property getValue]]
+    set start [expr {[$cell_property getValue] * $layout_growth / [$row_property getValue]}]
+    verdict [expr {abs($start - $target_row_utilization) <= $utilization_tolerance}] utilization \
+        [format "row utilization %.3f at the routed estimate (%.1f um2 cells times %.3f, %.1f um2 rows)" $start \
+            [$cell_property getValue] $layout_growth [$row_property getValue]]
 }
 
 set placed_area 0.0
@@ -209,6 +215,16 @@ foreach column $bank_columns {
             [format "bank %d: %s %.3f um above %s, at least %.1f planned" $bank [$upper getName] $gap [$lower getName] $target_macro_gap]
     }
 }
+
+# North channel above every column
+set lowest_channel $core_height
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+        set lowest_channel [expr {min($lowest_channel, $core_yh - [[$inst getBBox] yMax] / $dbu)}]
+    }
+}
+verdict [expr {$lowest_channel >= $target_north_channel - $tolerance}] keepout \
+    [format "north channel %.3f um above the highest bank macro, %.1f planned" $lowest_channel $target_north_channel]
 
 # Register files at the south centre
 foreach name $register_files {

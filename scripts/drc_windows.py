@@ -2,18 +2,17 @@
 # drc_windows.py : windows and markers of sign-off DRC draws
 # ----------------------------------------------------------------------------
 
+import argparse
 import collections
 import glob
+import math
 import os
 import sys
 
 import klayout.db as db
 
-# Die and window grid
-DIE_WIDTH = 220.752
-DIE_HEIGHT = 147.960
-COLUMNS = 23
-ROWS = 15
+# Window grid
+WINDOW = 10.0
 SIGNAL_LAYERS = (21, 25, 35, 45)
 
 
@@ -37,6 +36,8 @@ def window_cell(path):
     ys.sort()
     column = int(xs[len(xs) // 2] / (DIE_WIDTH / COLUMNS))
     row = int(ys[len(ys) // 2] / (DIE_HEIGHT / ROWS))
+    if not (0 <= column < COLUMNS and 0 <= row < ROWS):
+        sys.exit(f"FAIL: {path} lies outside the {DIE_WIDTH} x {DIE_HEIGHT} um die")
     return column, row
 
 
@@ -51,8 +52,17 @@ def markers(path):
     return counts
 
 
+parser = argparse.ArgumentParser(description="windows and markers of sign-off DRC draws")
+parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                    help="die size in um")
+parser.add_argument("folders", nargs="+", help="sign-off output folders of the draws")
+arguments = parser.parse_args()
+DIE_WIDTH, DIE_HEIGHT = arguments.die
+COLUMNS = int(math.ceil(DIE_WIDTH / WINDOW - 1e-9))
+ROWS = int(math.ceil(DIE_HEIGHT / WINDOW - 1e-9))
+
 draws = {}
-for folder in sys.argv[1:]:
+for folder in arguments.folders:
     windows = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     if not windows:
         sys.exit(f"FAIL: no window GDS in {folder}/drc")
@@ -65,4 +75,6 @@ for folder in sys.argv[1:]:
     print("  windows (column, row): " + " ".join(f"{c},{r}" for c, r in cells))
 
 union = set().union(*draws.values())
-print(f"union: {len(union)} of {COLUMNS * ROWS} windows")
+print(f"union: {len(union)} of {COLUMNS * ROWS} windows ({COLUMNS} columns by {ROWS} rows)")
+unchecked = [(c, r) for c in range(COLUMNS) for r in range(ROWS) if (c, r) not in union]
+print("unchecked (column, row): " + (" ".join(f"{c},{r}" for c, r in unchecked) if unchecked else "none"))
