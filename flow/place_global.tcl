@@ -34,8 +34,38 @@ set band_left   [expr {$pin_x - $band_width / 2}]
 set band_left   [expr {[$core xMin] + ($band_left - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
 set band_top    [$core yMax]
 
+# A tap inside a band splits its rows into pieces too short for the largest
+# gate, so each band moves along its rows, a site at a time and nearest
+# first, until no tap lies inside it.
+proc taps_inside {block xl yl xh yh} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > $xl && [$box xMin] < $xh && [$box yMax] > $yl && [$box yMin] < $yh} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc clear_of_taps {block left bottom width height step} {
+    for {set shift 0} {$shift < 200} {incr shift} {
+        foreach sign {1 -1} {
+            set xl [expr {$left + $sign * $shift * $step}]
+            if {![taps_inside $block $xl $bottom [expr {$xl + $width}] [expr {$bottom + $height}]]} {
+                return $xl
+            }
+        }
+    }
+    error "no tap-free band within 200 sites of [expr {double($left) / [$block getDbUnitsPerMicron]}] um"
+}
+
 foreach pair $pairs {
     lassign $pair gate register cells
+    set band_left [clear_of_taps $block $band_left [expr {$band_top - $band_height}] $band_width $band_height [$site getWidth]]
     set name [regsub {\.u_cell$} [$gate getName] {}]
     set region [odb::dbRegion_create $block band_$name]
     $region setRegionType EXCLUSIVE
