@@ -344,7 +344,7 @@ define need
 	@mkdir -p $(REPORTS) $(LOGS)
 endef
 
-.PHONY: paths-report unit-picture density-map
+.PHONY: paths-report unit-picture density-map congestion-map
 
 # One session per corner: setup at the slow one, hold in both modes at the
 # fast one.
@@ -367,6 +367,20 @@ density-map:
 	$(call run,$(LOGS)/density_map.log,$(PYTHON_EXE) scripts/density_map.py --def placed=$(BUILD)/6_detail_place.def \
 	    --def final=$(FINAL)/$(DESIGN_TOP).def $(PICTURE_CELLS) --png $(DENSITY_PICTURE) --text $(REPORTS)/density.txt)
 	@cat $(REPORTS)/density.txt
+
+# Guide demand against track capacity in every gcell of the global route.
+# The layer adjustment is the router's own, read from the flow settings.
+CONGESTION_PICTURE ?= doc/images/congestion.png
+CONGESTION_CELLS   := --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PICTURE_CELLS)
+ROUTE_ADJUSTMENT   := $(shell awk '$$1 == "set" && $$2 == "route_adjustment" {print $$3}' flow/settings.tcl)
+
+congestion-map:
+	$(call need,$(BUILD)/8_global_route.guide $(BUILD)/8_global_route.def)
+	@rm -f $(REPORTS)/congestion.txt
+	$(call run,$(LOGS)/congestion_map.log,$(PYTHON_EXE) scripts/congestion_map.py --guides $(BUILD)/8_global_route.guide \
+	    --def $(BUILD)/8_global_route.def $(CONGESTION_CELLS) --adjustment $(ROUTE_ADJUSTMENT) \
+	    --png $(CONGESTION_PICTURE) --text $(REPORTS)/congestion.txt)
+	@cat $(LOGS)/congestion_map.log
 
 # ----------------------------------------------------------------------------
 # Root clock gates
