@@ -276,7 +276,7 @@ define expect_failure
 	@grep -c '^FAIL' $(1) | sed 's/^/  FAIL lines: /'
 endef
 
-check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb $(EQUIV)/inputs/reference.v $(BUILD)/6_detail_place.v
+check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb $(BUILD)/6_detail_place.odb $(EQUIV)/inputs/reference.v $(BUILD)/6_detail_place.v
 	$(call expect_failure,$(LOGS)/case_cells.log,tclsh scripts/check_cells.tcl $(CELLS)/approved.txt "$(MACROS)" $(SLVT_MAX_PCT) tests/cases/barred_cell.v)
 	$(call expect_failure,$(LOGS)/case_slvt.log,tclsh scripts/check_cells.tcl $(CELLS)/approved.txt "$(MACROS)" $(SLVT_MAX_PCT) tests/cases/slvt_heavy.v)
 	@grep -q 'SLVT, above' $(LOGS)/case_slvt.log || { echo "$(LOGS)/case_slvt.log: failed for another reason"; exit 1; }
@@ -284,6 +284,9 @@ check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb $(EQUIV)/inputs/re
 	$(call expect_failure,$(LOGS)/case_floorplan.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_floorplan.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	$(call expect_failure,$(LOGS)/case_outline.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_outline.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	@grep -q '^FAIL  outline: die .* at most' $(LOGS)/case_outline.log || { echo "$(LOGS)/case_outline.log: the outline was not failed"; exit 1; }
+	$(call expect_failure,$(LOGS)/case_congestion.log,$(PYTHON_EXE) scripts/congestion_map.py --guides tests/cases/bad_guides.guide \
+	    --def $(BUILD)/6_detail_place.def $(CONGESTION_CELLS) --png $(BUILD)/case_congestion.png --text $(BUILD)/case_congestion.txt)
+	@grep -q '^FAIL .*unparsed guide line' $(LOGS)/case_congestion.log || { echo "$(LOGS)/case_congestion.log: failed for another reason"; exit 1; }
 	@tclsh tests/cases/inverted_gate.tcl gnt_valid $(BUILD)/6_detail_place.v $(EQUIV)/inputs/inverted_gate.v
 	$(call expect_failure,$(LOGS)/case_equivalence.log,$(EQUIV_RUN) $(EQUIV) $(EQUIV)/inputs/inverted_gate.v inverted_gate $(THREADS) $(EQUIV_WALL_S))
 	@grep -q '^FAIL: .* not equivalent' $(LOGS)/case_equivalence.log || { echo "$(LOGS)/case_equivalence.log: failed without a difference"; exit 1; }
