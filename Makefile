@@ -132,7 +132,8 @@ LAYOUT_CHECKPOINTS := $(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_global_pla
 
 .PHONY: placed-growth
 placed-growth:
-	@$(PYTHON_EXE) scripts/placed_growth.py $(NETLIST) $(LAYOUT_CHECKPOINTS)
+	@$(PYTHON_EXE) scripts/placed_growth.py $(NETLIST) $(LAYOUT_CHECKPOINTS) \
+	    --platform $(PLATFORM_DIR) $(addprefix --macro ,$(MACROS))
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -9,6 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_reader
 import netlist_reader
 
 # Kinds of instance by master first, then by name; first match wins
@@ -62,7 +63,10 @@ def main():
     parser = argparse.ArgumentParser(description="Cells that each layout checkpoint adds and removes.")
     parser.add_argument("netlist", help="synthesized flat netlist")
     parser.add_argument("defs", nargs="+", help="DEF checkpoints in flow order")
+    parser.add_argument("--platform", help="platform folder, for the cell areas of the last checkpoint")
+    parser.add_argument("--macro", action="append", default=[], help="macro LEF name")
     args = parser.parse_args()
+    masters = layout_reader.read_masters(layout_reader.platform_lefs(args.platform, args.macro)) if args.platform else None
 
     netlist = netlist_reader.read(args.netlist)
     synthesized = {name.replace("\\", ""): cell for name, (cell, _) in netlist.instances.items()}
@@ -105,15 +109,25 @@ def main():
     print()
     print(f"Composition of {os.path.basename(args.defs[-1])}")
     final = {}
+    area = {}
     for name, kind in previous_kind.items():
         final[kind] = final.get(kind, 0) + 1
+        if masters is not None:
+            if previous[name] not in masters:
+                sys.exit(f"FAIL: {previous[name]} of {name} is in no LEF read")
+            width, height, _ = masters[previous[name]]
+            area[kind] = area.get(kind, 0.0) + width * height
     gone = sum(1 for name, cell in synthesized.items()
                if name not in previous and kind_of(name, cell, synthesized) == "synthesis")
     for kind in kinds:
         if final.get(kind):
             note = " (not counted)" if kind in UNCOUNTED else ""
-            print(f"  {kind:<20} {final[kind]:>8}{note}")
-    print(f"  {'counted':<20} {counted(previous_kind):>8}")
+            figure = f" {area[kind]:>10.1f} um2" if masters is not None else ""
+            print(f"  {kind:<20} {final[kind]:>8}{figure}{note}")
+    figure = ""
+    if masters is not None:
+        figure = f" {sum(value for kind, value in area.items() if kind not in UNCOUNTED):>10.1f} um2"
+    print(f"  {'counted':<20} {counted(previous_kind):>8}{figure}")
     print(f"  synthesized cells removed by the stages {gone}, flip-flops swapped for scan cells {swapped_total}")
     if others:
         print()
