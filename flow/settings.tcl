@@ -23,11 +23,11 @@ set scan_master        SDFHx1_ASAP7_75t_R
 # north channel, and the width gives the rows for the cells at the planned
 # row utilization. Release 1.0 grew from 9,067.1 um2 of cells at the
 # floorplan (flip-flops as scan cells) to 9,795.2 um2 routed (run r11).
-set row_utilization    0.62
+set row_utilization    0.67
 set layout_growth      1.080
-# Outline fixed from that derivation: 184.518 x 132.030 um of core
+# Outline fixed from that derivation: 175.608 x 132.030 um of core
 set core_rows          489
-set core_sites         3417
+set core_sites         3252
 set core_margin        1.08
 set pin_channel        6.0
 set macro_gap          1.0
@@ -100,7 +100,7 @@ set m9_resistance          8.9e-3
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density          0.72
+set place_density          0.77
 set place_seed             1
 set scan_clk_chains        8
 
