@@ -366,6 +366,10 @@ and stopped. The findings are listed below.
      - Restated in section 11.2.
      - Floorplan check, taps.
 
+The plan reviewed had a row utilization of 0.62. Runs r13 and r14 then set
+it to 0.67 (specification, section 11.1), with the arrangement, channels and
+pins as reviewed.
+
 Power density rises with the smaller outline, since the same power sits on
 23% less area, and the plan gives no IR estimate for release 1.1. The
 sign-off IR-drop check of the chosen outline covers it.

@@ -561,11 +561,17 @@ floorplan script repeats in its log:
    floorplan with every flip-flop at the scan cell's area, times the growth
    that release 1.0 measured from that point to its routed layout
    (9,067.1 um2 to 9,795.2 um2, 1.080, run r11).
-3. The width gives that area rows at a row utilization of 0.62, added to the
-   area that the macros and their keep-outs take from the rows. At 0.62 the
-   die is about 2% under the target. The rows in the outer pin channels and
-   the north channel count in the 0.62 but hold few cells, so the logic
-   between the columns is denser than that.
+3. The width gives that area rows at a row utilization of 0.67, added to the
+   area that the macros and their keep-outs take from the rows. The rows in
+   the outer pin channels and the north channel count in the 0.67 but hold
+   few cells, so the logic between the columns is denser than that.
+
+The row utilization was chosen between two complete runs of the same
+arrangement (runs r13 and r14). At 0.62 the die was 25,050 um2, and at 0.67
+it is 23,855 um2. The denser outline placed the units closer together, and
+it came out ahead in each figure judged at global route and at sign-off:
+setup slack, edges over the router's adjusted capacity, hold and IR drop.
+The run table and the run record of r14 give the figures.
 
 ==============================  ==========================================
 Item                            Value
@@ -574,12 +580,12 @@ standard cells at floorplan     9,084.1 um2 (10,092 flip-flops as scan cells)
 routed estimate                 9,810.8 um2 (growth 1.080)
 macros                          7,490.6 um2
 macros and keep-outs            8,535.5 um2 out of the rows (estimate)
-planned row utilization         0.62
-core                            184.518 x 132.030 um, 24,361.9 um2
-rows and sites                  489 rows of 3,417 sites
-rows after the keep-outs        15,758.2 um2, row utilization 0.623
-die (1.08 um margin)            186.678 x 134.190 um, 25,050.3 um2
-width to height                 1.391 (die), 1.398 (core)
+planned row utilization         0.67
+core                            175.608 x 132.030 um, 23,185.5 um2
+rows and sites                  489 rows of 3,252 sites
+rows after the keep-outs        14,583.4 um2, row utilization 0.673
+die (1.08 um margin)            177.768 x 134.190 um, 23,854.7 um2
+width to height                 1.325 (die), 1.330 (core)
 ==============================  ==========================================
 
 The outline is then fixed in the flow settings, and the floorplan script
@@ -627,10 +633,10 @@ tighter:
   apart and pins facing away from each other, so that the parent pipeline
   can sit on both sides of them.
 
-Between the inner columns' pin edges the logic has 105.6 um of width, against
+Between the inner columns' pin edges the logic has 96.7 um of width, against
 135.7 um in release 1.0. The read data of bank 2 crosses at most that width
 to the bank select, and bank 3's crosses the inner east column as well, about
-125 um in all.
+115 um in all.
 
 Four other arrangements were set aside:
 
@@ -674,7 +680,7 @@ the east edge and on M5 on the north and south edges. The six root clock
 gates stand under the ``clk`` pin (section 9.1).
 
 No region is set for any unit. The global placer arranges the units by
-their connections at a target density of 0.72, 0.1 above the planned row
+their connections at a target density of 0.77, 0.1 above the planned row
 utilization, so that every bin keeps room for its wires. The plan expects
 the selection tree under the north pins, the subscriber pipeline and the
 bank arbiter between the bank columns, and the parent pipeline and port
