@@ -568,10 +568,11 @@ floorplan script repeats in its log:
 
 The row utilization was chosen between two complete runs of the same
 arrangement (runs r13 and r14). At 0.62 the die was 25,050 um2, and at 0.67
-it is 23,855 um2. The denser outline placed the units closer together, and
-it came out ahead in each figure judged at global route and at sign-off:
-setup slack, edges over the router's adjusted capacity, hold and IR drop.
-The run table and the run record of r14 give the figures.
+it is 23,855 um2. The denser outline placed the units closer together. It
+had the better setup slack after the clock tree, at global route and at
+sign-off, and fewer edges over the router's adjusted capacity, with the same
+hold slack. Its IR drop on VDD was higher (1.65% against 1.30%), within the
+2.5% limit. The run table and the run record of r14 give the figures.
 
 ==============================  ==========================================
 Item                            Value
