@@ -348,7 +348,12 @@ define need
 	@mkdir -p $(REPORTS) $(LOGS)
 endef
 
-.PHONY: paths-report unit-picture density-map congestion-map
+.PHONY: paths-report unit-picture density-map congestion-map read-registers
+
+# Where the placer put the registers behind each macro's read data
+read-registers:
+	$(call need,$(FINAL)/$(DESIGN_TOP).def)
+	@$(PYTHON_EXE) scripts/read_registers.py $(FINAL)/$(DESIGN_TOP).def
 
 # One session per corner: setup at the slow one, hold in both modes at the
 # fast one.

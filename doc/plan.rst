@@ -218,7 +218,7 @@ Stage  Work
 =====  ======================================================================
 G0     grant register and outputs valid, subscriber blocked, SRAM address
        driven for the bank's three macros (captured at edge 1)
-G1     SRAM read, data registered beside the macros at edge 2
+G1     SRAM read, data registered at edge 2
 G2     bank select, tick sampled, elapsed time from the timestamp, clamp to
        15 bits, class and port timestamps forwarded
 G3     first multiplier stage (committed and peak, 15 x 16)
@@ -599,7 +599,7 @@ can be read in the log.
 The arrangement follows the data flow of the grant loop (section 4.1). The
 grant register's subscriber selects one bank, and G0 drives the address of
 that bank's three macros, which capture it at edge 1. G1 reads them, and the
-read data is registered beside the macros at edge 2. G2 selects the bank's
+read data is registered at edge 2. G2 selects the bank's
 word in the subscriber pipeline, and G7 writes the bucket and weight words
 back into the same bank. Background operations use the banks that no grant
 uses in the same way. So all twelve bank macros talk to the subscriber
@@ -821,8 +821,12 @@ select plus 16-way pick, and ``gnt_ready`` into the grant register's hold
 enable. Each is planned within one cycle at SS with 5% OCV, 30 ps
 uncertainty and scan flip-flops. ``gnt_ready`` has about 650 ps after its
 500 ps input budget. The SRAMs' clock-to-output is 218 ps in their typical
-view, derated by 10%, and their read data is registered beside the macros
-at G1.
+view, derated by 10%, and their read data is registered at G1. The
+timing-driven placer puts the read registers of banks 0 and 1 beside their
+macros. Those of the bucket and weight macros of banks 2 and 3 stand beside
+the subscriber pipeline, up to 127 um away, so their read data crosses the
+block unregistered (run r14, ``make read-registers``). Release 1.0 placed
+them the same way.
 
 14. Sign-off
 ============
