@@ -66,11 +66,23 @@ sign-off: IR drop, VDD and VSS (%)          1.68, 1.57  1.30, 1.20  1.65, 1.10
 ==========================================  ==========  ==========  ==========
 
 Every edge over the router's adjusted capacity still had free tracks, so
-neither run left overflow. Every sign-off group that had finished when this
-record was written passed in both runs: placement, size, design, structure,
-grid, equivalence, LVS, crossings, electrical, parasitics, slack, corners,
-clocks, SDC, routing, macros, IR, DRC (default draw), bench, coverage,
-power and gate-level simulation.
+neither run left overflow. Both sign-off runs ended ``SIGNOFF FAIL`` with 28
+groups passed and one failed, ``record``, which holds a run's main figures
+to release 1.0's in ``runs/signoff.csv``. In r14 it failed on exactly the
+figures that the smaller outline was meant to change::
+
+    FAIL  record       18 of 22 items passed, 0 s
+            fail core_area_um2: 23186, recorded as 31871 (within 637)
+            fail die_area_um2: 23855, recorded as 32662 (within 653)
+            fail setup_slack_ns: 0.08774, recorded as 0.052721 (within 0.025)
+            fail wire_length_um: 4.7559e+05, recorded as 5.1843e+05 (within 1.04e+04)
+    SIGNOFF FAIL reelfoot_hqs (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run with ``--record`` on a clean checkout (r15) renews that file. The
+groups that passed include slack, IR, power, DRC in the default draw, the
+bench, coverage, mutants, gate-level simulation, equivalence and goals.
+The sign-off power figure, 47.65 mW in r14 and 47.62 mW in r13, counts the
+macros' estimates.
 
 3. Judgement
 ============
