@@ -30,6 +30,8 @@ s04  974e89b  12   final, GDS    +28.2     0    +13.8   0.099     0    9,696   7
 r10  5976f93  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
 r11  444b895  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
 r12  bf4ff82  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
+r13  84a333c  12   final, GDS    +62.1     0    +13.8   0.099     0    9,740   72,512
+r14  913c5ab  12   final, GDS    +87.7     0    +13.9   0.086     0    9,753   72,642
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -82,3 +84,9 @@ record is "r10: root gates at the clock root".
 
 The mutants check with three draws, and the bench phases added for it, are
 recorded in ``m01_mutant_draws.rst``.
+
+Runs r13 and r14 are release 1.1's outline at row utilizations of 0.62 and
+0.67 (dies of 25,050 and 23,855 um2), each run to GDS at six threads and
+through a whole sign-off run in a folder of its own. Both failed only the
+record check, against release 1.0's figures, and r14 was taken. Their
+record is ``r14_outline.rst``.
