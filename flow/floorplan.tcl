@@ -240,15 +240,20 @@ puts "Placed $tap_count taps in [llength [$block getRows]] row pieces"
 # Pins
 # ----------------------------------------------------------------------------
 
+# Ports matching each pattern in turn, in bus order within a pattern
 proc port_names {block patterns} {
     set names {}
-    foreach term [$block getBTerms] {
-        set name [$term getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
+    foreach pattern $patterns {
+        set matched {}
+        foreach term [$block getBTerms] {
+            set name [$term getName]
+            if {[string match $pattern $name] && [lsearch -exact $names $name] < 0} {
+                regexp {^([^\[]*)(?:\[(\d+)\])?$} $name -> base index
+                lappend matched [list $base [expr {$index eq "" ? -1 : $index}] $name]
             }
+        }
+        foreach entry [lsort -index 0 [lsort -index 1 -integer $matched]] {
+            lappend names [lindex $entry 2]
         }
     }
     return $names
@@ -270,12 +275,15 @@ foreach inst [$block getInsts] {
 # them at one end of a range. clk stands at the north centre, so that the
 # root buffer and the root gate bands under it are central to every
 # register.
-proc nearest_track {block layer position} {
+proc nearest_track {block layer position {low ""} {high ""}} {
     global dbu
     set grid [$block findTrackGrid $layer]
     set tracks [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
     set best ""
     foreach track $tracks {
+        if {($low ne "" && $track < $low * $dbu) || ($high ne "" && $track > $high * $dbu)} {
+            continue
+        }
         if {$best eq "" || abs($track - $position * $dbu) < abs($best - $position * $dbu)} {
             set best $track
         }
@@ -297,7 +305,7 @@ proc spread_pins {block names edge ranges layer_name} {
     foreach range $ranges {
         lassign $range low high
         for {set along [expr {$low + $step / 2}]} {$along < $high && $index < [llength $names]} {set along [expr {$along + $step}]} {
-            set position [nearest_track $block $layer $along]
+            set position [nearest_track $block $layer $along $low $high]
             switch $edge {
                 north { set location [list $position [expr {[$die yMax] / double($dbu)}]]; set size [list $width $pin_length] }
                 south { set location [list $position [expr {[$die yMin] / double($dbu)}]]; set size [list $width $pin_length] }
@@ -320,11 +328,10 @@ place_pin -pin_name clk -layer $pin_layer_vertical \
     -pin_size [list [expr {[[[[ord::get_db] getTech] findLayer $pin_layer_vertical] getWidth] / double($dbu)}] $pin_length] \
     -force_to_die_boundary
 
-# North pins on both sides of clk, half of them each
-set north_names [lsearch -all -inline -not -exact [port_names $block $north_pins] clk]
-set half        [expr {[llength $north_names] / 2}]
-spread_pins $block [lrange $north_names 0 [expr {$half - 1}]] north [list [list $logic_xl [expr {$clock_x - 1}]]] $pin_layer_vertical
-spread_pins $block [lrange $north_names $half end] north [list [list [expr {$clock_x + 1}] $logic_xh]] $pin_layer_vertical
+# Queue-manager pins west of clk, towards the event FIFO, and the grant
+# pins and rst_n east of it, towards the grant register
+spread_pins $block [port_names $block $north_west_pins] north [list [list $logic_xl [expr {$clock_x - 1}]]] $pin_layer_vertical
+spread_pins $block [port_names $block $north_east_pins] north [list [list [expr {$clock_x + 1}] $logic_xh]] $pin_layer_vertical
 
 spread_pins $block [port_names $block $east_pins] east \
     [list [list [expr {$column_top + $macro_keepout}] $core_yh]] $pin_layer_horizontal
