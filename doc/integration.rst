@@ -9,10 +9,14 @@ Reelfoot-HQS integration notes
 ``reelfoot_hqs`` is delivered as one hardened block on ASAP7, with its own
 clock trees for ``clk`` and ``reg_clk``, its scan chains and its M9 supply
 straps. These notes give what a chip needs to place, supply, clock, time and
-test it. The figures are from run r11, the closure run, which passed the
-sign-off command and the project's own checks on commit 444b895. The
-layout figures were read from its final database, and the timing views and
-their comparison with the flat block were made from that same database.
+test it in release 1.1. The figures are from run r14 (commit 913c5ab), the
+layout taken for release 1.1, and a figure of release 1.0 names that
+release and its run r11. The sign-off run of r14 passed 28 groups and
+failed only ``record``, which holds the main figures to those recorded for
+release 1.0, on the die and core area, the setup slack and the wire length,
+the figures that the smaller outline was meant to change. The layout
+figures were read from r14's final database, and the timing views and their
+comparison with the flat block were made from that same database.
 
 1. Hand-off set
 ===============
@@ -68,58 +72,73 @@ shift is timed with the shift views.
 2.1 Outline and pins
 --------------------
 
-The die is 220.752 x 147.960 um. Signal pins are 0.024 x 0.084 um shapes on
-the die edge, on M5 at the north and south edges and on M4 at the east
-edge. Signals inside the block use M1 to M7. The pins are placed as in the
-table below, with the x or y of each pin's centre measured from the die's
-lower left corner.
+The die, and the abstract's size, is 177.768 x 134.190 um, against
+220.752 x 147.960 um in release 1.0. Signal pins are 0.024 x 0.084 um shapes
+on the die edge, on M5 at the north and south edges and on M4 at the east
+edge. Signals inside the block use M1 to M7. Every pin keeps its edge and
+layer from release 1.0, but every pin has moved, so a chip floorplan made
+for release 1.0 must take the new places. The pins are placed as in the
+table below, from west to east and from south to north, with the x or y of
+each pin's centre measured from the die's lower left corner.
 
 =======================  ======  =====  ==================
 Pin                      Edge    Layer  Position (um)
 =======================  ======  =====  ==================
-``qm_length[13:0]``      north   M5     x 70.00 to 76.72
-``qm_backlog``           north   M5     x 79.21
-``qm_valid``             north   M5     x 81.80
-``qm_subscriber[9:0]``   north   M5     x 84.11 to 90.16
-``qm_ready``             north   M5     x 84.20
-``gnt_valid``            north   M5     x 84.49
-``gnt_ready``            north   M5     x 84.59
-``gnt_committed``        north   M5     x 93.13
-``gnt_subscriber[9:0]``  north   M5     x 100.14 to 106.09
-``gnt_port[2:0]``        north   M5     x 104.94 to 108.40
-``clk``                  north   M5     x 108.97
-``rst_n``                north   M5     x 111.18
-``port_ready[7:0]``      east    M4     y 139.88 to 140.56
-``scan_in[8:0]``         south   M5     x 50.60 to 169.93
-``csr_rdata[31:0]``      south   M5     x 79.60 to 84.30
-``csr_req``              south   M5     x 82.38
-``csr_ack``              south   M5     x 83.44
-``csr_addr[15:0]``       south   M5     x 93.90 to 124.62
-``csr_wdata[31:0]``      south   M5     x 95.72 to 124.52
-``reg_clk``              south   M5     x 97.26
-``csr_write``            south   M5     x 99.18
-``test_mode``            south   M5     x 119.82
-``reg_rst_n``            south   M5     x 119.92
-``scan_out[8:0]``        south   M5     x 121.07 to 121.84
-``scan_en``              south   M5     x 128.75
+``gnt_committed``        north   M5     x 47.44
+``gnt_port[2:0]``        north   M5     x 49.36 to 53.10
+``gnt_ready``            north   M5     x 54.97
+``gnt_subscriber[9:0]``  north   M5     x 56.84 to 73.79
+``gnt_valid``            north   M5     x 75.66
+``qm_backlog``           north   M5     x 77.53
+``qm_length[13:0]``      north   M5     x 79.40 to 105.85
+``clk``                  north   M5     x 88.86
+``qm_ready``             north   M5     x 107.72
+``qm_subscriber[9:0]``   north   M5     x 109.60 to 126.54
+``qm_valid``             north   M5     x 128.41
+``rst_n``                north   M5     x 130.28
+``port_ready[7:0]``      east    M4     y 130.28 to 132.92
+``csr_ack``              south   M5     x 46.81
+``csr_addr[15:0]``       south   M5     x 47.34 to 55.50
+``csr_rdata[31:0]``      south   M5     x 56.03 to 72.88
+``csr_req``              south   M5     x 73.40
+``csr_wdata[31:0]``      south   M5     x 73.93 to 118.24
+``csr_write``            south   M5     x 118.76
+``reg_clk``              south   M5     x 119.29
+``reg_rst_n``            south   M5     x 119.87
+``scan_en``              south   M5     x 120.40
+``scan_in[8:0]``         south   M5     x 120.92 to 125.29
+``scan_out[8:0]``        south   M5     x 125.82 to 130.14
+``test_mode``            south   M5     x 130.72
 =======================  ======  =====  ==================
 
-Bus pins are interleaved where their ranges overlap. The pin centres were
-read from the final database of run r11, and every pin stands where it stood
-in run r09.
+The pins of each edge are spread evenly over their range in port order,
+each on the nearest track, at a pitch of 1.87 to 1.92 um on the north edge,
+0.53 to 0.58 um on the south edge and 0.34 to 0.38 um on the east edge.
+``clk`` stands on the track nearest the north centre, among the bits of
+``qm_length``. Within a bus the bits follow the text order of their names,
+so that ``qm_length[0]`` is followed by bits 10 to 13, ``clk`` and bits 1
+to 9. The bit positions therefore do not rise with the index in the buses
+of more than ten bits, and the abstract gives the place of every bit. No
+south pin stands between x = 75.04 and 103.02 um, which covers the span of
+the two register files (80.02 to 97.74 um) and about 5 um on each side of
+it. ``csr_wdata[0]``, ``[10]`` and ``[11]`` stand west of the files and
+the other bits east of them. ``port_ready`` enters the east edge in the
+north channel, above the east bank columns, whose top is at y = 129.12 um.
+The pin centres were read from the final database of run r14.
 
-The input pin loads in the SS func view of run r11 are 0.6 to 1.0 fF for
-the data inputs and ``reg_rst_n``, with the exceptions listed below, and the
-outputs accept up to 92.2 fF and 320 ps of transition.
+The input pin loads in the SS func view of run r14 are 0.6 to 1.0 fF for
+the data and scan inputs, with the exceptions listed below, and the outputs
+accept up to 92.2 fF and 320 ps of transition. ``port_ready`` loads 0.6 fF
+on every bit, where the longer wires of release 1.0 gave up to 6.3 fF.
 
 ==============================  ============
 Pin                             Load (fF)
 ==============================  ============
-``port_ready[7:0]``             0.6 to 6.3
-``test_mode``                   10.3
-``clk``                         3.1
-``reg_clk``                     3.1
-``rst_n``                       2.5
+``test_mode``                   11.4
+``clk``                         3.3
+``reg_rst_n``                   2.9
+``reg_clk``                     2.5
+``rst_n``                       2.3
 ==============================  ============
 
 2.2 Supplies
@@ -134,12 +153,14 @@ below.
 Net      Layer  Straps   Width (um)  Left edge of first and      Pitch (um)
                                      last strap (um)
 =======  =====  =======  ==========  ==========================  ============
-``VDD``  M9     20       1.6         4.88 to 210.08              10.8
-``VSS``  M9     21       1.6         2.28 to 218.28              10.8
+``VDD``  M9     16       1.6         4.88 to 166.88              10.8
+``VSS``  M9     17       1.6         2.28 to 175.08              10.8
 =======  =====  =======  ==========  ==========================  ============
 
-Every strap runs from y = 1.071 to 146.889 um. The straps were read from the
-final database of run r11 and are the same as in run r09.
+Every strap runs from y = 1.071 to 133.119 um, except the easternmost
+``VSS`` strap, which reaches y = 133.480 um. The straps were read from the
+final database of run r14. Release 1.0 had 20 ``VDD`` and 21 ``VSS``
+straps of the same width, pitch and first offsets.
 
 2.3 Static IR drop
 ------------------
@@ -147,19 +168,23 @@ final database of run r11 and are the same as in run r09.
 The static IR-drop limit is 2.5% per rail (17.5 mV at 0.7 V) at the cells,
 and it covers the chip's grid down to the block's pins as well as the
 block's own drop. The drop inside the block, with each rail fed over all
-its M9 pins, was measured by the sign-off command in run r11 and is given
-below with the share left to the chip grid. Both rails drop most at the
-register file ``u_class_level_rf``. The analysis drew 47.7 mW in all. Its
-SRAM currents rest on the macro power that the specification assumes
-(1.5 mW per 256x64, 1.0 mW per 256x32 and 0.9 mW per 64x64 macro), so the
-figures are estimates.
+its M9 pins, was measured by the sign-off command in run r14 and is given
+below with the share left to the chip grid. ``VDD`` drops most at the
+weight macro of bank 3 (``u_weight_ram_3``), in the east outer column at the
+south edge, and ``VSS`` at the register file ``u_class_level_rf``. The
+analysis drew 47.65 mW in all. Its SRAM currents rest on the macro power
+that the specification assumes (1.5 mW per 256x64, 1.0 mW per 256x32 and
+0.9 mW per 64x64 macro), so the figures are estimates.
 
 =======  ================  =============================  =========
 Rail     Block drop        Left to the chip grid          Run
 =======  ================  =============================  =========
-``VDD``  1.68% (11.8 mV)   0.82% (5.7 mV)                 r11
-``VSS``  1.57% (11.0 mV)   0.93% (6.5 mV)                 r11
+``VDD``  1.65% (11.6 mV)   0.85% (5.9 mV)                 r14
+``VSS``  1.10% (7.7 mV)    1.40% (9.8 mV)                 r14
 =======  ================  =============================  =========
+
+Release 1.0 left 0.82% on ``VDD`` and 0.93% on ``VSS`` to the chip grid
+(run r11), so a grid that met those shares also meets those of release 1.1.
 
 3. Clocks
 =========
@@ -184,29 +209,37 @@ arcs.
 Clock        Corner  Mean      Minimum  Maximum  Reference          Run
                                                  (early / late)
 ===========  ======  ========  =======  =======  =================  =====
-``clk``      SS      202.8 ps  172.3    269.4    186.93 / 218.68    r11
-``clk``      TT      154.3 ps  132.1    206.1    142.24 / 166.45    r11
-``clk``      FF      127.0 ps  109.6    169.6    117.17 / 136.75    r11
-``reg_clk``  SS      63.0 ps   56.5     68.9     58.68 / 67.30      r11
-``reg_clk``  TT      48.1 ps   43.8     52.5     44.64 / 51.44      r11
-``reg_clk``  FF      39.6 ps   35.5     43.2     36.92 / 42.40      r11
+``clk``      SS      189.9 ps  164.5    242.4    174.86 / 204.85    r14
+``clk``      TT      144.8 ps  124.6    190.8    131.80 / 157.73    r14
+``clk``      FF      119.5 ps  101.9    161.5    110.17 / 128.92    r14
+``reg_clk``  SS      90.0 ps   82.8     97.4     83.54 / 96.47      r14
+``reg_clk``  TT      69.3 ps   63.8     74.8     64.32 / 74.21      r14
+``reg_clk``  FF      57.5 ps   52.6     62.0     53.60 / 61.47      r14
 ===========  ======  ========  =======  =======  =================  =====
 
-The maximum of ``clk`` is the latest macro clock pin at every corner. The
-block's own constraints drive the clock pins from a BUFx2 cell, which adds
-its delay to every arrival. With it the sign-off command measured mean
-arrivals of 221.1, 166.6 and 135.7 ps for ``clk`` and 80.7, 59.7 and
-47.6 ps for ``reg_clk`` at SS, TT and FF in run r11. The views and the
+The maximum of ``clk`` is the latest macro clock pin at every corner. At SS
+``clk`` arrives 12.9 ps earlier on average than in release 1.0 (202.8 ps in
+run r11), and its latest pin 27.0 ps earlier. ``reg_clk`` arrives 27.0 ps
+later (63.0 ps in run r11). Its pin stands east of the register files,
+while its 95 registers stand around a mean x of about 75 um, west of them,
+so the root buffer beside the pin drives a buffer 43 um to the west before
+the leaf buffers. A chip that balanced its clocks to release 1.0's arrivals
+must take the new ones.
+
+The block's own constraints drive the clock pins from a BUFx2 cell, which
+adds its delay to every arrival. With it the sign-off command measured mean
+arrivals of 209.7, 158.1 and 129.0 ps for ``clk`` and 105.0, 79.4 and
+64.8 ps for ``reg_clk`` at SS, TT and FF in run r14. The views and the
 other figures in this document leave that driver out.
 
 3.2 Root clock gates
 --------------------
 
 The ``clk`` pin drives one cell, the BUFx24 root buffer of the tree, whose
-centre is 8.3 um from the pin. The six root clock gates stand beside it
-under the pin, every gate within 8 um of the root buffer and every enable
-flip-flop within 0.7 um of its gate. The table gives their places from the
-gate report of run r11. Depth counts the tree buffers between the root
+centre is 7.6 um from the pin. The six root clock gates stand beside it
+under the pin, every gate within 5.7 um of the root buffer and every enable
+flip-flop within 1.9 um of its gate. The table gives their places from the
+gate report of run r14. Depth counts the tree buffers between the root
 buffer and the gate, and distances are Manhattan distances between cell
 centres.
 
@@ -215,23 +248,23 @@ Gate                       Gated logic      From root    Depth  Enable
                                             buffer (um)         flip-flop to
                                                                 gate (um)
 =========================  ===============  ===========  =====  ============
-``u_gate_sub_pipe``        subscriber       4.0          0      0.7
+``u_gate_sub_pipe``        subscriber       3.2          0      0.8
                            pipeline
-``u_gate_parent_pipe``     parent pipeline  4.9          1      0.5
-``u_gate_port_shapers``    port shapers     3.8          1      0.5
-``u_gate_pick``            pick stages      6.4          1      0.5
-``u_gate_csr``             register decode  7.7          2      0.5
-``u_gate_event``           event FIFO       5.5          4      0.3
+``u_gate_parent_pipe``     parent pipeline  4.0          0      0.4
+``u_gate_port_shapers``    port shapers     3.9          1      1.9
+``u_gate_pick``            pick stages      4.2          1      1.5
+``u_gate_csr``             register decode  5.7          1      1.5
+``u_gate_event``           event FIFO       4.6          2      0.5
 =========================  ===============  ===========  =====  ============
 
 A chip that drives ``clk`` therefore loads only the root buffer and its
-short wire (3.1 fF in the SS func view), and every gated branch and every
+short wire (3.3 fF in the SS func view), and every gated branch and every
 enable flip-flop takes its clock from that one buffer beside the pin. The
 chip's clock arrival at the pin adds equally to the whole tree. The gates'
 enable paths are launched and captured below the root buffer, so the chip's
 clock does not time them. With the BUFx2 driver of the block's constraints,
-the gates' clock pins see the edge 49.5 to 168.1 ps after it reaches the pin
-at SS.
+the gates' clock pins see the edge 51.2 to 133.8 ps after it reaches the pin
+at SS (49.5 to 168.1 ps in run r11).
 
 4. Port timing
 ==============
@@ -298,38 +331,38 @@ pessimism removed there (CRPR) is credited to the output's slack. A view
 cannot carry that credit, so it is taken off the flat figure before the
 comparison and listed on its own.
 
-The table gives the figures of mode ``func`` in ps from run r11, view
+The table gives the figures of mode ``func`` in ps from run r14, view
 first and flat block second. Slack is the worst over the group, and clock
 to output is the latest and earliest change at an output after the clock
 edge at the block's pin. CRPR is the flat block's credit on setup and hold
 slack, in that order.
 
-===================  ======  ===============  =============  =========  ==============  ==============
-Group                Corner  Setup slack      Hold slack     CRPR       Clock to        Clock to
-                                                                        output, late    output, early
-===================  ======  ===============  =============  =========  ==============  ==============
-``qm_*`` in          SS      496.6 / 496.7    77.3 / 77.1    ..         ..              ..
-``gnt_ready``        SS      292.8 / 292.8    91.5 / 91.3    ..         ..              ..
-``port_ready``       SS      284.2 / 284.2    58.9 / 57.6    ..         ..              ..
-``csr_*`` in         SS      5301.6 / 5301.6  53.3 / 53.0    ..         ..              ..
-``qm_ready``         SS      413.0 / 416.8    135.0 / 138.6  3.6 / 3.7  434.0 / 433.6   361.7 / 361.7
-``gnt_*`` out        SS      338.7 / 342.5    125.0 / 128.5  3.6 / 3.6  508.2 / 507.9   351.7 / 351.7
-``csr_*`` out        SS      5177.1 / 5180.4  121.9 / 130.7  3.1 / 8.9  351.5 / 351.2   197.2 / 197.2
-``qm_*`` in          TT      571.2 / 571.4    44.2 / 44.2    ..         ..              ..
-``gnt_ready``        TT      433.7 / 433.9    54.5 / 54.6    ..         ..              ..
-``port_ready``       TT      362.0 / 362.2    39.5 / 38.3    ..         ..              ..
-``csr_*`` in         TT      5359.7 / 5359.7  29.8 / 29.7    ..         ..              ..
-``qm_ready``         TT      498.3 / 501.3    81.5 / 84.4    2.7 / 2.7  303.9 / 303.8   255.9 / 256.1
-``gnt_*`` out        TT      451.0 / 454.0    81.6 / 84.4    2.7 / 2.7  351.2 / 351.1   256.0 / 256.0
-``csr_*`` out        TT      5281.9 / 5284.3  77.6 / 79.9    2.3 / 2.3  232.8 / 232.7   137.0 / 137.0
-``qm_*`` in          FF      606.0 / 606.0    28.4 / 28.4    ..         ..              ..
-``gnt_ready``        FF      505.8 / 505.8    33.9 / 33.9    ..         ..              ..
-``port_ready``       FF      406.5 / 406.6    28.3 / 27.0    ..         ..              ..
-``csr_*`` in         FF      5391.7 / 5391.7  18.9 / 18.9    ..         ..              ..
-``qm_ready``         FF      546.5 / 548.9    51.3 / 53.6    2.3 / 2.3  230.7 / 230.5   196.1 / 196.1
-``gnt_*`` out        FF      513.8 / 516.2    54.2 / 56.5    2.2 / 2.2  263.4 / 263.2   199.0 / 199.0
-``csr_*`` out        FF      5340.8 / 5342.8  52.4 / 54.3    1.8 / 1.9  166.1 / 166.0   102.8 / 102.8
-===================  ======  ===============  =============  =========  ==============  ==============
+===================  ======  ===============  =============  ===========  ==============  ==============
+Group                Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
+                                                                          output, late    output, early
+===================  ======  ===============  =============  ===========  ==============  ==============
+``qm_*`` in          SS      507.6 / 506.9    62.5 / 61.6    ..           ..              ..
+``gnt_ready``        SS      285.2 / 284.5    61.1 / 60.1    ..           ..              ..
+``port_ready``       SS      246.5 / 245.7    73.9 / 73.0    ..           ..              ..
+``csr_*`` in         SS      5330.3 / 5330.4  48.5 / 48.5    ..           ..              ..
+``qm_ready``         SS      394.2 / 397.8    153.0 / 156.3  4.2 / 4.2    440.7 / 440.4   365.8 / 365.8
+``gnt_*`` out        SS      370.6 / 383.7    119.2 / 131.8  13.5 / 13.5  464.2 / 463.8   332.0 / 332.0
+``csr_*`` out        SS      5245.9 / 5252.9  122.4 / 130.1  6.8 / 7.7    307.7 / 307.4   226.8 / 226.8
+``qm_*`` in          TT      575.2 / 576.7    38.0 / 39.3    ..           ..              ..
+``gnt_ready``        TT      421.8 / 423.3    35.0 / 36.3    ..           ..              ..
+``port_ready``       TT      337.6 / 339.1    46.9 / 48.2    ..           ..              ..
+``csr_*`` in         TT      5375.4 / 5375.5  26.3 / 26.2    ..           ..              ..
+``qm_ready``         TT      484.5 / 489.1    93.7 / 98.2    3.1 / 3.1    307.3 / 307.1   259.4 / 259.5
+``gnt_*`` out        TT      469.2 / 485.0    73.0 / 88.6    14.2 / 14.2  322.6 / 322.4   238.8 / 238.8
+``csr_*`` out        TT      5324.7 / 5330.0  77.9 / 83.1    5.2 / 5.2    209.7 / 209.5   160.1 / 160.1
+``qm_*`` in          FF      609.5 / 609.4    25.5 / 25.2    ..           ..              ..
+``gnt_ready``        FF      492.9 / 492.8    22.8 / 22.5    ..           ..              ..
+``port_ready``       FF      391.0 / 390.9    31.3 / 31.0    ..           ..              ..
+``csr_*`` in         FF      5399.8 / 5399.9  16.5 / 16.4    ..           ..              ..
+``qm_ready``         FF      536.5 / 539.0    61.3 / 63.6    2.6 / 2.5    233.7 / 233.5   198.2 / 198.2
+``gnt_*`` out        FF      528.6 / 531.1    47.7 / 50.1    2.5 / 2.6    241.6 / 241.4   184.6 / 184.6
+``csr_*`` out        FF      5368.3 / 5372.7  52.5 / 56.8    4.3 / 4.3    155.3 / 155.2   122.0 / 122.0
+===================  ======  ===============  =============  ===========  ==============  ==============
 
 In mode ``shift`` the shift views give the same figures for the register
 port, for ``qm_ready`` and for the ``gnt_*`` outputs, whose setup slack
@@ -340,20 +373,29 @@ low and untimed. The scan ports are given below in the same form.
 Group                            Corner  Setup slack      Hold slack     CRPR       Clock to        Clock to
                                                                                     output, late    output, early
 ===============================  ======  ===============  =============  =========  ==============  ==============
-``scan_in``, ``scan_en``         SS      4260.4 / 4260.4  55.3 / 55.1    ..         ..              ..
-``scan_out``                     SS      4989.1 / 4993.0  289.1 / 292.8  3.7 / 3.6  667.8 / 667.5   375.3 / 375.5
-``scan_in``, ``scan_en``         TT      4643.9 / 4644.1  36.2 / 36.2    ..         ..              ..
-``scan_out``                     TT      5153.3 / 5156.4  184.0 / 187.0  2.8 / 2.8  458.9 / 458.7   253.3 / 253.4
-``scan_in``, ``scan_en``         FF      4852.9 / 4853.0  25.1 / 25.1    ..         ..              ..
-``scan_out``                     FF      5246.1 / 5248.5  124.4 / 126.8  2.2 / 2.2  341.1 / 340.9   184.3 / 184.4
+``scan_in``, ``scan_en``         SS      4307.7 / 4306.9  54.7 / 54.6    ..         ..              ..
+``scan_out``                     SS      4972.3 / 4976.0  211.0 / 214.4  4.1 / 4.1  672.5 / 672.1   404.9 / 405.0
+``scan_in``, ``scan_en``         TT      4666.9 / 4668.4  34.1 / 34.1    ..         ..              ..
+``scan_out``                     TT      5140.5 / 5145.2  138.4 / 143.0  3.1 / 3.1  461.3 / 461.1   276.1 / 276.2
+``scan_in``, ``scan_en``         FF      4867.7 / 4867.6  21.3 / 21.2    ..         ..              ..
+``scan_out``                     FF      5235.3 / 5237.9  98.8 / 101.2   2.5 / 2.5  344.8 / 344.6   201.4 / 201.5
 ===============================  ======  ===============  =============  =========  ==============  ==============
 
 Every figure of the six views is within 3 ps of the flat block once the
-CRPR credit is taken off. The largest difference is the hold slack of
-``port_ready`` at SS and FF, 1.3 ps better in the view. Four of those pins
-load 4.7 to 6.3 fF, mostly wire before their first cell, which the view
-gives as pin capacitance. The driver's delay into it is a little larger
-than into the real wire, so the view is that much optimistic on hold.
+CRPR credit is taken off. The largest difference is 1.6 ps, on the setup
+slack of the ``gnt_*`` outputs and of ``scan_out`` at TT, lower in the view.
+At TT every slack of the ``clk`` groups except the hold slack of
+``scan_in`` is 1.3 to 1.6 ps lower in the view, setup and hold alike. Both
+sides count from the same reference register there, with the same arrivals,
+and the cause of the offset was not found. At SS the view's figures lie
+between 0.2 ps below and 1.0 ps above the flat block's, and at FF within
+0.3 ps of them. In release 1.0 the largest difference was 1.3 ps, on the
+hold slack of ``port_ready``.
+
+The CRPR credit of the ``gnt_*`` outputs is 13.5 ps at SS and 14.2 ps at
+TT, against 3.6 and 2.7 ps in release 1.0. A chip that times with the views
+therefore sees about 13 ps less setup and hold slack on the grant outputs
+at those corners than the flat block gives.
 
 In run r09, the func views written before the derates were added to their
 clock-to-output and clock tree arcs failed the same check on 36 figures.
@@ -375,30 +417,38 @@ clock to output, early            FF      220.6 / 209.6   209.6 / 209.6
 4.4 Hold margin at the boundary
 -------------------------------
 
-Hold inside the block had at least 14.2 ps of slack at FF in both modes in
-run r11. At the boundary a chip timed flat sees the figures of section 4.3.
+Hold inside the block had at least 13.9 ps of slack at FF in both modes in
+run r14. At the boundary a chip timed flat sees the figures of section 4.3.
 With the minimum delays of 0, an input meets hold if its data reaches the
 driver of the pin no earlier than the reference's early arrival less the
 group's hold slack, after the clock edge at the block's clock pin. The
-earliest such arrivals of run r11 are listed below for mode ``func``, each
-from the smaller of the view's and the flat block's hold slack.
+earliest such arrivals of run r14 are listed below for mode ``func``, each
+from the smaller of the view's and the flat block's hold slack, with those
+of run r11 beside them.
 
-===============  ========  ========  ========
-Inputs           SS        TT        FF
-===============  ========  ========  ========
-``qm_*``         109.8 ps  98.0 ps   88.8 ps
-``gnt_ready``    95.6 ps   87.7 ps   83.3 ps
-``port_ready``   129.3 ps  103.9 ps  90.2 ps
-``csr_*``        5.7 ps    14.9 ps   18.0 ps
-===============  ========  ========  ========
+===============  ========  ========  ========  ==================
+Inputs           SS        TT        FF        Run r11 (SS, TT,
+                                               FF)
+===============  ========  ========  ========  ==================
+``qm_*``         113.3 ps  93.8 ps   85.0 ps   109.8, 98.0, 88.8
+``gnt_ready``    114.8 ps  96.8 ps   87.7 ps   95.6, 87.7, 83.3
+``port_ready``   101.9 ps  84.9 ps   79.2 ps   129.3, 103.9, 90.2
+``csr_*``        35.0 ps   38.1 ps   37.2 ps   5.7, 14.9, 18.0
+===============  ========  ========  ========  ==================
 
 A chip path into an input meets hold when its launching register's clock
 arrival, counted from the clock edge at the block's pin, plus its delay to
 the pin is at least the figure above. The outputs change no earlier than
-the early clock-to-output figures of section 4.3, for example 199.0 ps
-after the clock edge at the block's pin for the grant outputs at FF. A
-receiving register in the chip meets hold if its clock arrives no later
-than that, less its hold time and plus the wire to it.
+the early clock-to-output figures of section 4.3, for example 184.6 ps
+after the clock edge at the block's pin for the grant outputs at FF
+(199.0 ps in run r11). A receiving register in the chip meets hold if its
+clock arrives no later than that, less its hold time and plus the wire to
+it.
+
+At SS the ``csr_*`` inputs need their data 29 ps later than in release 1.0,
+because ``reg_clk`` reaches its registers later (section 3.1), and
+``gnt_ready`` 19 ps later. A chip path that met hold against the figures of
+release 1.0 must be checked again against these.
 
 5. Test
 =======
@@ -406,8 +456,9 @@ than that, less its hold time and plus the wire to it.
 Scan runs with ``test_mode`` and ``scan_en`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and both resets are
 held released while the chains shift. The chains were traced from the final
-netlist of run r11 by ``scripts/trace_scan_chains.py``, and they are listed
+netlist of run r14 by ``scripts/trace_scan_chains.py``, and they are listed
 below. An inverting chain gives the complement of its input at its output.
+The lengths and inversions are those of release 1.0.
 
 ========  ===========  ===========  ======  =========
 Chain     Clock        Flip-flops   Ports   Inverts
@@ -466,8 +517,9 @@ every corner with derates of 0.90 and 1.10. The following figures rest on
 them and are estimates:
 
 * internal setup and hold slack on the paths into and out of the SRAMs
-  (the worst setup path at SS, +52.7 ps in run r11, is between two
-  registers of the subscriber pipeline and does not involve them);
+  (the worst setup path at SS, +87.7 ps in run r14, runs from a product
+  register of the parent pipeline to its cap-less-refill register at G5 and
+  does not involve them);
 * the block's power, and the IR drop of section 2.3, whose SRAM currents
   are assumed values.
 
@@ -481,13 +533,15 @@ The following were not checked:
   to every view pin in the wrapper;
 * the reset inputs in the views, which the comparison leaves out;
 * the views at other port drivers and loads than those of the block's
-  constraints.
+  constraints;
+* the project's own checks of the final layout, which were not run on
+  r14's build.
 
-``make handoff views-check`` at three threads, on a copy of run r11's build
-in which the layout stages were not run again, took 2 min 16 s and passed.
-A second build of the same sources from synthesis on (commit 06b698f,
-which differs from 444b895 only in a run record) gave every file of the set
-byte for byte, and the same comparison table, except the GDS. Compared
-record by record, the GDS files of the three merges differ only in the time
-stamps of their library and structure headers, so the GDS checksum changes
-from one build to the next.
+``make handoff`` and ``make views-check`` at three threads, on a copy of
+run r14's build in which the layout stages were not run again, took 1 min
+36 s and 26 s, and the views check passed. The final DEF of the set has the
+checksum of the DEF that r14's sign-off run read. The GDS was merged again
+in that build, and compared record by record with r14's own merge it
+differs only in the time stamps of its library and structure headers, so
+the GDS checksum changes from one build to the next. No second build of the
+set from synthesis was made for release 1.1.
