@@ -686,8 +686,25 @@ utilization, so that every bin keeps room for its wires. The plan expects
 the selection tree under the north pins, the subscriber pipeline and the
 bank arbiter between the bank columns, and the parent pipeline and port
 shapers around the register files at the south, with the register port
-between them and the south pins. The placement as built is described in
-the closure record of release 1.1.
+between them and the south pins.
+
+In the placement of run r15 the units stand as expected, except the
+subscriber pipeline, which lies against the west columns as in release 1.0,
+so the read data of banks 2 and 3 crosses the selection tree. The bank
+arbiter and the event FIFO take the north-west. The placement of run r15
+is shown below beside its final layout coloured by unit, in which cells
+that synthesis left without a unit's name take the unit of the cells they
+connect to.
+
+.. list-table::
+   :widths: 50 50
+
+   * - .. image:: images/placement.png
+          :width: 100%
+          :alt: Placed standard cells of run r15 between the four bank columns
+     - .. image:: images/units.png
+          :width: 100%
+          :alt: Final placement of run r15 with each unit in its own colour
 
 11.4 Power grid
 ---------------
