@@ -263,7 +263,7 @@ The density map below bins the standard-cell area of the placed and the
 final database in 5 um tiles of the core, taps and fill left out
 (``make density-map``).
 
-.. image:: ../doc/images/density.png
+.. image:: ../doc/images/density_r11.png
    :width: 100%
    :alt: Cell density of r11 in 5 um tiles, placed and final
 
