@@ -9,14 +9,16 @@ Reelfoot-HQS integration notes
 ``reelfoot_hqs`` is delivered as one hardened block on ASAP7, with its own
 clock trees for ``clk`` and ``reg_clk``, its scan chains and its M9 supply
 straps. These notes give what a chip needs to place, supply, clock, time and
-test it in release 1.1. The figures are from run r14 (commit 913c5ab), the
-layout taken for release 1.1, and a figure of release 1.0 names that
-release and its run r11. The sign-off run of r14 passed 28 groups and
-failed only ``record``, which holds the main figures to those recorded for
-release 1.0, on the die and core area, the setup slack and the wire length,
-the figures that the smaller outline was meant to change. The layout
-figures were read from r14's final database, and the timing views and their
-comparison with the flat block were made from that same database.
+test it in release 1.1. The figures are from run r15 (commit 451b9fe), the
+layout taken for release 1.1, whose pins stand in bit order within each bus,
+and a figure of release 1.0 names that release and its run r11. The whole
+sign-off run of r15 had not finished when these notes were written, so its
+verdict is not given here. The sign-off figures below (IR drop, internal
+slack and clock arrivals with the port driver) come from the groups ``ir``,
+``slack`` and ``clocks``, run alone on the build described in section 7, and
+all three passed. The layout figures were read from r15's final database,
+and the timing views and their comparison with the flat block were made from
+that same database.
 
 1. Hand-off set
 ===============
@@ -84,61 +86,60 @@ each pin's centre measured from the die's lower left corner.
 =======================  ======  =====  ==================
 Pin                      Edge    Layer  Position (um)
 =======================  ======  =====  ==================
-``gnt_committed``        north   M5     x 47.44
-``gnt_port[2:0]``        north   M5     x 49.36 to 53.10
-``gnt_ready``            north   M5     x 54.97
-``gnt_subscriber[9:0]``  north   M5     x 56.84 to 73.79
-``gnt_valid``            north   M5     x 75.66
-``qm_backlog``           north   M5     x 77.53
-``qm_length[13:0]``      north   M5     x 79.40 to 105.85
+``qm_backlog``           north   M5     x 47.29
+``qm_length[13:0]``      north   M5     x 48.83 to 68.70
+``qm_ready``             north   M5     x 70.24
+``qm_subscriber[9:0]``   north   M5     x 71.77 to 85.55
+``qm_valid``             north   M5     x 87.08
 ``clk``                  north   M5     x 88.86
-``qm_ready``             north   M5     x 107.72
-``qm_subscriber[9:0]``   north   M5     x 109.60 to 126.54
-``qm_valid``             north   M5     x 128.41
-``rst_n``                north   M5     x 130.28
+``gnt_committed``        north   M5     x 91.07
+``gnt_port[2:0]``        north   M5     x 93.52 to 98.36
+``gnt_ready``            north   M5     x 100.81
+``gnt_subscriber[9:0]``  north   M5     x 103.26 to 125.15
+``gnt_valid``            north   M5     x 127.60
+``rst_n``                north   M5     x 130.04
 ``port_ready[7:0]``      east    M4     y 130.28 to 132.92
-``csr_ack``              south   M5     x 46.81
-``csr_addr[15:0]``       south   M5     x 47.34 to 55.50
-``csr_rdata[31:0]``      south   M5     x 56.03 to 72.88
-``csr_req``              south   M5     x 73.40
-``csr_wdata[31:0]``      south   M5     x 73.93 to 118.24
-``csr_write``            south   M5     x 118.76
-``reg_clk``              south   M5     x 119.29
-``reg_rst_n``            south   M5     x 119.87
+``reg_clk``              south   M5     x 46.81
+``reg_rst_n``            south   M5     x 47.34
+``csr_ack``              south   M5     x 47.87
+``csr_addr[15:0]``       south   M5     x 48.44 to 56.56
+``csr_rdata[31:0]``      south   M5     x 57.08 to 73.93
+``csr_req``              south   M5     x 74.46
+``csr_wdata[31:0]``      south   M5     x 74.99 to 119.29
+``csr_write``            south   M5     x 119.87
 ``scan_en``              south   M5     x 120.40
 ``scan_in[8:0]``         south   M5     x 120.92 to 125.29
 ``scan_out[8:0]``        south   M5     x 125.82 to 130.14
 ``test_mode``            south   M5     x 130.72
 =======================  ======  =====  ==================
 
-The pins of each edge are spread evenly over their range in port order,
-each on the nearest track, at a pitch of 1.87 to 1.92 um on the north edge,
-0.53 to 0.58 um on the south edge and 0.34 to 0.38 um on the east edge.
-``clk`` stands on the track nearest the north centre, among the bits of
-``qm_length``. Within a bus the bits follow the text order of their names,
-so that ``qm_length[0]`` is followed by bits 10 to 13, ``clk`` and bits 1
-to 9. The bit positions therefore do not rise with the index in the buses
-of more than ten bits, and the abstract gives the place of every bit. No
-south pin stands between x = 75.04 and 103.02 um, which covers the span of
-the two register files (80.02 to 97.74 um) and about 5 um on each side of
-it. ``csr_wdata[0]``, ``[10]`` and ``[11]`` stand west of the files and
-the other bits east of them. ``port_ready`` enters the east edge in the
-north channel, above the east bank columns, whose top is at y = 129.12 um.
-The pin centres were read from the final database of run r14.
+``clk`` stands on the track nearest the north centre, with the queue-manager
+pins west of it at a pitch of 1.49 to 1.54 um and the grant pins and
+``rst_n`` east of it at 2.40 to 2.45 um. The south pins stand at a pitch of
+0.53 to 0.58 um, with ``reg_clk`` and ``reg_rst_n`` at their west end, and
+the east pins at 0.34 to 0.38 um. The pins are spread evenly over each
+range, each on the nearest track inside it. Every bus stands in bit order,
+with bit 0 at its west end, or at its south end on the east edge. No south
+pin stands between x = 74.99 and 103.02 um, which covers the span of the two
+register files (80.02 to 97.74 um) and about 5 um on each side of it.
+``csr_wdata[0]`` stands west of the files and bits 1 to 31 east of them.
+``port_ready`` enters the east edge in the north channel, above the east
+bank columns, whose top is at y = 129.12 um. The pin centres were read from
+the final database of run r15.
 
-The input pin loads in the SS func view of run r14 are 0.6 to 1.0 fF for
-the data and scan inputs, with the exceptions listed below, and the outputs
-accept up to 92.2 fF and 320 ps of transition. ``port_ready`` loads 0.6 fF
-on every bit, where the longer wires of release 1.0 gave up to 6.3 fF.
+The input pin loads in the SS func view of run r15 are 0.6 to 0.8 fF for
+the data and scan inputs and ``reg_rst_n``, with the exceptions listed
+below, and the outputs accept up to 92.2 fF and 320 ps of transition.
+``port_ready`` loads 0.6 fF on every bit, where the longer wires of release
+1.0 gave up to 6.3 fF.
 
 ==============================  ============
 Pin                             Load (fF)
 ==============================  ============
-``test_mode``                   11.4
-``clk``                         3.3
-``reg_rst_n``                   2.9
-``reg_clk``                     2.5
-``rst_n``                       2.3
+``test_mode``                   12.3
+``reg_clk``                     4.6
+``clk``                         3.2
+``rst_n``                       3.0
 ==============================  ============
 
 2.2 Supplies
@@ -159,7 +160,7 @@ Net      Layer  Straps   Width (um)  Left edge of first and      Pitch (um)
 
 Every strap runs from y = 1.071 to 133.119 um, except the easternmost
 ``VSS`` strap, which reaches y = 133.480 um. The straps were read from the
-final database of run r14. Release 1.0 had 20 ``VDD`` and 21 ``VSS``
+final database of run r15. Release 1.0 had 20 ``VDD`` and 21 ``VSS``
 straps of the same width, pitch and first offsets.
 
 2.3 Static IR drop
@@ -168,19 +169,19 @@ straps of the same width, pitch and first offsets.
 The static IR-drop limit is 2.5% per rail (17.5 mV at 0.7 V) at the cells,
 and it covers the chip's grid down to the block's pins as well as the
 block's own drop. The drop inside the block, with each rail fed over all
-its M9 pins, was measured by the sign-off command in run r14 and is given
+its M9 pins, was measured by the sign-off command in run r15 and is given
 below with the share left to the chip grid. ``VDD`` drops most at the
 weight macro of bank 3 (``u_weight_ram_3``), in the east outer column at the
 south edge, and ``VSS`` at the register file ``u_class_level_rf``. The
-analysis drew 47.65 mW in all. Its SRAM currents rest on the macro power
+analysis drew 47.54 mW in all. Its SRAM currents rest on the macro power
 that the specification assumes (1.5 mW per 256x64, 1.0 mW per 256x32 and
 0.9 mW per 64x64 macro), so the figures are estimates.
 
 =======  ================  =============================  =========
 Rail     Block drop        Left to the chip grid          Run
 =======  ================  =============================  =========
-``VDD``  1.65% (11.6 mV)   0.85% (5.9 mV)                 r14
-``VSS``  1.10% (7.7 mV)    1.40% (9.8 mV)                 r14
+``VDD``  1.65% (11.5 mV)   0.85% (6.0 mV)                 r15
+``VSS``  1.10% (7.7 mV)    1.40% (9.8 mV)                 r15
 =======  ================  =============================  =========
 
 Release 1.0 left 0.82% on ``VDD`` and 0.93% on ``VSS`` to the chip grid
@@ -209,37 +210,36 @@ arcs.
 Clock        Corner  Mean      Minimum  Maximum  Reference          Run
                                                  (early / late)
 ===========  ======  ========  =======  =======  =================  =====
-``clk``      SS      189.9 ps  164.5    242.4    174.86 / 204.85    r14
-``clk``      TT      144.8 ps  124.6    190.8    131.80 / 157.73    r14
-``clk``      FF      119.5 ps  101.9    161.5    110.17 / 128.92    r14
-``reg_clk``  SS      90.0 ps   82.8     97.4     83.54 / 96.47      r14
-``reg_clk``  TT      69.3 ps   63.8     74.8     64.32 / 74.21      r14
-``reg_clk``  FF      57.5 ps   52.6     62.0     53.60 / 61.47      r14
+``clk``      SS      192.6 ps  166.1    262.6    177.07 / 208.07    r15
+``clk``      TT      146.4 ps  125.7    201.8    134.54 / 158.21    r15
+``clk``      FF      120.4 ps  103.2    168.4    110.56 / 130.24    r15
+``reg_clk``  SS      61.8 ps   56.6     67.7     57.36 / 66.14      r15
+``reg_clk``  TT      47.6 ps   43.5     52.0     44.31 / 50.95      r15
+``reg_clk``  FF      39.6 ps   35.8     43.0     36.84 / 42.37      r15
 ===========  ======  ========  =======  =======  =================  =====
 
 The maximum of ``clk`` is the latest macro clock pin at every corner. At SS
-``clk`` arrives 12.9 ps earlier on average than in release 1.0 (202.8 ps in
-run r11), and its latest pin 27.0 ps earlier. ``reg_clk`` arrives 27.0 ps
-later (63.0 ps in run r11). Its pin stands east of the register files,
-while its 95 registers stand around a mean x of about 75 um, west of them,
-so the root buffer beside the pin drives a buffer 43 um to the west before
-the leaf buffers. A chip that balanced its clocks to release 1.0's arrivals
-must take the new ones.
+``clk`` arrives 10.2 ps earlier on average than in release 1.0 (202.8 ps in
+run r11), and its latest pin 6.8 ps earlier. ``reg_clk`` arrives 1.2 ps
+earlier (63.0 ps in run r11). Its pin stands at the west end of the south
+pins, 22 um west of its root buffer, which drives the ten leaf buffers of
+its 95 registers directly. A chip that balanced its clocks to release 1.0's
+arrivals must take the new ones.
 
 The block's own constraints drive the clock pins from a BUFx2 cell, which
 adds its delay to every arrival. With it the sign-off command measured mean
-arrivals of 209.7, 158.1 and 129.0 ps for ``clk`` and 105.0, 79.4 and
-64.8 ps for ``reg_clk`` at SS, TT and FF in run r14. The views and the
+arrivals of 211.1, 158.9 and 129.4 ps for ``clk`` and 90.1, 65.4 and
+51.6 ps for ``reg_clk`` at SS, TT and FF in run r15. The views and the
 other figures in this document leave that driver out.
 
 3.2 Root clock gates
 --------------------
 
 The ``clk`` pin drives one cell, the BUFx24 root buffer of the tree, whose
-centre is 7.6 um from the pin. The six root clock gates stand beside it
-under the pin, every gate within 5.7 um of the root buffer and every enable
-flip-flop within 1.9 um of its gate. The table gives their places from the
-gate report of run r14. Depth counts the tree buffers between the root
+centre is 7.8 um from the pin. The six root clock gates stand beside it
+under the pin, every gate within 8.7 um of the root buffer and every enable
+flip-flop within 2.3 um of its gate. The table gives their places from the
+gate report of run r15. Depth counts the tree buffers between the root
 buffer and the gate, and distances are Manhattan distances between cell
 centres.
 
@@ -248,22 +248,22 @@ Gate                       Gated logic      From root    Depth  Enable
                                             buffer (um)         flip-flop to
                                                                 gate (um)
 =========================  ===============  ===========  =====  ============
-``u_gate_sub_pipe``        subscriber       3.2          0      0.8
+``u_gate_sub_pipe``        subscriber       6.6          0      0.9
                            pipeline
-``u_gate_parent_pipe``     parent pipeline  4.0          0      0.4
-``u_gate_port_shapers``    port shapers     3.9          1      1.9
-``u_gate_pick``            pick stages      4.2          1      1.5
-``u_gate_csr``             register decode  5.7          1      1.5
-``u_gate_event``           event FIFO       4.6          2      0.5
+``u_gate_parent_pipe``     parent pipeline  6.9          0      0.9
+``u_gate_port_shapers``    port shapers     7.6          1      0.7
+``u_gate_pick``            pick stages      7.5          1      1.5
+``u_gate_csr``             register decode  7.7          2      2.3
+``u_gate_event``           event FIFO       8.7          3      1.0
 =========================  ===============  ===========  =====  ============
 
 A chip that drives ``clk`` therefore loads only the root buffer and its
-short wire (3.3 fF in the SS func view), and every gated branch and every
+short wire (3.2 fF in the SS func view), and every gated branch and every
 enable flip-flop takes its clock from that one buffer beside the pin. The
 chip's clock arrival at the pin adds equally to the whole tree. The gates'
 enable paths are launched and captured below the root buffer, so the chip's
 clock does not time them. With the BUFx2 driver of the block's constraints,
-the gates' clock pins see the edge 51.2 to 133.8 ps after it reaches the pin
+the gates' clock pins see the edge 50.9 to 156.3 ps after it reaches the pin
 at SS (49.5 to 168.1 ps in run r11).
 
 4. Port timing
@@ -331,38 +331,38 @@ pessimism removed there (CRPR) is credited to the output's slack. A view
 cannot carry that credit, so it is taken off the flat figure before the
 comparison and listed on its own.
 
-The table gives the figures of mode ``func`` in ps from run r14, view
+The table gives the figures of mode ``func`` in ps from run r15, view
 first and flat block second. Slack is the worst over the group, and clock
 to output is the latest and earliest change at an output after the clock
 edge at the block's pin. CRPR is the flat block's credit on setup and hold
 slack, in that order.
 
-===================  ======  ===============  =============  ===========  ==============  ==============
-Group                Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
-                                                                          output, late    output, early
-===================  ======  ===============  =============  ===========  ==============  ==============
-``qm_*`` in          SS      507.6 / 506.9    62.5 / 61.6    ..           ..              ..
-``gnt_ready``        SS      285.2 / 284.5    61.1 / 60.1    ..           ..              ..
-``port_ready``       SS      246.5 / 245.7    73.9 / 73.0    ..           ..              ..
-``csr_*`` in         SS      5330.3 / 5330.4  48.5 / 48.5    ..           ..              ..
-``qm_ready``         SS      394.2 / 397.8    153.0 / 156.3  4.2 / 4.2    440.7 / 440.4   365.8 / 365.8
-``gnt_*`` out        SS      370.6 / 383.7    119.2 / 131.8  13.5 / 13.5  464.2 / 463.8   332.0 / 332.0
-``csr_*`` out        SS      5245.9 / 5252.9  122.4 / 130.1  6.8 / 7.7    307.7 / 307.4   226.8 / 226.8
-``qm_*`` in          TT      575.2 / 576.7    38.0 / 39.3    ..           ..              ..
-``gnt_ready``        TT      421.8 / 423.3    35.0 / 36.3    ..           ..              ..
-``port_ready``       TT      337.6 / 339.1    46.9 / 48.2    ..           ..              ..
-``csr_*`` in         TT      5375.4 / 5375.5  26.3 / 26.2    ..           ..              ..
-``qm_ready``         TT      484.5 / 489.1    93.7 / 98.2    3.1 / 3.1    307.3 / 307.1   259.4 / 259.5
-``gnt_*`` out        TT      469.2 / 485.0    73.0 / 88.6    14.2 / 14.2  322.6 / 322.4   238.8 / 238.8
-``csr_*`` out        TT      5324.7 / 5330.0  77.9 / 83.1    5.2 / 5.2    209.7 / 209.5   160.1 / 160.1
-``qm_*`` in          FF      609.5 / 609.4    25.5 / 25.2    ..           ..              ..
-``gnt_ready``        FF      492.9 / 492.8    22.8 / 22.5    ..           ..              ..
-``port_ready``       FF      391.0 / 390.9    31.3 / 31.0    ..           ..              ..
-``csr_*`` in         FF      5399.8 / 5399.9  16.5 / 16.4    ..           ..              ..
-``qm_ready``         FF      536.5 / 539.0    61.3 / 63.6    2.6 / 2.5    233.7 / 233.5   198.2 / 198.2
-``gnt_*`` out        FF      528.6 / 531.1    47.7 / 50.1    2.5 / 2.6    241.6 / 241.4   184.6 / 184.6
-``csr_*`` out        FF      5368.3 / 5372.7  52.5 / 56.8    4.3 / 4.3    155.3 / 155.2   122.0 / 122.0
-===================  ======  ===============  =============  ===========  ==============  ==============
+===================  ======  ===============  =============  =========  ==============  ==============
+Group                Corner  Setup slack      Hold slack     CRPR       Clock to        Clock to
+                                                                        output, late    output, early
+===================  ======  ===============  =============  =========  ==============  ==============
+``qm_*`` in          SS      509.6 / 509.8    66.1 / 66.0    ..         ..              ..
+``gnt_ready``        SS      256.5 / 256.6    79.5 / 79.5    ..         ..              ..
+``port_ready``       SS      242.5 / 242.7    99.5 / 99.4    ..         ..              ..
+``csr_*`` in         SS      5334.1 / 5334.2  51.8 / 51.7    ..         ..              ..
+``qm_ready``         SS      418.7 / 422.8    132.7 / 136.6  3.8 / 3.9  418.4 / 418.1   348.8 / 348.8
+``gnt_*`` out        SS      160.6 / 165.0    151.7 / 155.6  3.8 / 3.9  676.4 / 675.9   367.7 / 367.8
+``csr_*`` out        SS      5243.1 / 5246.7  128.2 / 131.5  3.2 / 3.3  284.2 / 283.9   202.4 / 202.4
+``qm_*`` in          TT      579.1 / 579.2    38.5 / 38.4    ..         ..              ..
+``gnt_ready``        TT      410.2 / 410.3    48.6 / 48.6    ..         ..              ..
+``port_ready``       TT      345.7 / 345.8    64.9 / 64.8    ..         ..              ..
+``csr_*`` in         TT      5377.9 / 5378.0  29.5 / 29.5    ..         ..              ..
+``qm_ready``         TT      502.5 / 505.5    80.1 / 83.1    2.8 / 2.8  292.1 / 291.9   246.4 / 246.5
+``gnt_*`` out        TT      336.5 / 339.7    102.3 / 105.1  2.9 / 2.8  458.0 / 457.7   268.5 / 268.5
+``csr_*`` out        TT      5323.1 / 5325.8  82.3 / 84.8    2.4 / 2.5  191.2 / 190.9   141.2 / 141.2
+``qm_*`` in          FF      610.5 / 611.0    24.4 / 24.8    ..         ..              ..
+``gnt_ready``        FF      490.2 / 490.7    31.4 / 31.8    ..         ..              ..
+``port_ready``       FF      397.7 / 398.2    42.2 / 42.6    ..         ..              ..
+``csr_*`` in         FF      5401.8 / 5401.9  17.6 / 17.5    ..         ..              ..
+``qm_ready``         FF      549.1 / 552.0    50.3 / 53.1    2.3 / 2.3  221.4 / 221.3   188.6 / 188.6
+``gnt_*`` out        FF      433.0 / 436.1    73.1 / 76.0    2.3 / 2.3  337.6 / 337.2   211.4 / 211.5
+``csr_*`` out        FF      5367.1 / 5369.2  56.0 / 58.0    2.0 / 2.1  139.8 / 139.6   106.4 / 106.4
+===================  ======  ===============  =============  =========  ==============  ==============
 
 In mode ``shift`` the shift views give the same figures for the register
 port, for ``qm_ready`` and for the ``gnt_*`` outputs, whose setup slack
@@ -373,29 +373,27 @@ low and untimed. The scan ports are given below in the same form.
 Group                            Corner  Setup slack      Hold slack     CRPR       Clock to        Clock to
                                                                                     output, late    output, early
 ===============================  ======  ===============  =============  =========  ==============  ==============
-``scan_in``, ``scan_en``         SS      4307.7 / 4306.9  54.7 / 54.6    ..         ..              ..
-``scan_out``                     SS      4972.3 / 4976.0  211.0 / 214.4  4.1 / 4.1  672.5 / 672.1   404.9 / 405.0
-``scan_in``, ``scan_en``         TT      4666.9 / 4668.4  34.1 / 34.1    ..         ..              ..
-``scan_out``                     TT      5140.5 / 5145.2  138.4 / 143.0  3.1 / 3.1  461.3 / 461.1   276.1 / 276.2
-``scan_in``, ``scan_en``         FF      4867.7 / 4867.6  21.3 / 21.2    ..         ..              ..
-``scan_out``                     FF      5235.3 / 5237.9  98.8 / 101.2   2.5 / 2.5  344.8 / 344.6   201.4 / 201.5
+``scan_in``, ``scan_en``         SS      4177.6 / 4177.7  48.1 / 48.1    ..         ..              ..
+``scan_out``                     SS      5007.2 / 5011.4  209.1 / 213.1  3.8 / 3.9  639.9 / 639.5   376.0 / 376.1
+``scan_in``, ``scan_en``         TT      4595.4 / 4595.6  30.5 / 30.5    ..         ..              ..
+``scan_out``                     TT      5152.9 / 5155.9  138.2 / 141.2  2.9 / 2.9  451.7 / 451.5   253.8 / 253.9
+``scan_in``, ``scan_en``         FF      4830.5 / 4831.0  19.5 / 19.4    ..         ..              ..
+``scan_out``                     FF      5234.9 / 5237.8  96.7 / 99.5    2.3 / 2.3  345.7 / 345.5   183.3 / 183.4
 ===============================  ======  ===============  =============  =========  ==============  ==============
 
 Every figure of the six views is within 3 ps of the flat block once the
-CRPR credit is taken off. The largest difference is 1.6 ps, on the setup
-slack of the ``gnt_*`` outputs and of ``scan_out`` at TT, lower in the view.
-At TT every slack of the ``clk`` groups except the hold slack of
-``scan_in`` is 1.3 to 1.6 ps lower in the view, setup and hold alike. Both
-sides count from the same reference register there, with the same arrivals,
-and the cause of the offset was not found. At SS the view's figures lie
-between 0.2 ps below and 1.0 ps above the flat block's, and at FF within
-0.3 ps of them. In release 1.0 the largest difference was 1.3 ps, on the
-hold slack of ``port_ready``.
+CRPR credit is taken off. The largest difference is 0.8 ps, on the setup
+slack of the ``gnt_*`` outputs at FF, lower in the view. At SS the view's
+figures lie between 0.6 ps below and 0.5 ps above the flat block's, at TT
+within 0.3 ps of them, and at FF between 0.8 ps below and 0.4 ps above. In
+release 1.0 the largest difference was 1.3 ps, on the hold slack of
+``port_ready``.
 
-The CRPR credit of the ``gnt_*`` outputs is 13.5 ps at SS and 14.2 ps at
-TT, against 3.6 and 2.7 ps in release 1.0. A chip that times with the views
-therefore sees about 13 ps less setup and hold slack on the grant outputs
-at those corners than the flat block gives.
+The grant outputs change later than in release 1.0 at every corner. At SS
+the latest change comes 676.4 ps after the clock edge at the block's pin,
+against 508.2 ps in run r11, and the setup slack of the group in the view
+falls from 338.7 to 160.6 ps. A chip that budgeted its grant paths on the
+figures of release 1.0 must check them again.
 
 In run r09, the func views written before the derates were added to their
 clock-to-output and clock tree arcs failed the same check on 36 figures.
@@ -417,12 +415,12 @@ clock to output, early            FF      220.6 / 209.6   209.6 / 209.6
 4.4 Hold margin at the boundary
 -------------------------------
 
-Hold inside the block had at least 13.9 ps of slack at FF in both modes in
-run r14. At the boundary a chip timed flat sees the figures of section 4.3.
+Hold inside the block had at least 13.8 ps of slack at FF in both modes in
+run r15. At the boundary a chip timed flat sees the figures of section 4.3.
 With the minimum delays of 0, an input meets hold if its data reaches the
 driver of the pin no earlier than the reference's early arrival less the
 group's hold slack, after the clock edge at the block's clock pin. The
-earliest such arrivals of run r14 are listed below for mode ``func``, each
+earliest such arrivals of run r15 are listed below for mode ``func``, each
 from the smaller of the view's and the flat block's hold slack, with those
 of run r11 beside them.
 
@@ -430,25 +428,26 @@ of run r11 beside them.
 Inputs           SS        TT        FF        Run r11 (SS, TT,
                                                FF)
 ===============  ========  ========  ========  ==================
-``qm_*``         113.3 ps  93.8 ps   85.0 ps   109.8, 98.0, 88.8
-``gnt_ready``    114.8 ps  96.8 ps   87.7 ps   95.6, 87.7, 83.3
-``port_ready``   101.9 ps  84.9 ps   79.2 ps   129.3, 103.9, 90.2
-``csr_*``        35.0 ps   38.1 ps   37.2 ps   5.7, 14.9, 18.0
+``qm_*``         111.1 ps  96.1 ps   86.2 ps   109.8, 98.0, 88.8
+``gnt_ready``    97.6 ps   85.9 ps   79.2 ps   95.6, 87.7, 83.3
+``port_ready``   77.7 ps   69.7 ps   68.4 ps   129.3, 103.9, 90.2
+``csr_*``        5.7 ps    14.8 ps   19.3 ps   5.7, 14.9, 18.0
 ===============  ========  ========  ========  ==================
 
 A chip path into an input meets hold when its launching register's clock
 arrival, counted from the clock edge at the block's pin, plus its delay to
 the pin is at least the figure above. The outputs change no earlier than
-the early clock-to-output figures of section 4.3, for example 184.6 ps
+the early clock-to-output figures of section 4.3, for example 211.4 ps
 after the clock edge at the block's pin for the grant outputs at FF
 (199.0 ps in run r11). A receiving register in the chip meets hold if its
 clock arrives no later than that, less its hold time and plus the wire to
 it.
 
-At SS the ``csr_*`` inputs need their data 29 ps later than in release 1.0,
-because ``reg_clk`` reaches its registers later (section 3.1), and
-``gnt_ready`` 19 ps later. A chip path that met hold against the figures of
-release 1.0 must be checked again against these.
+At SS the ``qm_*`` inputs need their data 1.3 ps later than in release 1.0
+and ``gnt_ready`` 2.0 ps later, and at FF the ``csr_*`` inputs 1.3 ps
+later. The other figures are no later than those of release 1.0. A chip
+path that met hold against the figures of release 1.0 by less than those
+amounts must be checked again against these.
 
 5. Test
 =======
@@ -456,7 +455,7 @@ release 1.0 must be checked again against these.
 Scan runs with ``test_mode`` and ``scan_en`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and both resets are
 held released while the chains shift. The chains were traced from the final
-netlist of run r14 by ``scripts/trace_scan_chains.py``, and they are listed
+netlist of run r15 by ``scripts/trace_scan_chains.py``, and they are listed
 below. An inverting chain gives the complement of its input at its output.
 The lengths and inversions are those of release 1.0.
 
@@ -517,8 +516,8 @@ every corner with derates of 0.90 and 1.10. The following figures rest on
 them and are estimates:
 
 * internal setup and hold slack on the paths into and out of the SRAMs
-  (the worst setup path at SS, +87.7 ps in run r14, runs from a product
-  register of the parent pipeline to its cap-less-refill register at G5 and
+  (the worst setup path at SS, +57.2 ps in run r15, runs from a rate
+  register of the parent pipeline at G3 to its product register at G4 and
   does not involve them);
 * the block's power, and the IR drop of section 2.3, whose SRAM currents
   are assumed values.
@@ -535,13 +534,17 @@ The following were not checked:
 * the views at other port drivers and loads than those of the block's
   constraints;
 * the project's own checks of the final layout, which were not run on
-  r14's build.
+  r15's build;
+* the sign-off groups other than ``ir``, ``slack`` and ``clocks`` on r15,
+  whose whole sign-off run had not finished.
 
-``make handoff`` and ``make views-check`` at three threads, on a copy of
-run r14's build in which the layout stages were not run again, took 1 min
-36 s and 26 s, and the views check passed. The final DEF of the set has the
-checksum of the DEF that r14's sign-off run read. The GDS was merged again
-in that build, and compared record by record with r14's own merge it
-differs only in the time stamps of its library and structure headers, so
-the GDS checksum changes from one build to the next. No second build of the
-set from synthesis was made for release 1.1.
+``make handoff`` and ``make views-check`` at three threads, on a copy of a
+build of commit 451b9fe in which the layout stages were not run again, took
+1 min 29 s and 25 s, and the views check passed. The content stamps of every
+layout stage matched the sources, so make ran none of them. The build is
+taken to hold r15's layout because the flow is deterministic, but its DEF
+was not compared with the one that r15's sign-off run read. The GDS was
+merged again in that build, and compared record by record with the build's
+own earlier merge it differs only in the time stamps of its library and
+structure headers, so the GDS checksum changes from one build to the next.
+No second build of the set from synthesis was made for release 1.1.
