@@ -11,14 +11,14 @@ clock trees for ``clk`` and ``reg_clk``, its scan chains and its M9 supply
 straps. These notes give what a chip needs to place, supply, clock, time and
 test it in release 1.1. The figures are from run r15 (commit 451b9fe), the
 layout taken for release 1.1, whose pins stand in bit order within each bus,
-and a figure of release 1.0 names that release and its run r11. The whole
-sign-off run of r15 had not finished when these notes were written, so its
-verdict is not given here. The sign-off figures below (IR drop, internal
-slack and clock arrivals with the port driver) come from the groups ``ir``,
-``slack`` and ``clocks``, run alone on the build described in section 7, and
-all three passed. The layout figures were read from r15's final database,
-and the timing views and their comparison with the flat block were made from
-that same database.
+and a figure of release 1.0 names that release and its run r11. Run r15's
+whole sign-off run ended ``SIGNOFF PASS``. The sign-off figures below (IR
+drop, internal slack and clock arrivals with the port driver) come from the
+groups ``ir``, ``slack`` and ``clocks``, run again alone on the build
+described in section 7, and all three passed there too. The layout figures
+were read from that build's final database, whose DEF is byte for byte the
+one that r15's sign-off run read, and the timing views and their comparison
+with the flat block were made from that same database.
 
 1. Hand-off set
 ===============
@@ -533,17 +533,15 @@ The following were not checked:
 * the reset inputs in the views, which the comparison leaves out;
 * the views at other port drivers and loads than those of the block's
   constraints;
-* the project's own checks of the final layout, which were not run on
-  r15's build;
-* the sign-off groups other than ``ir``, ``slack`` and ``clocks`` on r15,
-  whose whole sign-off run had not finished.
+* the project's own checks on the build of section 7; they ran on r15's
+  own build.
 
 ``make handoff`` and ``make views-check`` at three threads, on a copy of a
 build of commit 451b9fe in which the layout stages were not run again, took
 1 min 29 s and 25 s, and the views check passed. The content stamps of every
 layout stage matched the sources, so make ran none of them. The build is
-taken to hold r15's layout because the flow is deterministic, but its DEF
-was not compared with the one that r15's sign-off run read. The GDS was
+taken to hold r15's layout because the flow is deterministic, and its DEF
+has the same SHA-256 checksum as the one that r15's sign-off run read. The GDS was
 merged again in that build, and compared record by record with the build's
 own earlier merge it differs only in the time stamps of its library and
 structure headers, so the GDS checksum changes from one build to the next.

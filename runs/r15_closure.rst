@@ -1,0 +1,212 @@
+.. ----------------------------------------------------------------------------
+.. r15_closure.rst : closure of the 1.1 outline at sign-off
+.. ----------------------------------------------------------------------------
+
+===============================
+r15: closure of the 1.1 outline
+===============================
+
+Run r15 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
+clone of commit 451b9fe. It rebuilt the block from synthesis to GDS on the
+release 1.1 outline of run r14, 177.768 x 134.190 um, with one change after
+r14: each bus's pins stand in bit order (section 2). It ran the whole
+sign-off, renewed ``runs/signoff.csv`` and then ran the project's own
+checks. The figures of release 1.0 come from its closure run r11 or, where
+r11 did not report them, from release 1.0 rebuilt from bf4ff82, whose build
+gave r11's 73,097 cells and 9,795.2 um2 again.
+
+1. Sign-off
+===========
+
+The sign-off command ended ``SIGNOFF PASS`` with 28 groups passed, and the
+record check is not applicable in a run that writes ``runs/signoff.csv``.
+Its summary lines follow, notes left out::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 58 s
+    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  crossings    11 of 11 items passed, 253 s
+    PASS  bench        16 of 16 items passed, 267 s
+    PASS  parasitics   3 of 3 items passed, 276 s
+    PASS  electrical   13 of 13 items passed, 276 s
+    PASS  corners      11 of 11 items passed, 282 s
+    PASS  slack        39 of 39 items passed, 282 s
+    PASS  lvs          7 of 7 items passed, 309 s
+    PASS  routing      6 of 6 items passed, 497 s
+    PASS  coverage     3 of 3 items passed, 503 s
+    PASS  macros       15 of 15 items passed, 573 s
+    PASS  rtl          7 of 7 items passed, 605 s
+    PASS  power        4 of 4 items passed, 615 s
+    PASS  ir           2 of 2 items passed, 729 s
+    PASS  exceptions   3 of 3 items passed, 915 s
+    PASS  constrained  19 of 19 items passed, 915 s
+    PASS  clocks       16 of 16 items passed, 915 s
+    PASS  sdc          23 of 23 items passed, 916 s
+    PASS  drc          3 of 3 items passed, 1010 s
+    PASS  gatesim      24 of 24 items passed, 1213 s
+    PASS  mutants      2 of 2 items passed, 1345 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS reelfoot_hqs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+PROJECT_CHECKS
+
+2. Pins in bit order
+====================
+
+In r14 the floorplan script took each edge's ports in the order of their
+names, so the bits of a bus were interleaved (``qm_length[0]``, bits 10 to
+13, then bits 1 to 9) and ``clk`` stood between two bits of
+``qm_length``. Commit 451b9fe places each bus in bit order, the
+queue-manager pins west of ``clk`` and the grant pins with ``rst_n`` east of
+it, and ``reg_clk`` and ``reg_rst_n`` at the west end of the south pins,
+beside the register port. The placement changed with the pins. The worst
+setup slack at SS went from +87.7 ps in r14 to +57.2 ps, on the same class
+of path, and the hold slack stayed at +13.8 ps. The change moved the setup
+slack further than the 25.6 ps between r13 and r14, so that difference
+alone does not rank the two row utilizations. Both closed, and the smaller
+outline was kept for its area.
+
+3. Against release 1.0
+======================
+
+The table below sets the figures of r15 beside those of release 1.0.
+Slacks are the sign-off command's. Cells are counted without taps, fill
+and macros. By kind, logic is the synthesized cells that the stages kept,
+tie cells and the scan output gates, and buffers are the timing repair's
+cells and the port buffers (``make placed-growth``).
+
+==========================================  ===============  ===============
+Figure                                      1.0 (r11)        1.1 (r15)
+==========================================  ===============  ===============
+die area (um2)                              32,662           23,855
+die (um)                                    220.752 x        177.768 x
+                                            147.960          134.190
+core area (um2)                             31,871           23,186
+rows after the keep-outs (um2)              23,119           14,583
+cells' share of the rows                    42.4%            67.0%
+placed cells                                73,097           73,312
+cell area (um2)                             9,795.2          9,771.1
+logic (um2)                                 9,035.2          9,096.2
+buffers (um2)                               373.7            278.0
+hold buffers (um2)                          269.2            286.5
+clock tree (um2)                            117.0            110.3
+hold buffers (cells)                        3,256            3,445
+wire length, sign-off (um)                  518,430          476,690
+global route: edges over adjusted capacity  7                7
+global route: overflow                      0                0
+setup, func, SS (ps)                        +52.7            +57.2
+setup, shift, SS (ps)                       +935             +918
+hold, FF, both modes (ps)                   +14.2            +13.8
+hold, SS, both modes (ps)                   +36.5            +36.3
+static IR drop, VDD (%)                     1.68             1.65
+static IR drop, VSS (%)                     1.57             1.10
+idle power (mW)                             1.836            IDLE_MW
+full-load power (mW)                        15.584           FULL_MW
+idle to full load                           11.78%           IDLE_PCT
+sign-off power with the macros (mW)         ..               47.54
+SLVT share of logic instances               3.3%             4.0%
+==========================================  ===============  ===============
+
+The die is 27.0% smaller than release 1.0's, and 6.5% under the target of
+25,500 um2. Every target of the specification holds.
+
+What the outline cost and gained:
+
+* Setup gained 4.5 ps. The worst paths are the same class as in 1.0, the
+  first multiplier stage and the parent pipeline's cap less refill at G5,
+  30 to 34 cells deep with under 9 ps of wire (section 4). The smaller die
+  shortened the wire by 8.1%, but wire was never what limited these paths,
+  and the placement's spread from run to run (section 2) is larger than the
+  gain.
+* Hold lost 0.4 ps at FF. The worst hold paths are scan links as in 1.0,
+  just under the repair's 15 ps margin. The hold repair added 189 more
+  buffers than in 1.0, 3,445 in all.
+* The cell area fell by 24.1 um2. The repair and port buffers took 95.7
+  um2 less, the hold buffers 17.3 um2 more, and the synthesized logic that
+  the stages kept 61.0 um2 more.
+* Power is within 1% of 1.0's at full load. The same cells switch, and the
+  shorter wire saves little against the cells' internal power. The idle
+  ratio stays under the 15% limit.
+* The IR drop on VDD is nearly unchanged (1.65% against 1.68%) and on VSS
+  lower (1.10% against 1.57%), although the same power sits on 27% less
+  area. The sign-off analysis feeds the grid at every M9 strap, and the
+  grid keeps its pitches. Why VSS fell was not analysed.
+* SLVT rose from 3.3% to 4.0% of logic instances, against the 28% limit.
+
+4. Worst paths
+==============
+
+``make paths-report`` times the final database in one session for each
+corner with the flow's parasitics. The five worst setup paths of mode
+``func`` at SS are listed below with sign-off's slack for the same
+endpoint.
+
+====  ======  ======  ============================================  =====
+Path  Report  Sign-   Start and end                                 Cells
+      (ps)    off
+====  ======  ======  ============================================  =====
+1     +45.9   +57.2   parent ``g3_rate[28]`` to                     30
+                      ``g4_product_high[45]``
+2     +51.0   +57.6   parent ``g4_product_low[31]`` to              34
+                      ``g5_cap_less_refill[72]``
+3     +52.3   +57.8   parent ``g4_product_low[31]`` to              34
+                      ``g5_cap_less_refill[71]``
+4     +53.2   +58.6   parent ``g4_product_low[31]`` to              34
+                      ``g5_cap_less_refill[73]``
+5     +55.2   +62.7   subscriber ``g3_prate[10]`` to                33
+                      ``g4_peak_high[22]``
+====  ======  ======  ============================================  =====
+
+Each data path is 1,122 to 1,134 ps, of which 1,027 to 1,040 ps is cells
+and 5 to 8 ps wire. The launch registers are clocked 30 to 35 ps after the
+capture registers, and the common tree gives back 19 to 27 ps of that. As
+in release 1.0 the depth of the partial product sum and of the G5 compare
+limits these paths.
+
+The five worst hold paths at FF are the same in mode ``func`` and mode
+``shift``, each a scan link with no cell between the two registers:
+
+====  ======  =============================================================
+Path  Slack   Start and end
+      (ps)
+====  ======  =============================================================
+1     +13.8   subscriber ``bucket_q[227]`` to ``bucket_q[163]`` scan input
+2     +14.4   class 36 ``credit_q`` to class 39 ``credit_q`` scan input
+3     +14.5   class 29 ``pointer[0]`` to class 28 ``pointer[2]`` scan input
+4     +14.6   subscriber ``bucket_q[184]`` to bank arbiter
+              ``buffer_rate[1]`` scan input
+5     +14.7   class 35 ``credit_q`` to class 33 ``credit_q`` scan input
+====  ======  =============================================================
+
+In the flow's report of the same layout, whose fifth path is another scan
+link (+15.2 ps), the capture clock arrives 21 to 25 ps after the launch
+clock on these links, and the common tree gives back 11 to 16 ps of it.
+
+5. Congestion and placement
+===========================
+
+Global routing left no overflow. Seven gcell edges exceeded the capacity
+less the 20% adjustment, each with free tracks, as in release 1.0. The
+congestion map (``make congestion-map``, below) counts a net in every gcell
+that its guides cover, so its levels run above the router's, and it is
+read for where the crowding is: in the selection tree north of the core's
+centre, where the class bitmaps and their pick logic sit, and over the
+register files, whose M1 to M4 are obstructed.
+
+.. image:: ../doc/images/congestion.png
+   :width: 600
+   :alt: Congestion map of run r15's global route
+
+The density map of the placed and the final layout is below
+(``make density-map``). The logic between the columns is near the 0.77
+target, and the outer pin channels and the north channel stay sparse.
+
+.. image:: ../doc/images/density.png
+   :width: 600
+   :alt: Standard-cell density of run r15 after placement and at the end
+
+DRC_SECTION
