@@ -52,7 +52,25 @@ Its summary lines follow, notes left out::
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS reelfoot_hqs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-PROJECT_CHECKS
+The project's checks that ``make signoff`` runs after the sign-off command
+all passed, the whole run taking 44 min 21 s on eight threads, with three
+DRC draws of four threads running beside it::
+
+    PASS  check-cells-routed
+    PASS  check-floorplan-routed
+    PASS  scan-shift
+    PASS  xprop
+    PASS  power-ratio
+    PASS  check-cases
+    PASS  gate-sim-cases
+    PASS  power-cases
+
+The approved-cell check found 0 cells outside the list at all 13
+checkpoints and 2,900 SLVT cells of 73,312 logic cells (4.0%) in the final
+netlist. The power check gave::
+
+    POWER idle_mw 1.7166 workload_mw 15.3265 ratio_pct 11.20
+    PASS idle power is 11.20% of full load, at most 15%
 
 2. Pins in bit order
 ====================
@@ -104,9 +122,9 @@ hold, FF, both modes (ps)                   +14.2            +13.8
 hold, SS, both modes (ps)                   +36.5            +36.3
 static IR drop, VDD (%)                     1.68             1.65
 static IR drop, VSS (%)                     1.57             1.10
-idle power (mW)                             1.836            IDLE_MW
-full-load power (mW)                        15.584           FULL_MW
-idle to full load                           11.78%           IDLE_PCT
+idle power (mW)                             1.836            1.717
+full-load power (mW)                        15.584           15.327
+idle to full load                           11.78%           11.20%
 sign-off power with the macros (mW)         ..               47.54
 SLVT share of logic instances               3.3%             4.0%
 ==========================================  ===============  ===============
@@ -128,9 +146,11 @@ What the outline cost and gained:
 * The cell area fell by 24.1 um2. The repair and port buffers took 95.7
   um2 less, the hold buffers 17.3 um2 more, and the synthesized logic that
   the stages kept 61.0 um2 more.
-* Power is within 1% of 1.0's at full load. The same cells switch, and the
-  shorter wire saves little against the cells' internal power. The idle
-  ratio stays under the 15% limit.
+* Full-load power fell by 1.7% and idle power by 6.5%, so the idle ratio
+  fell from 11.78% to 11.20%. In r15 the full load is 9.48 mW internal,
+  5.79 mW switching and 0.06 mW leakage power, and idle 1.05, 0.60 and
+  0.07 mW. Release 1.0's split was not recorded, so the saving was not
+  traced to the shorter wire or to the cells.
 * The IR drop on VDD is nearly unchanged (1.65% against 1.68%) and on VSS
   lower (1.10% against 1.57%), although the same power sits on 27% less
   area. The sign-off analysis feeds the grid at every M9 strap, and the

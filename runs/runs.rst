@@ -32,6 +32,7 @@ r11  444b895  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   7
 r12  bf4ff82  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   73,097
 r13  84a333c  12   final, GDS    +62.1     0    +13.8   0.099     0    9,740   72,512
 r14  913c5ab  12   final, GDS    +87.7     0    +13.9   0.086     0    9,753   72,642
+r15  451b9fe  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -89,4 +90,8 @@ Runs r13 and r14 are release 1.1's outline at row utilizations of 0.62 and
 0.67 (dies of 25,050 and 23,855 um2), each run to GDS at six threads and
 through a whole sign-off run in a folder of its own. Both failed only the
 record check, against release 1.0's figures, and r14 was taken. Their
-record is ``r14_outline.rst``.
+record is ``r14_outline.rst``. Run r15 is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of 451b9fe, which puts each
+bus's pins in bit order on r14's outline. It ended ``SIGNOFF PASS`` with
+every project check passing, renewed ``signoff.csv``, and is recorded in
+``r15_closure.rst`` with the DRC draws on its GDS.

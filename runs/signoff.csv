@@ -6,16 +6,16 @@ reelfoot_hqs,bench_idle_start_ns,26418.1
 reelfoot_hqs,bench_onebank_grant_rate_mps,388.8
 reelfoot_hqs,bench_workload_end_ns,51989.4
 reelfoot_hqs,bench_workload_start_ns,21988.1
-reelfoot_hqs,cell_area_um2,9795.21
-reelfoot_hqs,core_area_um2,31870.7
-reelfoot_hqs,die_area_um2,32662.5
+reelfoot_hqs,cell_area_um2,9771.11
+reelfoot_hqs,core_area_um2,23185.5
+reelfoot_hqs,die_area_um2,23854.7
 reelfoot_hqs,excepted_endpoints,356
 reelfoot_hqs,exceptions,12
-reelfoot_hqs,hold_slack_ns,0.014165
+reelfoot_hqs,hold_slack_ns,0.01382
 reelfoot_hqs,max_delays_ns,1.25
 reelfoot_hqs,period_ns,1.25
-reelfoot_hqs,power_mw,47.7315
-reelfoot_hqs,setup_slack_ns,0.052721
+reelfoot_hqs,power_mw,47.5399
+reelfoot_hqs,setup_slack_ns,0.057212
 reelfoot_hqs,synth_cells,65526
 reelfoot_hqs,timed_endpoints,52555
-reelfoot_hqs,wire_length_um,518431
+reelfoot_hqs,wire_length_um,476689
