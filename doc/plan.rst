@@ -572,7 +572,11 @@ it is 23,855 um2. The denser outline placed the units closer together. It
 had the better setup slack after the clock tree, at global route and at
 sign-off, and fewer edges over the router's adjusted capacity, with the same
 hold slack. Its IR drop on VDD was higher (1.65% against 1.30%), within the
-2.5% limit. The run table and the run record of r14 give the figures.
+2.5% limit. The run table and the run record of r14 give the figures. A
+later change of the pin order alone (run r15) moved the worst setup slack
+by 30.5 ps, more than the 25.6 ps between the two runs, so the timing does
+not rank the two outlines. Both met every target, and the smaller was kept
+for its area.
 
 ==============================  ==========================================
 Item                            Value
