@@ -328,8 +328,8 @@ place_pin -pin_name clk -layer $pin_layer_vertical \
     -pin_size [list [expr {[[[[ord::get_db] getTech] findLayer $pin_layer_vertical] getWidth] / double($dbu)}] $pin_length] \
     -force_to_die_boundary
 
-# Grant pins west of clk, towards the grant register, and the
-# queue-manager pins and rst_n east of it
+# Queue-manager pins west of clk, towards the event FIFO, and the grant
+# pins and rst_n east of it, towards the grant register
 spread_pins $block [port_names $block $north_west_pins] north [list [list $logic_xl [expr {$clock_x - 1}]]] $pin_layer_vertical
 spread_pins $block [port_names $block $north_east_pins] north [list [list [expr {$clock_x + 1}] $logic_xh]] $pin_layer_vertical
 

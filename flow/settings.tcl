@@ -52,8 +52,8 @@ set register_files     {u_class_level_rf u_class_rate_rf}
 set pin_layer_horizontal   M4
 set pin_layer_vertical     M5
 set north_pins             {qm_* gnt_* clk rst_n}
-set north_west_pins        {gnt_*}
-set north_east_pins        {qm_* rst_n}
+set north_west_pins        {qm_*}
+set north_east_pins        {gnt_* rst_n}
 set east_pins              {port_ready*}
 set south_pins             {reg_clk reg_rst_n csr_* scan_* test_mode}
 set async_inputs           {rst_n reg_rst_n}
