@@ -88,6 +88,24 @@ slack further than the 25.6 ps between r13 and r14, so that difference
 alone does not rank the two row utilizations. Both closed, and the smaller
 outline was kept for its area.
 
+The grant pins east of ``clk`` stand 25 to 60 um east of the grant
+register, which the placer put at x = 65 to 71 um, so the grant outputs
+change later than in release 1.0. In the SS view of r15 the latest change
+comes 676.4 ps after the clock edge, against 508.2 ps in release 1.0, and
+the group keeps 160.6 ps of setup slack against its 560 ps budget
+(integration notes, section 4.3). Run r16 (bbd164e) tried the grant pins
+west of ``clk`` and the queue-manager pins east of it. In the flow's own
+figures its worst setup slack was +34.2 ps (r15: +45.9 ps) and hold
++14.6 ps, and 9 gcell edges exceeded the adjusted capacity. Its SS view put
+the latest grant change at 594.0 ps with 245.1 ps of setup slack, but
+``make views-check`` failed on one figure::
+
+    FAIL: func slow gnt_ready hold: view 64.9 ps, flat 61.7 ps less 0.0 ps of CRPR credit, more than 3.0 ps apart
+
+The view would give the chip 3.2 ps more hold margin at ``gnt_ready`` than
+the block has. Commit 83f20a9 put the pins back as in r15, whose views all
+lie within 0.8 ps of the flat block, and r16 was not taken further.
+
 3. Against release 1.0
 ======================
 

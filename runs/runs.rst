@@ -33,6 +33,7 @@ r12  bf4ff82  12   final, GDS    +52.7     0    +14.2   0.100     0    9,795   7
 r13  84a333c  12   final, GDS    +62.1     0    +13.8   0.099     0    9,740   72,512
 r14  913c5ab  12   final, GDS    +87.7     0    +13.9   0.086     0    9,753   72,642
 r15  451b9fe  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
+r16  bbd164e  12   final, GDS    +34.2     0    +14.6   0.094     ..   9,739   72,344
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -94,4 +95,7 @@ record is ``r14_outline.rst``. Run r15 is ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` on a clean clone of 451b9fe, which puts each
 bus's pins in bit order on r14's outline. It ended ``SIGNOFF PASS`` with
 every project check passing, renewed ``signoff.csv``, and is recorded in
-``r15_closure.rst`` with the DRC draws on its GDS.
+``r15_closure.rst`` with the DRC draws on its GDS. Run r16 tried the
+grant pins west of ``clk``. It ran the flow to GDS at fourteen threads and
+the views check, which failed, and no sign-off run, so its slacks are the
+flow's own. It is described in ``r15_closure.rst``, section 2.
