@@ -88,7 +88,7 @@ slack further than the 25.6 ps between r13 and r14, so that difference
 alone does not rank the two row utilizations. Both closed, and the smaller
 outline was kept for its area.
 
-The grant pins east of ``clk`` stand 25 to 60 um east of the grant
+The grant pins east of ``clk`` stand 20 to 63 um east of the grant
 register, which the placer put at x = 65 to 71 um, so the grant outputs
 change later than in release 1.0. In the SS view of r15 the latest change
 comes 676.4 ps after the clock edge, against 508.2 ps in release 1.0, and
