@@ -252,11 +252,11 @@ target, and the outer pin channels and the north channel stay sparse.
 
 The sign-off deck runs on 51 of the die's 252 windows of 10 um, drawn by
 seed. Besides r15's own default draw, ``signoff run --only drc --seed N``
-ran on r15's GDS with seeds 2 to 7, each with its own output folder
+ran on r15's GDS with seeds 2 to 16, each with its own output folder
 and two threads. ``scripts/drc_windows.py --die 177.768 134.190`` places
 each window in a grid of 18 columns by 14 rows, counted from the die's
 south-west corner, and lists the windows of each draw and those that no
-draw reached. Each draw took 19 to 21 minutes.
+draw reached. Each draw took 16 to 24 minutes.
 
 The table below gives each draw's markers. Every draw passed the DRC check,
 so each marker lies in a rule that stock blocks also break, and
@@ -272,14 +272,23 @@ seed 4          51   32,725               0
 seed 5          51   31,274               0
 seed 6          51   34,148               0
 seed 7          51   33,258               0
+seed 8          51   36,504               0
+seed 9          51   35,788               0
+seed 10         51   32,251               0
+seed 11         51   34,453               0
+seed 12         51   34,045               0
+seed 13         51   32,095               0
+seed 14         51   33,043               0
+seed 15         51   34,419               0
+seed 16         51   34,344               0
 =========  =======  =======  ==============
 
-The 7 draws together reached 148 of the 252 windows. The
+The 16 draws together reached 174 of the 252 windows. The
 draws fall mostly on the logic between the bank columns, and rarely on the
 windows over the columns and their channels. The windows that no draw
 reached, as (column, row), are the following:
 
-0,0 0,1 0,2 0,5 0,6 0,7 0,8 0,9 0,10 0,11 0,12 1,1 1,2 1,3 1,5 1,6 1,7 1,8 1,9 1,10 1,11 1,12 1,13 2,0 2,1 2,2 2,3 2,5 2,6 2,8 2,10 2,11 2,12 2,13 3,0 3,3 3,4 3,5 3,6 3,7 3,8 3,9 3,10 3,11 3,12 3,13 4,0 4,9 4,10 5,6 6,5 6,6 6,13 8,0 8,1 8,2 9,0 9,1 9,2 10,12 11,0 13,8 14,4 14,5 14,6 14,7 14,8 14,9 14,11 14,12 15,1 15,2 15,4 15,6 15,7 15,8 15,9 15,11 15,12 15,13 16,0 16,1 16,2 16,3 16,5 16,6 16,8 16,9 16,10 16,12 16,13 17,0 17,1 17,2 17,3 17,4 17,6 17,7 17,8 17,9 17,10 17,11 17,12 17,13
+0,0 0,1 0,2 0,6 0,7 0,9 0,10 0,11 0,12 1,1 1,3 1,6 1,7 1,8 1,10 1,11 1,12 1,13 2,0 2,6 2,8 2,11 2,12 2,13 3,4 3,5 3,6 3,8 3,9 3,10 3,11 3,12 5,6 8,0 8,2 9,0 9,1 14,4 14,5 14,6 14,7 14,8 14,9 14,11 14,12 15,1 15,2 15,4 15,6 15,7 15,8 15,9 15,11 15,12 15,13 16,0 16,1 16,2 16,3 16,5 16,6 16,8 16,9 16,12 16,13 17,0 17,1 17,2 17,3 17,4 17,6 17,7 17,8 17,9 17,10 17,11 17,12 17,13
 
 They were not checked. Columns 0 to 3 lie over the west bank columns and
 their channel (x up to 39.5 um), and columns 14 to 17 over the east ones.

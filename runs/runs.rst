@@ -34,6 +34,7 @@ r13  84a333c  12   final, GDS    +62.1     0    +13.8   0.099     0    9,740   7
 r14  913c5ab  12   final, GDS    +87.7     0    +13.9   0.086     0    9,753   72,642
 r15  451b9fe  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 r16  bbd164e  12   final, GDS    +34.2     0    +14.6   0.094     ..   9,739   72,344
+r17  99618b8  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -98,4 +99,8 @@ every project check passing, renewed ``signoff.csv``, and is recorded in
 ``r15_closure.rst`` with the DRC draws on its GDS. Run r16 tried the
 grant pins west of ``clk``. It ran the flow to GDS at fourteen threads and
 the views check, which failed, and no sign-off run, so its slacks are the
-flow's own. It is described in ``r15_closure.rst``, section 2.
+flow's own. It is described in ``r15_closure.rst``, section 2. Run r17
+is the release run of 1.1, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+on a clean clone of 99618b8. It rebuilt r15's final DEF byte for byte and
+ended ``SIGNOFF PASS`` under the release bars, and its record is
+``r17_release.rst``.
