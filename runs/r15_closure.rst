@@ -291,4 +291,9 @@ reached, as (column, row), are the following:
 0,0 0,1 0,2 0,6 0,7 0,9 0,10 0,11 0,12 1,1 1,3 1,6 1,7 1,8 1,10 1,11 1,12 1,13 2,0 2,6 2,8 2,11 2,12 2,13 3,4 3,5 3,6 3,8 3,9 3,10 3,11 3,12 5,6 8,0 8,2 9,0 9,1 14,4 14,5 14,6 14,7 14,8 14,9 14,11 14,12 15,1 15,2 15,4 15,6 15,7 15,8 15,9 15,11 15,12 15,13 16,0 16,1 16,2 16,3 16,5 16,6 16,8 16,9 16,12 16,13 17,0 17,1 17,2 17,3 17,4 17,6 17,7 17,8 17,9 17,10 17,11 17,12 17,13
 
 They were not checked. Columns 0 to 3 lie over the west bank columns and
-their channel (x up to 39.5 um), and columns 14 to 17 over the east ones.
+their channel (x up to 39.5 um), columns 14 to 17 over the east ones, and
+columns 8 and 9 in rows 0 to 2 over the register files. The draws appear to
+favour windows that hold many cells. How the command draws its windows was
+not read, and the draws ran until the release was recorded. The release run
+r17 rebuilt r15's final DEF byte for byte, so the draws are of the release
+layout.
