@@ -864,8 +864,9 @@ approved cells and SLVT     every checkpoint from synthesis to the final
                             DEF and netlist, tie, clock and hold cells
                             included, against the derived list, with SLVT
                             at most 28% of logic instances
-floorplan and scan targets  the final database against the outline, macro,
-                            pin, tap, layer and chain targets
+floorplan and scan targets  the final database against the outline (die
+                            at most 25,500 um2, width to height 1.3 to
+                            1.7), macro, pin, tap, layer and chain targets
 scan shift                  the final netlist in the four-state simulator,
                             a random pattern shifted through all nine
                             chains at once, each chain's length and
