@@ -252,7 +252,7 @@ target, and the outer pin channels and the north channel stay sparse.
 
 The sign-off deck runs on 51 of the die's 252 windows of 10 um, drawn by
 seed. Besides r15's own default draw, ``signoff run --only drc --seed N``
-ran on r15's GDS with seeds 2 to 16, each with its own output folder
+ran on r15's GDS with seeds 2 to 25, each with its own output folder
 and two threads. ``scripts/drc_windows.py --die 177.768 134.190`` places
 each window in a grid of 18 columns by 14 rows, counted from the die's
 south-west corner, and lists the windows of each draw and those that no
@@ -281,19 +281,29 @@ seed 13         51   32,095               0
 seed 14         51   33,043               0
 seed 15         51   34,419               0
 seed 16         51   34,344               0
+seed 17         51   33,991               0
+seed 18         51   35,214               0
+seed 19         51   32,045               0
+seed 20         51   32,817               0
+seed 21         51   33,564               0
+seed 22         51   33,605               0
+seed 23         51   30,568               0
+seed 24         51   32,911               0
+seed 25         51   36,371               0
 =========  =======  =======  ==============
 
-The 16 draws together reached 174 of the 252 windows. The
+The 25 draws together reached 193 of the 252 windows. The
 draws fall mostly on the logic between the bank columns, and rarely on the
 windows over the columns and their channels. The windows that no draw
 reached, as (column, row), are the following:
 
-0,0 0,1 0,2 0,6 0,7 0,9 0,10 0,11 0,12 1,1 1,3 1,6 1,7 1,8 1,10 1,11 1,12 1,13 2,0 2,6 2,8 2,11 2,12 2,13 3,4 3,5 3,6 3,8 3,9 3,10 3,11 3,12 5,6 8,0 8,2 9,0 9,1 14,4 14,5 14,6 14,7 14,8 14,9 14,11 14,12 15,1 15,2 15,4 15,6 15,7 15,8 15,9 15,11 15,12 15,13 16,0 16,1 16,2 16,3 16,5 16,6 16,8 16,9 16,12 16,13 17,0 17,1 17,2 17,3 17,4 17,6 17,7 17,8 17,9 17,10 17,11 17,12 17,13
+0,0 0,2 0,6 0,7 0,9 0,10 0,11 0,12 1,1 1,3 1,6 1,7 1,8 1,10 1,13 2,0 2,6 2,8 2,12 3,5 3,6 3,8 3,9 3,11 3,12 9,1 14,5 14,6 14,7 14,8 14,9 14,12 15,1 15,6 15,7 15,9 15,11 15,12 15,13 16,0 16,1 16,2 16,5 16,6 16,8 16,9 16,12 16,13 17,1 17,3 17,4 17,6 17,7 17,8 17,9 17,10 17,11 17,12 17,13
 
 They were not checked. Columns 0 to 3 lie over the west bank columns and
 their channel (x up to 39.5 um), columns 14 to 17 over the east ones, and
-columns 8 and 9 in rows 0 to 2 over the register files. The draws appear to
-favour windows that hold many cells. How the command draws its windows was
-not read, and the draws ran until the release was recorded. The release run
+window 9,1 over the register files. The draws appear to favour windows that
+hold many cells, and the last nine draws reached 19 new windows. How the
+command draws its windows was not read. The draws were stopped after 25,
+when the session's time for them ran out, with 59 windows unchecked. The release run
 r17 rebuilt r15's final DEF byte for byte, so the draws are of the release
 layout.
