@@ -88,7 +88,7 @@ None of the following is a sign-off item:
   and 8 of 50), as in release 1.0 (run m01);
 * the SRAMs' timing, power and IR figures are estimates from typical-only
   views;
-* the DRC deck ran on 174 of the die's 252 windows over 16 draws; the
+* the DRC deck ran on 193 of the die's 252 windows over 25 draws; the
   others were not checked (run r15, section 6).
 * the read registers of the bucket and weight macros of banks 2 and 3
   stand beside the subscriber pipeline, so their read data crosses the
