@@ -11,10 +11,10 @@ import sys
 import time
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader  # noqa: E402
+import picture as picture_writer  # noqa: E402
 
 USAGE_COLOURS = [0x1b1464, 0x2d3a9e, 0x2f6bc2, 0x2aa1c9, 0x3cc4a0, 0x86d36a, 0xd2dc4a,
                  0xf6b932, 0xf4782a, 0xe8331f, 0xc8168c, 0xff66ff, 0xffc8ff]
@@ -430,28 +430,10 @@ def draw(panels, grid, macro_boxes, out, width_px):
         top.shapes(layers[index] if index < len(layers) else no_tracks).insert(db.DBox(x, y, x + 4.0, y + 4.0))
         top.shapes(text_layer).insert(db.DText(label, db.DTrans(x + 5.5, y + 0.5)))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "0")
-    view.set_config("default-text-size", "3.5")
-    view.set_config("text-lazy-rendering", "false")
-    index = view.show_layout(picture, False)
-    view.max_hier()
     styles = list(zip(layers, USAGE_COLOURS)) + [(no_tracks, NO_TRACKS_COLOUR), (outline, 0xffffff), (text_layer, 0xffffff)]
-    for layer, colour in styles:
-        properties = lay.LayerPropertiesNode()
-        properties.source_layer_index = layer
-        properties.source_cellview = index
-        properties.frame_color = colour
-        properties.fill_color = colour
-        properties.dither_pattern = 0
-        view.insert_layer(view.end_layers(), properties)
     total = db.DBox(-2.0, -17.0, die_width + 2.0, places[0][1] + die_height + 7.0)
-    height_px = int(round(width_px * total.height() / total.width()))
-    view.zoom_box(total)
-    view.save_image(out, width_px, height_px)
-    return height_px
+    return picture_writer.save_png(picture, [(layer, colour, colour) for layer, colour in styles], "3.5",
+                                   total, width_px, out)
 
 
 # ----------------------------------------------------------------------------

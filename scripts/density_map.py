@@ -9,10 +9,10 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader  # noqa: E402
+import picture as picture_writer  # noqa: E402
 
 SKIPPED_PREFIXES = ("TAP_", "FILLER_")
 BIN_COLOURS = [0x000000, 0x1b1464, 0x2d3a9e, 0x2f6bc2, 0x2aa1c9, 0x3cc4a0,
@@ -140,29 +140,12 @@ def draw(panels, out, width_px):
         label = "empty" if index == 0 else f"{(index - 1) * 10}-{index * 10}%"
         top.shapes(text_layer).insert(db.DText(label, db.DTrans(x + 9.0, -15.5)))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "0")
-    view.set_config("default-text-size", "5.5")
-    view.set_config("text-lazy-rendering", "false")
-    index = view.show_layout(picture, False)
-    view.max_hier()
-    for layer, colour in list(zip(layers, BIN_COLOURS)) + [(outline, 0xffffff), (text_layer, 0xffffff)]:
-        properties = lay.LayerPropertiesNode()
-        properties.source_layer_index = layer
-        properties.source_cellview = index
-        # Empty tiles get a grey frame, so that they stand out from the
-        # rows that the map leaves out.
-        properties.frame_color = colour if layer != layers[0] else 0x404040
-        properties.fill_color = colour
-        properties.dither_pattern = 0
-        view.insert_layer(view.end_layers(), properties)
+    # Empty tiles get a grey frame, so that they stand out from the rows that
+    # the map leaves out.
+    styles = [(layer, colour, colour if layer != layers[0] else 0x404040)
+              for layer, colour in list(zip(layers, BIN_COLOURS)) + [(outline, 0xffffff), (text_layer, 0xffffff)]]
     total = db.DBox(-2.0, -19.0, offset - gap + 2.0, die[3] + 13.0)
-    height_px = int(round(width_px * total.height() / total.width()))
-    view.zoom_box(total)
-    view.save_image(out, width_px, height_px)
-    return height_px
+    return picture_writer.save_png(picture, styles, "5.5", total, width_px, out)
 
 
 # ----------------------------------------------------------------------------

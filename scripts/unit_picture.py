@@ -9,10 +9,10 @@ import random
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader  # noqa: E402
+import picture as picture_writer  # noqa: E402
 import netlist_reader  # noqa: E402
 
 # ----------------------------------------------------------------------------
@@ -164,30 +164,10 @@ def draw(layout, groups, macros, out, width_px):
     ring(outline, legend_x, y - 4.0, legend_x + 6.0, y + 2.0)
     top.shapes(text_layer).insert(db.DText("macros", db.DTrans(legend_x + 9.0, y - 3.0)))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "0")
-    view.set_config("default-text-size", "3.2")
-    view.set_config("text-lazy-rendering", "false")
-    index = view.show_layout(picture, False)
-    view.max_hier()
-    for layer, colour in layers:
-        properties = lay.LayerPropertiesNode()
-        properties.source_layer_index = layer
-        properties.source_cellview = index
-        properties.frame_color = colour
-        properties.fill_color = colour
-        properties.dither_pattern = 0
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-
     margin = 2.0
     total = db.DBox(die[0] - margin, die[1] - margin, legend_x + legend_width, die[3] + margin)
-    height_px = int(round(width_px * total.height() / total.width()))
-    view.zoom_box(total)
-    view.save_image(out, width_px, height_px)
-    return height_px
+    return picture_writer.save_png(picture, [(layer, colour, colour) for layer, colour in layers], "3.2",
+                                   total, width_px, out, line_width=1)
 
 
 def main():
