@@ -328,8 +328,9 @@ place_pin -pin_name clk -layer $pin_layer_vertical \
     -pin_size [list [expr {[[[[ord::get_db] getTech] findLayer $pin_layer_vertical] getWidth] / double($dbu)}] $pin_length] \
     -force_to_die_boundary
 
-# Queue-manager pins west of clk, towards the event FIFO, and the grant
-# pins and rst_n east of it, towards the grant register
+# Queue-manager pins west of clk, and the grant pins and rst_n east of it.
+# With the grant pins west, the SS view's hold check at gnt_ready came out
+# 3.2 ps more generous than flat timing.
 spread_pins $block [port_names $block $north_west_pins] north [list [list $logic_xl [expr {$clock_x - 1}]]] $pin_layer_vertical
 spread_pins $block [port_names $block $north_east_pins] north [list [list [expr {$clock_x + 1}] $logic_xh]] $pin_layer_vertical
 
