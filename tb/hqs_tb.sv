@@ -3564,6 +3564,67 @@ module hqs_tb;
   endtask
 
   // ==========================================================================
+  // classes: class file reads against grants
+  // ==========================================================================
+
+  // Reads of a class's file words while four lone subscribers of port 4 load
+  // the grant register every two cycles. A file access waits for a cycle
+  // without a grant in G0, and the grant that follows keeps its own read of
+  // the files. reg_clk drifts by one clk period about every two
+  // microseconds, so 2,400 cycles of reads start in both phases of the pick.
+  task automatic class_reads_under_grants();
+    int     lone [];
+    int     target;
+    longint first;
+    longint loads_before;
+    int     reads;
+    lone   = new[4];
+    target = class_shaper(36);
+    configure_full(port_shaper(4), 0);
+    for (int number = 0; number < 4; number++) begin
+      lone[number] = subscriber_of(4, number, number);
+      configure_full(class_shaper(32 + number), 0);
+      configure_full(lone[number], 0);
+    end
+    configure(target, 100, 200, 1, 2, 0);
+
+    // Levels read once before the traffic, so that the reads after it are
+    // held to the debits alone
+    for (int number = 32; number < 36; number++)
+      check_shaper(class_shaper(number));
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    port_target  = 8'h10;
+    start_all(lone, 40, 60);
+    wait_cycles(200);
+
+    first        = cycle;
+    loads_before = loads;
+    reads        = 0;
+    while (cycle - first < 2400) begin
+      csr_expect(shaper_address(target, WORD_RATES));
+      csr_expect(shaper_address(target, WORD_BURSTS));
+      check_shaper(target);
+      reads++;
+    end
+    $display("class file reads against grants: %0d rounds, %0d grants in %0d cycles", reads, loads - loads_before,
+             cycle - first);
+
+    // Every grant slot loaded, so that the reads that start in one of the
+    // two phases of the pick meet a grant in G0
+    if (2 * (loads - loads_before) < cycle - first - 8)
+      fail($sformatf("%0d grants in %0d cycles of class file reads, below one every two cycles", loads - loads_before,
+                     cycle - first));
+
+    stop_all(lone);
+    port_target = 8'h00;
+    wait_quiet();
+    for (int number = 32; number < 36; number++)
+      check_shaper(class_shaper(number));
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3722,6 +3783,7 @@ module hqs_tb;
     wait (started);
     if (test_name == "classes") begin
       run_classes();
+      class_reads_under_grants();
       finish_run();
     end
   end
