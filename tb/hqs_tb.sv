@@ -3625,6 +3625,66 @@ module hqs_tb;
   endtask
 
   // ==========================================================================
+  // reset_reg: both resets in test mode
+  // ==========================================================================
+
+  // Both resets, released the same distance after a falling clk edge, so
+  // that the walk's end can be compared between the two modes
+  task automatic aligned_reset(output longint delay);
+    @(negedge clk);
+    #0.2;
+    rst_fall_time = $realtime;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    csr_req   = 1'b0;
+    #(REG_RST_MIN_NS);
+    reg_rst_n = 1'b1;
+    #(RST_MIN_NS - REG_RST_MIN_NS);
+    rst_n = 1'b1;
+    wait_live();
+    delay = walk_end_cycle - rst_rise_cycle;
+  endtask
+
+  // test_mode bypasses the two-stage reset synchronizers, so a reset in test
+  // mode reaches the end of the walk two clk edges sooner. While both
+  // resets are released, test_mode changes nothing.
+  task automatic reset_in_test_mode();
+    int          witness;
+    longint      functional_delay;
+    longint      test_delay;
+    witness = subscriber_of(6, 3, 5);
+    wait_quiet();
+    aligned_reset(functional_delay);
+
+    // Entering and leaving test mode with both resets released
+    csr_write_word(shaper_address(witness, WORD_RATES), 32'h1357_2468);
+    expect_qm_ready = 1;
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(64);
+    csr_expect(shaper_address(witness, WORD_RATES));
+    expect_qm_ready = 0;
+
+    aligned_reset(test_delay);
+    $display("walk ended %0d cycles after rst_n rose in functional mode, %0d in test mode", functional_delay,
+             test_delay);
+    if (test_delay != functional_delay - 2)
+      fail($sformatf("walk ended %0d cycles after rst_n rose in test mode, expected %0d, two synchronizer edges sooner",
+                     test_delay, functional_delay - 2));
+    csr_expect(shaper_address(witness, WORD_RATES));
+
+    expect_qm_ready = 1;
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(64);
+    expect_qm_ready = 0;
+    csr_write_word(shaper_address(witness, WORD_RATES), 32'h2468_1357);
+    csr_expect(shaper_address(witness, WORD_RATES));
+    csr_expect(ADDR_ID);
+    check_tick();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3840,6 +3900,7 @@ module hqs_tb;
     wait (started);
     if (test_name == "reset_reg") begin
       run_reset_reg();
+      reset_in_test_mode();
       finish_run();
     end
   end
