@@ -2743,6 +2743,7 @@ module hqs_tb;
         fail($sformatf("subscriber %0d lost its status event", flood[index]));
     end
     check_set(bank_traffic);
+
   endtask
 
   // ==========================================================================
@@ -3303,6 +3304,112 @@ module hqs_tb;
     stop_all(singles);
     stop_packets(slow);
     wait_quiet();
+
+    busy_bank_rate_words();
+    queued_event_order();
+  endtask
+
+  // Twelve subscribers of one bank on ports 0 and 1, as in the register
+  // accesses above
+  function automatic void bank_crowd(int bank, output int crowd []);
+    crowd = new[12];
+    foreach (crowd[index])
+      crowd[index] = subscriber_of(index / 6, (index / 3) % 2, 4 * (index % 3) + bank);
+  endfunction
+
+  // Head length, weight and backlog bit read back against the events and
+  // writes accepted
+  task automatic expect_event_state(int subscriber);
+    logic [31:0] data;
+    csr_read_word(shaper_address(subscriber, WORD_WEIGHT), data);
+    if (head_length_field(data) != book.head_length[subscriber] || data[3:0] !== shadow_weight[subscriber][3:0])
+      fail($sformatf("subscriber %0d head length %0d and weight %0d, expected %0d and %0d", subscriber,
+                     head_length_field(data), data[3:0], book.head_length[subscriber],
+                     shadow_weight[subscriber][3:0]));
+    csr_read_word(shaper_address(subscriber, WORD_STATE), data);
+    if (data[2] !== book.backlog[subscriber])
+      fail($sformatf("subscriber %0d backlog bit %0d, expected %0d", subscriber, data[2], book.backlog[subscriber]));
+  endtask
+
+  // ==========================================================================
+  // onebank: writes and events that wait for the busy bank
+  // ==========================================================================
+
+  // RATES and BURSTS of an idle and of a busy subscriber written while every
+  // grant falls in their bank, so that each write-back loses its edge to a
+  // grant read and waits in the write buffer
+  task automatic busy_bank_rate_words();
+    int crowd [];
+    int idle;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_crowd(bank, crowd);
+      idle = subscriber_of(1, 2 + bank % 2, 8 + bank);
+      start_all(crowd, 40, 40);
+      wait_cycles(200);
+      for (int word = WORD_RATES; word <= WORD_BURSTS; word++) begin
+        csr_write_word(shaper_address(idle, word), rng.next());
+        csr_write_word(shaper_address(crowd[3 * bank], word),
+                       {16'(rng.range(32768, 65535)), 16'(rng.range(32768, 65535))});
+      end
+      for (int word = WORD_RATES; word <= WORD_BURSTS; word++) begin
+        csr_expect(shaper_address(idle, word));
+        csr_expect(shaper_address(crowd[3 * bank], word));
+      end
+      stop_all(crowd);
+      wait_quiet();
+    end
+  endtask
+
+  // Two status events for one subscriber around a register write to it. The
+  // first waits in the event FIFO behind an event for the busy bank. The
+  // write holds the subscriber in the in-flight list from the pick that the
+  // bank mask frees until its buffered write-back retires, and the second
+  // event, which ends the backlog, arrives in that time. It must be applied
+  // after the first.
+  task automatic queued_event_order();
+    int          crowd [];
+    int          subscribers [10];
+    int          ahead;
+    logic [31:0] value;
+    logic [31:0] ignored;
+    bit          acknowledged;
+    bank_crowd(0, crowd);
+    crowd = new[4](crowd);
+    start_all(crowd, 40, 40);
+    wait_cycles(200);
+    foreach (subscribers[trial]) begin
+      subscribers[trial] = subscriber_of(1 + 2 * (trial % 4), 2 + trial % 6, 4 * (trial % 3));
+      ahead = subscriber_of(2 + 4 * (trial % 2), trial % 8, 4 * ((trial + 1) % 3));
+      value = 32'(rng.range(0, 15));
+      fork
+        csr_access(1'b1, shaper_address(subscribers[trial], WORD_WEIGHT), value, ignored, acknowledged, 200);
+        begin
+          wait (csr_req === 1'b1);
+          push_status(ahead, 1'b0, 0);
+          push_status(subscribers[trial], 1'b1, 200 + trial);
+          while (status_waiting[subscribers[trial]] > 0)
+            @(posedge clk);
+
+          // The first pick slot without a grant is the bank mask
+          for (int count = 0; count < 200 && cycle - last_load_cycle < 3; count++)
+            @(posedge clk);
+          if (debug_trace)
+            $display("TRACE queued order trial %0d: slot lost at %0d", trial, cycle);
+          wait_cycles(4);
+          push_status(subscribers[trial], 1'b0, 0);
+        end
+      join
+      if (acknowledged)
+        written(shaper_address(subscribers[trial], WORD_WEIGHT), value);
+      wait_cycles(100);
+    end
+
+    // Status events apply within 64 cycles once no grant uses their bank
+    stop_all(crowd);
+    wait_quiet();
+    wait_cycles(64);
+    foreach (subscribers[trial])
+      expect_event_state(subscribers[trial]);
   endtask
 
   // ==========================================================================
