@@ -2744,6 +2744,135 @@ module hqs_tb;
     end
     check_set(bank_traffic);
 
+    held_answer_events();
+  endtask
+
+  // ==========================================================================
+  // events: grants whose answers are held back
+  // ==========================================================================
+
+  // The held answer of a subscriber, due now
+  function automatic void answer_soon(int subscriber);
+    for (int position = 0; position < answer_sub.size(); position++)
+      if (answer_sub[position] == subscriber) begin
+        answer_sub.delete(position);
+        answer_due.delete(position);
+        answer_sub.push_front(subscriber);
+        answer_due.push_front(cycle);
+        return;
+      end
+  endfunction
+
+  task automatic expect_head_length(int subscriber);
+    logic [31:0] data;
+    csr_read_word(shaper_address(subscriber, WORD_WEIGHT), data);
+    if (head_length_field(data) != book.head_length[subscriber])
+      fail($sformatf("subscriber %0d head length %0d, expected %0d", subscriber, head_length_field(data),
+                     book.head_length[subscriber]));
+  endtask
+
+  // Seven subscribers, each with bit 8 set, take one grant each whose answer
+  // is held back, so that they fill the in-flight list but for its last
+  // entry. Status events for idle subscribers meet them there. Pairs of
+  // events for one subscriber, a head length and then the end of its
+  // backlog, come 0 to 7 cycles apart while 0 to 7 of the grants are held,
+  // so that the second event meets the operation of the first in every
+  // entry. Every subscriber whose number differs from a held one in one bit
+  // then gets its events, which must reach it and no other subscriber.
+  task automatic held_answer_events();
+    int holders [7];
+    int pairs [64];
+    int neighbours [$];
+    int trial;
+    int held;
+
+    // Subscribers left backlogged by the flood end their backlog
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      if (book.backlog[subscriber] && !book.outstanding[subscriber] && !answer_waiting[subscriber])
+        push_status(subscriber, 1'b0, 0);
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    wait_cycles(100);
+
+    holders[0] = subscriber_of(2, 1, 5);
+    holders[1] = subscriber_of(3, 2, 6);
+    holders[2] = subscriber_of(6, 3, 7);
+    holders[3] = subscriber_of(7, 4, 8);
+    holders[4] = subscriber_of(2, 5, 9);
+    holders[5] = subscriber_of(3, 6, 10);
+    holders[6] = subscriber_of(6, 7, 11);
+    foreach (holders[index])
+      configure_path(holders[index], 0);
+    foreach (pairs[index]) begin
+      pairs[index] = subscriber_of(4 + index % 2, (index / 2) % 3, (index / 6) % 12);
+      if (shadow_rates[pairs[index]] != 0)
+        pairs[index] = subscriber_of(4 + index % 2, (index / 2) % 3, 11);
+    end
+    foreach (holders[index])
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        int neighbour;
+        bit taken;
+        neighbour = holders[index] ^ (1 << bit_index);
+        taken = !subscriber_exists(neighbour) || shadow_rates[neighbour] != 0 || book.backlog[neighbour];
+        foreach (holders[other])
+          if (holders[other] == neighbour)
+            taken = 1;
+        if (!taken)
+          neighbours.push_back(neighbour);
+      end
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+    latency_low  = 1000000;
+    latency_high = 1000000;
+
+    trial = 0;
+    held  = 0;
+    for (int level = 0; level <= 7; level++) begin
+      if (level > 0) begin
+        add_packets(holders[level - 1], 1, 100 + level, 100 + level);
+        for (int count = 0; !book.outstanding[holders[level - 1]] && count < 400; count++)
+          @(posedge clk);
+        if (book.outstanding[holders[level - 1]])
+          held++;
+        wait_cycles(16);
+      end
+
+      // Pairs, the second event some cycles after the first is accepted
+      for (int delay = 0; delay < 8; delay++) begin
+        push_status(pairs[trial], 1'b1, 300 + trial);
+        while (status_waiting[pairs[trial]] > 0)
+          @(posedge clk);
+        wait_cycles(delay);
+        push_status(pairs[trial], 1'b0, 0);
+        while (status_waiting[pairs[trial]] > 0)
+          @(posedge clk);
+        wait_cycles(16);
+        trial++;
+      end
+    end
+
+    foreach (neighbours[index]) begin
+      push_status(neighbours[index], 1'b1, 2000 + index);
+      push_status(neighbours[index], 1'b0, 0);
+    end
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    wait_cycles(100);
+
+    latency_low  = 0;
+    latency_high = 3;
+    foreach (holders[index])
+      answer_soon(holders[index]);
+    wait_quiet();
+    wait_cycles(64);
+    foreach (holders[index])
+      expect_event_state(holders[index]);
+    foreach (pairs[index])
+      expect_head_length(pairs[index]);
+    foreach (neighbours[index])
+      expect_head_length(neighbours[index]);
+    $display("held answers: %0d pairs and %0d one-bit neighbours beside %0d held grants", trial, neighbours.size(),
+             held);
   endtask
 
   // ==========================================================================
