@@ -2449,6 +2449,45 @@ module hqs_tb;
   // ports: port_ready
   // ==========================================================================
 
+  // Class order of the grants recorded for one port, against the pick
+  // counters with every listed class holding a candidate at each pick. The
+  // classes have weight 0, so once the first recorded grant has emptied its
+  // class's counter the model's state is known.
+  task automatic check_class_order(string name, int port, int classes []);
+    pick_counters counters;
+    bit           candidate [];
+    int           wrong;
+    counters  = new(8);
+    candidate = new[8];
+    foreach (classes[index]) begin
+      if (shadow_weight[class_shaper(port * 8 + classes[index])][3:0] != 0)
+        fail($sformatf("%s: class %0d of port %0d has weight %0d, the order check needs 0", name, classes[index], port,
+                       shadow_weight[class_shaper(port * 8 + classes[index])][3:0]));
+      candidate[classes[index]] = 1;
+    end
+    if (order_sub.size() == 0) begin
+      fail($sformatf("%s: no grant for port %0d recorded", name, port));
+      return;
+    end
+    counters.pointer = (((order_sub[0] >> 4) & 7) + 1) % 8;
+    wrong = 0;
+    for (int index = 1; index < order_sub.size(); index++) begin
+      int expected;
+      int number;
+      expected = counters.pick(candidate);
+      number   = (order_sub[index] >> 4) & 7;
+      if (number != expected) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: grant %0d of port %0d for subscriber %0d of class %0d, the pick counters give class %0d",
+                         name, index, port, order_sub[index], port * 8 + number, port * 8 + expected));
+      end
+      counters.pointer = (number + 1) % 8;
+    end
+    $display("%s: %0d grants of port %0d against the pick counters, %0d out of order", name, order_sub.size(), port,
+             wrong);
+  endtask
+
   task automatic run_ports();
     int     spread [];
     int     single;
@@ -2523,11 +2562,18 @@ module hqs_tb;
     start_all(crowd, 64, 64);
     wait_cycles(400);
     earlier = loads_sub[single];
+    order_sub.delete();
+    order_port = 1;
     measure(4000, count, rate);
+    order_port = -1;
     $display("one subscriber on port 0 against sixteen on port 1: %0.1f M grants/s, %0d for port 0", rate,
              loads_sub[single] - earlier);
     if (rate < 400.0)
       fail($sformatf("one subscriber against sixteen: %0.1f M grants/s", rate));
+    if (subscribers_per_class < 16)
+      check_class_order("sixteen subscribers on port 1", 1, '{6, 7});
+    else
+      check_class_order("sixteen subscribers on port 1", 1, '{6});
     stop_packets(single);
     stop_all(crowd);
     wait_quiet();
