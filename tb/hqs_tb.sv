@@ -3214,6 +3214,7 @@ module hqs_tb;
       for (int subscriber = subscribers_per_class; subscriber < SUBSCRIBERS; subscriber += 16)
         csr_expect(shaper_address(subscriber, WORD_RATES));
     grant_every_subscriber(1'b0, 1'b1);
+    excess_pair_starts();
 
     // The classes regain committed eligibility at their next refresh, which
     // the walk of the 72 shapers brings within 9,216 cycles
@@ -3281,6 +3282,87 @@ module hqs_tb;
             reported++;
           end
         end
+  endtask
+
+  // One backlogged pair released alone, and the cycles between its loads
+  task automatic release_excess_pair(int port, int class_in_port, int pair, output longint gap);
+    int     leader;
+    int     follower;
+    longint port_before;
+    longint leader_before;
+    longint follower_before;
+    longint first_load;
+    leader          = subscriber_of(port, class_in_port, 2 * pair);
+    follower        = subscriber_of(port, class_in_port, 2 * pair + 1);
+    port_before     = loads_port[port];
+    leader_before   = loads_sub[leader];
+    follower_before = loads_sub[follower];
+    first_load      = -1;
+    gap             = -1;
+    set_ports(8'(1 << port));
+    for (int count = 0; count < 200 && loads_port[port] - port_before < 2; count++) begin
+      @(posedge clk);
+      if (first_load < 0 && loads_port[port] - port_before == 1)
+        first_load = last_load_cycle;
+    end
+    set_ports(8'h00);
+    if (loads_port[port] - port_before == 2 && loads_sub[leader] - leader_before == 1 &&
+        loads_sub[follower] - follower_before == 1)
+      gap = last_load_cycle - first_load;
+    wait_cycles(16);
+  endtask
+
+  // Two excess candidates of one class, alone in the block, are released
+  // together. The class keeps a candidate for the pick after the first, so
+  // the second grant must load in the next slot, two cycles later. Every
+  // class position is tried with every pair of neighbouring indexes. The
+  // subscribers are committed-eligible under classes without committed
+  // rate, so the sweeper leaves them alone. A walk refresh may still hold
+  // one of a pair back, so a late second grant is tried again in the port
+  // four away, whose walk slots lie half a walk (65,536 cycles) from these.
+  task automatic excess_pair_starts();
+    longint gap;
+    int     late [$];
+    int     retried;
+    retried = 0;
+    set_ports(8'h00);
+    wait_quiet();
+    for (int pair = 0; 2 * pair + 1 < subscribers_per_class; pair++) begin
+      late.delete();
+      for (int port = 0; port < PORTS; port++) begin
+        add_packets(subscriber_of(port, port, 2 * pair), 1, 64, 64);
+        add_packets(subscriber_of(port, port, 2 * pair + 1), 1, 64, 64);
+      end
+      while (status_sub.size() > 0 || event_on)
+        @(posedge clk);
+      wait_cycles(100);
+      for (int port = 0; port < PORTS; port++) begin
+        release_excess_pair(port, port, pair, gap);
+        if (gap != 2)
+          late.push_back(port);
+      end
+      retried += late.size();
+      foreach (late[index]) begin
+        int port;
+        port = (late[index] + 4) % PORTS;
+        add_packets(subscriber_of(port, late[index], 2 * pair), 1, 64, 64);
+        add_packets(subscriber_of(port, late[index], 2 * pair + 1), 1, 64, 64);
+        while (status_sub.size() > 0 || event_on)
+          @(posedge clk);
+        wait_cycles(100);
+        release_excess_pair(port, late[index], pair, gap);
+        if (gap < 0)
+          fail($sformatf("excess pair %0d and %0d of class position %0d alone in ports %0d and %0d: not both granted",
+                         2 * pair, 2 * pair + 1, late[index], late[index], port));
+        else if (gap != 2)
+          fail($sformatf("excess pair %0d and %0d of class position %0d alone in ports %0d and %0d: grants %0d cycles apart",
+                         2 * pair, 2 * pair + 1, late[index], late[index], port, gap));
+      end
+      wait_quiet();
+    end
+    $display("excess pairs released alone: %0d pairs in each class position, %0d tried again",
+             subscribers_per_class / 2, retried);
+    set_ports(8'hff);
   endtask
 
   // ==========================================================================
