@@ -3226,6 +3226,7 @@ module hqs_tb;
     // Rotating priority in every port
     for (int port = 0; port < PORTS; port++)
       check_rotation(port);
+    walked_class_rotation();
   endtask
 
   // Five subscribers in each class of a port, three packets each, all
@@ -3363,6 +3364,60 @@ module hqs_tb;
     $display("excess pairs released alone: %0d pairs in each class position, %0d tried again",
              subscribers_per_class / 2, retried);
     set_ports(8'hff);
+  endtask
+
+  // Seven full classes of the port that the walk passes in the window,
+  // counting its steps from the end of the initialization walk, beside two
+  // lone subscribers of the port four away. Port weights 2 and 0 give the
+  // lone subscribers every fourth pick, in turn. The classes must follow
+  // each other in strict rotation, because a walk refresh of one of several
+  // candidates leaves its class offered to the next pick. A walk step of 64
+  // picks gives the classes 48, no multiple of seven, so successive steps
+  // meet the lone subscribers' picks with different classes due next. The
+  // lone subscribers sit in two banks, because a refresh cannot read a bank
+  // at the edge where a grant writes it back.
+  localparam int WALK_STEP_CYCLES = 128;
+
+  task automatic walked_class_rotation();
+    int     members [];
+    int     lone [2];
+    int     classes [];
+    int     port;
+    int     skipped;
+    longint slot;
+    slot    = ((cycle - walk_end_cycle) / WALK_STEP_CYCLES + 19) % SUBSCRIBERS;
+    port    = int'(slot) / 128;
+    skipped = (int'(slot) / 16 + 4) % 8;
+    members = new[7 * subscribers_per_class];
+    classes = new[7];
+    for (int number = 0; number < 7; number++) begin
+      classes[number] = (skipped + 1 + number) % 8;
+      for (int index = 0; index < subscribers_per_class; index++)
+        members[number * subscribers_per_class + index] = subscriber_of(port, classes[number], index);
+    end
+    lone[0] = subscriber_of((port + 4) % PORTS, 3, 5);
+    lone[1] = subscriber_of((port + 4) % PORTS, 4, 10);
+    configure_full(port_shaper(port), 2);
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    set_ports(8'h00);
+    start_all(members, 64, 64);
+    start_all(lone, 64, 64);
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    wait_cycles(100);
+    set_ports(8'hff);
+    wait_cycles(200);
+    order_sub.delete();
+    order_port = port;
+    expect_full_rate($sformatf("seven walked classes of port %0d", port), 4096);
+    order_port = -1;
+    check_class_order($sformatf("seven walked classes of port %0d", port), port, classes);
+    stop_all(members);
+    stop_all(lone);
+    wait_quiet();
+    configure_full(port_shaper(port), 0);
   endtask
 
   // ==========================================================================
