@@ -2369,6 +2369,8 @@ module hqs_tb;
       for (int number = 0; number < 8; number++)
         lone_class_rate(number, committed);
     end
+
+    lone_class_first_port();
   endtask
 
   task automatic lone_class_rate(int number, bit committed);
@@ -2581,6 +2583,8 @@ module hqs_tb;
     check_shaper(class_shaper(14));
     if (subscribers_per_class < 16)
       check_shaper(class_shaper(15));
+
+    class_refill_exact();
   endtask
 
   // ==========================================================================
@@ -3227,6 +3231,8 @@ module hqs_tb;
     for (int port = 0; port < PORTS; port++)
       check_rotation(port);
     walked_class_rotation();
+
+    every_subscriber_shares();
   endtask
 
   // Five subscribers in each class of a port, three packets each, all
@@ -4104,6 +4110,271 @@ module hqs_tb;
   endtask
 
   // ==========================================================================
+  // Pick counters, credit bits, class refill and lone classes of port 0
+  // ==========================================================================
+
+  // Every subscriber backlogged with packets of 1,024 bytes at weight 0, so
+  // deficit round robin gives each one grant a round in its class, under
+  // port weights of 7 and above, which reach bits 3 and 4 of the port pick
+  // counters. The rate must be full, and the shares of ports, of the classes
+  // of each port and of the subscribers of each class must follow the
+  // counter and deficit models.
+  task automatic every_subscriber_shares();
+    int     port_weights [] = '{15, 7, 14, 8, 13, 9, 12, 10};
+    int     everyone [$];
+    longint port_before [];
+    longint port_after [];
+    longint class_before [];
+    longint class_after [];
+    longint sub_before [SUBSCRIBERS];
+    longint served [];
+    longint expected [];
+    int     weights [];
+    int     lengths [];
+    int     tolerance [];
+    int     members [$];
+    longint total;
+    string  text;
+    int     wrong;
+
+    set_ports(8'h00);
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    for (int port = 0; port < PORTS; port++)
+      configure_full(port_shaper(port), port_weights[port]);
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      if (subscriber_exists(subscriber))
+        everyone.push_back(subscriber);
+    foreach (everyone[index])
+      add_packets(everyone[index], -1, 1024, 1024);
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    wait_cycles(100);
+
+    snapshot_ports(PORTS, port_before);
+    snapshot_classes(0, CLASSES, class_before);
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      sub_before[subscriber] = loads_sub[subscriber];
+    set_ports(8'hff);
+    wait_cycles(1000);
+    expect_full_rate("every subscriber backlogged", 2000);
+    snapshot_ports(PORTS, port_after);
+    snapshot_classes(0, CLASSES, class_after);
+
+    // Ports
+    difference(port_after, port_before, served);
+    compare_picks("every subscriber backlogged, ports of weights 15, 7, 14, 8, 13, 9, 12 and 10", served,
+                  port_weights);
+
+    // Classes of each port, all of weight 0
+    weights = new[8];
+    foreach (weights[index])
+      weights[index] = 0;
+    wrong = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      served = new[8];
+      for (int index = 0; index < 8; index++)
+        served[index] = class_after[port * 8 + index] - class_before[port * 8 + index];
+      total = 0;
+      foreach (served[index])
+        total += served[index];
+      expected_picks(weights, total, expected);
+      tolerance = new[8];
+      foreach (tolerance[index])
+        tolerance[index] = 2;
+      text = share_error($sformatf("classes of port %0d", port), served, expected, tolerance);
+      if (text != "") begin
+        fail(text);
+        wrong++;
+      end
+    end
+
+    // Subscribers of each class, one packet a round each
+    for (int number = 0; number < CLASSES; number++) begin
+      members.delete();
+      for (int index = 0; index < INDEXES; index++)
+        if (subscriber_exists(number * 16 + index))
+          members.push_back(number * 16 + index);
+      served    = new[members.size()];
+      weights   = new[members.size()];
+      lengths   = new[members.size()];
+      tolerance = new[members.size()];
+      total     = 0;
+      foreach (members[index]) begin
+        served[index]    = loads_sub[members[index]] - sub_before[members[index]];
+        weights[index]   = int'(shadow_weight[members[index]][3:0]);
+        lengths[index]   = 1024;
+        tolerance[index] = 2 * ((4 * quantum(weights[index]) + 1023) / 1024);
+        total           += served[index];
+      end
+      expected_grants(weights, lengths, total, expected);
+      text = share_error($sformatf("subscribers of class %0d", number), served, expected, tolerance);
+      if (text != "") begin
+        fail(text);
+        wrong++;
+      end
+    end
+    $display("every subscriber backlogged: %0d class and subscriber shares wrong", wrong);
+
+    stop_all(everyone);
+    wait_quiet();
+  endtask
+
+  // Levels and timestamp of a shaper, read between two reads of the same
+  // timestamp. The bucket models take them as their new anchors unchecked:
+  // their upper bound splits a refill at the earliest tick of each debit and
+  // so can fall a byte short at rates that are not whole bytes per tick.
+  task automatic read_levels_exact(int shaper, output longint tick, output int committed_level,
+                                   output int peak_level);
+    logic [31:0] stamp_before;
+    logic [31:0] stamp_after;
+    logic [31:0] committed_word;
+    logic [31:0] peak_word;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      csr_read_word(shaper_address(shaper, WORD_STAMP), stamp_before);
+      csr_read_word(shaper_address(shaper, WORD_CLEVEL), committed_word);
+      csr_read_word(shaper_address(shaper, WORD_PLEVEL), peak_word);
+      csr_read_word(shaper_address(shaper, WORD_STAMP), stamp_after);
+      if (stamp_before === stamp_after)
+        break;
+    end
+    if (stamp_before !== stamp_after)
+      fail($sformatf("%s written back during each of three reads of its levels", shaper_name(shaper)));
+    if (committed_word[31:24] !== {8{committed_word[23]}} || peak_word[31:24] !== {8{peak_word[23]}})
+      fail($sformatf("%s levels not sign-extended: 0x%08h and 0x%08h", shaper_name(shaper), committed_word,
+                     peak_word));
+    tick            = ticks.unwrap(int'(stamp_after[15:0]), cycle);
+    committed_level = sign_extend_level(committed_word);
+    peak_level      = sign_extend_level(peak_word);
+    committed_model[shaper].anchor(committed_level, tick);
+    peak_model[shaper].anchor(peak_level, tick);
+  endtask
+
+  // Class peak refill over single long intervals, on classes of ports 4, 6
+  // and 7 with one subscriber each. With committed rate 0 a refresh never
+  // gains 64 bytes in both buckets, so only grants write these classes back,
+  // and the levels read after the second grant are exactly one refresh and
+  // one debit away from those read after the first. The intervals and peak
+  // rates spread the elapsed-times-rate products over bits 8 to 19.
+  task automatic class_refill_exact();
+    int     classes [8] = '{32, 49, 58, 35, 52, 61, 38, 55};
+    int     rates   [8] = '{16'h12b5, 16'h036c, 16'h40e3, 16'h0737, 16'h21f1, 16'h00ff, 16'h009a, 16'h5fcd};
+    int     waits   [8] = '{700, 950, 1250, 1500, 1800, 2070, 2350, 2600};
+    int     members [8];
+    int     lengths [8];
+    longint first_tick [8];
+    int     first_committed [8];
+    int     first_peak [8];
+
+    set_ports(8'h00);
+    foreach (classes[slot]) begin
+      members[slot] = subscriber_of(classes[slot] / 8, classes[slot] % 8, slot);
+      lengths[slot] = 64 + 97 * slot;
+    end
+    for (int port = 4; port < PORTS; port++)
+      if (port != 5)
+        configure(port_shaper(port), 0, RATE_FULL, 0, BURST_FULL, 0);
+    foreach (classes[slot]) begin
+      configure(class_shaper(classes[slot]), 0, rates[slot], 0, BURST_FULL, 0);
+      configure_full(members[slot], 0);
+    end
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    set_ports(8'hd0);
+
+    // First grants, then the levels they left
+    foreach (members[slot])
+      add_packets(members[slot], 1, lengths[slot], lengths[slot]);
+    wait_quiet();
+    foreach (classes[slot])
+      read_levels_exact(class_shaper(classes[slot]), first_tick[slot], first_committed[slot], first_peak[slot]);
+
+    // Second grants, each after its interval
+    foreach (members[slot]) begin
+      while (ticks.low(cycle) < first_tick[slot] + waits[slot])
+        @(posedge clk);
+      add_packets(members[slot], 1, lengths[slot], lengths[slot]);
+    end
+    wait_quiet();
+
+    foreach (classes[slot]) begin
+      longint tick;
+      int     committed_level;
+      int     peak_level;
+      int     expected_committed;
+      int     expected_peak;
+      bit     conform;
+      read_levels_exact(class_shaper(classes[slot]), tick, committed_level, peak_level);
+      if (tick - first_tick[slot] < waits[slot])
+        fail($sformatf("class %0d written back after %0d ticks, before its second grant at %0d", classes[slot],
+                       tick - first_tick[slot], waits[slot]));
+      expected_committed = bucket_operation(first_committed[slot], int'(first_tick[slot]), int'(tick), 0, 0, 0,
+                                            conform);
+      expected_peak      = bucket_operation(first_peak[slot], int'(first_tick[slot]), int'(tick), rates[slot],
+                                            BURST_FULL, lengths[slot], conform);
+      if (committed_level != expected_committed || peak_level != expected_peak)
+        fail($sformatf("class %0d levels %0d and %0d after %0d ticks at peak rate 0x%04h, expected %0d and %0d",
+                       classes[slot], committed_level, peak_level, tick - first_tick[slot], rates[slot],
+                       expected_committed, expected_peak));
+    end
+    $display("class refill over single intervals: %0d classes, longest %0d ticks", 8, waits[7]);
+    set_ports(8'h00);
+  endtask
+
+  // A lone class of two subscribers in each class position of port 0, as in
+  // the lone-class passes of port 2, with port 1 as the other port. Every
+  // grant slot must load, in both modes.
+  task automatic lone_class_first_port();
+    longint count;
+    real    rate;
+
+    set_ports(8'h00);
+    wait_quiet();
+    configure_full(port_shaper(0), 3);
+    configure_full(port_shaper(1), 0);
+    configure_full(class_shaper(8), 0);
+    for (int index = 0; index < 4; index++)
+      configure_full(subscriber_of(1, 0, index), 0);
+    for (int number = 0; number < 8; number++) begin
+      configure_full(class_shaper(number), 0);
+      configure_full(subscriber_of(0, number, 4), 0);
+      configure_full(subscriber_of(0, number, 10), 0);
+    end
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+
+    for (int committed = 1; committed >= 0; committed--) begin
+      if (!committed) begin
+        configure(port_shaper(0), 0, RATE_FULL, 0, BURST_FULL, 3);
+        configure(port_shaper(1), 0, RATE_FULL, 0, BURST_FULL, 0);
+      end
+      for (int number = 0; number < 8; number++) begin
+        int members [6];
+        members[0] = subscriber_of(0, number, 4);
+        members[1] = subscriber_of(0, number, 10);
+        for (int index = 0; index < 4; index++)
+          members[2 + index] = subscriber_of(1, 0, index);
+        start_all(members, 64, 64);
+        set_ports(8'h03);
+        wait_cycles(200);
+        flow_gap_limit = 2;
+        measure(400, count, rate);
+        flow_gap_limit = 0;
+        if (count < 200)
+          fail($sformatf("lone class %0d beside port 1, %s: %0d grants in 400 cycles", number,
+                         committed ? "committed" : "excess", count));
+        stop_all(members);
+        set_ports(8'h00);
+        wait_quiet();
+      end
+    end
+    $display("lone classes of port 0 beside port 1: 16 passes of 400 cycles");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -4205,7 +4476,7 @@ module hqs_tb;
       "weights":   watchdog_cycles = 100000;
       "classes":   watchdog_cycles = 160000;
       "handshake": watchdog_cycles = 100000;
-      "ports":     watchdog_cycles = 60000;
+      "ports":     watchdog_cycles = 90000;
       "events":    watchdog_cycles = 100000;
       "registers": watchdog_cycles = 550000;
       "onebank":   watchdog_cycles = 110000;
