@@ -3625,6 +3625,7 @@ module hqs_tb;
 
     busy_bank_rate_words();
     queued_event_order();
+    port_openings_class_zero();
   endtask
 
   // Twelve subscribers of one bank on ports 0 and 1, as in the register
@@ -4110,7 +4111,7 @@ module hqs_tb;
   endtask
 
   // ==========================================================================
-  // Pick counters, credit bits, class refill and lone classes of port 0
+  // Pick counters, credit bits, class refill, lone classes and openings
   // ==========================================================================
 
   // Every subscriber backlogged with packets of 1,024 bytes at weight 0, so
@@ -4374,6 +4375,53 @@ module hqs_tb;
     $display("lone classes of port 0 beside port 1: 16 passes of 400 cycles");
   endtask
 
+  // All ports opened for 12 cycles at a time, with only port 0 backlogged:
+  // an excess-only subscriber and a partner in class 0, which has weight 7,
+  // and two subscribers in each of classes 1 and 2. The excess-only one is
+  // refreshed by the sweeper between its grants, also in the first picks
+  // after an opening, and from the eighth cycle of each opening every grant
+  // slot must load. The closed spells vary so that the openings meet the
+  // sweeper at every phase.
+  task automatic port_openings_class_zero();
+    int lone;
+    int members [6];
+
+    lone       = subscriber_of(0, 0, 5);
+    members[0] = lone;
+    members[1] = subscriber_of(0, 0, 2);
+    members[2] = subscriber_of(0, 1, 0);
+    members[3] = subscriber_of(0, 1, 3);
+    members[4] = subscriber_of(0, 2, 1);
+    members[5] = subscriber_of(0, 2, 6);
+    set_ports(8'h00);
+    configure(port_shaper(0), 0, RATE_FULL, 0, BURST_FULL, 0);
+    configure_full(class_shaper(0), 7);
+    configure_full(class_shaper(1), 0);
+    configure_full(class_shaper(2), 0);
+    foreach (members[index])
+      configure_full(members[index], 0);
+    configure(lone, 0, RATE_FULL, 0, BURST_FULL, 0);
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    start_all(members, 64, 64);
+    wait_cycles(200);
+
+    for (int opening = 0; opening < 600; opening++) begin
+      set_ports(8'hff);
+      wait_cycles(8);
+      flow_gap_limit = 2;
+      wait_cycles(4);
+      flow_gap_limit = 0;
+      port_target = 8'h00;
+      wait_cycles(rng.range(10, 17));
+    end
+    $display("600 openings of all ports, subscriber %0d granted %0d times", lone, loads_sub[lone]);
+    stop_all(members);
+    set_ports(8'hff);
+    wait_quiet();
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -4479,7 +4527,7 @@ module hqs_tb;
       "ports":     watchdog_cycles = 90000;
       "events":    watchdog_cycles = 100000;
       "registers": watchdog_cycles = 550000;
-      "onebank":   watchdog_cycles = 110000;
+      "onebank":   watchdog_cycles = 130000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
       default:     watchdog_cycles = 1000;
