@@ -4119,7 +4119,10 @@ module hqs_tb;
   // port weights of 7 and above, which reach bits 3 and 4 of the port pick
   // counters. The rate must be full, and the shares of ports, of the classes
   // of each port and of the subscribers of each class must follow the
-  // counter and deficit models.
+  // counter and deficit models. The 12,000 cycles counted give every class
+  // of the lightest port about 62 grants, over five for each of its twelve
+  // subscribers, so that a subscriber left out of its rounds falls outside
+  // the tolerance of two grants.
   task automatic every_subscriber_shares();
     int     port_weights [] = '{15, 7, 14, 8, 13, 9, 12, 10};
     int     everyone [$];
@@ -4159,7 +4162,7 @@ module hqs_tb;
       sub_before[subscriber] = loads_sub[subscriber];
     set_ports(8'hff);
     wait_cycles(1000);
-    expect_full_rate("every subscriber backlogged", 2000);
+    expect_full_rate("every subscriber backlogged", 11000);
     snapshot_ports(PORTS, port_after);
     snapshot_classes(0, CLASSES, class_after);
 
