@@ -2813,22 +2813,15 @@ module hqs_tb;
       end
   endfunction
 
-  task automatic expect_head_length(int subscriber);
-    logic [31:0] data;
-    csr_read_word(shaper_address(subscriber, WORD_WEIGHT), data);
-    if (head_length_field(data) != book.head_length[subscriber])
-      fail($sformatf("subscriber %0d head length %0d, expected %0d", subscriber, head_length_field(data),
-                     book.head_length[subscriber]));
-  endtask
-
   // Seven subscribers, each with bit 8 set, take one grant each whose answer
-  // is held back, so that they fill the in-flight list but for its last
-  // entry. Status events for idle subscribers meet them there. Pairs of
-  // events for one subscriber, a head length and then the end of its
-  // backlog, come 0 to 7 cycles apart while 0 to 7 of the grants are held,
-  // so that the second event meets the operation of the first in every
-  // entry. Every subscriber whose number differs from a held one in one bit
-  // then gets its events, which must reach it and no other subscriber.
+  // is held back, so that they stay blocked while status events for idle
+  // subscribers arrive. Pairs of events for one subscriber, a head length
+  // and then the end of its backlog, come 0 to 7 cycles apart while 0 to 7
+  // of the grants are held, so that the second event meets the operation of
+  // the first. Every subscriber whose number differs from a held one in one
+  // bit then gets its events, which must reach it and no other subscriber.
+  // Both events for each subscriber are checked, the head length that the
+  // first sets and the backlog bit that the second clears.
   task automatic held_answer_events();
     int holders [7];
     int pairs [64];
@@ -2884,6 +2877,9 @@ module hqs_tb;
           @(posedge clk);
         if (book.outstanding[holders[level - 1]])
           held++;
+        else
+          fail($sformatf("held subscriber %0d not granted within 400 cycles of its status event",
+                         holders[level - 1]));
         wait_cycles(16);
       end
 
@@ -2918,9 +2914,9 @@ module hqs_tb;
     foreach (holders[index])
       expect_event_state(holders[index]);
     foreach (pairs[index])
-      expect_head_length(pairs[index]);
+      expect_event_state(pairs[index]);
     foreach (neighbours[index])
-      expect_head_length(neighbours[index]);
+      expect_event_state(neighbours[index]);
     $display("held answers: %0d pairs and %0d one-bit neighbours beside %0d held grants", trial, neighbours.size(),
              held);
   endtask
