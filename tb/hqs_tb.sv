@@ -3287,6 +3287,8 @@ module hqs_tb;
         end
   endtask
 
+  localparam int WALK_STEP_CYCLES = 128;
+
   // One backlogged pair released alone, and the cycles between its loads
   task automatic release_excess_pair(int port, int class_in_port, int pair, output longint gap);
     int     leader;
@@ -3321,10 +3323,12 @@ module hqs_tb;
   // class position is tried with every pair of neighbouring indexes. The
   // subscribers are committed-eligible under classes without committed
   // rate, so the sweeper leaves them alone. A walk refresh may still hold
-  // one of a pair back, so a late second grant is tried again in the port
-  // four away, whose walk slots lie half a walk (65,536 cycles) from these.
+  // one of a pair back, so a late pair is released again in its own port
+  // once the walk is three steps on and has passed both of its subscribers.
+  // It must then be on time.
   task automatic excess_pair_starts();
     longint gap;
+    longint late_cycle;
     int     late [$];
     int     retried;
     retried = 0;
@@ -3344,22 +3348,25 @@ module hqs_tb;
         if (gap != 2)
           late.push_back(port);
       end
+      late_cycle = cycle;
       retried += late.size();
       foreach (late[index]) begin
         int port;
-        port = (late[index] + 4) % PORTS;
-        add_packets(subscriber_of(port, late[index], 2 * pair), 1, 64, 64);
-        add_packets(subscriber_of(port, late[index], 2 * pair + 1), 1, 64, 64);
+        port = late[index];
+        add_packets(subscriber_of(port, port, 2 * pair), 1, 64, 64);
+        add_packets(subscriber_of(port, port, 2 * pair + 1), 1, 64, 64);
         while (status_sub.size() > 0 || event_on)
           @(posedge clk);
         wait_cycles(100);
-        release_excess_pair(port, late[index], pair, gap);
+        while (cycle - late_cycle < 3 * WALK_STEP_CYCLES)
+          @(posedge clk);
+        release_excess_pair(port, port, pair, gap);
         if (gap < 0)
-          fail($sformatf("excess pair %0d and %0d of class position %0d alone in ports %0d and %0d: not both granted",
-                         2 * pair, 2 * pair + 1, late[index], late[index], port));
+          fail($sformatf("excess pair %0d and %0d of class position %0d in port %0d tried again: not both granted",
+                         2 * pair, 2 * pair + 1, port, port));
         else if (gap != 2)
-          fail($sformatf("excess pair %0d and %0d of class position %0d alone in ports %0d and %0d: grants %0d cycles apart",
-                         2 * pair, 2 * pair + 1, late[index], late[index], port, gap));
+          fail($sformatf("excess pair %0d and %0d of class position %0d in port %0d tried again: grants %0d cycles apart",
+                         2 * pair, 2 * pair + 1, port, port, gap));
       end
       wait_quiet();
     end
@@ -3378,8 +3385,6 @@ module hqs_tb;
   // meet the lone subscribers' picks with different classes due next. The
   // lone subscribers sit in two banks, because a refresh cannot read a bank
   // at the edge where a grant writes it back.
-  localparam int WALK_STEP_CYCLES = 128;
-
   task automatic walked_class_rotation();
     int     members [];
     int     lone [2];
