@@ -4056,15 +4056,18 @@ module hqs_tb;
   // ==========================================================================
 
   // Both resets, released the same distance after a falling clk edge, so
-  // that the walk's end can be compared between the two modes
-  task automatic aligned_reset(output longint delay);
+  // that the walk's end can be compared between the two modes. test_mode
+  // is static, so it changes only while both resets are asserted.
+  task automatic aligned_reset(bit mode, output longint delay);
     @(negedge clk);
     #0.2;
     rst_fall_time = $realtime;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
     csr_req   = 1'b0;
-    #(REG_RST_MIN_NS);
+    #1.0;
+    test_mode = mode;
+    #(REG_RST_MIN_NS - 1.0);
     reg_rst_n = 1'b1;
     #(RST_MIN_NS - REG_RST_MIN_NS);
     rst_n = 1'b1;
@@ -4073,26 +4076,21 @@ module hqs_tb;
   endtask
 
   // test_mode bypasses the two-stage reset synchronizers, so a reset in test
-  // mode reaches the end of the walk two clk edges sooner. While both
-  // resets are released, test_mode changes nothing.
+  // mode reaches the end of the walk two clk edges sooner, and a functional
+  // reset after it takes as long as the first
   task automatic reset_in_test_mode();
     int          witness;
     longint      functional_delay;
     longint      test_delay;
+    longint      return_delay;
     witness = subscriber_of(6, 3, 5);
     wait_quiet();
-    aligned_reset(functional_delay);
-
-    // Entering and leaving test mode with both resets released
+    aligned_reset(1'b0, functional_delay);
     csr_write_word(shaper_address(witness, WORD_RATES), 32'h1357_2468);
-    expect_qm_ready = 1;
-    @(negedge clk);
-    test_mode = 1'b1;
-    wait_cycles(64);
     csr_expect(shaper_address(witness, WORD_RATES));
-    expect_qm_ready = 0;
 
-    aligned_reset(test_delay);
+    // Test mode
+    aligned_reset(1'b1, test_delay);
     $display("walk ended %0d cycles after rst_n rose in functional mode, %0d in test mode", functional_delay,
              test_delay);
     if (test_delay != functional_delay - 2)
@@ -4100,11 +4098,12 @@ module hqs_tb;
                      test_delay, functional_delay - 2));
     csr_expect(shaper_address(witness, WORD_RATES));
 
-    expect_qm_ready = 1;
-    @(negedge clk);
-    test_mode = 1'b0;
-    wait_cycles(64);
-    expect_qm_ready = 0;
+    // Back to functional mode
+    aligned_reset(1'b0, return_delay);
+    $display("walk ended %0d cycles after rst_n rose back in functional mode", return_delay);
+    if (return_delay != functional_delay)
+      fail($sformatf("walk ended %0d cycles after rst_n rose back in functional mode, expected %0d", return_delay,
+                     functional_delay));
     csr_write_word(shaper_address(witness, WORD_RATES), 32'h2468_1357);
     csr_expect(shaper_address(witness, WORD_RATES));
     csr_expect(ADDR_ID);
