@@ -4384,10 +4384,20 @@ module hqs_tb;
   // refreshed by the sweeper between its grants, also in the first picks
   // after an opening, and from the eighth cycle of each opening every grant
   // slot must load. The closed spells vary so that the openings meet the
-  // sweeper at every phase.
+  // sweeper at every phase. Over the openings the excess-only subscriber
+  // must keep its deficit round robin share against its partner.
   task automatic port_openings_class_zero();
-    int lone;
-    int members [6];
+    int     lone;
+    int     members [6];
+    longint lone_before;
+    longint partner_before;
+    longint port_before;
+    longint served [] = new[2];
+    longint expected [];
+    int     weights [] = '{0, 0};
+    int     lengths [] = '{64, 64};
+    int     tolerance [] = new[2];
+    string  text;
 
     lone       = subscriber_of(0, 0, 5);
     members[0] = lone;
@@ -4410,6 +4420,9 @@ module hqs_tb;
     start_all(members, 64, 64);
     wait_cycles(200);
 
+    lone_before    = loads_sub[lone];
+    partner_before = loads_sub[members[1]];
+    port_before    = loads_port[0];
     for (int opening = 0; opening < 600; opening++) begin
       set_ports(8'hff);
       wait_cycles(8);
@@ -4419,7 +4432,21 @@ module hqs_tb;
       port_target = 8'h00;
       wait_cycles(rng.range(10, 17));
     end
-    $display("600 openings of all ports, subscriber %0d granted %0d times", lone, loads_sub[lone]);
+
+    // Deficit round robin share of the lone subscriber against its partner
+    served[0] = loads_sub[lone] - lone_before;
+    served[1] = loads_sub[members[1]] - partner_before;
+    expected_grants(weights, lengths, served[0] + served[1], expected);
+    tolerance[0] = 2 * ((4 * quantum(0) + 63) / 64);
+    tolerance[1] = tolerance[0];
+    $display("600 openings of all ports: %0d grants for port 0, %0d for subscriber %0d and %0d for its partner",
+             loads_port[0] - port_before, served[0], lone, served[1]);
+    text = share_error($sformatf("class 0 during the openings, subscribers %0d and %0d", lone, members[1]), served,
+                       expected, tolerance);
+    if (served[0] == 0)
+      fail($sformatf("subscriber %0d never granted during the openings", lone));
+    else if (text != "")
+      fail(text);
     stop_all(members);
     set_ports(8'hff);
     wait_quiet();
