@@ -797,6 +797,7 @@ module hqs_tb;
       if (event_on && qm_valid === 1'b1 && prev_qm_ready)
         accept_event();
       flow_monitor();
+      solo_slot_monitor();
     end
 
     // What the next rising edge samples
@@ -3229,6 +3230,16 @@ module hqs_tb;
     walked_class_rotation();
 
     every_subscriber_shares();
+
+    // Lone candidates under picks and sweeper refreshes
+    latency_low  = 0;
+    latency_high = 3;
+    solo_pick_pass('{subscriber_of(7, 7, 0), subscriber_of(7, 7, 1), subscriber_of(7, 7, 2), subscriber_of(7, 7, 3),
+                     subscriber_of(7, 7, 5)}, 0, CLASSES - 1);
+    solo_pick_pass('{subscriber_of(0, 0, 0), subscriber_of(0, 0, 1), subscriber_of(0, 0, 2), subscriber_of(0, 0, 3),
+                     subscriber_of(0, 0, 5)}, CLASSES - 1, CLASSES - 1);
+    for (int port = 0; port < PORTS; port++)
+      solo_refresh_port(port, 400);
   endtask
 
   // Five subscribers in each class of a port, three packets each, all
@@ -3425,6 +3436,145 @@ module hqs_tb;
     stop_all(lone);
     wait_quiet();
     configure_full(port_shaper(port), 0);
+  endtask
+
+  // ==========================================================================
+  // registers: lone candidates under picks and refreshes
+  // ==========================================================================
+
+  bit           solo_slots_on;
+  longint       solo_slot;
+  longint       solo_accepts;
+  int           solo_lost;
+  int           solo_excuses;
+  longint       solo_load    [SUBSCRIBERS];
+  longint       solo_excused [$];
+
+  // Every grant slot must load while a solo phase runs (specification,
+  // section 3.4). A pick may find no candidate only where a summary's
+  // prediction fails (section 3.2): the pick that loads 8 cycles after a
+  // grant whose answer emptied the queue still counts that subscriber as
+  // released with backlog. Called after the grant and event monitors, while
+  // the accepted event's fields still stand.
+  function automatic void solo_slot_monitor();
+    if (last_load_cycle == cycle && gnt_valid === 1'b1)
+      solo_load[int'(gnt_subscriber)] = cycle;
+    if (accept_count != solo_accepts) begin
+      solo_accepts = accept_count;
+      if (event_is_answer && !event_backlog)
+        solo_excused.push_back(solo_load[event_sub] + 8);
+    end
+    if (!solo_slots_on)
+      return;
+    if (last_load_cycle > solo_slot)
+      solo_slot = last_load_cycle;
+    while (cycle - solo_slot > 2) begin
+      solo_slot += 2;
+      while (solo_excused.size() > 0 && solo_excused[0] < solo_slot)
+        void'(solo_excused.pop_front());
+      if (solo_excused.size() > 0 && solo_excused[0] == solo_slot) begin
+        solo_excuses++;
+        continue;
+      end
+      solo_lost++;
+      if (solo_lost <= 4)
+        fail($sformatf("grant slot at cycle %0d lost while work was waiting", solo_slot));
+    end
+  endfunction
+
+  task automatic solo_slots_start();
+    solo_slot     = last_load_cycle;
+    solo_lost     = 0;
+    solo_excuses  = 0;
+    solo_slots_on = 1;
+  endtask
+
+  task automatic solo_slots_stop(string name);
+    solo_slots_on = 0;
+    if (solo_lost > 4)
+      fail($sformatf("%s: %0d grant slots lost in all", name, solo_lost));
+    $display("%s: %0d grant slots lost, %0d after an emptied queue", name, solo_lost, solo_excuses);
+  endtask
+
+  // One packet for each subscriber of a range of classes in turn, beside five
+  // endless subscribers of one class. A subscriber picked at edge 0 must be
+  // out of its class summary for the picks that load at edges 4 and 6, for
+  // which the alternation of the two classes would otherwise choose it alone.
+  task automatic solo_pick_pass(int queue [], int first_class, int last_class);
+    int granted;
+    start_all(queue, 64, 64);
+    wait_cycles(100);
+    solo_slots_start();
+    granted = 0;
+    for (int subscriber = 16 * first_class; subscriber < 16 * last_class + 16; subscriber++) begin
+      longint earlier;
+      if (!subscriber_exists(subscriber) || class_of(subscriber) == class_of(queue[0]))
+        continue;
+      earlier = loads_sub[subscriber];
+      add_packets(subscriber, 1, 64, 64);
+      for (int count = 0; loads_sub[subscriber] == earlier && count < 200; count++)
+        @(posedge clk);
+      if (loads_sub[subscriber] == earlier)
+        fail($sformatf("lone subscriber %0d not granted within 200 cycles of its packet", subscriber));
+      else
+        granted++;
+    end
+    wait_cycles(24);
+    solo_slots_stop($sformatf("lone subscribers of classes %0d to %0d", first_class, last_class));
+    $display("lone subscribers of classes %0d to %0d: %0d granted", first_class, last_class, granted);
+    stop_all(queue);
+    wait_quiet();
+  endtask
+
+  // An excess-only subscriber in each class of a port in turn, the only
+  // candidate of its class, with three subscribers of another class of the
+  // port (class weight 3) and three of the next port, all in excess mode.
+  // The two ports alternate, so the sweeper can start a refresh of the
+  // target only in the class stage of the next port's pick, and the target's
+  // class is due once in five picks of its port. The summaries must leave
+  // the target out until the refresh's write-back, so every slot loads.
+  task automatic solo_refresh_port(int port, int window);
+    int other;
+    int targets [8];
+    int fillers [];
+    other = (port + 1) % PORTS;
+    configure(port_shaper(port), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
+    configure(port_shaper(other), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
+    for (int number = 0; number < 8; number++) begin
+      targets[number] = subscriber_of(port, number, 4 * ((port + number) % 3));
+      configure(targets[number], int'(shadow_rates[targets[number]][15:0]), int'(shadow_rates[targets[number]][31:16]),
+                0, int'(shadow_bursts[targets[number]][31:16]), 0);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      int filler_class;
+      filler_class = (pass == 0) ? 7 : 0;
+      configure_full(class_shaper(8 * port + filler_class), 3);
+      configure_full(class_shaper(8 * port + 7 - filler_class), 0);
+      fillers = new[6];
+      for (int index = 0; index < 3; index++) begin
+        fillers[index]     = subscriber_of(port, filler_class, index + 1);
+        fillers[index + 3] = subscriber_of(other, 0, index + 1);
+      end
+      start_all(fillers, 64, 64);
+      wait_cycles(100);
+      solo_slots_start();
+      for (int number = 0; number < 8; number++) begin
+        if ((pass == 0) == (number == 7))
+          continue;
+        add_packets(targets[number], -1, 64, 64);
+        wait_cycles(window);
+        stop_packets(targets[number]);
+        for (int count = 0; (book.backlog[targets[number]] || book.outstanding[targets[number]]) && count < 200;
+             count++)
+          @(posedge clk);
+      end
+      solo_slots_stop($sformatf("refreshed lone candidates of port %0d beside class %0d", port, filler_class));
+      stop_all(fillers);
+      wait_quiet();
+    end
+    foreach (targets[number])
+      if (loads_sub[targets[number]] == 0)
+        fail($sformatf("excess-only subscriber %0d never granted", targets[number]));
   endtask
 
   // ==========================================================================
