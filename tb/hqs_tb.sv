@@ -3461,7 +3461,7 @@ module hqs_tb;
       solo_load[int'(gnt_subscriber)] = cycle;
     if (accept_count != solo_accepts) begin
       solo_accepts = accept_count;
-      if (event_is_answer && !event_backlog)
+      if (solo_slots_on && event_is_answer && !event_backlog)
         solo_excused.push_back(solo_load[event_sub] + 8);
     end
     if (!solo_slots_on)
@@ -3483,6 +3483,7 @@ module hqs_tb;
   endfunction
 
   task automatic solo_slots_start();
+    solo_excused.delete();
     solo_slot     = last_load_cycle;
     solo_lost     = 0;
     solo_excuses  = 0;
