@@ -323,6 +323,7 @@ module hqs_tb;
     end
     for (int number = 0; number < CLASSES; number++)
       class_members[number] = 0;
+    rounds_restart();
     for (int index = 0; index < CLASSES + PORTS; index++) begin
       recent_next[index] = 0;
       for (int slot = 0; slot < 8; slot++)
@@ -576,6 +577,7 @@ module hqs_tb;
     length = book.head_length[subscriber];
     check_eligibility(subscriber, committed, load);
     apply_debits(subscriber, committed, length, load);
+    rounds_grant(subscriber, load);
 
     if (port == order_port)
       order_sub.push_back(subscriber);
@@ -3230,6 +3232,7 @@ module hqs_tb;
     walked_class_rotation();
 
     every_subscriber_shares();
+    deficit_rounds();
 
     // Lone candidates under picks and sweeper refreshes
     latency_low  = 0;
@@ -3576,6 +3579,177 @@ module hqs_tb;
     foreach (targets[number])
       if (loads_sub[targets[number]] == 0)
         fail($sformatf("excess-only subscriber %0d never granted", targets[number]));
+  endtask
+
+  // ==========================================================================
+  // registers: deficit rounds in every class
+  // ==========================================================================
+
+  // While the rounds are checked, every grant of a class must be the pick of
+  // the class's deficit round robin model, given the head lengths and the
+  // availability that the bench sees. The slow walk is the only background
+  // work then. A walk refresh holds back its subscriber, and a walk request
+  // that waits 16 edges masks its bank for one pick, so the model's choice
+  // may be passed over at most once for each walk request. A subscriber
+  // passed over more than twice has lost its credit.
+  localparam int ROUNDS_CYCLES     = 16000;
+  localparam int ROUNDS_PASS_LIMIT = 2;
+  localparam int ROUNDS_PASSES_MAX = ROUNDS_CYCLES / 128 + 1;
+
+  bit       rounds_on;
+  drr_model rounds_model      [CLASSES];
+  bit       rounds_broken     [CLASSES];
+  int       rounds_last_index [CLASSES];
+  longint   rounds_last_load  [CLASSES];
+  int       rounds_passed     [SUBSCRIBERS];
+  longint   rounds_checked;
+  int       rounds_passes;
+  int       rounds_reported;
+
+  function automatic void rounds_restart();
+    for (int number = 0; number < CLASSES; number++) begin
+      rounds_last_index[number] = INDEXES - 1;
+      rounds_last_load[number]  = -1000;
+    end
+  endfunction
+
+  function automatic void rounds_mismatch(int number, string text);
+    rounds_broken[number] = 1'b1;
+    if (rounds_reported < 8)
+      fail($sformatf("class %0d: %s", number, text));
+    rounds_reported++;
+  endfunction
+
+  function automatic void rounds_grant(int subscriber, longint load);
+    int       number;
+    int       index;
+    int       chosen;
+    int       passed;
+    bit       available [INDEXES];
+    bit       unmasked  [INDEXES];
+    int       lengths   [INDEXES];
+    string    text;
+    drr_model source;
+    drr_model trial;
+    number = class_of(subscriber);
+    index  = subscriber & 15;
+    if (rounds_on && !rounds_broken[number]) begin
+      for (int other = 0; other < INDEXES; other++) begin
+        int member;
+        member = 16 * number + other;
+        available[other] = subscriber_exists(member) && book.backlog[member] && !book.outstanding[member];
+        lengths[other]   = book.head_length[member];
+      end
+
+      // The subscriber granted last is back for the pick that loads eight
+      // cycles after its own
+      if (load - rounds_last_load[number] < 8)
+        available[rounds_last_index[number]] = 1'b0;
+
+      source = rounds_model[number];
+      trial  = new source;
+      chosen = trial.serve(available, lengths);
+      if (chosen < 0)
+        rounds_mismatch(number, $sformatf("grant for subscriber %0d where deficit round robin finds no candidate",
+                                          subscriber));
+      else if (chosen != index) begin
+
+        // The model's choice held back by a walk refresh, or its bank masked
+        passed   = 16 * number + chosen;
+        unmasked = available;
+        available[chosen] = 1'b0;
+        trial  = new source;
+        chosen = trial.serve(available, lengths);
+        if (chosen != index) begin
+          for (int other = 0; other < INDEXES; other++)
+            if (bank_of(other) == bank_of(passed))
+              unmasked[other] = 1'b0;
+          trial  = new source;
+          chosen = trial.serve(unmasked, lengths);
+        end
+        rounds_passed[passed]++;
+        rounds_passes++;
+        text = $sformatf("grant for subscriber %0d where deficit round robin gives subscriber %0d", subscriber,
+                         passed);
+        if (chosen != index)
+          rounds_mismatch(number, text);
+        else if (rounds_passed[passed] > ROUNDS_PASS_LIMIT)
+          rounds_mismatch(number, $sformatf("%s, passed over %0d times", text, rounds_passed[passed]));
+        else if (rounds_passes > ROUNDS_PASSES_MAX)
+          rounds_mismatch(number, $sformatf("%s, the model's choice passed over %0d times in all", text,
+                                            rounds_passes));
+      end
+      rounds_model[number] = trial;
+      rounds_checked++;
+    end
+    rounds_last_index[number] = index;
+    rounds_last_load[number]  = load;
+  endfunction
+
+  // Packets of 128 to 512 bytes for every subscriber at once, so that each
+  // class is picked once in 64 picks and finds all its subscribers back.
+  // Answers come within three cycles and merge into their grants, so no
+  // answer operation competes with the walk for a bank.
+  task automatic deficit_rounds();
+    int     members [$];
+    longint loads_before [SUBSCRIBERS];
+    int     short_of;
+    set_ports(8'h00);
+    wait_quiet();
+    latency_low  = 0;
+    latency_high = 3;
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      if (subscriber_exists(subscriber)) begin
+        members.push_back(subscriber);
+        loads_before[subscriber] = loads_sub[subscriber];
+        add_packets(subscriber, -1, 128, 512);
+      end
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    wait_cycles(100);
+
+    // Every subscriber has been granted since the reset with a positive
+    // deficit left, so its credit bit is set: only its own grant clears it.
+    // The pointer of each class follows its last grant.
+    for (int number = 0; number < CLASSES; number++) begin
+      rounds_model[number]         = new();
+      rounds_broken[number]        = 1'b0;
+      rounds_model[number].pointer = (rounds_last_index[number] + 1) % INDEXES;
+      for (int index = 0; index < subscribers_per_class; index++) begin
+        int member;
+        member = 16 * number + index;
+        rounds_passed[member] = 0;
+        if (!deficit_known[member] || deficit_model[member] <= 0)
+          fail($sformatf("bench: subscriber %0d has no known credit bit before the rounds (deficit %0d)", member,
+                         deficit_model[member]));
+        rounds_model[number].weight[index]  = int'(shadow_weight[member][3:0]);
+        rounds_model[number].deficit[index] = deficit_model[member];
+        rounds_model[number].credit[index]  = 1'b1;
+      end
+    end
+
+    // Rounds, then the last packets
+    rounds_checked  = 0;
+    rounds_passes   = 0;
+    rounds_reported = 0;
+    rounds_on       = 1;
+    set_ports(8'hff);
+    wait_cycles(ROUNDS_CYCLES);
+    rounds_on = 0;
+    stop_all(members);
+    wait_quiet();
+
+    // Every subscriber took part
+    short_of = 0;
+    foreach (members[index])
+      if (loads_sub[members[index]] - loads_before[members[index]] < 3) begin
+        short_of++;
+        if (short_of <= 4)
+          fail($sformatf("subscriber %0d granted %0d times in the deficit rounds", members[index],
+                         loads_sub[members[index]] - loads_before[members[index]]));
+      end
+    $display("deficit rounds: %0d grants of %0d subscribers checked, the model's choice passed over %0d times",
+             rounds_checked, members.size(), rounds_passes);
   endtask
 
   // ==========================================================================
