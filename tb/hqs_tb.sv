@@ -3952,6 +3952,7 @@ module hqs_tb;
     busy_bank_rate_words();
     queued_event_order();
     port_openings_class_zero();
+    held_write_lone_class();
   endtask
 
   // Twelve subscribers of one bank on ports 0 and 1, as in the register
@@ -4055,6 +4056,56 @@ module hqs_tb;
     wait_cycles(64);
     foreach (subscribers[trial])
       expect_event_state(subscribers[trial]);
+  endtask
+
+  // ==========================================================================
+  // onebank: a lone subscriber whose refresh write waits in its bank
+  // ==========================================================================
+
+  // Port 3 holds one subscriber, in class 28, whose committed bucket never
+  // conforms (burst 0) and whose peak bucket holds one packet, so that it is
+  // idle between its grants and the sweeper refreshes it. Each refresh
+  // writes back, and the refresh that makes it peak-eligible again restores
+  // its candidate bits at G6. Ports 1 and 2 keep most grant reads in the
+  // same bank, so that write often loses its edge and waits in the buffer.
+  // Port 3 must not be offered to a pick until the write retires, and with
+  // nine other subscribers in two banks every slot must load.
+  task automatic held_write_lone_class();
+    int     crowd [];
+    int     lone;
+    longint count;
+    real    rate;
+    longint lone_before;
+    crowd = '{subscriber_of(1, 7, 2), subscriber_of(1, 7, 6), subscriber_of(1, 7, 10), subscriber_of(1, 7, 3),
+              subscriber_of(2, 7, 2), subscriber_of(2, 7, 6), subscriber_of(2, 7, 10), subscriber_of(2, 7, 3),
+              subscriber_of(2, 7, 7)};
+    lone  = subscriber_of(3, 4, 2);
+    for (int port = 1; port < 4; port++)
+      configure(port_shaper(port), 0, RATE_FULL, 0, BURST_FULL, 0);
+    foreach (crowd[index]) begin
+      configure_full(class_shaper(class_of(crowd[index])), 0);
+      configure_full(crowd[index], 0);
+    end
+    configure_full(class_shaper(class_of(lone)), 0);
+    configure(lone, RATE_FULL, 8 * 256, 0, 1, 0);
+
+    start_all(crowd, 64, 64);
+    add_packets(lone, -1, 64, 64);
+    wait_cycles(500);
+    lone_before    = loads_sub[lone];
+    flow_gap_limit = 2;
+    measure(4000, count, rate);
+    flow_gap_limit = 0;
+    $display("lone subscriber %0d under refresh beside ports 1 and 2: %0d grants in 4000 cycles, %0d of its own",
+             lone, count, loads_sub[lone] - lone_before);
+    if (count < 2000)
+      fail($sformatf("lone subscriber %0d under refresh beside ports 1 and 2: %0d grants in 4000 cycles, below 2000",
+                     lone, count));
+    if (loads_sub[lone] == lone_before)
+      fail($sformatf("lone subscriber %0d never granted", lone));
+    stop_all(crowd);
+    stop_packets(lone);
+    wait_quiet();
   endtask
 
   // ==========================================================================
