@@ -4364,6 +4364,52 @@ module hqs_tb;
     stop_all(mixed);
     wait_quiet();
     check_set(mixed);
+
+    reg_reset_bypass();
+  endtask
+
+  // ==========================================================================
+  // reset_reg: reg_rst_n in test mode
+  // ==========================================================================
+
+  // reg_rst_n released 2 ns after a rising reg_clk edge, and a read raised
+  // at the next edge, as the first access after the reset. Returns the
+  // acknowledge's delay from the release in reg_clk cycles.
+  task automatic first_read_after_reg_rst(output int delay);
+    logic [31:0] data;
+    bit          acknowledged;
+    realtime     release_time;
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    pulse_reg_rst(REG_RST_MIN_NS);
+    release_time = $realtime;
+    csr_access(1'b0, ADDR_ID, 32'h0, data, acknowledged, 200);
+    if (!acknowledged || data !== ID_VALUE)
+      fail($sformatf("read of ID after reg_rst_n returned 0x%08h", data));
+    delay = int'((last_ack_time - release_time) / (2.0 * REG_CLK_HALF_NS) + 0.5);
+  endtask
+
+  // test_mode bypasses the reg_clk domain's reset synchronizer too, so the
+  // first access after reg_rst_n is acknowledged two reg_clk cycles sooner
+  // than in functional mode. One cycle either way is left for the clk and
+  // reg_clk phases, which drift between the two accesses.
+  task automatic reg_reset_bypass();
+    int functional_delay;
+    int test_delay;
+    first_read_after_reg_rst(functional_delay);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(16);
+    first_read_after_reg_rst(test_delay);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(16);
+    $display("first read after reg_rst_n acknowledged after %0d reg_clk cycles in functional mode, %0d in test mode",
+             functional_delay, test_delay);
+    if (functional_delay - test_delay < 1 || functional_delay - test_delay > 3)
+      fail($sformatf("first read after reg_rst_n acknowledged after %0d reg_clk cycles in test mode, %0d in %s",
+                     test_delay, functional_delay, "functional mode, not two sooner"));
+    csr_expect(ADDR_ID);
   endtask
 
   // ==========================================================================
