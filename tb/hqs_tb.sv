@@ -3602,6 +3602,7 @@ module hqs_tb;
   int       rounds_last_index [CLASSES];
   longint   rounds_last_load  [CLASSES];
   int       rounds_passed     [SUBSCRIBERS];
+  bit       rounds_unsure     [SUBSCRIBERS];
   longint   rounds_checked;
   int       rounds_passes;
   int       rounds_reported;
@@ -3611,6 +3612,8 @@ module hqs_tb;
       rounds_last_index[number] = INDEXES - 1;
       rounds_last_load[number]  = -1000;
     end
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      rounds_unsure[subscriber] = 1'b0;
   endfunction
 
   function automatic void rounds_mismatch(int number, string text);
@@ -3682,6 +3685,12 @@ module hqs_tb;
       rounds_model[number] = trial;
       rounds_checked++;
     end
+
+    // A round start at this pick adds a quantum to the previous grant of the
+    // class if it falls between that grant's read at edge 2 and its G5, which
+    // the bench's deficit record does not follow
+    if (load - rounds_last_load[number] <= 4)
+      rounds_unsure[16 * number + rounds_last_index[number]] = 1'b1;
     rounds_last_index[number] = index;
     rounds_last_load[number]  = load;
   endfunction
@@ -3694,6 +3703,7 @@ module hqs_tb;
     int     members [$];
     longint loads_before [SUBSCRIBERS];
     int     short_of;
+    int     unsure;
     set_ports(8'h00);
     wait_quiet();
     latency_low  = 0;
@@ -3708,23 +3718,37 @@ module hqs_tb;
       @(posedge clk);
     wait_cycles(100);
 
-    // Every subscriber has been granted since the reset with a positive
-    // deficit left, so its credit bit is set: only its own grant clears it.
-    // The pointer of each class follows its last grant.
+    // Deficits and credit bits at the start. A subscriber whose deficit the
+    // bench has followed and found positive has its credit bit set, because
+    // only its own grant clears it. The others are read back.
+    unsure = 0;
     for (int number = 0; number < CLASSES; number++) begin
       rounds_model[number]         = new();
       rounds_broken[number]        = 1'b0;
       rounds_model[number].pointer = (rounds_last_index[number] + 1) % INDEXES;
       for (int index = 0; index < subscribers_per_class; index++) begin
-        int member;
-        member = 16 * number + index;
-        rounds_passed[member] = 0;
-        if (!deficit_known[member] || deficit_model[member] <= 0)
-          fail($sformatf("bench: subscriber %0d has no known credit bit before the rounds (deficit %0d)", member,
-                         deficit_model[member]));
+        int          member;
+        int          deficit;
+        bit          credit;
+        logic [31:0] data;
+        member  = 16 * number + index;
+        deficit = deficit_model[member];
+        credit  = 1'b1;
+        if (!deficit_known[member] || rounds_unsure[member]) begin
+          csr_read_word(shaper_address(member, WORD_WEIGHT), data);
+          deficit = deficit_field(data);
+          rounds_unsure[member] = 1'b0;
+          unsure++;
+        end
+        if (deficit <= 0) begin
+          csr_read_word(shaper_address(member, WORD_STATE), data);
+          credit = data[3];
+          unsure++;
+        end
+        rounds_passed[member]               = 0;
         rounds_model[number].weight[index]  = int'(shadow_weight[member][3:0]);
-        rounds_model[number].deficit[index] = deficit_model[member];
-        rounds_model[number].credit[index]  = 1'b1;
+        rounds_model[number].deficit[index] = deficit;
+        rounds_model[number].credit[index]  = credit;
       end
     end
 
@@ -3748,8 +3772,8 @@ module hqs_tb;
           fail($sformatf("subscriber %0d granted %0d times in the deficit rounds", members[index],
                          loads_sub[members[index]] - loads_before[members[index]]));
       end
-    $display("deficit rounds: %0d grants of %0d subscribers checked, the model's choice passed over %0d times",
-             rounds_checked, members.size(), rounds_passes);
+    $display("deficit rounds: %0d grants of %0d subscribers checked, %0d words read first, %0d passes of the model",
+             rounds_checked, members.size(), unsure, rounds_passes);
   endtask
 
   // ==========================================================================
