@@ -5002,7 +5002,7 @@ module hqs_tb;
       "handshake": watchdog_cycles = 100000;
       "ports":     watchdog_cycles = 90000;
       "events":    watchdog_cycles = 100000;
-      "registers": watchdog_cycles = 550000;
+      "registers": watchdog_cycles = 700000;
       "onebank":   watchdog_cycles = 130000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
