@@ -2217,6 +2217,102 @@ module hqs_tb;
     end
     stop_all(all_classes);
     wait_quiet();
+
+    lone_peak_returns();
+  endtask
+
+  // ==========================================================================
+  // weights: lone excess subscribers returning for their picks
+  // ==========================================================================
+
+  // A few subscribers alone in the block, in excess mode and answered within
+  // three cycles. Each is released for the pick that loads eight cycles
+  // after its own, and the summaries, two-or-more bits included, must count
+  // it from that pick on, so every slot in which one of them is released
+  // must load. With one subscriber in each of several ports of equal weight
+  // the ports must also follow each other in strict rotation.
+  task automatic lone_returns(string name, int lone [], bit rotation);
+    longint last_load [];
+    longint seen [];
+    longint loads_seen;
+    int     previous;
+    int     lost;
+    int     out_of_turn;
+    foreach (lone[index]) begin
+      configure(port_shaper(port_of(lone[index])), 0, RATE_FULL, 0, BURST_FULL, 0);
+      configure_full(class_shaper(class_of(lone[index])), 0);
+      configure_full(lone[index], 0);
+    end
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    port_target  = 8'hff;
+    last_load    = new[lone.size()];
+    seen         = new[lone.size()];
+    foreach (lone[index]) begin
+      last_load[index] = -1000;
+      seen[index]      = loads_sub[lone[index]];
+    end
+    start_all(lone, 64, 64);
+
+    // The first 200 cycles only follow the grants
+    previous    = -1;
+    lost        = 0;
+    out_of_turn = 0;
+    loads_seen  = loads;
+    for (int count = 0; count < 1200; count++) begin
+      int loaded;
+      @(posedge clk);
+      loaded = -1;
+      foreach (lone[index])
+        if (loads_sub[lone[index]] != seen[index]) begin
+          seen[index] = loads_sub[lone[index]];
+          loaded      = index;
+        end
+      if (count == 200)
+        loads_seen = loads;
+      if (count >= 200 && loaded >= 0 && previous >= 0 && rotation && loaded != (previous + 1) % lone.size()) begin
+        out_of_turn++;
+        if (out_of_turn <= 4)
+          fail($sformatf("%s: grant for subscriber %0d after subscriber %0d, out of rotation", name,
+                         lone[loaded], lone[previous]));
+      end
+      if (count >= 200 && parity_known && (cycle & 1) == parity && loaded < 0) begin
+        bit released;
+        released = 0;
+        foreach (lone[index])
+          if (cycle - last_load[index] >= 8)
+            released = 1;
+        if (released) begin
+          lost++;
+          if (lost <= 4)
+            fail($sformatf("%s: no grant at cycle %0d while a lone subscriber was released", name, cycle));
+        end
+      end
+      if (loaded >= 0) begin
+        last_load[loaded] = cycle;
+        previous          = loaded;
+      end
+    end
+    $display("%s: %0d grants in 1000 cycles, %0d slots lost, %0d grants out of rotation", name, loads - loads_seen,
+             lost, out_of_turn);
+    stop_all(lone);
+    wait_quiet();
+  endtask
+
+  // Class 5 of five ports, then three subscribers in class 5 of each port,
+  // which are picked in consecutive slots, so that one returns from G6 while
+  // the next is in G4
+  task automatic lone_peak_returns();
+    int lone [];
+    lone = new[5];
+    foreach (lone[index])
+      lone[index] = subscriber_of(index, 5, index % 4);
+    lone_returns("five ports, one subscriber each", lone, 1'b1);
+    for (int port = 0; port < 8; port++) begin
+      lone = '{subscriber_of(port, 5, 0), subscriber_of(port, 5, 1), subscriber_of(port, 5, 2)};
+      lone_returns($sformatf("three subscribers of class %0d", 8 * port + 5), lone, 1'b0);
+    end
   endtask
 
   // ==========================================================================
