@@ -3548,20 +3548,26 @@ module hqs_tb;
   int           solo_excuses;
   longint       solo_load    [SUBSCRIBERS];
   longint       solo_excused [$];
+  int           solo_spent_sub = -1;
 
   // Every grant slot must load while a solo phase runs (specification,
   // section 3.4). A pick may find no candidate only where a summary's
   // prediction fails (section 3.2): the pick that loads 8 cycles after a
   // grant whose answer emptied the queue still counts that subscriber as
-  // released with backlog. Called after the grant and event monitors, while
-  // the accepted event's fields still stand.
+  // released with backlog. So does the pick 8 cycles after each grant of
+  // solo_spent_sub, whose grants may each leave it ineligible. Called after
+  // the grant and event monitors, while the accepted event's fields still
+  // stand.
   function automatic void solo_slot_monitor();
-    if (last_load_cycle == cycle && gnt_valid === 1'b1)
+    if (last_load_cycle == cycle && gnt_valid === 1'b1) begin
       solo_load[int'(gnt_subscriber)] = cycle;
+      if (solo_slots_on && int'(gnt_subscriber) == solo_spent_sub)
+        solo_excuse_slot(cycle + 8);
+    end
     if (accept_count != solo_accepts) begin
       solo_accepts = accept_count;
       if (solo_slots_on && event_is_answer && !event_backlog)
-        solo_excused.push_back(solo_load[event_sub] + 8);
+        solo_excuse_slot(solo_load[event_sub] + 8);
     end
     if (!solo_slots_on)
       return;
@@ -3579,6 +3585,15 @@ module hqs_tb;
       if (solo_lost <= 4)
         fail($sformatf("grant slot at cycle %0d lost while work was waiting", solo_slot));
     end
+  endfunction
+
+  // Excused slots in time order
+  function automatic void solo_excuse_slot(longint slot);
+    int position;
+    position = solo_excused.size();
+    while (position > 0 && solo_excused[position - 1] > slot)
+      position--;
+    solo_excused.insert(position, slot);
   endfunction
 
   task automatic solo_slots_start();
@@ -3637,11 +3652,13 @@ module hqs_tb;
     int other;
     int targets [8];
     int fillers [];
+    longint loads_before [8];
     other = (port + 1) % PORTS;
     configure(port_shaper(port), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
     configure(port_shaper(other), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
     for (int number = 0; number < 8; number++) begin
       targets[number] = subscriber_of(port, number, 4 * ((port + number) % 3));
+      loads_before[number] = loads_sub[targets[number]];
       configure(targets[number], int'(shadow_rates[targets[number]][15:0]), int'(shadow_rates[targets[number]][31:16]),
                 0, int'(shadow_bursts[targets[number]][31:16]), 0);
     end
@@ -3673,8 +3690,8 @@ module hqs_tb;
       wait_quiet();
     end
     foreach (targets[number])
-      if (loads_sub[targets[number]] == 0)
-        fail($sformatf("excess-only subscriber %0d never granted", targets[number]));
+      if (loads_sub[targets[number]] == loads_before[number])
+        fail($sformatf("excess-only subscriber %0d not granted in its pass", targets[number]));
   endtask
 
   // ==========================================================================
@@ -4184,12 +4201,14 @@ module hqs_tb;
 
   // Port 3 holds one subscriber, in class 28, whose committed bucket never
   // conforms (burst 0) and whose peak bucket holds one packet, so that it is
-  // idle between its grants and the sweeper refreshes it. Each refresh
-  // writes back, and the refresh that makes it peak-eligible again restores
-  // its candidate bits at G6. Ports 1 and 2 keep most grant reads in the
-  // same bank, so that write often loses its edge and waits in the buffer.
-  // Port 3 must not be offered to a pick until the write retires, and with
-  // nine other subscribers in two banks every slot must load.
+  // idle between its grants and the sweeper refreshes it. A refresh writes
+  // back once its peak gain reaches 64 bytes (8 ticks at this rate), and the
+  // refresh that makes it peak-eligible again restores its candidate bits at
+  // G6. Ports 1 and 2 keep most grant reads in the same bank, so that write
+  // often loses its edge and waits in the buffer. Port 3 must not be offered
+  // to a pick until the write retires, and with nine other subscribers in
+  // two banks every slot must load, except the pick 8 cycles after each of
+  // its grants, which may still count it as released eligible.
   task automatic held_write_lone_class();
     int     crowd [];
     int     lone;
@@ -4213,9 +4232,11 @@ module hqs_tb;
     add_packets(lone, -1, 64, 64);
     wait_cycles(500);
     lone_before    = loads_sub[lone];
-    flow_gap_limit = 2;
+    solo_spent_sub = lone;
+    solo_slots_start();
     measure(4000, count, rate);
-    flow_gap_limit = 0;
+    solo_slots_stop($sformatf("lone subscriber %0d under refresh beside ports 1 and 2", lone));
+    solo_spent_sub = -1;
     $display("lone subscriber %0d under refresh beside ports 1 and 2: %0d grants in 4000 cycles, %0d of its own",
              lone, count, loads_sub[lone] - lone_before);
     if (count < 2000)
@@ -4512,18 +4533,16 @@ module hqs_tb;
   // test_mode bypasses the reg_clk domain's reset synchronizer too, so the
   // first access after reg_rst_n is acknowledged two reg_clk cycles sooner
   // than in functional mode. One cycle either way is left for the clk and
-  // reg_clk phases, which drift between the two accesses.
+  // reg_clk phases, which drift between the two accesses. test_mode is
+  // static, so it changes only under both resets.
   task automatic reg_reset_bypass();
-    int functional_delay;
-    int test_delay;
+    int     functional_delay;
+    int     test_delay;
+    longint walk_delay;
     first_read_after_reg_rst(functional_delay);
-    @(negedge clk);
-    test_mode = 1'b1;
-    wait_cycles(16);
+    aligned_reset(1'b1, walk_delay);
     first_read_after_reg_rst(test_delay);
-    @(negedge clk);
-    test_mode = 1'b0;
-    wait_cycles(16);
+    aligned_reset(1'b0, walk_delay);
     $display("first read after reg_rst_n acknowledged after %0d reg_clk cycles in functional mode, %0d in test mode",
              functional_delay, test_delay);
     if (functional_delay - test_delay < 1 || functional_delay - test_delay > 3)
