@@ -4090,6 +4090,7 @@ module hqs_tb;
     queued_event_order();
     port_openings_class_zero();
     held_write_lone_class();
+    register_access_under_bank_events();
   endtask
 
   // Twelve subscribers of one bank on ports 0 and 1, as in the register
@@ -4247,6 +4248,107 @@ module hqs_tb;
     stop_all(crowd);
     stop_packets(lone);
     wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // onebank: register access behind four queued status events
+  // ==========================================================================
+
+  // Eight subscribers of bank 0 take every grant and are answered 0 to 3
+  // cycles after each handshake. A WEIGHT write to an idle subscriber of the
+  // bank is raised, and four status events for other idle subscribers of the
+  // bank follow it into the event FIFO. The write must be acknowledged within
+  // 200 reg_clk cycles of csr_req. Each trial starts one cycle later than the
+  // one before, and the trials end at the first write that misses the bound.
+  // A write still waiting after 1,000 reg_clk cycles is reported, and the
+  // grants are then stopped so that it can complete and the run can end.
+  task automatic register_access_under_bank_events();
+    int          crowd [];
+    int          target;
+    int          address;
+    int          announced [4];
+    int          trials;
+    logic [31:0] value;
+    logic [31:0] ignored;
+    bit          acknowledged;
+    bit          missed;
+    longint      raised;
+    longint      waited;
+    longint      stopped;
+    longint      worst;
+
+    bank_crowd(0, crowd);
+    crowd = new[8](crowd);
+    configure_set(crowd);
+    target  = subscriber_of(4, 6, 8);
+    address = shaper_address(target, WORD_WEIGHT);
+    foreach (announced[index])
+      announced[index] = subscriber_of(4, 6 + index / 2, 4 * (index % 2));
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    port_target  = 8'hff;
+
+    worst  = 0;
+    missed = 0;
+    trials = 0;
+    while (trials < 12 && !missed) begin
+      start_all(crowd, 40, 40);
+      wait_cycles(300 + trials);
+      value = 32'(rng.range(0, 15));
+      fork
+        csr_access(1'b1, address, value, ignored, acknowledged, 0);
+        begin
+          wait (csr_req === 1'b1);
+          raised = reg_cycle;
+          foreach (announced[index])
+            push_status(announced[index], 1'b1, 600 + 4 * trials + index);
+          while (csr_ack !== 1'b1 && reg_cycle - raised < 1000)
+            @(negedge reg_clk);
+          waited = reg_cycle - raised;
+          if (waited > worst)
+            worst = waited;
+
+          // Over the bound, or still waiting at the cap
+          if (csr_ack === 1'b1 && waited > 200) begin
+            fail($sformatf("register write to 0x%04h acknowledged after %0d reg_clk cycles, bound 200", address,
+                           waited));
+            missed = 1;
+          end else if (csr_ack !== 1'b1) begin
+            fail($sformatf("register write to 0x%04h not acknowledged after %0d reg_clk cycles, bound 200", address,
+                           waited));
+            missed  = 1;
+            stopped = reg_cycle;
+            stop_all(crowd);
+            while (csr_ack !== 1'b1 && reg_cycle - stopped < 200)
+              @(negedge reg_clk);
+            if (csr_ack !== 1'b1) begin
+              fail($sformatf("register write to 0x%04h not acknowledged 200 reg_clk cycles after the grants stopped",
+                             address));
+              finish_run();
+            end
+            $display("register write to 0x%04h acknowledged %0d reg_clk cycles after the grants of its bank stopped",
+                     address, reg_cycle - stopped);
+          end
+        end
+      join
+      if (acknowledged)
+        written(address, value);
+
+      // Events applied once no grant uses the bank, then withdrawn
+      stop_all(crowd);
+      wait_quiet();
+      wait_cycles(64);
+      csr_expect(address);
+      foreach (announced[index]) begin
+        expect_event_state(announced[index]);
+        push_status(announced[index], 1'b0, 0);
+      end
+      wait_quiet();
+      trials++;
+    end
+    $display("register write behind four status events in the busy bank: %0d trials, at most %0d reg_clk cycles",
+             trials, worst);
   endtask
 
   // ==========================================================================
