@@ -4299,12 +4299,16 @@ module hqs_tb;
       fork
         csr_access(1'b1, address, value, ignored, acknowledged, 0);
         begin
+          // csr_ack is sampled where the access samples it, clear of the
+          // falling edge at which reg_cycle counts
           wait (csr_req === 1'b1);
           raised = reg_cycle;
           foreach (announced[index])
             push_status(announced[index], 1'b1, 600 + 4 * trials + index);
-          while (csr_ack !== 1'b1 && reg_cycle - raised < 1000)
-            @(negedge reg_clk);
+          while (csr_ack !== 1'b1 && reg_cycle - raised < 1000) begin
+            @(posedge reg_clk);
+            #(REG_DRIVE_NS);
+          end
           waited = reg_cycle - raised;
           if (waited > worst)
             worst = waited;
@@ -4320,8 +4324,10 @@ module hqs_tb;
             missed  = 1;
             stopped = reg_cycle;
             stop_all(crowd);
-            while (csr_ack !== 1'b1 && reg_cycle - stopped < 200)
-              @(negedge reg_clk);
+            while (csr_ack !== 1'b1 && reg_cycle - stopped < 200) begin
+              @(posedge reg_clk);
+              #(REG_DRIVE_NS);
+            end
             if (csr_ack !== 1'b1) begin
               fail($sformatf("register write to 0x%04h not acknowledged 200 reg_clk cycles after the grants stopped",
                              address));
