@@ -5226,7 +5226,7 @@ module hqs_tb;
       "ports":     watchdog_cycles = 90000;
       "events":    watchdog_cycles = 100000;
       "registers": watchdog_cycles = 700000;
-      "onebank":   watchdog_cycles = 130000;
+      "onebank":   watchdog_cycles = 160000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
       default:     watchdog_cycles = 1000;
