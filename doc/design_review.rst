@@ -373,3 +373,87 @@ pins as reviewed.
 Power density rises with the smaller outline, since the same power sits on
 23% less area, and the plan gives no IR estimate for release 1.1. The
 sign-off IR-drop check of the chosen outline covers it.
+
+5. Bench review of release 1.2
+==============================
+
+The phases added to the testbench for the mutant survivors and the coverage
+holes were read against the specification and the interface by an engineer
+who had not written them. Every phase on the branch was read in full and
+each was run once. The six serious findings are listed below with the fix
+taken into the bench and the check that shows the fix. Minor findings (a
+sampling race in the register-port phase, checks that name an assumption
+about the walk's starting index, pointer moves that the specification calls
+only rotating priority) are given in the mutant record m02.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - The lone subscriber under sweeper refresh in ``onebank`` has a
+       one-packet peak burst, so each of its grants can leave it
+       ineligible. Specification 3.2 then allows the pick 8 cycles later to
+       load nothing, but the phase required every slot to load. It passed
+       only because the port weights never offered port 3 at that pick;
+       with port 1 or port 2 at weight 1 it lost 29 and 30 slots.
+     - high
+     - The phase uses the slot monitor of the lone-candidate phases, which
+       excuses exactly the pick 8 cycles after each of that subscriber's
+       grants and fails any other empty slot.
+     - ``onebank`` passes on the RTL; the write-buffer mask mutant of
+       class 28 (seed 5 no. 17) still loses two other slots.
+   * - B2
+     - The subscriber shares of ``every_subscriber_shares`` were counted
+       over 3,000 cycles, 1 to 3 grants a subscriber, with a tolerance of
+       two grants. A subscriber starved in its class passed in 32 of 64
+       classes.
+     - high
+     - The shares are counted over 12,000 cycles, over five grants a
+       subscriber in the lightest port.
+     - The same probe fails in all 64 classes; the credit-bit mutant of
+       seed 4 (no. 22) fails.
+   * - B3
+     - The paired and neighbouring status events of ``held_answer_events``
+       were read back by head length only, which a backlog-0 event does not
+       change. Withholding all 64 second events passed.
+     - high
+     - Backlog bit, head length and weight are read back, and each held
+       subscriber must be granted.
+     - The probe fails 64 times; seed 4 nos. 0 and 7 fail.
+   * - B4
+     - A late second grant of an excess pair was tried again in the port
+       four away, a different class, so a fault confined to one port or
+       class position passed on the retry.
+     - high
+     - The retry is made in the same port and class three walk steps
+       (384 cycles) later and fails if it is late again.
+     - A forced late result in port 0 fails six times; seed 3 nos. 15, 24
+       and 25 fail on the retry.
+   * - B5
+     - Two ``reset_reg`` phases changed ``test_mode`` while the block ran
+       and held state across the change. The interface gives
+       ``test_mode`` as static and held at 0 in functional use, and says
+       nothing of state across a change.
+     - high
+     - ``test_mode`` changes only while both resets are asserted, and the
+       state checks across the change are gone. The timing comparisons
+       (walk end 2 ``clk`` edges sooner, first register access 1 to 3
+       ``reg_clk`` cycles sooner) stay.
+     - ``reset_reg`` passes; seed 4 no. 14 and seed 5 no. 14 fail.
+   * - B6
+     - The refreshed lone candidates' check that each was granted read the
+       run's cumulative grant count, which an earlier phase had already
+       raised, so it could not fail.
+     - medium
+     - The count is taken at the start of each pass.
+     - ``registers`` passes on the RTL.
+
+The reviewer also found every input of the busy-bank register write phase
+legal and its bound the one that interface section 5.1 states. That phase
+fails on the RTL (section 6.2 of the mutant record m02).

@@ -4785,15 +4785,15 @@ module hqs_tb;
 
   // Every subscriber backlogged with packets of 1,024 bytes at weight 0, so
   // deficit round robin gives each one grant a round in its class, under
-  // port weights of 7 and above, which reach bits 3 and 4 of the port pick
-  // counters. The rate must be full, and the shares of ports, of the classes
+  // port weights of 7 and above, which reach bits 3 and 4 of every port's pick
+  // counter. The rate must be full, and the shares of ports, of the classes
   // of each port and of the subscribers of each class must follow the
   // counter and deficit models. The 12,000 cycles counted give every class
   // of the lightest port about 62 grants, over five for each of its twelve
   // subscribers, so that a subscriber left out of its rounds falls outside
   // the tolerance of two grants.
   task automatic every_subscriber_shares();
-    int     port_weights [] = '{15, 7, 14, 8, 13, 9, 12, 10};
+    int     port_weights [] = '{7, 15, 8, 14, 9, 13, 10, 12};
     int     everyone [$];
     longint port_before [];
     longint port_after [];
@@ -4837,7 +4837,7 @@ module hqs_tb;
 
     // Ports
     difference(port_after, port_before, served);
-    compare_picks("every subscriber backlogged, ports of weights 15, 7, 14, 8, 13, 9, 12 and 10", served,
+    compare_picks("every subscriber backlogged, ports of weights 7, 15, 8, 14, 9, 13, 10 and 12", served,
                   port_weights);
 
     // Classes of each port, all of weight 0
