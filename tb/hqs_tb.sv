@@ -2219,6 +2219,7 @@ module hqs_tb;
     wait_quiet();
 
     lone_peak_returns();
+    rateless_beside_busy(all_classes);
   endtask
 
   // ==========================================================================
@@ -2313,6 +2314,82 @@ module hqs_tb;
       lone = '{subscriber_of(port, 5, 0), subscriber_of(port, 5, 1), subscriber_of(port, 5, 2)};
       lone_returns($sformatf("three subscribers of class %0d", 8 * port + 5), lone, 1'b0);
     end
+  endtask
+
+  // Every subscriber left without rates or bursts is backlogged beside one
+  // full-rate subscriber of each class. The lone phases left every port
+  // without a committed rate, so all picks are in excess mode. The full-rate
+  // subscribers take one packet each a round, and each round ends with only
+  // rateless backlog in every class. Their event, grant and answer writes
+  // and the sweeper's refreshes of the rateless ones, which do not write
+  // back, must leave the rateless ones without a peak bit, and the model's
+  // level of 0 flags any grant to one of them.
+  task automatic rateless_beside_busy(int busy []);
+    int     rateless [$];
+    int     per_class [CLASSES];
+    longint busy_before [];
+    longint busy_after [];
+    longint now;
+    longint rateless_loads;
+    int     short_busy;
+    int     rounds;
+
+    // Subscribers whose peak bucket the model holds at 0
+    now = ticks.high(cycle);
+    for (int number = 0; number < CLASSES; number++)
+      per_class[number] = 0;
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      if (subscriber_exists(subscriber) && shadow_rates[subscriber] == 0 && shadow_bursts[subscriber] == 0
+          && peak_model[subscriber].upper(now) <= 0 && !book.backlog[subscriber]
+          && !book.outstanding[subscriber]) begin
+        rateless.push_back(subscriber);
+        per_class[class_of(subscriber)]++;
+      end
+    for (int number = 0; number < CLASSES; number++)
+      if (per_class[number] == 0)
+        fail($sformatf("rateless beside busy: class %0d has no subscriber without rates", number));
+
+    // Rateless backlog first, while no grant takes the banks
+    latency_low    = 0;
+    latency_high   = 3;
+    ready_mode     = READY_HIGH;
+    port_target    = 8'hff;
+    rateless_loads = 0;
+    foreach (rateless[index]) begin
+      rateless_loads -= loads_sub[rateless[index]];
+      push_status(rateless[index], 1'b1, 64);
+    end
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+
+    // One packet for each full-rate subscriber a round
+    rounds = 4;
+    snapshot_subs(busy, busy_before);
+    for (int round = 0; round < rounds; round++) begin
+      foreach (busy[index])
+        add_packets(busy[index], 1, 64, 64);
+      wait_quiet();
+    end
+
+    // Backlog off again
+    foreach (rateless[index])
+      push_status(rateless[index], 1'b0, 0);
+    wait_quiet();
+
+    foreach (rateless[index])
+      rateless_loads += loads_sub[rateless[index]];
+    snapshot_subs(busy, busy_after);
+    short_busy = 0;
+    foreach (busy[index])
+      if (busy_after[index] - busy_before[index] < rounds)
+        short_busy++;
+    $display("rateless beside busy: %0d rateless subscribers, %0d grants for them, %0d of %0d full-rate ones short",
+             rateless.size(), rateless_loads, short_busy, busy.size());
+    if (rateless_loads != 0)
+      fail($sformatf("rateless beside busy: %0d grants for subscribers without rates", rateless_loads));
+    if (short_busy != 0)
+      fail($sformatf("rateless beside busy: %0d full-rate subscribers granted fewer than %0d times", short_busy,
+                     rounds));
   endtask
 
   // ==========================================================================
