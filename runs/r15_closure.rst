@@ -252,11 +252,11 @@ target, and the outer pin channels and the north channel stay sparse.
 
 The sign-off deck runs on 51 of the die's 252 windows of 10 um, drawn by
 seed. Besides r15's own default draw, ``signoff run --only drc --seed N``
-ran on r15's GDS with seeds 2 to 25, each with its own output folder
+ran on r15's GDS with seeds 2 to 55, each with its own output folder
 and two threads. ``scripts/drc_windows.py --die 177.768 134.190`` places
 each window in a grid of 18 columns by 14 rows, counted from the die's
 south-west corner, and lists the windows of each draw and those that no
-draw reached. Each draw took 16 to 24 minutes.
+draw reached.
 
 The table below gives each draw's markers. Every draw passed the DRC check,
 so each marker lies in a rule that stock blocks also break, and
@@ -290,20 +290,55 @@ seed 22         51   33,605               0
 seed 23         51   30,568               0
 seed 24         51   32,911               0
 seed 25         51   36,371               0
+seed 26         51   30,271               0
+seed 27         51   32,995               0
+seed 28         51   32,883               0
+seed 29         51   35,417               0
+seed 30         51   35,284               0
+seed 31         51   33,457               0
+seed 32         51   35,698               0
+seed 33         51   33,786               0
+seed 34         51   33,774               0
+seed 35         51   35,355               0
+seed 36         51   34,752               0
+seed 37         51   30,590               0
+seed 38         51   33,082               0
+seed 39         51   33,489               0
+seed 40         51   33,388               0
+seed 41         51   35,916               0
+seed 42         51   32,616               0
+seed 43         51   33,136               0
+seed 44         51   33,823               0
+seed 45         51   33,707               0
+seed 46         51   31,929               0
+seed 47         51   34,699               0
+seed 48         51   34,437               0
+seed 49         51   33,458               0
+seed 50         51   33,453               0
+seed 51         51   36,962               0
+seed 52         51   33,985               0
+seed 53         51   31,454               0
+seed 54         51   34,768               0
+seed 55         51   34,356               0
 =========  =======  =======  ==============
 
-The 25 draws together reached 193 of the 252 windows. The
-draws fall mostly on the logic between the bank columns, and rarely on the
-windows over the columns and their channels. The windows that no draw
-reached, as (column, row), are the following:
+Seeds 2 to 25 ran beside the closure of 1.1, and seeds 26 to 55 on the
+same GDS afterwards, each with its own output folder and two threads, one
+to four at a time, 17 to 30 minutes each. The 55 draws together reached
+209 of the 252 windows, 193 after the first 25. The draws fall mostly on
+the logic between the bank columns, and rarely on the windows over the
+columns and their channels: the last 30 draws added 16 windows. The draws
+were stopped for time, before every window was reached. The 43 windows
+that no draw reached, as (column, row), are the following. Columns 0 to 3
+and 14 to 17 hold the west and east bank columns and their pin channels.
 
-0,0 0,2 0,6 0,7 0,9 0,10 0,11 0,12 1,1 1,3 1,6 1,7 1,8 1,10 1,13 2,0 2,6 2,8 2,12 3,5 3,6 3,8 3,9 3,11 3,12 9,1 14,5 14,6 14,7 14,8 14,9 14,12 15,1 15,6 15,7 15,9 15,11 15,12 15,13 16,0 16,1 16,2 16,5 16,6 16,8 16,9 16,12 16,13 17,1 17,3 17,4 17,6 17,7 17,8 17,9 17,10 17,11 17,12 17,13
+0,0 0,2 0,7 0,10 0,11 0,12 1,1 1,3 1,6 1,7 1,10 1,13 2,12 3,5 3,6 3,8 3,12
+14,5 14,6 14,7 14,8 14,9 14,12 15,6 15,7 15,9 15,11 15,12 15,13 16,0 16,2
+16,6 16,9 16,12 16,13 17,1 17,3 17,4 17,6 17,8 17,9 17,11 17,12
 
 They were not checked. Columns 0 to 3 lie over the west bank columns and
-their channel (x up to 39.5 um), columns 14 to 17 over the east ones, and
-window 9,1 over the register files. The draws appear to favour windows that
-hold many cells, and the last nine draws reached 19 new windows. How the
-command draws its windows was not read. The draws were stopped after 25,
-when the session's time for them ran out, with 59 windows unchecked. The release run
-r17 rebuilt r15's final DEF byte for byte, so the draws are of the release
-layout.
+their channel (x up to 39.5 um) and columns 14 to 17 over the east ones.
+Window 9,1 over the register files was reached by one of the later draws.
+The draws appear to favour windows that hold many cells. How the command
+draws its windows was not read. The release run r17 rebuilt r15's final
+DEF byte for byte, so the draws are of the release layout.

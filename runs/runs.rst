@@ -35,6 +35,8 @@ r14  913c5ab  12   final, GDS    +87.7     0    +13.9   0.086     0    9,753   7
 r15  451b9fe  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 r16  bbd164e  12   final, GDS    +34.2     0    +14.6   0.094     ..   9,739   72,344
 r17  99618b8  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
+r18  e026d6a  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
+r19  f2e969b  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -104,3 +106,12 @@ is the release run of 1.1, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 on a clean clone of 99618b8. It rebuilt r15's final DEF byte for byte and
 ended ``SIGNOFF PASS`` under the release bars, and its record is
 ``r17_release.rst``.
+
+The mutants check with five draws on the bench of release 1.1, and the
+bench phases added for it, are recorded in ``m02_mutant_draws.rst``. One
+of those phases fails on the RTL. Runs r18 and r19 are ``make signoff
+THREADS=8`` on clean clones of e026d6a and f2e969b with that bench and the
+layout of release 1.1, which they rebuilt byte for byte. Run r18 failed
+the record check on the onebank grant rate that the failing run no longer
+prints, and r19, with that item in ``signoff/pending``, ended ``SIGNOFF
+OPEN``. Both are recorded in ``r19_bench_fault.rst``.
