@@ -378,9 +378,8 @@ sign-off IR-drop check of the chosen outline covers it.
 ==============================
 
 The phases added to the testbench for the mutant survivors and the coverage
-holes were read against the specification and the interface by an engineer
-who had not written them. Every phase on the branch was read in full and
-each was run once. The six serious findings are listed below with the fix
+holes were reviewed against the specification and the interface apart
+from their writing. Every phase was read in full and each was run once. The six serious findings are listed below with the fix
 taken into the bench and the check that shows the fix. Minor findings (a
 sampling race in the register-port phase, checks that name an assumption
 about the walk's starting index, pointer moves that the specification calls
@@ -454,6 +453,6 @@ only rotating priority) are given in the mutant record m02.
      - The count is taken at the start of each pass.
      - ``registers`` passes on the RTL.
 
-The reviewer also found every input of the busy-bank register write phase
+The review also found every input of the busy-bank register write phase
 legal and its bound the one that interface section 5.1 states. That phase
 fails on the RTL (section 6.2 of the mutant record m02).

@@ -340,8 +340,9 @@ to 700,000 and 160,000 cycles, and the ports watchdog to 90,000.
 6.1 Review of the phases
 ------------------------
 
-The phases were read against the specification by an engineer who had not
-written them. The six serious findings and their fixes are in the design
+The phases were reviewed against the specification and the interface
+apart from their writing, each read in full and run once. The six serious
+findings and their fixes are in the design
 review, section 5. The minor ones are listed here:
 
 * ``walked_class_rotation`` takes its port from the walk's assumed starting
