@@ -2543,29 +2543,29 @@ module hqs_tb;
         configure(port_shaper(3), 0, RATE_FULL, 0, BURST_FULL, 0);
       end
       for (int number = 0; number < 8; number++)
-        lone_class_rate(number, committed);
+        lone_class_rate(2, number, committed, 300, 1000);
     end
 
     lone_class_first_port();
   endtask
 
-  task automatic lone_class_rate(int number, bit committed);
+  task automatic lone_class_rate(int port, int number, bit committed, int settle, int window);
     int     members [6];
     longint count;
     real    rate;
-    members[0] = subscriber_of(2, number, 4);
-    members[1] = subscriber_of(2, number, 10);
+    members[0] = subscriber_of(port, number, 4);
+    members[1] = subscriber_of(port, number, 10);
     for (int index = 0; index < 4; index++)
-      members[2 + index] = subscriber_of(3, 0, index);
+      members[2 + index] = subscriber_of(port + 1, 0, index);
     start_all(members, 64, 64);
-    set_ports(8'h0c);
-    wait_cycles(300);
+    set_ports(8'b11 << port);
+    wait_cycles(settle);
     flow_gap_limit = 2;
-    measure(1000, count, rate);
+    measure(window, count, rate);
     flow_gap_limit = 0;
-    if (count < 500)
-      fail($sformatf("lone class %0d beside port 3, %s: %0d grants in 1000 cycles", 16 + number,
-                     committed ? "committed" : "excess", count));
+    if (count < window / 2)
+      fail($sformatf("lone class %0d beside port %0d, %s: %0d grants in %0d cycles", 8 * port + number, port + 1,
+                     committed ? "committed" : "excess", count, window));
     stop_all(members);
     set_ports(8'h00);
     wait_quiet();
@@ -5077,9 +5077,6 @@ module hqs_tb;
   // the lone-class passes of port 2, with port 1 as the other port. Every
   // grant slot must load, in both modes.
   task automatic lone_class_first_port();
-    longint count;
-    real    rate;
-
     set_ports(8'h00);
     wait_quiet();
     configure_full(port_shaper(0), 3);
@@ -5101,25 +5098,8 @@ module hqs_tb;
         configure(port_shaper(0), 0, RATE_FULL, 0, BURST_FULL, 3);
         configure(port_shaper(1), 0, RATE_FULL, 0, BURST_FULL, 0);
       end
-      for (int number = 0; number < 8; number++) begin
-        int members [6];
-        members[0] = subscriber_of(0, number, 4);
-        members[1] = subscriber_of(0, number, 10);
-        for (int index = 0; index < 4; index++)
-          members[2 + index] = subscriber_of(1, 0, index);
-        start_all(members, 64, 64);
-        set_ports(8'h03);
-        wait_cycles(200);
-        flow_gap_limit = 2;
-        measure(400, count, rate);
-        flow_gap_limit = 0;
-        if (count < 200)
-          fail($sformatf("lone class %0d beside port 1, %s: %0d grants in 400 cycles", number,
-                         committed ? "committed" : "excess", count));
-        stop_all(members);
-        set_ports(8'h00);
-        wait_quiet();
-      end
+      for (int number = 0; number < 8; number++)
+        lone_class_rate(0, number, committed, 200, 400);
     end
     $display("lone classes of port 0 beside port 1: 16 passes of 400 cycles");
   endtask
