@@ -16,7 +16,9 @@ accesses (section 6). That phase stays in the bench and fails, so the
 sign-off mutants and coverage checks cannot run on the final bench, which
 needs every run to pass unmutated. The figures after the change come from
 the final bench of f281a2f with the one call of that phase taken out, in a
-separate worktree, and nothing else changed.
+separate worktree, and nothing else changed. Commit 926e2b0 later ran the
+two lone-class passes through one task; the classes run takes the same
+145,805 cycles and seed 4 no. 30 still fails it.
 
 1. Figures
 ==========
