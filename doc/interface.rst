@@ -68,6 +68,8 @@ four cycles of its grant's handshake.
 
 A status event is applied within 64 cycles of its acceptance when no grant
 uses its bank, and the subscriber can be granted in the pick after that.
+While register accesses to subscribers of that bank run back to back, it is
+applied within 74 cycles.
 
 3. Grant interface
 ==================
@@ -115,7 +117,10 @@ acknowledged. An access completes within 200 ``reg_clk`` cycles of
 ``csr_req`` once the walk has ended, also when every grant falls in the
 bank of the addressed subscriber. An access to a subscriber with a grant in
 flight waits for that grant's write-back, which does not wait for the
-grant's handshake, so the bound also holds while ``gnt_ready`` is low.
+grant's handshake, so the bound also holds while ``gnt_ready`` is low, also
+for the subscriber in the skid register. An access to a subscriber whose
+answer has been accepted and not yet applied waits for that answer. The
+specification derives the worst case in section 5.6: 35 ``reg_clk`` cycles.
 
 5.2 Address map
 ---------------
@@ -178,6 +183,24 @@ register write against a grant           the two never overlap; whichever starts
                                          written value once the write is acknowledged
 register read against a grant            free order; the read returns the words before or
                                          after the grant's update, never a mixture
+register access against its              an answer accepted before the access starts is
+subscriber's answer                      applied first, and a read returns the words after
+                                         it; an answer accepted later is applied after the
+                                         access
+register access against a status event   free order; a read returns the words before or
+on its subscriber                        after the event's update, never a mixture, and a
+                                         written field and the event's backlog bit and head
+                                         length both take effect
+register access against a sweeper        the two never overlap; free order, and a read
+refresh or the walk on its subscriber    returns the words before or after the refresh
+register access against answers, status  the access starts at the bank's next free edge
+events and refreshes of other            ahead of them, after a sweeper or walk request that
+subscribers in its bank                  has waited 128 cycles; it completes within the
+                                         bound of section 5.1
+register accesses back to back           at most one register operation per 72 cycles;
+                                         answers, status events and the sweeper keep at least
+                                         one mask window in three of a bank that every grant
+                                         uses, and status events keep their bound (section 2)
 sweeper against a grant                  the two never overlap; a refresh that waits for a
                                          grant on the same subscriber runs after it
 status event against a grant             the event waits until the grant's write-back; the
@@ -186,10 +209,15 @@ two grants in one class or port          every grant's debit is applied in grant
                                          (forwarding, section 6.3 of the specification)
 event FIFO full                          ``qm_ready`` low; no event is lost or reordered
 ``gnt_ready`` low                        the grant is held; picks stop once the grant and skid
-                                         registers are full; no grant is lost or repeated
+                                         registers are full; no grant is lost or repeated;
+                                         both held grants' updates run at their picks
 ``port_ready`` falling                   at most four further grants for that port (section 4)
 grants all in one bank                   background requests for that bank wait at most 16
                                          edges before the bank is masked for one pick
+grants at full rate, answers held back   a request that waits 16 edges for a free in-flight
+                                         entry holds off picks until it has started
+walk request in a busy bank              kept until it starts, first at its bank's next free
+                                         edge; the walk keeps its pace (specification, 5.4)
 =======================================  ======================================================
 
 7. Resets

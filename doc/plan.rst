@@ -197,6 +197,12 @@ directly, so a grant is taken at the first edge at which ``gnt_valid`` and
 taken. The pick stages stall from a registered copy of ``gnt_ready`` so that
 no pick is started that the grant and skid registers could not hold.
 
+Every pick starts its grant's update at its own pick edge, whether it loads
+the grant register or the skid register. A pick goes into the skid register
+only while the grant register holds or is loaded from the skid register, so
+the G0 slot after its edge is free. The update of a held grant therefore
+never waits for ``gnt_ready``.
+
 3.4 Throughput
 --------------
 
@@ -264,8 +270,9 @@ on it is in flight. The in-flight list has 8 entries. An operation on a
 subscriber that is already in the list waits until the older one has
 written back, and a subscriber in the list is not picked, so two operations
 on one subscriber never overlap. A subscriber picked into the skid register
-enters the list at that pick, so a background operation that starts later
-waits for the grant.
+enters the list at that pick and its update starts there (section 3.3), so a
+background operation that starts later waits for the grant's write-back but
+not for its handshake.
 
 4.4 Answers
 -----------
@@ -299,9 +306,43 @@ retires.
 5.2 Background requests
 -----------------------
 
-Background requests come from four sources, served in this order: answers,
-register accesses, status events and the sweeper. The initialization walk
-owns every bank for its 256 cycles (section 8.3).
+Background requests come from four sources: register accesses, answers,
+status events and the sweeper. The initialization walk owns every bank for
+its 256 cycles (section 8.3). A decision is made in every cycle before an odd
+edge, and starts at most one background operation. A request can start when
+its bank is free at the coming even edge (no background operation in the
+bank and no grant in G6 in it) and it has an entry: its subscriber's entry
+when the subscriber is in the list, else a free one (section 5.5). Answers
+use their grant's entry. Of the requests that can start, the first in the
+order below starts.
+
+=====  ======================  ============================================
+Order  Request                 Condition
+=====  ======================  ============================================
+1      aged sweeper request    a walk or refresh request that has waited
+                               128 cycles
+2      register access         to a subscriber word that needs an operation
+3      answer                  lowest entry first
+4      status event            the event at the head of the FIFO
+5      sweeper request         walk ahead of refresh
+=====  ======================  ============================================
+
+A register access to a subscriber whose own answer waits in the list goes
+after that answer, so that requests on one subscriber are served in the
+order in which they reached the block. While the access waits, that answer
+goes first among answers. A request for a subscriber on which an operation
+runs waits until that operation has written back (section 4.3). A walk or
+refresh request is dropped when its subscriber has a grant in the list, and
+is not started on a subscriber that is its class's only candidate (section
+3.2), also when it is aged. Register accesses to port and class words are
+served by the parent pipeline between its operations and take no bank slot
+(section 6.3).
+
+Release 1.1 served answers ahead of register accesses and had neither the
+aged sweeper request nor the entry wait of section 5.5. With every grant in
+one bank and answers arriving after G6, answer operations took every edge
+that the bank mask freed, and a register access to that bank waited as long
+as the load lasted.
 
 5.3 Bank masking
 ----------------
@@ -310,6 +351,15 @@ When every grant falls in one bank that bank has no free edge. A background
 request or buffered write that has waited 16 edges for its bank therefore
 masks that bank at the subscriber stage for one pick. This costs a grant only
 when every available subscriber is in the masked bank.
+
+The masked pick's G6 comes six cycles after its load, and the decision in
+that cycle finds the bank free. A mask window, from the first waiting
+decision to the free decision, therefore lasts at most 24 cycles: 16 for the
+wait, 2 to the masked pick's edge and 6 to its G6. A buffered write retires
+at the first free edge, ahead of any start. A background operation in a bank
+that every grant uses reads in one window and, because its write meets a
+grant read, retires its write in the next, so it holds the bank for two
+windows.
 
 5.4 Sweeper
 -----------
@@ -322,10 +372,86 @@ The sweeper has two duties.
   group read of the subscriber stage, and requests at most one such refresh
   per class examined. It pauses while a walk or sweeper request waits, since
   the group read then serves the waiting request's class.
-* It walks every subscriber in index order, one every 128 cycles, so that
-  each subscriber is refreshed within 131,072 cycles (16,384 ticks). No
-  elapsed time then reaches the 15-bit clamp and no 16-bit timestamp is
-  ambiguous, so the clamp never stops a bucket short of its burst.
+* It walks every subscriber in index order, one every 128 cycles. A walk
+  request that has not started when the next is due is kept, and is then
+  aged (section 5.2). The next request is issued in the cycle after the kept
+  one starts, and the count of 128 cycles goes on, so the walk keeps its
+  pace and a subscriber's request is issued at most one aged wait late.
+  Each subscriber is refreshed within 131,072 cycles (16,384 ticks) plus
+  128 cycles and one aged wait, which section 5.6 bounds at 512 cycles in
+  all. No elapsed time then reaches the 15-bit clamp (262,144 cycles) and no
+  16-bit timestamp is ambiguous, so the clamp never stops a bucket short of
+  its burst.
+
+5.5 Entry wait
+--------------
+
+A pick in its class stage at a decision keeps two free entries for itself and
+the next pick, so a background operation on a new entry then needs three,
+and otherwise one. When grants run at full rate and the queue manager holds
+back some answers, two free entries can be all there is at every decision. A
+request that needs a new entry therefore counts the decisions at which none
+is available. When it has counted 8 (16 edges) with no background operation
+started on a new entry meanwhile, the arbiter holds off pick starts until
+such an operation has started or no request needs an entry. This costs one
+grant slot when the request's bank is free. When every grant is in that bank,
+the picks stay held until the grants in flight have written back, at most
+four grant slots.
+
+5.6 Waits and bounds
+--------------------
+
+The register port's bound of 200 ``reg_clk`` cycles (interface, section 5.1)
+is derived below for an access to a subscriber word with every grant in its
+bank, answers after G6 and every other wait at its worst. A window is a mask
+window of section 5.3, at most 24 ``clk`` cycles, and one ``reg_clk`` cycle
+is 8 ``clk`` cycles. The waits add up as follows.
+
+=====  ==============================================  =======  ===========
+Step   Wait                                            clk      reg_clk
+=====  ==============================================  =======  ===========
+1      ``csr_req`` sampled, crossing request raised    ..       2
+2      request synchronizer, decode, arbiter request   6        ..
+3      an earlier background write in the bank         24       ..
+       retires (one window)
+4      an aged sweeper request reads and retires       48       ..
+       (two windows)
+5      the subscriber's own answer reads and retires   48       ..
+       (two windows)
+6      a second aged sweeper request, possible only    48       ..
+       when steps 3 to 5 pass 128 cycles
+7      entry wait (section 5.5)                        24       ..
+8      the access reads (one window)                   24       ..
+9      G0 to G7 and the acknowledge register           9        ..
+10     acknowledge synchronizer and ``csr_ack``        ..       4
+..     total                                           231      35
+=====  ==============================================  =======  ===========
+
+The worst access therefore completes within 35 ``reg_clk`` cycles. An access
+to a port or class word takes no bank slot and completes in steps 1, 2, 9 and
+10 and the parent pipeline's next free cycle. An access to a subscriber whose
+grant is in the grant or the skid register while ``gnt_ready`` is low waits
+only for that grant's write-back (section 3.3).
+
+An aged sweeper request waits for at most one window for its bank's earlier
+write, two for an operation running on its subscriber and one entry wait,
+96 cycles in all. With the 128 cycles for which a walk request is kept, a
+subscriber's walk refresh is at most 224 cycles late, inside the 512 cycles
+that section 5.4 allows.
+
+Register traffic cannot shut other requests out. An access starts only after
+the previous one's acknowledge has fallen, so at most one register operation
+starts in every 72 ``clk`` cycles (9 ``reg_clk`` cycles). In a bank that every
+grant uses it holds two windows, so register accesses back to back leave
+answers, status events and the sweeper at least one window in every three,
+and an aged sweeper request still goes first. In a bank that no grant uses
+an operation holds the bank for 10 cycles from its decision. A status event
+there waits for at most four events ahead of it in the FIFO and one aged
+sweeper operation, and is applied within 60 cycles of its acceptance, inside
+the 64 of the interface specification, section 2. Register accesses back to
+back add one register operation, so the event is then applied within 74
+cycles. Answers among themselves start lowest entry first, as in release
+1.1.
 
 6. Parent pipeline
 ==================
