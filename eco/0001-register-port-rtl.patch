@@ -1,8 +1,9 @@
 Register-port ECO of release 1.2 on release 1.1's RTL: background order, own-answer
-exception, entry wait, aged sweeper and walk requests, skid-register updates at the pick.
+exception, entry wait, aged sweeper, walk and status-event requests, skid-register updates
+at the pick.
 
 diff --git a/rtl/hqs_bank_arb.sv b/rtl/hqs_bank_arb.sv
-index 8c79555..1dac780 100644
+index 8c79555..ed92d5a 100644
 --- a/rtl/hqs_bank_arb.sv
 +++ b/rtl/hqs_bank_arb.sv
 @@ -145,8 +145,11 @@ module hqs_bank_arb
@@ -58,7 +59,7 @@ index 8c79555..1dac780 100644
          walk_index      <= walk_index + 10'd1;
          walk_subscriber <= walk_index;
          walk_request    <= int'(walk_index[3:0]) < SUBSCRIBERS_PER_CLASS;
-@@ -346,6 +360,25 @@ module hqs_bank_arb
+@@ -346,6 +360,45 @@ module hqs_bank_arb
      end
    end
  
@@ -81,10 +82,30 @@ index 8c79555..1dac780 100644
 +    end
 +  end
 +
++  // A status event that has waited 32 cycles at the head of the FIFO goes
++  // ahead of answers, so that the events behind it, which may be for a free
++  // bank, are not held for as long as a busy bank's answers last.
++  logic [4:0] head_wait;
++  logic       head_aged;
++
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      head_wait <= 5'd0;
++      head_aged <= 1'b0;
++    end else if (!head_valid || head_pop) begin
++      head_wait <= 5'd0;
++      head_aged <= 1'b0;
++    end else if (head_wait == 5'd31) begin
++      head_aged <= 1'b1;
++    end else begin
++      head_wait <= head_wait + 5'd1;
++    end
++  end
++
    // --------------------------------------------------------------------------
    // Background operation start
    // --------------------------------------------------------------------------
-@@ -358,11 +391,14 @@ module hqs_bank_arb
+@@ -358,11 +411,16 @@ module hqs_bank_arb
    logic [ENTRIES-1:0]  answer_ready;
    logic [ENTRIES-1:0]  answer_go;
    logic                answer_start;
@@ -96,10 +117,12 @@ index 8c79555..1dac780 100644
    logic                reg_in_list;
    logic                reg_busy;
 +  logic                reg_own_answer;
++  logic                reg_yielded;
++  logic                head_first;
    logic                head_go;
    logic                reg_go;
    logic                sweep_go;
-@@ -370,6 +406,8 @@ module hqs_bank_arb
+@@ -370,6 +428,8 @@ module hqs_bank_arb
    logic                sweeper_in_list;
    logic                sweeper_busy;
    logic                sweeper_granted;
@@ -108,15 +131,15 @@ index 8c79555..1dac780 100644
    logic                head_start;
    logic                new_start;
    logic                reuse_entry;
-@@ -401,6 +439,7 @@ module hqs_bank_arb
+@@ -401,6 +461,7 @@ module hqs_bank_arb
    assign reg_hit            = match_list(reg_subscriber, entry_valid, entry_subscriber);
    assign reg_in_list        = |reg_hit;
    assign reg_busy           = |(reg_hit & entry_running);
-+  assign reg_own_answer     = |(reg_hit & answer_ready);
++  assign reg_own_answer     = |(reg_hit & answer_ready) & ~reg_yielded;
    assign sweeper_valid      = walk_request | sweep_request;
    assign sweeper_subscriber = walk_request ? walk_subscriber : sweep_subscriber;
    assign sweeper_hit        = match_list(sweeper_subscriber, entry_valid, entry_subscriber);
-@@ -440,22 +479,30 @@ module hqs_bank_arb
+@@ -440,22 +501,31 @@ module hqs_bank_arb
    // Starts move state in the gated and ungated clocks alike, so they happen
    // only at an edge that the list's clock gate passes.
    assign active      = ~grant_edge & ~walking & pipe_clock_on;
@@ -129,36 +152,54 @@ index 8c79555..1dac780 100644
 -  assign answer_start  = active & (|answer_go);
 -  assign answer_onehot = answer_go & (~answer_go + 8'd1);
 -  assign answer_entry  = encode8(answer_onehot);
-+  // Order: an aged sweeper request, register accesses, answers, status
-+  // events, the sweeper. A register access waits for its own subscriber's
-+  // answer, which then goes first among answers.
++  // Order: an aged sweeper request, register accesses, an aged status event,
++  // answers, status events, the sweeper. A register access waits once for
++  // its own subscriber's answer, which then goes first among answers.
    assign reg_go        = reg_ready & bank_ok[reg_subscriber[1:0]];
    assign head_go       = head_ready & bank_ok[head_subscriber[1:0]];
    assign sweep_go      = sweep_ready & bank_ok[sweeper_subscriber[1:0]];
 +  assign sweeper_first = sweep_go & sweeper_aged;
++  assign head_first    = head_go & head_aged;
  
 -  assign reg_start   = active & ~answer_start & reg_go;
 -  assign head_start  = active & ~answer_start & ~reg_go & head_go;
 -  assign sweep_start = active & ~answer_start & ~reg_go & ~head_go & sweep_go & ~walk_request;
 -  assign walk_start  = active & ~answer_start & ~reg_go & ~head_go & sweep_go & walk_request;
-+  assign answer_first  = answer_go & reg_hit & {ENTRIES{reg_state == REG_PENDING}};
++  assign answer_first  = answer_go & reg_hit & {ENTRIES{(reg_state == REG_PENDING) & ~reg_yielded}};
 +  assign answer_pick   = (|answer_first) ? answer_first : answer_go;
-+  assign answer_start  = active & (|answer_go) & ~sweeper_first & ~reg_go;
++  assign answer_start  = active & (|answer_go) & ~sweeper_first & ~reg_go & ~head_first;
 +  assign answer_onehot = answer_pick & (~answer_pick + 8'd1);
 +  assign answer_entry  = encode8(answer_onehot);
 +
 +  assign sweeper_now = active & sweep_go & (sweeper_aged | (~reg_go & ~(|answer_go) & ~head_go));
 +  assign reg_start   = active & ~sweeper_first & reg_go;
-+  assign head_start  = active & ~sweeper_first & ~reg_go & ~(|answer_go) & head_go;
++  assign head_start  = active & ~sweeper_first & ~reg_go & head_go & (head_aged | ~(|answer_go));
 +  assign sweep_start = sweeper_now & ~walk_request;
 +  assign walk_start  = sweeper_now & walk_request;
    assign new_start   = reg_start | head_start | sweep_start | walk_start;
    assign sweeper_start = sweep_start | walk_start;
    assign head_pop    = head_merge | head_start;
-@@ -827,6 +874,38 @@ module hqs_bank_arb
+@@ -827,6 +897,55 @@ module hqs_bank_arb
  
    assign bank_mask = bank_mask_q;
  
++  // --------------------------------------------------------------------------
++  // Own answer
++  // --------------------------------------------------------------------------
++
++  // A register access lets its subscriber's pending answer go first once.
++  // Events that reach the entry after that are applied by the access's own
++  // operation at G6, so a stream of events cannot hold the access.
++  always_ff @(posedge pipe_clk) begin
++    if (!reset_n) begin
++      reg_yielded <= 1'b0;
++    end else if (reg_state != REG_PENDING) begin
++      reg_yielded <= 1'b0;
++    end else if (answer_start && (answer_onehot & reg_hit) != '0) begin
++      reg_yielded <= 1'b1;
++    end
++  end
++
 +  // --------------------------------------------------------------------------
 +  // Entry wait
 +  // --------------------------------------------------------------------------
@@ -194,7 +235,7 @@ index 8c79555..1dac780 100644
    // --------------------------------------------------------------------------
    // Blocking sources for the subscriber stage
    // --------------------------------------------------------------------------
-@@ -848,6 +927,6 @@ module hqs_bank_arb
+@@ -848,6 +967,6 @@ module hqs_bank_arb
  
    assign wake = (|entry_valid) | bg_g0.valid | walking | (|buffer_valid) | (|bank_busy)
                | (reg_state != REG_IDLE) | cfg_mine | walk_request | sweep_request | head_valid
