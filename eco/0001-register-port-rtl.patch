@@ -1,9 +1,9 @@
 Register-port ECO of release 1.2 on release 1.1's RTL: background order, own-answer
-exception, entry wait, aged sweeper, walk and status-event requests, skid-register updates
-at the pick.
+exception, answers in turn, entry wait, aged sweeper, walk and status-event requests,
+skid-register updates at the pick.
 
 diff --git a/rtl/hqs_bank_arb.sv b/rtl/hqs_bank_arb.sv
-index 8c79555..ed92d5a 100644
+index 8c79555..41ba005 100644
 --- a/rtl/hqs_bank_arb.sv
 +++ b/rtl/hqs_bank_arb.sv
 @@ -145,8 +145,11 @@ module hqs_bank_arb
@@ -110,7 +110,7 @@ index 8c79555..ed92d5a 100644
    logic [ENTRIES-1:0]  answer_go;
    logic                answer_start;
 +  logic [ENTRIES-1:0]  answer_first;
-+  logic [ENTRIES-1:0]  answer_pick;
++  logic [2:0]          answer_last;
    logic [ENTRIES-1:0]  answer_onehot;
    logic [2:0]          answer_entry;
    logic [ENTRIES-1:0]  reg_hit;
@@ -166,9 +166,9 @@ index 8c79555..ed92d5a 100644
 -  assign sweep_start = active & ~answer_start & ~reg_go & ~head_go & sweep_go & ~walk_request;
 -  assign walk_start  = active & ~answer_start & ~reg_go & ~head_go & sweep_go & walk_request;
 +  assign answer_first  = answer_go & reg_hit & {ENTRIES{(reg_state == REG_PENDING) & ~reg_yielded}};
-+  assign answer_pick   = (|answer_first) ? answer_first : answer_go;
 +  assign answer_start  = active & (|answer_go) & ~sweeper_first & ~reg_go & ~head_first;
-+  assign answer_onehot = answer_pick & (~answer_pick + 8'd1);
++  assign answer_onehot = (|answer_first) ? (answer_first & (~answer_first + 8'd1))
++                                         : rotate_pick8(answer_go, answer_last);
 +  assign answer_entry  = encode8(answer_onehot);
 +
 +  assign sweeper_now = active & sweep_go & (sweeper_aged | (~reg_go & ~(|answer_go) & ~head_go));
@@ -179,13 +179,24 @@ index 8c79555..ed92d5a 100644
    assign new_start   = reg_start | head_start | sweep_start | walk_start;
    assign sweeper_start = sweep_start | walk_start;
    assign head_pop    = head_merge | head_start;
-@@ -827,6 +897,55 @@ module hqs_bank_arb
+@@ -827,6 +897,66 @@ module hqs_bank_arb
  
    assign bank_mask = bank_mask_q;
  
 +  // --------------------------------------------------------------------------
-+  // Own answer
++  // Own answer and answer rotation
 +  // --------------------------------------------------------------------------
++
++  // Answers start in turn from the entry after the last one, because a
++  // served subscriber is picked back into the lowest free entry and a
++  // fixed order would hold the higher entries' answers.
++  always_ff @(posedge pipe_clk) begin
++    if (!reset_n) begin
++      answer_last <= 3'd7;
++    end else if (answer_start) begin
++      answer_last <= answer_entry;
++    end
++  end
 +
 +  // A register access lets its subscriber's pending answer go first once.
 +  // Events that reach the entry after that are applied by the access's own
@@ -235,7 +246,7 @@ index 8c79555..ed92d5a 100644
    // --------------------------------------------------------------------------
    // Blocking sources for the subscriber stage
    // --------------------------------------------------------------------------
-@@ -848,6 +967,6 @@ module hqs_bank_arb
+@@ -848,6 +978,6 @@ module hqs_bank_arb
  
    assign wake = (|entry_valid) | bg_g0.valid | walking | (|buffer_valid) | (|bank_busy)
                | (reg_state != REG_IDLE) | cfg_mine | walk_request | sweep_request | head_valid
