@@ -67,9 +67,11 @@ length. The sustained grant rate holds when each answer is accepted within
 four cycles of its grant's handshake.
 
 A status event is applied within 64 cycles of its acceptance when no grant
-uses its bank, and the subscriber can be granted in the pick after that.
-While register accesses to subscribers of that bank run back to back, it is
-applied within 74 cycles.
+uses its bank or the bank of an event ahead of it in the FIFO, and the
+subscriber can be granted in the pick after that. Each event ahead of it for
+a bank that every grant uses adds at most 152 cycles. While register
+accesses to subscribers of its bank run back to back, the event is applied
+within 74 cycles.
 
 3. Grant interface
 ==================

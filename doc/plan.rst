@@ -217,7 +217,9 @@ grants/s), in any classes and ports.
 4.1 Stage budget
 ----------------
 
-A grant's update runs in the stages below. Edge 0 loads the grant register.
+A grant's update runs in the stages below. Edge 0 is the pick edge, at which
+the pick loads the grant register, or the skid register while the grant
+register holds (section 3.3).
 
 =====  ======================================================================
 Stage  Work
@@ -283,6 +285,8 @@ bit and head length into the grant's write-back and needs no bank slot.
 A later answer becomes an answer operation. Either way the subscriber's
 backlog bit and head length afterwards equal the answer's, and the
 subscriber stays blocked until the answer is applied.
+A grant whose update started in the skid register has passed G6 before its
+handshake, so its answer always becomes an answer operation.
 
 5. Bank slot plan
 =================
@@ -322,15 +326,29 @@ Order  Request                 Condition
 1      aged sweeper request    a walk or refresh request that has waited
                                128 cycles
 2      register access         to a subscriber word that needs an operation
-3      answer                  lowest entry first
-4      status event            the event at the head of the FIFO
-5      sweeper request         walk ahead of refresh
+3      aged status event       the event at the head of the FIFO, after 32
+                               cycles there
+4      answer                  in turn, from the entry after the last
+                               answer started
+5      status event            the event at the head of the FIFO
+6      sweeper request         walk ahead of refresh
 =====  ======================  ============================================
 
 A register access to a subscriber whose own answer waits in the list goes
 after that answer, so that requests on one subscriber are served in the
 order in which they reached the block. While the access waits, that answer
-goes first among answers. A request for a subscriber on which an operation
+goes first among answers. The access lets its own answer go first once.
+Events that reach its entry after that answer has started are applied by
+the access's own operation at G6, so a stream of status events cannot hold
+the access. Answers start in turn because a served subscriber is picked back
+into the lowest free entry, and a fixed order would hold the answers of the
+higher entries.
+
+The sweeper's age counts the cycles since the waiting walk or refresh request
+arrived, and starts again at each sweeper start or drop. A walk request that
+arrives while a refresh request waits takes over its age. The status event's
+age counts the cycles since the event reached the head of the FIFO. A request
+for a subscriber on which an operation
 runs waits until that operation has written back (section 4.3). A walk or
 refresh request is dropped when its subscriber has a grant in the list, and
 is not started on a subscriber that is its class's only candidate (section
@@ -338,8 +356,8 @@ is not started on a subscriber that is its class's only candidate (section
 served by the parent pipeline between its operations and take no bank slot
 (section 6.3).
 
-Release 1.1 served answers ahead of register accesses and had neither the
-aged sweeper request nor the entry wait of section 5.5. With every grant in
+Release 1.1 served answers lowest entry first and ahead of register accesses,
+and had neither the aged requests nor the entry wait of section 5.5. With every grant in
 one bank and answers arriving after G6, answer operations took every edge
 that the bank mask freed, and a register access to that bank waited as long
 as the load lasted.
@@ -427,9 +445,10 @@ Step   Wait                                            clk      reg_clk
 ..     total                                           231      35
 =====  ==============================================  =======  ===========
 
-The worst access therefore completes within 35 ``reg_clk`` cycles. An access
-to a port or class word takes no bank slot and completes in steps 1, 2, 9 and
-10 and the parent pipeline's next free cycle. An access to a subscriber whose
+The access lets its own answer go first once (step 5), and no status event
+goes ahead of it. The worst access therefore completes within 35 ``reg_clk``
+cycles. An access to a port or class word takes no bank slot and completes
+in steps 1, 2, 9 and 10 and the parent pipeline's next free cycle. An access to a subscriber whose
 grant is in the grant or the skid register while ``gnt_ready`` is low waits
 only for that grant's write-back (section 3.3).
 
@@ -444,14 +463,24 @@ the previous one's acknowledge has fallen, so at most one register operation
 starts in every 72 ``clk`` cycles (9 ``reg_clk`` cycles). In a bank that every
 grant uses it holds two windows, so register accesses back to back leave
 answers, status events and the sweeper at least one window in every three,
-and an aged sweeper request still goes first. In a bank that no grant uses
-an operation holds the bank for 10 cycles from its decision. A status event
-there waits for at most four events ahead of it in the FIFO and one aged
-sweeper operation, and is applied within 60 cycles of its acceptance, inside
-the 64 of the interface specification, section 2. Register accesses back to
-back add one register operation, so the event is then applied within 74
-cycles. Answers among themselves start lowest entry first, as in release
-1.1.
+and aged sweeper requests still go first. An answer then waits for at most
+the other seven entries' answers, one each in turn, and for the aged status
+events and sweeper requests that start between them. In a bank that no grant
+uses an operation holds the bank for 10 cycles from its decision, and an
+answer is applied within 11 operations (110 cycles): the seven other answers,
+one register operation, one aged sweeper operation, one aged status event and
+its own.
+
+A status event for a bank that no grant uses waits at the head of the FIFO
+for at most one aged sweeper operation, and behind at most four events ahead
+of it, so it is applied within 60 cycles of its acceptance, inside the 64 of
+the interface specification, section 2. Register accesses back to back add
+one register operation, so the event is then applied within 74 cycles. An
+event ahead of it for a bank that every grant uses holds the FIFO's head
+until it starts. It is aged after 32 cycles and then waits for at most one
+window for a buffered write, two for an aged sweeper request and two for a
+register access, so it starts within 32 + 5 x 24 = 152 cycles of reaching
+the head, and each such event ahead adds that much.
 
 6. Parent pipeline
 ==================
