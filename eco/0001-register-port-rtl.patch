@@ -3,7 +3,7 @@ exception, answers in turn, entry wait, aged sweeper, walk and status-event requ
 skid-register updates at the pick.
 
 diff --git a/rtl/hqs_bank_arb.sv b/rtl/hqs_bank_arb.sv
-index 8c79555..41ba005 100644
+index 8c79555..dae67f9 100644
 --- a/rtl/hqs_bank_arb.sv
 +++ b/rtl/hqs_bank_arb.sv
 @@ -145,8 +145,11 @@ module hqs_bank_arb
@@ -154,7 +154,7 @@ index 8c79555..41ba005 100644
 -  assign answer_entry  = encode8(answer_onehot);
 +  // Order: an aged sweeper request, register accesses, an aged status event,
 +  // answers, status events, the sweeper. A register access waits once for
-+  // its own subscriber's answer, which then goes first among answers.
++  // its own subscriber's answer, which then takes the access's place.
    assign reg_go        = reg_ready & bank_ok[reg_subscriber[1:0]];
    assign head_go       = head_ready & bank_ok[head_subscriber[1:0]];
    assign sweep_go      = sweep_ready & bank_ok[sweeper_subscriber[1:0]];
@@ -166,20 +166,20 @@ index 8c79555..41ba005 100644
 -  assign sweep_start = active & ~answer_start & ~reg_go & ~head_go & sweep_go & ~walk_request;
 -  assign walk_start  = active & ~answer_start & ~reg_go & ~head_go & sweep_go & walk_request;
 +  assign answer_first  = answer_go & reg_hit & {ENTRIES{(reg_state == REG_PENDING) & ~reg_yielded}};
-+  assign answer_start  = active & (|answer_go) & ~sweeper_first & ~reg_go & ~head_first;
++  assign answer_start  = active & ~sweeper_first & ~reg_go & ((|answer_first) | ((|answer_go) & ~head_first));
 +  assign answer_onehot = (|answer_first) ? (answer_first & (~answer_first + 8'd1))
 +                                         : rotate_pick8(answer_go, answer_last);
 +  assign answer_entry  = encode8(answer_onehot);
 +
 +  assign sweeper_now = active & sweep_go & (sweeper_aged | (~reg_go & ~(|answer_go) & ~head_go));
 +  assign reg_start   = active & ~sweeper_first & reg_go;
-+  assign head_start  = active & ~sweeper_first & ~reg_go & head_go & (head_aged | ~(|answer_go));
++  assign head_start  = active & ~sweeper_first & ~reg_go & ~(|answer_first) & head_go & (head_aged | ~(|answer_go));
 +  assign sweep_start = sweeper_now & ~walk_request;
 +  assign walk_start  = sweeper_now & walk_request;
    assign new_start   = reg_start | head_start | sweep_start | walk_start;
    assign sweeper_start = sweep_start | walk_start;
    assign head_pop    = head_merge | head_start;
-@@ -827,6 +897,66 @@ module hqs_bank_arb
+@@ -827,6 +897,67 @@ module hqs_bank_arb
  
    assign bank_mask = bank_mask_q;
  
@@ -189,11 +189,12 @@ index 8c79555..41ba005 100644
 +
 +  // Answers start in turn from the entry after the last one, because a
 +  // served subscriber is picked back into the lowest free entry and a
-+  // fixed order would hold the higher entries' answers.
++  // fixed order would hold the higher entries' answers. An access's own
++  // answer goes out of turn and leaves the turn where it was.
 +  always_ff @(posedge pipe_clk) begin
 +    if (!reset_n) begin
 +      answer_last <= 3'd7;
-+    end else if (answer_start) begin
++    end else if (answer_start && answer_first == '0) begin
 +      answer_last <= answer_entry;
 +    end
 +  end
@@ -246,7 +247,7 @@ index 8c79555..41ba005 100644
    // --------------------------------------------------------------------------
    // Blocking sources for the subscriber stage
    // --------------------------------------------------------------------------
-@@ -848,6 +978,6 @@ module hqs_bank_arb
+@@ -848,6 +979,6 @@ module hqs_bank_arb
  
    assign wake = (|entry_valid) | bg_g0.valid | walking | (|buffer_valid) | (|bank_busy)
                | (reg_state != REG_IDLE) | cfg_mine | walk_request | sweep_request | head_valid
