@@ -478,9 +478,10 @@ the interface specification, section 2. Register accesses back to back add
 one register operation, so the event is then applied within 74 cycles. An
 event ahead of it for a bank that every grant uses holds the FIFO's head
 until it starts. It is aged after 32 cycles and then waits for at most one
-window for a buffered write, two for an aged sweeper request and two for a
-register access, so it starts within 32 + 5 x 24 = 152 cycles of reaching
-the head, and each such event ahead adds that much.
+window for a buffered write, two for an aged sweeper request, two for a
+register access and one entry wait (section 5.5), so it starts within
+32 + 6 x 24 = 176 cycles of reaching the head, and each such event ahead
+adds that much.
 
 6. Parent pipeline
 ==================
