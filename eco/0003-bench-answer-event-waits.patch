@@ -1,0 +1,176 @@
+Register-port ECO bench, on top of 0002: a status event behind one for a busy bank, and answers beside
+register accesses back to back. Both phases fail on the patched RTL of 0001 as well as on release 1.1.
+
+--- a/tb/hqs_tb.sv
++++ b/tb/hqs_tb.sv
+@@ -6350,6 +6350,152 @@
+   endtask
+ 
+   // ==========================================================================
++  // events: a status event behind one for the busy bank
++  // ==========================================================================
++
++  // Eight subscribers of bank 0 take every grant and are answered 12 cycles
++  // after each handshake. A status event for an idle subscriber of bank 0
++  // enters the event FIFO, and one for an idle subscriber of bank 1, where no
++  // grant goes, follows it. The second must be applied within 64 cycles of
++  // its acceptance (interface, section 2), so its subscriber, alone in a
++  // committed port, is granted within 72.
++  task automatic status_event_behind_busy_bank();
++    int     crowd [];
++    int     busy;
++    int     free;
++    longint waited;
++    longint busy_worst;
++    longint earlier;
++    phase_begin();
++    relieved          = 0;
++    phase_event_worst = 0;
++    busy_worst        = 0;
++    bank_crowd(0, crowd);
++    crowd = new[8](crowd);
++    busy  = subscriber_of(7, 5, 0);
++    free  = subscriber_of(7, 5, 1);
++    configure_set(crowd);
++    configure(port_shaper(0), 0, RATE_FULL, 0, BURST_FULL, 0);
++    configure(port_shaper(1), 0, RATE_FULL, 0, BURST_FULL, 0);
++    configure_full(port_shaper(7), 0);
++    configure_path(busy, 0);
++    configure_path(free, 0);
++    ready_mode  = READY_HIGH;
++    port_target = 8'hff;
++    prime_path(busy);
++    prime_path(free);
++    for (int trial = 0; trial < 3; trial++) begin
++      start_late_answers(crowd, 40, 40);
++      wait_cycles(200 + 13 * trial);
++      earlier = loads_sub[busy];
++      add_packets(busy, 1, 64, 64);
++      timed_status_event(free, 64, 64 + 8, "status event in bank 1 behind one for the busy bank 0", waited);
++      stop_all(crowd);
++      while (loads_sub[busy] == earlier)
++        @(posedge clk);
++      if (solo_load[busy] - status_accepted[busy] > busy_worst)
++        busy_worst = solo_load[busy] - status_accepted[busy];
++      wait_quiet();
++    end
++    latency_low  = 0;
++    latency_high = 3;
++    $display("status event in bank 1 behind one for the busy bank: granted within at most %0d cycles; the busy bank's event %0d",
++             phase_event_worst, busy_worst);
++    phase_end("status_event_behind_busy_bank");
++  endtask
++
++  // ==========================================================================
++  // events: answers beside register accesses back to back
++  // ==========================================================================
++
++  // Eight subscribers of bank 0 take every grant and are answered 12 cycles
++  // after each handshake, beside a slow committed subscriber of bank 0 whose
++  // answers come as late. Register accesses to subscribers of bank 0 follow
++  // each other with no gap for 6,000 cycles, in three windows that start a
++  // few cycles apart. The slow subscriber must keep its rate in each window,
++  // which it can only while its answers are applied. The time from each
++  // answer to its subscriber's next grant is measured.
++  task automatic answers_beside_accesses();
++    int          crowd [];
++    int          watched [];
++    int          slow;
++    int          reached [3];
++    longint      start;
++    longint      waited;
++    longint      grants;
++    longint      worst_gap;
++    int          worst_gap_sub;
++    int          accesses;
++    logic [31:0] data;
++    phase_begin();
++    relieved           = 0;
++    phase_access_worst = 0;
++    worst_gap          = 0;
++    worst_gap_sub      = -1;
++    bank_crowd(0, crowd);
++    crowd   = new[8](crowd);
++    slow    = subscriber_of(4, 2, 4);
++    watched = new[9];
++    foreach (crowd[index])
++      watched[index] = crowd[index];
++    watched[8]  = slow;
++    reached[0]  = subscriber_of(3, 5, 0);
++    reached[1]  = crowd[2];
++    reached[2]  = crowd[5];
++    for (int port = 2; port < 5; port++)
++      configure_full(port_shaper(port), 0);
++    configure_set(crowd);
++    configure(port_shaper(0), 0, RATE_FULL, 0, BURST_FULL, 0);
++    configure(port_shaper(1), 0, RATE_FULL, 0, BURST_FULL, 0);
++    configure_path(slow, 0);
++    configure(slow, 8 * 256, 8 * 256, 32, 32, 0);
++    relief_subs.delete();
++    foreach (watched[index])
++      relief_subs.push_back(watched[index]);
++    ready_mode  = READY_HIGH;
++    port_target = 8'hff;
++    for (int shift = 0; shift < 3 && !relieved; shift++) begin
++      latency_low  = 0;
++      latency_high = 3;
++      grants = loads_sub[slow];
++      add_packets(slow, -1, 200, 200);
++      wait_granted(slow, grants);
++      start_late_answers(crowd, 40, 40);
++      wait_cycles(200 + 17 * shift);
++      attach_windows(slow, 200, 1);
++      committed_window[slow].start_lower(ticks.high(cycle));
++      peak_window[slow].start_lower(ticks.high(cycle));
++      gap_start(watched, 0);
++      start    = cycle;
++      accesses = 0;
++      while (cycle - start < 6000 && !relieved) begin
++        timed_access(accesses % 3 == 1, shaper_address(reached[accesses % 3], WORD_WEIGHT), 32'(rng.range(0, 15)),
++                     data, waited, $sformatf("accesses back to back beside late answers, window %0d", shift));
++        accesses++;
++      end
++      gap_stop();
++      if (gap_worst > worst_gap) begin
++        worst_gap     = gap_worst;
++        worst_gap_sub = gap_worst_sub;
++      end
++      $display("answers beside accesses back to back, window %0d: %0d accesses; slow subscriber %0d committed %0.1f of %0d (rate units); answer to grant at most %0d cycles (subscriber %0d)",
++               shift, accesses, slow, committed_window[slow].measured_rate(ticks.low(cycle)),
++               committed_window[slow].rate, gap_worst, gap_worst_sub);
++      stop_lower(slow, ticks.low(cycle));
++      stop_all(crowd);
++      stop_packets(slow);
++      wait_quiet();
++    end
++    check_shaper(slow);
++    relief_subs.delete();
++    latency_low  = 0;
++    latency_high = 3;
++    $display("answers beside accesses back to back: access at most %0d reg_clk cycles, answer to grant at most %0d cycles (subscriber %0d)",
++             phase_access_worst, worst_gap, worst_gap_sub);
++    phase_end("answers_beside_accesses");
++  endtask
++
++  // ==========================================================================
+   // Run selection
+   // ==========================================================================
+ 
+@@ -6460,7 +6606,7 @@
+       "classes":   watchdog_cycles = 160000;
+       "handshake": watchdog_cycles = 120000;
+       "ports":     watchdog_cycles = 90000;
+-      "events":    watchdog_cycles = 160000;
++      "events":    watchdog_cycles = 220000;
+       "registers": watchdog_cycles = 700000;
+       "onebank":   watchdog_cycles = 240000;
+       "reset_clk": watchdog_cycles = 300000;
+@@ -6545,6 +6691,8 @@
+       walk_locators_start();
+       own_answer_accesses();
+       withheld_answer_entries();
++      status_event_behind_busy_bank();
++      answers_beside_accesses();
+       finish_run();
+     end
+   end
