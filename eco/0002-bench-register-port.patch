@@ -3,16 +3,17 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 
 --- a/tb/hqs_tb.sv
 +++ b/tb/hqs_tb.sv
-@@ -20,6 +20,8 @@
+@@ -20,6 +20,9 @@
    localparam real REG_RST_MIN_NS  = 40.0;
  
    localparam int  PARENT_WALK_TICKS = 72 * 128 / CYCLES_PER_TICK;
 +  localparam int  WALK_TICKS        = 1024 * 128 / CYCLES_PER_TICK;
 +  localparam longint HELD_DUE       = 64'h0fff_ffff_ffff_ffff;
++  localparam int  ACCESS_CAP        = 400;
  
    localparam int  READY_HIGH      = 0;
    localparam int  READY_LOW       = 1;
-@@ -240,6 +242,25 @@
+@@ -240,6 +243,22 @@
    longint       worst_csr_latency;
    int           ack_hold_max;
  
@@ -21,15 +22,12 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  bit           answer_prompt  [SUBSCRIBERS];
 +  int           relief_subs    [$];
 +  bit           relieved;
-+  int           access_cap;
 +  longint       phase_access_worst;
 +  longint       phase_event_worst;
 +  int           gap_subs       [$];
 +  longint       gap_open       [SUBSCRIBERS];
 +  longint       gap_worst;
 +  int           gap_worst_sub;
-+  longint       gap_limit;
-+  int           gap_misses;
 +  longint       gap_accepts;
 +  longint       phase_first_cycle;
 +  int           locator_sub    [$];
@@ -38,7 +36,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
    // ==========================================================================
    // Reporting
    // ==========================================================================
-@@ -391,6 +412,10 @@
+@@ -391,6 +410,10 @@
      longint due;
      int     position;
      due = cycle + rng.range(latency_low, latency_high);
@@ -49,7 +47,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      position = answer_due.size();
      while (position > 0 && answer_due[position - 1] > due)
        position--;
-@@ -800,6 +825,7 @@
+@@ -800,6 +823,7 @@
          accept_event();
        flow_monitor();
        solo_slot_monitor();
@@ -57,7 +55,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      end
  
      // What the next rising edge samples
-@@ -5179,6 +5205,1151 @@
+@@ -5179,6 +5203,1110 @@
    endtask
  
    // ==========================================================================
@@ -77,12 +75,12 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +           !answer_waiting[subscriber] && status_waiting[subscriber] == 0;
 +  endfunction
 +
-+  // The answer of a subscriber's next grant waits until it is released
++  // Answers of later grants wait until released
 +  function automatic void hold_answer(int subscriber);
 +    answer_held[subscriber] = 1;
 +  endfunction
 +
-+  // An answer already scheduled and not yet shown waits too
++  // An answer already scheduled waits too
 +  function automatic void defer_answer(int subscriber);
 +    for (int position = 0; position < answer_sub.size(); position++)
 +      if (answer_sub[position] == subscriber) begin
@@ -106,8 +104,8 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    answer_soon(subscriber);
 +  endfunction
 +
-+  // Ends the load of a phase whose access has waited access_cap reg_clk
-+  // cycles, so that the access and the run can complete
++  // Stops the load behind an access that has waited ACCESS_CAP cycles, so that
++  // the access and the run still complete
 +  function automatic void relieve_load();
 +    relieved = 1;
 +    foreach (relief_subs[index])
@@ -118,10 +116,10 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    ready_mode = READY_HIGH;
 +  endfunction
 +
-+  // Subscribers started with answers 0 to 3 cycles after each handshake, so
-+  // that their status events are applied while their bank still has free
-+  // edges, then answered 12 cycles after each handshake once each has been
-+  // granted
++  // Answers 0 to 3 cycles after each handshake until every subscriber has been
++  // granted, then 12 cycles after. A status event for a bank whose answers
++  // come late can wait behind answer operations for thousands of cycles, so
++  // the answers turn late only once every status event has been applied.
 +  task automatic start_late_answers(int subscribers [], int low, int high);
 +    longint earlier [];
 +    snapshot_subs(subscribers, earlier);
@@ -151,9 +149,9 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    end
 +  endtask
 +
-+  // One packet granted and answered, so that a newly configured subscriber's
-+  // class and port shapers have been refreshed and conform before a phase
-+  // times one of its status events
++  // One packet granted first. A newly configured class or port conforms only
++  // after its first refresh, which would otherwise delay the grant that times
++  // a status event.
 +  task automatic prime_path(int subscriber);
 +    longint earlier;
 +    earlier = loads_sub[subscriber];
@@ -164,7 +162,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    wait_cycles(40);
 +  endtask
 +
-+  // Read data against the words that the bench knows
++  // Read data against the bench's copy
 +  function automatic void check_read(int address, logic [31:0] data, string setting);
 +    logic [31:0] expected;
 +    bit          exact;
@@ -184,9 +182,8 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    return "read";
 +  endfunction
 +
-+  // One access timed from csr_req to csr_ack in reg_clk cycles, with csr_ack
-+  // sampled 2 ns after the rising edge as the access samples it, and held to
-+  // the bound of 200. At access_cap cycles the load is relieved.
++  // csr_req to csr_ack in reg_clk cycles, with csr_ack sampled 2 ns after the
++  // rising edge as the access samples it
 +  task automatic timed_access(input bit write, input int address, input logic [31:0] data,
 +                              output logic [31:0] read_data, output longint waited, input string setting);
 +    bit     acknowledged;
@@ -201,7 +198,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +        while (csr_ack !== 1'b1) begin
 +          @(posedge reg_clk);
 +          #(REG_DRIVE_NS);
-+          if (!capped && reg_cycle - raised >= access_cap) begin
++          if (!capped && reg_cycle - raised >= ACCESS_CAP) begin
 +            capped = 1;
 +            fail($sformatf("register %s of 0x%04h not acknowledged after %0d reg_clk cycles, bound 200, %s",
 +                           access_kind(write), address, reg_cycle - raised, setting));
@@ -224,10 +221,8 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      check_read(address, read_data, setting);
 +  endtask
 +
-+  // A status event for an idle subscriber, timed from its acceptance to the
-+  // subscriber's grant. The bound counts the event's own bound, the pick after
-+  // it (8 cycles) and one pick for each other port with work ahead of it in
-+  // the port rotation.
++  // Status event to grant, against a bound that includes the pick after the
++  // event is applied
 +  task automatic timed_status_event(int subscriber, int length, int bound, string setting, output longint waited);
 +    longint earlier;
 +    earlier = loads_sub[subscriber];
@@ -248,9 +243,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // Register-port phases: answer to grant
 +  // ==========================================================================
 +
-+  // Cycles from an answer with backlog to its subscriber's next grant, for
-+  // the subscribers in gap_subs. With gap_limit set, an answer still not
-+  // followed by a grant after that many cycles fails once.
++  // Answer with backlog to the next grant of its subscriber
 +  function automatic void gap_monitor();
 +    if (gap_subs.size() == 0)
 +      return;
@@ -270,17 +263,9 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +          if (gap_subs[index] == event_sub)
 +            gap_open[event_sub] = cycle;
 +    end
-+    if (gap_limit > 0)
-+      foreach (gap_subs[index])
-+        if (gap_open[gap_subs[index]] >= 0 && cycle - gap_open[gap_subs[index]] > gap_limit) begin
-+          gap_misses++;
-+          if (gap_misses <= 4)
-+            fail($sformatf("subscriber %0d not granted within %0d cycles of its answer", gap_subs[index], gap_limit));
-+          gap_open[gap_subs[index]] = -1;
-+        end
 +  endfunction
 +
-+  function automatic void gap_start(int subscribers [], longint limit);
++  function automatic void gap_start(int subscribers []);
 +    gap_subs.delete();
 +    foreach (subscribers[index]) begin
 +      gap_subs.push_back(subscribers[index]);
@@ -288,12 +273,10 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    end
 +    gap_worst     = 0;
 +    gap_worst_sub = -1;
-+    gap_misses    = 0;
 +    gap_accepts   = accept_count;
-+    gap_limit     = limit;
 +  endfunction
 +
-+  // Answers still not followed by a grant count with the time they waited
++  // Answers still waiting count with their wait so far
 +  function automatic void gap_stop();
 +    foreach (gap_subs[index]) begin
 +      if (gap_open[gap_subs[index]] >= 0 && cycle - gap_open[gap_subs[index]] > gap_worst) begin
@@ -303,17 +286,15 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      gap_open[gap_subs[index]] = -1;
 +    end
 +    gap_subs.delete();
-+    gap_limit = 0;
 +  endfunction
 +
 +  // ==========================================================================
 +  // Register-port phases: the walk under load
 +  // ==========================================================================
 +
-+  // Idle subscribers with rates of 1 byte a tick and the largest bursts, so
-+  // that every walk refresh writes them back. Their timestamps then give the
-+  // walk's position. Index 11 of classes 3 and 7 of every port is taken, or
-+  // the next lower index of that class whose subscriber has never had rates.
++  // Idle subscribers at 1 byte a tick with the largest bursts, which every
++  // walk refresh writes back, so that their timestamps give the walk's
++  // position
 +  task automatic walk_locators_start();
 +    phase_begin();
 +    locator_sub.delete();
@@ -337,13 +318,14 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    return ((value % modulus) + modulus) % modulus;
 +  endfunction
 +
-+  // Tick at which the walk passes index 0, modulo one walk of 16,384 ticks:
-+  // the value that most visited locators agree on within 2 ticks. Waits
-+  // until some locator has been visited, at most one spacing of locators.
++  // Walk phase, the tick of index 0 modulo one walk, that most visited
++  // locators agree on within 2 ticks. A locator refreshed late under load
++  // gives a later phase, so the majority is taken.
 +  task automatic walk_locate(output longint phase);
 +    logic [31:0] data;
 +    longint      candidate [$];
 +    int          best;
++    int          best_votes;
 +    phase = -1;
 +    for (int attempt = 0; attempt < 12 && phase < 0; attempt++) begin
 +      candidate.delete();
@@ -354,21 +336,18 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +        if (stamp > locator_since[index])
 +          candidate.push_back(tick_modulo(stamp - 16 * locator_sub[index], WALK_TICKS));
 +      end
-+      best = -1;
++      best       = -1;
++      best_votes = 0;
 +      foreach (candidate[first]) begin
 +        int votes;
-+        int best_votes;
 +        votes = 0;
 +        foreach (candidate[other])
 +          if (tick_modulo(candidate[other] - candidate[first], WALK_TICKS) <= 2)
 +            votes++;
-+        best_votes = 0;
-+        if (best >= 0)
-+          foreach (candidate[other])
-+            if (tick_modulo(candidate[other] - candidate[best], WALK_TICKS) <= 2)
-+              best_votes++;
-+        if (best < 0 || votes > best_votes)
-+          best = first;
++        if (votes > best_votes) begin
++          best       = first;
++          best_votes = votes;
++        end
 +      end
 +      if (best >= 0)
 +        phase = candidate[best];
@@ -379,14 +358,13 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      fail("no walk locator refreshed, the walk's position is unknown");
 +  endtask
 +
-+  // First tick at or after a given tick at which the walk reaches a subscriber
++  // Next slot of a subscriber at or after a tick
 +  function automatic longint walk_slot(longint phase, int subscriber, longint from_tick);
 +    return from_tick + tick_modulo(phase + 16 * subscriber - from_tick, WALK_TICKS);
 +  endfunction
 +
-+  // Idle subscribers of one bank, never given rates, whose walk slots fall
-+  // between two ticks, given the locators' rates and read back so that their
-+  // levels and timestamps are known
++  // Rateless idle subscribers of a bank whose slots fall in a range of ticks,
++  // given the locators' rates and read back
 +  task automatic walk_targets(int bank, longint phase, longint first_tick, longint last_tick, int most,
 +                              int exclude [], output int targets [$], output longint slots [$]);
 +    targets.delete();
@@ -416,9 +394,8 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    end
 +  endtask
 +
-+  // Each target whose slot fell inside the load must have been refreshed by
-+  // the walk within 512 cycles (64 ticks) of it, and its level must equal
-+  // its last one plus the elapsed time times its rate
++  // Refreshed within 512 cycles of the slot, with the level grown by the
++  // elapsed time times the rate
 +  task automatic walk_targets_check(string setting, int targets [$], longint slots [$], longint load_first_tick,
 +                                    longint load_last_tick, output int checked, inout longint worst_late);
 +    logic [31:0] data;
@@ -450,18 +427,13 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // events: register accesses to a subscriber whose own answer waits
 +  // ==========================================================================
 +
-+  // A register access raised as soon as its subscriber's held answer has been
-+  // accepted must wait for that answer and meet its bound: a read returns the
-+  // answer's head length or backlog bit, and a write leaves both the written
-+  // weight and the answer's state. The answer's later answers are held until
-+  // the access ends. In the first four trials two more subscribers of the
-+  // bank, granted before the target, hold the lower list entries with their
-+  // answers, which are released together with the target's while six
-+  // subscribers of the bank take every grant and are answered at once. The
-+  // target's answer then waits two mask windows behind theirs, longer than
-+  // the access takes to reach the arbiter. In the last two trials the six
-+  // subscribers are answered 12 cycles after each handshake instead, so that
-+  // their answer operations wait for every free edge of the bank.
++  // An access raised as soon as its subscriber's held answer is accepted must
++  // wait for that answer and still meet its bound. In the first four trials
++  // two subscribers granted before the target keep the lower list entries with
++  // held answers, released with the target's, so that the target's answer
++  // waits two mask windows behind theirs while six subscribers of the bank
++  // take every grant. The last two trials answer those six 12 cycles after
++  // each handshake instead.
 +  task automatic own_answer_accesses();
 +    int          crowd [];
 +    int          ahead [2];
@@ -511,7 +483,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      ready_mode   = READY_HIGH;
 +      port_target  = 8'hff;
 +
-+      // Grants whose answers are held: the two ahead, then the target
++      // Held answers, those ahead first
 +      if (!late)
 +        foreach (ahead[index]) begin
 +          hold_answer(ahead[index]);
@@ -531,7 +503,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +        start_all(crowd, 40, 40);
 +      wait_cycles(200);
 +
-+      // The target's answer is accepted last
++      // Target's answer accepted last
 +      if (!backlog)
 +        stop_packets(target);
 +      before_length = book.head_length[target];
@@ -578,16 +550,11 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // events: two answers withheld beside full-rate grants
 +  // ==========================================================================
 +
-+  // The answers of two earlier grants are held back while eight subscribers
-+  // of banks 1 to 3 take every grant and are answered a cycle after each
-+  // handshake. With a pick in its class stage at every decision, the list
-+  // then has two free entries where a new background operation needs three.
-+  // A register access to an idle subscriber of bank 0 and a status event for
-+  // another are raised together, and the answers are held for 2,400 cycles
-+  // (3 us) after csr_req. The access must meet its bound, the event must be
-+  // applied within 64 cycles (interface, section 2) and the walk must keep
-+  // refreshing bank 0. Each background operation that waits for an entry may
-+  // cost grant slots, at most four (specification, section 5.5).
++  // Two grants keep their answers for 2,400 cycles while eight subscribers of
++  // banks 1 to 3 take every grant, answered a cycle after each handshake. A
++  // pick is then in its class stage at every decision and only two entries are
++  // free. A register access to an idle bank-0 subscriber and a status event
++  // for another start together, and the walk must go on refreshing bank 0.
 +  task automatic withheld_answer_entries();
 +    int          crowd [];
 +    int          held [2];
@@ -642,8 +609,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      foreach (crowd[index])
 +        relief_subs.push_back(crowd[index]);
 +
-+      // A walk target in bank 0 whose slot falls while the answers are held:
-+      // the load starts about 100 ticks before the slot
++      // Walk target in bank 0, its slot about 100 ticks into the load
 +      walk_locate(phase);
 +      targets.delete();
 +      if (phase >= 0) begin
@@ -654,7 +620,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +            @(posedge clk);
 +      end
 +
-+      // Two grants whose answers are held, then the full-rate crowd
++      // Two held answers, then the full-rate crowd
 +      foreach (held[index]) begin
 +        hold_answer(held[index]);
 +        add_packets(held[index], 1, 64, 64);
@@ -715,12 +681,10 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // handshake: register accesses to held grants
 +  // ==========================================================================
 +
-+  // gnt_ready falls with one subscriber's grant in the grant register, and a
-+  // second subscriber is picked into the skid register. Both grants' updates
-+  // run at their picks, so accesses to either subscriber wait only for its
-+  // write-back and meet their bound while gnt_ready stays low for 2,000
-+  // cycles after csr_req. The skid subscriber must follow the held grant at
-+  // the first grant edge after gnt_ready rises.
++  // gnt_ready stays low for 2,000 cycles with one grant in the grant register
++  // and a second subscriber in the skid register. Accesses to both must meet
++  // their bound before gnt_ready rises, and the skid grant must follow at the
++  // next grant edge.
 +  task automatic held_grant_accesses();
 +    int          shown;
 +    int          skid;
@@ -758,7 +722,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +        @(posedge clk);
 +      wait_cycles(40);
 +
-+      // The skid subscriber first, then the held grant's, then the skid's again
++      // Skid, grant and skid subscribers in turn
 +      order = '{skid, shown, skid};
 +      if (trial == 0) begin
 +        write = '{1'b1, 1'b0, 1'b0};
@@ -808,12 +772,10 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // onebank: register accesses beside late answers in each bank
 +  // ==========================================================================
 +
-+  // Twelve subscribers of one bank take every grant and are answered 12
-+  // cycles after each handshake, so that answer operations wait for every
-+  // edge that the bank mask frees. Every word of an idle and of a busy
-+  // subscriber of that bank is read, their writable words are written and
-+  // read back, and port and class words are read and written under the same
-+  // load. Each access must meet its bound. The banks follow in turn.
++  // Twelve subscribers of one bank take every grant with answers 12 cycles
++  // after each handshake, bank by bank. Every word of an idle and of a busy
++  // subscriber of the bank is read, the writable ones are written and read
++  // back, and port and class words are read and written under the same load.
 +  task automatic late_answer_bank_accesses();
 +    int          crowd [];
 +    int          idle;
@@ -842,7 +804,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      foreach (crowd[index])
 +        relief_subs.push_back(crowd[index]);
 +
-+      // Reads of every word, writes, read-back, then port and class words
++      // Every word, writes and read-back, port and class words
 +      addresses.delete();
 +      writes.delete();
 +      values.delete();
@@ -903,18 +865,12 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // onebank: register accesses back to back beside late answers
 +  // ==========================================================================
 +
-+  // Eight subscribers of bank 0 take every grant and are answered 12 cycles
-+  // after each handshake, beside a slow bank-0 subscriber that only sweeper
-+  // refreshes return to eligibility. The slow subscriber's own answers come a
-+  // cycle after each handshake and merge into its grants, so that only the
-+  // sweeper stands between it and its rate. For 6,000 cycles register accesses to
-+  // subscribers of banks 0 and 1 follow each other with no gap, and status
-+  // events for idle subscribers of bank 1, where no grant goes, arrive one
-+  // every 500 cycles. Each event must be applied within 74 cycles (interface,
-+  // section 2), the slow subscriber must keep its rate, the walk must refresh
-+  // the idle subscribers of bank 0 whose slots pass, and every access must
-+  // meet its bound. The time from each answer to its subscriber's next grant
-+  // is measured.
++  // Register accesses to banks 0 and 1 back to back for 6,000 cycles, beside
++  // eight bank-0 subscribers with late answers and a slow bank-0 subscriber
++  // that only sweeper refreshes make eligible. Its own answers merge into its
++  // grants, so only the sweeper stands between it and its rate. Status events
++  // for idle bank-1 subscribers come every 500 cycles and must be applied
++  // within 74 cycles.
 +  task automatic back_to_back_accesses();
 +    int          crowd [];
 +    int          slow;
@@ -971,11 +927,13 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      relief_subs.push_back(crowd[index]);
 +    relief_subs.push_back(slow);
 +
++    // Walk targets
 +    walk_locate(phase);
 +    targets.delete();
 +    if (phase >= 0)
 +      walk_targets(0, phase, ticks.high(cycle) + 250, ticks.high(cycle) + 650, 3, exclude, targets, slots);
 +
++    // Load
 +    latency_low  = 0;
 +    latency_high = 3;
 +    ready_mode   = READY_HIGH;
@@ -989,7 +947,8 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    attach_windows(slow, 200, 1);
 +    committed_window[slow].start_lower(ticks.high(cycle));
 +    peak_window[slow].start_lower(ticks.high(cycle));
-+    gap_start('{crowd[0], crowd[1], crowd[2], crowd[3], crowd[4], crowd[5], crowd[6], crowd[7], slow}, 0);
++    gap_start('{crowd[0], crowd[1], crowd[2], crowd[3], crowd[4], crowd[5], crowd[6], crowd[7], slow});
++    // Accesses and status events side by side
 +    start      = cycle;
 +    first_tick = ticks.high(cycle);
 +    accesses   = 0;
@@ -1042,13 +1001,11 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // onebank: late answers and a register access to one of their subscribers
 +  // ==========================================================================
 +
-+  // Seven subscribers of bank 0 take every grant and are answered 12 cycles
-+  // after each handshake, so that every answer becomes an answer operation.
-+  // Subscriber 616 comes last. A register access to it waits for its own
-+  // answer, which must then go first among answers: the access must meet its
-+  // bound, a read must return the head length of the last answer accepted
-+  // before csr_req, and 616 must be granted again once the access is done.
-+  // Answers of 616 that follow csr_req are held until the access ends.
++  // Seven subscribers of bank 0, 616 last, take every grant with answers 12
++  // cycles after each handshake. An access to 616 waits for its own answer,
++  // which must go first among answers: the access meets its bound, a read
++  // returns the last answer's head length and 616 is granted again. Its
++  // answers after csr_req are held until the access ends.
 +  task automatic late_answer_own_access();
 +    int          crowd [];
 +    int          target;
@@ -1121,13 +1078,10 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // onebank: sweeper and walk beside late answers
 +  // ==========================================================================
 +
-+  // The load of the phase above, with no register access, beside two slow
-+  // subscribers of class 35, one in bank 0 and one in bank 1, which regain
-+  // eligibility only through sweeper refreshes. For 8,000 cycles both must
-+  // keep their rates and the walk must refresh the idle subscribers of bank 0
-+  // whose slots pass, each within 512 cycles of its slot and with its level
-+  // grown by the elapsed time times its rate. The time from each answer to
-+  // its subscriber's next grant is measured.
++  // The load above without register accesses, beside two slow subscribers of
++  // class 35 in banks 0 and 1 that only sweeper refreshes make eligible. For
++  // 8,000 cycles both must keep their rates and the walk must go on refreshing
++  // bank 0.
 +  task automatic sweeper_beside_answers();
 +    int     crowd [];
 +    int     slow [2];
@@ -1154,6 +1108,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    end
 +    exclude = '{slow[0], slow[1]};
 +
++    // Walk targets
 +    walk_locate(phase);
 +    targets.delete();
 +    if (phase >= 0)
@@ -1171,12 +1126,14 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    end
 +    start_late_answers(crowd, 40, 40);
 +    wait_cycles(500);
++
++    // Window
 +    foreach (slow[index]) begin
 +      attach_windows(slow[index], 200, 1);
 +      committed_window[slow[index]].start_lower(ticks.high(cycle));
 +      peak_window[slow[index]].start_lower(ticks.high(cycle));
 +    end
-+    gap_start('{crowd[0], crowd[1], crowd[2], crowd[3], crowd[4], crowd[5], crowd[6], slow[0], slow[1]}, 0);
++    gap_start('{crowd[0], crowd[1], crowd[2], crowd[3], crowd[4], crowd[5], crowd[6], slow[0], slow[1]});
 +    first_tick = ticks.high(cycle);
 +    wait_cycles(8000);
 +    last_tick = ticks.low(cycle);
@@ -1209,13 +1166,11 @@ beside late answers in each bank, back to back, behind withheld answers and to h
    // Run selection
    // ==========================================================================
  
-@@ -5224,6 +6395,14 @@
+@@ -5224,6 +6352,12 @@
      prev_qm_ready        = 0;
      prev_req             = 0;
      worst_csr_latency    = 0;
 +    relieved             = 0;
-+    access_cap           = 400;
-+    gap_limit            = 0;
 +    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
 +      answer_held[subscriber]   = 0;
 +      answer_prompt[subscriber] = 0;
@@ -1224,7 +1179,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      for (int port = 0; port < PORTS; port++) begin
        loads_port[port] = 0;
        port_hold[port]  = 0;
-@@ -5279,11 +6458,11 @@
+@@ -5279,11 +6413,11 @@
        "shaping":   watchdog_cycles = 120000;
        "weights":   watchdog_cycles = 100000;
        "classes":   watchdog_cycles = 160000;
@@ -1239,7 +1194,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        "reset_clk": watchdog_cycles = 300000;
        "reset_reg": watchdog_cycles = 150000;
        default:     watchdog_cycles = 1000;
-@@ -5346,6 +6525,7 @@
+@@ -5346,6 +6480,7 @@
      wait (started);
      if (test_name == "handshake") begin
        run_handshake();
@@ -1247,7 +1202,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        finish_run();
      end
    end
-@@ -5362,6 +6542,9 @@
+@@ -5362,6 +6497,9 @@
      wait (started);
      if (test_name == "events") begin
        run_events();
@@ -1257,7 +1212,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        finish_run();
      end
    end
-@@ -5378,6 +6561,11 @@
+@@ -5378,6 +6516,11 @@
      wait (started);
      if (test_name == "onebank") begin
        run_onebank();

@@ -3,19 +3,18 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 
 --- a/tb/hqs_tb.sv
 +++ b/tb/hqs_tb.sv
-@@ -6350,6 +6350,152 @@
+@@ -6307,6 +6307,149 @@
    endtask
  
    // ==========================================================================
 +  // events: a status event behind one for the busy bank
 +  // ==========================================================================
 +
-+  // Eight subscribers of bank 0 take every grant and are answered 12 cycles
-+  // after each handshake. A status event for an idle subscriber of bank 0
-+  // enters the event FIFO, and one for an idle subscriber of bank 1, where no
-+  // grant goes, follows it. The second must be applied within 64 cycles of
-+  // its acceptance (interface, section 2), so its subscriber, alone in a
-+  // committed port, is granted within 72.
++  // A status event for an idle bank-0 subscriber is followed into the event
++  // FIFO by one for an idle bank-1 subscriber, where no grant goes, while
++  // eight bank-0 subscribers take every grant with late answers. The second
++  // must be applied within 64 cycles, so its subscriber, alone in a committed
++  // port, is granted within 72.
 +  task automatic status_event_behind_busy_bank();
 +    int     crowd [];
 +    int     busy;
@@ -65,13 +64,11 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +  // events: answers beside register accesses back to back
 +  // ==========================================================================
 +
-+  // Eight subscribers of bank 0 take every grant and are answered 12 cycles
-+  // after each handshake, beside a slow committed subscriber of bank 0 whose
-+  // answers come as late. Register accesses to subscribers of bank 0 follow
-+  // each other with no gap for 6,000 cycles, in three windows that start a
-+  // few cycles apart. The slow subscriber must keep its rate in each window,
-+  // which it can only while its answers are applied. The time from each
-+  // answer to its subscriber's next grant is measured.
++  // Register accesses to bank 0 back to back for 6,000 cycles beside eight
++  // bank-0 subscribers with late answers and a slow committed bank-0
++  // subscriber whose answers come as late, in three windows a few cycles
++  // apart. The slow subscriber keeps its rate only while its answers are
++  // applied.
 +  task automatic answers_beside_accesses();
 +    int          crowd [];
 +    int          watched [];
@@ -122,7 +119,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +      attach_windows(slow, 200, 1);
 +      committed_window[slow].start_lower(ticks.high(cycle));
 +      peak_window[slow].start_lower(ticks.high(cycle));
-+      gap_start(watched, 0);
++      gap_start(watched);
 +      start    = cycle;
 +      accesses = 0;
 +      while (cycle - start < 6000 && !relieved) begin
@@ -156,7 +153,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
    // Run selection
    // ==========================================================================
  
-@@ -6460,7 +6606,7 @@
+@@ -6415,7 +6558,7 @@
        "classes":   watchdog_cycles = 160000;
        "handshake": watchdog_cycles = 120000;
        "ports":     watchdog_cycles = 90000;
@@ -165,7 +162,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
        "registers": watchdog_cycles = 700000;
        "onebank":   watchdog_cycles = 240000;
        "reset_clk": watchdog_cycles = 300000;
-@@ -6545,6 +6691,8 @@
+@@ -6500,6 +6643,8 @@
        walk_locators_start();
        own_answer_accesses();
        withheld_answer_entries();
