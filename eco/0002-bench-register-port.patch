@@ -55,7 +55,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      end
  
      // What the next rising edge samples
-@@ -5179,6 +5203,1110 @@
+@@ -5179,6 +5203,1111 @@
    endtask
  
    // ==========================================================================
@@ -311,6 +311,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +          locator_since.push_back(ticks.high(cycle));
 +          break;
 +        end
++    $display("walk locators: %0d idle subscribers", locator_sub.size());
 +    phase_end("walk_locators_start");
 +  endtask
 +
@@ -614,7 +615,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      targets.delete();
 +      if (phase >= 0) begin
 +        first_tick = ticks.high(cycle);
-+        walk_targets(0, phase, first_tick + 200, first_tick + 400, 1, exclude, targets, slots);
++        walk_targets(0, phase, first_tick + 200, first_tick + 700, 1, exclude, targets, slots);
 +        if (slots.size() > 0)
 +          while (ticks.high(cycle) < slots[0] - 100)
 +            @(posedge clk);
@@ -1166,7 +1167,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
    // Run selection
    // ==========================================================================
  
-@@ -5224,6 +6352,12 @@
+@@ -5224,6 +6353,12 @@
      prev_qm_ready        = 0;
      prev_req             = 0;
      worst_csr_latency    = 0;
@@ -1179,7 +1180,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      for (int port = 0; port < PORTS; port++) begin
        loads_port[port] = 0;
        port_hold[port]  = 0;
-@@ -5279,11 +6413,11 @@
+@@ -5279,11 +6414,11 @@
        "shaping":   watchdog_cycles = 120000;
        "weights":   watchdog_cycles = 100000;
        "classes":   watchdog_cycles = 160000;
@@ -1194,7 +1195,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        "reset_clk": watchdog_cycles = 300000;
        "reset_reg": watchdog_cycles = 150000;
        default:     watchdog_cycles = 1000;
-@@ -5346,6 +6480,7 @@
+@@ -5346,6 +6481,7 @@
      wait (started);
      if (test_name == "handshake") begin
        run_handshake();
@@ -1202,7 +1203,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        finish_run();
      end
    end
-@@ -5362,6 +6497,9 @@
+@@ -5362,6 +6498,9 @@
      wait (started);
      if (test_name == "events") begin
        run_events();
@@ -1212,7 +1213,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        finish_run();
      end
    end
-@@ -5378,6 +6516,11 @@
+@@ -5378,6 +6517,11 @@
      wait (started);
      if (test_name == "onebank") begin
        run_onebank();
