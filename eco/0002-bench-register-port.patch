@@ -55,7 +55,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      end
  
      // What the next rising edge samples
-@@ -5179,6 +5203,1111 @@
+@@ -5179,6 +5203,1117 @@
    endtask
  
    // ==========================================================================
@@ -1079,10 +1079,13 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +  // onebank: sweeper and walk beside late answers
 +  // ==========================================================================
 +
-+  // The load above without register accesses, beside two slow subscribers of
-+  // class 35 in banks 0 and 1 that only sweeper refreshes make eligible. For
-+  // 8,000 cycles both must keep their rates and the walk must go on refreshing
-+  // bank 0.
++  // The load above without register accesses, beside two slow subscribers that
++  // only sweeper refreshes make eligible, one in class 35 of bank 0 and one in
++  // class 36 of bank 1. Their own answers merge into their grants. For 8,000
++  // cycles both must keep their rates and the walk must go on refreshing bank
++  // 0. Each is alone in its class, because the sweeper's pick within a class
++  // moves on only once a sweep and would leave a second candidate one refresh
++  // in 16 sweeps.
 +  task automatic sweeper_beside_answers();
 +    int     crowd [];
 +    int     slow [2];
@@ -1099,7 +1102,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    crowd    = new[7](crowd);
 +    crowd[6] = subscriber_of(4, 6, 8);
 +    slow[0]  = subscriber_of(4, 3, 0);
-+    slow[1]  = subscriber_of(4, 3, 1);
++    slow[1]  = subscriber_of(4, 4, 1);
 +    for (int port = 0; port < 5; port++)
 +      configure_full(port_shaper(port), 0);
 +    configure_set(crowd);
@@ -1122,6 +1125,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    foreach (slow[index]) begin
 +      longint grants;
 +      grants = loads_sub[slow[index]];
++      answer_prompt[slow[index]] = 1;
 +      add_packets(slow[index], -1, 200, 200);
 +      wait_granted(slow[index], grants);
 +    end
@@ -1145,8 +1149,10 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +      stop_lower(slow[index], ticks.low(cycle));
 +    end
 +    stop_all(crowd);
-+    foreach (slow[index])
++    foreach (slow[index]) begin
 +      stop_packets(slow[index]);
++      answer_prompt[slow[index]] = 0;
++    end
 +    wait_quiet();
 +    late    = 0;
 +    checked = 0;
@@ -1167,7 +1173,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
    // Run selection
    // ==========================================================================
  
-@@ -5224,6 +6353,12 @@
+@@ -5224,6 +6359,12 @@
      prev_qm_ready        = 0;
      prev_req             = 0;
      worst_csr_latency    = 0;
@@ -1180,7 +1186,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      for (int port = 0; port < PORTS; port++) begin
        loads_port[port] = 0;
        port_hold[port]  = 0;
-@@ -5279,11 +6414,11 @@
+@@ -5279,11 +6420,11 @@
        "shaping":   watchdog_cycles = 120000;
        "weights":   watchdog_cycles = 100000;
        "classes":   watchdog_cycles = 160000;
@@ -1195,7 +1201,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        "reset_clk": watchdog_cycles = 300000;
        "reset_reg": watchdog_cycles = 150000;
        default:     watchdog_cycles = 1000;
-@@ -5346,6 +6481,7 @@
+@@ -5346,6 +6487,7 @@
      wait (started);
      if (test_name == "handshake") begin
        run_handshake();
@@ -1203,7 +1209,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        finish_run();
      end
    end
-@@ -5362,6 +6498,9 @@
+@@ -5362,6 +6504,9 @@
      wait (started);
      if (test_name == "events") begin
        run_events();
@@ -1213,7 +1219,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        finish_run();
      end
    end
-@@ -5378,6 +6517,11 @@
+@@ -5378,6 +6523,11 @@
      wait (started);
      if (test_name == "onebank") begin
        run_onebank();
