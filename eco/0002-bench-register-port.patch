@@ -55,7 +55,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      end
  
      // What the next rising edge samples
-@@ -5179,6 +5203,1117 @@
+@@ -5179,6 +5203,1118 @@
    endtask
  
    // ==========================================================================
@@ -1144,8 +1144,9 @@ beside late answers in each bank, back to back, behind withheld answers and to h
 +    last_tick = ticks.low(cycle);
 +    gap_stop();
 +    foreach (slow[index]) begin
-+      $display("slow subscriber %0d beside late answers in bank 0: committed %0.1f of %0d (rate units)", slow[index],
-+               committed_window[slow[index]].measured_rate(ticks.low(cycle)), committed_window[slow[index]].rate);
++      $display("slow subscriber %0d of bank %0d beside late answers in bank 0: committed %0.1f of %0d (rate units)",
++               slow[index], bank_of(slow[index]), committed_window[slow[index]].measured_rate(ticks.low(cycle)),
++               committed_window[slow[index]].rate);
 +      stop_lower(slow[index], ticks.low(cycle));
 +    end
 +    stop_all(crowd);
@@ -1173,7 +1174,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
    // Run selection
    // ==========================================================================
  
-@@ -5224,6 +6359,12 @@
+@@ -5224,6 +6360,12 @@
      prev_qm_ready        = 0;
      prev_req             = 0;
      worst_csr_latency    = 0;
@@ -1186,7 +1187,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
      for (int port = 0; port < PORTS; port++) begin
        loads_port[port] = 0;
        port_hold[port]  = 0;
-@@ -5279,11 +6420,11 @@
+@@ -5279,11 +6421,11 @@
        "shaping":   watchdog_cycles = 120000;
        "weights":   watchdog_cycles = 100000;
        "classes":   watchdog_cycles = 160000;
@@ -1201,7 +1202,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        "reset_clk": watchdog_cycles = 300000;
        "reset_reg": watchdog_cycles = 150000;
        default:     watchdog_cycles = 1000;
-@@ -5346,6 +6487,7 @@
+@@ -5346,6 +6488,7 @@
      wait (started);
      if (test_name == "handshake") begin
        run_handshake();
@@ -1209,7 +1210,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        finish_run();
      end
    end
-@@ -5362,6 +6504,9 @@
+@@ -5362,6 +6505,9 @@
      wait (started);
      if (test_name == "events") begin
        run_events();
@@ -1219,7 +1220,7 @@ beside late answers in each bank, back to back, behind withheld answers and to h
        finish_run();
      end
    end
-@@ -5378,6 +6523,11 @@
+@@ -5378,6 +6524,11 @@
      wait (started);
      if (test_name == "onebank") begin
        run_onebank();

@@ -3,7 +3,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 
 --- a/tb/hqs_tb.sv
 +++ b/tb/hqs_tb.sv
-@@ -6314,6 +6314,149 @@
+@@ -6315,6 +6315,149 @@
    endtask
  
    // ==========================================================================
@@ -153,7 +153,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
    // Run selection
    // ==========================================================================
  
-@@ -6422,7 +6565,7 @@
+@@ -6423,7 +6566,7 @@
        "classes":   watchdog_cycles = 160000;
        "handshake": watchdog_cycles = 120000;
        "ports":     watchdog_cycles = 90000;
@@ -162,7 +162,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
        "registers": watchdog_cycles = 700000;
        "onebank":   watchdog_cycles = 240000;
        "reset_clk": watchdog_cycles = 300000;
-@@ -6507,6 +6650,8 @@
+@@ -6508,6 +6651,8 @@
        walk_locators_start();
        own_answer_accesses();
        withheld_answer_entries();

@@ -1,0 +1,255 @@
+.. ----------------------------------------------------------------------------
+.. b01_register_port_bench.rst : bench phases of the register-port ECO
+.. ----------------------------------------------------------------------------
+
+==========================================
+b01: bench phases of the register-port ECO
+==========================================
+
+Release 1.2 changes the bank arbiter and the selection tree so that register
+accesses go ahead of answers, aged sweeper and walk requests go first, a
+request that waits for a list entry holds off the picks, and a pick into the
+skid register starts its update at its own edge (specification, sections
+3.3 and 5.2 to 5.6, as written for release 1.2). The RTL patch is ECO patch
+0001. The bench of the ECO is release 1.1's bench with bench patch 0002,
+which adds the phases below to the ``events``, ``handshake`` and
+``onebank`` runs. Bench patch 0003, applied after 0002, adds two more
+phases to ``events`` that fail on both RTLs (section 5). Patch 0002 is a
+``diff -u`` of the bench against main's and 0003 one against the bench with
+0002, and both apply with ``patch -p1`` without fuzz.
+
+Every figure below comes from run b01: the bench of 0002 (or 0002 and
+0003 where stated) built as the sign-off command builds it, in Verilator
+with its seed 1, once on release 1.1's RTL and once with 0001 applied, and
+the twelve runs of 0002 with 0001 in the four-state simulator.
+
+1. Phases
+=========
+
+Each phase is a task of its own at the end of its run. The table below
+gives the load, what the phase holds and its simulated cycles with 0001.
+"Late answers" are answers 12 cycles after each grant's handshake, so that
+every answer becomes an answer operation. Subscribers are started with
+answers 0 to 3 cycles after the handshake and turn late only once every
+status event has been applied, because a status event for a bank whose
+answers come late waits behind them (section 5.1).
+
+=========  ================================  =============================================  ========
+Run        Phase                             Load and checks                                Cycles
+=========  ================================  =============================================  ========
+events     ``walk_locators_start``           16 idle subscribers at 1 byte a tick, whose    2,481
+                                             walk refreshes give the walk's position
+events     ``own_answer_accesses``           six trials: a read or write raised when the    10,134
+                                             subscriber's held answer is accepted; the
+                                             access meets 200 ``reg_clk`` cycles and a
+                                             read returns the answer's head length or
+                                             backlog bit; the last two beside late answers
+events     ``withheld_answer_entries``       two answers held 2,400 cycles beside eight     15,481
+                                             full-rate subscribers of banks 1 to 3; a
+                                             bank-0 access within 200, a bank-0 status
+                                             event granted within 72 cycles, the walk's
+                                             bank-0 slot refreshed, at most four lost
+                                             slots for each entry wait
+handshake  ``held_grant_accesses``           ``gnt_ready`` low 2,000 cycles with grants in  6,916
+                                             the grant and skid registers; accesses to
+                                             both within 200, the skid grant next
+onebank    ``walk_locators_start``           as in ``events``                               2,432
+onebank    ``late_answer_bank_accesses``     twelve subscribers of each bank in turn with   25,231
+                                             late answers; every subscriber word read,
+                                             the writable ones written and read back,
+                                             port and class words read and written; each
+                                             access within 200
+onebank    ``late_answer_own_access``        seven bank-0 subscribers, 616 last, with late  4,427
+                                             answers; accesses to 616 within 200, a read
+                                             returns its last answer, 616 granted again
+onebank    ``back_to_back_accesses``         accesses to banks 0 and 1 back to back for     15,145
+                                             6,000 cycles beside eight bank-0 subscribers
+                                             with late answers; each within 200, bank-1
+                                             status events granted within 84 cycles, a
+                                             slow sweeper-refreshed subscriber at its
+                                             rate, the walk's bank-0 slots within 512
+onebank    ``sweeper_beside_answers``        the load of ``late_answer_own_access`` for     15,810
+                                             8,000 cycles; two slow sweeper-refreshed
+                                             subscribers of banks 0 and 1, each alone in
+                                             its class, at their rates, the walk's bank-0
+                                             slots within 512, levels against elapsed
+                                             time times rate
+=========  ================================  =============================================  ========
+
+The status-event bounds are 64 cycles after acceptance (74 beside register
+accesses back to back) plus 8 for the pick after the event is applied, and
+2 more in ``back_to_back_accesses`` for the one other port with committed
+work. The event's subscriber is alone in a committed port while the busy
+subscribers' ports are excess-only, so no port rotation is counted
+otherwise. A walk slot counts when it falls inside the load, taken from the
+majority of the locators' timestamps. It must be refreshed at most 512
+cycles (64 ticks) after the slot, and the subscriber's level must equal its
+last one plus the elapsed time times its rate. Slots that the walk skips
+show as a timestamp that has not moved.
+
+A register access that waits 400 ``reg_clk`` cycles is reported and the
+phase's load is stopped, so that a failing run still ends. The phase then
+ends its trials.
+
+2. Results
+==========
+
+All twelve runs of 0002 pass with 0001, in Verilator and in the four-state
+simulator. On release 1.1's RTL the ``handshake``, ``events`` and
+``onebank`` runs fail, and the other nine pass. The table below gives the
+first failure of each new phase on release 1.1 and its cycles there.
+
+===============================  ==================================================  ========
+Phase                            First failure on release 1.1                        Cycles
+===============================  ==================================================  ========
+``own_answer_accesses``          read of 0x3922 not acknowledged after 400           12,207
+                                 ``reg_clk`` cycles, trial 4 (late answers)
+``withheld_answer_entries``      status event to grant 2,434 cycles against 72;      14,545
+                                 write of 0x3342 acknowledged after 305; walk
+                                 slot of subscriber 744 not refreshed
+``held_grant_accesses``          write of 0x3342 (skid subscriber 616)               7,292
+                                 acknowledged after 255
+``late_answer_bank_accesses``    read of 0x2e20 (bank 0) not acknowledged after      5,427
+                                 400
+``late_answer_own_access``       write of 0x3342 not acknowledged after 400          4,715
+``back_to_back_accesses``        read of 0x2e80 not acknowledged after 400; slow     13,136
+                                 subscriber 548 at 99.0 of 2,048 rate units; walk
+                                 slots of 84 and 88 not refreshed
+``sweeper_beside_answers``       slow subscribers 560 and 577 at 0.0 of 2,048;       16,322
+                                 walk slots of 176, 180 and 184 not refreshed
+===============================  ==================================================  ========
+
+Four copies of the patched RTL, each with one rule of the change taken out,
+were run on the three runs. Each fails in the phases of its rule as listed
+below, so the phases depend on the rules and not only on the order of
+release 1.1. Without the entry wait the late-answer phases of ``onebank``
+fail too, and the copy without the skid update fails nothing else.
+
+============================================  ==============================================
+Rule taken out                                Failure
+============================================  ==============================================
+own-answer exception of the register access   ``own_answer_accesses`` trial 0 reads head
+                                              length 3,872 where the answer set 3,623
+entry wait                                    ``withheld_answer_entries``: event 2,444
+                                              cycles, write 307 ``reg_clk`` cycles
+aged sweeper and walk requests                ``back_to_back_accesses``: walk slots 4,824
+                                              cycles late, slow subscriber 548 below its
+                                              rate; ``sweeper_beside_answers``: walk slots
+                                              3,616 cycles late
+update of a skid pick at its own edge         ``held_grant_accesses``: 255 ``reg_clk``
+                                              cycles
+============================================  ==============================================
+
+3. Figures
+==========
+
+The worst figures of each phase with 0001 are listed below, in Verilator
+and, where they differ, in the four-state simulator. The answer figure is
+the time from an answer with backlog to its subscriber's next grant, which
+includes the pick; answers still waiting at the end of a window count with
+their wait so far. The walk figure is the lateness against the slot, so a
+subscriber whose previous visit was on time is refreshed within 131,072
+cycles plus that figure.
+
+===============================  =========  ============  ============  =========
+Phase                            Access     Status event  Answer to     Walk late
+                                 (reg_clk)  to grant      grant
+===============================  =========  ============  ============  =========
+``own_answer_accesses``          10 (13)    ..            ..            ..
+``withheld_answer_entries``      6          48            ..            16
+``held_grant_accesses``          6          ..            ..            ..
+``late_answer_bank_accesses``    19 (20)    ..            ..            ..
+``late_answer_own_access``       9 (11)     ..            ..            ..
+``back_to_back_accesses``        20 (19)    35 (24)       3,454         32 (16)
+                                                          (3,384)
+``sweeper_beside_answers``       ..         ..            541 (775)     16 (56)
+===============================  =========  ============  ============  =========
+
+The worst register access, 20 ``reg_clk`` cycles, is within the 35 that the
+specification derives, and the worst walk lateness, 56 cycles, within the
+224 it derives. In ``withheld_answer_entries`` 24 and 21 of 1,200 grant
+slots went without a grant in the two 2,400-cycle windows, for about 20
+entry waits each (two accesses and events, one walk request every 128
+cycles).
+
+4. Bench time
+=============
+
+The sign-off bench check (``--only bench -j 3``) was run twice on the bench
+of main and twice on 0002, both with 0001, alternately, with other work on
+the machine. The runs that 0002 changes are listed with their cycles and
+simulation time.
+
+==========  ===============  ============  ===============  ============
+Run         Main, cycles     Main, s       0002, cycles     0002, s
+==========  ===============  ============  ===============  ============
+handshake   52,597           0.64, 0.73    59,513           0.71, 0.70
+events      75,419           0.92, 0.94    103,515          1.25, 1.24
+onebank     122,432          1.79, 1.84    185,477          3.95, 2.56
+All twelve  1,585,293        21.3, 21.0    1,683,350        22.5, 23.3
+==========  ===============  ============  ===============  ============
+
+The three runs take 1.0 to 2.6 s more, against the limit of 40 s for all
+twelve. Bench patch 0003 adds 26,576 cycles to ``events``.
+
+5. Faults found
+===============
+
+Both phases of 0003 fail with 0001 as well as on release 1.1.
+
+5.1 Status event behind one for a busy bank
+-------------------------------------------
+
+In ``status_event_behind_busy_bank`` eight bank-0 subscribers take every
+grant with late answers. A status event for an idle bank-0 subscriber
+enters the event FIFO, and one for an idle bank-1 subscriber, where no
+grant goes, follows it. The interface bounds the second at 64 cycles. It
+waits for the first, which waits for bank 0 behind the answer operations.
+
+::
+
+    ERROR 133098.12 ns cycle 106478: subscriber 977 not granted within 72 cycles of its status event (165), status event in bank 1 behind one for the busy bank 0
+    status event in bank 1 behind one for the busy bank: granted within at most 177 cycles; the busy bank's event 176
+
+On release 1.1 the same event waits until the load ends (7,997 cycles).
+The specification's derivation of the status-event bound counts the events
+ahead in the FIFO as events of a free bank. Either the FIFO must let an
+event pass one that waits for another bank, or the interface's bound must
+name the events ahead.
+
+5.2 Answers beside register accesses back to back
+-------------------------------------------------
+
+Answers start lowest list entry first, as in release 1.1. With register
+accesses ahead of them, a bank that every grant uses leaves answers one
+mask window in three, and a subscriber in a higher entry can wait as long
+as the lower ones keep receiving answers. In ``answers_beside_accesses``
+a slow committed subscriber of bank 0, answered late like the eight busy
+ones, gets no grant for a whole 6,000-cycle window in two of three
+windows:
+
+::
+
+    answers beside accesses back to back, window 1: 48 accesses; slow subscriber 548 committed 0.0 of 2048 (rate units); answer to grant at most 3853 cycles (subscriber 128)
+    answers beside accesses back to back: access at most 20 reg_clk cycles, answer to grant at most 5973 cycles (subscriber 20)
+
+In a probe outside the bench, with the accesses of
+``back_to_back_accesses`` switched off and its slow subscriber answered
+late, that subscriber kept 1,843 of 2,048 rate units, and the worst answer
+to grant in ``sweeper_beside_answers``, which has no register accesses, is
+541 cycles. The order of section 5.2
+therefore gives answers no bound, and ``back_to_back_accesses`` reports the
+answer figure without holding it to one. On release 1.1 the register
+accesses starve instead (418 ``reg_clk`` cycles at the cap).
+
+6. Not checked
+==============
+
+The gate-level runs, coverage and mutants were not run on the ECO. The
+pending list of main names ``onebank`` as failing, and with 0001 and 0002
+it passes, so the four-state run and the sign-off command need that list
+renewed for the ECO. Phases that need a walk slot inside their load find
+it from the locators; with the walk far from its place they would fail on
+finding none, which they never did here. The own-answer trials order the
+list entries by granting the subscribers one by one, and only trial 0 of
+the four was seen to catch a copy without the own-answer exception.
