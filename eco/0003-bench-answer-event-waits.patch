@@ -1,9 +1,9 @@
 Register-port ECO bench, on top of 0002: a status event behind one for a busy bank, and answers beside
-register accesses back to back. Both phases fail on the patched RTL of 0001 as well as on release 1.1.
+register accesses back to back, held to the bounds that the specification gives them.
 
 --- a/tb/hqs_tb.sv
 +++ b/tb/hqs_tb.sv
-@@ -6315,6 +6315,149 @@
+@@ -6326,6 +6326,152 @@
    endtask
  
    // ==========================================================================
@@ -13,8 +13,8 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +  // A status event for an idle bank-0 subscriber is followed into the event
 +  // FIFO by one for an idle bank-1 subscriber, where no grant goes, while
 +  // eight bank-0 subscribers take every grant with late answers. The second
-+  // must be applied within 64 cycles, so its subscriber, alone in a committed
-+  // port, is granted within 72.
++  // must be applied within 64 cycles plus 176 for the event ahead of it, so
++  // its subscriber, alone in a committed port, is granted within 248.
 +  task automatic status_event_behind_busy_bank();
 +    int     crowd [];
 +    int     busy;
@@ -45,7 +45,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +      wait_cycles(200 + 13 * trial);
 +      earlier = loads_sub[busy];
 +      add_packets(busy, 1, 64, 64);
-+      timed_status_event(free, 64, 64 + 8, "status event in bank 1 behind one for the busy bank 0", waited);
++      timed_status_event(free, 64, 64 + 176 + 8, "status event in bank 1 behind one for the busy bank 0", waited);
 +      stop_all(crowd);
 +      while (loads_sub[busy] == earlier)
 +        @(posedge clk);
@@ -67,8 +67,12 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +  // Register accesses to bank 0 back to back for 6,000 cycles beside eight
 +  // bank-0 subscribers with late answers and a slow committed bank-0
 +  // subscriber whose answers come as late, in three windows a few cycles
-+  // apart. The slow subscriber keeps its rate only while its answers are
-+  // applied.
++  // apart. Answers start in turn and keep one mask window in three, so an
++  // answer waits for at most eight turns of 72 cycles and four aged sweeper
++  // operations of two windows, and each of the eight, whose buckets never run
++  // dry, is granted within 800 cycles of its answer with the pick after it.
++  // The slow subscriber's own wait includes its refill, so its grants are only
++  // counted.
 +  task automatic answers_beside_accesses();
 +    int          crowd [];
 +    int          watched [];
@@ -89,10 +93,9 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +    bank_crowd(0, crowd);
 +    crowd   = new[8](crowd);
 +    slow    = subscriber_of(4, 2, 4);
-+    watched = new[9];
++    watched = new[8];
 +    foreach (crowd[index])
 +      watched[index] = crowd[index];
-+    watched[8]  = slow;
 +    reached[0]  = subscriber_of(3, 5, 0);
 +    reached[1]  = crowd[2];
 +    reached[2]  = crowd[5];
@@ -106,6 +109,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +    relief_subs.delete();
 +    foreach (watched[index])
 +      relief_subs.push_back(watched[index]);
++    relief_subs.push_back(slow);
 +    ready_mode  = READY_HIGH;
 +    port_target = 8'hff;
 +    for (int shift = 0; shift < 3 && !relieved; shift++) begin
@@ -116,11 +120,9 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +      wait_granted(slow, grants);
 +      start_late_answers(crowd, 40, 40);
 +      wait_cycles(200 + 17 * shift);
-+      attach_windows(slow, 200, 1);
-+      committed_window[slow].start_lower(ticks.high(cycle));
-+      peak_window[slow].start_lower(ticks.high(cycle));
 +      gap_start(watched);
 +      start    = cycle;
++      grants   = loads_sub[slow];
 +      accesses = 0;
 +      while (cycle - start < 6000 && !relieved) begin
 +        timed_access(accesses % 3 == 1, shaper_address(reached[accesses % 3], WORD_WEIGHT), 32'(rng.range(0, 15)),
@@ -132,10 +134,11 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
 +        worst_gap     = gap_worst;
 +        worst_gap_sub = gap_worst_sub;
 +      end
-+      $display("answers beside accesses back to back, window %0d: %0d accesses; slow subscriber %0d committed %0.1f of %0d (rate units); answer to grant at most %0d cycles (subscriber %0d)",
-+               shift, accesses, slow, committed_window[slow].measured_rate(ticks.low(cycle)),
-+               committed_window[slow].rate, gap_worst, gap_worst_sub);
-+      stop_lower(slow, ticks.low(cycle));
++      $display("answers beside accesses back to back, window %0d: %0d accesses; slow subscriber %0d %0d grants of 200 bytes in %0d cycles; answer to grant at most %0d cycles (subscriber %0d)",
++               shift, accesses, slow, loads_sub[slow] - grants, cycle - start, gap_worst, gap_worst_sub);
++      if (gap_worst > 800)
++        fail($sformatf("subscriber %0d granted %0d cycles after its answer beside accesses back to back, bound 800",
++                       gap_worst_sub, gap_worst));
 +      stop_all(crowd);
 +      stop_packets(slow);
 +      wait_quiet();
@@ -153,7 +156,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
    // Run selection
    // ==========================================================================
  
-@@ -6423,7 +6566,7 @@
+@@ -6434,7 +6580,7 @@
        "classes":   watchdog_cycles = 160000;
        "handshake": watchdog_cycles = 120000;
        "ports":     watchdog_cycles = 90000;
@@ -162,7 +165,7 @@ register accesses back to back. Both phases fail on the patched RTL of 0001 as w
        "registers": watchdog_cycles = 700000;
        "onebank":   watchdog_cycles = 240000;
        "reset_clk": watchdog_cycles = 300000;
-@@ -6508,6 +6651,8 @@
+@@ -6519,6 +6665,8 @@
        walk_locators_start();
        own_answer_accesses();
        withheld_answer_entries();

@@ -11,17 +11,22 @@ accesses go ahead of answers, aged sweeper and walk requests go first, a
 request that waits for a list entry holds off the picks, and a pick into the
 skid register starts its update at its own edge (specification, sections
 3.3 and 5.2 to 5.6, as written for release 1.2). The RTL patch is ECO patch
-0001. The bench of the ECO is release 1.1's bench with bench patch 0002,
-which adds the phases below to the ``events``, ``handshake`` and
-``onebank`` runs. Bench patch 0003, applied after 0002, adds two more
-phases to ``events`` that fail on both RTLs (section 5). Patch 0002 is a
+0001 of f33aa28, the last of four. The bench of the ECO is release 1.1's
+bench with bench patch 0002, which adds the phases below to the ``events``,
+``handshake`` and ``onebank`` runs and starts the reference model's debit
+window of a grant that waited in the skid register at its pick edge, where
+release 1.2 starts its update. Bench patch 0003, applied after 0002, adds
+two phases to ``events`` for the waits that the first RTL patch left
+unbounded (section 5). Patch 0002 is a
 ``diff -u`` of the bench against main's and 0003 one against the bench with
 0002, and both apply with ``patch -p1`` without fuzz.
 
-Every figure below comes from run b01: the bench of 0002 (or 0002 and
-0003 where stated) built as the sign-off command builds it, in Verilator
-with its seed 1, once on release 1.1's RTL and once with 0001 applied, and
-the twelve runs of 0002 with 0001 in the four-state simulator.
+Every figure below comes from run b01 unless stated otherwise: the bench
+of 0002 and 0003 built as the sign-off command builds it, in Verilator with
+its seed 1, once on release 1.1's RTL and once with the final 0001, and the
+twelve runs in the four-state simulator with the final 0001. Sections 2
+(the copies with one rule taken out), 4 and 5 also name runs on the first
+0001 of c48e958.
 
 1. Phases
 =========
@@ -37,38 +42,38 @@ answers come late waits behind them (section 5.1).
 =========  ================================  =============================================  ========
 Run        Phase                             Load and checks                                Cycles
 =========  ================================  =============================================  ========
-events     ``walk_locators_start``           16 idle subscribers at 1 byte a tick, whose    2,481
+events     ``walk_locators_start``           16 idle subscribers at 1 byte a tick, whose    2,457
                                              walk refreshes give the walk's position
-events     ``own_answer_accesses``           six trials: a read or write raised when the    10,134
+events     ``own_answer_accesses``           six trials: a read or write raised when the    10,102
                                              subscriber's held answer is accepted; the
                                              access meets 200 ``reg_clk`` cycles and a
                                              read returns the answer's head length or
                                              backlog bit; the last two beside late answers
-events     ``withheld_answer_entries``       two answers held 2,400 cycles beside eight     15,481
+events     ``withheld_answer_entries``       two answers held 2,400 cycles beside eight     15,585
                                              full-rate subscribers of banks 1 to 3; a
                                              bank-0 access within 200, a bank-0 status
                                              event granted within 72 cycles, the walk's
                                              bank-0 slot refreshed, at most four lost
                                              slots for each entry wait
-handshake  ``held_grant_accesses``           ``gnt_ready`` low 2,000 cycles with grants in  6,916
+handshake  ``held_grant_accesses``           ``gnt_ready`` low 2,000 cycles with grants in  6,868
                                              the grant and skid registers; accesses to
                                              both within 200, the skid grant next
-onebank    ``walk_locators_start``           as in ``events``                               2,432
-onebank    ``late_answer_bank_accesses``     twelve subscribers of each bank in turn with   25,231
+onebank    ``walk_locators_start``           as in ``events``                               2,408
+onebank    ``late_answer_bank_accesses``     twelve subscribers of each bank in turn with   25,288
                                              late answers; every subscriber word read,
                                              the writable ones written and read back,
                                              port and class words read and written; each
                                              access within 200
-onebank    ``late_answer_own_access``        seven bank-0 subscribers, 616 last, with late  4,427
+onebank    ``late_answer_own_access``        seven bank-0 subscribers, 616 last, with late  4,346
                                              answers; accesses to 616 within 200, a read
                                              returns its last answer, 616 granted again
-onebank    ``back_to_back_accesses``         accesses to banks 0 and 1 back to back for     15,145
+onebank    ``back_to_back_accesses``         accesses to banks 0 and 1 back to back for     15,642
                                              6,000 cycles beside eight bank-0 subscribers
                                              with late answers; each within 200, bank-1
                                              status events granted within 84 cycles, a
                                              slow sweeper-refreshed subscriber at its
                                              rate, the walk's bank-0 slots within 512
-onebank    ``sweeper_beside_answers``        the load of ``late_answer_own_access`` for     15,810
+onebank    ``sweeper_beside_answers``        the load of ``late_answer_own_access`` for     15,713
                                              8,000 cycles; two slow sweeper-refreshed
                                              subscribers of banks 0 and 1, each alone in
                                              its class, at their rates, the walk's bank-0
@@ -94,9 +99,11 @@ ends its trials.
 2. Results
 ==========
 
-All twelve runs of 0002 pass with 0001, in Verilator and in the four-state
-simulator. On release 1.1's RTL the ``handshake``, ``events`` and
-``onebank`` runs fail, and the other nine pass. The table below gives the
+All twelve runs of 0002 and 0003 pass with the final 0001, in Verilator and
+in the four-state simulator, and ``handshake`` also passes with
+``+seed=7``, 15 and 17, where the model's debit window at the load failed
+a class timestamp check before. On release 1.1's RTL the ``handshake``,
+``events`` and ``onebank`` runs fail, and the other nine pass. The table below gives the
 first failure of each new phase on release 1.1 and its cycles there.
 
 ===============================  ==================================================  ========
@@ -119,7 +126,7 @@ Phase                            First failure on release 1.1                   
                                  walk slots of 176, 180 and 184 not refreshed
 ===============================  ==================================================  ========
 
-Four copies of the patched RTL, each with one rule of the change taken out,
+Four copies of the first 0001, each with one rule of the change taken out,
 were run on the three runs. Each fails in the phases of its rule as listed
 below, so the phases depend on the rules and not only on the order of
 release 1.1. Without the entry wait the late-answer phases of ``onebank``
@@ -143,42 +150,48 @@ update of a skid pick at its own edge         ``held_grant_accesses``: 255 ``reg
 3. Figures
 ==========
 
-The worst figures of each phase with 0001 are listed below, in Verilator
-and, where they differ, in the four-state simulator. The answer figure is
-the time from an answer with backlog to its subscriber's next grant, which
-includes the pick; answers still waiting at the end of a window count with
-their wait so far. The walk figure is the lateness against the slot, so a
-subscriber whose previous visit was on time is refreshed within 131,072
-cycles plus that figure.
+The worst figures of each phase with the final 0001 are listed below, in
+Verilator and, where they differ, in the four-state simulator. The answer
+figure is the time from an answer with backlog to its subscriber's next
+grant, which includes the pick; answers still waiting at the end of a
+window count with their wait so far. In ``back_to_back_accesses`` and
+``sweeper_beside_answers`` it includes the slow subscribers, whose next
+grant also waits for their refill. The walk figure is the lateness against
+the slot, so a subscriber whose previous visit was on time is refreshed
+within 131,072 cycles plus that figure.
 
-===============================  =========  ============  ============  =========
-Phase                            Access     Status event  Answer to     Walk late
-                                 (reg_clk)  to grant      grant
-===============================  =========  ============  ============  =========
-``own_answer_accesses``          10 (13)    ..            ..            ..
-``withheld_answer_entries``      6          48            ..            16
-``held_grant_accesses``          6          ..            ..            ..
-``late_answer_bank_accesses``    19 (20)    ..            ..            ..
-``late_answer_own_access``       9 (11)     ..            ..            ..
-``back_to_back_accesses``        20 (19)    35 (24)       3,454         32 (16)
-                                                          (3,384)
-``sweeper_beside_answers``       ..         ..            541 (775)     16 (56)
-===============================  =========  ============  ============  =========
+===================================  =========  ============  ============  =========
+Phase                                Access     Status event  Answer to     Walk late
+                                     (reg_clk)  to grant      grant
+===================================  =========  ============  ============  =========
+``own_answer_accesses``              9 (10)     ..            ..            ..
+``withheld_answer_entries``          6          48            ..            16
+``held_grant_accesses``              6          ..            ..            ..
+``late_answer_bank_accesses``        20         ..            ..            ..
+``late_answer_own_access``           9          ..            ..            ..
+``back_to_back_accesses``            19 (17)    27 (34)       1,763         144 (72)
+                                                              (1,975)
+``sweeper_beside_answers``           ..         ..            581 (497)     128 (136)
+``status_event_behind_busy_bank``    ..         84 (69)       ..            ..
+``answers_beside_accesses``          20 (27)    ..            336 (576)     ..
+===================================  =========  ============  ============  =========
 
-The worst register access, 20 ``reg_clk`` cycles, is within the 35 that the
-specification derives, and the worst walk lateness, 56 cycles, within the
-224 it derives. In ``withheld_answer_entries`` 24 and 21 of 1,200 grant
+The worst register access, 27 ``reg_clk`` cycles, is within the 35 that the
+specification derives, and the worst walk lateness, 144 cycles, within the
+224 it derives. In ``withheld_answer_entries`` 23 and 27 of 1,200 grant
 slots went without a grant in the two 2,400-cycle windows, for about 20
 entry waits each (two accesses and events, one walk request every 128
-cycles).
+cycles). The slow subscriber of ``back_to_back_accesses`` reached 1,566.0
+of 2,048 rate units in Verilator (2,102.3 in the four-state simulator),
+inside its saturated lower bound.
 
 4. Bench time
 =============
 
 The sign-off bench check (``--only bench -j 3``) was run twice on the bench
-of main and twice on 0002, both with 0001, alternately, with other work on
-the machine. The runs that 0002 changes are listed with their cycles and
-simulation time.
+of main and twice on 0002, both with the first 0001, alternately, with
+other work on the machine. The runs that 0002 changes are listed with their
+cycles and simulation time.
 
 ==========  ===============  ============  ===============  ============
 Run         Main, cycles     Main, s       0002, cycles     0002, s
@@ -190,12 +203,16 @@ All twelve  1,585,293        21.3, 21.0    1,683,350        22.5, 23.3
 ==========  ===============  ============  ===============  ============
 
 The three runs take 1.0 to 2.6 s more, against the limit of 40 s for all
-twelve. Bench patch 0003 adds 26,576 cycles to ``events``.
+twelve. With the final 0001 the check of 0002 took 19.0 s for 1,683,614
+cycles in one run. Bench patch 0003 adds 26,128 cycles to ``events``.
 
-5. Faults found
-===============
+5. Waits that the first RTL patch left unbounded
+================================================
 
-Both phases of 0003 fail with 0001 as well as on release 1.1.
+The two phases of 0003 first failed with the first 0001 as well as on
+release 1.1. The RTL patch and the specification were then revised, and
+the phases are now held to the bounds that the specification gives. Both
+pass with the final 0001 and fail on release 1.1.
 
 5.1 Status event behind one for a busy bank
 -------------------------------------------
@@ -203,44 +220,35 @@ Both phases of 0003 fail with 0001 as well as on release 1.1.
 In ``status_event_behind_busy_bank`` eight bank-0 subscribers take every
 grant with late answers. A status event for an idle bank-0 subscriber
 enters the event FIFO, and one for an idle bank-1 subscriber, where no
-grant goes, follows it. The interface bounds the second at 64 cycles. It
-waits for the first, which waits for bank 0 behind the answer operations.
-
-::
-
-    ERROR 133098.12 ns cycle 106478: subscriber 977 not granted within 72 cycles of its status event (165), status event in bank 1 behind one for the busy bank 0
-    status event in bank 1 behind one for the busy bank: granted within at most 177 cycles; the busy bank's event 176
-
-On release 1.1 the same event waits until the load ends (7,997 cycles).
-The specification's derivation of the status-event bound counts the events
-ahead in the FIFO as events of a free bank. Either the FIFO must let an
-event pass one that waits for another bank, or the interface's bound must
-name the events ahead.
+grant goes, follows it and waits for it at the head of the FIFO. With the
+first 0001 the second was granted up to 265 cycles after its acceptance,
+and on release 1.1 only when the load ended (7,997 cycles). The interface
+now allows 64 cycles plus 176 for each event ahead for a busy bank, so the
+phase holds the grant to 248 cycles. The final 0001, whose status events
+go ahead of answers after 32 cycles at the head, gives 84.
 
 5.2 Answers beside register accesses back to back
 -------------------------------------------------
 
-Answers start lowest list entry first, as in release 1.1. With register
-accesses ahead of them, a bank that every grant uses leaves answers one
-mask window in three, and a subscriber in a higher entry can wait as long
-as the lower ones keep receiving answers. In ``answers_beside_accesses``
-a slow committed subscriber of bank 0, answered late like the eight busy
-ones, gets no grant for a whole 6,000-cycle window in two of three
-windows:
+With the first 0001 answers started lowest list entry first behind register
+accesses, and a subscriber in a higher entry waited as long as the lower
+ones kept receiving answers. In ``answers_beside_accesses`` a slow
+committed bank-0 subscriber answered late got no grant in two of three
+6,000-cycle windows, and an answer waited up to 5,973 cycles for its
+grant. The final 0001 starts answers in turn, and the specification bounds
+an answer under back-to-back accesses by the other seven answers, one
+window in three each, and the aged requests between them. The phase holds
+the eight full-rate subscribers to 800 cycles from answer to grant: eight
+turns of 72 cycles, four aged sweeper operations of two 24-cycle windows
+and the pick. The slow subscriber's wait includes its refill, so its grants
+are only counted (29, 28 and 23 in the three windows). On release 1.1 the
+register accesses starve instead (418 ``reg_clk`` cycles at the cap).
 
-::
-
-    answers beside accesses back to back, window 1: 48 accesses; slow subscriber 548 committed 0.0 of 2048 (rate units); answer to grant at most 3853 cycles (subscriber 128)
-    answers beside accesses back to back: access at most 20 reg_clk cycles, answer to grant at most 5973 cycles (subscriber 20)
-
-In a probe outside the bench, with the accesses of
-``back_to_back_accesses`` switched off and its slow subscriber answered
-late, that subscriber kept 1,843 of 2,048 rate units, and the worst answer
-to grant in ``sweeper_beside_answers``, which has no register accesses, is
-541 cycles. The order of section 5.2
-therefore gives answers no bound, and ``back_to_back_accesses`` reports the
-answer figure without holding it to one. On release 1.1 the register
-accesses starve instead (418 ``reg_clk`` cycles at the cap).
+A probe of the first 0001 also showed that two sweeper-refreshed
+subscribers in one class share the sweeper's pick within that class, which
+moves on only once a sweep, so the second got 563.8 of 2,048 rate units.
+``sweeper_beside_answers`` therefore keeps each in a class of its own, and
+the specification promises no refresh rate for a second candidate.
 
 6. Not checked
 ==============
@@ -248,7 +256,8 @@ accesses starve instead (418 ``reg_clk`` cycles at the cap).
 The gate-level runs, coverage and mutants were not run on the ECO. The
 pending list of main names ``onebank`` as failing, and with 0001 and 0002
 it passes, so the four-state run and the sign-off command need that list
-renewed for the ECO. Phases that need a walk slot inside their load find
+renewed for the ECO. The rule-by-rule copies were built from the first
+0001 and not repeated on the final one. Phases that need a walk slot inside their load find
 it from the locators; with the walk far from its place they would fail on
 finding none, which they never did here. The own-answer trials order the
 list entries by granting the subscribers one by one, and only trial 0 of
