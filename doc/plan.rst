@@ -464,8 +464,10 @@ starts in every 72 ``clk`` cycles (9 ``reg_clk`` cycles). In a bank that every
 grant uses it holds two windows, so register accesses back to back leave
 answers, status events and the sweeper at least one window in every three,
 and aged sweeper requests still go first. An answer then waits for at most
-the other seven entries' answers, one each in turn, and for the aged status
-events and sweeper requests that start between them. In a bank that no grant
+the other seven entries' answers, one each in turn in the 72 cycles that each
+register access leaves, and for at most four aged sweeper operations of 48
+cycles between them, so its subscriber is granted again within
+8 x 72 + 4 x 48 + 32 = 800 cycles of the answer's acceptance. In a bank that no grant
 uses an operation holds the bank for 10 cycles from its decision, and an
 answer is applied within 11 operations (110 cycles): the seven other answers,
 one register operation, one aged sweeper operation, one aged status event and
