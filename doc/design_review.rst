@@ -456,3 +456,158 @@ only rotating priority) are given in the mutant record m02.
 The review also found every input of the busy-bank register write phase
 legal and its bound the one that interface section 5.1 states. That phase
 fails on the RTL (section 6.2 of the mutant record m02).
+
+6. Register-port ECO of release 1.2
+===================================
+
+The ECO's plan was reviewed against the requirements, the specification,
+the fault record of the ``onebank`` run and the bank arbiter's RTL, by
+working cases through them. Four serious faults were found, all present in
+release 1.1 too, and the fix of each went into the ECO's RTL patch. The
+patch itself was then read twice, each time apart from its writing, and run
+under probes that monitor overlapping operations, one grant operation per
+pick and the walk's pace. The findings of all three are listed below. Bench
+runs are named by their ``+test`` argument and phases by their task.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - Eight subscribers of banks 1 to 3 take every grant while the answers
+       of two earlier grants are held back. A pick in its class stage
+       keeps two entries, so a background start needs three and finds two
+       at every decision. A write to idle bank-0 subscriber 616 waits as
+       long as the answers are held, and a bank-0 status event and the
+       walk wait too.
+     - high
+     - A request that has waited 16 edges for an entry holds off pick
+       starts until an operation has started on a new entry
+       (specification 5.5).
+     - ``events``, phase ``withheld_answer_entries``: the access within
+       200 ``reg_clk`` cycles, the status event granted within 72 cycles
+       and the walk slot; on release 1.1 the event took 2,434 cycles and
+       the write 305 ``reg_clk`` cycles.
+   * - E2
+     - Seven bank-0 subscribers answered 12 cycles after each handshake.
+       Answers started lowest entry first, and a served subscriber returns
+       to the lowest free entry, so 616's answer in entry 6 never started
+       and a write to 616, which waits for it, was never acknowledged.
+     - high
+     - Register accesses rank ahead of answers, and an access waiting for
+       its own answer lets that answer go first, once (specification
+       5.2).
+     - ``onebank``, phases ``late_answer_bank_accesses`` (each bank in
+       turn) and ``late_answer_own_access``; ``events``, phase
+       ``own_answer_accesses``; fail on release 1.1.
+   * - E3
+     - ``gnt_ready`` low for 2,000 cycles with 616 picked into the skid
+       register: its update started only at its load, so a write to 616
+       was acknowledged about 258 ``reg_clk`` cycles after ``csr_req``.
+     - high
+     - Every pick starts its update at its own pick edge (specification
+       3.3 and 4.1).
+     - ``handshake``, phase ``held_grant_accesses``: accesses to the
+       subscribers in the grant and the skid register with ``gnt_ready``
+       low; fails on release 1.1.
+   * - E4
+     - Under the loads of E2 or of the ``onebank`` fault an answer waits at
+       every masked bank-0 edge, so no bank-0 sweeper operation starts,
+       the sweeper's examination stops and bank-0 walk requests are
+       replaced unstarted.
+     - high
+     - A walk or refresh request that has waited 128 cycles goes first,
+       and a late walk request is kept rather than replaced
+       (specification 5.2 and 5.4).
+     - ``onebank``, phase ``sweeper_beside_answers``: walk slots within
+       the bound of specification 5.4 and the slow subscribers' levels
+       against their rates.
+   * - E5
+     - A register access takes a whole mask window of about 24 cycles,
+       not one edge; the class chosen at a start drives the selection
+       tree's per-class clock-gate enables; ``reelfoot_hqs`` stays open by
+       design.
+     - low
+     - The derivation counts windows (specification 5.3 and 5.6); the
+       ECO's estimate counts the selection tree's cones; release 1.2's
+       one level is ``reelfoot_hqs_eco``.
+     - Specification 5.6; the ECO estimate and its run record; the
+       release run.
+   * - F1
+     - A status event for subscriber 309 every 1, 2 or 5 cycles while a
+       read of its ``WEIGHT`` waits: each event merged into the entry's
+       pending field and became the next own answer, so the read waited
+       2,467 ``reg_clk`` cycles. Release 1.1 behaves the same.
+     - high
+     - The access yields to its own answer once; later events are applied
+       by its own operation at G6.
+     - ``events``, phase ``own_answer_accesses``.
+   * - F2
+     - Every grant in bank 0 with answers 4 to 8 cycles late: a bank-0
+       status event at the FIFO head waited 389 to 1,165 cycles, and the
+       bank-1 events behind it up to 243.
+     - high
+     - A status event that has waited 32 cycles at the head goes ahead of
+       answers (specification 5.2); the interface states the bound behind
+       an event for a busy bank (section 2).
+     - ``events``, phase ``status_event_behind_busy_bank``.
+   * - F3
+     - ``gnt_ready`` stalls of 1 to 9 cycles with four subscribers in bank
+       0: a skid pick passes G6 before its handshake, so its answer
+       always needs an answer operation. The probe's grant rate fell from
+       138.6 to 111.1 M/s.
+     - medium
+     - None. The specification fixes the update at the pick edge (E3), and
+       the sustained rate is claimed with ``gnt_ready`` high. The cost is
+       stated in specification 4.4 and the release note.
+     - ``handshake`` passes at its rates; the probe's figures are in the
+       release note.
+   * - F4
+     - The bench's model counted a grant's debit window from its load, so
+       ``handshake`` failed with ``+seed=7``, 15 and 17 once the skid pick
+       started at its pick edge.
+     - medium
+     - The model counts from the pick edge, as specification 4.1 states.
+     - ``handshake`` with ``+seed=7``, 15 and 17 (run record b01) and with
+       the default seed in every sign-off run.
+   * - F5
+     - All grants in bank 0 with answers 4 to 8 cycles late: the entry
+       hold stopped picks for up to 62 cycles while the waiting event had
+       an entry but lost on order, 5.6% fewer grants than release 1.1.
+     - medium
+     - None in the hold. The aged status event (F2) and answers in turn
+       (R1) shorten it. The load is outside the sustained-rate conditions
+       (answers within four cycles).
+     - ``workload`` at 400 M grants/s and ``onebank`` at its rate.
+   * - R1
+     - An own answer that started out of turn moved the answers' turn past
+       waiting entries: in the ``events`` run one answer waited for eleven
+       operations.
+     - medium
+     - The turn moves only for answers started in turn.
+     - ``events``, phase ``answers_beside_accesses``, and ``onebank``,
+       phase ``back_to_back_accesses``.
+   * - R2
+     - An aged status event could go ahead of a register access's own
+       answer, and so ahead of the access.
+     - medium
+     - The own answer takes the access's rank.
+     - ``events``, phase ``own_answer_accesses``.
+   * - R3
+     - The bound of a status event behind an event for a busy bank left
+       out the entry wait.
+     - low
+     - The bound is 176 cycles for each such event ahead (interface
+       section 2, specification 5.6).
+     - ``events``, phase ``status_event_behind_busy_bank``.
+
+Minor findings: the walk and the sweeper's refresh share one age, so a walk
+request can arrive already aged; the entry wait's condition repeats the
+ready terms by hand; a walk request still waiting at a second due loses that
+due, which the bound of 5.6 keeps from happening. Each is stated in the
+specification or left as it is.
