@@ -1,0 +1,926 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco_patch.py : functional patch from a routed netlist to a new one
+# ----------------------------------------------------------------------------
+
+import argparse
+import gzip
+import hashlib
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_reader
+
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+INSERTED_PORTS = re.compile(r"^scan_(in|out)\[\d+\]$")
+SCAN_PINS = {"SE", "SI"}
+TIE_CELL = re.compile(r"^TIE(HI|LO)x")
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+GROUP = re.compile(r'^\s*(cell|pin|bus)\s*\(\s*"?([^")]+)"?\s*\)\s*\{')
+ATTRIBUTE = re.compile(r'^\s*(direction|function|clocked_on|clock)\s*:\s*"?([^";]*)"?\s*;')
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'*&+|^()])")
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.direction = {}
+        self.function = {}
+        self.clock_pins = set()
+        self.kind = "logic"
+
+
+def parse_function(text):
+    """Liberty function into a tree of ('var', pin), ('const', bit),
+    ('not', a), ('and', [..]), ('or', [..]), ('xor', [..])."""
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = FUNCTION_TOKEN.match(text, position)
+        if not match:
+            raise ValueError(f"unreadable function {text!r}")
+        tokens.append(match.group(1))
+        position = match.end()
+        while position < len(text) and text[position].isspace():
+            position += 1
+    cursor = 0
+
+    def peek():
+        return tokens[cursor] if cursor < len(tokens) else None
+
+    def take():
+        nonlocal cursor
+        cursor += 1
+        return tokens[cursor - 1]
+
+    def disjunction():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else ("xor", terms)
+
+    def conjunction():
+        terms = [unary()]
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(unary())
+        return terms[0] if len(terms) == 1 else ("and", terms)
+
+    def unary():
+        if peek() == "!":
+            take()
+            return ("not", unary())
+        node = primary()
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def primary():
+        token = take()
+        if token == "(":
+            node = disjunction()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {text!r}")
+            return node
+        if token in ("0", "1"):
+            return ("const", int(token))
+        return ("var", token)
+
+    tree = disjunction()
+    if cursor != len(tokens):
+        raise ValueError(f"unreadable function {text!r}")
+    return tree
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as source:
+            depth = 0
+            cell = None
+            cell_depth = pin_depth = None
+            pin = None
+            for line in source:
+                group = GROUP.match(line)
+                if group and group.group(1) == "cell":
+                    cell = cells.setdefault(group.group(2), Cell(group.group(2)))
+                    cell_depth = depth
+                elif group and cell is not None and pin is None:
+                    pin = group.group(2)
+                    pin_depth = depth
+                elif cell is not None:
+                    stripped = line.strip()
+                    if re.match(r"^(ff|ff_bank)\s*\(", stripped):
+                        cell.kind = "register"
+                    elif re.match(r"^latch\s*\(", stripped):
+                        cell.kind = "latch"
+                    elif stripped.startswith("clock_gating_integrated_cell"):
+                        cell.kind = "gate"
+                    elif stripped.startswith("memory"):
+                        cell.kind = "macro"
+                    attribute = ATTRIBUTE.match(line)
+                    if attribute:
+                        key, value = attribute.groups()
+                        if pin is not None and key == "direction":
+                            cell.direction[pin] = value.strip()
+                        elif pin is not None and key == "function":
+                            cell.function[pin] = value.strip()
+                        elif pin is not None and key == "clock" and value.strip() == "true":
+                            cell.clock_pins.add(pin)
+                        elif key == "clocked_on":
+                            cell.clock_pins.update(re.findall(r"[A-Za-z_]\w*", value))
+                depth += line.count("{") - line.count("}")
+                if pin is not None and depth <= pin_depth:
+                    pin = None
+                if cell is not None and depth <= cell_depth:
+                    cell = None
+    for cell in cells.values():
+        if cell.kind == "logic" and not any(d == "output" for d in cell.direction.values()):
+            cell.kind = "physical"
+        if cell.kind == "logic":
+            for output in [p for p, d in cell.direction.items() if d == "output"]:
+                if output not in cell.function:
+                    cell.kind = "macro"
+            cell.trees = {p: parse_function(f) for p, f in cell.function.items()
+                          if cell.direction.get(p) == "output"}
+    return cells
+
+
+def tree_python(tree, names):
+    kind = tree[0]
+    if kind == "var":
+        return names[tree[1]]
+    if kind == "const":
+        return "M" if tree[1] else "0"
+    if kind == "not":
+        return f"(M ^ {tree_python(tree[1], names)})"
+    operator = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
+    return "(" + operator.join(tree_python(t, names) for t in tree[1]) + ")"
+
+
+def tree_smt(tree, names):
+    kind = tree[0]
+    if kind == "var":
+        return names[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {tree_smt(tree[1], names)})"
+    return f"({kind} " + " ".join(tree_smt(t, names) for t in tree[1]) + ")"
+
+
+def tree_inputs(tree, found=None):
+    found = [] if found is None else found
+    if tree[0] == "var":
+        if tree[1] not in found:
+            found.append(tree[1])
+    elif tree[0] in ("and", "or", "xor"):
+        for child in tree[1]:
+            tree_inputs(child, found)
+    elif tree[0] == "not":
+        tree_inputs(tree[1], found)
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Netlist model
+# ----------------------------------------------------------------------------
+
+class Design:
+    """A flat netlist with each pin bit as (instance, pin, index)."""
+
+    def __init__(self, path, cells, label):
+        self.label = label
+        self.netlist = netlist_reader.read(path)
+        self.cells = cells
+        self.driver = {}
+        self.loads = {}
+        self.kind = {}
+        unknown = set()
+        for name, (master, pins) in self.netlist.instances.items():
+            cell = cells.get(master)
+            if cell is None:
+                unknown.add(master)
+                continue
+            self.kind[name] = cell.kind
+            for pin, nets in pins.items():
+                direction = cell.direction.get(pin)
+                for index, raw in enumerate(nets):
+                    net = self.netlist.net(raw)
+                    if direction == "output":
+                        if net in self.driver:
+                            fail(f"{label}: net {net} has two drivers")
+                        self.driver[net] = (name, pin, index)
+                    elif direction == "input":
+                        self.loads.setdefault(net, []).append((name, pin, index))
+        physical = {m for m in unknown if re.match(r"^(TAPCELL|FILLER|DECAP)", m)}
+        if unknown - physical:
+            fail(f"{label}: no Liberty view of {sorted(unknown - physical)[:5]}")
+        self.ports = dict(self.netlist.ports)
+        for port, direction in self.ports.items():
+            net = self.netlist.net(port)
+            if direction == "input":
+                self.driver[net] = (None, port, 0)
+            else:
+                self.loads.setdefault(net, []).append((None, port, 0))
+
+    def master(self, name):
+        return self.netlist.instances[name][0]
+
+    def pin_nets(self, name):
+        cell = self.cells[self.master(name)]
+        for pin, nets in self.netlist.instances[name][1].items():
+            for index, raw in enumerate(nets):
+                yield pin, index, self.netlist.net(raw), cell.direction.get(pin)
+
+    def source_key(self, net):
+        """Key shared by both netlists for a net that no logic drives."""
+        driver = self.driver.get(net)
+        if driver is None:
+            return ("undriven", self.label, net)
+        name, pin, index = driver
+        if name is None:
+            return ("port", pin)
+        if self.kind[name] in ("register", "latch", "gate", "macro"):
+            return ("pin", name, pin, index)
+        return None
+
+    def endpoints(self):
+        """Pins that the comparison meets: register, gate and macro inputs
+        other than clocks and scan, and output ports."""
+        found = {}
+        for name, kind in self.kind.items():
+            if kind not in ("register", "latch", "gate", "macro"):
+                continue
+            cell = self.cells[self.master(name)]
+            for pin, index, net, direction in self.pin_nets(name):
+                if direction != "input" or pin in cell.clock_pins:
+                    continue
+                if kind in ("register", "latch") and pin in SCAN_PINS:
+                    continue
+                found[("pin", name, pin, index)] = net
+        for port, direction in self.ports.items():
+            if direction == "output" and not INSERTED_PORTS.match(port):
+                found[("port", port)] = self.netlist.net(port)
+        return found
+
+    def clock_root(self, net):
+        """Gate instance or port behind a clock net, through buffers and
+        inverters."""
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            name, pin, _ = driver
+            if name is None:
+                return pin
+            if self.kind[name] == "gate":
+                return name
+            master = self.master(name)
+            if not re.match(r"^(BUF|INV|HB)", master):
+                return f"logic:{name}"
+            inputs = [n for p, i, n, d in self.pin_nets(name) if d == "input"]
+            net = inputs[0]
+        return None
+
+    def order(self):
+        """Logic instances in topological order."""
+        waiting = {}
+        ready = []
+        users = {}
+        for name, kind in self.kind.items():
+            if kind != "logic":
+                continue
+            inputs = {n for p, i, n, d in self.pin_nets(name) if d == "input"}
+            pending = 0
+            for net in inputs:
+                driver = self.driver.get(net)
+                if driver is not None and driver[0] is not None and self.kind[driver[0]] == "logic":
+                    pending += 1
+                    users.setdefault(net, []).append(name)
+            if pending:
+                waiting[name] = pending
+            else:
+                ready.append(name)
+        ordered = []
+        while ready:
+            name = ready.pop()
+            ordered.append(name)
+            for p, i, net, d in self.pin_nets(name):
+                if d != "output":
+                    continue
+                for user in users.get(net, []):
+                    waiting[user] -= 1
+                    if waiting[user] == 0:
+                        del waiting[user]
+                        ready.append(user)
+        if waiting:
+            fail(f"{self.label}: a combinational loop holds {len(waiting)} cells, such as {sorted(waiting)[:3]}")
+        return ordered
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+def source_word(key):
+    """Random word of a source, the same in both netlists: half uniform, a
+    quarter mostly low and a quarter mostly high, for rare conditions."""
+    seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "big")
+    draw = random.Random(seed)
+    words = [draw.getrandbits(WIDTH) for _ in range(3)]
+    half = (1 << (WIDTH // 2)) - 1
+    low = ((1 << (WIDTH // 4)) - 1) << (WIDTH // 2)
+    high = MASK ^ half ^ low
+    return (words[0] & half) | (words[0] & words[1] & words[2] & low) | ((words[0] | words[1] | words[2]) & high)
+
+
+class Simulator:
+    def __init__(self, design, width=WIDTH, source_value=source_word, order=None):
+        self.design = design
+        self.mask = (1 << width) - 1
+        self.value = {}
+        self.compiled = {}
+        nets = set(design.driver) | set(design.loads)
+        for net in nets:
+            key = design.source_key(net)
+            if key is not None:
+                self.value[net] = 0 if key[0] == "undriven" else source_value(key)
+        self.order = order or design.order()
+        for name in self.order:
+            self.evaluate(name)
+
+    def function(self, master, pin):
+        if (master, pin) not in self.compiled:
+            tree = self.design.cells[master].trees[pin]
+            inputs = tree_inputs(tree)
+            names = {p: f"v{k}" for k, p in enumerate(inputs)}
+            code = f"lambda M, {', '.join(names[p] for p in inputs) or '_'}: {tree_python(tree, names)}"
+            self.compiled[(master, pin)] = (eval(code), inputs)
+        return self.compiled[(master, pin)]
+
+    def evaluate(self, name):
+        design = self.design
+        master = design.master(name)
+        pins = design.netlist.instances[name][1]
+        for pin, index, net, direction in design.pin_nets(name):
+            if direction != "output":
+                continue
+            function, inputs = self.function(master, pin)
+            arguments = [self.value.get(design.netlist.net(pins[p][0]), 0) if p in pins else 0 for p in inputs]
+            self.value[net] = function(self.mask, *arguments) if inputs else function(self.mask, 0)
+
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+def logic_inputs(design, net):
+    driver = design.driver[net]
+    return [n for p, i, n, d in design.pin_nets(driver[0]) if d == "input"]
+
+
+def cone_nets(design, roots):
+    """Every net in the fan-in cones of roots, sources included, in
+    topological order."""
+    seen = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if design.source_key(net) is None:
+            stack.extend(logic_inputs(design, net))
+    position = {name: k for k, name in enumerate(design.order_cache)}
+    sources = [n for n in seen if design.source_key(n) is not None]
+    logic = sorted((n for n in seen if design.source_key(n) is None), key=lambda n: position[design.driver[n][0]])
+    return sources + logic
+
+
+def prove_pairs(old, new, pairs, work, timeout_s, values=False, checks=()):
+    """Proves each (new net, old net) pair equal with z3 and returns the
+    verdicts: unsat (equal), sat (different) or unknown. Every new net of a
+    pair stands for its old partner in the cones of the others, which holds
+    by induction over the cone order only when every pair is proved."""
+    if not pairs and not checks:
+        return []
+    partner = dict(pairs)
+    symbols = {}
+    sources = {}
+    lines = ["(set-logic QF_UF)", f"(set-option :timeout {int(timeout_s * 1000)})"]
+
+    def define(design, prefix, net, substitute):
+        key = design.source_key(net)
+        symbol = f"{prefix}{len(symbols)}"
+        if key is not None and key[0] == "undriven":
+            lines.append(f"(define-fun {symbol} () Bool false)")
+        elif key is not None:
+            if key not in sources:
+                sources[key] = f"s{len(sources)}"
+                lines.append(f"(declare-const {sources[key]} Bool)")
+            symbol = sources[key]
+        else:
+            name, pin, _ = design.driver[net]
+            cell = design.cells[design.master(name)]
+            instance_pins = design.netlist.instances[name][1]
+            names = {}
+            for input_pin in tree_inputs(cell.trees[pin]):
+                input_net = design.netlist.net(instance_pins[input_pin][0])
+                if substitute and input_net in partner:
+                    names[input_pin] = symbols[("o", partner[input_net])]
+                else:
+                    names[input_pin] = symbols[(prefix, input_net)]
+            lines.append(f"(define-fun {symbol} () Bool {tree_smt(cell.trees[pin], names)})")
+        symbols[(prefix, net)] = symbol
+
+    for net in cone_nets(old, [o for n, o in pairs] + [o for n, o in checks]):
+        define(old, "o", net, False)
+    for net in cone_nets(new, [n for n, o in pairs] + [n for n, o in checks]):
+        define(new, "n", net, True)
+    for new_net, old_net in list(pairs) + list(checks):
+        lines.append("(push 1)")
+        lines.append(f"(assert (not (= {symbols[('n', new_net)]} {symbols[('o', old_net)]})))")
+        lines.append("(check-sat)")
+        if values:
+            lines.append("(get-value (" + " ".join(sources.values()) + "))")
+        lines.append("(pop 1)")
+    path = os.path.join(work, "examples.smt2" if values else "boundary.smt2")
+    with open(path, "w") as target:
+        target.write("\n".join(lines) + "\n")
+    try:
+        result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True,
+                                timeout=timeout_s * (len(pairs) + len(checks)) + 300)
+    except subprocess.TimeoutExpired:
+        return ["unknown"] * (len(pairs) + len(checks))
+    if values:
+        keys = {symbol: key for key, symbol in sources.items()}
+        examples = []
+        for block in re.split(r"^(?=sat$|unsat$|unknown$)", result.stdout, flags=re.M):
+            if block.startswith("sat"):
+                examples.append({keys[symbol]: bit == "true"
+                                 for symbol, bit in re.findall(r"\((s\d+) (true|false)\)", block)})
+        return examples
+    verdicts = [line.strip() for line in result.stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
+    total = len(pairs) + len(checks)
+    if len(verdicts) != total:
+        print(f"note: the solver answered {len(verdicts)} of {total} checks: {result.stdout[-300:]} {result.stderr[-300:]}")
+        verdicts += ["unknown"] * (total - len(verdicts))
+    return verdicts
+
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+def clean(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Functional ECO patch of a routed netlist")
+    parser.add_argument("--old", required=True, help="netlist of the routed database")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--work", required=True, help="folder for the proof files")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--proof-timeout", type=float, default=20.0, help="seconds for each proof")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    cells = read_liberty(arguments.liberty)
+    old = Design(arguments.old, cells, "old")
+    new = Design(arguments.new, cells, "new")
+    print(f"read {len(old.kind)} and {len(new.kind)} cells in {time.time() - started:.1f} s")
+
+    # Registers, gates and macros pair by name
+    sequential = ("register", "latch", "gate", "macro")
+    old_state = {n for n, k in old.kind.items() if k in sequential}
+    new_state = {n for n, k in new.kind.items() if k in sequential}
+    added = sorted(new_state - old_state)
+    removed = sorted(old_state - new_state)
+    for name in added + removed:
+        kind = (new.kind.get(name) or old.kind.get(name))
+        if kind != "register":
+            fail(f"{name}: a {kind} is added or removed; only registers may be")
+    for name in sorted(new_state & old_state):
+        if old.kind[name] != new.kind[name]:
+            fail(f"{name} is a {old.kind[name]} in the routed netlist and a {new.kind[name]} in the new one")
+
+    # Clock roots must agree for every register that both hold.
+    new_clock = {}
+    for name in new_state:
+        cell = cells[new.master(name)]
+        for pin, index, net, direction in new.pin_nets(name):
+            if pin in cell.clock_pins and direction == "input":
+                new_clock[(name, pin)] = new.clock_root(net)
+    for (name, pin), root in new_clock.items():
+        if name in old_state:
+            nets = old.netlist.pin_nets(name, pin)
+            if nets and old.clock_root(nets[0]) != root:
+                fail(f"{name}/{pin} is clocked from {old.clock_root(nets[0])} in the routed netlist and {root} in the new one")
+
+    # Signatures
+    started = time.time()
+    old_sim = Simulator(old)
+    new_sim = Simulator(new)
+    old.order_cache = old_sim.order
+    new.order_cache = new_sim.order
+    print(f"simulated {WIDTH} patterns in {time.time() - started:.1f} s")
+
+    old_ends = old.endpoints()
+    new_ends = new.endpoints()
+    changed = sorted(k for k in new_ends if k in old_ends and new_sim.value[new_ends[k]] != old_sim.value[old_ends[k]])
+    print(f"{len(changed)} endpoints differ in simulation")
+    fresh = sorted(k for k in new_ends if k not in old_ends)
+    gone = sorted(k for k in old_ends if k not in new_ends)
+    for key in gone:
+        if key[0] != "pin" or key[1] not in removed:
+            fail(f"endpoint {key} of the routed netlist has no counterpart")
+    for key in fresh:
+        if key[0] != "pin" or key[1] not in added:
+            fail(f"endpoint {key} of the new netlist has no counterpart")
+
+    # Nets of the routed netlist by signature. Clock nets and nets that a
+    # port drives directly are left out, as are constants other than ties.
+    clock_nets = set()
+    for name, kind in old.kind.items():
+        if kind in sequential:
+            cell = cells[old.master(name)]
+            for pin, index, net, direction in old.pin_nets(name):
+                if pin in cell.clock_pins and direction == "input":
+                    while net not in clock_nets:
+                        clock_nets.add(net)
+                        driver = old.driver.get(net)
+                        if driver is None or driver[0] is None or old.kind[driver[0]] != "logic":
+                            break
+                        inputs = [n for p, i, n, d in old.pin_nets(driver[0]) if d == "input"]
+                        if len(inputs) != 1:
+                            break
+                        net = inputs[0]
+    by_signature = {}
+    for net, value in old_sim.value.items():
+        if net in clock_nets:
+            continue
+        driver = old.driver.get(net)
+        if driver is None:
+            continue
+        name = driver[0]
+        if name is None:
+            if old.ports.get(driver[1]) == "input" and net in old.loads:
+                preference = 2
+            else:
+                continue
+        elif value in (0, MASK) and not TIE_CELL.match(old.master(name)):
+            continue
+        elif old.kind[name] == "logic" and re.match(r"^(hold|load_slew)", name):
+            preference = 1
+        else:
+            preference = 0
+        fanout = len(old.loads.get(net, []))
+        by_signature.setdefault((value, None), []).append((preference, fanout, net))
+    for value in by_signature:
+        by_signature[value].sort()
+    old_extra = {}
+    new_extra = {}
+    examples = []
+
+    def signature(extra, simulation, net):
+        return (simulation.value.get(net), extra.get(net))
+
+    # Walk the new cones back to nets that the routed netlist holds. Every
+    # net below such a boundary that has a partner by signature is proved
+    # with it, so that each proof spans one cell of the new netlist. A pair
+    # that the proof refuses is walked through on the next pass.
+    def family(master):
+        return re.sub(r"x\d.*$", "", master)
+
+    def candidates_of(net):
+        if net in forced:
+            target = forced[net]
+            return [] if (net, target) in refused else [(0, 0, target)]
+        if net in walk_through:
+            return []
+        found = [c for c in by_signature.get(signature(new_extra, new_sim, net), []) if (net, c[2]) not in refused]
+        key = new.source_key(net)
+        driver = new.driver.get(net)
+        kind = family(new.master(driver[0])) if driver and driver[0] else None
+
+        def rank(candidate):
+            other = old.driver[candidate[2]][0]
+            twin = kind is not None and other is not None and family(old.master(other)) == kind
+            same = key is not None and key == old.source_key(candidate[2])
+            return (not same, not twin) + candidate
+        return sorted(found, key=rank)
+
+    refused = set()
+    suspects = set()
+    forced = {}
+    found_late = []
+    failures = {}
+    walk_through = set()
+    work = arguments.work
+    os.makedirs(work, exist_ok=True)
+    for attempt in range(40):
+        mapping = {}
+        copies = []
+        copied = set()
+        stack = [new_ends[k] for k in changed + fresh] + [new_ends[k] for k in sorted(suspects)]
+        while stack:
+            net = stack.pop()
+            if net in mapping:
+                continue
+            driver = new.driver.get(net)
+            candidates = candidates_of(net)
+            if candidates:
+                mapping[net] = ("old", candidates[0][2])
+                continue
+            if driver is None:
+                fail(f"new net {net} has no driver and no counterpart")
+            name = driver[0]
+            if name is None:
+                fail(f"port {driver[1]} of the new netlist has no counterpart")
+            if new.kind[name] != "logic" and name not in added:
+                fail(f"output {driver[1]} of {name} has no counterpart in the routed netlist")
+            mapping[net] = ("new", f"eco_{clean(net)}")
+            if name not in copied:
+                copied.add(name)
+                copies.append(name)
+                for p, i, n, d in new.pin_nets(name):
+                    if d == "input" and not (name in added and p in cells[new.master(name)].clock_pins):
+                        stack.append(n)
+
+        boundary = [n for n, (side, target) in mapping.items() if side == "old"]
+        proof_roots = boundary
+        pairs = []
+        for net in cone_nets(new, proof_roots):
+            candidates = candidates_of(net)
+            if not candidates:
+                continue
+            target = mapping[net][1] if net in mapping else candidates[0][2]
+            key = new.source_key(net)
+            if key is not None and key[0] != "undriven" and key == old.source_key(target):
+                continue
+            pairs.append((net, target))
+        started = time.time()
+        verdicts = prove_pairs(old, new, pairs, work, arguments.proof_timeout)
+        bad = [(p, v) for p, v in zip(pairs, verdicts) if v != "unsat"]
+        print(f"pass {attempt + 1}: {len(boundary)} boundary nets, {len(pairs)} pairs in their cones, "
+              f"{len(pairs) - len(bad)} proved equal, {sum(v == 'sat' for p, v in bad)} different, "
+              f"{sum(v == 'unknown' for p, v in bad)} undecided, {time.time() - started:.1f} s")
+        with open(os.path.join(work, f"refused_{attempt + 1}.txt"), "w") as target:
+            for (net, partner), verdict in bad:
+                new_driver = new.driver.get(net, (None,))[0]
+                old_driver = old.driver.get(partner, (None,))[0]
+                target.write(f"{verdict}\t{net}\t{new.master(new_driver) if new_driver else '-'}\t"
+                             f"{partner}\t{old.master(old_driver) if old_driver else '-'}\n")
+        # Endpoints that the copied cells reach are proved against their old
+        # nets, which finds the changes that random patterns missed.
+        if not bad:
+            reached = set()
+            stack = [net for net, (side, target) in mapping.items() if side == "new"]
+            while stack:
+                net = stack.pop()
+                if net in reached:
+                    continue
+                reached.add(net)
+                for load, pin, index in new.loads.get(net, []):
+                    if load is not None and new.kind[load] == "logic":
+                        stack.extend(n for p, i, n, d in new.pin_nets(load) if d == "output")
+            fresh_suspects = [k for k in new_ends if k in old_ends and k not in changed and k not in suspects
+                              and new_ends[k] in reached]
+            if not fresh_suspects:
+                proved = len(pairs)
+                break
+            for key in fresh_suspects:
+                suspects.add(key)
+                forced.setdefault(new_ends[key], old_ends[key])
+            print(f"        {len(fresh_suspects)} endpoints that the copied cells reach join the proof")
+            continue
+        # A pair fails for itself only where no pair below it failed, since
+        # the others rest on a partner that may be wrong.
+        failed = {net for (net, target), verdict in bad}
+        tainted = set()
+        for net in cone_nets(new, proof_roots):
+            if new.source_key(net) is not None:
+                continue
+            if any(n in failed or n in tainted for n in logic_inputs(new, net)):
+                tainted.add(net)
+        genuine = [pair for pair, verdict in bad if pair[0] not in tainted]
+        print(f"        {len(genuine)} of them fail for themselves")
+
+        # A suspect endpoint whose own pair fails has changed; one that no
+        # proof decides is taken as changed too.
+        for (net, target), verdict in bad:
+            if (net, target) in genuine and forced.get(net) == target:
+                del forced[net]
+                for key in sorted(suspects):
+                    if new_ends[key] == net:
+                        suspects.discard(key)
+                        changed.append(key)
+                        found_late.append((key, verdict))
+        refused.update(genuine)
+
+        # A net refused twice is mostly constant, and its class holds many
+        # such nets; it is copied rather than tried against each of them.
+        for net, target in genuine:
+            failures[net] = failures.get(net, 0) + 1
+            if failures[net] >= 2:
+                walk_through.add(net)
+
+        # Counterexamples of those pairs join the signatures, which splits
+        # the classes that random patterns left together.
+        found = prove_pairs(old, new, genuine[:64], work, arguments.proof_timeout, values=True) if genuine else []
+        examples.extend(found)
+        if found:
+            def example_word(key):
+                word = source_word(key) & ((1 << len(examples)) - 1)
+                for position, example in enumerate(examples):
+                    if key in example:
+                        word = (word & ~(1 << position)) | (int(example[key]) << position)
+                return word
+            old_extra = Simulator(old, len(examples), example_word, old_sim.order).value
+            new_extra = Simulator(new, len(examples), example_word, new_sim.order).value
+            regrouped = {}
+            for members in by_signature.values():
+                for member in members:
+                    regrouped.setdefault(signature(old_extra, old_sim, member[2]), []).append(member)
+            by_signature = regrouped
+            print(f"        {len(examples)} counterexamples in the signatures")
+    else:
+        fail("pairs still unproved after 40 passes")
+
+    changed_registers = sorted({k[1] for k in changed if k[0] == "pin"})
+
+    # Old pins that take new nets
+    reconnect = []
+    for key in changed:
+        target = mapping[new_ends[key]]
+        if key[0] == "port":
+            reconnect.append(("port", key[1], target))
+        else:
+            reconnect.append(("pin", key[1], key[2], key[3], target))
+
+    # Dead cells of the routed netlist, swept from the pins that lose their
+    # nets and from the removed registers
+    load_count = {net: len(loads) for net, loads in old.loads.items()}
+    for item in reconnect:
+        if item[0] == "pin":
+            net = old.netlist.pin_nets(item[1], item[2])[item[3]]
+        else:
+            net = old.netlist.net(item[1])
+        load_count[net] -= 1
+        if item[-1][0] == "old":
+            load_count[item[-1][1]] = load_count.get(item[-1][1], 0) + 1
+    for name in copies:
+        for p, i, n, d in new.pin_nets(name):
+            if d == "input" and mapping.get(n, ("new",))[0] == "old":
+                target = mapping[n][1]
+                load_count[target] = load_count.get(target, 0) + 1
+    dead = set()
+    queue = []
+    for name in removed:
+        dead.add(name)
+        queue.append(name)
+    chain_bridges = []
+    for name in removed:
+        for p, i, n, d in old.pin_nets(name):
+            if d == "output":
+                for load_name, load_pin, _ in old.loads.get(n, []):
+                    if load_pin == "SI" or (load_name and load_name.startswith("u_scan_out_gate_")):
+                        load_count[n] -= 1
+                        chain_bridges.append(name)
+    queue_nets = [n for item in reconnect for n in ([old.netlist.pin_nets(item[1], item[2])[item[3]]] if item[0] == "pin" else [])]
+    for name in removed:
+        queue_nets += [n for p, i, n, d in old.pin_nets(name) if d == "input" and p not in SCAN_PINS]
+        for p, i, n, d in old.pin_nets(name):
+            if d == "input" and p not in SCAN_PINS and p not in cells[old.master(name)].clock_pins:
+                load_count[n] -= 1
+    while queue_nets:
+        net = queue_nets.pop()
+        if load_count.get(net, 0) > 0 or net in clock_nets or old.ports.get(net) == "output":
+            continue
+        driver = old.driver.get(net)
+        if driver is None or driver[0] is None or driver[0] in dead or old.kind[driver[0]] != "logic":
+            continue
+        name = driver[0]
+        outputs = [n for p, i, n, d in old.pin_nets(name) if d == "output"]
+        if any(load_count.get(n, 0) > 0 for n in outputs):
+            continue
+        dead.add(name)
+        for p, i, n, d in old.pin_nets(name):
+            if d == "input":
+                load_count[n] -= 1
+                queue_nets.append(n)
+    for name in removed:
+        for p, i, n, d in old.pin_nets(name):
+            if d == "output" and load_count.get(n, 0) > 0:
+                fail(f"removed register {name} still drives {n}")
+
+    # Nets whose pins change
+    touched_old = set()
+    for item in reconnect:
+        if item[0] == "pin":
+            touched_old.add(old.netlist.pin_nets(item[1], item[2])[item[3]])
+        if item[-1][0] == "old":
+            touched_old.add(item[-1][1])
+    for name in copies:
+        for p, i, n, d in new.pin_nets(name):
+            if d == "input" and mapping.get(n, ("new",))[0] == "old":
+                touched_old.add(mapping[n][1])
+    for name in dead:
+        for p, i, n, d in old.pin_nets(name):
+            touched_old.add(n)
+    removed_nets = set()
+    for net in touched_old:
+        driver = old.driver.get(net)
+        if (driver is None or driver[0] in dead) and load_count.get(net, 0) <= 0 and not old.ports.get(net):
+            removed_nets.add(net)
+    new_nets = sorted({target for side, target in mapping.values() if side == "new"})
+
+    # Patch file
+    with open(arguments.out, "w") as target:
+        target.write("# ECO patch: routed netlist to the new synthesized netlist\n")
+        target.write(f"# old {arguments.old}\n# new {arguments.new}\n")
+        for name in sorted(set(chain_bridges)):
+            target.write(f"bridge {name}\n")
+        for name in sorted(dead):
+            target.write(f"remove {name}\n")
+        for net in sorted(removed_nets):
+            target.write(f"delete_net {net}\n")
+        for net in new_nets:
+            target.write(f"net {net}\n")
+        for name in copies:
+            if name in added:
+                clock = [new_clock[(name, p)] for p in cells[new.master(name)].clock_pins if (name, p) in new_clock]
+                target.write(f"register {name} {new.master(name)} {clock[0]}\n")
+            else:
+                target.write(f"cell eco_{clean(name)} {new.master(name)}\n")
+        for name in copies:
+            instance = name if name in added else f"eco_{clean(name)}"
+            for p, i, n, d in new.pin_nets(name):
+                if name in added and p in cells[new.master(name)].clock_pins:
+                    continue
+                if d in ("input", "output") and n in mapping:
+                    target.write(f"connect {instance} {p} {mapping[n][1]}\n")
+        for item in reconnect:
+            if item[0] == "pin":
+                target.write(f"connect {item[1]} {item[2]} {item[4][1]}\n")
+            else:
+                target.write(f"drive_port {item[1]} {item[2][1]}\n")
+
+    # Counts
+    added_cells = len(copies)
+    print()
+    print("ECO patch")
+    print(f"  registers changed         {len(changed_registers):6d}")
+    print(f"  registers added           {len(added):6d}")
+    print(f"  registers removed         {len(removed):6d}")
+    print(f"  endpoints changed         {len(changed):6d}")
+    print(f"  boundary nets             {len(boundary):6d}")
+    print(f"  pairs proved equal        {proved:6d}")
+    print(f"  reached endpoints proved unchanged {len(suspects):4d}")
+    print(f"  changes found by proof    {len(found_late):6d}")
+    print(f"  cells to add              {added_cells:6d}")
+    print(f"  cells to remove           {len(dead):6d}")
+    print(f"  new nets                  {len(new_nets):6d}")
+    print(f"  existing nets with other pins {len(touched_old - removed_nets):6d}")
+    print(f"  nets removed              {len(removed_nets):6d}")
+    for name in changed_registers:
+        print(f"  changed  {name}")
+    for name in added:
+        print(f"  added    {name} on {new_clock.get((name, 'CLK'))}")
+    for name in removed:
+        print(f"  removed  {name}")
+
+
+if __name__ == "__main__":
+    main()
