@@ -874,8 +874,6 @@ def main():
             target.write(f"bridge {name}\n")
         for name in sorted(dead):
             target.write(f"remove {name}\n")
-        for net in sorted(removed_nets):
-            target.write(f"delete_net {net}\n")
         for net in new_nets:
             target.write(f"net {net}\n")
         for name in copies:
@@ -896,6 +894,8 @@ def main():
                 target.write(f"connect {item[1]} {item[2]} {item[4][1]}\n")
             else:
                 target.write(f"drive_port {item[1]} {item[2][1]}\n")
+        for net in sorted(removed_nets):
+            target.write(f"delete_net {net}\n")
 
     # Counts
     added_cells = len(copies)
