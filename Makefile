@@ -537,3 +537,7 @@ eco-cases:
 	@rm -rf $(ECO_BUILD)/cases && mkdir -p $(ECO_BUILD)/cases/offset && cp -a rtl tb $(ECO_BUILD)/cases/offset/
 	$(call expect_failure,$(ECO_BUILD)/cases/offset.log,bash scripts/eco_apply.sh $(ECO_BUILD)/cases/offset tests/cases/eco_offset.patch)
 	@grep -q 'only with an offset' $(ECO_BUILD)/cases/offset.log || { echo "$(ECO_BUILD)/cases/offset.log: failed for another reason"; exit 1; }
+
+# Equivalence and scan shift of the ECO's netlist. This include stays out of
+# tools.mk, whose contents are part of every stage's stamp.
+include tools/eco.mk

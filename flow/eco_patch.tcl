@@ -51,20 +51,41 @@ proc must {object what} {
     return $object
 }
 
-# A removed flip-flop's scan neighbours are joined around it.
-proc bridge {block inst} {
-    set scan_in [[$inst findITerm SI] getNet]
-    set output  [[$inst findITerm QN] getNet]
-    foreach iterm [$output getITerms] {
+# The next SI or scan output gate pin along a chain from a net, directly or
+# through the buffers and inverters that hold and timing repair put in
+proc chain_pin {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
         set pin [[$iterm getMTerm] getName]
-        set load [[$iterm getInst] getName]
-        if {$pin eq "SI" || ([string match u_scan_out_gate_* $load] && $pin eq "A")} {
-            $iterm disconnect
-            $iterm connect $scan_in
+        set load [$iterm getInst]
+        if {$pin eq "SI" || ([string match u_scan_out_gate_* [$load getName]] && $pin eq "A")} {
+            return $iterm
         }
     }
+    if {$depth < 6} {
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                set found [chain_pin [[$load findITerm Y] getNet] [expr {$depth + 1}]]
+                if {$found ne ""} {
+                    return $found
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# A removed flip-flop's chain successor takes its scan input.
+proc bridge {block inst} {
+    set scan_in [[$inst findITerm SI] getNet]
+    set iterm [must [chain_pin [[$inst findITerm QN] getNet]] "chain successor of [$inst getName]"]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $scan_in
     touch $scan_in
-    touch $output
 }
 
 set counts [dict create]
@@ -283,9 +304,42 @@ proc clock_port {inst} {
     return ""
 }
 
+# Chains as lists of flip-flops, traced from each scan input
+proc trace_chains {block} {
+    set chains {}
+    for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+        set chain {}
+        set net [$port getNet]
+        while {[set pin [chain_pin $net]] ne ""} {
+            set flop [$pin getInst]
+            if {[string match u_scan_out_gate_* [$flop getName]]} {
+                break
+            }
+            lappend chain $flop
+            set net [[$flop findITerm QN] getNet]
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+set chain_of [dict create]
+set lengths {}
+set chain_ports {}
+set index 0
+foreach chain [trace_chains $block] {
+    foreach flop $chain {
+        dict set chain_of [$flop getName] $index
+    }
+    lappend lengths [llength $chain]
+    lappend chain_ports [clock_port [lindex $chain 0]]
+    incr index
+}
+puts "ECO chains before the new registers: $lengths"
+
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $is_new [$inst getName]]} {
+    if {[dict exists $chain_of [$inst getName]]} {
         lappend scan_flops [list $inst [inst_centre $inst]]
     }
 }
@@ -316,48 +370,55 @@ foreach item $registers {
     touch $leaf
     set port [clock_port $inst]
 
-    # Chain: after the flip-flop of the same clock where the detour is
-    # shortest, among the twenty nearest; its scan enable net is shared.
+    # Chain: among the shortest chains of its clock, so that they stay
+    # balanced, after the flip-flop where the detour is shortest of the
+    # twenty nearest. Its scan enable net is that flip-flop's.
+    set allowed [lsearch -all -exact $chain_ports $port]
+    set shortest inf
+    foreach chain $allowed {
+        set shortest [expr {min($shortest, [lindex $lengths $chain])}]
+    }
     set nearest [lsort -real -index 0 [lmap flop $scan_flops {list [distance $here [lindex $flop 1]] {*}$flop}]]
     set best ""
     set best_cost inf
-    foreach candidate [lrange $nearest 0 19] {
+    set tried 0
+    foreach candidate $nearest {
         lassign $candidate gap flop place
-        if {[clock_port $flop] ne $port} {
+        set chain [dict get $chain_of [$flop getName]]
+        if {[lsearch -exact $allowed $chain] < 0 || [lindex $lengths $chain] != $shortest} {
             continue
         }
-        set output [[$flop findITerm QN] getNet]
-        set next_place $place
-        foreach iterm [$output getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" || [string match u_scan_out_gate_* [[$iterm getInst] getName]]} {
-                set next_place [inst_centre [$iterm getInst]]
-            }
-        }
+        set next_place [inst_centre [[chain_pin [[$flop findITerm QN] getNet]] getInst]]
         set cost [expr {$gap + [distance $here $next_place] - [distance $place $next_place]}]
         if {$cost < $best_cost} {
             set best $flop
             set best_cost $cost
         }
-    }
-    set flop [must $best "scan neighbour for [$inst getName] on $port"]
-    set output [[$flop findITerm QN] getNet]
-    set own_output [[$inst findITerm QN] getNet]
-    foreach iterm [$output getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || ([string match u_scan_out_gate_* [[$iterm getInst] getName]] && $pin eq "A")} {
-            $iterm disconnect
-            $iterm connect $own_output
+        if {[incr tried] >= 20} {
+            break
         }
     }
+    set flop [must $best "scan neighbour for [$inst getName] on $port"]
+    set chain [dict get $chain_of [$flop getName]]
+    # The new flip-flop goes just ahead of its successor's SI, so that the
+    # buffers on the way stay as they are.
+    set successor [chain_pin [[$flop findITerm QN] getNet]]
+    set output [$successor getNet]
+    set own_output [[$inst findITerm QN] getNet]
+    $successor disconnect
+    $successor connect $own_output
     [$inst findITerm SI] connect $output
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+    dict set chain_of [$inst getName] $chain
     set scan_enable [[$flop findITerm SE] getNet]
     [$inst findITerm SE] connect $scan_enable
     foreach net [list $output $own_output $scan_enable] {
         touch $net
     }
-    puts [format "ECO register %s on %s (%.1f um), after %s in the %s chain" [$inst getName] [$leaf getName] \
-        [expr {double($best_distance) / $dbu}] [$flop getName] $port]
+    puts [format "ECO register %s on %s (%.1f um), after %s in chain %d" [$inst getName] [$leaf getName] \
+        [expr {double($best_distance) / $dbu}] [$flop getName] $chain]
 }
+puts "ECO chains after the new registers: $lengths"
 global_connect
 
 # ----------------------------------------------------------------------------
