@@ -409,27 +409,6 @@ gate-report:
 	$(call run,$(GATE_REPORT:.txt=.log),$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(GATE_INPUT) GATE_SPEF=$(GATE_SPEF) GATE_REPORT=$(GATE_REPORT) $(LAYOUT_RUN) scripts/clock_gate_report.tcl)
 	@cat $(GATE_REPORT)
 
-# ----------------------------------------------------------------------------
-# Sign-off
-# ----------------------------------------------------------------------------
-
-# The whole sign-off run on the final layout, then the project's own checks,
-# each on the same build. Every check runs, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs
-SIGNOFF_FLAGS ?=
-OWN_CHECKS  := check-cells-routed check-floorplan-routed scan-shift xprop power-ratio \
-               check-cases gate-sim-cases power-cases
-
-.PHONY: signoff
-signoff: final
-	@failed=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed=1; \
-	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory BUILD=$(BUILD) $$check; then echo "PASS  $$check"; \
-	    else echo "FAIL  $$check"; failed=1; fi; \
-	done; \
-	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Register-port ECO
@@ -541,3 +520,52 @@ eco-cases:
 # Equivalence and scan shift of the ECO's netlist. This include stays out of
 # tools.mk, whose contents are part of every stage's stamp.
 include tools/eco.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Release 1.1's block is signed off first, as the ECO's start: it ends open
+# with its register-port rows, and its final DEF must still be release 1.1's.
+# Then the ECO's level, and the project's own checks on the ECO's database.
+# Every check runs, and the target fails if any did. SIGNOFF_FLAGS (such as
+# --release or --record) go to the ECO's level, the one level of release 1.2.
+SIGNOFF_OUT       ?= build/signoff/reelfoot_hqs
+ECO_SIGNOFF_TOML  ?= signoff/reelfoot_hqs_eco.toml
+ECO_SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs_eco
+SIGNOFF_FLAGS     ?=
+START_DEF_SHA256  := f4338cfeaec7a79631c68f57e44a624f84520d1e162123f149eb972b79620750
+ECO_OWN_CHECKS    := eco-start eco-check eco-scan-shift eco-xprop eco-power-ratio eco-equivalence \
+                     eco-cases check-cases eco-gate-sim-cases eco-power-cases
+
+.PHONY: signoff eco-start
+eco-start: $(FINAL)/$(DESIGN_TOP).def
+	@sum=$$(sha256sum $< | cut -d " " -f 1); \
+	if [ "$$sum" = "$(START_DEF_SHA256)" ]; then echo "PASS  start DEF is release 1.1's ($$sum)"; \
+	else echo "FAIL  start DEF $$sum is not release 1.1's $(START_DEF_SHA256)"; exit 1; fi
+
+signoff: final eco
+	@failed=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	$(SIGNOFF_RUN) $(ECO_SIGNOFF_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || failed=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory BUILD=$(BUILD) $$check; then echo "PASS  $$check"; \
+	    else echo "FAIL  $$check"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# The ECO's own checks that reuse the block's rules on the ECO's files
+ECO_FILES_VARS = FINAL_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v FINAL_SPEF=$(ECO_FINAL)/$(DESIGN_TOP).spef \
+                 FINAL_SDC=$(ECO_FINAL)/$(DESIGN_TOP).sdc
+ECO_POWER_BENCH := $(ECO_SRC)/tb/hqs_model_pkg.sv $(ECO_SRC)/tb/hqs_tb.sv $(ECO_SRC)/tb/hqs_activity_tb.sv
+
+.PHONY: eco-power-ratio eco-power-cases eco-gate-sim-cases eco-test
+eco-power-ratio eco-power-cases: eco
+	@$(MAKE) --no-print-directory $(subst eco-,,$@) $(ECO_FILES_VARS) POWER_BUILD=$(ECO_BUILD)/power POWER_BENCH="$(ECO_POWER_BENCH)"
+
+eco-gate-sim-cases: eco
+	@$(MAKE) --no-print-directory gate-sim-cases $(ECO_FILES_VARS) GATE_SIM_BUILD=$(ECO_BUILD)/gate_sim
+
+# Lock, design description and bench of the ECO on the patched copy
+eco-test: $(ECO_SRC)/rtl_files.txt
+	$(SIGNOFF_RUN) $(ECO_SIGNOFF_TOML) -j $(THREADS) --only lock,design,bench --out build/signoff/eco_test
