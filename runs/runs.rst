@@ -37,6 +37,7 @@ r16  bbd164e  12   final, GDS    +34.2     0    +14.6   0.094     ..   9,739   7
 r17  99618b8  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 r18  e026d6a  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 r19  f2e969b  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
+r20  f33aa28  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -115,3 +116,14 @@ layout of release 1.1, which they rebuilt byte for byte. Run r18 failed
 the record check on the onebank grant rate that the failing run no longer
 prints, and r19, with that item in ``signoff/pending``, ended ``SIGNOFF
 OPEN``. Both are recorded in ``r19_bench_fault.rst``.
+
+Run r20 is the whole sign-off of release 1.1's block on its rebuilt
+database (final DEF SHA-256 ``f4338cfe...``, the same as r17's), at six
+threads in 25 min 26 s, after the ECO's configuration and patches had been
+added. It ended ``SIGNOFF OPEN`` with 24 checks passed and exactly the
+register-port rows of ``signoff/pending`` open (bench, coverage, mutants,
+gatesim and record), as the ECO's start database should. The register-port
+ECO of release 1.2, its bench and its mutant draws are recorded in
+``e02_register_port_eco.rst``, ``b01_register_port_bench.rst`` and
+``m03_mutant_draws.rst``.
+
