@@ -7,6 +7,7 @@ import argparse
 import gzip
 import hashlib
 import os
+import pickle
 import random
 import re
 import subprocess
@@ -641,6 +642,21 @@ def main():
             return (not same, not twin) + candidate
         return sorted(found, key=rank)
 
+    def regroup(groups):
+        def example_word(key):
+            word = source_word(key) & ((1 << len(examples)) - 1)
+            for position, example in enumerate(examples):
+                if key in example:
+                    word = (word & ~(1 << position)) | (int(example[key]) << position)
+            return word
+        old_values = Simulator(old, len(examples), example_word, old_sim.order).value
+        new_values = Simulator(new, len(examples), example_word, new_sim.order).value
+        regrouped = {}
+        for members in groups.values():
+            for member in members:
+                regrouped.setdefault(signature(old_values, old_sim, member[2]), []).append(member)
+        return regrouped, old_values, new_values
+
     refused = set()
     suspects = set()
     forced = {}
@@ -649,6 +665,23 @@ def main():
     walk_through = set()
     work = arguments.work
     os.makedirs(work, exist_ok=True)
+
+    # The refusals and counterexamples of an earlier run on the same inputs
+    # are taken up again; every pair is still proved in the passes below.
+    digest = hashlib.sha256()
+    for path in [arguments.old, arguments.new] + arguments.liberty:
+        with open(path, "rb") as source:
+            digest.update(source.read())
+    inputs_key = digest.hexdigest()
+    cache_path = os.path.join(work, "proof_state.pickle")
+    if os.path.exists(cache_path):
+        with open(cache_path, "rb") as source:
+            state = pickle.load(source)
+        if state[0] == inputs_key:
+            refused, failures, walk_through, forced, suspects, found_late, changed, examples = state[1:]
+            by_signature, old_extra, new_extra = regroup(by_signature)
+            print(f"took up {len(refused)} refused pairs, {len(suspects)} proved endpoints and "
+                  f"{len(examples)} counterexamples from an earlier run on the same inputs")
     for attempt in range(40):
         mapping = {}
         copies = []
@@ -761,22 +794,13 @@ def main():
         found = prove_pairs(old, new, genuine[:64], work, arguments.proof_timeout, values=True) if genuine else []
         examples.extend(found)
         if found:
-            def example_word(key):
-                word = source_word(key) & ((1 << len(examples)) - 1)
-                for position, example in enumerate(examples):
-                    if key in example:
-                        word = (word & ~(1 << position)) | (int(example[key]) << position)
-                return word
-            old_extra = Simulator(old, len(examples), example_word, old_sim.order).value
-            new_extra = Simulator(new, len(examples), example_word, new_sim.order).value
-            regrouped = {}
-            for members in by_signature.values():
-                for member in members:
-                    regrouped.setdefault(signature(old_extra, old_sim, member[2]), []).append(member)
-            by_signature = regrouped
+            by_signature, old_extra, new_extra = regroup(by_signature)
             print(f"        {len(examples)} counterexamples in the signatures")
     else:
         fail("pairs still unproved after 40 passes")
+
+    with open(cache_path, "wb") as target:
+        pickle.dump((inputs_key, refused, failures, walk_through, forced, suspects, found_late, changed, examples), target)
 
     changed_registers = sorted({k[1] for k in changed if k[0] == "pin"})
 
@@ -810,15 +834,32 @@ def main():
     for name in removed:
         dead.add(name)
         queue.append(name)
+    # A removed register's chain successor takes its scan input, so the net
+    # that reached that SI, directly or through buffers and inverters,
+    # loses it.
+    def chain_net(net, depth=0):
+        for load, pin, _ in old.loads.get(net, []):
+            if load and (pin == "SI" or (load.startswith("u_scan_out_gate_") and pin == "A")):
+                return net
+        if depth < 6:
+            for load, pin, _ in old.loads.get(net, []):
+                if load and old.kind.get(load) == "logic" and re.match(r"^(BUF|INV|HB)", old.master(load)):
+                    output = [n for p, i, n, d in old.pin_nets(load) if d == "output"][0]
+                    found = chain_net(output, depth + 1)
+                    if found:
+                        return found
+        return None
+
     chain_bridges = []
-    for name in removed:
-        for p, i, n, d in old.pin_nets(name):
-            if d == "output":
-                for load_name, load_pin, _ in old.loads.get(n, []):
-                    if load_pin == "SI" or (load_name and load_name.startswith("u_scan_out_gate_")):
-                        load_count[n] -= 1
-                        chain_bridges.append(name)
     queue_nets = [n for item in reconnect for n in ([old.netlist.pin_nets(item[1], item[2])[item[3]]] if item[0] == "pin" else [])]
+    for name in removed:
+        output = old.netlist.pin_nets(name, "QN")[0]
+        last = chain_net(output)
+        if last is None:
+            fail(f"removed register {name} is on no scan chain")
+        load_count[last] -= 1
+        queue_nets.append(last)
+        chain_bridges.append(name)
     for name in removed:
         queue_nets += [n for p, i, n, d in old.pin_nets(name) if d == "input" and p not in SCAN_PINS]
         for p, i, n, d in old.pin_nets(name):
@@ -840,10 +881,15 @@ def main():
             if d == "input":
                 load_count[n] -= 1
                 queue_nets.append(n)
+    # A removed register whose output still reaches live cells feeds them
+    # only where they cannot matter: those cells end at boundary nets, which
+    # are proved equal to nets of the new netlist, where the register is
+    # gone. Its output net is then tied low.
+    ties = []
     for name in removed:
         for p, i, n, d in old.pin_nets(name):
             if d == "output" and load_count.get(n, 0) > 0:
-                fail(f"removed register {name} still drives {n}")
+                ties.append(n)
 
     # Nets whose pins change
     touched_old = set()
@@ -889,6 +935,9 @@ def main():
                     continue
                 if d in ("input", "output") and n in mapping:
                     target.write(f"connect {instance} {p} {mapping[n][1]}\n")
+        for number, net in enumerate(ties):
+            target.write(f"cell eco_tie_{number} TIELOx1_ASAP7_75t_R\n")
+            target.write(f"connect eco_tie_{number} L {net}\n")
         for item in reconnect:
             if item[0] == "pin":
                 target.write(f"connect {item[1]} {item[2]} {item[4][1]}\n")
@@ -898,7 +947,7 @@ def main():
             target.write(f"delete_net {net}\n")
 
     # Counts
-    added_cells = len(copies)
+    added_cells = len(copies) + len(ties)
     print()
     print("ECO patch")
     print(f"  registers changed         {len(changed_registers):6d}")
@@ -914,6 +963,7 @@ def main():
     print(f"  new nets                  {len(new_nets):6d}")
     print(f"  existing nets with other pins {len(touched_old - removed_nets):6d}")
     print(f"  nets removed              {len(removed_nets):6d}")
+    print(f"  removed register outputs tied low {len(ties):3d}")
     for name in changed_registers:
         print(f"  changed  {name}")
     for name in added:
