@@ -119,3 +119,26 @@ existing nets rerouted        11,527    2,040 buffered and 30 register      19,0
 nets rerouted, in all                                                       41,500
 nets removed                  17,350    none                                17,350
 ============================  ========  ==================================  ==========
+
+4. Status
+=========
+
+The estimate above belongs to the first version of the RTL patch, with 15
+new registers. Two reads of that patch led to three more changes before any
+layout run with the final patch: a register access yields to its own answer
+once, a status event that has waited 32 cycles at the FIFO head goes ahead
+of answers, and answers start in turn (design review, section 6, F1, F2, R1
+and R2). The final patch adds a head wait counter of five bits, its aged
+bit, the yield bit and a three-bit answer pointer. The layout steps that
+ran on the first patch (patch and placement, and the incremental route)
+are not the ECO of release 1.2 and are not reported as its figures.
+
+The netlist patch of the final RTL patch ran on commit 1a7f11c's scripts.
+Its first run, on the scripts before c138a84, stopped after 26 passes and
+73 minutes of proofs with ``removed register u_select.grant_loaded_q$_DFF_P_
+still drives _006772_``, which c138a84 handles. Its second run had not
+ended when this record was written. No layout run of the final patch has
+been made, so its estimate is still to be written, from its own netlist
+patch and before its first layout run, and the sign-off configuration's
+goals for ``cells_added`` and ``nets_rerouted`` are still to be set from
+it.

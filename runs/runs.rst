@@ -124,6 +124,6 @@ added. It ended ``SIGNOFF OPEN`` with 24 checks passed and exactly the
 register-port rows of ``signoff/pending`` open (bench, coverage, mutants,
 gatesim and record), as the ECO's start database should. The register-port
 ECO of release 1.2, its bench and its mutant draws are recorded in
-``e02_register_port_eco.rst``, ``b01_register_port_bench.rst`` and
+``e02_eco_estimate.rst``, ``b01_register_port_bench.rst`` and
 ``m03_mutant_draws.rst``.
 
