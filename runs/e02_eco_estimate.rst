@@ -136,9 +136,41 @@ are not the ECO of release 1.2 and are not reported as its figures.
 The netlist patch of the final RTL patch ran on commit 1a7f11c's scripts.
 Its first run, on the scripts before c138a84, stopped after 26 passes and
 73 minutes of proofs with ``removed register u_select.grant_loaded_q$_DFF_P_
-still drives _006772_``, which c138a84 handles. Its second run had not
-ended when this record was written. No layout run of the final patch has
-been made, so its estimate is still to be written, from its own netlist
-patch and before its first layout run, and the sign-off configuration's
-goals for ``cells_added`` and ``nets_rerouted`` are still to be set from
-it.
+still drives _006772_``, which c138a84 handles. Its second run ended after
+26 passes and 2,710 s of proofs, with every pair proved and none undecided.
+It gave the figures below beside the first patch's.
+
+===========================================  ==============  ==============
+Item                                         First patch     Final patch
+===========================================  ==============  ==============
+registers changed                            3,793           3,793
+registers added                              15              25
+registers removed                            1               1
+boundary nets                                13,422          12,785
+cells to add, registers and one tie cell     20,402          20,342
+cells to remove                              17,351          17,713
+existing nets with other pins                11,527          11,076
+===========================================  ==============  ==============
+
+5. Estimate of the final patch
+==============================
+
+With the allowances of section 3, written before any layout run of the
+final patch, the ECO of release 1.2 is expected to change the following.
+
+============================  ========  ==================================  ==========
+Figure                        Patch     Allowance                           Estimate
+============================  ========  ==================================  ==========
+cells added                   20,342    10% for placement and repair        22,380
+cells removed                 17,713    none                                17,713
+cells moved                   0         none, start cells LOCKED            0
+new nets                      20,341    one for each added cell             22,380
+existing nets rerouted        11,076    2,034 buffered and 50 register      18,430
+                                        nets, then 40% neighbours
+nets rerouted, in all                                                       40,810
+nets removed                  17,712    none                                17,712
+============================  ========  ==================================  ==========
+
+No layout run of the final patch has been made, so these figures have not
+been measured, and the sign-off configuration's goals for ``cells_added``
+and ``nets_rerouted`` are set to this estimate.

@@ -28,6 +28,14 @@ reason = "the ECO removes dead logic cells and places fill again, and its new re
 figure = "cells_moved"
 max    = 0
 
+[[goal]]
+figure = "cells_added"
+max    = 22380
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40810
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
