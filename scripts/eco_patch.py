@@ -891,26 +891,129 @@ def main():
             if d == "output" and load_count.get(n, 0) > 0:
                 ties.append(n)
 
-    # Nets whose pins change
-    touched_old = set()
-    for item in reconnect:
-        if item[0] == "pin":
-            touched_old.add(old.netlist.pin_nets(item[1], item[2])[item[3]])
-        if item[-1][0] == "old":
-            touched_old.add(item[-1][1])
-    for name in copies:
-        for p, i, n, d in new.pin_nets(name):
-            if d == "input" and mapping.get(n, ("new",))[0] == "old":
-                touched_old.add(mapping[n][1])
-    for name in dead:
+    # Dead cells of the routed netlist are used again where the new cone has
+    # a cell of the same function in the same place of its structure, from
+    # each changed endpoint back. Such a cell keeps its place and output net
+    # and has only the inputs that differ connected anew.
+    copied_set = set(copies)
+    reuse = {}
+    claimed = set()
+
+    def inputs_of(design, name):
+        return {p: n for p, i, n, d in design.pin_nets(name) if d == "input"}
+
+    def outputs_of(design, name):
+        return {p: n for p, i, n, d in design.pin_nets(name) if d == "output"}
+
+    def match(new_cell, old_cell):
+        stack = [(new_cell, old_cell)]
+        while stack:
+            n, o = stack.pop()
+            if n in reuse or o in claimed or n not in copied_set or n in added:
+                continue
+            if o not in dead or o in removed or old.kind.get(o) != "logic":
+                continue
+            if family(new.master(n)) != family(old.master(o)):
+                # Repair and hold buffers of the old cone are looked through.
+                if re.match(r"^(BUF|HB)", old.master(o)):
+                    below = old.driver.get(list(inputs_of(old, o).values())[0])
+                    if below is not None and below[0] is not None:
+                        stack.append((n, below[0]))
+                continue
+            new_inputs = inputs_of(new, n)
+            old_inputs = inputs_of(old, o)
+            if set(new_inputs) != set(old_inputs) or set(outputs_of(new, n)) != set(outputs_of(old, o)):
+                continue
+            reuse[n] = o
+            claimed.add(o)
+            for pin, net in new_inputs.items():
+                if mapping[net][0] == "new":
+                    below = old.driver.get(old_inputs[pin])
+                    if below is not None and below[0] is not None:
+                        stack.append((new.driver[net][0], below[0]))
+
+    for key in changed:
+        new_net = new_ends[key]
+        old_net = old_ends[key]
+        if mapping[new_net][0] == "new" and old.driver.get(old_net, (None,))[0] is not None:
+            match(new.driver[new_net][0], old.driver[old_net][0])
+
+    def real(net):
+        side, target = mapping[net]
+        if side == "old":
+            return target
+        driver, pin, _ = new.driver[net]
+        if driver in reuse:
+            return outputs_of(old, reuse[driver])[pin]
+        return target
+
+    # Edits, and the pins of every net they touch
+    net_pins = {}
+
+    def pins(net):
+        if net not in net_pins:
+            found = set()
+            if net in old.driver:
+                found.add(old.driver[net])
+            found.update(old.loads.get(net, []))
+            net_pins[net] = found
+        return net_pins[net]
+
+    def move(instance, pin, index, old_net, new_net):
+        if old_net is not None:
+            pins(old_net).discard((instance, pin, index))
+        pins(new_net).add((instance, pin, index))
+
+    removed_cells = sorted(dead - claimed)
+    for name in removed_cells:
         for p, i, n, d in old.pin_nets(name):
-            touched_old.add(n)
-    removed_nets = set()
-    for net in touched_old:
-        driver = old.driver.get(net)
-        if (driver is None or driver[0] in dead) and load_count.get(net, 0) <= 0 and not old.ports.get(net):
-            removed_nets.add(net)
-    new_nets = sorted({target for side, target in mapping.values() if side == "new"})
+            pins(n).discard((name, p, i))
+    for name in removed:
+        scan_in = old.netlist.pin_nets(name, "SI")[0]
+        last = chain_net(old.netlist.pin_nets(name, "QN")[0])
+        for load, pin, index in list(pins(last)):
+            if load and (pin == "SI" or (load.startswith("u_scan_out_gate_") and pin == "A")):
+                move(load, pin, index, last, scan_in)
+
+    edits = []
+    new_cells = [n for n in copies if n not in reuse]
+    for name in new_cells:
+        instance = name if name in added else f"eco_{clean(name)}"
+        for p, i, n, d in new.pin_nets(name):
+            if name in added and p in cells[new.master(name)].clock_pins:
+                continue
+            if d in ("input", "output") and n in mapping:
+                edits.append((instance, p, real(n)))
+                move(instance, p, 0, None, real(n))
+    for name, old_name in reuse.items():
+        old_inputs = inputs_of(old, old_name)
+        for pin, net in inputs_of(new, name).items():
+            if real(net) != old_inputs[pin]:
+                edits.append((old_name, pin, real(net)))
+                move(old_name, pin, 0, old_inputs[pin], real(net))
+    for number, net in enumerate(ties):
+        edits.append((f"eco_tie_{number}", "L", net))
+        move(f"eco_tie_{number}", "L", 0, None, net)
+    for key in changed:
+        desired = real(new_ends[key])
+        if key[0] == "port":
+            if desired != old_ends[key]:
+                fail(f"output port {key[1]} would need another driver")
+            continue
+        current = old_ends[key]
+        if desired != current:
+            # A bus pin's bits are listed from its most significant one.
+            width = len(old.netlist.instances[key[1]][1][key[2]])
+            pin = key[2] if width == 1 else f"{key[2]}[{width - 1 - key[3]}]"
+            edits.append((key[1], pin, desired))
+            move(key[1], key[2], key[3], current, desired)
+
+    new_nets = sorted({real(n) for n, (side, target) in mapping.items()
+                       if side == "new" and new.driver[n][0] not in reuse})
+    removed_nets = sorted(n for n, found in net_pins.items()
+                          if not found and n not in new_nets and not old.ports.get(n))
+    touched_old = {n for n, found in net_pins.items() if n not in new_nets and n not in removed_nets
+                   and found != (({old.driver[n]} if n in old.driver else set()) | set(old.loads.get(n, [])))}
 
     # Patch file
     with open(arguments.out, "w") as target:
@@ -918,36 +1021,25 @@ def main():
         target.write(f"# old {arguments.old}\n# new {arguments.new}\n")
         for name in sorted(set(chain_bridges)):
             target.write(f"bridge {name}\n")
-        for name in sorted(dead):
+        for name in removed_cells:
             target.write(f"remove {name}\n")
         for net in new_nets:
             target.write(f"net {net}\n")
-        for name in copies:
+        for name in new_cells:
             if name in added:
                 clock = [new_clock[(name, p)] for p in cells[new.master(name)].clock_pins if (name, p) in new_clock]
                 target.write(f"register {name} {new.master(name)} {clock[0]}\n")
             else:
                 target.write(f"cell eco_{clean(name)} {new.master(name)}\n")
-        for name in copies:
-            instance = name if name in added else f"eco_{clean(name)}"
-            for p, i, n, d in new.pin_nets(name):
-                if name in added and p in cells[new.master(name)].clock_pins:
-                    continue
-                if d in ("input", "output") and n in mapping:
-                    target.write(f"connect {instance} {p} {mapping[n][1]}\n")
         for number, net in enumerate(ties):
             target.write(f"cell eco_tie_{number} TIELOx1_ASAP7_75t_R\n")
-            target.write(f"connect eco_tie_{number} L {net}\n")
-        for item in reconnect:
-            if item[0] == "pin":
-                target.write(f"connect {item[1]} {item[2]} {item[4][1]}\n")
-            else:
-                target.write(f"drive_port {item[1]} {item[2][1]}\n")
-        for net in sorted(removed_nets):
+        for instance, pin, net in edits:
+            target.write(f"connect {instance} {pin} {net}\n")
+        for net in removed_nets:
             target.write(f"delete_net {net}\n")
 
     # Counts
-    added_cells = len(copies) + len(ties)
+    added_cells = len(new_cells) + len(ties)
     print()
     print("ECO patch")
     print(f"  registers changed         {len(changed_registers):6d}")
@@ -958,10 +1050,12 @@ def main():
     print(f"  pairs proved equal        {proved:6d}")
     print(f"  reached endpoints proved unchanged {len(suspects):4d}")
     print(f"  changes found by proof    {len(found_late):6d}")
+    print(f"  cells of the new cones    {len(copies):6d}")
+    print(f"  dead cells used again     {len(reuse):6d}")
     print(f"  cells to add              {added_cells:6d}")
-    print(f"  cells to remove           {len(dead):6d}")
+    print(f"  cells to remove           {len(removed_cells):6d}")
     print(f"  new nets                  {len(new_nets):6d}")
-    print(f"  existing nets with other pins {len(touched_old - removed_nets):6d}")
+    print(f"  existing nets with other pins {len(touched_old):6d}")
     print(f"  nets removed              {len(removed_nets):6d}")
     print(f"  removed register outputs tied low {len(ties):3d}")
     for name in changed_registers:
