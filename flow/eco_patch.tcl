@@ -433,6 +433,8 @@ set untouched [hold_design $block $record]
 set placed [hold_start_cells $block $record]
 estimate_parasitics -placement
 report_eco_timing placed
+set padded [lmap inst [$block getInsts] {expr {[dict exists $record [$inst getName]] ? [continue] : $inst}}]
+set_placement_padding -instances $padded -left $eco_padding -right $eco_padding
 global_placement -timing_driven -incremental -density $place_density
 detailed_placement
 release_start_cells $placed

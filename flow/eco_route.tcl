@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl : incremental routing of the nets that the patch changed
+# eco_route.tcl : routing of the patched database
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -14,17 +14,20 @@ set_routing_layers -signal $route_layer_bottom-$signal_layer_top
 stage_hook eco_route_open
 
 # ----------------------------------------------------------------------------
-# Global route of the changed nets
+# Global route
 # ----------------------------------------------------------------------------
 
-# Wires of the changed nets go, so that the router lays them anew; every
-# other wire stays and is loaded as it is.
-global_route -start_incremental
+# Every signal and clock wire is routed anew. An incremental route of only
+# the changed nets (33,203 of them with the register-port patch) around the
+# kept wires left 2,147 router violations after two rounds of about half
+# an hour, and its global route 7,799 tracks of overflow; routed afresh, the
+# same placement came out clean in about two minutes.
+file mkdir $build_dir/reports
+set changed [llength [read_lines $eco_nets_file]]
 set rerouted 0
-foreach name [read_lines $eco_nets_file] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "ECO route: no net $name"
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -32,22 +35,32 @@ foreach name [read_lines $eco_nets_file] {
     }
     incr rerouted
 }
-global_route -end_incremental
-puts [format "ECO nets given to the router %d" $rerouted]
+set_global_routing_layer_adjustment $route_layer_bottom-$signal_layer_top $route_adjustment
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $build_dir/reports/eco_congestion.rpt
+puts [format "ECO nets given to the router %d, %d of them with changed pins" $rerouted $changed]
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-file mkdir $build_dir/reports
-detailed_route \
-    -bottom_routing_layer $route_layer_bottom \
-    -top_routing_layer $signal_layer_top \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $build_dir/reports/eco_route_drc.rpt \
-    -verbose 1
-set violations [detailed_route -check_only]
+# A route that ends with violations is run again from where it stopped, up
+# to twice, before the step gives up on it.
+for {set round 1} {$round <= 3} {incr round} {
+    detailed_route \
+        -bottom_routing_layer $route_layer_bottom \
+        -top_routing_layer $signal_layer_top \
+        -droute_end_iter $route_end_iteration \
+        -output_drc $build_dir/reports/eco_route_drc.rpt \
+        -verbose 1
+    set violations [drc_count $build_dir/reports/eco_route_drc.rpt]
+    puts [format "ECO route round %d: %d router violations" $round $violations]
+    if {$violations == 0} {
+        break
+    }
+}
 set antennas [check_antennas -report_file $build_dir/reports/eco_route_antenna.rpt]
-puts [format "ECO route: %s router violations, %s antenna violations" $violations $antennas]
+puts [format "ECO route: %d router violations, %d antenna violations" $violations $antennas]
 
 save_stage 2_route

@@ -6,6 +6,10 @@ set eco_start_record $build_dir/start_cells.txt
 set eco_nets_file    $build_dir/eco_nets.txt
 set eco_cells_file   $build_dir/eco_cells.txt
 
+# Empty sites kept beside each new cell in placement, for wires to its pins
+# among the packed start cells
+set eco_padding      1
+
 # The database escapes the brackets inside a name, but not those of a port
 # bit, so both forms are tried.
 proc db_name {name} {
@@ -181,6 +185,17 @@ proc place_new_cells {block record} {
     detailed_placement
     release_start_cells $held
     check_placement -verbose
+}
+
+# Markers in a router report written with -output_drc
+proc drc_count {path} {
+    if {![file exists $path]} {
+        error "no router report $path"
+    }
+    set channel [open $path r]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
 }
 
 # ----------------------------------------------------------------------------

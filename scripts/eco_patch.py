@@ -514,6 +514,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the proof files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--proof-timeout", type=float, default=20.0, help="seconds for each proof")
+    parser.add_argument("--reuse", action="store_true", help="use dead cells again for new ones of the same function")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -932,7 +933,7 @@ def main():
                     if below is not None and below[0] is not None:
                         stack.append((new.driver[net][0], below[0]))
 
-    for key in changed:
+    for key in changed if arguments.reuse else []:
         new_net = new_ends[key]
         old_net = old_ends[key]
         if mapping[new_net][0] == "new" and old.driver.get(old_net, (None,))[0] is not None:
