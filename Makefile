@@ -569,3 +569,17 @@ eco-gate-sim-cases: eco
 # Lock, design description and bench of the ECO on the patched copy
 eco-test: $(ECO_SRC)/rtl_files.txt
 	$(SIGNOFF_RUN) $(ECO_SIGNOFF_TOML) -j $(THREADS) --only lock,design,bench --out build/signoff/eco_test
+
+# Timing views and abstract of the ECO's layout, as the release's hand-off
+ECO_VIEWS := $(ECO_BUILD)/views
+
+# $(call eco_view,MODE,CORNER)
+define eco_view
+$(ECO_VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib: $(ECO_BUILD)/4_final.odb flow/views.tcl $(FLOW_COMMON)
+	$$(call run,$(ECO_LOGS)/views_$(1)_$(2).log,$(ECO_LAYOUT_ENV) FLOW_SDC=constraints/$(1).sdc FLOW_INPUT=$(ECO_BUILD)/4_final.odb FLOW_CORNER=$(2) $(LAYOUT_RUN) flow/views.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view,$(mode),$(corner)))))
+
+.PHONY: eco-views
+eco-views: $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name).lib)
+	@ls -l $(ECO_VIEWS)
