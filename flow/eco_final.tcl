@@ -29,9 +29,7 @@ check_placement -verbose
 
 file mkdir $build_dir/reports
 detailed_route -check_only -output_drc $build_dir/reports/eco_final_drc.rpt -verbose 1
-set channel [open $build_dir/reports/eco_final_drc.rpt r]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+set markers [drc_count $build_dir/reports/eco_final_drc.rpt]
 set antennas [check_antennas -report_file $build_dir/reports/eco_final_antenna.rpt]
 puts [format "ECO final: %d router violations, %d antenna violations" $markers $antennas]
 
