@@ -427,11 +427,13 @@ def cone_nets(design, roots):
     return sources + logic
 
 
-def prove_pairs(old, new, pairs, work, timeout_s, values=False, checks=()):
+def prove_pairs(old, new, pairs, work, timeout_s, values=False, checks=(), jobs=1):
     """Proves each (new net, old net) pair equal with z3 and returns the
     verdicts: unsat (equal), sat (different) or unknown. Every new net of a
     pair stands for its old partner in the cones of the others, which holds
-    by induction over the cone order only when every pair is proved."""
+    by induction over the cone order only when every pair is proved. With
+    jobs above 1 the checks are dealt in turn to that many solver runs, each
+    with every definition; the verdicts come back in the pairs' order."""
     if not pairs and not checks:
         return []
     partner = dict(pairs)
@@ -467,34 +469,56 @@ def prove_pairs(old, new, pairs, work, timeout_s, values=False, checks=()):
         define(old, "o", net, False)
     for net in cone_nets(new, [n for n, o in pairs] + [n for n, o in checks]):
         define(new, "n", net, True)
+    queries = []
     for new_net, old_net in list(pairs) + list(checks):
-        lines.append("(push 1)")
-        lines.append(f"(assert (not (= {symbols[('n', new_net)]} {symbols[('o', old_net)]})))")
-        lines.append("(check-sat)")
+        query = ["(push 1)", f"(assert (not (= {symbols[('n', new_net)]} {symbols[('o', old_net)]})))", "(check-sat)"]
         if values:
-            lines.append("(get-value (" + " ".join(sources.values()) + "))")
-        lines.append("(pop 1)")
-    path = os.path.join(work, "examples.smt2" if values else "boundary.smt2")
-    with open(path, "w") as target:
-        target.write("\n".join(lines) + "\n")
-    try:
-        result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True,
-                                timeout=timeout_s * (len(pairs) + len(checks)) + 300)
-    except subprocess.TimeoutExpired:
-        return ["unknown"] * (len(pairs) + len(checks))
+            query.append("(get-value (" + " ".join(sources.values()) + "))")
+        query.append("(pop 1)")
+        queries.append(query)
+    total = len(queries)
+    jobs = max(1, min(jobs, total))
+    stem = "examples" if values else "boundary"
+    runs = []
+    for job in range(jobs):
+        path = os.path.join(work, f"{stem}.smt2" if jobs == 1 else f"{stem}_{job}.smt2")
+        with open(path, "w") as target:
+            target.write("\n".join(lines) + "\n")
+            for query in queries[job::jobs]:
+                target.write("\n".join(query) + "\n")
+        runs.append(subprocess.Popen(["z3", "-smt2", path], stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True))
+    outputs = []
+    for job, run in enumerate(runs):
+        try:
+            stdout, stderr = run.communicate(timeout=timeout_s * len(queries[job::jobs]) + 300)
+        except subprocess.TimeoutExpired:
+            run.kill()
+            stdout, stderr = run.communicate()
+            stdout = ""
+        outputs.append((stdout, stderr))
     if values:
         keys = {symbol: key for key, symbol in sources.items()}
+        blocks = [None] * total
+        for job, (stdout, stderr) in enumerate(outputs):
+            answered = [block for block in re.split(r"^(?=sat$|unsat$|unknown$)", stdout, flags=re.M)
+                        if block.startswith(("sat", "unsat", "unknown"))]
+            for index, block in zip(range(job, total, jobs), answered):
+                blocks[index] = block
         examples = []
-        for block in re.split(r"^(?=sat$|unsat$|unknown$)", result.stdout, flags=re.M):
-            if block.startswith("sat"):
+        for block in blocks:
+            if block is not None and block.startswith("sat"):
                 examples.append({keys[symbol]: bit == "true"
                                  for symbol, bit in re.findall(r"\((s\d+) (true|false)\)", block)})
         return examples
-    verdicts = [line.strip() for line in result.stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
-    total = len(pairs) + len(checks)
-    if len(verdicts) != total:
-        print(f"note: the solver answered {len(verdicts)} of {total} checks: {result.stdout[-300:]} {result.stderr[-300:]}")
-        verdicts += ["unknown"] * (total - len(verdicts))
+    verdicts = [None] * total
+    for job, (stdout, stderr) in enumerate(outputs):
+        answers = [line.strip() for line in stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
+        wanted = len(queries[job::jobs])
+        if len(answers) != wanted:
+            print(f"note: solver run {job} answered {len(answers)} of {wanted} checks: {stdout[-300:]} {stderr[-300:]}")
+            answers += ["unknown"] * (wanted - len(answers))
+        for index, answer in zip(range(job, total, jobs), answers):
+            verdicts[index] = answer
     return verdicts
 
 
@@ -514,6 +538,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the proof files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--proof-timeout", type=float, default=20.0, help="seconds for each proof")
+    parser.add_argument("--jobs", type=int, default=1, help="solver runs side by side")
     parser.add_argument("--reuse", action="store_true", help="use dead cells again for new ones of the same function")
     arguments = parser.parse_args()
 
@@ -725,7 +750,7 @@ def main():
                 continue
             pairs.append((net, target))
         started = time.time()
-        verdicts = prove_pairs(old, new, pairs, work, arguments.proof_timeout)
+        verdicts = prove_pairs(old, new, pairs, work, arguments.proof_timeout, jobs=arguments.jobs)
         bad = [(p, v) for p, v in zip(pairs, verdicts) if v != "unsat"]
         print(f"pass {attempt + 1}: {len(boundary)} boundary nets, {len(pairs)} pairs in their cones, "
               f"{len(pairs) - len(bad)} proved equal, {sum(v == 'sat' for p, v in bad)} different, "
@@ -792,7 +817,7 @@ def main():
 
         # Counterexamples of those pairs join the signatures, which splits
         # the classes that random patterns left together.
-        found = prove_pairs(old, new, genuine[:64], work, arguments.proof_timeout, values=True) if genuine else []
+        found = prove_pairs(old, new, genuine[:64], work, arguments.proof_timeout, values=True, jobs=arguments.jobs) if genuine else []
         examples.extend(found)
         if found:
             by_signature, old_extra, new_extra = regroup(by_signature)
