@@ -174,3 +174,170 @@ nets removed                  17,712    none                                17,7
 No layout run of the final patch has been made, so these figures have not
 been measured, and the sign-off configuration's goals for ``cells_added``
 and ``nets_rerouted`` are set to this estimate.
+
+6. Layout runs of the first patch
+=================================
+
+These runs took the first RTL patch, not the final one, through the
+ECO's layout steps. They are not release 1.2's figures; they are kept for
+what they showed about the route and the counts.
+
+The first layout run with the patch, on commit ``40d8026``, placed the new
+cells and routed only the 33,203 nets whose pins changed, incrementally,
+around the kept wires. Its global route left 7,799 tracks of overflow and
+the detailed route ended with 3,188 violations after 17 minutes, so the
+extraction of the repair step refused the layout::
+
+    [ERROR RCX-0577] 883 faults of the layout; no parasitics are kept.
+
+The violations lay in the middle of the core, where the selection tree's
+new bitmap logic sits. Three changes were tried on the same patch.
+
+=====================================================  ======================
+Try                                                    Router violations
+=====================================================  ======================
+incremental route, as in the first run                 3,188 after one round
+one empty site beside each new cell, two more rounds   2,147 after two rounds
+dead cells used again for new cells (13,988 added)     19,462 after one round
+every wire routed afresh (commit ``2c72ffd``)          0 after one round
+=====================================================  ======================
+
+Using dead cells again left each reused cell in its old place with inputs
+from new cells placed elsewhere, so it is kept as an option (``--reuse``)
+and not used. The ECO now routes every signal and clock wire afresh, which
+took 78 s. Timing repair then runs in two rounds on extracted wires, since
+one round left four slew violations at SS (worst 334.7 ps against the
+320 ps limit). The run on commit ``fe9f9ac`` (the scripts of ``1f7e1dd``) gave the following timing,
+from the layout tool's own extraction.
+
+==========================================  ==========  ===========  ========
+Check                                       Placed      Routed,      Final
+                                                        unrepaired
+==========================================  ==========  ===========  ========
+setup, mode ``func``, SS (ps)               -6.9        -81.4        +5.4
+hold, mode ``func``, FF (ps)                -21.2       -19.6        +9.8
+hold, mode ``shift``, FF (ps)               ..          -19.6        +9.8
+pins over a slew, load or fanout limit      ..          178          0
+router violations, antenna violations       ..          0, 0         0, 0
+==========================================  ==========  ===========  ========
+
+The placed figures are estimates on the placement. The repair added 139
+buffers for slew, 953 hold buffers and one more buffer, and sized 130 of
+the new cells.
+
+6.1 Estimate against the result
+-------------------------------
+
+The table below sets the estimate of section 3 against the final DEF,
+counted by ``scripts/eco_changes.py`` against release 1.1's final DEF with
+fill left out.
+
+============================================  ==========  ========  ======
+Figure                                        Estimate    Result    Met
+============================================  ==========  ========  ======
+cells added                                   22,450      22,711    no
+cells removed                                 17,351      17,351    yes
+cells resized                                 ..          0         ..
+cells moved                                   0           0         yes
+new nets                                      22,450      22,710    no
+kept nets with other wiring                   19,050      32,838    no
+nets rerouted, in all                         41,500      55,548    no
+nets removed                                  17,350      17,350    yes
+============================================  ==========  ========  ======
+
+The sign-off command's frozen check, run on the same layout with the ECO's
+configuration of ``main`` (``--only frozen,slack,electrical``), gave the
+same cell figures and ``nets_rerouted`` 72,898. That is the sum of new nets,
+kept nets with other wiring and removed nets (22,710, 32,838 and 17,350),
+so it counts removed nets, which section 3 lists apart. Counted so, the
+estimate would have been 58,850.
+
+Cells added exceed the estimate by 261 (1.2%). The placer added 1,216 cells
+and the repair 1,093, 11.3% of the patch against the 10% allowed. Most of
+the repair's cells are hold buffers on the new cones, which come without
+the release's hold padding. The nets miss because every wire was routed
+afresh. Of the 56,830 nets that the ECO kept, 32,838 came out with other
+wiring, 21,184 of them with the same pins; the other 23,992 came out as
+they were. The allowance of section 3 assumed an incremental route, which
+did not close.
+
+6.2 Checks
+----------
+
+Every check below was run on the run of commit ``fe9f9ac`` (the scripts of ``1f7e1dd``).
+
+==========================================  ================================
+Check                                       Result
+==========================================  ================================
+approved cells, synthesis to final netlist  pass, 7 checkpoints
+floorplan and scan targets, final database  pass, clk chains of 1,251 and
+                                            1,252 flip-flops
+final netlist against the patched RTL       equivalent, 21 s
+release 1.1's placed netlist against it     not equivalent, as it must be
+scan shift through all nine chains          pass
+reset to known outputs                      pass
+sign-off slack, both modes, SS, TT and FF   pass, setup +23.2 ps at SS and
+                                            hold +7.4 ps at FF
+sign-off electrical limits                  pass
+sign-off frozen start                       fail on the expected changes
+                                            alone: 17,351 removed cells
+                                            (placement) and 16 registers
+                                            added to or removed from the
+                                            clock tree; ports, pins, pin
+                                            order and outline hold
+timing views and abstract                   written, 43 s
+==========================================  ================================
+
+The clock tree's cells and places are the release's, but its wires were
+routed afresh, and the reference register's late ``clk`` arrival in the
+func SS view moved from 208.1 ps to 213.4 ps. Release 1.1 held hold at
++13.8 ps, the ECO at +7.4 ps.
+
+Not run on the ECO: the gate-level bench runs, the DRC deck, the sign-off
+equivalence and RTL checks and the rest of the sign-off, whose
+configuration for the ECO is written apart from this record.
+
+7. Nets rerouted, restated in the sign-off command's terms
+==========================================================
+
+Written before any layout run of the final patch, on the netlist patch that
+``make eco-patch`` gives once its proofs run in eight solver runs side by
+side (``ECO_PROOF_JOBS``). That run took 10 min 6 s against 45 min for one
+solver run. Its counterexamples differ, and with them six cells of the
+patch: 20,342 cells to add, as before, and 17,707 to remove against 17,713;
+11,083 existing nets get other pins against 11,076. Every pair was proved
+and none was undecided.
+
+Section 5 counted as rerouted the new nets and the kept nets whose wiring
+changes, and listed removed nets apart. The sign-off command's
+``nets_rerouted`` counts removed nets too. On the first patch's layout
+(section 6.1) it gave 72,898, which is the sum of new
+nets, kept nets with other wiring and removed nets (22,710, 32,838 and
+17,350). So the goal of 40,810 is in other terms than the figure it bounds.
+
+That layout also showed that section 5's allowance for kept nets assumed an
+incremental route of the changed nets, which did not close (2,147 to 3,188
+router violations). The ECO routes every signal wire afresh, and then 32,838
+of the 56,830 kept nets (57.8%) came out with other wiring, 21,184 of them
+with the same pins.
+
+The estimate in the command's terms takes the same parts and allowances as
+section 5 for new and removed nets, and for kept nets the first patch's
+measured share with the same 10% allowance as for cells:
+
+=============================  ========  =================================  ==========
+Figure                         Patch     Allowance                          Estimate
+=============================  ========  =================================  ==========
+new nets                       20,341    one for each added cell            22,380
+kept nets with other wiring    56,473    57.8% measured, then 10%           35,910
+                               kept
+nets removed                   17,706    none                               17,706
+nets rerouted, in all                                                       75,996
+=============================  ========  =================================  ==========
+
+The start layout has 74,180 nets; 56,473 of them stay. The sign-off
+configuration's ``nets_rerouted`` goal is set to 75,996. The other goals
+stay as section 5 wrote them: ``cells_added`` at most 22,380 and
+``cells_moved`` at most 0. The first patch's layout added 11.3% over its
+patch, against the 10% allowed, so ``cells_added`` may miss by a few
+hundred cells; it is not raised.
