@@ -514,11 +514,29 @@ eco-check: $(CELLS)/approved.txt $(ECO_BUILD)/4_final.odb
 	$(call run,$(ECO_LOGS)/check_floorplan.log,$(ECO_LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(ECO_BUILD)/4_final.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	@tail -q -n 1 $(ECO_LOGS)/check_floorplan.log
 
-# The patch applier must refuse a hunk that lands off its lines.
+# The patch applier must refuse a hunk that lands off its lines, and the
+# check of the frozen exceptions a list with one name left out.
 eco-cases:
 	@rm -rf $(ECO_BUILD)/cases && mkdir -p $(ECO_BUILD)/cases/offset && cp -a rtl tb $(ECO_BUILD)/cases/offset/
 	$(call expect_failure,$(ECO_BUILD)/cases/offset.log,bash scripts/eco_apply.sh $(ECO_BUILD)/cases/offset tests/cases/eco_offset.patch)
 	@grep -q 'only with an offset' $(ECO_BUILD)/cases/offset.log || { echo "$(ECO_BUILD)/cases/offset.log: failed for another reason"; exit 1; }
+	$(call run,$(ECO_BUILD)/cases/except.log,$(PYTHON_EXE) scripts/eco_except.py --patch tests/cases/eco_except_patch.eco \
+	    --flops tests/cases/eco_except_start.v --out $(ECO_BUILD)/cases/except.toml)
+	@grep -q '(1 flip-flops), 1 new flip-flops' $(ECO_BUILD)/cases/except.log || { echo "$(ECO_BUILD)/cases/except.log: wrong counts"; exit 1; }
+	@grep -v 'u_x.q_reg' $(ECO_BUILD)/cases/except.toml > $(ECO_BUILD)/cases/except_bad.toml
+	$(call expect_failure,$(ECO_BUILD)/cases/except_bad.log,$(PYTHON_EXE) scripts/eco_except.py --patch tests/cases/eco_except_patch.eco \
+	    --flops tests/cases/eco_except_start.v --check $(ECO_BUILD)/cases/except_bad.toml)
+	@grep -q '1 names missing' $(ECO_BUILD)/cases/except_bad.log || { echo "$(ECO_BUILD)/cases/except_bad.log: failed for another reason"; exit 1; }
+
+# The frozen exceptions of the ECO's sign-off configuration, generated from
+# the netlist patch (eco-except) and compared with the committed list
+ECO_EXCEPT := signoff/reelfoot_hqs_eco_except.toml
+.PHONY: eco-except eco-except-check
+eco-except: $(ECO_PATCH)
+	$(PYTHON_EXE) scripts/eco_except.py --patch $(ECO_PATCH) --flops $(FINAL_NETLIST) --out $(ECO_EXCEPT)
+
+eco-except-check: $(ECO_PATCH)
+	@$(PYTHON_EXE) scripts/eco_except.py --patch $(ECO_PATCH) --flops $(FINAL_NETLIST) --check $(ECO_EXCEPT)
 
 # Equivalence and scan shift of the ECO's netlist. This include stays out of
 # tools.mk, whose contents are part of every stage's stamp.
@@ -538,8 +556,8 @@ ECO_SIGNOFF_TOML  ?= signoff/reelfoot_hqs_eco.toml
 ECO_SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs_eco
 SIGNOFF_FLAGS     ?=
 START_DEF_SHA256  := f4338cfeaec7a79631c68f57e44a624f84520d1e162123f149eb972b79620750
-ECO_OWN_CHECKS    := eco-start eco-check eco-scan-shift eco-xprop eco-power-ratio eco-equivalence \
-                     eco-cases check-cases eco-gate-sim-cases eco-power-cases
+ECO_OWN_CHECKS    := eco-start eco-except-check eco-check eco-scan-shift eco-xprop eco-power-ratio eco-equivalence \
+                     eco-cases check-cases eco-gate-sim-cases eco-power-cases eco-handoff
 
 .PHONY: signoff eco-start
 eco-start: $(FINAL)/$(DESIGN_TOP).def
@@ -583,6 +601,21 @@ $(ECO_VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib: $(ECO_BUILD)/4_final.odb flow/views.tc
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view,$(mode),$(corner)))))
 
-.PHONY: eco-views
+.PHONY: eco-views eco-handoff
 eco-views: $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name).lib)
 	@ls -l $(ECO_VIEWS)
+
+$(ECO_VIEWS)/$(DESIGN_TOP).lef $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name)_reference.txt): eco-views
+$(ECO_FINAL)/$(DESIGN_TOP).sdc $(ECO_FINAL)/$(DESIGN_TOP)_shift.sdc: $(ECO_BUILD)/4_final.odb
+
+# Release 1.2's hand-off set, from the ECO's database, as the block's
+ECO_HANDOFF       := $(ECO_BUILD)/handoff
+ECO_HANDOFF_FILES := $(foreach ext,gds def v spef sdc,$(ECO_FINAL)/$(DESIGN_TOP).$(ext)) $(ECO_FINAL)/$(DESIGN_TOP)_shift.sdc \
+                     $(ECO_VIEWS)/$(DESIGN_TOP).lef $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name).lib $(ECO_VIEWS)/$(name)_reference.txt)
+
+eco-handoff: eco eco-views
+	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	@cp $(ECO_HANDOFF_FILES) $(ECO_HANDOFF)/
+	@mv $(ECO_HANDOFF)/$(DESIGN_TOP).sdc $(ECO_HANDOFF)/$(DESIGN_TOP)_func.sdc
+	@cd $(ECO_HANDOFF) && sha256sum * > SHA256SUMS
+	@ls -l $(ECO_HANDOFF)

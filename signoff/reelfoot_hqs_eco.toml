@@ -2,7 +2,7 @@
 # reelfoot_hqs_eco.toml : sign-off configuration of the register-port ECO
 # ----------------------------------------------------------------------------
 
-include = "signoff/reelfoot_hqs_eco.limits.toml"
+include = ["signoff/reelfoot_hqs_eco.limits.toml", "signoff/reelfoot_hqs_eco_except.toml"]
 name    = "reelfoot_hqs_eco"
 design  = "eco/design.json"
 
@@ -20,7 +20,9 @@ gds   = "build/eco/final/reelfoot_hqs.gds"
 [frozen]
 start  = "build/flow/final/reelfoot_hqs.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+# except: signoff/reelfoot_hqs_eco_except.toml, generated from the netlist
+# patch by scripts/eco_except.py (make eco-except), lists by name each start
+# cell that the patch removes and each flip-flop that it adds or removes.
 reason = "the ECO removes dead logic cells and places fill again, and its new registers join leaves of the clock tree"
 
 # ECO goals, from the estimate written before the final patch's layout run
