@@ -35,14 +35,8 @@ HEADER = """\
 # them logic and hold buffers of the old cones and {flops} flip-flop(s)
 # that the patched RTL no longer has. Clock tree: the {added} flip-flops
 # that the patched RTL adds, each on the nearest leaf of its own clock, and
-# the removed flip-flop(s) above. Names as the sign-off command prints them,
-# with the brackets of a bus bit written as a one-character class.
+# the removed flip-flop(s) above. Names as the sign-off command prints them.
 """
-
-
-def pattern(name):
-    """A literal name as a pattern: [ and ] stand for themselves."""
-    return re.sub(r"[\[\]*?]", lambda match: "[" + match.group(0) + "]", name)
 
 
 def quoted(text):
@@ -75,10 +69,10 @@ def render(removed, removed_flops, added):
     lines.append("[frozen]")
     lines.append("except = [")
     lines.append("    # flip-flops that the patched RTL adds (clock tree)")
-    lines += [f"    {quoted(pattern(name))}," for name, master in sorted(added)]
+    lines += [f"    {quoted(name)}," for name, master in sorted(added)]
     lines.append("    # start cells that the patch removes (placement; a flip-flop among")
     lines.append("    # them leaves the clock tree too)")
-    lines += [f"    {quoted(pattern(name))}," for name in sorted(removed)]
+    lines += [f"    {quoted(name)}," for name in sorted(removed)]
     lines.append("]")
     return "\n".join(lines) + "\n"
 
