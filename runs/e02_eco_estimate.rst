@@ -341,3 +341,90 @@ stay as section 5 wrote them: ``cells_added`` at most 22,380 and
 ``cells_moved`` at most 0. The first patch's layout added 11.3% over its
 patch, against the 10% allowed, so ``cells_added`` may miss by a few
 hundred cells; it is not raised.
+
+8. Layout of the final patch
+============================
+
+The ECO of the final patch ran with ``make eco THREADS=6`` on commit
+``e88291a`` (the scripts of section 6 and the patch of section 7), in 4 min
+25 s from the patch to the GDS. The placer's timing-driven repair put in
+1,413 cells. The route of all 78,228 nets ended with no router or antenna
+violation after one round, and the repair ran two rounds on extracted
+wires. The layout tool's own timing on its extraction was the following.
+
+==========================================  ==========  ===========  ========
+Check                                       Placed      Routed,      Final
+                                                        unrepaired
+==========================================  ==========  ===========  ========
+setup, mode ``func``, SS (ps)               +26.8       -6.0         +4.4
+hold, both modes, FF (ps)                   -20.1       -18.6        +7.2
+pins over a slew, load or fanout limit      ..          ..           1
+router violations, antenna violations       ..          0, 0         0, 0
+==========================================  ==========  ===========  ========
+
+The one pin over its limit in that extraction (``wire13406/Y``, 322.3 ps
+against 320 ps at SS) is within the limit in the sign-off command's
+extraction, whose ``electrical`` check passed (run s1 below).
+
+8.1 Estimate against the result
+-------------------------------
+
+The sign-off command's ``frozen`` check, run with the ECO's configuration
+on this layout (``--only frozen``, run s1's layout), gave the figures
+below.
+
+==================  ==========  ========  ======
+Figure              Estimate    Result    Met
+==================  ==========  ========  ======
+cells added         22,380      22,797    no
+cells removed       17,713      17,707    yes
+cells resized       ..          0         ..
+cells moved         0           0         yes
+nets rerouted       75,996      72,159    yes
+==================  ==========  ========  ======
+
+Cells added exceed the estimate by 417 (1.9%). Beyond the patch's 20,342
+cells, the placer added 1,413 (``rebuffer`` cells) and the repair 1,042:
+901 hold buffers, 139 slew buffers and two wire buffers. That is 12.1% of
+the patch against the 10% allowed. The allowance lies under the growth of
+release 1.1's own flow, 11.9% from 65,526 synthesized cells to 73,312
+placed, since the new cones come from synthesis without the buffers and
+hold padding that the flow gave the old ones.
+
+Three more layouts of the same patch were tried against that miss, each
+from the patch on, in a build folder of its own. None was committed.
+
+===================================  ===========  ============  ===========
+Layout                               Cells added  Setup, SS     Hold, FF
+                                                  (ps, final)   (ps, final)
+===================================  ===========  ============  ===========
+as committed                         22,797       +4.4          +7.2
+no repair in the placer              23,380       -97.1         +11.5
+only the placer's late repair pass   23,738       +8.8          +7.9
+no empty site beside new cells       22,860       +17.9         +11.5
+===================================  ===========  ============  ===========
+
+Without the placer's repair, the repair step needed 3,038 cells and left
+setup at -97.1 ps. Keeping only the placer's second pass (at an overflow of
+0.18, once the new cells are spread) gave 1,199 placer cells but 2,197 in
+the repair. Without the empty site beside each new cell, setup and hold came
+out better but 63 more cells were added, most of them hold buffers. The
+committed layout adds the fewest cells and is kept, and the miss stands in
+``signoff/pending`` with its figure.
+
+8.2 Sign-off and checks
+-----------------------
+
+The whole sign-off of the ECO's configuration on this layout (run s1, six
+threads, 37 min 36 s) failed only where ``signoff/pending`` still listed
+the layout checks as open, and on the frozen exceptions, whose bus-bit
+names were written as bracket classes and matched nothing. With the names
+written as printed, ``frozen`` passed (``--only frozen``). Every other check
+passed: setup +24.4 ps and hold +4.0 ps in the command's extraction, the
+bench on the patched RTL, every gate-level run on both netlists,
+equivalence of the ECO's netlist with the resynthesized patched RTL, DRC of
+its own draw and the mutants check. ``goals`` stayed open on
+``cells_added`` alone, and ``record`` had no row for the ECO's level yet.
+
+Release 1.1 held hold at +13.8 ps. The ECO's new cones come in with the
+ECO's repair margin of 5 ps, so hold is 9.8 ps tighter in the ECO.
