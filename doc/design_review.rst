@@ -611,3 +611,78 @@ request can arrive already aged; the entry wait's condition repeats the
 ready terms by hand; a walk request still waiting at a second due loses that
 due, which the bound of 5.6 keeps from happening. Each is stated in the
 specification or left as it is.
+
+7. Layout of the register-port ECO
+==================================
+
+The ECO's layout steps were run on the first and on the final RTL patch,
+and their results read against the estimate, the sign-off command's
+figures and the frozen start. The findings are listed below with the run
+that covers each. The runs are described in the ECO's run record (e02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Routing only the nets whose pins changed, around the kept wires,
+       left 2,147 to 3,188 router violations in the middle of the core,
+       where the selection tree's new bitmap logic lies, and the
+       extraction refused the layout.
+     - high
+     - Every signal wire is routed afresh on the patched database; the
+       clock tree's cells and places stay.
+     - ECO route step, 0 router and antenna violations; sign-off
+       ``routing``, ``drc`` and ``frozen`` (``clock_tree``) in run s1.
+   * - L2
+     - The estimate counted removed nets apart, while the sign-off
+       command's ``nets_rerouted`` counts new, rewired and removed nets
+       (72,898 on the first patch against an estimate of 41,500).
+     - medium
+     - The goal was restated in the command's terms before the final
+       patch's layout run (75,996).
+     - ``goals`` in run s1: 72,159.
+   * - L3
+     - The estimate allowed 10% on the patch for placement and repair,
+       under the 11.9% that release 1.1's flow grew from synthesis to
+       routing. The final patch's layout added 12.1%.
+     - medium
+     - None at the estimate, which stays as written. Three layouts were
+       tried, and the one with the fewest added cells is kept.
+     - ``goals`` ``cells_added`` in ``signoff/pending`` (22,797 against
+       22,380).
+   * - L4
+     - The sign-off command matches frozen exceptions by name, so bus
+       bits written as bracket classes matched none of the 18 new
+       bus-bit flip-flops.
+     - low
+     - The list is generated from the netlist patch with the names as
+       printed, and compared with the patch in every sign-off run.
+     - ``make eco-except-check``, with its case of a list that leaves out
+       one name; ``frozen`` in run s1's layout.
+   * - L5
+     - The timing repair moved a start cell on the first patch, although
+       start cells were ``dont_touch``.
+     - high
+     - Start cells are LOCKED around every placement and repair, and
+       PLACED again after it.
+     - ``frozen`` ``placement`` and ``cells_moved`` 0 in run s1.
+   * - L6
+     - Hold at FF is +4.0 ps in the ECO against +13.8 ps in release 1.1,
+       since the new cones are repaired with the ECO's 5 ps margin
+       instead of the flow's 15 ps.
+     - low
+     - None. Hold is met at every corner.
+     - ``slack`` in run s1; integration notes, section 8.
+   * - L7
+     - The netlist patch's proofs ran in one solver process, 45 min on
+       the final patch, which made a clean ``make signoff`` long.
+     - low
+     - The checks are dealt to eight solver runs (10 min), pinned so that
+       the patch repeats.
+     - ``make eco-patch`` in run s1's build and in the release run.
