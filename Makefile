@@ -330,6 +330,14 @@ routed-picture: $(BUILD)/10_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN_TOP).def PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_WIRES=1 \
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
+# Release 1.2's picture, from the ECO's final layout
+ECO_PICTURE ?= doc/images/routed_eco.png
+.PHONY: eco-picture
+eco-picture: build/eco/4_final.odb
+	@mkdir -p $(dir $(ECO_PICTURE)) build/eco/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/eco/final/$(DESIGN_TOP).def PICTURE_PNG=$(ECO_PICTURE) PICTURE_WIRES=1 \
+	    openroad -no_init -exit scripts/layout_picture.tcl > build/eco/logs/routed_picture.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Layout reports
 # ----------------------------------------------------------------------------
@@ -557,7 +565,7 @@ ECO_SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs_eco
 SIGNOFF_FLAGS     ?=
 START_DEF_SHA256  := f4338cfeaec7a79631c68f57e44a624f84520d1e162123f149eb972b79620750
 ECO_OWN_CHECKS    := eco-start eco-except-check eco-check eco-scan-shift eco-xprop eco-power-ratio eco-equivalence \
-                     eco-cases check-cases eco-gate-sim-cases eco-power-cases eco-handoff
+                     eco-cases check-cases eco-gate-sim-cases eco-power-cases eco-handoff eco-views-check
 
 .PHONY: signoff eco-start
 eco-start: $(FINAL)/$(DESIGN_TOP).def
@@ -607,6 +615,24 @@ eco-views: $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name).lib)
 
 $(ECO_VIEWS)/$(DESIGN_TOP).lef $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name)_reference.txt): eco-views
 $(ECO_FINAL)/$(DESIGN_TOP).sdc $(ECO_FINAL)/$(DESIGN_TOP)_shift.sdc: $(ECO_BUILD)/4_final.odb
+
+# The ECO's views against its flat layout, as views-check does for the block
+ECO_VIEWS_CHECK := $(ECO_BUILD)/views_check
+
+# $(call eco_views_check,MODE,CORNER,SIDE)
+define eco_views_check
+$(ECO_VIEWS_CHECK)/$(1)_$(2)_$(3).tsv: $(ECO_VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib $(ECO_VIEWS)/$(DESIGN_TOP).lef $(ECO_BUILD)/4_final.odb scripts/check_views.tcl
+	@mkdir -p $(ECO_VIEWS_CHECK)
+	$$(call run,$(ECO_LOGS)/views_check_$(1)_$(2)_$(3).log,$(ECO_LAYOUT_ENV) FLOW_SDC=constraints/$(1).sdc FLOW_CORNER=$(2) VIEW_SIDE=$(3) VIEW_REPORT=$$@ $(LAYOUT_RUN) scripts/check_views.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(eval $(call eco_views_check,$(mode),$(corner),$(side))))))
+
+ECO_VIEWS_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(ECO_VIEWS_CHECK)/$(mode)_$(corner)_$(side).tsv)))
+
+.PHONY: eco-views-check
+eco-views-check: $(ECO_VIEWS_REPORTS) scripts/compare_views.tcl
+	$(call run,$(ECO_LOGS)/views_check.log,tclsh scripts/compare_views.tcl $(VIEWS_TOLERANCE) $(ECO_VIEWS_CHECK)/table.txt $(ECO_VIEWS_REPORTS))
+	@cat $(ECO_VIEWS_CHECK)/table.txt
 
 # Release 1.2's hand-off set, from the ECO's database, as the block's
 ECO_HANDOFF       := $(ECO_BUILD)/handoff
