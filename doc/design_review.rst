@@ -638,7 +638,7 @@ that covers each. The runs are described in the ECO's run record (e02).
      - Every signal wire is routed afresh on the patched database; the
        clock tree's cells and places stay.
      - ECO route step, 0 router and antenna violations; sign-off
-       ``routing``, ``drc`` and ``frozen`` (``clock_tree``) in run s1.
+       ``routing``, ``drc`` and ``frozen`` (``clock_tree``) in run s06.
    * - L2
      - The estimate counted removed nets apart, while the sign-off
        command's ``nets_rerouted`` counts new, rewired and removed nets
@@ -646,7 +646,7 @@ that covers each. The runs are described in the ECO's run record (e02).
      - medium
      - The goal was restated in the command's terms before the final
        patch's layout run (75,996).
-     - ``goals`` in run s1: 72,159.
+     - ``goals`` in run s06: 72,159.
    * - L3
      - The estimate allowed 10% on the patch for placement and repair,
        under the 11.9% that release 1.1's flow grew from synthesis to
@@ -664,25 +664,25 @@ that covers each. The runs are described in the ECO's run record (e02).
      - The list is generated from the netlist patch with the names as
        printed, and compared with the patch in every sign-off run.
      - ``make eco-except-check``, with its case of a list that leaves out
-       one name; ``frozen`` in run s1's layout.
+       one name; ``frozen`` in run s06.
    * - L5
      - The timing repair moved a start cell on the first patch, although
        start cells were ``dont_touch``.
      - high
      - Start cells are LOCKED around every placement and repair, and
        PLACED again after it.
-     - ``frozen`` ``placement`` and ``cells_moved`` 0 in run s1.
+     - ``frozen`` ``placement`` and ``cells_moved`` 0 in run s06.
    * - L6
      - Hold at FF is +4.0 ps in the ECO against +13.8 ps in release 1.1,
        since the new cones are repaired with the ECO's 5 ps margin
        instead of the flow's 15 ps.
      - low
      - None. Hold is met at every corner.
-     - ``slack`` in run s1; integration notes, section 8.
+     - ``slack`` in run s06; integration notes, section 8.
    * - L7
      - The netlist patch's proofs ran in one solver process, 45 min on
        the final patch, which made a clean ``make signoff`` long.
      - low
      - The checks are dealt to eight solver runs (10 min), pinned so that
        the patch repeats.
-     - ``make eco-patch`` in run s1's build and in the release run.
+     - ``make eco-patch`` in run s05's build and in the release run.

@@ -364,13 +364,13 @@ router violations, antenna violations       ..          0, 0         0, 0
 
 The one pin over its limit in that extraction (``wire13406/Y``, 322.3 ps
 against 320 ps at SS) is within the limit in the sign-off command's
-extraction, whose ``electrical`` check passed (run s1 below).
+extraction, whose ``electrical`` check passed (run s05 below).
 
 8.1 Estimate against the result
 -------------------------------
 
 The sign-off command's ``frozen`` check, run with the ECO's configuration
-on this layout (``--only frozen``, run s1's layout), gave the figures
+on this layout (``--only frozen``, run s05's layout), gave the figures
 below.
 
 ==================  ==========  ========  ======
@@ -415,7 +415,7 @@ committed layout adds the fewest cells and is kept, and the miss stands in
 8.2 Sign-off and checks
 -----------------------
 
-The whole sign-off of the ECO's configuration on this layout (run s1, six
+The whole sign-off of the ECO's configuration on this layout (run s05, six
 threads, 37 min 36 s) failed only where ``signoff/pending`` still listed
 the layout checks as open, and on the frozen exceptions, whose bus-bit
 names were written as bracket classes and matched nothing. With the names
@@ -428,3 +428,14 @@ its own draw and the mutants check. ``goals`` stayed open on
 
 Release 1.1 held hold at +13.8 ps. The ECO's new cones come in with the
 ECO's repair margin of 5 ps, so hold is 9.8 ps tighter in the ECO.
+
+Run s06 was the whole sign-off of the same layout with ``--record`` at
+eight threads (33 min 40 s), after the frozen exceptions had been written
+as printed and the layout rows taken out of ``signoff/pending``. It ended
+``SIGNOFF OPEN`` with 28 checks passed and only ``goals`` open, on
+``cells_added``, and wrote the level's figures to ``runs/signoff.csv``.
+Beside release 1.1's block, the ECO's layout has 478 um2 more cell area
+(10,249 against 9,771 um2) and 26.6% more wire (603,294 against 476,689
+um). The new cones can only take the free sites around the locked start
+cells, which lie farther from their loads than the old cones did. That
+cause is likely but was not measured net by net.
