@@ -38,6 +38,8 @@ r17  99618b8  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   7
 r18  e026d6a  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 r19  f2e969b  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 r20  f33aa28  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
+s05  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  78,402
+s06  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  78,402
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -126,4 +128,14 @@ gatesim and record), as the ECO's start database should. The register-port
 ECO of release 1.2, its bench and its mutant draws are recorded in
 ``e02_eco_estimate.rst``, ``b01_register_port_bench.rst`` and
 ``m03_mutant_draws.rst``.
+
+Runs s05 and s06 are whole sign-off runs of the register-port ECO's level
+(``reelfoot_hqs_eco``) on the ECO's layout of the final RTL patch, made by
+``make eco`` on commit e88291a from run r20's database. The placer has no
+overflow figure of its own there, since only the new cells were placed. Run
+s05 failed only on rows of ``signoff/pending`` that the layout had closed
+and on frozen exceptions written as bracket classes. Run s06, with
+``--record`` after both were mended, ended ``SIGNOFF OPEN`` with the
+``cells_added`` goal as the one open item. Both are recorded in
+``e02_eco_estimate.rst``, section 8.
 
