@@ -481,7 +481,7 @@ eco-synth: $(ECO_NETLIST)
 $(ECO_PATCH): $(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_patch.py scripts/netlist_reader.py
 	@mkdir -p $(dir $@)
 	$(call run,$(ECO_LOGS)/patch.log,$(PYTHON_EXE) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_NETLIST) \
-	    $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(dir $@) --jobs $(ECO_PROOF_JOBS) --out $@)
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(dir $@) --jobs $(ECO_PROOF_JOBS) --reuse --out $@)
 	@sed -n '/^ECO patch/,$$p' $(ECO_LOGS)/patch.log
 
 eco-patch: $(ECO_PATCH)
