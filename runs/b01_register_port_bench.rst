@@ -17,7 +17,9 @@ bench with bench patch 0002, which adds the phases below to the ``events``,
 window of a grant that waited in the skid register at its pick edge, where
 release 1.2 starts its update. Bench patch 0003, applied after 0002, adds
 two phases to ``events`` for the waits that the first RTL patch left
-unbounded (section 5). Patch 0002 is a
+unbounded (section 5). Bench patch 0004, applied after 0003, adds one phase
+to ``onebank`` for a mutant that survived the ECO's mutant draws (section
+6). Patch 0002 is a
 ``diff -u`` of the bench against main's and 0003 one against the bench with
 0002, and both apply with ``patch -p1`` without fuzz.
 
@@ -250,7 +252,55 @@ moves on only once a sweep, so the second got 563.8 of 2,048 rate units.
 ``sweeper_beside_answers`` therefore keeps each in a class of its own, and
 the specification promises no refresh rate for a second candidate.
 
-6. Not checked
+6. Answer inside its own access
+===============================
+
+Patch 0004 adds ``answer_inside_own_access`` at the end of ``onebank``. A
+grant of subscriber 920 (bank 0) keeps its answer while twelve subscribers
+take the other grants and answer within a cycle: eight of bank 0 and four
+of bank 1, each alone in a class of ports 2 to 7 that the run's earlier
+phases left empty. A read or write of 920's ``WEIGHT`` word then reuses its
+list entry, and the held answer is released 19 to 28 cycles after
+``csr_req``, so that in many of the 64 trials it arrives while the access
+runs and the access's G6 applies it. The access's write-back often loses
+its edge to a grant read and waits in the bank's buffer, and the list entry
+must stay with the access until that write retires (specification 4.3 and
+5.1). Each access is held to 200 ``reg_clk`` cycles, a read must return the
+head length before or after the answer, and at the end every busy
+subscriber's levels, state, head length and deficit are read back against
+the model.
+
+The table below gives the results. The hand-made copies change the RTL of
+the mutant that the phase was written for, seed 4 no. 18 of the mutant
+record m03, one list entry at a time.
+
+========================================  ==================================================
+RTL                                       Result of ``onebank``
+========================================  ==================================================
+final 0001                                pass, the phase 17,258 cycles, accesses at most
+                                          10 ``reg_clk`` cycles
+release 1.1                               the phase passes, the run fails in the earlier
+                                          phases as in section 2
+final 0001, ``running`` not set on reuse  fails: subscriber 537 deficit 198, expected 188
+of entry 0
+the same on entry 1 to 7, one at a time   pass
+seed 4 netlist with mutant 18 (entry 6)   pass
+========================================  ==================================================
+
+The release 1.1 and hand-made runs are Verilator builds of the RTL with the
+bench of 0004, with Verilator's seed 1 and all-ones start as the mutants
+check runs them. A probe of a copy with the change on every entry showed
+the access's buffered write retiring into an entry that a grant of bank-1
+subscriber 537 had taken in the meantime, and answer operations of 537
+starting beside its grants. The drawn mutant needs
+entry 6, and the phase's load seldom has six entries busy at a reuse, so
+the mutant stays open.
+
+All twelve runs pass with 0004 and the final 0001 in the sign-off bench
+check, and the runs took 1,727,000 cycles against 1,709,742 before 0004.
+The four-state simulator was not run on 0004.
+
+7. Not checked
 ==============
 
 The gate-level runs, coverage and mutants were not run on the ECO. The
