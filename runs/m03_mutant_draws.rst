@@ -33,6 +33,24 @@ seed 4    27 of 30      18 of 20      785
 seed 5    29 of 30      18 of 20      692
 ========  ============  ============  ==========
 
+Seeds 2, 4 and 5 were run again on commit 153ee50, whose bench adds eco/0004
+to 0002 and 0003, with three threads each and at most two draws side by
+side. The table below gives their figures. Every mutant got the same verdict
+as before, and the survivors are the same.
+
+========  ============  ============  ==========
+Draw      All           Control       Time (s)
+========  ============  ============  ==========
+seed 2    27 of 30      18 of 20      726
+seed 4    27 of 30      18 of 20      957
+seed 5    29 of 30      18 of 20      710
+========  ============  ============  ==========
+
+The default draw and seed 3 were not run again. The new phase only adds
+checks to the end of ``onebank``, so it cannot lose a caught mutant, and
+their survivors keep a gate or enable open and change no output. The
+coverage check was not run again either.
+
 2. Survivors
 ============
 
