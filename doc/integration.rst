@@ -554,8 +554,8 @@ No second build of the set from synthesis was made for release 1.1.
 Release 1.2 is release 1.1's routed block with the register-port ECO laid
 into it. Sections 1 to 7 describe release 1.1, and this section gives what
 a chip must take from release 1.2 instead. The figures are from the ECO's
-sign-off run s06 and from the ECO's own build of its views, made from the
-layout of commit e88291a.
+sign-off run s07 and from the ECO's own build of its views, made from the
+layout of commit 9ac5815.
 
 8.1 Unchanged
 -------------
@@ -564,8 +564,8 @@ The sign-off command's frozen check held the ports, the pin shapes and
 places, the pin order and the die and core outline to release 1.1's final
 layout. The abstract that ``make eco-handoff`` writes is byte for byte
 release 1.1's. The clock trees keep their cells and places. The final
-DEF's supply wiring and pin sections equal release 1.1's line for line. The register map is
-unchanged, and so are the resets and the scan ports.
+DEF's supply wiring and pin sections equal release 1.1's line for line.
+The register map is unchanged, and so are the resets and the scan ports.
 
 8.2 Hand-off set
 ----------------
@@ -579,53 +579,54 @@ figure lay within 3 ps.
 ----------
 
 The clock wires were routed again, and 25 flip-flops were added to leaves
-of the ``clk`` tree. With the constraints' BUFx2 driver on the pin, the
-sign-off command measured the mean arrivals below.
+of the two gated ``clk`` branches and of the free tree. With the
+constraints' BUFx2 driver on the pin, the sign-off command measured the
+mean arrivals below.
 
 ===========  ======  ===========  ===========
 Clock        Corner  Release 1.2  Release 1.1
 ===========  ======  ===========  ===========
-``clk``      SS      214.4 ps     211.1 ps
-``clk``      TT      161.4 ps     158.9 ps
-``clk``      FF      131.4 ps     129.4 ps
-``reg_clk``  SS      88.6 ps      90.1 ps
-``reg_clk``  TT      64.4 ps      65.4 ps
-``reg_clk``  FF      51.0 ps      51.6 ps
+``clk``      SS      215.6 ps     211.1 ps
+``clk``      TT      162.3 ps     158.9 ps
+``clk``      FF      132.2 ps     129.4 ps
+``reg_clk``  SS      90.2 ps      90.1 ps
+``reg_clk``  TT      65.4 ps      65.4 ps
+``reg_clk``  FF      51.7 ps      51.6 ps
 ===========  ======  ===========  ===========
 
 The budgets' reference register of ``clk`` at SS has an early and late
-arrival of 180.83 and 212.79 ps in the views, against 177.07 and 208.07 ps.
+arrival of 181.68 and 213.27 ps in the views, against 177.07 and 208.07 ps.
 
 8.4 Port timing
 ---------------
 
-The ECO changed the logic behind the grant outputs and ``port_ready``'s
-loads. The table compares the views of the two releases at SS in mode
-``func``, where the changes are largest. Slack is against the port budgets
-of section 4.1, and the output times are the latest and earliest change
-after the clock edge at the pin.
+The ECO changed the logic behind the grant outputs and the loads of
+``gnt_ready`` and ``port_ready``. The table compares the views of the two
+releases at SS in mode ``func``, where the changes are largest. Slack is
+against the port budgets of section 4.1, and the output times are the
+latest and earliest change after the clock edge at the pin.
 
 =================  =================  =================  ==================  ===================
 Port group         Setup slack (ps)   Hold slack (ps)    Latest output (ps)  Earliest output (ps)
                    1.2 / 1.1          1.2 / 1.1          1.2 / 1.1           1.2 / 1.1
 =================  =================  =================  ==================  ===================
-``gnt_*``          91.7 / 160.6       190.7 / 151.7      749.1 / 676.4       411.4 / 367.7
-``port_ready``     187.8 / 242.5      131.5 / 99.5       ..                  ..
-``gnt_ready``      240.6 / 256.5      83.2 / 79.5        ..                  ..
-``qm_ready``       412.3 / 418.7      137.0 / 132.7      428.5 / 418.4       357.8 / 348.8
-``qm_*`` in        509.5 / 509.6      59.0 / 66.1        ..                  ..
-``csr_*`` out      5238.0 / 5243.1    128.1 / 128.2      289.3 / 284.2       202.3 / 202.4
+``gnt_*``          108.7 / 160.6      154.5 / 151.7      733.0 / 676.4       375.8 / 367.7
+``gnt_ready``      199.8 / 256.5      81.0 / 79.5        ..                  ..
+``port_ready``     212.8 / 242.5      119.3 / 99.5       ..                  ..
+``qm_ready``       419.7 / 418.7      131.2 / 132.7      422.0 / 418.4       352.5 / 348.8
+``qm_*`` in        510.3 / 509.6      62.9 / 66.1        ..                  ..
+``csr_*`` out      5242.7 / 5243.1    128.4 / 128.2      284.6 / 284.2       202.5 / 202.4
 =================  =================  =================  ==================  ===================
 
-The grant outputs change up to 72.7 ps later than in release 1.1 at SS, and
-50.0 ps later at TT. A chip that met its grant paths with release 1.1's
+The grant outputs change up to 56.6 ps later than in release 1.1 at SS, and
+38.7 ps later at TT. A chip that met its grant paths with release 1.1's
 views must time them again with release 1.2's.
 
 8.5 Hold inside the block
 -------------------------
 
-The worst hold slack inside the block is +4.0 ps at FF, against +13.8 ps in
-release 1.1, because the ECO's new logic was repaired with a margin of
+The worst hold slack inside the block is +10.4 ps at FF, against +13.8 ps
+in release 1.1, because the ECO's new logic was repaired with a margin of
 5 ps. Flat timing of a chip can read a block's internal hold a few
 picoseconds worse than the block alone, so a chip's flat run should
 include the block's own registers.
@@ -658,15 +659,16 @@ The registers and their fields are unchanged. The order in which the bank
 arbiter serves register accesses, answers, status events and the sweeper
 changed, and the interface's sections 2, 5.1 and 6 give the bounds that
 release 1.2 keeps. A register access completes within 200 ``reg_clk``
-cycles under every load that the interface allows, where release 1.1 could
-hold it back indefinitely with every grant in one bank and answers arriving
-late. Software needs no change.
+cycles under every load that the interface allows. In release 1.1 a write
+was still not acknowledged after 1,000 ``reg_clk`` cycles with every grant
+in one bank and status events queued for it (the bench's ``onebank`` run).
+Software needs no change.
 
 8.8 Power and IR drop
 ---------------------
 
-The idle to full-load ratio of the standard cells is 11.56% (1.828 mW
-against 15.821 mW, TT, extracted), against 11.20% in release 1.1. The
+The idle to full-load ratio of the standard cells is 11.54% (1.829 mW
+against 15.841 mW, TT, extracted), against 11.20% in release 1.1. The
 static IR drop is 1.65% on ``VDD`` and 1.10% on ``VSS``, as in release
 1.1, and the block's total power in the sign-off command's figure is
-47.85 mW against 47.54 mW.
+47.87 mW against 47.54 mW.

@@ -408,9 +408,10 @@ Without the placer's repair, the repair step needed 3,038 cells and left
 setup at -97.1 ps. Keeping only the placer's second pass (at an overflow of
 0.18, once the new cells are spread) gave 1,199 placer cells but 2,197 in
 the repair. Without the empty site beside each new cell, setup and hold came
-out better but 63 more cells were added, most of them hold buffers. The
-committed layout adds the fewest cells and is kept, and the miss stands in
-``signoff/pending`` with its figure.
+out better but 63 more cells were added, most of them hold buffers. Of
+these four, the committed layout adds the fewest cells. It was kept, with
+the miss in ``signoff/pending``, until the layout of section 9 replaced
+it.
 
 8.2 Sign-off and checks
 -----------------------
@@ -439,3 +440,93 @@ Beside release 1.1's block, the ECO's layout has 478 um2 more cell area
 um). The new cones can only take the free sites around the locked start
 cells, which lie farther from their loads than the old cones did. That
 cause is likely but was not measured net by net.
+
+9. Dead cells used again
+========================
+
+Section 6 kept the reuse of dead cells as an option, because on the first
+patch its rewired inputs gave the incremental route 19,462 violations. The
+ECO no longer routes incrementally, so that reason no longer holds. With
+``--reuse`` the netlist patch takes a dead cell of the old cones for a new
+cell of the same function at the same place in the cone's structure, and
+connects only its inputs that differ. On the final patch it used 6,247 dead
+cells again, so it adds 14,095 cells and removes 11,460, and 9,862 kept
+nets get other pins. ``make eco-patch`` now passes ``--reuse``.
+
+The ECO with it ran with ``make eco THREADS=6`` on the scripts of commit
+``9ac5815``, in a build folder of its own, which then became the build's
+ECO folder. The placer added 1,121 cells and the
+repair 1,100 (810 hold buffers, 283 slew buffers and seven wire buffers),
+and no start cell was resized or moved. The route ended with no router or
+antenna violation after one round, and the second repair round left no
+pin over a limit.
+
+==========================================  ==========  ===========  ========
+Check, layout tool's extraction             Placed      Routed,      Final
+                                                        unrepaired
+==========================================  ==========  ===========  ========
+setup, mode ``func``, SS (ps)               +12.4       -27.4        +5.1
+hold, both modes, FF (ps)                   -18.2       -18.4        +11.0
+pins over a slew, load or fanout limit      ..          ..           0
+router violations, antenna violations       ..          0, 0         0, 0
+==========================================  ==========  ===========  ========
+
+9.1 Estimate against the result
+-------------------------------
+
+The sign-off command's frozen check in run s07 gave the figures below
+against the estimates of sections 5 and 7, which were written for the
+patch without reuse.
+
+==================  ==========  ========  ======
+Figure              Estimate    Result    Met
+==================  ==========  ========  ======
+cells added         22,380      16,316    yes
+cells removed       17,713      11,460    yes
+cells resized       ..          0         ..
+cells moved         0           0         yes
+nets rerouted       75,996      60,452    yes
+==================  ==========  ========  ======
+
+The cells that placement and repair added are 15.8% of the 14,095 of the
+patch, above the 10% allowed, but the patch itself is 6,247 cells smaller
+than the one the estimate was made from.
+
+9.2 Sign-off
+------------
+
+Run s07 was the whole sign-off of this layout with ``--record``, at eight
+threads in 27 min 26 s. It ended ``SIGNOFF PASS`` with 29 checks passed and
+none open, and wrote the level's figures to ``runs/signoff.csv``. Its main
+figures are below, beside release 1.1's block (run r20).
+
+==========================================  ==============  ==============
+Figure                                      ECO, run s07    1.1, run r20
+==========================================  ==============  ==============
+setup slack, SS, mode ``func``              +22.1 ps        +57.2 ps
+setup slack, SS, mode ``shift``             +923 ps         +918 ps
+hold slack, FF, both modes                  +10.4 ps        +13.8 ps
+cell area                                   10,237 um2      9,771 um2
+placed cells                                78,168          73,312
+wire length                                 594,062 um      476,689 um
+static IR drop, ``VDD``                     1.65%           1.65%
+DRC violations, default draw                0               0
+==========================================  ==============  ==============
+
+The bench in run s07 was that of bench patches 0002 and 0003. Bench patch
+0004 was applied to the build's copy while the run's gate-level and mutant
+checks were still going, so those were run again on their own with 0004
+(run s08, ``--only bench,coverage,mutants,gatesim,record``, 13 min 28 s).
+All five passed: every gate-level run on both netlists, 28 of 30 and 19 of
+20 mutants of the default draw, lines and branches at 99.8% and 99.0%, and
+the bench figures unchanged against s07's record.
+
+The project's own checks ran on this layout one by one at two threads, and
+each passed: the start DEF's checksum, the frozen exceptions against the
+patch, the approved cells at all 7 ECO checkpoints (SLVT 7.1%), the
+floorplan and scan targets, scan shift through all nine chains, the
+four-state reset run, the idle power ratio (11.54%, 1.829 mW against
+15.841 mW), the equivalence of the final netlist with the patched RTL, the
+bad-input cases, the hand-off set, and its views against the flat layout
+(every figure within 3 ps).
+

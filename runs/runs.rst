@@ -40,6 +40,7 @@ r19  f2e969b  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   7
 r20  f33aa28  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   73,312
 s05  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  78,402
 s06  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  78,402
+s07  9ac5815  12   ECO, GDS      +22.1     0    +10.4   ..        0    10,237  78,168
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -138,4 +139,11 @@ and on frozen exceptions written as bracket classes. Run s06, with
 ``--record`` after both were mended, ended ``SIGNOFF OPEN`` with the
 ``cells_added`` goal as the one open item. Both are recorded in
 ``e02_eco_estimate.rst``, section 8.
+
+Run s07 is the whole sign-off with ``--record`` of the ECO's layout made
+with the netlist patch that uses dead cells again (commit 9ac5815). It
+ended ``SIGNOFF PASS`` with 29 checks passed, and run s08 repeated its
+bench, coverage, mutants, gate-level and record checks with bench patch
+0004, all passing. Both are recorded in ``e02_eco_estimate.rst``, section
+9.
 

@@ -26,16 +26,16 @@ reelfoot_hqs_eco,bench_idle_start_ns,26418.1
 reelfoot_hqs_eco,bench_onebank_grant_rate_mps,388.8
 reelfoot_hqs_eco,bench_workload_end_ns,51989.4
 reelfoot_hqs_eco,bench_workload_start_ns,21988.1
-reelfoot_hqs_eco,cell_area_um2,10249
+reelfoot_hqs_eco,cell_area_um2,10236.8
 reelfoot_hqs_eco,core_area_um2,23185.5
 reelfoot_hqs_eco,die_area_um2,23854.7
 reelfoot_hqs_eco,excepted_endpoints,356
 reelfoot_hqs_eco,exceptions,12
-reelfoot_hqs_eco,hold_slack_ns,0.004002
+reelfoot_hqs_eco,hold_slack_ns,0.010409
 reelfoot_hqs_eco,max_delays_ns,1.25
 reelfoot_hqs_eco,period_ns,1.25
-reelfoot_hqs_eco,power_mw,47.8519
-reelfoot_hqs_eco,setup_slack_ns,0.024377
+reelfoot_hqs_eco,power_mw,47.8672
+reelfoot_hqs_eco,setup_slack_ns,0.022124
 reelfoot_hqs_eco,synth_cells,65415
 reelfoot_hqs_eco,timed_endpoints,52675
-reelfoot_hqs_eco,wire_length_um,603294
+reelfoot_hqs_eco,wire_length_um,594062
