@@ -638,7 +638,7 @@ that covers each. The runs are described in the ECO's run record (e02).
      - Every signal wire is routed afresh on the patched database; the
        clock tree's cells and places stay.
      - ECO route step, 0 router and antenna violations; sign-off
-       ``routing``, ``drc`` and ``frozen`` (``clock_tree``) in run s06.
+       ``routing``, ``drc`` and ``frozen`` (``clock_tree``) in run s07.
    * - L2
      - The estimate counted removed nets apart, while the sign-off
        command's ``nets_rerouted`` counts new, rewired and removed nets
@@ -646,16 +646,17 @@ that covers each. The runs are described in the ECO's run record (e02).
      - medium
      - The goal was restated in the command's terms before the final
        patch's layout run (75,996).
-     - ``goals`` in run s06: 72,159.
+     - ``goals`` in runs s06 (72,159) and s07 (60,452).
    * - L3
      - The estimate allowed 10% on the patch for placement and repair,
        under the 11.9% that release 1.1's flow grew from synthesis to
        routing. The final patch's layout added 12.1%.
      - medium
-     - None at the estimate, which stays as written. Three layouts were
-       tried, and the one with the fewest added cells is kept.
-     - ``goals`` ``cells_added`` in ``signoff/pending`` (22,797 against
-       22,380).
+     - None at the estimate, which stays as written. Three more layouts
+       of the same patch missed it too. The netlist patch now uses dead
+       cells of the same function again, which the fresh route of L1
+       allows, and adds 6,247 fewer cells.
+     - ``goals`` ``cells_added``: 22,797 in run s06, 16,316 in run s07.
    * - L4
      - The sign-off command matches frozen exceptions by name, so bus
        bits written as bracket classes matched none of the 18 new
@@ -664,21 +665,21 @@ that covers each. The runs are described in the ECO's run record (e02).
      - The list is generated from the netlist patch with the names as
        printed, and compared with the patch in every sign-off run.
      - ``make eco-except-check``, with its case of a list that leaves out
-       one name; ``frozen`` in run s06.
+       one name; ``frozen`` in run s07.
    * - L5
      - The timing repair moved a start cell on the first patch, although
        start cells were ``dont_touch``.
      - high
      - Start cells are LOCKED around every placement and repair, and
        PLACED again after it.
-     - ``frozen`` ``placement`` and ``cells_moved`` 0 in run s06.
+     - ``frozen`` ``placement`` and ``cells_moved`` 0 in run s07.
    * - L6
-     - Hold at FF is +4.0 ps in the ECO against +13.8 ps in release 1.1,
-       since the new cones are repaired with the ECO's 5 ps margin
-       instead of the flow's 15 ps.
+     - Hold at FF is +10.4 ps in the ECO against +13.8 ps in release 1.1
+       (+4.0 ps in run s06), since the new cones are repaired with the
+       ECO's 5 ps margin instead of the flow's 15 ps.
      - low
      - None. Hold is met at every corner.
-     - ``slack`` in run s06; integration notes, section 8.
+     - ``slack`` in run s07; integration notes, section 8.
    * - L7
      - The netlist patch's proofs ran in one solver process, 45 min on
        the final patch, which made a clean ``make signoff`` long.
