@@ -436,7 +436,9 @@ ECO_LOGS          := $(ECO_BUILD)/logs
 ECO_START         := $(BUILD)/10_final.odb
 ECO_SYNTH_THREADS := 4
 # Solver runs of the netlist patch's proofs, pinned so that its
-# counterexamples, and so the patch, repeat whatever THREADS says
+# counterexamples, and so the patch, repeat whatever THREADS says. The
+# patch is always made afresh, with Python's hash seed fixed, so that a
+# clean build repeats it.
 ECO_PROOF_JOBS    := 8
 ECO_LIBERTY       := $(foreach vt,RVT LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA SEQ, \
                          $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))))) \
@@ -480,7 +482,7 @@ eco-synth: $(ECO_NETLIST)
 # routed netlist already holds
 $(ECO_PATCH): $(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_patch.py scripts/netlist_reader.py
 	@mkdir -p $(dir $@)
-	$(call run,$(ECO_LOGS)/patch.log,$(PYTHON_EXE) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_NETLIST) \
+	$(call run,$(ECO_LOGS)/patch.log,PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_NETLIST) \
 	    $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(dir $@) --jobs $(ECO_PROOF_JOBS) --reuse --out $@)
 	@sed -n '/^ECO patch/,$$p' $(ECO_LOGS)/patch.log
 

@@ -539,6 +539,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--proof-timeout", type=float, default=20.0, help="seconds for each proof")
     parser.add_argument("--jobs", type=int, default=1, help="solver runs side by side")
+    parser.add_argument("--resume", action="store_true",
+                        help="take up the refusals and counterexamples of an earlier run on the same inputs")
     parser.add_argument("--reuse", action="store_true", help="use dead cells again for new ones of the same function")
     arguments = parser.parse_args()
 
@@ -692,15 +694,17 @@ def main():
     work = arguments.work
     os.makedirs(work, exist_ok=True)
 
-    # The refusals and counterexamples of an earlier run on the same inputs
-    # are taken up again; every pair is still proved in the passes below.
+    # With --resume the refusals and counterexamples of an earlier run on the
+    # same inputs and options are taken up again. Every pair is still proved,
+    # but the patch can differ from a fresh run's, so make never resumes.
     digest = hashlib.sha256()
+    digest.update(repr((arguments.jobs, arguments.reuse, arguments.proof_timeout)).encode())
     for path in [arguments.old, arguments.new] + arguments.liberty:
         with open(path, "rb") as source:
             digest.update(source.read())
     inputs_key = digest.hexdigest()
     cache_path = os.path.join(work, "proof_state.pickle")
-    if os.path.exists(cache_path):
+    if arguments.resume and os.path.exists(cache_path):
         with open(cache_path, "rb") as source:
             state = pickle.load(source)
         if state[0] == inputs_key:
