@@ -656,7 +656,8 @@ that covers each. The runs are described in the ECO's run record (e02).
        of the same patch missed it too. The netlist patch now uses dead
        cells of the same function again, which the fresh route of L1
        allows, and adds 6,247 fewer cells.
-     - ``goals`` ``cells_added``: 22,797 in run s06, 16,316 in run s07.
+     - ``goals`` ``cells_added``: 22,797 in run s06, 16,705 in the
+       release run r21.
    * - L4
      - The sign-off command matches frozen exceptions by name, so bus
        bits written as bracket classes matched none of the 18 new
@@ -674,12 +675,12 @@ that covers each. The runs are described in the ECO's run record (e02).
        PLACED again after it.
      - ``frozen`` ``placement`` and ``cells_moved`` 0 in run s07.
    * - L6
-     - Hold at FF is +10.4 ps in the ECO against +13.8 ps in release 1.1
-       (+4.0 ps in run s06), since the new cones are repaired with the
-       ECO's 5 ps margin instead of the flow's 15 ps.
+     - Hold at FF is +13.7 ps in the ECO against +13.8 ps in release 1.1,
+       but was +4.0 ps in run s06, since the new cones are repaired with
+       the ECO's 5 ps margin instead of the flow's 15 ps.
      - low
      - None. Hold is met at every corner.
-     - ``slack`` in run s07; integration notes, section 8.
+     - ``slack`` in the release run r21; integration notes, section 8.
    * - L7
      - The netlist patch's proofs ran in one solver process, 45 min on
        the final patch, which made a clean ``make signoff`` long.
@@ -687,3 +688,15 @@ that covers each. The runs are described in the ECO's run record (e02).
      - The checks are dealt to eight solver runs (10 min), pinned so that
        the patch repeats.
      - ``make eco-patch`` in run s05's build and in the release run.
+   * - L8
+     - The netlist patch of a clean build differed from the build's own:
+       an earlier run's proofs were taken up whatever the options, and
+       Python's random hash seed ordered sets that the passes walk. The
+       first release run's patch was 6 cells off, and its layout missed
+       setup by 6.1 ps in the layout tool's extraction.
+     - high
+     - Earlier proofs are taken up only with ``--resume``, which make never
+       passes, and the hash seed is fixed.
+     - Two fresh runs gave the same patch byte for byte; the release run
+       r21 repeated the build's patch and final DEF (e02, section 10).
+

@@ -451,7 +451,9 @@ ECO no longer routes incrementally, so that reason no longer holds. With
 cell of the same function at the same place in the cone's structure, and
 connects only its inputs that differ. On the final patch it used 6,247 dead
 cells again, so it adds 14,095 cells and removes 11,460, and 9,862 kept
-nets get other pins. ``make eco-patch`` now passes ``--reuse``.
+nets get other pins. ``make eco-patch`` now passes ``--reuse``. That patch
+was made by a run that took up the proofs of the earlier run without reuse,
+and a clean build does not repeat it (section 10).
 
 The ECO with it ran with ``make eco THREADS=6`` on the scripts of commit
 ``9ac5815``, in a build folder of its own, which then became the build's
@@ -529,4 +531,47 @@ four-state reset run, the idle power ratio (11.54%, 1.829 mW against
 15.841 mW), the equivalence of the final netlist with the patched RTL, the
 bad-input cases, the hand-off set, and its views against the flat layout
 (every figure within 3 ps).
+
+10. Repeatable netlist patch
+============================
+
+The first release run of 1.2, on a clean clone of commit 6f83db5, made a
+netlist patch of 14,089 cells to add and 11,459 to remove, where the build
+of section 9 had 14,095 and 11,460, and its layout ended at -6.1 ps of
+setup in the layout tool's own extraction. The run was stopped. Two causes
+made the patch differ from run to run:
+
+* the netlist patch took up the refusals and counterexamples of an earlier
+  run on the same netlists, whatever its options, and they steer the later
+  passes;
+* Python's hash seed is drawn afresh for each run, and it orders some of
+  the sets that the passes walk.
+
+The script now takes up an earlier run only with ``--resume``, which make
+never passes, and make runs it with the hash seed fixed. Two fresh runs on
+commit 88b88f3, side by side, gave the same patch byte for byte in 23 min
+each: 3,793 changed registers, 6,258 dead cells used again, 14,088 cells to
+add and 11,460 to remove, and 9,856 kept nets with other pins. The frozen
+exceptions were written again from it.
+
+``make eco THREADS=6`` on that patch placed 1,147 cells in the placer and
+1,470 in the repair (821 hold buffers, 286 slew buffers, 14 wire buffers
+and the rebuffered setup paths), with no router or antenna violation. The
+layout tool's extraction then gave setup +4.8 ps and hold +14.1 ps, with one
+pin 0.5 ps over its slew limit. The sign-off command, run with ``--only
+frozen,slack,electrical,goals``, passed the first three:
+
+==================  ==========  ========  ======
+Figure              Estimate    Result    Met
+==================  ==========  ========  ======
+cells added         22,380      16,705    yes
+cells removed       17,713      11,460    yes
+cells resized       ..          0         ..
+cells moved         0           0         yes
+nets rerouted       75,996      60,315    yes
+==================  ==========  ========  ======
+
+Setup was +22.1 ps and hold +13.7 ps. ``goals`` failed there only because
+that partial run measured none of the block's other goal figures (die and
+macro area). The release run repeats all of it from a clean clone.
 
