@@ -575,3 +575,27 @@ Setup was +22.1 ps and hold +13.7 ps. ``goals`` failed there only because
 that partial run measured none of the block's other goal figures (die and
 macro area). The release run repeats all of it from a clean clone.
 
+
+11. DRC draws on the ECO's GDS
+==============================
+
+The sign-off command's DRC check judges a drawn sample of 10 um windows.
+``scripts/eco_windows.py`` lists the windows that hold a new cell or a
+net whose routing changed, and which draws checked them. On the final
+layout (ECO final DEF ``98537a46...``) 236 of the die's 252 windows are
+touched, since every signal wire was routed afresh.
+
+The default draw and seeds 2 and 3 ran on that GDS, each with its own
+output folder and two threads, beside the release run. Each reported
+``drc_violations`` 0, with 46,790, 47,061 and 47,681 markers of the stock
+classes. Together they checked 101 of the 236 touched windows. The other
+135 were not checked: 48 of them lie in columns 0 to 3 and 40 in columns
+14 to 17, over and beside the bank columns at the west and east edges,
+which earlier draws on release 1.1 also rarely reached, and 47 are
+scattered between them. The 30 draws that were planned were not run, for
+lack of time: a draw took about 25 minutes.
+
+Eight draws (the default and seeds 2 to 8) ran on the layout of run s07,
+which the final layout replaced, and three on the layout of run s05. The
+DRC check passed in each, and their output was not kept. They are not
+counted above.
