@@ -553,9 +553,8 @@ No second build of the set from synthesis was made for release 1.1.
 
 Release 1.2 is release 1.1's routed block with the register-port ECO laid
 into it. Sections 1 to 7 describe release 1.1, and this section gives what
-a chip must take from release 1.2 instead. The figures are from the ECO's
-sign-off run s07 and from the ECO's own build of its views, made from the
-layout of commit 9ac5815.
+a chip must take from release 1.2 instead. The figures are from the release
+run r21 and from the ECO's views, built from the same final DEF.
 
 8.1 Unchanged
 -------------
@@ -586,16 +585,16 @@ mean arrivals below.
 ===========  ======  ===========  ===========
 Clock        Corner  Release 1.2  Release 1.1
 ===========  ======  ===========  ===========
-``clk``      SS      215.6 ps     211.1 ps
-``clk``      TT      162.3 ps     158.9 ps
-``clk``      FF      132.2 ps     129.4 ps
-``reg_clk``  SS      90.2 ps      90.1 ps
-``reg_clk``  TT      65.4 ps      65.4 ps
-``reg_clk``  FF      51.7 ps      51.6 ps
+``clk``      SS      216.1 ps     211.1 ps
+``clk``      TT      162.7 ps     158.9 ps
+``clk``      FF      132.4 ps     129.4 ps
+``reg_clk``  SS      87.8 ps      90.1 ps
+``reg_clk``  TT      63.9 ps      65.4 ps
+``reg_clk``  FF      50.6 ps      51.6 ps
 ===========  ======  ===========  ===========
 
 The budgets' reference register of ``clk`` at SS has an early and late
-arrival of 181.68 and 213.27 ps in the views, against 177.07 and 208.07 ps.
+arrival of 181.85 and 213.73 ps in the views, against 177.07 and 208.07 ps.
 
 8.4 Port timing
 ---------------
@@ -610,24 +609,24 @@ latest and earliest change after the clock edge at the pin.
 Port group         Setup slack (ps)   Hold slack (ps)    Latest output (ps)  Earliest output (ps)
                    1.2 / 1.1          1.2 / 1.1          1.2 / 1.1           1.2 / 1.1
 =================  =================  =================  ==================  ===================
-``gnt_*``          108.7 / 160.6      154.5 / 151.7      733.0 / 676.4       375.8 / 367.7
-``gnt_ready``      199.8 / 256.5      81.0 / 79.5        ..                  ..
-``port_ready``     212.8 / 242.5      119.3 / 99.5       ..                  ..
-``qm_ready``       419.7 / 418.7      131.2 / 132.7      422.0 / 418.4       352.5 / 348.8
-``qm_*`` in        510.3 / 509.6      62.9 / 66.1        ..                  ..
-``csr_*`` out      5242.7 / 5243.1    128.4 / 128.2      284.6 / 284.2       202.5 / 202.4
+``gnt_*``          96.6 / 160.6       161.9 / 151.7      745.3 / 676.4       383.6 / 367.7
+``gnt_ready``      152.4 / 256.5      97.5 / 79.5        ..                  ..
+``port_ready``     182.0 / 242.5      119.5 / 99.5       ..                  ..
+``qm_ready``       421.8 / 418.7      129.3 / 132.7      420.1 / 418.4       351.1 / 348.8
+``qm_*`` in        500.4 / 509.6      68.4 / 66.1        ..                  ..
+``csr_*`` out      5246.1 / 5243.1    130.1 / 128.2      280.9 / 284.2       203.9 / 202.4
 =================  =================  =================  ==================  ===================
 
-The grant outputs change up to 56.6 ps later than in release 1.1 at SS, and
-38.7 ps later at TT. A chip that met its grant paths with release 1.1's
+The grant outputs change up to 68.9 ps later than in release 1.1 at SS, and
+46.6 ps later at TT. A chip that met its grant paths with release 1.1's
 views must time them again with release 1.2's.
 
 8.5 Hold inside the block
 -------------------------
 
-The worst hold slack inside the block is +10.4 ps at FF, against +13.8 ps
-in release 1.1, because the ECO's new logic was repaired with a margin of
-5 ps. Flat timing of a chip can read a block's internal hold a few
+The worst hold slack inside the block is +13.7 ps at FF, against +13.8 ps
+in release 1.1. The ECO's new logic was repaired with a margin of 5 ps
+instead of the flow's 15 ps. Flat timing of a chip can read a block's internal hold a few
 picoseconds worse than the block alone, so a chip's flat run should
 include the block's own registers.
 
@@ -667,8 +666,8 @@ Software needs no change.
 8.8 Power and IR drop
 ---------------------
 
-The idle to full-load ratio of the standard cells is 11.54% (1.829 mW
-against 15.841 mW, TT, extracted), against 11.20% in release 1.1. The
+The idle to full-load ratio of the standard cells is 11.60% (1.848 mW
+against 15.929 mW, TT, extracted), against 11.20% in release 1.1. The
 static IR drop is 1.65% on ``VDD`` and 1.10% on ``VSS``, as in release
 1.1, and the block's total power in the sign-off command's figure is
-47.87 mW against 47.54 mW.
+47.92 mW against 47.54 mW.

@@ -41,6 +41,7 @@ r20  f33aa28  12   final, GDS    +57.2     0    +13.8   0.095     0    9,771   7
 s05  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  78,402
 s06  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  78,402
 s07  9ac5815  12   ECO, GDS      +22.1     0    +10.4   ..        0    10,237  78,168
+r21  88b88f3  12   ECO, GDS      +22.1     0    +13.7   ..        0    10,276  78,557
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -146,4 +147,15 @@ ended ``SIGNOFF PASS`` with 29 checks passed, and run s08 repeated its
 bench, coverage, mutants, gate-level and record checks with bench patch
 0004, all passing. Both are recorded in ``e02_eco_estimate.rst``, section
 9.
+
+Run s07's layout came from a netlist patch that had taken up an earlier
+run's proofs, and a clean build did not repeat it. Run r21 is the release
+run of 1.2, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+88b88f3, whose netlist patch is made afresh with a fixed hash seed. It
+rebuilt release 1.1's final DEF byte for byte and gave the same netlist
+patch and ECO final DEF as the build of e02, section 10. It ended
+``SIGNOFF PASS`` on ``reelfoot_hqs_eco`` under the release bars and
+``SIGNOFF OPEN`` with only the register-port rows on ``reelfoot_hqs``. It
+needed a second pass in the same clone, and is recorded in
+``r21_release.rst``.
 
