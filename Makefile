@@ -161,18 +161,23 @@ $(FINAL)/$(DESIGN_TOP).gds: $(BUILD)/10_final.odb scripts/gds_merge.py
 # the clock arrivals that the port budgets count from. The abstract comes
 # with the func view at SS.
 VIEWS        := $(BUILD)/views
+VIEWS_ODB    := $(BUILD)/10_final.odb
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_NAMES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner)))
 
-# $(call view,MODE,CORNER)
+# $(call views,PREFIX) adds the views of a database. PREFIX is empty for the
+# block and ECO_ for the ECO, and names its VIEWS, VIEWS_ODB, LOGS and
+# LAYOUT_ENV.
 define view
-$(VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib $(VIEWS)/$(DESIGN_TOP)_$(1)_$(2)_reference.txt &: $(BUILD)/10_final.odb flow/views.tcl $(FLOW_COMMON)
-	$$(call run,$(LOGS)/views_$(1)_$(2).log,$(LAYOUT_ENV) FLOW_SDC=constraints/$(1).sdc FLOW_INPUT=$(BUILD)/10_final.odb FLOW_CORNER=$(2) $(LAYOUT_RUN) flow/views.tcl)
+$($(1)VIEWS)/$(DESIGN_TOP)_$(2)_$(3).lib $($(1)VIEWS)/$(DESIGN_TOP)_$(2)_$(3)_reference.txt &: $($(1)VIEWS_ODB) flow/views.tcl $(FLOW_COMMON)
+	$$(call run,$($(1)LOGS)/views_$(2)_$(3).log,$($(1)LAYOUT_ENV) FLOW_SDC=constraints/$(2).sdc FLOW_INPUT=$($(1)VIEWS_ODB) FLOW_CORNER=$(3) $(LAYOUT_RUN) flow/views.tcl)
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(mode),$(corner)))))
-
-$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_func_slow.lib
+define views
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(1),$(mode),$(corner)))))
+$(eval $($(1)VIEWS)/$(DESIGN_TOP).lef: $($(1)VIEWS)/$(DESIGN_TOP)_func_slow.lib)
+endef
+$(call views,)
 $(FINAL)/$(DESIGN_TOP).def $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) $(FINAL)/$(DESIGN_TOP)_shift.sdc: $(BUILD)/10_final.odb
 
 # The hand-off set, copied into one folder with its checksums. The func
@@ -198,15 +203,18 @@ handoff: final $(HANDOFF_FILES)
 VIEWS_CHECK     := $(BUILD)/views_check
 VIEWS_TOLERANCE ?= 3.0
 
-# $(call views_check,MODE,CORNER,SIDE)
+# $(call views_checks,PREFIX) adds the reports of a database's views, with
+# the PREFIX of $(call views) and its VIEWS_CHECK.
 define views_check
-$(VIEWS_CHECK)/$(1)_$(2)_$(3).tsv: $(VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib $(VIEWS)/$(DESIGN_TOP).lef $(BUILD)/10_final.odb scripts/check_views.tcl
-	@mkdir -p $(VIEWS_CHECK)
-	$$(call run,$(LOGS)/views_check_$(1)_$(2)_$(3).log,$(LAYOUT_ENV) FLOW_SDC=constraints/$(1).sdc FLOW_CORNER=$(2) VIEW_SIDE=$(3) VIEW_REPORT=$$@ $(LAYOUT_RUN) scripts/check_views.tcl)
+$($(1)VIEWS_CHECK)/$(2)_$(3)_$(4).tsv: $($(1)VIEWS)/$(DESIGN_TOP)_$(2)_$(3).lib $($(1)VIEWS)/$(DESIGN_TOP).lef $($(1)VIEWS_ODB) scripts/check_views.tcl
+	@mkdir -p $($(1)VIEWS_CHECK)
+	$$(call run,$($(1)LOGS)/views_check_$(2)_$(3)_$(4).log,$($(1)LAYOUT_ENV) FLOW_SDC=constraints/$(2).sdc FLOW_CORNER=$(3) VIEW_SIDE=$(4) VIEW_REPORT=$$@ $(LAYOUT_RUN) scripts/check_views.tcl)
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(eval $(call views_check,$(mode),$(corner),$(side))))))
+views_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$($(1)VIEWS_CHECK)/$(mode)_$(corner)_$(side).tsv)))
+views_checks  = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(eval $(call views_check,$(1),$(mode),$(corner),$(side))))))
+$(call views_checks,)
 
-VIEWS_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(VIEWS_CHECK)/$(mode)_$(corner)_$(side).tsv)))
+VIEWS_REPORTS := $(call views_reports,)
 
 views-check: $(VIEWS_REPORTS) scripts/compare_views.tcl
 	$(call run,$(LOGS)/views_check.log,tclsh scripts/compare_views.tcl $(VIEWS_TOLERANCE) $(VIEWS_CHECK)/table.txt $(VIEWS_REPORTS))
@@ -602,34 +610,21 @@ eco-test: $(ECO_SRC)/rtl_files.txt
 	$(SIGNOFF_RUN) $(ECO_SIGNOFF_TOML) -j $(THREADS) --only lock,design,bench --out build/signoff/eco_test
 
 # Timing views and abstract of the ECO's layout, as the release's hand-off
-ECO_VIEWS := $(ECO_BUILD)/views
-
-# $(call eco_view,MODE,CORNER)
-define eco_view
-$(ECO_VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib: $(ECO_BUILD)/4_final.odb flow/views.tcl $(FLOW_COMMON)
-	$$(call run,$(ECO_LOGS)/views_$(1)_$(2).log,$(ECO_LAYOUT_ENV) FLOW_SDC=constraints/$(1).sdc FLOW_INPUT=$(ECO_BUILD)/4_final.odb FLOW_CORNER=$(2) $(LAYOUT_RUN) flow/views.tcl)
-endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view,$(mode),$(corner)))))
+ECO_VIEWS     := $(ECO_BUILD)/views
+ECO_VIEWS_ODB := $(ECO_BUILD)/4_final.odb
+$(call views,ECO_)
 
 .PHONY: eco-views eco-handoff
 eco-views: $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name).lib)
 	@ls -l $(ECO_VIEWS)
 
-$(ECO_VIEWS)/$(DESIGN_TOP).lef $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name)_reference.txt): eco-views
 $(ECO_FINAL)/$(DESIGN_TOP).sdc $(ECO_FINAL)/$(DESIGN_TOP)_shift.sdc: $(ECO_BUILD)/4_final.odb
 
 # The ECO's views against its flat layout, as views-check does for the block
 ECO_VIEWS_CHECK := $(ECO_BUILD)/views_check
 
-# $(call eco_views_check,MODE,CORNER,SIDE)
-define eco_views_check
-$(ECO_VIEWS_CHECK)/$(1)_$(2)_$(3).tsv: $(ECO_VIEWS)/$(DESIGN_TOP)_$(1)_$(2).lib $(ECO_VIEWS)/$(DESIGN_TOP).lef $(ECO_BUILD)/4_final.odb scripts/check_views.tcl
-	@mkdir -p $(ECO_VIEWS_CHECK)
-	$$(call run,$(ECO_LOGS)/views_check_$(1)_$(2)_$(3).log,$(ECO_LAYOUT_ENV) FLOW_SDC=constraints/$(1).sdc FLOW_CORNER=$(2) VIEW_SIDE=$(3) VIEW_REPORT=$$@ $(LAYOUT_RUN) scripts/check_views.tcl)
-endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(eval $(call eco_views_check,$(mode),$(corner),$(side))))))
-
-ECO_VIEWS_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,view flat,$(ECO_VIEWS_CHECK)/$(mode)_$(corner)_$(side).tsv)))
+$(call views_checks,ECO_)
+ECO_VIEWS_REPORTS := $(call views_reports,ECO_)
 
 .PHONY: eco-views-check
 eco-views-check: $(ECO_VIEWS_REPORTS) scripts/compare_views.tcl
