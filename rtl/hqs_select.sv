@@ -123,7 +123,8 @@ module hqs_select
   logic              skid_committed;
   logic [2:0]        skid_entry;
   logic [2:0]        grant_entry;
-  logic              grant_loaded_q;
+  logic              pick_q;
+  logic              pick_skid_q;
 
   // --------------------------------------------------------------------------
   // Port stage
@@ -424,14 +425,16 @@ module hqs_select
       gnt_subscriber      <= 10'd0;
       gnt_committed       <= 1'b0;
       grant_entry         <= 3'd0;
-      grant_loaded_q      <= 1'b0;
+      pick_q              <= 1'b0;
+      pick_skid_q         <= 1'b0;
       skid_valid          <= 1'b0;
       skid_subscriber     <= 10'd0;
       skid_committed      <= 1'b0;
       skid_entry          <= 3'd0;
     end else begin
-      gnt_valid      <= load_grant | hold;
-      grant_loaded_q <= load_grant;
+      gnt_valid   <= load_grant | hold;
+      pick_q      <= pick_commit;
+      pick_skid_q <= pick_commit & (skid_valid | ~load_grant);
 
       if (load_grant) begin
         if (skid_valid) begin
@@ -461,13 +464,16 @@ module hqs_select
 
   assign gnt_port = gnt_subscriber[9:7];
 
+  // Every pick starts its update at its own pick edge. A pick into the skid
+  // register finds that G0 slot free, because the grant register holds, and
+  // its update then does not wait for gnt_ready.
   always_comb begin
     grant_op               = '0;
-    grant_op.valid         = grant_loaded_q;
+    grant_op.valid         = pick_q;
     grant_op.kind          = OP_GRANT;
-    grant_op.committed     = gnt_committed;
-    grant_op.subscriber    = gnt_subscriber;
-    grant_op.entry         = grant_entry;
+    grant_op.committed     = pick_skid_q ? skid_committed : gnt_committed;
+    grant_op.subscriber    = pick_skid_q ? skid_subscriber : gnt_subscriber;
+    grant_op.entry         = pick_skid_q ? skid_entry : grant_entry;
   end
 
   // Registered copy of the handshake for the in-flight list.
