@@ -5,7 +5,7 @@
 module reelfoot_hqs
   import hqs_pkg::*;
 #(
-  parameter int SUBSCRIBERS_PER_CLASS = 12
+  parameter int SUBSCRIBERS_PER_CLASS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
