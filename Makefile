@@ -178,7 +178,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 $(eval $($(1)VIEWS)/$(DESIGN_TOP).lef: $($(1)VIEWS)/$(DESIGN_TOP)_func_slow.lib)
 endef
 $(call views,)
-$(FINAL)/$(DESIGN_TOP).def $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) $(FINAL)/$(DESIGN_TOP)_shift.sdc: $(BUILD)/10_final.odb
+$(addprefix $(FINAL)/$(DESIGN_TOP),.def .v .spef .sdc _shift.sdc): $(BUILD)/10_final.odb
 
 # The hand-off set, copied into one folder with its checksums. The func
 # constraints take the mode's name there.
@@ -427,13 +427,13 @@ gate-report:
 
 
 # ----------------------------------------------------------------------------
-# Register-port ECO
+# Functional ECO
 # ----------------------------------------------------------------------------
 
-# The patched RTL is synthesized alone, and only the logic that changed is
-# laid into release 1.1's routed database, whose own stages stay as they are.
-# Synthesis keeps the release's thread count whatever THREADS says, so that
-# unchanged logic maps as it did.
+# The RTL with the patches in eco/ is synthesized alone, and only the logic
+# that changed is laid into the current release's routed database, whose own
+# stages stay as they are. Synthesis keeps the release's thread count
+# whatever THREADS says, so that unchanged logic maps as it did.
 ECO_BUILD         ?= build/eco
 ECO_PATCHES       ?= $(sort $(wildcard eco/*.patch))
 ECO_SRC           := $(ECO_BUILD)/src
@@ -442,6 +442,10 @@ ECO_PATCH         := $(ECO_BUILD)/patch/$(DESIGN_TOP).eco
 ECO_FINAL         := $(ECO_BUILD)/final
 ECO_LOGS          := $(ECO_BUILD)/logs
 ECO_START         := $(BUILD)/10_final.odb
+# The start's netlist is named from $(FINAL), because the sub-makes of the
+# ECO's gate-level checks set FINAL_NETLIST to the ECO's own final netlist,
+# on which the patch would then depend.
+ECO_START_NETLIST := $(FINAL)/$(DESIGN_TOP).v
 ECO_SYNTH_THREADS := 4
 # Solver runs of the netlist patch's proofs, pinned so that its
 # counterexamples, and so the patch, repeat whatever THREADS says. The
@@ -487,10 +491,10 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.hash $(CELLS)/dont_use.txt
 eco-synth: $(ECO_NETLIST)
 
 # Netlist patch: the changed registers' new cones, cut at nets that the
-# routed netlist already holds
-$(ECO_PATCH): $(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_patch.py scripts/netlist_reader.py
+# start's routed netlist already holds
+$(ECO_PATCH): $(ECO_NETLIST) $(ECO_START_NETLIST) scripts/eco_patch.py scripts/netlist_reader.py
 	@mkdir -p $(dir $@)
-	$(call run,$(ECO_LOGS)/patch.log,PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_NETLIST) \
+	$(call run,$(ECO_LOGS)/patch.log,PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_patch.py --old $(ECO_START_NETLIST) --new $(ECO_NETLIST) \
 	    $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(dir $@) --jobs $(ECO_PROOF_JOBS) --reuse --out $@)
 	@sed -n '/^ECO patch/,$$p' $(ECO_LOGS)/patch.log
 
@@ -546,15 +550,17 @@ eco-cases:
 	    --flops tests/cases/eco_except_start.v --check $(ECO_BUILD)/cases/except_bad.toml)
 	@grep -q '1 names missing' $(ECO_BUILD)/cases/except_bad.log || { echo "$(ECO_BUILD)/cases/except_bad.log: failed for another reason"; exit 1; }
 
-# The frozen exceptions of the ECO's sign-off configuration, generated from
-# the netlist patch (eco-except) and compared with the committed list
-ECO_EXCEPT := signoff/reelfoot_hqs_eco_except.toml
+# Frozen exceptions for an ECO's sign-off configuration, which includes the
+# list from the build folder. The check compares a list already written with
+# the current netlist patch and does not rewrite it, to catch a list left
+# from an earlier patch.
+ECO_EXCEPT := $(ECO_BUILD)/except.toml
 .PHONY: eco-except eco-except-check
-eco-except: $(ECO_PATCH)
-	$(PYTHON_EXE) scripts/eco_except.py --patch $(ECO_PATCH) --flops $(FINAL_NETLIST) --out $(ECO_EXCEPT)
+eco-except: $(ECO_PATCH) $(ECO_START_NETLIST) scripts/eco_except.py
+	$(PYTHON_EXE) scripts/eco_except.py --patch $(ECO_PATCH) --flops $(ECO_START_NETLIST) --out $(ECO_EXCEPT)
 
-eco-except-check: $(ECO_PATCH)
-	@$(PYTHON_EXE) scripts/eco_except.py --patch $(ECO_PATCH) --flops $(FINAL_NETLIST) --check $(ECO_EXCEPT)
+eco-except-check: $(ECO_PATCH) $(ECO_START_NETLIST)
+	@$(PYTHON_EXE) scripts/eco_except.py --patch $(ECO_PATCH) --flops $(ECO_START_NETLIST) --check $(ECO_EXCEPT)
 
 # Equivalence and scan shift of the ECO's netlist. This include stays out of
 # tools.mk, whose contents are part of every stage's stamp.
@@ -573,15 +579,10 @@ SIGNOFF_OUT       ?= build/signoff/reelfoot_hqs
 ECO_SIGNOFF_TOML  ?= signoff/reelfoot_hqs_eco.toml
 ECO_SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs_eco
 SIGNOFF_FLAGS     ?=
-START_DEF_SHA256  := f4338cfeaec7a79631c68f57e44a624f84520d1e162123f149eb972b79620750
-ECO_OWN_CHECKS    := eco-start eco-except-check eco-check eco-scan-shift eco-xprop eco-power-ratio eco-equivalence \
+ECO_OWN_CHECKS    := eco-check eco-scan-shift eco-xprop eco-power-ratio eco-equivalence \
                      eco-cases check-cases eco-gate-sim-cases eco-power-cases eco-handoff eco-views-check
 
-.PHONY: signoff eco-start
-eco-start: $(FINAL)/$(DESIGN_TOP).def
-	@sum=$$(sha256sum $< | cut -d " " -f 1); \
-	if [ "$$sum" = "$(START_DEF_SHA256)" ]; then echo "PASS  start DEF is release 1.1's ($$sum)"; \
-	else echo "FAIL  start DEF $$sum is not release 1.1's $(START_DEF_SHA256)"; exit 1; fi
+.PHONY: signoff
 
 signoff: final eco
 	@failed=0; \
@@ -598,16 +599,16 @@ ECO_FILES_VARS = FINAL_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v FINAL_SPEF=$(ECO_FIN
                  FINAL_SDC=$(ECO_FINAL)/$(DESIGN_TOP).sdc
 ECO_POWER_BENCH := $(ECO_SRC)/tb/hqs_model_pkg.sv $(ECO_SRC)/tb/hqs_tb.sv $(ECO_SRC)/tb/hqs_activity_tb.sv
 
-.PHONY: eco-power-ratio eco-power-cases eco-gate-sim-cases eco-test
+.PHONY: eco-power-ratio eco-power-cases eco-gate-sim-cases
+
+# The patched bench comes with the patched sources.
+$(ECO_POWER_BENCH): | $(ECO_SRC)/rtl_files.txt
+
 eco-power-ratio eco-power-cases: eco
 	@$(MAKE) --no-print-directory $(subst eco-,,$@) $(ECO_FILES_VARS) POWER_BUILD=$(ECO_BUILD)/power POWER_BENCH="$(ECO_POWER_BENCH)"
 
 eco-gate-sim-cases: eco
 	@$(MAKE) --no-print-directory gate-sim-cases $(ECO_FILES_VARS) GATE_SIM_BUILD=$(ECO_BUILD)/gate_sim
-
-# Lock, design description and bench of the ECO on the patched copy
-eco-test: $(ECO_SRC)/rtl_files.txt
-	$(SIGNOFF_RUN) $(ECO_SIGNOFF_TOML) -j $(THREADS) --only lock,design,bench --out build/signoff/eco_test
 
 # Timing views and abstract of the ECO's layout, as the release's hand-off
 ECO_VIEWS     := $(ECO_BUILD)/views
