@@ -30,7 +30,8 @@ eco-scan-shift: $(ECO_FINAL)/$(DESIGN_TOP).v
 eco-xprop: $(ECO_FINAL)/$(DESIGN_TOP).v
 	@$(GATE_SIM_RUN) xprop $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_GATE_SIM)/xprop $(GATE_SIM_THREADS)
 
-# The proof must refuse release 1.1's placed netlist against the patched RTL.
+# The proof must refuse the release's placed netlist against the patched RTL.
+# With no patch that changes logic the two are equal, and the case fails.
 .PHONY: eco-equivalence-case
 eco-equivalence-case: $(ECO_EQUIV)/inputs/reference.v $(BUILD)/6_detail_place.v
 	$(call expect_failure,$(ECO_LOGS)/case_equivalence.log,$(EQUIV_RUN) $(ECO_EQUIV) $(BUILD)/6_detail_place.v release_placed $(THREADS) $(ECO_EQUIV_WALL_S))
