@@ -167,8 +167,8 @@ VIEW_CORNERS := slow typical fast
 VIEW_NAMES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner)))
 
 # $(call views,PREFIX) adds the views of a database. PREFIX is empty for the
-# block and ECO_ for the ECO, and names its VIEWS, VIEWS_ODB, LOGS and
-# LAYOUT_ENV.
+# block, and another database's PREFIX names its own VIEWS, VIEWS_ODB, LOGS
+# and LAYOUT_ENV.
 define view
 $($(1)VIEWS)/$(DESIGN_TOP)_$(2)_$(3).lib $($(1)VIEWS)/$(DESIGN_TOP)_$(2)_$(3)_reference.txt &: $($(1)VIEWS_ODB) flow/views.tcl $(FLOW_COMMON)
 	$$(call run,$($(1)LOGS)/views_$(2)_$(3).log,$($(1)LAYOUT_ENV) FLOW_SDC=constraints/$(2).sdc FLOW_INPUT=$($(1)VIEWS_ODB) FLOW_CORNER=$(3) $(LAYOUT_RUN) flow/views.tcl)
@@ -337,14 +337,6 @@ routed-picture: $(BUILD)/10_final.odb
 	@mkdir -p $(dir $(ROUTED_PICTURE)) $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN_TOP).def PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_WIRES=1 \
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/routed_picture.log 2>&1
-
-# Release 1.2's picture, from the ECO's final layout
-ECO_PICTURE ?= doc/images/routed_eco.png
-.PHONY: eco-picture
-eco-picture: build/eco/4_final.odb
-	@mkdir -p $(dir $(ECO_PICTURE)) build/eco/logs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/eco/final/$(DESIGN_TOP).def PICTURE_PNG=$(ECO_PICTURE) PICTURE_WIRES=1 \
-	    openroad -no_init -exit scripts/layout_picture.tcl > build/eco/logs/routed_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Layout reports
@@ -516,7 +508,7 @@ $(eval $(call eco_stage,2_route,flow/eco_route.tcl,$(ECO_BUILD)/1_patch.odb))
 $(eval $(call eco_stage,3_repair,flow/eco_repair.tcl,$(ECO_BUILD)/2_route.odb))
 $(eval $(call eco_stage,4_final,flow/eco_final.tcl,$(ECO_BUILD)/3_repair.odb))
 
-$(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_FINAL)/$(DESIGN_TOP).spef: $(ECO_BUILD)/4_final.odb
+$(addprefix $(ECO_FINAL)/$(DESIGN_TOP),.def .v .spef .sdc _shift.sdc): $(ECO_BUILD)/4_final.odb
 
 $(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_BUILD)/4_final.odb scripts/gds_merge.py
 	$(call run,$(ECO_LOGS)/gds.log,$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_FINAL)/$(DESIGN_TOP).def \
@@ -562,39 +554,7 @@ eco-except: $(ECO_PATCH) $(ECO_START_NETLIST) scripts/eco_except.py
 eco-except-check: $(ECO_PATCH) $(ECO_START_NETLIST)
 	@$(PYTHON_EXE) scripts/eco_except.py --patch $(ECO_PATCH) --flops $(ECO_START_NETLIST) --check $(ECO_EXCEPT)
 
-# Equivalence and scan shift of the ECO's netlist. This include stays out of
-# tools.mk, whose contents are part of every stage's stamp.
-include tools/eco.mk
-
-# ----------------------------------------------------------------------------
-# Sign-off
-# ----------------------------------------------------------------------------
-
-# Release 1.1's block is signed off first, as the ECO's start: it ends open
-# with its register-port rows, and its final DEF must still be release 1.1's.
-# Then the ECO's level, and the project's own checks on the ECO's database.
-# Every check runs, and the target fails if any did. SIGNOFF_FLAGS (such as
-# --release or --record) go to the ECO's level, the one level of release 1.2.
-SIGNOFF_OUT       ?= build/signoff/reelfoot_hqs
-ECO_SIGNOFF_TOML  ?= signoff/reelfoot_hqs_eco.toml
-ECO_SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs_eco
-SIGNOFF_FLAGS     ?=
-ECO_OWN_CHECKS    := eco-check eco-scan-shift eco-xprop eco-power-ratio eco-equivalence \
-                     eco-cases check-cases eco-gate-sim-cases eco-power-cases eco-handoff eco-views-check
-
-.PHONY: signoff
-
-signoff: final eco
-	@failed=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
-	$(SIGNOFF_RUN) $(ECO_SIGNOFF_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || failed=1; \
-	for check in $(ECO_OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory BUILD=$(BUILD) $$check; then echo "PASS  $$check"; \
-	    else echo "FAIL  $$check"; failed=1; fi; \
-	done; \
-	exit $$failed
-
-# The ECO's own checks that reuse the block's rules on the ECO's files
+# The ECO's gate-level checks, on the block's rules with the ECO's files
 ECO_FILES_VARS = FINAL_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v FINAL_SPEF=$(ECO_FINAL)/$(DESIGN_TOP).spef \
                  FINAL_SDC=$(ECO_FINAL)/$(DESIGN_TOP).sdc
 ECO_POWER_BENCH := $(ECO_SRC)/tb/hqs_model_pkg.sv $(ECO_SRC)/tb/hqs_tb.sv $(ECO_SRC)/tb/hqs_activity_tb.sv
@@ -610,36 +570,28 @@ eco-power-ratio eco-power-cases: eco
 eco-gate-sim-cases: eco
 	@$(MAKE) --no-print-directory gate-sim-cases $(ECO_FILES_VARS) GATE_SIM_BUILD=$(ECO_BUILD)/gate_sim
 
-# Timing views and abstract of the ECO's layout, as the release's hand-off
-ECO_VIEWS     := $(ECO_BUILD)/views
-ECO_VIEWS_ODB := $(ECO_BUILD)/4_final.odb
-$(call views,ECO_)
+# Equivalence and scan shift of the ECO's netlist. This include stays out of
+# tools.mk, whose contents are part of every stage's stamp.
+include tools/eco.mk
 
-.PHONY: eco-views eco-handoff
-eco-views: $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name).lib)
-	@ls -l $(ECO_VIEWS)
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
 
-$(ECO_FINAL)/$(DESIGN_TOP).sdc $(ECO_FINAL)/$(DESIGN_TOP)_shift.sdc: $(ECO_BUILD)/4_final.odb
+# The whole sign-off run on the final layout, then the project's own checks,
+# each on the same build. Every check runs, and the target fails if any did.
+# SIGNOFF_FLAGS (such as --release or --record) go to the sign-off run.
+SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs
+SIGNOFF_FLAGS ?=
+OWN_CHECKS    := check-cells-routed check-floorplan-routed scan-shift xprop power-ratio \
+                 check-cases gate-sim-cases power-cases handoff views-check eco-cases
 
-# The ECO's views against its flat layout, as views-check does for the block
-ECO_VIEWS_CHECK := $(ECO_BUILD)/views_check
-
-$(call views_checks,ECO_)
-ECO_VIEWS_REPORTS := $(call views_reports,ECO_)
-
-.PHONY: eco-views-check
-eco-views-check: $(ECO_VIEWS_REPORTS) scripts/compare_views.tcl
-	$(call run,$(ECO_LOGS)/views_check.log,tclsh scripts/compare_views.tcl $(VIEWS_TOLERANCE) $(ECO_VIEWS_CHECK)/table.txt $(ECO_VIEWS_REPORTS))
-	@cat $(ECO_VIEWS_CHECK)/table.txt
-
-# Release 1.2's hand-off set, from the ECO's database, as the block's
-ECO_HANDOFF       := $(ECO_BUILD)/handoff
-ECO_HANDOFF_FILES := $(foreach ext,gds def v spef sdc,$(ECO_FINAL)/$(DESIGN_TOP).$(ext)) $(ECO_FINAL)/$(DESIGN_TOP)_shift.sdc \
-                     $(ECO_VIEWS)/$(DESIGN_TOP).lef $(foreach name,$(VIEW_NAMES),$(ECO_VIEWS)/$(name).lib $(ECO_VIEWS)/$(name)_reference.txt)
-
-eco-handoff: eco eco-views
-	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
-	@cp $(ECO_HANDOFF_FILES) $(ECO_HANDOFF)/
-	@mv $(ECO_HANDOFF)/$(DESIGN_TOP).sdc $(ECO_HANDOFF)/$(DESIGN_TOP)_func.sdc
-	@cd $(ECO_HANDOFF) && sha256sum * > SHA256SUMS
-	@ls -l $(ECO_HANDOFF)
+.PHONY: signoff
+signoff: final
+	@failed=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory BUILD=$(BUILD) $$check; then echo "PASS  $$check"; \
+	    else echo "FAIL  $$check"; failed=1; fi; \
+	done; \
+	exit $$failed
