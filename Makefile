@@ -51,7 +51,7 @@ define run
 	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn scan place cts route final handoff views-check check check-cells check-design check-floorplan check-cases early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final handoff views-check check check-cells check-design check-floorplan check-read-registers check-cases early clean FORCE
 
 all: place check
 
@@ -250,7 +250,7 @@ ci-flow: all equivalence early
 # Checks
 # ----------------------------------------------------------------------------
 
-check: check-cells check-design check-floorplan check-cases
+check: check-cells check-design check-floorplan check-read-registers check-cases
 
 PLACED_CHECKPOINTS := $(NETLIST) $(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place,$(BUILD)/$(stage).def)
 ROUTED_CHECKPOINTS := $(foreach stage,7_cts 8_global_route 9_detail_route 9_eco,$(BUILD)/$(stage).def) $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
@@ -273,6 +273,10 @@ check-floorplan: $(BUILD)/6_detail_place.odb
 	$(call run,$(LOGS)/check_floorplan.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/6_detail_place.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	@tail -q -n 1 $(LOGS)/check_floorplan.log
 
+check-read-registers: $(BUILD)/6_detail_place.odb
+	$(call run,$(LOGS)/check_read_registers.log,$(READ_REGISTERS_RUN) $(BUILD)/6_detail_place.def)
+	@grep -h '^PASS\|^FAIL' $(LOGS)/check_read_registers.log
+
 check-floorplan-routed: $(BUILD)/10_final.odb
 	$(call run,$(LOGS)/check_floorplan_routed.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=$(BUILD)/10_final.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	@tail -q -n 1 $(LOGS)/check_floorplan_routed.log
@@ -293,6 +297,9 @@ check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb $(BUILD)/6_detail_
 	$(call expect_failure,$(LOGS)/case_floorplan.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_floorplan.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	$(call expect_failure,$(LOGS)/case_outline.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_outline.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	@grep -q '^FAIL  outline: die .* at most' $(LOGS)/case_outline.log || { echo "$(LOGS)/case_outline.log: the outline was not failed"; exit 1; }
+	@grep -q '^FAIL  outline: die 200.000 um wide' $(LOGS)/case_outline.log || { echo "$(LOGS)/case_outline.log: the width was not failed"; exit 1; }
+	$(call expect_failure,$(LOGS)/case_read_registers.log,$(READ_REGISTERS_RUN) tests/cases/far_read_register.def)
+	@grep -q '^FAIL  bank 1: worst read register 40.3 um' $(LOGS)/case_read_registers.log || { echo "$(LOGS)/case_read_registers.log: failed for another reason"; exit 1; }
 	$(call expect_failure,$(LOGS)/case_congestion.log,$(PYTHON_EXE) scripts/congestion_map.py --guides tests/cases/bad_guides.guide \
 	    --def $(BUILD)/6_detail_place.def $(CONGESTION_CELLS) --png $(BUILD)/case_congestion.png --text $(BUILD)/case_congestion.txt)
 	@grep -q '^FAIL .*unparsed guide line' $(LOGS)/case_congestion.log || { echo "$(LOGS)/case_congestion.log: failed for another reason"; exit 1; }
@@ -358,10 +365,15 @@ endef
 
 .PHONY: paths-report unit-picture density-map congestion-map read-registers
 
-# Where the placer put the registers behind each macro's read data
+# Each bank's worst read register from its macro's pin edge, on any
+# checkpoint's DEF (READ_REGISTERS_DEF), the final one by default
+READ_REGISTERS_DEF   ?= $(FINAL)/$(DESIGN_TOP).def
+READ_REGISTERS_LIMIT := 20
+READ_REGISTERS_RUN    = $(PYTHON_EXE) scripts/read_registers.py --platform $(PLATFORM_DIR) $(addprefix --macro ,$(MACROS)) --limit $(READ_REGISTERS_LIMIT)
+
 read-registers:
-	$(call need,$(FINAL)/$(DESIGN_TOP).def)
-	@$(PYTHON_EXE) scripts/read_registers.py $(FINAL)/$(DESIGN_TOP).def
+	$(call need,$(READ_REGISTERS_DEF))
+	@$(READ_REGISTERS_RUN) $(READ_REGISTERS_DEF)
 
 # One session per corner: setup at the slow one, hold in both modes at the
 # fast one.
@@ -583,7 +595,7 @@ include tools/eco.mk
 # SIGNOFF_FLAGS (such as --release or --record) go to the sign-off run.
 SIGNOFF_OUT   ?= build/signoff/reelfoot_hqs
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := check-cells-routed check-floorplan-routed scan-shift xprop power-ratio \
+OWN_CHECKS    := check-cells-routed check-floorplan-routed read-registers scan-shift xprop power-ratio \
                  check-cases gate-sim-cases power-cases handoff views-check eco-cases
 
 .PHONY: signoff

@@ -80,9 +80,126 @@ foreach pair $pairs {
 }
 
 # ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+
+# Registers reached from a pin through at most DEPTH cells
+proc registers_after {iterm depth} {
+    set found {}
+    set frontier [list [$iterm getNet]]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                    if {[[$load getMTerm] getName] eq "D" && [lsearch -exact $found $inst] < 0} {
+                        lappend found $inst
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+# The registers behind each bank macro's read data (stage G1) are held in
+# the rows beside its pin edge through global placement, each level with
+# its pin, and then left to the legalizer. Read data then crosses the block
+# only from a register. Macros that face a pin channel get one column of
+# registers, since the channel's far keep-out leaves no room for a second.
+set row_height  [$site getHeight]
+set site_width  [$site getWidth]
+set column_step [expr {2 * [[[ord::get_db] findMaster $scan_master] getWidth]}]
+set keepout     [expr {round($macro_keepout * $dbu)}]
+set held        {}
+set taken       [dict create]
+set row_orient  [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || ![string match fakeram* [[$macro getMaster] getName]]} {
+        continue
+    }
+    set box    [$macro getBBox]
+    set facing [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+    set edge   [expr {$facing > 0 ? [$box xMax] : [$box xMin]}]
+    set channel [expr {($facing > 0 && [$box xMin] - [$core xMin] < $keepout) || ($facing < 0 && [$core xMax] - [$box xMax] < $keepout)}]
+    set columns [expr {$channel ? 1 : 3}]
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach register [registers_after $iterm 3] {
+            lappend registers [list $pin_y $register]
+        }
+    }
+    set count 0
+    set far   0
+    foreach entry [lsort -integer -index 0 $registers] {
+        lassign $entry pin_y register
+        if {[lsearch -exact $held $register] >= 0} {
+            continue
+        }
+        set width [[$register getMaster] getWidth]
+        set home  [expr {int(($pin_y - [$core yMin]) / $row_height)}]
+        set spot  ""
+        for {set column 0} {$column < $columns && $spot eq ""} {incr column} {
+            set offset [expr {$keepout + $column * $column_step}]
+            set x [expr {$facing > 0 ? $edge + $offset : $edge - $offset - $width}]
+            set x [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+            for {set step 0} {$step < 40 && $spot eq ""} {incr step} {
+                foreach row [list [expr {$home + $step}] [expr {$home - $step}]] {
+                    set y [expr {[$core yMin] + $row * $row_height}]
+                    if {$y < [$box yMin] || $y + $row_height > [$box yMax] || [dict exists $taken $x,$row]
+                        || ![dict exists $row_orient $y]} {
+                        continue
+                    }
+                    set spot [list $x $y $row]
+                    break
+                }
+            }
+        }
+        if {$spot eq ""} {
+            error "no row beside [$macro getName] for [$register getName]"
+        }
+        lassign $spot x y row
+        dict set taken $x,$row 1
+        $register setLocation $x $y
+        $register setOrient [dict get $row_orient $y]
+        $register setPlacementStatus FIRM
+        lappend held $register
+        incr count
+        set far [expr {max($far, abs($x + ($facing > 0 ? 0 : $width) - $edge))}]
+    }
+    puts [format "%-26s %3d read registers held beside its pin edge, at most %.3f um from it" \
+        [$macro getName] $count [expr {double($far) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+foreach register $held {
+    $register setPlacementStatus PLACED
+}
 
 save_stage 4_global_place

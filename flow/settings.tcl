@@ -19,15 +19,15 @@ set scan_master        SDFHx1_ASAP7_75t_R
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Release 1.1 outline: the core height follows the bank columns and the
+# Release 2.0 outline: the core height follows the bank columns and the
 # north channel, and the width gives the rows for the cells at the planned
-# row utilization. Release 1.0 grew from 9,067.1 um2 of cells at the
-# floorplan (flip-flops as scan cells) to 9,795.2 um2 routed (run r11).
-set row_utilization    0.67
-set layout_growth      1.080
-# Outline fixed from that derivation: 175.608 x 132.030 um of core
+# row utilization. Release 1.1 grew from 9,084.1 um2 of cells at the
+# floorplan (flip-flops as scan cells) to 9,771.1 um2 routed (run r15).
+set row_utilization    0.68
+set layout_growth      1.076
+# Outline fixed from that derivation: 186.948 x 132.030 um of core
 set core_rows          489
-set core_sites         3252
+set core_sites         3462
 set core_margin        1.08
 set pin_channel        6.0
 set macro_gap          1.0

@@ -12,9 +12,10 @@ source flow/setup.tcl
 # ----------------------------------------------------------------------------
 
 set target_die_area        25500.0
+set target_die_width       190.0
 set target_ratio_min       1.3
 set target_ratio_max       1.7
-set target_row_utilization 0.67
+set target_row_utilization 0.68
 set utilization_tolerance  0.01
 set target_pin_channel     6.0
 set target_macro_gap       1.0
@@ -85,6 +86,8 @@ set die_area    [expr {$die_width * $die_height}]
 set ratio       [expr {$die_width / $die_height}]
 verdict [expr {$die_area <= $target_die_area}] outline \
     [format "die %.3f x %.3f um, %.1f um2, at most %.0f planned" $die_width $die_height $die_area $target_die_area]
+verdict [expr {$die_width <= $target_die_width}] outline \
+    [format "die %.3f um wide, at most %.0f planned" $die_width $target_die_width]
 verdict [expr {$ratio >= $target_ratio_min && $ratio <= $target_ratio_max}] outline \
     [format "die ratio %.3f, %.1f to %.1f planned" $ratio $target_ratio_min $target_ratio_max]
 

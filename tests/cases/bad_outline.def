@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
-# bad_outline.def : outline and columns breaking the 1.1 floorplan plan
+# bad_outline.def : outline and columns breaking the floorplan plan
 # ----------------------------------------------------------------------------
-# The die is 200.000 x 134.190 um (26,838 um2), bank 1 stands 4 um off bank
+# The die is 200.000 x 134.190 um (26,838 um2, wider than 190 um), bank 1 stands 4 um off bank
 # 0's pin edge, u_rate_ram_2 sits 0.5 um under u_bucket_ram_2, bank 3 ends
 # 2 um under the core's north edge, port_ready[0] enters the east edge below
 # the east columns, the rows have no taps, and there is no grid, chain or
