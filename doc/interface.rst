@@ -21,12 +21,12 @@ Port                 Dir  Width  Clock        Budget        Function
 ``clk``              in   1      ..           ..            scheduler clock, 800 MHz
 ``rst_n``            in   1      async        1.25 ns max   ``clk`` domain reset, active low
 ``qm_valid``         in   1      ``clk``      500 ps        event valid
-``qm_subscriber``    in   10     ``clk``      500 ps        event subscriber
+``qm_subscriber``    in   10     ``clk``      500 ps        event subscriber, 0 to 1,023
 ``qm_length``        in   14     ``clk``      500 ps        head-packet length in bytes
 ``qm_backlog``       in   1      ``clk``      500 ps        subscriber has a packet
 ``qm_ready``         out  1      ``clk``      560 ps        event accepted when high
 ``gnt_valid``        out  1      ``clk``      560 ps        grant valid
-``gnt_subscriber``   out  10     ``clk``      560 ps        granted subscriber
+``gnt_subscriber``   out  10     ``clk``      560 ps        granted subscriber, 0 to 1,023
 ``gnt_port``         out  3      ``clk``      560 ps        its port (``gnt_subscriber[9:7]``)
 ``gnt_committed``    out  1      ``clk``      560 ps        1 committed, 0 excess
 ``gnt_ready``        in   1      ``clk``      500 ps        grant taken when high
@@ -85,6 +85,10 @@ backlog bit was set, and at most one grant per subscriber is outstanding:
 between a grant's handshake and the acceptance of its answer no other grant
 for that subscriber is shown.
 
+``gnt_subscriber`` is ``{port, class, index}``. The block is built with 16
+subscribers a class, so a grant can carry every index from 0 to 15 and every
+value from 0 to 1,023.
+
 ``gnt_committed`` is 1 for a grant made in committed mode, which debits the
 committed and peak buckets of the subscriber, its class and its port, and 0
 for a grant made in excess mode, which debits only the peak buckets.
@@ -129,6 +133,10 @@ specification derives the worst case in section 5.6: 35 ``reg_clk`` cycles.
 
 Addresses are word addresses. The map is listed below. Each port, class and
 subscriber has a block of eight words, whose layout is given in section 5.3.
+Every subscriber block is mapped, those of indexes 12 to 15 included.
+Releases 1.0 to 1.2 were built with 12 subscribers a class (768 queues), and
+there those four indexes of every class were unmapped. Addresses that the
+table does not list read 0 and ignore writes.
 
 ===================  ===================  =============================================
 Address              Name                 Contents

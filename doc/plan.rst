@@ -14,7 +14,7 @@ Reelfoot-HQS is the egress hierarchical QoS shaper-scheduler behind one
 subscriber queues (8 ports, 8 classes per port, 16 subscribers per class) and
 issues at most one grant every two cycles of ``clk`` at 800 MHz, which is
 400 M grants/s. It is one flat hardened level, ``reelfoot_hqs``, on ASAP7
-with the approved cell list, with 14 SRAM macros and about 66,000 standard
+with the approved cell list, with 14 SRAM macros and about 75,400 standard
 cells after synthesis (section 13.1).
 
 Each subscriber, class and port has a committed and a peak token bucket.
@@ -29,9 +29,11 @@ files, and port state in flip-flops.
 The subscriber index is ``{port[2:0], class[2:0], index[3:0]}``. The class
 number used below is ``{port, class}``. The bank of a subscriber is
 ``index[1:0]`` and its row in the bank is ``{port, class, index[3:2]}``.
-The parameter ``SUBSCRIBERS_PER_CLASS`` (12 to 16, built with 12) sets how many
-indexes of each class exist. Indexes at or above it have no bitmap bits, are
-never granted, and their register addresses are unmapped.
+The parameter ``SUBSCRIBERS_PER_CLASS`` (12 to 16) sets how many indexes of
+each class exist. The block is built with 16, so every index is mapped.
+Releases 1.0 to 1.2 were built with 12 (768 queues). At a smaller setting,
+indexes at or above it have no bitmap bits, are never granted or walked, and
+their register addresses are unmapped.
 
 2. Fields and units
 ===================
