@@ -391,8 +391,16 @@ The sweeper has two duties.
   refill. It examines one class every second cycle in rotation, sharing the
   group read of the subscriber stage, and requests at most one such refresh
   per class examined. It pauses while a walk or sweeper request waits, since
-  the group read then serves the waiting request's class.
-* It walks every subscriber in index order, one every 128 cycles. A walk
+  the group read then serves the waiting request's class. The refresh is
+  chosen among the class's 16 subscribers in rotating priority from an
+  offset that advances once in each rotation of the 64 classes. A rotation
+  takes 128 cycles and its pauses. In a class whose 16 subscribers all wait,
+  each offset chooses a different one, so a subscriber that keeps waiting is
+  requested within 16 rotations (2,048 cycles and the pauses).
+* It walks the 1,024 subscribers in index order, one every 128 cycles, and
+  every walk slot requests an operation, in idle too. At 12 subscribers a
+  class the slots of indexes 12 to 15 requested nothing, so the walk now
+  does a third more work (1,024 operations a pass against 768). A walk
   request that has not started when the next is due is kept, and is then
   aged (section 5.2). The next request is issued in the cycle after the kept
   one starts, and the count of 128 cycles goes on, so the walk keeps its
@@ -420,6 +428,13 @@ four grant slots.
 
 5.6 Waits and bounds
 --------------------
+
+The waits of this section are counted in mask windows, operations and
+ages, and none of them depends on the number of subscribers a class. The
+walk's request at every slot adds no aged wait, because the age starts again
+at every sweeper start, so aged sweeper requests, walk requests included,
+start at most once in 128 cycles at either size. Every bound below is
+therefore the same at 16 as at 12.
 
 The register port's bound of 200 ``reg_clk`` cycles (interface, section 5.1)
 is derived below for an access to a subscriber word with every grant in its
@@ -449,8 +464,10 @@ Step   Wait                                            clk      reg_clk
 
 The access lets its own answer go first once (step 5), and no status event
 goes ahead of it. The worst access therefore completes within 35 ``reg_clk``
-cycles. An access to a port or class word takes no bank slot and completes
-in steps 1, 2, 9 and 10 and the parent pipeline's next free cycle. An access to a subscriber whose
+cycles. Accesses to indexes 12 to 15, which at 12 subscribers a class were
+acknowledged without a bank operation, now take these steps too. An access
+to a port or class word takes no bank slot and completes in steps 1, 2, 9
+and 10 and the parent pipeline's next free cycle. An access to a subscriber whose
 grant is in the grant or the skid register while ``gnt_ready`` is low waits
 only for that grant's write-back (section 3.3).
 
@@ -458,7 +475,9 @@ An aged sweeper request waits for at most one window for its bank's earlier
 write, two for an operation running on its subscriber and one entry wait,
 96 cycles in all. With the 128 cycles for which a walk request is kept, a
 subscriber's walk refresh is at most 224 cycles late, inside the 512 cycles
-that section 5.4 allows.
+that section 5.4 allows. Consecutive walk requests fall in consecutive banks,
+so a request that waits for a bank that every grant uses is followed by one
+in another bank, and the lateness does not add up from slot to slot.
 
 Register traffic cannot shut other requests out. An access starts only after
 the previous one's acknowledge has fallen, so at most one register operation
@@ -629,7 +648,8 @@ class serves its 64 bitmap bits. Each root gate's enable comes straight from
 a flip-flop placed beside the gate that predicts activity one cycle ahead.
 In idle (configured subscribers, no events, no grants) only the tick
 counter, the sweeper's slow walk, the synchronizers and the enable
-flip-flops toggle, and the pipelines run only for the walk's operations.
+flip-flops toggle, and the pipelines run only for the walk's operations,
+one every 128 cycles.
 
 9.1 Clock trees
 ---------------
