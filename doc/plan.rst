@@ -939,62 +939,74 @@ holds zero instances outside the list.
 13.1 Cell budget
 ----------------
 
-The block is built with ``SUBSCRIBERS_PER_CLASS`` at 12, the bottom of its
-range, because the first estimate of about 50,000 cells was exceeded at
-either end of the range (runs r01 and r02). The planned size is the
-measured count at 12: about 66,000 cells after synthesis and about 72,000
-placed.
+The block is built with ``SUBSCRIBERS_PER_CLASS`` at 16, the top of its
+range. The first estimate of about 50,000 cells was exceeded at either end of
+the range (runs r01 and r02), and releases 1.0 to 1.2 were built with 12. The
+planned size is the measured count at 16: about 75,400 cells after synthesis
+and about 84,400 placed.
 
 The table below gives the first estimate of each unit and its count in run
-u01, which synthesized the six units with their borders kept, at 12 and 16
-subscribers a class. The bitmaps, multipliers and port shapers are counted
-as their flip-flops and the logic that feeds those flip-flops alone. The
-reasons give the figures at 12.
+r22, which synthesized the RTL with the six units' borders kept, at 12 and 16
+subscribers a class. At 12 the RTL is that of release 1.2. The bitmaps, multipliers and port shapers are
+counted as their flip-flops and the logic that feeds those flip-flops alone.
+The reasons give the figures at 16.
 
 ============================  ========  ======  ======  =======================================
 Unit                          Estimate  At 12   At 16   Reason for the difference
 ============================  ========  ======  ======  =======================================
-selection tree                20,000    34,542  44,099  The class bitmaps with their round
+selection tree                20,000    35,330  44,359  The class bitmaps with their round
                                                         bits, pointers and clock gates take
-                                                        19,952 cells, 6.5 for each of the
-                                                        3,072 bitmap bits. The rest takes
-                                                        14,590, of which the class
-                                                        round-robin counters take 2,752, the
-                                                        class summaries 2,852, and logic that
-                                                        feeds several registers, such as the
-                                                        class and subscriber picks, 7,238.
-six multipliers               10,000    5,654   5,619   Below the estimate. Each 15 x 16
-                                                        product is built as two 15 x 8
-                                                        products with 38 product flip-flops,
-                                                        about 940 cells, and the sum of the
-                                                        two is counted in the pipelines.
-rest of the bucket pipelines  8,000     16,362  16,575  The 3,444 flip-flops (1,744 in the
+                                                        27,163 cells, 6.6 for each of the 4,096
+                                                        bitmap bits (20,378 for 3,072 bits at
+                                                        12). The rest takes 17,196, of which
+                                                        the class round-robin counters take
+                                                        2,667, the class summaries 3,144, and
+                                                        logic that feeds several registers,
+                                                        such as the class and subscriber picks,
+                                                        9,553.
+six multipliers               10,000    5,565   5,604   Below the estimate. Each 15 x 16
+                                                        product is built as two 15 x 8 products
+                                                        with 38 product flip-flops, about 930
+                                                        cells, and the sum of the two is
+                                                        counted in the pipelines.
+rest of the bucket pipelines  8,000     16,917  16,724  The 3,444 flip-flops (1,744 in the
                                                         subscriber pipeline, 1,700 in the
                                                         parent pipeline) are 43% of the
                                                         estimate before any logic. In the
                                                         parent pipeline the level forwarding
-                                                        into G5 and the level history behind
-                                                        it take 1,417 cells, the G5 refill and
-                                                        cap registers 1,353, the register
-                                                        read multiplexer 1,413 and the class
-                                                        weights 898.
-bank arbiter and sweeper      6,000     5,246   5,308   Within the estimate.
-register port                 3,000     677     683     Below the estimate. The read
+                                                        into G5 and the level history behind it
+                                                        take 1,351 cells, the G5 refill and cap
+                                                        registers 1,374, the register read
+                                                        multiplexer 1,428 and the class weights
+                                                        899.
+bank arbiter and sweeper      6,000     5,386   5,431   Within the estimate.
+register port                 3,000     693     717     Below the estimate. The read
                                                         multiplexers of the registers are
                                                         counted in the pipelines that hold
                                                         them.
-port shapers, FIFO and glue   4,000     4,141   3,926   Near the estimate. The port shapers
-                                                        take 3,163 cells (1,072 flip-flops),
-                                                        the event FIFO 714 and the top 264.
-total                         51,000    66,622  76,210  Borders kept.
-flat netlist                            65,526  74,893  The flow's netlist. Logic is shared
-                                                        across the units, so it is 1.7% (12)
-                                                        and 1.8% (16) smaller.
+port shapers, FIFO and glue   4,000     3,704   3,877   Near the estimate. The port shapers
+                                                        take 2,861 cells (1,072 flip-flops),
+                                                        the event FIFO 751 and the top 265.
+total                         51,000    67,595  76,712  Borders kept.
+flat netlist                            65,415  75,435  The flow's netlist without the 14
+                                                        macros. Logic is shared across the
+                                                        units, so it is 3.2% (12) and 1.7% (16)
+                                                        smaller.
 ============================  ========  ======  ======  =======================================
 
-Placement and repair add cells to the synthesized netlist. In run r09 the
-65,526 synthesized cells became 71,687 placed cells, counted without taps,
-fill and macros, which is 9.4% more. The growth is listed below by source.
+Going from 12 to 16 adds 10,020 cells to the flat netlist and 9,117 to the
+one with the borders kept, 9,029 of them in the selection tree.
+
+Release 1.1's flow placed its 65,526 synthesized cells as 73,312 (run r15),
+counted without taps, fill and macros, which is 11.9% more. With that growth
+the 75,435 synthesized cells at 16 give about 84,400 placed cells, and this
+is the planned placed size. The sign-off's cell setting of 100,000 stays. It
+passes a synthesized netlist of up to 1.5 times the setting (150,000 cells),
+and the count at 16 is half of that. The placed estimate is 84% of the
+setting itself.
+
+Run r09, on release 1.0's outline, placed the same 65,526 cells as 71,687,
+9.4% more. Its growth is listed below by source.
 
 ==========================================  ======
 Source                                      Cells
