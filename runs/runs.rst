@@ -42,6 +42,7 @@ s05  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  7
 s06  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  78,402
 s07  9ac5815  12   ECO, GDS      +22.1     0    +10.4   ..        0    10,237  78,168
 r21  88b88f3  12   ECO, GDS      +22.1     0    +13.7   ..        0    10,276  78,557
+r22  6429662  16   synthesis     ..        ..   ..      ..        ..   9,396   75,435
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -159,3 +160,9 @@ patch and ECO final DEF as the build of e02, section 10. It ended
 needed a second pass in the same clone, and is recorded in
 ``r21_release.rst``.
 
+Run r22 was not a layout run. It is the first synthesis of release 2.0's
+RTL, at 16 subscribers a class, with the cells by unit at 12 and 16 for the
+specification's cell budget. Its area and cells are the synthesized standard
+cells without the macros, and its slacks, which are estimates before any
+layout, are given in its record, "r22: first synthesis at 16 subscribers a
+class".
