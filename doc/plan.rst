@@ -394,9 +394,12 @@ The sweeper has two duties.
   the group read then serves the waiting request's class. The refresh is
   chosen among the class's 16 subscribers in rotating priority from an
   offset that advances once in each rotation of the 64 classes. A rotation
-  takes 128 cycles and its pauses. In a class whose 16 subscribers all wait,
-  each offset chooses a different one, so a subscriber that keeps waiting is
-  requested within 16 rotations (2,048 cycles and the pauses).
+  takes 128 cycles and its pauses. Each offset chooses the first waiting
+  subscriber above it, so a subscriber that keeps waiting is requested
+  within 16 rotations (2,048 cycles and the pauses), and in a class whose 16
+  subscribers all wait each offset chooses a different one. With every
+  grant in one bank, the walk's request for that bank, one slot in four, can
+  pause the examination for up to 224 cycles (section 5.6).
 * It walks the 1,024 subscribers in index order, one every 128 cycles, and
   every walk slot requests an operation, in idle too. At 12 subscribers a
   class the slots of indexes 12 to 15 requested nothing, so the walk now
