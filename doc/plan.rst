@@ -394,7 +394,7 @@ The sweeper has two duties.
   the group read then serves the waiting request's class. The refresh is
   chosen among the class's 16 subscribers in rotating priority from an
   offset that advances once in each rotation of the 64 classes. A rotation
-  takes 128 cycles and its pauses. Each offset chooses the first waiting
+  takes 128 cycles plus its pauses. Each offset chooses the first waiting
   subscriber above it, so a subscriber that keeps waiting is requested
   within 16 rotations (2,048 cycles and the pauses), and in a class whose 16
   subscribers all wait each offset chooses a different one. With every
@@ -944,15 +944,14 @@ holds zero instances outside the list.
 
 The block is built with ``SUBSCRIBERS_PER_CLASS`` at 16, the top of its
 range. The first estimate of about 50,000 cells was exceeded at either end of
-the range (runs r01 and r02), and releases 1.0 to 1.2 were built with 12. The
-planned size is the measured count at 16: about 75,400 cells after synthesis
-and about 84,400 placed.
+the range (runs r01 and r02). The planned size is the measured count at 16:
+about 75,400 cells after synthesis and about 84,400 placed.
 
 The table below gives the first estimate of each unit and its count in run
 r22, which synthesized the RTL with the six units' borders kept, at 12 and 16
-subscribers a class. At 12 the RTL is that of release 1.2. The bitmaps, multipliers and port shapers are
-counted as their flip-flops and the logic that feeds those flip-flops alone.
-The reasons give the figures at 16.
+subscribers a class. At 12 the RTL is that of release 1.2. The bitmaps,
+multipliers and port shapers are counted as their flip-flops and the logic
+that feeds those flip-flops alone. The reasons give the figures at 16.
 
 ============================  ========  ======  ======  =======================================
 Unit                          Estimate  At 12   At 16   Reason for the difference
@@ -1003,10 +1002,10 @@ one with the borders kept, 9,029 of them in the selection tree.
 Release 1.1's flow placed its 65,526 synthesized cells as 73,312 (run r15),
 counted without taps, fill and macros, which is 11.9% more. With that growth
 the 75,435 synthesized cells at 16 give about 84,400 placed cells, and this
-is the planned placed size. The sign-off's cell setting of 100,000 stays. It
-passes a synthesized netlist of up to 1.5 times the setting (150,000 cells),
+is the planned placed size. The sign-off limit of 100,000 cells stays. It
+passes a synthesized netlist of up to 1.5 times the limit (150,000 cells),
 and the count at 16 is half of that. The placed estimate is 84% of the
-setting itself.
+limit itself.
 
 Run r09, on release 1.0's outline, placed the same 65,526 cells as 71,687,
 9.4% more. Its growth is listed below by source.
