@@ -7,8 +7,8 @@ r22: first synthesis at 16 subscribers a class
 =================================================
 
 Run r22 is the first synthesis of the block at 16 subscribers a class, on
-commit 6429662, whose RTL is that of 5c1d651: release 1.2's register-port
-fix merged and ``SUBSCRIBERS_PER_CLASS`` at 16 by default. The flow's
+commit 6429662, whose RTL is that of 5c1d651, with release 1.2's
+register-port fix merged and ``SUBSCRIBERS_PER_CLASS`` at 16 by default. The flow's
 synthesis ran at four threads, and ``make cell-units`` then synthesized the
 block flat and with the six units' borders kept, at 12 and at 16, and counted
 the second netlist by unit. The flat netlist at 16 is byte for byte the
@@ -76,8 +76,8 @@ credit for 16 subscribers in each of 64 classes) and grow by 6,785 cells,
 bits and four more bits of the blocked-subscriber mask. The rest of the
 selection tree grows by 2,244 cells, because the class summaries, the
 blocked mask and the 16-way picks now see 16 live bits in each group instead
-of 12: the summaries by 476 cells (to 3,144), the blocked mask by 126 (to
-837) and the logic that feeds several registers by 1,598 (to 9,553).
+of 12. The summaries grow by 476 cells (to 3,144), the blocked mask by 126
+(to 837) and the logic that feeds several registers by 1,598 (to 9,553).
 
 The other units move by at most 189 cells, the port shapers' share of the
 parent pipeline, since synthesis draws their cells anew. The flat netlist is
