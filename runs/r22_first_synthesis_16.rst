@@ -7,7 +7,7 @@ r22: first synthesis at 16 subscribers a class
 =================================================
 
 Run r22 is the first synthesis of the block at 16 subscribers a class, on
-commit 6429662, whose RTL is that of 5c1d651, with release 1.2's
+commit 2408a5d, whose RTL is that of 5c1d651, with release 1.2's
 register-port fix merged and ``SUBSCRIBERS_PER_CLASS`` at 16 by default. The flow's
 synthesis ran at four threads, and ``make cell-units`` then synthesized the
 block flat and with the six units' borders kept, at 12 and at 16, and counted
@@ -115,7 +115,5 @@ endpoints at 16 are the blocked-mask bits 12 to 15, which exist only at 16.
   5.4). Idle power was not measured.
 * The unit counts come from the netlist with the borders kept. The flat
   netlist was counted only as a whole.
-* The build folder's synthesis stamp matches the inputs of 6429662 with a
-  flow settings file whose floorplan values differ from the commit's. The
-  synthesis script reads no floorplan value, but the netlist was not rebuilt
-  from a clean clone.
+* The build folder's synthesis stamp matches the inputs of 2408a5d, but the
+  netlist was not rebuilt from a clean clone.

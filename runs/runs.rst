@@ -42,7 +42,7 @@ s05  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  7
 s06  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  78,402
 s07  9ac5815  12   ECO, GDS      +22.1     0    +10.4   ..        0    10,237  78,168
 r21  88b88f3  12   ECO, GDS      +22.1     0    +13.7   ..        0    10,276  78,557
-r22  6429662  16   synthesis     ..        ..   ..      ..        ..   9,396   75,435
+r22  2408a5d  16   synthesis     ..        ..   ..      ..        ..   9,396   75,435
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
