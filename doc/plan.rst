@@ -724,56 +724,50 @@ stage.
 11.1 Outline
 ------------
 
-Release 1.1 recovers area: the die is at most 25,500 um2, a rectangle of
+The die is at most 25,500 um2 and no wider than 190 um, a rectangle of
 width to height between 1.3 and 1.7, with every interface on the edge it had
 in release 1.0. The chip places one instance per crossbar output, 32 in all,
 so each square micrometre of the block counts 32 times.
 
 Release 1.0 was sized at 52% starting utilization, counting the macros, on a
-3:2 core of 218.592 x 145.800 um (die 220.752 x 147.960 um, 32,662 um2). Its
-routed layout used 40.5% of its rows, with sparse tiles along the north
-channel, behind the inner columns and east of x = 166 um (run r11).
-
-The 1.1 outline is derived from the frozen netlist in three steps, which the
-floorplan script repeats in its log:
+3:2 core of 218.592 x 145.800 um (die 220.752 x 147.960 um, 32,662 um2).
+Release 1.1 derived a smaller outline from its netlist at 12 subscribers a
+class (die 177.768 x 134.190 um, 23,855 um2, run r15). Release 2.0 repeats
+that derivation for the netlist at 16 a class, in three steps that the
+floorplan script prints in its log:
 
 1. The height follows the bank columns. A column of three macros, 42 um each
    with two 1 um gaps, is 128 um high, and the north channel above it adds
-   4 um. The core is the next whole number of rows above 132 um.
+   4 um. The core is the next whole number of rows above 132 um, so the
+   height is release 1.1's.
 2. The cells' area at the routed layout is the netlist's, measured at the
    floorplan with every flip-flop at the scan cell's area, times the growth
-   that release 1.0 measured from that point to its routed layout
-   (9,067.1 um2 to 9,795.2 um2, 1.080, run r11).
-3. The width gives that area rows at a row utilization of 0.67, added to the
+   that release 1.1 measured from that point to its routed layout
+   (9,084.1 um2 to 9,771.1 um2, 1.076, run r15).
+3. The width gives that area rows at a row utilization of 0.68, added to the
    area that the macros and their keep-outs take from the rows. The rows in
-   the outer pin channels and the north channel count in the 0.67 but hold
+   the outer pin channels and the north channel count in the 0.68 but hold
    few cells, so the logic between the columns is denser than that.
 
-The row utilization was chosen between two complete runs of the same
-arrangement (runs r13 and r14). At 0.62 the die was 25,050 um2, and at 0.67
-it is 23,855 um2. The denser outline placed the units closer together. It
-had the better setup slack after the clock tree, at global route and at
-sign-off, and fewer edges over the router's adjusted capacity, with the same
-hold slack. Its IR drop on VDD was higher (1.65% against 1.30%), within the
-2.5% limit. The run table and the run record of r14 give the figures. A
-later change of the pin order alone (run r15) moved the worst setup slack
-by 30.5 ps, more than the 25.6 ps between the two runs, so the timing does
-not rank the two outlines. Both met every target, and the smaller was kept
-for its area.
+Release 1.1's row utilization of 0.67 would give a core of 3,496 sites and
+a die of 190.944 x 134.190 um (25,623 um2), over both the width and the area
+target. At 0.68 the die is 189.108 um wide. Release 1.1 chose 0.67 over 0.62
+because the denser outline placed the units closer together and timed
+better at every stage (runs r13 and r14).
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
-standard cells at floorplan     9,084.1 um2 (10,092 flip-flops as scan cells)
-routed estimate                 9,810.8 um2 (growth 1.080)
+standard cells at floorplan     10,207.7 um2 (11,144 flip-flops as scan cells)
+routed estimate                 10,983.5 um2 (growth 1.076)
 macros                          7,490.6 um2
 macros and keep-outs            8,535.5 um2 out of the rows (estimate)
-planned row utilization         0.67
-core                            175.608 x 132.030 um, 23,185.5 um2
-rows and sites                  489 rows of 3,252 sites
-rows after the keep-outs        14,583.4 um2, row utilization 0.673
-die (1.08 um margin)            177.768 x 134.190 um, 23,854.7 um2
-width to height                 1.325 (die), 1.330 (core)
+planned row utilization         0.68
+core                            186.948 x 132.030 um, 24,682.7 um2
+rows and sites                  489 rows of 3,462 sites
+rows after the keep-outs        16,080.6 um2, row utilization 0.683
+die (1.08 um margin)            189.108 x 134.190 um, 25,376.4 um2
+width to height                 1.409 (die), 1.416 (core)
 ==============================  ==========================================
 
 The outline is then fixed in the flow settings, and the floorplan script
@@ -821,10 +815,25 @@ tighter:
   apart and pins facing away from each other, so that the parent pipeline
   can sit on both sides of them.
 
-Between the inner columns' pin edges the logic has 96.7 um of width, against
-135.7 um in release 1.0. The read data of bank 2 crosses at most that width
-to the bank select, and bank 3's crosses the inner east column as well, about
-115 um in all.
+Between the inner columns' pin edges the logic has 108.1 um of width,
+against 96.7 um in release 1.1 and 135.7 um in release 1.0.
+
+The registers that capture each bank macro's read data at edge 2 (stage G1)
+stand beside the macro's pin edge, so that no SRAM output crosses the block
+unregistered. Release 1.1 left them to the placer, which put those of banks
+2 and 3 up to 121 um from their macros, beside the subscriber pipeline, so
+the macros' clock-to-output and the whole crossing fell in one cycle. The
+placement script finds them by query, from each macro's ``rd_out`` pins
+through at most three cells to a flip-flop's D pin, and holds each in the
+row of its pin, in the first free site beyond the keep-out, through global
+placement. Macros that face an outer pin channel get one column of them,
+since the channel's 4 um of rows also hold the hold buffers of the macro's
+inputs, and the inner macros up to three. The legalizer then places them
+with the rest. The read data crosses the block from the register, with the
+whole G2 cycle for the wire, the bank select and the elapsed time. The plan
+holds each bank's worst read register within 20 um of its macro's pin edge,
+measured to the nearest side of the cell, and ``make read-registers``
+reports it for any checkpoint.
 
 Four other arrangements were set aside:
 
@@ -849,7 +858,7 @@ Four other arrangements were set aside:
   their signal pins would be met across the M4 direction.
 
 The project's floorplan check (section 14) holds the built floorplan to
-this plan: the die area and ratio, the macros' sides, orientations, stacking
+this plan: the die area, width and ratio, the macros' sides, orientations, stacking
 gaps and channels, the pin edges and the layers.
 
 11.3 Logic and pins
@@ -1036,12 +1045,10 @@ select plus 16-way pick, and ``gnt_ready`` into the grant register's hold
 enable. Each is planned within one cycle at SS with 5% OCV, 30 ps
 uncertainty and scan flip-flops. ``gnt_ready`` has about 650 ps after its
 500 ps input budget. The SRAMs' clock-to-output is 218 ps in their typical
-view, derated by 10%, and their read data is registered at G1. The
-timing-driven placer puts the read registers of banks 0 and 1 beside their
-macros. Those of the bucket and weight macros of banks 2 and 3 stand beside
-the subscriber pipeline, up to 127 um away, so their read data crosses the
-block unregistered (run r14, ``make read-registers``). Release 1.0 placed
-them the same way.
+view, derated by 10%, and their read data is registered at G1 by
+registers that stand within 20 um of the macro's pin edge (section 11.2),
+so the SRAM's cycle holds its clock-to-output and a short wire, and the
+crossing to the bank select falls in G2.
 
 14. Sign-off
 ============
@@ -1059,8 +1066,12 @@ approved cells and SLVT     every checkpoint from synthesis to the final
                             included, against the derived list, with SLVT
                             at most 28% of logic instances
 floorplan and scan targets  the final database against the outline (die
-                            at most 25,500 um2, width to height 1.3 to
-                            1.7), macro, pin, tap, layer and chain targets
+                            at most 25,500 um2 and 190 um wide, width to
+                            height 1.3 to 1.7, row utilization 0.68),
+                            macro, pin, tap, layer and chain targets
+read registers              the placed and the final DEF, each bank's worst
+                            read register at most 20 um from its macro's
+                            pin edge
 scan shift                  the final netlist in the four-state simulator,
                             a random pattern shifted through all nine
                             chains at once, each chain's length and
