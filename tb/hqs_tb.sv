@@ -262,6 +262,19 @@ module hqs_tb;
   int           locator_sub    [$];
   longint       locator_since  [$];
 
+  // Line-rate arrivals and event counts
+  int           line_subs      [$];
+  bit           line_on;
+  longint       line_offered;
+  longint       load_cycle_sub [SUBSCRIBERS];
+  longint       accepted_answers;
+  longint       accepted_status;
+  longint       late_answers;
+  longint       status_at      [SUBSCRIBERS];
+  longint       status_delays;
+  longint       status_delay_sum;
+  longint       status_delay_most;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -466,6 +479,7 @@ module hqs_tb;
     if (debug_trace)
       $display("TRACE accept %0d sub %0d backlog %0d length %0d answer %0d", cycle, event_sub, event_backlog,
                event_length, event_is_answer);
+    count_accept(event_sub, event_is_answer);
     accept_count++;
     accept_cycle[accept_count % 4] = cycle;
     event_on = 0;
@@ -616,6 +630,14 @@ module hqs_tb;
     loads_port[port]++;
     loads_class[class_of(subscriber)]++;
     loads_sub[subscriber]++;
+    load_cycle_sub[subscriber] = load;
+    if (status_at[subscriber] >= 0) begin
+      status_delays++;
+      status_delay_sum += load - status_at[subscriber];
+      if (load - status_at[subscriber] > status_delay_most)
+        status_delay_most = load - status_at[subscriber];
+      status_at[subscriber] = -1;
+    end
     if (committed)
       committed_sub[subscriber]++;
     last_load_cycle = load;
@@ -6585,6 +6607,193 @@ module hqs_tb;
   endtask
 
   // ==========================================================================
+  // linerate: 200 Gb/s of 64-byte frames from empty queues
+  // ==========================================================================
+
+  // A 64-byte frame takes 84 bytes of line time with its preamble and gap,
+  // so 200 Gb/s carries 297.62 M frames/s, 125 frames every 336 cycles at
+  // 800 MHz
+  localparam int LINE_FRAMES    = 125;
+  localparam int LINE_CYCLES    = 336;
+  localparam int LINE_WARM_UP   = 6000;
+  localparam int LINE_WINDOW    = 60000;
+
+  // A status event is applied within 64 cycles and its grant follows within
+  // a few more, so a block that keeps up holds about 0.372 x 80, some 30
+  // packets. The depth at the end may exceed that at the start by one packet
+  // in every second subscriber, and must stay below four a subscriber.
+  localparam int LINE_MARGIN    = 32;
+  localparam int LINE_LIMIT     = 256;
+
+  // An answer accepted more than six cycles after its grant's load misses
+  // the grant's G6 and becomes an answer operation
+  function automatic void count_accept(int subscriber, bit answer);
+    if (!answer) begin
+      accepted_status++;
+      status_at[subscriber] = cycle;
+    end else begin
+      accepted_answers++;
+      if (cycle - load_cycle_sub[subscriber] > 6)
+        late_answers++;
+    end
+  endfunction
+
+  function automatic int line_depth(output int deepest);
+    int total;
+    total   = 0;
+    deepest = 0;
+    foreach (line_subs[index]) begin
+      total += queued[line_subs[index]];
+      if (queued[line_subs[index]] > deepest)
+        deepest = queued[line_subs[index]];
+    end
+    return total;
+  endfunction
+
+  // Frames arrive on the line clock and go to subscribers drawn at random.
+  // A packet for an idle subscriber is announced by its own status event,
+  // and one for a subscriber with a head waits behind it.
+  task automatic line_arrivals();
+    int credit;
+    credit = 0;
+    while (line_on) begin
+      @(posedge clk);
+      credit += LINE_FRAMES;
+      while (credit >= LINE_CYCLES) begin
+        credit -= LINE_CYCLES;
+        add_packets(line_subs[rng.range(0, line_subs.size() - 1)], 1, 64, 64);
+        line_offered++;
+      end
+    end
+  endtask
+
+  task automatic run_linerate();
+    longint offered_first;
+    longint loads_first;
+    longint status_first;
+    longint answers_first;
+    longint late_first;
+    longint wait_first;
+    longint bank_first [4];
+    longint bank_loads [4];
+    int     start_depth;
+    int     end_depth;
+    int     depth;
+    int     deepest;
+    int     most_total;
+    int     most_one;
+    int     most_pending;
+    longint ready_low;
+    longint offered;
+    longint granted;
+    real    offered_rate;
+    real    grant_rate;
+    real    window_us;
+    bit     rate_ok;
+    bit     depth_ok;
+
+    // One subscriber in each class, indexes 0 to 15 four times, so each bank
+    // holds 16
+    for (int number = 0; number < CLASSES; number++)
+      line_subs.push_back(existing_of(number / 8, number % 8, number % subscribers_per_class));
+    for (int port = 0; port < PORTS; port++)
+      configure_full(port_shaper(port), 0);
+    foreach (line_subs[index]) begin
+      configure_full(class_shaper(class_of(line_subs[index])), 0);
+      configure_full(line_subs[index], 0);
+    end
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    port_target  = 8'hff;
+    line_offered = 0;
+    line_on      = 1;
+    fork
+      line_arrivals();
+    join_none
+    wait_cycles(LINE_WARM_UP);
+
+    // Steady state
+    offered_first = line_offered;
+    loads_first   = loads;
+    status_first  = accepted_status;
+    answers_first = accepted_answers;
+    late_first    = late_answers;
+    wait_first    = qm_wait_cycles;
+    status_delays     = 0;
+    status_delay_sum  = 0;
+    status_delay_most = 0;
+    for (int bank = 0; bank < 4; bank++)
+      bank_first[bank] = 0;
+    foreach (line_subs[index])
+      bank_first[bank_of(line_subs[index])] += loads_sub[line_subs[index]];
+    start_depth  = line_depth(deepest);
+    most_total   = start_depth;
+    most_one     = deepest;
+    most_pending = 0;
+    ready_low    = 0;
+    for (int count = 1; count <= LINE_WINDOW; count++) begin
+      @(posedge clk);
+      depth = line_depth(deepest);
+      if (count % 10000 == 0)
+        $display("linerate: %0d packets queued after %0d cycles, %0d grants, qm_ready low %0d cycles", depth, count,
+                 loads - loads_first, ready_low);
+      if (depth > most_total)
+        most_total = depth;
+      if (deepest > most_one)
+        most_one = deepest;
+      if (status_sub.size() > most_pending)
+        most_pending = status_sub.size();
+      if (qm_ready !== 1'b1)
+        ready_low++;
+    end
+    end_depth = line_depth(deepest);
+    offered   = line_offered - offered_first;
+    granted   = loads - loads_first;
+    for (int bank = 0; bank < 4; bank++)
+      bank_loads[bank] = -bank_first[bank];
+    foreach (line_subs[index])
+      bank_loads[bank_of(line_subs[index])] += loads_sub[line_subs[index]];
+
+    // Figures
+    window_us    = real'(LINE_WINDOW) * clk_period_ns / 1000.0;
+    offered_rate = real'(offered) / window_us;
+    grant_rate   = real'(granted) / window_us;
+    rate_ok      = granted * 100 >= offered * 99 && granted * 100 <= offered * 101;
+    depth_ok     = end_depth <= start_depth + LINE_MARGIN && most_total < LINE_LIMIT;
+    $display("linerate: %0d packets offered, %0d grants in %0d cycles after %0d of warm-up", offered, granted,
+             LINE_WINDOW, LINE_WARM_UP);
+    $display("linerate: offered %0.2f M packets/s, granted %0.2f M grants/s", offered_rate, grant_rate);
+    $display("linerate: queued packets %0d at the start, %0d at the end, at most %0d in all and %0d for one subscriber",
+             start_depth, end_depth, most_total, most_one);
+    $display("linerate: %0d status events and %0d answers accepted, %0d answers after G6, %0d status events %s",
+             accepted_status - status_first, accepted_answers - answers_first, late_answers - late_first,
+             most_pending, "at most waiting to be offered");
+    $display("linerate: qm_ready low %0d cycles, an event refused in %0d, grants by bank %0d %0d %0d %0d", ready_low,
+             qm_wait_cycles - wait_first, bank_loads[0], bank_loads[1], bank_loads[2], bank_loads[3]);
+    $display("linerate: status event to grant %0.1f cycles on average, at most %0d, over %0d events",
+             (status_delays == 0) ? 0.0 : real'(status_delay_sum) / real'(status_delays), status_delay_most,
+             status_delays);
+    $display("FIGURE linerate_grant_rate_mps %0.3f", grant_rate);
+    if (!rate_ok)
+      fail($sformatf("linerate: %0.2f M grants/s against %0.2f M packets/s offered, more than 1%% apart", grant_rate,
+                     offered_rate));
+    if (end_depth > start_depth + LINE_MARGIN)
+      fail($sformatf("linerate: queue grew from %0d to %0d packets over the window, more than %0d", start_depth,
+                     end_depth, LINE_MARGIN));
+    if (most_total >= LINE_LIMIT)
+      fail($sformatf("linerate: %0d packets queued, at or above the limit of %0d", most_total, LINE_LIMIT));
+    $display("linerate: %s", (rate_ok && depth_ok) ? "pass" : "fail");
+
+    line_on = 0;
+    foreach (line_subs[index])
+      stop_packets(line_subs[index]);
+    wait_quiet();
+    for (int index = 0; index < line_subs.size(); index += 9)
+      check_path(line_subs[index]);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -6622,6 +6831,14 @@ module hqs_tb;
     for (int index = 0; index < 4; index++)
       accept_cycle[index] = -1000;
     qm_wait_cycles       = 0;
+    accepted_answers     = 0;
+    accepted_status      = 0;
+    late_answers         = 0;
+    status_delays        = 0;
+    status_delay_sum     = 0;
+    status_delay_most    = 0;
+    line_on              = 0;
+    line_offered         = 0;
     expect_no_grant      = 0;
     expect_qm_ready      = 0;
     flow_gap_limit       = 0;
@@ -6643,8 +6860,10 @@ module hqs_tb;
     for (int number = 0; number < CLASSES; number++)
       loads_class[number] = 0;
     for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
-      loads_sub[subscriber]     = 0;
-      committed_sub[subscriber] = 0;
+      loads_sub[subscriber]      = 0;
+      committed_sub[subscriber]  = 0;
+      load_cycle_sub[subscriber] = -1000;
+      status_at[subscriber]      = -1;
       length_low[subscriber]    = 64;
       length_high[subscriber]   = 64;
     end
@@ -6698,6 +6917,8 @@ module hqs_tb;
       "onebank":   watchdog_cycles = 240000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
+      "resets":    watchdog_cycles = 450000;
+      "linerate":  watchdog_cycles = 150000;
       default:     watchdog_cycles = 1000;
     endcase
 
@@ -6706,7 +6927,8 @@ module hqs_tb;
     started = 1;
     if (test_name != "workload" && test_name != "idle" && test_name != "shaping" && test_name != "weights" &&
         test_name != "classes" && test_name != "handshake" && test_name != "ports" && test_name != "events" &&
-        test_name != "registers" && test_name != "onebank" && test_name != "reset_clk" && test_name != "reset_reg") begin
+        test_name != "registers" && test_name != "onebank" && test_name != "reset_clk" && test_name != "reset_reg" &&
+        test_name != "resets" && test_name != "linerate") begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -6819,6 +7041,25 @@ module hqs_tb;
     if (test_name == "reset_reg") begin
       run_reset_reg();
       reset_in_test_mode();
+      finish_run();
+    end
+  end
+
+  // Both reset runs in one, to keep the bench within its count of runs
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      run_reset_clk();
+      run_reset_reg();
+      reset_in_test_mode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "linerate") begin
+      run_linerate();
       finish_run();
     end
   end
