@@ -62,8 +62,8 @@
       "+test=events",
       "+test=registers",
       "+test=onebank",
-      "+test=reset_clk",
-      "+test=reset_reg"
+      "+test=resets",
+      "+test=linerate"
     ]
   },
   "spec": "doc/plan.rst",
