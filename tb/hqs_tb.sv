@@ -262,6 +262,11 @@ module hqs_tb;
   int           locator_sub    [$];
   longint       locator_since  [$];
 
+  // Indexes that each open phase chose and had granted
+  string            reach_open    [$];
+  bit [INDEXES-1:0] reach_chosen  [string];
+  bit [INDEXES-1:0] reach_granted [string];
+
   // Line-rate arrivals and event counts
   int           line_subs      [$];
   bit           line_on;
@@ -304,6 +309,60 @@ module hqs_tb;
   endfunction
 
   // ==========================================================================
+  // Index reach of phases
+  // ==========================================================================
+
+  localparam int REACH_FIXED   = 0;
+  localparam int REACH_CHOSEN  = 1;
+  localparam int REACH_GRANTED = 2;
+
+  // Subscribers given packets or addressed by a register access count as
+  // chosen by the innermost open phase
+  function automatic void reach_begin(string name);
+    reach_open.push_back(name);
+    reach_chosen[name]  = '0;
+    reach_granted[name] = '0;
+  endfunction
+
+  function automatic void reach_choose(int subscriber);
+    if (reach_open.size() > 0)
+      reach_chosen[reach_open[$]][subscriber & 15] = 1'b1;
+  endfunction
+
+  function automatic void reach_grant(int subscriber);
+    if (reach_open.size() > 0)
+      reach_granted[reach_open[$]][subscriber & 15] = 1'b1;
+  endfunction
+
+  function automatic string reach_list(bit [INDEXES-1:0] reached);
+    string text;
+    text = "";
+    for (int index = 12; index < INDEXES; index++)
+      text = {text, reached[index] ? $sformatf(" %0d/%0d", index & 3, index) : " -"};
+    return text;
+  endfunction
+
+  // A phase that chooses by index must reach, in each bank its choice spans,
+  // the index from 12 up whose bank (index[1:0]) that is, when it exists
+  function automatic void reach_end(string name, int mode, logic [3:0] banks = 4'hf);
+    string kind;
+    void'(reach_open.pop_back());
+    kind = (mode == REACH_FIXED) ? "fixed" : (mode == REACH_CHOSEN) ? "by index" : "by index, granted";
+    $display("index reach of %s (%s): bank/index chosen%s, granted%s", name, kind, reach_list(reach_chosen[name]),
+             reach_list(reach_granted[name]));
+    if (mode == REACH_FIXED)
+      return;
+    for (int index = 12; index < subscribers_per_class; index++) begin
+      if (!banks[index & 3])
+        continue;
+      if (!reach_chosen[name][index])
+        fail($sformatf("%s chose no subscriber of index %0d (bank %0d)", name, index, index & 3));
+      if (mode == REACH_GRANTED && !reach_granted[name][index])
+        fail($sformatf("%s granted no subscriber of index %0d (bank %0d)", name, index, index & 3));
+    end
+  endfunction
+
+  // ==========================================================================
   // Subscribers that exist
   // ==========================================================================
 
@@ -321,6 +380,15 @@ module hqs_tb;
 
   function automatic int existing_of(int port, int class_in_port, int index);
     return existing(subscriber_of(port, class_in_port, index));
+  endfunction
+
+  // Index of member number of a crowd in one bank, three to a class. Each
+  // class of three takes the bank's rows in turn, the top row (index 12 up)
+  // included where it exists.
+  function automatic int crowd_index(int number, int bank);
+    int rows;
+    rows = subscriber_exists(12 + bank) ? 4 : 3;
+    return 4 * ((number % 3 + number / 3) % rows) + bank;
   endfunction
 
   // Shaper of a word address, or -1 for ID, TICK, unmapped addresses and
@@ -391,6 +459,7 @@ module hqs_tb;
   endfunction
 
   function automatic void push_status(int subscriber, bit backlog, int length);
+    reach_choose(subscriber);
     status_sub.push_back(subscriber);
     status_backlog.push_back(backlog);
     status_length.push_back(length);
@@ -400,6 +469,7 @@ module hqs_tb;
   // Packets for a subscriber (-1 endless); a status event announces the first
   function automatic void add_packets(int subscriber, int packets, int low, int high);
     bit idle;
+    reach_choose(subscriber);
     length_low[subscriber]  = low;
     length_high[subscriber] = high;
     idle = !book.backlog[subscriber] && !book.outstanding[subscriber] && !answer_waiting[subscriber]
@@ -630,6 +700,7 @@ module hqs_tb;
     loads_port[port]++;
     loads_class[class_of(subscriber)]++;
     loads_sub[subscriber]++;
+    reach_grant(subscriber);
     load_cycle_sub[subscriber] = load;
     if (status_at[subscriber] >= 0) begin
       status_delays++;
@@ -937,6 +1008,8 @@ module hqs_tb;
     acknowledged = 0;
     read_data    = 32'h0;
     late         = 0;
+    if (address >= SUB_BASE && address < SUB_BASE + 8 * SUBSCRIBERS)
+      reach_choose((address - SUB_BASE) >> 3);
     @(posedge reg_clk);
     #(REG_DRIVE_NS);
     if (reg_rst_n !== 1'b1)
@@ -2246,7 +2319,7 @@ module hqs_tb;
     for (int port = 0; port < PORTS; port++)
       configure_full(port_shaper(port), 0);
     for (int number = 0; number < CLASSES; number++) begin
-      all_classes[number] = subscriber_of(number / 8, number % 8, 8 + number % 4);
+      all_classes[number] = existing_of(number / 8, number % 8, 8 + 4 * (number / 4 % 2) + number % 4);
       configure_full(class_shaper(number), (number + number / 8) % 8);
       configure_full(all_classes[number], 0);
     end
@@ -2275,8 +2348,12 @@ module hqs_tb;
     stop_all(all_classes);
     wait_quiet();
 
+    reach_begin("lone_peak_returns");
     lone_peak_returns();
+    reach_end("lone_peak_returns", REACH_CHOSEN);
+    reach_begin("rateless_beside_busy");
     rateless_beside_busy(all_classes);
+    reach_end("rateless_beside_busy", REACH_CHOSEN);
   endtask
 
   // ==========================================================================
@@ -2365,7 +2442,7 @@ module hqs_tb;
     int lone [];
     lone = new[5];
     foreach (lone[index])
-      lone[index] = subscriber_of(index, 5, index % 4);
+      lone[index] = existing_of(index, 5, 12 + index % 4);
     lone_returns("five ports, one subscriber each", lone, 1'b1);
     for (int port = 0; port < 8; port++) begin
       lone = '{subscriber_of(port, 5, 0), subscriber_of(port, 5, 1), subscriber_of(port, 5, 2)};
@@ -2484,7 +2561,7 @@ module hqs_tb;
     two   = new[4];
     three = new[6];
     for (int index = 0; index < 4; index++)
-      two[index] = subscriber_of(0, index / 2, index);
+      two[index] = existing_of(0, index / 2, 12 + index);
     three[0] = subscriber_of(0, 2, 0);
     three[1] = subscriber_of(0, 2, 1);
     three[2] = subscriber_of(0, 3, 2);
@@ -2588,7 +2665,7 @@ module hqs_tb;
     configure_full(port_shaper(3), 0);
     configure_full(class_shaper(24), 0);
     for (int index = 0; index < 4; index++)
-      configure_full(subscriber_of(3, 0, index), 0);
+      configure_full(existing_of(3, 0, 12 + index), 0);
     for (int number = 0; number < 8; number++) begin
       configure_full(class_shaper(16 + number), 0);
       configure_full(subscriber_of(2, number, 4), 0);
@@ -2603,7 +2680,9 @@ module hqs_tb;
         lone_class_rate(2, number, committed, 300, 1000);
     end
 
+    reach_begin("lone_class_first_port");
     lone_class_first_port();
+    reach_end("lone_class_first_port", REACH_CHOSEN);
   endtask
 
   task automatic lone_class_rate(int port, int number, bit committed, int settle, int window);
@@ -2613,7 +2692,7 @@ module hqs_tb;
     members[0] = subscriber_of(port, number, 4);
     members[1] = subscriber_of(port, number, 10);
     for (int index = 0; index < 4; index++)
-      members[2 + index] = subscriber_of(port + 1, 0, index);
+      members[2 + index] = existing_of(port + 1, 0, 12 + index);
     start_all(members, 64, 64);
     set_ports(8'b11 << port);
     wait_cycles(settle);
@@ -2817,7 +2896,9 @@ module hqs_tb;
     if (subscribers_per_class < 16)
       check_shaper(class_shaper(15));
 
+    reach_begin("class_refill_exact");
     class_refill_exact();
+    reach_end("class_refill_exact", REACH_CHOSEN);
   endtask
 
   // ==========================================================================
@@ -2912,7 +2993,7 @@ module hqs_tb;
       int alone [];
       alone = new[lone];
       for (int index = 0; index < lone; index++)
-        alone[index] = subscriber_of(4 + index, index, 5 * index);
+        alone[index] = (lone == 3) ? existing_of(4 + index, index, 12 + index) : subscriber_of(4 + index, index, 5 * index);
       configure_set(alone);
       start_all(alone, 40, 60);
       wait_cycles(200);
@@ -3027,7 +3108,9 @@ module hqs_tb;
     end
     check_set(bank_traffic);
 
+    reach_begin("held_answer_events");
     held_answer_events();
+    reach_end("held_answer_events", REACH_CHOSEN);
   endtask
 
   // ==========================================================================
@@ -3446,23 +3529,35 @@ module hqs_tb;
     if (subscribers_per_class < 16)
       for (int subscriber = subscribers_per_class; subscriber < SUBSCRIBERS; subscriber += 16)
         csr_expect(shaper_address(subscriber, WORD_RATES));
+    reach_begin("grant_every_subscriber(0, 1)");
     grant_every_subscriber(1'b0, 1'b1);
+    reach_end("grant_every_subscriber(0, 1)", REACH_GRANTED);
+    reach_begin("excess_pair_starts");
     excess_pair_starts();
+    reach_end("excess_pair_starts", REACH_GRANTED);
 
     // The classes regain committed eligibility at their next refresh, which
     // the walk of the 72 shapers brings within 9,216 cycles
     for (int number = 0; number < CLASSES; number++)
       configure_full(class_shaper(number), 0);
     wait_cycles(72 * 128 + 200);
+    reach_begin("grant_every_subscriber(1, 0)");
     grant_every_subscriber(1'b1, 1'b0);
+    reach_end("grant_every_subscriber(1, 0)", REACH_GRANTED);
 
     // Rotating priority in every port
     for (int port = 0; port < PORTS; port++)
       check_rotation(port);
+    reach_begin("walked_class_rotation");
     walked_class_rotation();
+    reach_end("walked_class_rotation", REACH_CHOSEN);
 
+    reach_begin("every_subscriber_shares");
     every_subscriber_shares();
+    reach_end("every_subscriber_shares", REACH_GRANTED);
+    reach_begin("deficit_rounds");
     deficit_rounds();
+    reach_end("deficit_rounds", REACH_GRANTED);
 
     // Lone candidates under picks and sweeper refreshes
     latency_low  = 0;
@@ -3471,8 +3566,10 @@ module hqs_tb;
                      subscriber_of(7, 7, 5)}, 0, CLASSES - 1);
     solo_pick_pass('{subscriber_of(0, 0, 0), subscriber_of(0, 0, 1), subscriber_of(0, 0, 2), subscriber_of(0, 0, 3),
                      subscriber_of(0, 0, 5)}, CLASSES - 1, CLASSES - 1);
+    reach_begin("solo_refresh_port");
     for (int port = 0; port < PORTS; port++)
       solo_refresh_port(port, 400);
+    reach_end("solo_refresh_port", REACH_CHOSEN);
   endtask
 
   // Five subscribers in each class of a port, three packets each, all
@@ -3791,7 +3888,7 @@ module hqs_tb;
     configure(port_shaper(port), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
     configure(port_shaper(other), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
     for (int number = 0; number < 8; number++) begin
-      targets[number] = subscriber_of(port, number, 4 * ((port + number) % 3));
+      targets[number] = existing_of(port, number, 4 * ((port + number) % 4));
       loads_before[number] = loads_sub[targets[number]];
       configure(targets[number], int'(shadow_rates[targets[number]][15:0]), int'(shadow_rates[targets[number]][31:16]),
                 0, int'(shadow_bursts[targets[number]][31:16]), 0);
@@ -3804,7 +3901,7 @@ module hqs_tb;
       fillers = new[6];
       for (int index = 0; index < 3; index++) begin
         fillers[index]     = subscriber_of(port, filler_class, index + 1);
-        fillers[index + 3] = subscriber_of(other, 0, index + 1);
+        fillers[index + 3] = existing_of(other, 0, index + 13);
       end
       start_all(fillers, 64, 64);
       wait_cycles(100);
@@ -4102,7 +4199,9 @@ module hqs_tb;
     $display("register access in the busy bank: at most %0d reg_clk cycles", worst_csr_latency);
 
     // New backlog in the busy bank
+    reach_begin("newcomer_grants");
     newcomer_grants(newcomers, "beside the slow subscriber", 1'b0);
+    reach_end("newcomer_grants", REACH_CHOSEN, 4'b0001);
 
     wait_cycles(8000);
     stop_lower(slow, ticks.low(cycle));
@@ -4117,7 +4216,9 @@ module hqs_tb;
     // the only background work in the bank. If its write-back loses its edge,
     // the buffered write must still mask the bank after 16 edges and retire
     // before the status event behind it can run.
+    reach_begin("newcomer_grants");
     newcomer_grants(newcomers, "after a register write", 1'b1);
+    reach_end("newcomer_grants", REACH_CHOSEN, 4'b0001);
     stop_all(bank_traffic);
     wait_quiet();
     check_set(bank_traffic);
@@ -4130,7 +4231,7 @@ module hqs_tb;
       int crowd [];
       crowd = new[12];
       foreach (crowd[index]) begin
-        crowd[index] = subscriber_of(index / 6, (index / 3) % 2, 4 * (index % 3) + bank);
+        crowd[index] = subscriber_of(index / 6, (index / 3) % 2, crowd_index(index, bank));
         configure_full(crowd[index], 0);
       end
       start_all(crowd, 40, 40);
@@ -4220,11 +4321,23 @@ module hqs_tb;
     stop_packets(slow);
     wait_quiet();
 
+    reach_begin("busy_bank_rate_words");
     busy_bank_rate_words();
+    reach_end("busy_bank_rate_words", REACH_CHOSEN);
+    reach_begin("queued_event_order");
     queued_event_order();
+    reach_end("queued_event_order", REACH_CHOSEN, 4'b0001);
+    // Fixed subscribers, not chosen by index
+    reach_begin("port_openings_class_zero");
     port_openings_class_zero();
+    reach_end("port_openings_class_zero", REACH_FIXED);
+    // Fixed subscribers, not chosen by index
+    reach_begin("held_write_lone_class");
     held_write_lone_class();
+    reach_end("held_write_lone_class", REACH_FIXED);
+    reach_begin("register_access_under_bank_events");
     register_access_under_bank_events();
+    reach_end("register_access_under_bank_events", REACH_CHOSEN, 4'b0001);
   endtask
 
   // Twelve subscribers of one bank on ports 0 and 1, as in the register
@@ -4232,7 +4345,7 @@ module hqs_tb;
   function automatic void bank_crowd(int bank, output int crowd []);
     crowd = new[12];
     foreach (crowd[index])
-      crowd[index] = subscriber_of(index / 6, (index / 3) % 2, 4 * (index % 3) + bank);
+      crowd[index] = subscriber_of(index / 6, (index / 3) % 2, crowd_index(index, bank));
   endfunction
 
   // Head length, weight and backlog bit read back against the events and
@@ -4296,8 +4409,8 @@ module hqs_tb;
     start_all(crowd, 40, 40);
     wait_cycles(200);
     foreach (subscribers[trial]) begin
-      subscribers[trial] = subscriber_of(1 + 2 * (trial % 4), 2 + trial % 6, 4 * (trial % 3));
-      ahead = subscriber_of(2 + 4 * (trial % 2), trial % 8, 4 * ((trial + 1) % 3));
+      subscribers[trial] = existing_of(1 + 2 * (trial % 4), 2 + trial % 6, 4 * (trial % 4));
+      ahead = existing_of(2 + 4 * (trial % 2), trial % 8, 4 * ((trial + 1) % 4));
       value = 32'(rng.range(0, 15));
       fork
         csr_access(1'b1, shaper_address(subscribers[trial], WORD_WEIGHT), value, ignored, acknowledged, 200);
@@ -4812,7 +4925,7 @@ module hqs_tb;
     target = class_shaper(36);
     configure_full(port_shaper(4), 0);
     for (int number = 0; number < 4; number++) begin
-      lone[number] = subscriber_of(4, number, number);
+      lone[number] = existing_of(4, number, 12 + number);
       configure_full(class_shaper(32 + number), 0);
       configure_full(lone[number], 0);
     end
@@ -5076,7 +5189,7 @@ module hqs_tb;
 
     set_ports(8'h00);
     foreach (classes[slot]) begin
-      members[slot] = subscriber_of(classes[slot] / 8, classes[slot] % 8, slot);
+      members[slot] = existing_of(classes[slot] / 8, classes[slot] % 8, slot + 8 * (slot / 4));
       lengths[slot] = 64 + 97 * slot;
     end
     for (int port = 4; port < PORTS; port++)
@@ -5140,7 +5253,7 @@ module hqs_tb;
     configure_full(port_shaper(1), 0);
     configure_full(class_shaper(8), 0);
     for (int index = 0; index < 4; index++)
-      configure_full(subscriber_of(1, 0, index), 0);
+      configure_full(existing_of(1, 0, 12 + index), 0);
     for (int number = 0; number < 8; number++) begin
       configure_full(class_shaper(number), 0);
       configure_full(subscriber_of(0, number, 4), 0);
@@ -5640,7 +5753,7 @@ module hqs_tb;
       late   = trial >= 4;
       crowd  = new[6];
       for (int index = 0; index < 6; index++)
-        crowd[index] = subscriber_of(6 + index / 3, index / 3, 4 * (index % 3) + bank);
+        crowd[index] = subscriber_of(6 + index / 3, index / 3, crowd_index(index, bank));
       ahead[0] = subscriber_of(7, 3, 4 + bank);
       ahead[1] = subscriber_of(7, 3, 8 + bank);
       target   = subscriber_of(6, 2, 4 + bank);
@@ -5778,9 +5891,9 @@ module hqs_tb;
     relieved           = 0;
     phase_event_worst  = 0;
     phase_access_worst = 0;
-    exclude = '{target, subscriber_of(5, 6, 0), subscriber_of(5, 6, 4)};
+    exclude = '{target, subscriber_of(5, 6, 0), existing_of(5, 6, 12)};
     for (int trial = 0; trial < 2 && !relieved; trial++) begin
-      newcomer = subscriber_of(5, 6, 4 * trial);
+      newcomer = existing_of(5, 6, 12 * trial);
       configure_path(newcomer, 0);
       prime_path(newcomer);
       relief_subs.delete();
@@ -6081,7 +6194,7 @@ module hqs_tb;
     reached[2] = crowd[2];
     reached[3] = crowd[5];
     foreach (events[index])
-      events[index] = subscriber_of(5 + index / 4, 6 + (index / 2) % 2, 1 + 4 * (index % 2));
+      events[index] = existing_of(5 + index / 4, 6 + (index / 2) % 2, 1 + 12 * (index % 2));
     for (int port = 2; port < 7; port++)
       configure_full(port_shaper(port), 0);
     configure_set(crowd);
@@ -6288,9 +6401,9 @@ module hqs_tb;
     for (int number = 16; number < CLASSES && found < 13; number++)
       if (class_members[number] == 16'h0) begin
         if (found < 12)
-          crowd[found] = subscriber_of(number / 8, number % 8, 4 * (found % 3) + found % 3 / 2);
+          crowd[found] = existing_of(number / 8, number % 8, 4 * (found % 3 + found / 6) + found % 3 / 2);
         else
-          target = subscriber_of(number / 8, number % 8, 8);
+          target = existing_of(number / 8, number % 8, 12);
         found++;
       end
     if (found < 13) begin
@@ -6938,7 +7051,9 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "workload") begin
+      reach_begin("workload");
       run_workload();
+      reach_end("workload", REACH_GRANTED);
       finish_run();
     end
   end
@@ -6946,7 +7061,9 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "idle") begin
+      reach_begin("idle");
       run_idle();
+      reach_end("idle", REACH_CHOSEN);
       finish_run();
     end
   end
@@ -6954,7 +7071,10 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "shaping") begin
+      // Fixed subscribers, not chosen by index
+      reach_begin("shaping");
       run_shaping();
+      reach_end("shaping", REACH_FIXED);
       finish_run();
     end
   end
@@ -6962,7 +7082,9 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "weights") begin
+      reach_begin("weights");
       run_weights();
+      reach_end("weights", REACH_CHOSEN);
       finish_run();
     end
   end
@@ -6970,8 +7092,12 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "classes") begin
+      reach_begin("classes");
       run_classes();
+      reach_end("classes", REACH_CHOSEN);
+      reach_begin("class_reads_under_grants");
       class_reads_under_grants();
+      reach_end("class_reads_under_grants", REACH_CHOSEN);
       finish_run();
     end
   end
@@ -6979,8 +7105,14 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "handshake") begin
+      // Fixed subscribers, not chosen by index
+      reach_begin("handshake");
       run_handshake();
+      reach_end("handshake", REACH_FIXED);
+      // Fixed subscribers, not chosen by index
+      reach_begin("held_grant_accesses");
       held_grant_accesses();
+      reach_end("held_grant_accesses", REACH_FIXED);
       finish_run();
     end
   end
@@ -6988,7 +7120,9 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "ports") begin
+      reach_begin("ports");
       run_ports();
+      reach_end("ports", REACH_CHOSEN);
       finish_run();
     end
   end
@@ -6996,12 +7130,22 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "events") begin
+      reach_begin("events");
       run_events();
+      reach_end("events", REACH_CHOSEN, 4'b0111);
       walk_locators_start();
+      reach_begin("own_answer_accesses");
       own_answer_accesses();
+      reach_end("own_answer_accesses", REACH_CHOSEN, 4'b0101);
+      reach_begin("withheld_answer_entries");
       withheld_answer_entries();
+      reach_end("withheld_answer_entries", REACH_CHOSEN, 4'b0001);
+      reach_begin("status_event_behind_busy_bank");
       status_event_behind_busy_bank();
+      reach_end("status_event_behind_busy_bank", REACH_CHOSEN, 4'b0001);
+      reach_begin("answers_beside_accesses");
       answers_beside_accesses();
+      reach_end("answers_beside_accesses", REACH_CHOSEN, 4'b0001);
       finish_run();
     end
   end
@@ -7009,7 +7153,9 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "registers") begin
+      reach_begin("registers");
       run_registers();
+      reach_end("registers", REACH_CHOSEN);
       finish_run();
     end
   end
@@ -7017,13 +7163,25 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "onebank") begin
+      reach_begin("onebank");
       run_onebank();
+      reach_end("onebank", REACH_CHOSEN);
       walk_locators_start();
+      reach_begin("late_answer_bank_accesses");
       late_answer_bank_accesses();
+      reach_end("late_answer_bank_accesses", REACH_CHOSEN);
+      reach_begin("late_answer_own_access");
       late_answer_own_access();
+      reach_end("late_answer_own_access", REACH_CHOSEN, 4'b0001);
+      reach_begin("back_to_back_accesses");
       back_to_back_accesses();
+      reach_end("back_to_back_accesses", REACH_CHOSEN, 4'b0011);
+      reach_begin("sweeper_beside_answers");
       sweeper_beside_answers();
+      reach_end("sweeper_beside_answers", REACH_CHOSEN, 4'b0001);
+      reach_begin("answer_inside_own_access");
       answer_inside_own_access();
+      reach_end("answer_inside_own_access", REACH_CHOSEN, 4'b0011);
       finish_run();
     end
   end
@@ -7031,7 +7189,10 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "reset_clk") begin
+      // Fixed subscribers, not chosen by index
+      reach_begin("reset_clk");
       run_reset_clk();
+      reach_end("reset_clk", REACH_FIXED);
       finish_run();
     end
   end
@@ -7039,8 +7200,14 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "reset_reg") begin
+      // Fixed subscribers, not chosen by index
+      reach_begin("reset_reg");
       run_reset_reg();
+      reach_end("reset_reg", REACH_FIXED);
+      // Fixed subscribers, not chosen by index
+      reach_begin("reset_in_test_mode");
       reset_in_test_mode();
+      reach_end("reset_in_test_mode", REACH_FIXED);
       finish_run();
     end
   end
@@ -7049,9 +7216,18 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "resets") begin
+      // Fixed subscribers, not chosen by index
+      reach_begin("reset_clk");
       run_reset_clk();
+      reach_end("reset_clk", REACH_FIXED);
+      // Fixed subscribers, not chosen by index
+      reach_begin("reset_reg");
       run_reset_reg();
+      reach_end("reset_reg", REACH_FIXED);
+      // Fixed subscribers, not chosen by index
+      reach_begin("reset_in_test_mode");
       reset_in_test_mode();
+      reach_end("reset_in_test_mode", REACH_FIXED);
       finish_run();
     end
   end
@@ -7059,7 +7235,9 @@ module hqs_tb;
   initial begin
     wait (started);
     if (test_name == "linerate") begin
+      reach_begin("linerate");
       run_linerate();
+      reach_end("linerate", REACH_GRANTED);
       finish_run();
     end
   end
