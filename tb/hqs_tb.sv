@@ -267,6 +267,11 @@ module hqs_tb;
   bit [INDEXES-1:0] reach_chosen  [string];
   bit [INDEXES-1:0] reach_granted [string];
 
+  // Share probe: every second grant of one subscriber goes uncounted
+  int           halve_subscriber;
+  bit           halve_on;
+  bit           halve_dropped;
+
   // Line-rate arrivals and event counts
   int           line_subs      [$];
   bit           line_on;
@@ -699,7 +704,10 @@ module hqs_tb;
     loads++;
     loads_port[port]++;
     loads_class[class_of(subscriber)]++;
-    loads_sub[subscriber]++;
+    if (halve_on && subscriber == halve_subscriber)
+      halve_dropped = !halve_dropped;
+    if (!(halve_on && subscriber == halve_subscriber && halve_dropped))
+      loads_sub[subscriber]++;
     reach_grant(subscriber);
     load_cycle_sub[subscriber] = load;
     if (status_at[subscriber] >= 0) begin
@@ -3936,9 +3944,13 @@ module hqs_tb;
   // that waits 16 edges masks its bank for one pick, so the model's choice
   // may be passed over at most once for each walk request. A subscriber
   // passed over more than twice has lost its credit.
+  // The rounds last 16,000 cycles at 12 subscribers a class and grow with
+  // the count, so that each subscriber's share of them stays the same
   localparam int ROUNDS_CYCLES     = 16000;
   localparam int ROUNDS_PASS_LIMIT = 2;
-  localparam int ROUNDS_PASSES_MAX = ROUNDS_CYCLES / 128 + 1;
+
+  int       rounds_cycles;
+  int       rounds_passes_max;
 
   bit       rounds_on;
   drr_model rounds_model      [CLASSES];
@@ -4022,7 +4034,7 @@ module hqs_tb;
           rounds_mismatch(number, text);
         else if (rounds_passed[passed] > ROUNDS_PASS_LIMIT)
           rounds_mismatch(number, $sformatf("%s, passed over %0d times", text, rounds_passed[passed]));
-        else if (rounds_passes > ROUNDS_PASSES_MAX)
+        else if (rounds_passes > rounds_passes_max)
           rounds_mismatch(number, $sformatf("%s, the model's choice passed over %0d times in all", text,
                                             rounds_passes));
       end
@@ -4097,12 +4109,14 @@ module hqs_tb;
     end
 
     // Rounds, then the last packets
-    rounds_checked  = 0;
-    rounds_passes   = 0;
+    rounds_cycles     = ROUNDS_CYCLES * subscribers_per_class / 12;
+    rounds_passes_max = rounds_cycles / 128 + 1;
+    rounds_checked    = 0;
+    rounds_passes     = 0;
     rounds_reported = 0;
     rounds_on       = 1;
     set_ports(8'hff);
-    wait_cycles(ROUNDS_CYCLES);
+    wait_cycles(rounds_cycles);
     rounds_on = 0;
     stop_all(members);
     wait_quiet();
@@ -5035,10 +5049,10 @@ module hqs_tb;
   // port weights of 7 and above, which reach bits 3 and 4 of every port's pick
   // counter. The rate must be full, and the shares of ports, of the classes
   // of each port and of the subscribers of each class must follow the
-  // counter and deficit models. The 12,000 cycles counted give every class
-  // of the lightest port about 62 grants, over five for each of its twelve
-  // subscribers, so that a subscriber left out of its rounds falls outside
-  // the tolerance of two grants.
+  // counter and deficit models. The cycles counted, 1,000 for each
+  // subscriber of a class, give every subscriber of the lightest port over
+  // five grants at any count, so that a subscriber left out of its rounds
+  // falls outside the tolerance of two grants.
   task automatic every_subscriber_shares();
     int     port_weights [] = '{7, 15, 8, 14, 9, 13, 10, 12};
     int     everyone [$];
@@ -5056,6 +5070,7 @@ module hqs_tb;
     longint total;
     string  text;
     int     wrong;
+    int     share_cycles;
 
     set_ports(8'h00);
     latency_low  = 0;
@@ -5076,9 +5091,12 @@ module hqs_tb;
     snapshot_classes(0, CLASSES, class_before);
     for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
       sub_before[subscriber] = loads_sub[subscriber];
+    share_cycles = 1000 * subscribers_per_class;
+    halve_on = 1;
     set_ports(8'hff);
-    wait_cycles(1000);
-    expect_full_rate("every subscriber backlogged", 11000);
+    wait_cycles(share_cycles / 12);
+    expect_full_rate("every subscriber backlogged", share_cycles - share_cycles / 12);
+    halve_on = 0;
     snapshot_ports(PORTS, port_after);
     snapshot_classes(0, CLASSES, class_after);
 
@@ -6952,6 +6970,9 @@ module hqs_tb;
     status_delay_most    = 0;
     line_on              = 0;
     line_offered         = 0;
+    halve_subscriber     = -1;
+    halve_on             = 0;
+    halve_dropped        = 0;
     expect_no_grant      = 0;
     expect_qm_ready      = 0;
     flow_gap_limit       = 0;
@@ -7032,16 +7053,28 @@ module hqs_tb;
       "reset_reg": watchdog_cycles = 150000;
       "resets":    watchdog_cycles = 450000;
       "linerate":  watchdog_cycles = 150000;
+      "shares":    watchdog_cycles = 300000;
       default:     watchdog_cycles = 1000;
     endcase
 
     power_on_reset();
     find_subscribers_per_class();
+    begin
+      int number;
+      int index;
+      if ($value$plusargs("halve_class=%d", number)) begin
+        index = number % subscribers_per_class;
+        void'($value$plusargs("halve_index=%d", index));
+        halve_subscriber = 16 * number + index;
+        $display("probe: every second grant of subscriber %0d (class %0d, index %0d) uncounted in the shares",
+                 halve_subscriber, number, index);
+      end
+    end
     started = 1;
     if (test_name != "workload" && test_name != "idle" && test_name != "shaping" && test_name != "weights" &&
         test_name != "classes" && test_name != "handshake" && test_name != "ports" && test_name != "events" &&
         test_name != "registers" && test_name != "onebank" && test_name != "reset_clk" && test_name != "reset_reg" &&
-        test_name != "resets" && test_name != "linerate") begin
+        test_name != "resets" && test_name != "linerate" && test_name != "shares") begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -7228,6 +7261,23 @@ module hqs_tb;
       reach_begin("reset_in_test_mode");
       reset_in_test_mode();
       reach_end("reset_in_test_mode", REACH_FIXED);
+      finish_run();
+    end
+  end
+
+  // The share phase alone, for the share probe
+  initial begin
+    wait (started);
+    if (test_name == "shares") begin
+      port_target = 8'hff;
+      for (int port = 0; port < PORTS; port++)
+        configure_full(port_shaper(port), 0);
+      for (int number = 0; number < CLASSES; number++)
+        configure_full(class_shaper(number), 0);
+      for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+        if (subscriber_exists(subscriber))
+          configure_full(subscriber, 0);
+      every_subscriber_shares();
       finish_run();
     end
   end
