@@ -33,3 +33,35 @@ bench-sim:
 	        echo "FAIL  $$run, see $(SIM_BUILD)/$$name.log"; failed=1; \
 	    fi; \
 	done < $(SIM_BUILD)/runs.txt; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Share probe
+# ----------------------------------------------------------------------------
+
+# The shares run once for each of the 64 classes, with every second grant of
+# one subscriber of that class left uncounted. Each run must fail on the
+# share check of its own class and on nothing else. It takes several
+# minutes, so CI leaves it out.
+SIM_PROBE_JOBS ?= 3
+
+.PHONY: share-probe
+share-probe:
+	@mkdir -p $(SIM_BUILD)/probe
+	@tclsh scripts/design_files.tcl $(DESIGN_JSON) $(SIM_BUILD)/probe/design.txt
+	@awk '$$1 == "file" { print $$2 }' $(SIM_BUILD)/probe/design.txt > $(SIM_BUILD)/probe/files.f
+	@printf '%s\n' $(SIM_MODELS) $(SIM_CELLS) tb/hqs_model_pkg.sv tb/hqs_tb.sv >> $(SIM_BUILD)/probe/files.f
+	@seq 0 63 | xargs -P $(SIM_PROBE_JOBS) -I CLASS sh -c \
+	    'poppy sim --threads 1 --build-threads 1 -nospecify -f $(SIM_BUILD)/probe/files.f --top hqs_tb \
+	        +test=shares +halve_class=CLASS +period_ns=1.25 > $(SIM_BUILD)/probe/class_CLASS.log 2>&1; true'
+	@caught=0; missed=""; for class in $$(seq 0 63); do \
+	    log=$(SIM_BUILD)/probe/class_$$class.log; \
+	    own=$$(grep -c "^ERROR .*: subscribers of class $$class served" $$log); \
+	    all=$$(grep -c "^ERROR" $$log); \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ $$own -eq 1 ] && [ $$all -eq 1 ]; then \
+	        caught=$$((caught + 1)); \
+	    else \
+	        missed="$$missed $$class"; echo "MISS  class $$class: $$all errors, $$own on its own shares, see $$log"; \
+	    fi; \
+	done; \
+	echo "share probe: $$caught of 64 classes caught"; \
+	[ $$caught -eq 64 ]
