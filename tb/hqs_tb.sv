@@ -5049,10 +5049,11 @@ module hqs_tb;
   // port weights of 7 and above, which reach bits 3 and 4 of every port's pick
   // counter. The rate must be full, and the shares of ports, of the classes
   // of each port and of the subscribers of each class must follow the
-  // counter and deficit models. The cycles counted, 1,000 for each
+  // counter and deficit models. The cycles counted, 2,000 for each
   // subscriber of a class, give every subscriber of the lightest port over
-  // five grants at any count, so that a subscriber left out of its rounds
-  // falls outside the tolerance of two grants.
+  // ten grants at any count, so that one that loses half its service or is
+  // left out of its rounds falls outside the tolerance of two grants. Half
+  // that window let a halved subscriber of port 0 pass.
   task automatic every_subscriber_shares();
     int     port_weights [] = '{7, 15, 8, 14, 9, 13, 10, 12};
     int     everyone [$];
@@ -5091,7 +5092,7 @@ module hqs_tb;
     snapshot_classes(0, CLASSES, class_before);
     for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
       sub_before[subscriber] = loads_sub[subscriber];
-    share_cycles = 1000 * subscribers_per_class;
+    share_cycles = 2000 * subscribers_per_class;
     halve_on = 1;
     set_ports(8'hff);
     wait_cycles(share_cycles / 12);
