@@ -37,6 +37,7 @@ module hqs_bank_arb
   input  logic [9:0]           head_subscriber,
   input  logic                 head_backlog,
   input  logic [13:0]          head_length,
+  input  logic                 head_eligible,
   output logic                 head_pop,
 
   // register port
@@ -48,6 +49,8 @@ module hqs_bank_arb
 
   // subscriber pipeline
   output op_t                  g0_op,
+  output logic                 g1_parked,
+  output logic [13:0]          g1_parked_length,
   input  logic                 state_read,
   input  logic [5:0]           state_class,
   input  logic                 g6_valid,
@@ -400,6 +403,95 @@ module hqs_bank_arb
   end
 
   // --------------------------------------------------------------------------
+  // Parked head lengths
+  // --------------------------------------------------------------------------
+
+  // A quick status event parks its head length here instead of writing it.
+  // The next operation on the subscriber takes it at G1 and writes it back
+  // with the weight word, so a slot is never read by two operations.
+  logic [PARKED_SLOTS-1:0]       parked_valid;
+  logic [PARKED_SLOTS-1:0][9:0]  parked_subscriber;
+  logic [PARKED_SLOTS-1:0][13:0] parked_length;
+  logic [PARKED_SLOTS-1:0]       parked_head_hit;
+  logic [PARKED_SLOTS-1:0]       parked_taken;
+  logic [PARKED_SLOTS-1:0]       parked_fill;
+  logic                          parked_room;
+  logic                          taker_valid;
+  logic [9:0]                    taker_subscriber;
+  logic                          quick_start;
+
+  // operation in G1
+  always_ff @(posedge pipe_clk) begin
+    if (!reset_n) begin
+      taker_valid      <= 1'b0;
+      taker_subscriber <= 10'd0;
+    end else begin
+      taker_valid      <= g0_op.valid & ~g0_op.quick;
+      taker_subscriber <= g0_op.subscriber;
+    end
+  end
+
+  always_comb begin
+    g1_parked_length = 14'd0;
+    for (int i = 0; i < PARKED_SLOTS; i++) begin
+      parked_head_hit[i] = parked_valid[i] & (parked_subscriber[i] == head_subscriber);
+      parked_taken[i]    = parked_valid[i] & taker_valid & (parked_subscriber[i] == taker_subscriber);
+      g1_parked_length   = g1_parked_length | ({14{parked_taken[i]}} & parked_length[i]);
+    end
+  end
+
+  assign g1_parked   = |parked_taken;
+  assign parked_room = (|parked_head_hit) | ~(&parked_valid);
+  assign parked_fill = (|parked_head_hit) ? parked_head_hit
+                                          : (~parked_valid & (parked_valid + PARKED_SLOTS'(1)));
+
+  // The head's eligibility and slot are looked up a cycle ahead of the
+  // decision, to keep the bitmap read off the decision's path. Between the
+  // two cycles the bits of a subscriber outside the list do not change, and
+  // no slot fills.
+  logic                    checked_valid;
+  logic [9:0]              checked_subscriber;
+  logic                    checked_eligible;
+  logic                    checked_room;
+  logic [PARKED_SLOTS-1:0] checked_fill;
+  logic                    head_checked;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checked_valid      <= 1'b0;
+      checked_subscriber <= 10'd0;
+      checked_eligible   <= 1'b0;
+      checked_room       <= 1'b0;
+      checked_fill       <= '0;
+    end else begin
+      checked_valid      <= head_valid;
+      checked_subscriber <= head_subscriber;
+      checked_eligible   <= head_eligible;
+      checked_room       <= parked_room;
+      checked_fill       <= parked_fill;
+    end
+  end
+
+  assign head_checked = checked_valid & (checked_subscriber == head_subscriber);
+
+  always_ff @(posedge pipe_clk) begin
+    if (!reset_n) begin
+      parked_valid      <= '0;
+      parked_subscriber <= '0;
+      parked_length     <= '0;
+    end else begin
+      for (int i = 0; i < PARKED_SLOTS; i++) begin
+        if (parked_taken[i]) parked_valid[i] <= 1'b0;
+        if (quick_start && checked_fill[i]) begin
+          parked_valid[i]      <= 1'b1;
+          parked_subscriber[i] <= head_subscriber;
+          parked_length[i]     <= head_length;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Background operation start
   // --------------------------------------------------------------------------
 
@@ -431,6 +523,7 @@ module hqs_bank_arb
   logic                sweeper_first;
   logic                sweeper_now;
   logic                head_start;
+  logic                event_start;
   logic                new_start;
   logic                reuse_entry;
   logic [2:0]          start_entry;
@@ -496,13 +589,20 @@ module hqs_bank_arb
   logic active;
   logic reg_ready;
   logic head_ready;
+  logic head_quick;
   logic sweep_ready;
+
+  // A status event that sets the backlog of a subscriber outside the list,
+  // whose buckets conformed at its last refresh, needs neither a bank nor an
+  // entry. It sets the backlog bit at G6 and parks its head length.
+  assign head_quick = head_valid & head_checked & ~head_in_list & event_clock_on & head_backlog
+                    & checked_eligible & checked_room;
 
   // Starts move state in the gated and ungated clocks alike, so they happen
   // only at an edge that the list's clock gate passes.
   assign active      = ~grant_edge & ~walking & pipe_clock_on;
   assign reg_ready   = (reg_state == REG_PENDING) & ~reg_busy & ~reg_own_answer & (reg_in_list | new_entry_ok);
-  assign head_ready  = head_valid & ~head_in_list & new_entry_ok & event_clock_on;
+  assign head_ready  = head_valid & head_checked & ~head_in_list & new_entry_ok & event_clock_on & ~head_quick;
   assign sweep_ready = sweeper_valid & ~sweeper_busy & ~sweeper_granted & (sweeper_in_list | new_entry_ok)
                      & sweeper_safe;
 
@@ -510,7 +610,7 @@ module hqs_bank_arb
   // answers, status events, the sweeper. A register access waits once for
   // its own subscriber's answer, which then takes the access's place.
   assign reg_go        = reg_ready & bank_ok[reg_subscriber[1:0]];
-  assign head_go       = head_ready & bank_ok[head_subscriber[1:0]];
+  assign head_go       = (head_ready & bank_ok[head_subscriber[1:0]]) | head_quick;
   assign sweep_go      = sweep_ready & bank_ok[sweeper_subscriber[1:0]];
   assign sweeper_first = sweep_go & sweeper_aged;
   assign head_first    = head_go & head_aged;
@@ -524,9 +624,11 @@ module hqs_bank_arb
   assign sweeper_now = active & sweep_go & (sweeper_aged | (~reg_go & ~(|answer_go) & ~head_go));
   assign reg_start   = active & ~sweeper_first & reg_go;
   assign head_start  = active & ~sweeper_first & ~reg_go & ~(|answer_first) & head_go & (head_aged | ~(|answer_go));
+  assign event_start = head_start & ~head_quick;
+  assign quick_start = head_start & head_quick;
   assign sweep_start = sweeper_now & ~walk_request;
   assign walk_start  = sweeper_now & walk_request;
-  assign new_start   = reg_start | head_start | sweep_start | walk_start;
+  assign new_start   = reg_start | event_start | sweep_start | walk_start;
   assign sweeper_start = sweep_start | walk_start;
   assign head_pop    = head_merge | head_start;
 
@@ -553,13 +655,18 @@ module hqs_bank_arb
           bg_g0.subscriber <= reg_subscriber;
           bg_g0.offset     <= reg_offset;
           bg_g0.write      <= reg_write;
-        end else if (head_start) begin
+        end else if (event_start) begin
           bg_g0.kind       <= OP_EVENT;
           bg_g0.subscriber <= head_subscriber;
         end else begin
           bg_g0.kind       <= OP_REFRESH;
           bg_g0.subscriber <= sweeper_subscriber;
         end
+      end else if (quick_start) begin
+        bg_g0.valid      <= 1'b1;
+        bg_g0.kind       <= OP_EVENT;
+        bg_g0.quick      <= 1'b1;
+        bg_g0.subscriber <= head_subscriber;
       end
     end
   end
@@ -595,7 +702,7 @@ module hqs_bank_arb
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_read[b]     = g0_op.valid & (g0_op.subscriber[1:0] == 2'(b));
+      bank_read[b]     = g0_op.valid & ~g0_op.quick & (g0_op.subscriber[1:0] == 2'(b));
       bank_g7_write[b] = g7_valid & g7_writes & (g7_subscriber[1:0] == 2'(b));
       bank_conflict[b] = bank_read[b] & bank_g7_write[b];
       bank_retire[b]   = buffer_valid[b] & ~bank_read[b] & ~bank_g7_write[b];
@@ -714,7 +821,7 @@ module hqs_bank_arb
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (done_bank[b]) bank_busy[b] <= 1'b0;
-        if (bg_g0.valid && bg_g0.subscriber[1:0] == 2'(b)) bank_busy[b] <= 1'b1;
+        if (bg_g0.valid && !bg_g0.quick && bg_g0.subscriber[1:0] == 2'(b)) bank_busy[b] <= 1'b1;
       end
     end
   end
@@ -735,9 +842,9 @@ module hqs_bank_arb
   pending_t                head_event;
   logic [9:0]              bg_subscriber_next;
 
-  assign bg_subscriber_next = reg_start  ? reg_subscriber
-                            : head_start ? head_subscriber
-                            :              sweeper_subscriber;
+  assign bg_subscriber_next = reg_start   ? reg_subscriber
+                            : event_start ? head_subscriber
+                            :               sweeper_subscriber;
 
   always_comb begin
     head_event              = '0;
@@ -797,7 +904,7 @@ module hqs_bank_arb
         next_taken[i]      = 1'b0;
         next_answered[i]   = 1'b0;
         next_running[i]    = 1'b1;
-        next_pending[i]    = head_start ? head_event : '0;
+        next_pending[i]    = event_start ? head_event : '0;
       end
 
       // An entry leaves the list once nothing runs, nothing is pending and
@@ -937,7 +1044,7 @@ module hqs_bank_arb
   logic [2:0] entry_wait_count;
 
   assign entry_needed = ((reg_state == REG_PENDING) & ~reg_busy & ~reg_own_answer & ~reg_in_list)
-                      | (head_valid & ~head_in_list & event_clock_on)
+                      | (head_valid & ~head_in_list & event_clock_on & ~head_quick)
                       | (sweeper_valid & ~sweeper_busy & ~sweeper_granted & ~sweeper_in_list & sweeper_safe);
 
   always_ff @(posedge pipe_clk) begin

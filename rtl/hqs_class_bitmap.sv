@@ -26,6 +26,7 @@ module hqs_class_bitmap #(
   input  logic        write_backlog,
   input  logic        write_backlog_value,
   input  logic        write_eligible,
+  input  logic        write_idle_kept,
   input  logic        write_committed_ok,
   input  logic        write_peak_ok,
   input  logic        write_credit,
@@ -39,6 +40,8 @@ module hqs_class_bitmap #(
   input  logic [15:0] held,
 
   output logic [15:0] backlog,
+  output logic [15:0] eligible_committed,
+  output logic [15:0] eligible_peak,
   output logic [15:0] cand_committed,
   output logic [15:0] cand_peak,
   output logic [15:0] credit,
@@ -96,9 +99,12 @@ module hqs_class_bitmap #(
         end else begin
           backlog_q <= backlog_next;
 
+          // The bits of a subscriber without backlog keep the outcome of its
+          // last refresh, which stays true until its next grant, except after
+          // a rate or burst write.
           if (write_here & write_eligible) begin
-            committed_q <= write_committed_ok & backlog_next;
-            peak_q      <= write_peak_ok & backlog_next;
+            committed_q <= write_committed_ok & (backlog_next | write_idle_kept);
+            peak_q      <= write_peak_ok & (backlog_next | write_idle_kept);
           end else if (clear_here) begin
             committed_q <= 1'b0;
             peak_q      <= 1'b0;
@@ -109,15 +115,19 @@ module hqs_class_bitmap #(
         end
       end
 
-      assign backlog[j]        = backlog_q;
-      assign cand_committed[j] = committed_q & ~held[j];
-      assign cand_peak[j]      = peak_q & ~held[j];
-      assign credit[j]         = credit_q;
+      assign backlog[j]            = backlog_q;
+      assign eligible_committed[j] = committed_q;
+      assign eligible_peak[j]      = peak_q;
+      assign cand_committed[j]     = committed_q & backlog_q & ~held[j];
+      assign cand_peak[j]          = peak_q & backlog_q & ~held[j];
+      assign credit[j]             = credit_q;
     end else begin : g_unmapped
-      assign backlog[j]        = 1'b0;
-      assign cand_committed[j] = 1'b0;
-      assign cand_peak[j]      = 1'b0;
-      assign credit[j]         = 1'b0;
+      assign backlog[j]            = 1'b0;
+      assign eligible_committed[j] = 1'b0;
+      assign eligible_peak[j]      = 1'b0;
+      assign cand_committed[j]     = 1'b0;
+      assign cand_peak[j]          = 1'b0;
+      assign credit[j]             = 1'b0;
     end
   end
 

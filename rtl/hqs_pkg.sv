@@ -12,6 +12,9 @@ package hqs_pkg;
   // The event FIFO holds four events and one more that a ready already given
   // may still admit while the next ready is being registered.
   localparam int FIFO_DEPTH       = 5;
+  // Head lengths of quick status events wait here for the subscriber's next
+  // operation.
+  localparam int PARKED_SLOTS     = 8;
 
   // Sources that block a subscriber from the subscriber stage: the in-flight
   // entries, the register request, the event in the boundary register, the
@@ -79,6 +82,8 @@ package hqs_pkg;
     logic [2:0] entry;
     logic [2:0] offset;
     logic       write;
+    logic       quick;
+    logic       parked;
   } op_t;
 
   // operation after its debit, from stage G5 on
@@ -89,6 +94,8 @@ package hqs_pkg;
     logic [2:0] entry;
     logic [2:0] offset;
     logic       write;
+    logic       quick;
+    logic       parked;
   } late_op_t;
 
   // bitmap write of stage G6
@@ -98,6 +105,7 @@ package hqs_pkg;
     logic       write_backlog;
     logic       backlog;
     logic       write_eligible;
+    logic       idle_kept;
     logic       committed_ok;
     logic       peak_ok;
     logic       write_credit;

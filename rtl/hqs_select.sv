@@ -61,6 +61,9 @@ module hqs_select
   input  prediction_t               expect_g4,
   input  prediction_t               expect_g6,
 
+  input  logic [9:0]                head_subscriber,
+  output logic                      head_eligible,
+
   input  logic                      sweeper_view,
   input  logic [9:0]                sweeper_subscriber,
   input  logic                      sweeper_start,
@@ -83,6 +86,8 @@ module hqs_select
   // --------------------------------------------------------------------------
 
   logic [63:0][15:0] backlog_bits;
+  logic [63:0][15:0] eligible_committed_bits;
+  logic [63:0][15:0] eligible_peak_bits;
   logic [63:0][15:0] committed_bits;
   logic [63:0][15:0] peak_bits;
   logic [63:0][15:0] credit_bits;
@@ -311,6 +316,9 @@ module hqs_select
   // --------------------------------------------------------------------------
 
   logic [15:0] group_backlog;
+  logic [15:0] group_eligible_committed;
+  logic [15:0] group_eligible_peak;
+  logic [15:0] group_held;
   logic [15:0] group_committed;
   logic [15:0] group_peak;
   logic [15:0] group_credit;
@@ -319,19 +327,30 @@ module hqs_select
   logic [15:0] group_bank_mask;
 
   always_comb begin
-    group_backlog   = 16'd0;
-    group_committed = 16'd0;
-    group_peak      = 16'd0;
-    group_credit    = 16'd0;
-    group_pointer   = 4'd0;
+    group_backlog            = 16'd0;
+    group_eligible_committed = 16'd0;
+    group_eligible_peak      = 16'd0;
+    group_credit             = 16'd0;
+    group_pointer            = 4'd0;
     for (int c = 0; c < 64; c++) begin
-      group_backlog   = group_backlog   | ({16{sel_onehot[c]}} & backlog_bits[c]);
-      group_committed = group_committed | ({16{sel_onehot[c]}} & committed_bits[c]);
-      group_peak      = group_peak      | ({16{sel_onehot[c]}} & peak_bits[c]);
-      group_credit    = group_credit    | ({16{sel_onehot[c]}} & credit_bits[c]);
-      group_pointer   = group_pointer   | ({4{sel_onehot[c]}}  & class_pointer_bits[c]);
+      group_backlog            = group_backlog            | ({16{sel_onehot[c]}} & backlog_bits[c]);
+      group_eligible_committed = group_eligible_committed | ({16{sel_onehot[c]}} & eligible_committed_bits[c]);
+      group_eligible_peak      = group_eligible_peak      | ({16{sel_onehot[c]}} & eligible_peak_bits[c]);
+      group_credit             = group_credit             | ({16{sel_onehot[c]}} & credit_bits[c]);
+      group_pointer            = group_pointer            | ({4{sel_onehot[c]}}  & class_pointer_bits[c]);
     end
   end
+
+  // The held writes, which are late in the cycle, mask the group after the
+  // class select rather than each bit before it.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      group_held[j] = held_valid[j % 4] & (held_row[j % 4] == {sel_class, 2'(j / 4)});
+    end
+  end
+
+  assign group_committed = group_eligible_committed & group_backlog & ~group_held;
+  assign group_peak      = group_eligible_peak & group_backlog & ~group_held;
 
   // The subscribers that the class stage's choice must not pick are found in
   // the class stage, from the list as it will be after the coming edge. Only
@@ -380,6 +399,9 @@ module hqs_select
   assign aux_backlog   = group_backlog;
   assign aux_committed = group_committed;
   assign aux_credit    = group_credit;
+
+  // stored eligibility of the subscriber at the head of the event FIFO
+  assign head_eligible = eligible_committed_bits[head_subscriber[9:4]][head_subscriber[3:0]];
 
   // --------------------------------------------------------------------------
   // Subscriber stage
@@ -555,6 +577,7 @@ module hqs_select
       .write_backlog        (bitmap_write.write_backlog),
       .write_backlog_value  (bitmap_write.backlog),
       .write_eligible       (bitmap_write.write_eligible),
+      .write_idle_kept      (bitmap_write.idle_kept),
       .write_committed_ok   (bitmap_write.committed_ok),
       .write_peak_ok        (bitmap_write.peak_ok),
       .write_credit         (bitmap_write.write_credit),
@@ -563,6 +586,8 @@ module hqs_select
       .expect_peak          (expect_peak4[c] | expect_peak6[c]),
       .held                 (held),
       .backlog              (backlog_bits[c]),
+      .eligible_committed   (eligible_committed_bits[c]),
+      .eligible_peak        (eligible_peak_bits[c]),
       .cand_committed       (committed_bits[c]),
       .cand_peak            (peak_bits[c]),
       .credit               (credit_bits[c]),

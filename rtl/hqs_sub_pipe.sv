@@ -9,6 +9,8 @@ module hqs_sub_pipe
   input  logic                 reset_n,
 
   input  op_t                  g0_op,
+  input  logic                 g1_parked,
+  input  logic [13:0]          g1_parked_length,
   input  logic [15:0]          tick,
   input  logic [63:0]          class_round,
 
@@ -87,6 +89,7 @@ module hqs_sub_pipe
 
   op_t                g2_op;
   logic               g2_round;
+  logic [13:0]        g2_parked_length;
   logic [3:0][63:0]   bucket_q;
   logic [3:0][63:0]   rate_q;
   logic [3:0][31:0]   weight_q;
@@ -95,22 +98,26 @@ module hqs_sub_pipe
   // the edge before is still on the macro's output at this one.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      g2_op    <= '0;
-      g2_round <= 1'b0;
-      bucket_q <= '0;
-      rate_q   <= '0;
-      weight_q <= '0;
+      g2_op            <= '0;
+      g2_round         <= 1'b0;
+      g2_parked_length <= 14'd0;
+      bucket_q         <= '0;
+      rate_q           <= '0;
+      weight_q         <= '0;
     end else begin
-      g2_op    <= g1_op;
-      g2_round <= g1_round;
-      bucket_q <= bucket_read_data;
-      rate_q   <= rate_read_data;
-      weight_q <= weight_read_data;
+      g2_op            <= g1_op;
+      g2_op.parked     <= g1_parked;
+      g2_round         <= g1_round;
+      g2_parked_length <= g1_parked_length;
+      bucket_q         <= bucket_read_data;
+      rate_q           <= rate_read_data;
+      weight_q         <= weight_read_data;
     end
   end
 
   logic [63:0]        g2_bucket;
   logic [63:0]        g2_rate;
+  logic [31:0]        g2_weight_read;
   logic [31:0]        g2_weight;
   logic signed [23:0] g2_clevel;
   logic signed [23:0] g2_plevel;
@@ -129,7 +136,8 @@ module hqs_sub_pipe
 
   assign g2_bucket       = bucket_q[g2_op.subscriber[1:0]];
   assign g2_rate         = rate_q[g2_op.subscriber[1:0]];
-  assign g2_weight       = weight_q[g2_op.subscriber[1:0]];
+  assign g2_weight_read  = weight_q[g2_op.subscriber[1:0]];
+  assign g2_weight       = g2_op.parked ? {g2_parked_length, g2_weight_read[HEAD_LSB-1:0]} : g2_weight_read;
   assign g2_clevel       = g2_bucket[CLEVEL_LSB +: 24];
   assign g2_plevel       = g2_bucket[PLEVEL_LSB +: 24];
   assign g2_stamp        = g2_bucket[STAMP_LSB +: 16];
@@ -410,6 +418,8 @@ module hqs_sub_pipe
       g5_op_q.entry               <= g4_op_q.entry;
       g5_op_q.offset              <= g4_op_q.offset;
       g5_op_q.write               <= g4_op_q.write;
+      g5_op_q.quick               <= g4_op_q.quick;
+      g5_op_q.parked              <= g4_op_q.parked;
       g5_committed_add            <= g4_committed_add;
       g5_peak_add                 <= g4_peak_add;
       g5_committed_less_debit     <= g4_committed_less_debit;
@@ -508,7 +518,8 @@ module hqs_sub_pipe
     end
   end
 
-  assign g6_valid = g6_op_q.valid;
+  // A quick event owns no entry and changes only the bitmap.
+  assign g6_valid = g6_op_q.valid & ~g6_op_q.quick;
   assign g6_grant = g6_op_q.kind == OP_GRANT;
   assign g6_entry = g6_op_q.entry;
   assign g6_bank  = g6_op_q.subscriber[1:0];
@@ -541,10 +552,17 @@ module hqs_sub_pipe
     bitmap_write.write_backlog  = g6_pending.valid;
     bitmap_write.backlog        = g6_pending.backlog;
     bitmap_write.write_eligible = g6_release;
+    bitmap_write.idle_kept      = ~g6_rate_write;
     bitmap_write.committed_ok   = g6_committed_ok;
     bitmap_write.peak_ok        = g6_peak_ok;
     bitmap_write.write_credit   = g6_grant;
     bitmap_write.credit         = g6_credit;
+    if (g6_op_q.quick) begin
+      bitmap_write.write_backlog  = 1'b1;
+      bitmap_write.backlog        = 1'b1;
+      bitmap_write.write_eligible = 1'b0;
+      bitmap_write.write_credit   = 1'b0;
+    end
   end
 
   // A grant in G4 is expected back as the candidate that its pick found; an
@@ -563,11 +581,12 @@ module hqs_sub_pipe
     expect_g6.peak      = g6_peak_ok & g6_backlog;
   end
 
-  assign g6_bucket_write = !g6_register && g6_write_back;
+  assign g6_bucket_write = !g6_register && !g6_op_q.quick && g6_write_back;
   assign g6_rate_write   = g6_register && g6_op_q.write
                          && (g6_op_q.offset == WORD_RATES || g6_op_q.offset == WORD_BURSTS);
-  assign g6_weight_write = (g6_op_q.kind == OP_GRANT) || (g6_op_q.kind == OP_EVENT) || g6_pending.valid
-                         || (g6_register && g6_op_q.write && g6_op_q.offset == WORD_WEIGHT);
+  assign g6_weight_write = !g6_op_q.quick
+                         && ((g6_op_q.kind == OP_GRANT) || (g6_op_q.kind == OP_EVENT) || g6_pending.valid
+                             || g6_op_q.parked || (g6_register && g6_op_q.write && g6_op_q.offset == WORD_WEIGHT));
 
   // The rate word of a register write takes the written half from the
   // register port and the other half as read.
@@ -612,7 +631,7 @@ module hqs_sub_pipe
       reg_rdata       <= 32'd0;
     end else begin
       g7_valid        <= g6_op_q.valid;
-      g7_background   <= g6_op_q.valid & (g6_op_q.kind != OP_GRANT);
+      g7_background   <= g6_op_q.valid & (g6_op_q.kind != OP_GRANT) & ~g6_op_q.quick;
       g7_entry        <= g6_op_q.entry;
       g7_subscriber   <= g6_op_q.subscriber;
       g7_bucket_write <= g6_op_q.valid & g6_bucket_write;

@@ -278,6 +278,10 @@ module reelfoot_hqs
   logic [3:0][7:0]          held_row;
   bitmap_write_t            bitmap_write;
   op_t                      g0_op;
+  logic                     g1_parked;
+  logic [13:0]              g1_parked_length;
+  logic [9:0]               head_subscriber;
+  logic                     head_eligible;
   logic                     state_read;
   logic [5:0]               state_class;
   logic                     write_next_valid;
@@ -350,10 +354,12 @@ module reelfoot_hqs
     .write_next_class   (write_next_class),
     .start_valid        (start_valid),
     .start_class        (start_class),
-    .clear_valid        (g0_op.valid & (g0_op.kind != OP_GRANT)),
+    .clear_valid        (g0_op.valid & (g0_op.kind != OP_GRANT) & ~g0_op.quick),
     .clear_subscriber   (g0_op.subscriber),
     .expect_g4          (expect_g4),
     .expect_g6          (expect_g6),
+    .head_subscriber    (head_subscriber),
+    .head_eligible      (head_eligible),
     .sweeper_view       (sweeper_view),
     .sweeper_subscriber (sweeper_subscriber),
     .sweeper_start      (sweeper_start),
@@ -376,7 +382,6 @@ module reelfoot_hqs
   logic                       event_in_list;
   logic                       event_queued;
   logic                       head_valid;
-  logic [9:0]                 head_subscriber;
   logic                       head_backlog;
   logic [13:0]                head_length;
   logic                       head_pop;
@@ -470,6 +475,7 @@ module reelfoot_hqs
     .head_subscriber   (head_subscriber),
     .head_backlog      (head_backlog),
     .head_length       (head_length),
+    .head_eligible     (head_eligible),
     .head_pop          (head_pop),
     .cfg_valid         (cfg_valid),
     .cfg_write         (cfg_write),
@@ -477,6 +483,8 @@ module reelfoot_hqs
     .cfg_done          (sub_cfg_done),
     .cfg_rdata         (sub_cfg_rdata),
     .g0_op             (g0_op),
+    .g1_parked         (g1_parked),
+    .g1_parked_length  (g1_parked_length),
     .state_read        (state_read),
     .state_class       (state_class),
     .g6_valid          (g6_valid),
@@ -547,6 +555,8 @@ module reelfoot_hqs
     .clk              (sub_pipe_clk),
     .reset_n          (reset_n),
     .g0_op            (g0_op),
+    .g1_parked        (g1_parked),
+    .g1_parked_length (g1_parked_length),
     .tick             (tick),
     .class_round      (class_round),
     .bucket_read_data (bucket_read_data),
