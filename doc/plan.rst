@@ -264,6 +264,11 @@ register   read of any word, or write of a writable field with the other
            fields kept (section 6)
 =========  ===================================================================
 
+An operation on a subscriber whose head length is parked (section 7) takes
+that length at G1 and writes it back with the weight word, whatever its
+kind. A quick status event passes G0 to G7 in a background slot without an
+entry or a memory access, and it does not block its subscriber.
+
 4.3 Blocking and the in-flight list
 -----------------------------------
 
@@ -307,7 +312,7 @@ at an odd edge. A background write that loses its edge to a grant read
 waits in its bank's one-entry write buffer and retires at the bank's next
 free edge. The arbiter starts no background read on a bank whose buffer is
 full, and an operation in the buffer stays in the in-flight list until it
-retires.
+retires. A quick status event reads and writes no bank.
 
 5.2 Background requests
 -----------------------
@@ -319,7 +324,8 @@ edge, and starts at most one background operation. A request can start when
 its bank is free at the coming even edge (no background operation in the
 bank and no grant in G6 in it) and it has an entry: its subscriber's entry
 when the subscriber is in the list, else a free one (section 5.5). Answers
-use their grant's entry. Of the requests that can start, the first in the
+use their grant's entry. A quick status event (section 7) needs neither a
+free bank nor an entry. Of the requests that can start, the first in the
 order below starts.
 
 =====  ======================  ============================================
@@ -419,13 +425,14 @@ The sweeper has two duties.
 
 A pick in its class stage at a decision keeps two free entries for itself and
 the next pick, so a background operation on a new entry then needs three,
-and otherwise one. When grants run at full rate and the queue manager holds
-back some answers, two free entries can be all there is at every decision. A
-request that needs a new entry therefore counts the decisions at which none
-is available. When it has counted 8 (16 edges) with no background operation
-started on a new entry meanwhile, the arbiter holds off pick starts until
-such an operation has started or no request needs an entry. This costs one
-grant slot when the request's bank is free. When every grant is in that bank,
+and otherwise one. A quick status event needs none. When grants run at full
+rate and the queue manager holds back some answers, two free entries can be
+all there is at every decision. A request that needs a new entry therefore
+counts the decisions at which none is available. When it has counted 8 (16
+edges) with no background operation started on a new entry meanwhile, the
+arbiter holds off pick starts until such an operation has started or no
+request needs an entry. This costs one grant slot when the request's bank is
+free. When every grant is in that bank,
 the picks stay held until the grants in flight have written back, at most
 four grant slots.
 
@@ -466,8 +473,8 @@ Step   Wait                                            clk      reg_clk
 =====  ==============================================  =======  ===========
 
 The access lets its own answer go first once (step 5), and no status event
-goes ahead of it. The worst access therefore completes within 35 ``reg_clk``
-cycles. Accesses to indexes 12 to 15, which at 12 subscribers a class were
+goes ahead of it. A quick status event takes no bank, so it adds no step.
+The worst access therefore completes within 35 ``reg_clk`` cycles. Accesses to indexes 12 to 15, which at 12 subscribers a class were
 acknowledged without a bank operation, now take these steps too. An access
 to a port or class word takes no bank slot and completes in steps 1, 2, 9
 and 10 and the parent pipeline's next free cycle. An access to a subscriber whose
@@ -495,19 +502,56 @@ cycles between them, so its subscriber is granted again within
 uses an operation holds the bank for 10 cycles from its decision, and an
 answer is applied within 11 operations (110 cycles): the seven other answers,
 one register operation, one aged sweeper operation, one aged status event and
-its own.
+its own. An aged quick event takes one decision and no bank, so it adds 2
+cycles instead of 10.
 
-A status event for a bank that no grant uses waits at the head of the FIFO
-for at most one aged sweeper operation, and behind at most four events ahead
-of it, so it is applied within 60 cycles of its acceptance, inside the 64 of
-the interface specification, section 2. Register accesses back to back add
-one register operation, so the event is then applied within 74 cycles. An
-event ahead of it for a bank that every grant uses holds the FIFO's head
-until it starts. It is aged after 32 cycles and then waits for at most one
-window for a buffered write, two for an aged sweeper request, two for a
-register access and one entry wait (section 5.5), so it starts within
-32 + 6 x 24 = 176 cycles of reaching the head, and each such event ahead
-adds that much.
+A quick event waits for no bank. It reaches the head of the FIFO two edges
+after its acceptance and is decided at most three cycles later, after the
+look-up of section 7. Each event ahead of it that is quick takes one
+decision, and an aged sweeper request and a register access take one each,
+so behind four quick events it starts within 5 + 4 x 2 + 2 = 15 cycles of its
+acceptance and sets the backlog bit 7 cycles later, at 22 cycles, or 24 with
+register accesses back to back. Waiting answer operations go ahead of it
+until it has waited 32 cycles at the head, and it then starts within
+6 more cycles.
+
+A status event that needs an event operation, for a bank that no grant uses,
+waits at the head of the FIFO for at most one aged sweeper operation, and
+behind at most four events ahead of it, so it is applied within 60 cycles of
+its acceptance, inside the 64 of the interface specification, section 2.
+Register accesses back to back add one register operation, so the event is
+then applied within 74 cycles. An event operation ahead of it for a bank
+that every grant uses holds the FIFO's head until it starts. It is aged
+after 32 cycles and then waits for at most one window for a buffered write,
+two for an aged sweeper request, two for a register access and one entry
+wait (section 5.5), so it starts within 32 + 6 x 24 = 176 cycles of reaching
+the head, and each such event ahead adds that much.
+
+5.7 Service rates
+-----------------
+
+The table below gives the most work of each kind that the block serves in a
+steady state beside the sustained rate of section 3.4. Grants and
+background work run in alternate pipeline slots, and a quick event needs no
+bank, so quick events and grants do not limit each other.
+
+===========================  ==========  ========================================
+Work                         Most        Limit
+===========================  ==========  ========================================
+grants                       400 M/s     one pick every two cycles
+quick status events          400 M/s     one decision every two cycles, shared
+                                         with all background operations
+event and answer operations  80 M/s a    one every 10 cycles in a bank that no
+                             bank        grant uses, 320 M/s in four banks
+event and answer operations  16.7 M/s    one every two windows (48 cycles) in a
+in a bank of every grant                 bank that every grant uses
+answers before G6            400 M/s     merged into their grant, no slot
+===========================  ==========  ========================================
+
+With 64-byte frames at 200 Gb/s from empty queues (297.6 M frames/s), each
+frame brings a grant, an answer and a status event. The answers merge and
+the status events are quick, so the banks see only the grants, and the
+status events use three quarters of the decisions.
 
 6. Parent pipeline
 ==================
@@ -574,6 +618,51 @@ event is a status event: it sets the backlog bit to ``qm_backlog`` and, when
 that is 1, the head length to ``qm_length``. The FIFO splits answers from
 status events, so that an answer never waits behind a status event that is
 waiting for a bank slot.
+
+A status event for a subscriber in the in-flight list merges into its entry
+and is applied at the entry's next G6. Any other status event at the head of
+the FIFO is applied in one of the two ways below, chosen at its decision.
+
+===============  ==============================================================
+Way              Used when
+===============  ==============================================================
+quick event      ``qm_backlog`` is 1, the subscriber's bitmap shows it
+                 committed-eligible, and a parked slot is free or already holds
+                 that subscriber
+event operation  in every other case
+===============  ==============================================================
+
+A quick event takes a decision but no bank and no entry. It passes G0 to G7
+without a memory access, sets the backlog bit at G6 and leaves the
+eligibility bits as they are, and its head length is parked in one of eight
+slots at its decision. An event operation refreshes the buckets, holds its
+bank from its decision to its write-back and writes the head length with the
+weight word.
+
+A quick event needs no refresh, because a bucket's level does not fall
+between grants. The bitmap therefore keeps a subscriber's eligibility bits
+when its backlog bit clears, as its last operation left them, and a
+subscriber is a candidate only while its backlog bit is set as well. A write
+of ``RATES`` or ``BURSTS`` to a subscriber without backlog clears its kept
+bits, because that operation compares with the words read before the write.
+The grant after a quick event refreshes over the whole time since the last
+write-back. Its level is that of the skipped refresh followed by the grant's
+own, or at most one byte more, because one truncation fewer is made
+(section 2.1).
+
+The next operation on a subscriber with a parked length, of any kind, takes
+the length from its slot at G1 and frees the slot, uses it at G2 in place of
+the head length read from the weight word, and writes it at G7 with the
+weight word. A register read of ``WEIGHT`` therefore returns the parked
+length. A quick event for a subscriber that already has a slot replaces the
+length in it. While all eight slots are full, status events are event
+operations.
+
+The eligibility bits and the slots are looked up for the event at the head
+in the cycle before each decision, to keep the bitmap read off the
+decision's path. Between the two cycles the bits of a subscriber outside the
+list do not change and no slot fills. An event that reaches the head at the
+edge that ends the look-up cycle is decided two cycles later.
 
 8. Resets and initialization
 ============================
