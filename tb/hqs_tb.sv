@@ -2663,6 +2663,15 @@ module hqs_tb;
       fail("grant through a shaper of rate 0");
     stop_all(blocked);
 
+    // Backlog off again, so that the lone classes below have port 0 to
+    // themselves. Subscriber 1 of class 7 would otherwise keep its last packet
+    // until the lone classes' setup opens class 7, and its emptied queue then
+    // fails one prediction of the summaries in whichever pass it falls.
+    foreach (blocked[index])
+      if (book.backlog[blocked[index]] && !book.outstanding[blocked[index]] && !answer_waiting[blocked[index]])
+        push_status(blocked[index], 1'b0, 0);
+    wait_quiet();
+
     // A lone class of two subscribers in port 2, which has the larger
     // weight, beside four subscribers of port 3, in each class position and
     // in both modes. A class whose only candidate is being picked must not
