@@ -367,12 +367,19 @@ module hqs_bank_arb
   // first at its bank's next free edge.
   logic [6:0] sweeper_wait;
   logic       sweeper_aged;
+  logic       sweeper_restart;
+
+  // A walk start that is not aged leaves a waiting refresh its age. With a
+  // walk request at every slot the refresh would otherwise never age, and in
+  // a bank that answers and register accesses keep busy it would never start.
+  assign sweeper_restart = ~(walk_request | sweep_request) | sweep_start | sweep_drop
+                         | ((walk_start | walk_drop) & (sweeper_aged | ~sweep_request));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sweeper_wait <= 7'd0;
       sweeper_aged <= 1'b0;
-    end else if (!(walk_request || sweep_request) || sweeper_start || walk_drop || sweep_drop) begin
+    end else if (sweeper_restart) begin
       sweeper_wait <= 7'd0;
       sweeper_aged <= 1'b0;
     end else if (sweeper_wait == 7'd127) begin
