@@ -353,8 +353,14 @@ into the lowest free entry, and a fixed order would hold the answers of the
 higher entries.
 
 The sweeper's age counts the cycles since the waiting walk or refresh request
-arrived, and starts again at each sweeper start or drop. A walk request that
-arrives while a refresh request waits takes over its age. The status event's
+arrived. It starts again at each refresh start or drop, at each aged walk
+start or drop, at a walk start or drop that leaves no refresh request
+waiting, and whenever no sweeper request waits. A walk request that arrives
+while a refresh request waits takes over its age, and a walk start that is
+not aged leaves the refresh request its age. At 16 subscribers a class the
+walk requests an operation at every slot, so a refresh request whose age
+restarted at each walk start would never age, and in a bank that answers
+and register accesses keep busy it would never start. The status event's
 age counts the cycles since the event reached the head of the FIFO. A request
 for a subscriber on which an operation
 runs waits until that operation has written back (section 4.3). A walk or
@@ -440,11 +446,10 @@ four grant slots.
 --------------------
 
 The waits of this section are counted in mask windows, operations and
-ages, and none of them depends on the number of subscribers a class. The
-walk's request at every slot adds no aged wait, because the age starts again
-at every sweeper start, so aged sweeper requests, walk requests included,
-start at most once in 128 cycles at either size. Every bound below is
-therefore the same at 16 as at 12.
+ages, and none of them depends on the number of subscribers a class. Every
+aged start restarts the age (section 5.2), so aged sweeper requests, walk
+requests included, start at most once in 128 cycles at either size. Every
+bound below is therefore the same at 16 as at 12.
 
 The register port's bound of 200 ``reg_clk`` cycles (interface, section 5.1)
 is derived below for an access to a subscriber word with every grant in its
