@@ -23,11 +23,11 @@ set scan_master        SDFHx1_ASAP7_75t_R
 # north channel, and the width gives the rows for the cells at the planned
 # row utilization. Release 1.1 grew from 9,084.1 um2 of cells at the
 # floorplan (flip-flops as scan cells) to 9,771.1 um2 routed (run r15).
-set row_utilization    0.68
+set row_utilization    0.71
 set layout_growth      1.076
-# Outline fixed from that derivation: 186.948 x 132.030 um of core
+# Outline fixed from that derivation: 187.002 x 132.030 um of core
 set core_rows          489
-set core_sites         3462
+set core_sites         3463
 set core_margin        1.08
 set pin_channel        6.0
 set macro_gap          1.0
