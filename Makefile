@@ -352,7 +352,7 @@ routed-picture: $(BUILD)/10_final.odb
 # These read a finished run's checkpoints as they stand and never rebuild
 # them, so that any build folder can be reported on.
 REPORTS         := $(BUILD)/reports
-PATH_REPORTS    := $(addprefix $(REPORTS)/,paths_setup_func_ss.txt paths_hold_func_ff.txt paths_hold_shift_ff.txt)
+PATH_REPORTS    := $(addprefix $(REPORTS)/,paths_setup_func_ss.txt paths_setup_shift_ss.txt paths_hold_func_ff.txt paths_hold_shift_ff.txt)
 UNIT_PICTURE    ?= doc/images/units.png
 DENSITY_PICTURE ?= doc/images/density.png
 PICTURE_CELLS   := --platform $(PLATFORM_DIR) $(addprefix --macro ,$(MACROS))

@@ -73,6 +73,7 @@ proc report_worst {scene delay file} {
 
 if {$corner eq "slow"} {
     report_worst slow max $report_dir/paths_setup_func_ss.txt
+    report_worst shift_slow max $report_dir/paths_setup_shift_ss.txt
     report_checks -path_delay max -scenes slow -group_path_count 20 -format end \
         > $report_dir/paths_setup_func_ss_endpoints.txt
     report_clock_skew -setup -scenes slow -digits 1 > $report_dir/paths_skew_func_ss.txt

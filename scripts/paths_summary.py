@@ -12,7 +12,7 @@ PIN = re.compile(r"^(\S+) \((\S+)\)$")
 FIELD = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type|Mode|Corner): (.*)$")
 SKIPPED = re.compile(r"^(-+|Fanout\s+Cap.*|\s*\(.*\)\s*|Worst \d+ .*)$")
 LABELS = ("clock ", "data arrival time", "data required time", "input external delay",
-          "output external delay", "library setup time", "library hold time", "slack (")
+          "output external delay", "library setup time", "library hold time", "slack (", "max_delay", "min_delay")
 
 
 class Unreadable(Exception):
@@ -87,7 +87,11 @@ def summarize(path):
         raise Unreadable(f"path {path['rank']}: report slack {slack} against {path['slack']:.1f} found")
 
     # Launch clock up to the register's clock pin or the port's reference pin
-    launch_edge = rows[label(rows, "clock ")]["time"]
+    # A path delay bound times the data alone, from zero
+    try:
+        launch_edge = rows[label(rows, "clock ", 0)]["time"] if label(rows, "clock ", 0) < arrival else 0.0
+    except Unreadable:
+        launch_edge = 0.0
     data_start = None
     for index in range(arrival):
         row = rows[index]
@@ -107,7 +111,11 @@ def summarize(path):
     launch_delay = sum(row["delay"] for row in data[:1])
     data_delay = rows[arrival]["time"] - rows[data_start - 1]["time"]
 
-    capture_edge_index = label(rows, "clock ", arrival + 1)
+    # A max_delay or min_delay bound has no capture clock
+    try:
+        capture_edge_index = label(rows, "clock ", arrival + 1)
+    except Unreadable:
+        capture_edge_index = label(rows, "max_delay" if path["fields"]["Path Type"] == "max" else "min_delay", arrival + 1)
     capture_edge = rows[capture_edge_index]["time"]
     capture_pin = None
     for index in range(capture_edge_index, required):
