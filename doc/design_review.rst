@@ -700,3 +700,74 @@ that covers each. The runs are described in the ECO's run record (e02).
      - Two fresh runs gave the same patch byte for byte; the release run
        r21 repeated the build's patch and final DEF (e02, section 10).
 
+
+8. Review of the release 2.0 plan
+=================================
+
+The plan for the block at 16 subscribers a class was reviewed before the
+first layout run by working cases through it: the bank service of status
+events at line rate, the outline against the specification's die target,
+the windows of the share phases, and the lock and record rules. The
+findings are listed below with what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - N1
+     - 64 subscribers over the four banks, below their shaped rates, receive
+       298 Mpps of 64-byte frames from empty queues. Each packet arrives as
+       a status event, a full bank operation, and with one in-order FIFO
+       head the banks serve about 240 M events/s, so ``qm_ready`` falls and
+       answers turn into answer operations.
+     - medium
+     - A status event with backlog 1 for an idle, committed-eligible
+       subscriber outside the in-flight list is applied without a bank
+       operation, its head length parked until the subscriber's next
+       operation (specification, sections 5.2, 5.7 and 7). The
+       specification states the banks' service rates beside the sustained
+       rate (section 5.7).
+     - Bench run ``linerate`` on the RTL and both netlists: 297.61 M
+       grants/s against 297.63 M packets/s offered, 9 to 11 packets queued
+       (before the change 334, over the phase's limit of 256).
+   * - N2
+     - The planned outline of about 26,000 um2 (193 x 134.19 um) breaks
+       the specification's die target of 25,500 um2, which the floorplan
+       check holds in CI.
+     - medium
+     - The outline is derived in release 1.1's steps. At 0.68 the merged
+       RTL gave 189.108 um. With the quick status events the width is held
+       at 189.162 um, 25,384 um2, and the row utilization is 0.71
+       (specification, section 11.1).
+     - The floorplan check on the placed and final databases (die area,
+       width, ratio and row utilization), with its failing case; runs r23
+       to r25.
+   * - N3
+     - ``every_subscriber_shares`` counts a fixed 12,000 cycles, so at 16 a
+       subscriber expected to get 3 or 4 grants passes the band of plus or
+       minus 2 with 1 or 2.
+     - medium
+     - Windowed share phases are sized from the count that the bench finds.
+       At 1,000 cycles a subscriber (16,000 at 16) the probe missed the
+       halved subscriber of classes 1 and 2, so the phase counts 2,000
+       cycles a subscriber (32,000 at 16).
+     - ``make share-probe``: the halved subscriber fails the share check in
+       each of the 64 classes.
+   * - N4
+     - The lock held release 1.1's ``rtl/`` and ``tb/`` and the ECO's limits;
+       the record check needs a recorded run of the closed layout; the walk
+       requests at all 1,024 slots; the read-register report measured from
+       the macro's origin.
+     - low
+     - The lock holds only the block's limits. A ``--record`` run of the
+       closed layout comes before the release run. The specification states
+       the walk work at 16 (sections 5.4 and 9). ``make read-registers``
+       measures from the pin edge and fails beyond 20 um.
+     - ``signoff lock``; the record run; the read-register check on the
+       placed DEF in CI and on the final DEF at sign-off, with its failing
+       case.

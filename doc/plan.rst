@@ -513,23 +513,26 @@ cycles instead of 10.
 A quick event waits for no bank. It reaches the head of the FIFO two edges
 after its acceptance and is decided at most three cycles later, after the
 look-up of section 7. Each event ahead of it that is quick takes one
-decision, and an aged sweeper request and a register access take one each,
-so behind four quick events it starts within 5 + 4 x 2 + 2 = 15 cycles of its
-acceptance and sets the backlog bit 7 cycles later, at 22 cycles, or 24 with
-register accesses back to back. Waiting answer operations go ahead of it
-until it has waited 32 cycles at the head, and it then starts within
-6 more cycles.
+decision of 2 cycles, and an aged sweeper request and a register access can
+each take one decision before it. Behind four quick events it therefore
+starts within 5 + 4 x 2 + 2 + 2 = 17 cycles of its acceptance and sets the
+backlog bit 7 cycles later, at 24 cycles. Waiting answer operations go ahead
+of an event at the head until it has waited 32 cycles there, and it then
+starts within 6 more cycles, so each of the four events ahead of it can add
+32 cycles when answers wait. The look-up adds 2 cycles to each bound below
+when the event reaches the head as a decision cycle starts, and the figures
+count them.
 
 A status event that needs an event operation, for a bank that no grant uses,
 waits at the head of the FIFO for at most one aged sweeper operation, and
-behind at most four events ahead of it, so it is applied within 60 cycles of
+behind at most four events ahead of it, so it is applied within 62 cycles of
 its acceptance, inside the 64 of the interface specification, section 2.
 Register accesses back to back add one register operation, so the event is
-then applied within 74 cycles. An event operation ahead of it for a bank
+then applied within 76 cycles. An event operation ahead of it for a bank
 that every grant uses holds the FIFO's head until it starts. It is aged
 after 32 cycles and then waits for at most one window for a buffered write,
 two for an aged sweeper request, two for a register access and one entry
-wait (section 5.5), so it starts within 32 + 6 x 24 = 176 cycles of reaching
+wait (section 5.5), so it starts within 2 + 32 + 6 x 24 = 178 cycles of reaching
 the head, and each such event ahead adds that much.
 
 5.7 Service rates
@@ -662,6 +665,16 @@ weight word. A register read of ``WEIGHT`` therefore returns the parked
 length. A quick event for a subscriber that already has a slot replaces the
 length in it. While all eight slots are full, status events are event
 operations.
+
+Two cases keep the event operations. A subscriber that is served from its
+peak or excess budget has its committed bit clear after each grant, so its
+next status event is an event operation, and a card whose shallow queues all
+run above their committed rates is served at the event-operation rates of
+section 5.7. A slot is freed only by its subscriber's next operation, and
+the sweeper does not refresh a subscriber whose kept committed bit is set,
+so a subscriber parked in a class or port that is closed keeps its slot
+until the walk reaches it, up to 131,072 cycles later. With eight such
+subscribers every status event is an event operation until then.
 
 The eligibility bits and the slots are looked up for the event at the head
 in the cycle before each decision, to keep the bitmap read off the
