@@ -284,6 +284,7 @@ module hqs_bank_arb
   logic       walk_drop;
   logic       walk_due;
   logic       walk_waiting;
+  logic       walk_shown;
 
   assign walk_due     = sweep_count == 7'(WALK_CYCLES - 1);
   assign walk_waiting = walk_request & ~walk_start & ~walk_drop;
@@ -563,7 +564,10 @@ module hqs_bank_arb
   assign reg_busy           = |(reg_hit & entry_running);
   assign reg_own_answer     = |(reg_hit & answer_ready) & ~reg_yielded;
   assign sweeper_valid      = walk_request | sweep_request;
-  assign sweeper_subscriber = walk_request ? walk_subscriber : sweep_subscriber;
+  // An aged refresh goes ahead of a walk request that is not late, so that
+  // a walk start cannot take the refresh's age.
+  assign walk_shown         = walk_request & ~(sweep_request & sweeper_aged & ~walk_late);
+  assign sweeper_subscriber = walk_shown ? walk_subscriber : sweep_subscriber;
   assign sweeper_hit        = match_list(sweeper_subscriber, entry_valid, entry_subscriber);
   assign sweeper_in_list    = |sweeper_hit;
   assign sweeper_busy       = |(sweeper_hit & entry_running);
@@ -571,8 +575,8 @@ module hqs_bank_arb
 
   // A subscriber with a grant in the list is refreshed by that grant, so a
   // sweeper request for it is dropped rather than held against the picks.
-  assign walk_drop  = walk_request & sweeper_granted;
-  assign sweep_drop = ~walk_request & sweep_request & sweeper_granted;
+  assign walk_drop  = walk_shown & sweeper_granted;
+  assign sweep_drop = ~walk_shown & sweep_request & sweeper_granted;
 
   // A waiting walk or sweeper request points the group read at its class at
   // each grant edge, for the check of the picks in progress in the decision
@@ -633,8 +637,8 @@ module hqs_bank_arb
   assign head_start  = active & ~sweeper_first & ~reg_go & ~(|answer_first) & head_go & (head_aged | ~(|answer_go));
   assign event_start = head_start & ~head_quick;
   assign quick_start = head_start & head_quick;
-  assign sweep_start = sweeper_now & ~walk_request;
-  assign walk_start  = sweeper_now & walk_request;
+  assign sweep_start = sweeper_now & ~walk_shown;
+  assign walk_start  = sweeper_now & walk_shown;
   assign new_start   = reg_start | event_start | sweep_start | walk_start;
   assign sweeper_start = sweep_start | walk_start;
   assign head_pop    = head_merge | head_start;
