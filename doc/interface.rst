@@ -69,7 +69,7 @@ four cycles of its grant's handshake.
 A status event is applied within 64 cycles of its acceptance when no grant
 uses its bank or the bank of an event ahead of it in the FIFO, and the
 subscriber can be granted in the pick after that. Each event ahead of it for
-a bank that every grant uses adds at most 178 cycles. While register
+a bank that every grant uses adds at most 226 cycles. While register
 accesses to subscribers of its bank run back to back, the event is applied
 within 76 cycles.
 

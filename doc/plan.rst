@@ -342,6 +342,13 @@ Order  Request                 Condition
 6      sweeper request         walk ahead of refresh
 =====  ======================  ============================================
 
+An aged refresh request goes ahead of a walk request that is not late,
+because the age belongs to the request that the sweeper shows. A walk that
+arrived as the refresh's age ripened would otherwise start aged, restart the
+age and leave the refresh unaged again, once in every 128 cycles. A walk
+request that is still waiting when its next slot falls due is late and goes
+first.
+
 A register access to a subscriber whose own answer waits in the list goes
 after that answer, so that requests on one subscriber are served in the
 order in which they reached the block. While the access waits, that answer
@@ -501,9 +508,14 @@ grant uses it holds two windows, so register accesses back to back leave
 answers, status events and the sweeper at least one window in every three,
 and aged sweeper requests still go first. An answer then waits for at most
 the other seven entries' answers, one each in turn in the 72 cycles that each
-register access leaves, and for at most four aged sweeper operations of 48
-cycles between them, so its subscriber is granted again within
-8 x 72 + 4 x 48 + 32 = 800 cycles of the answer's acceptance. In a bank that no grant
+register access leaves, and for the aged sweeper operations of 48 cycles
+between them. Aged sweeper operations start at most once in 128 cycles, and
+in a bank that every grant uses they can come that often, so in a wait of T
+cycles at most T / 128 + 1 of them fall. The wait is then
+T = 8 x 72 + 32 + 48 x (T / 128 + 1), and its subscriber is granted again
+within 1,040 cycles of the answer's acceptance (nine aged operations). The
+bench's phase of answers beside back-to-back accesses holds this wait to
+800 cycles. In a bank that no grant
 uses an operation holds the bank for 10 cycles from its decision, and an
 answer is applied within 11 operations (110 cycles): the seven other answers,
 one register operation, one aged sweeper operation, one aged status event and
@@ -532,7 +544,9 @@ then applied within 76 cycles. An event operation ahead of it for a bank
 that every grant uses holds the FIFO's head until it starts. It is aged
 after 32 cycles and then waits for at most one window for a buffered write,
 two for an aged sweeper request, two for a register access and one entry
-wait (section 5.5), so it starts within 2 + 32 + 6 x 24 = 178 cycles of reaching
+wait (section 5.5). A second aged sweeper operation can start 128 cycles
+after the first inside that wait and hold two more windows, so it starts
+within 2 + 32 + 8 x 24 = 226 cycles of reaching
 the head, and each such event ahead adds that much.
 
 5.7 Service rates
