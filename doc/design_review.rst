@@ -742,7 +742,7 @@ findings are listed below with what covers each.
      - medium
      - The outline is derived in release 1.1's steps. At 0.68 the merged
        RTL gave 189.108 um. With the quick status events the width is held
-       at 189.162 um, 25,384 um2, and the row utilization is 0.71
+       at 189.324 um, 25,405 um2, and the row utilization is 0.71
        (specification, section 11.1).
      - The floorplan check on the placed and final databases (die area,
        width, ratio and row utilization), with its failing case; runs r23

@@ -872,30 +872,30 @@ floorplan script prints in its log:
 
 Release 1.1 chose 0.67 over 0.62 because the denser outline placed the
 units closer together and timed better at every stage (runs r13 and r14).
-At 16 subscribers a class 0.67 would give a die 196.5 um wide. The outline
+At 16 subscribers a class 0.67 would give a die 196.6 um wide. The outline
 was first derived at 0.68 from the merged RTL of run r22 (10,207.7 um2 of
 cells, a die of 189.108 x 134.190 um), which placed, routed and timed with
-margin (run r23). The quick status events (section 7) then added 451 um2 of
-cells, and at 0.68 the die would have been 194.6 um wide and 26,107 um2.
-The width is held instead, and the row utilization rises to 0.71. Run r24
-placed that netlist on the outline of r23, at a row utilization of 0.714,
-with +17.3 ps of setup slack at detailed placement, +25.1 ps at global
-route and 5 gcell edges over the router's adjusted capacity, each with free
-tracks.
+margin (run r23). The quick status events (section 7) and the sweeper's age
+rules (section 5.2) then added 464 um2 of cells, and at 0.68 the die would
+have been 194.7 um wide and 26,128 um2. The width is held instead, and the
+row utilization rises to 0.71. Run r24 placed the netlist with quick status
+events on the outline of r23, at a row utilization of 0.714, with +17.3 ps
+of setup slack at detailed placement, +25.1 ps at global route and 5 gcell
+edges over the router's adjusted capacity, each with free tracks.
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
-standard cells at floorplan     10,659.1 um2 (11,402 flip-flops as scan cells)
-routed estimate                 11,469.1 um2 (growth 1.076)
+standard cells at floorplan     10,672.1 um2 (11,402 flip-flops as scan cells)
+routed estimate                 11,483.2 um2 (growth 1.076)
 macros                          7,490.6 um2
 macros and keep-outs            8,535.5 um2 out of the rows (estimate)
 planned row utilization         0.71
-core                            187.002 x 132.030 um, 24,689.9 um2
-rows and sites                  489 rows of 3,463 sites
-rows after the keep-outs        16,086.2 um2, row utilization 0.713
-die (1.08 um margin)            189.162 x 134.190 um, 25,383.6 um2
-width to height                 1.410 (die), 1.416 (core)
+core                            187.164 x 132.030 um, 24,711.3 um2
+rows and sites                  489 rows of 3,466 sites
+rows after the keep-outs        16,109.2 um2, row utilization 0.713
+die (1.08 um margin)            189.324 x 134.190 um, 25,405.4 um2
+width to height                 1.411 (die), 1.418 (core)
 ==============================  ==========================================
 
 The outline is then fixed in the flow settings, and the floorplan script

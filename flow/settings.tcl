@@ -25,9 +25,9 @@ set scan_master        SDFHx1_ASAP7_75t_R
 # floorplan (flip-flops as scan cells) to 9,771.1 um2 routed (run r15).
 set row_utilization    0.71
 set layout_growth      1.076
-# Outline fixed from that derivation: 187.002 x 132.030 um of core
+# Outline fixed from that derivation: 187.164 x 132.030 um of core
 set core_rows          489
-set core_sites         3463
+set core_sites         3466
 set core_margin        1.08
 set pin_channel        6.0
 set macro_gap          1.0
