@@ -1081,8 +1081,9 @@ holds zero instances outside the list.
 
 The block is built with ``SUBSCRIBERS_PER_CLASS`` at 16, the top of its
 range. The first estimate of about 50,000 cells was exceeded at either end of
-the range (runs r01 and r02). The planned size is the measured count at 16:
-about 75,400 cells after synthesis and about 84,400 placed.
+the range (runs r01 and r02). The planned size is the measured count of
+release 2.0's RTL at 16: about 78,700 cells after synthesis and about 88,000
+placed.
 
 The table below gives the first estimate of each unit and its count in run
 r22, which synthesized the RTL with the six units' borders kept, at 12 and 16
@@ -1136,13 +1137,20 @@ flat netlist                            65,415  75,435  The flow's netlist witho
 Going from 12 to 16 adds 10,020 cells to the flat netlist and 9,117 to the
 one with the borders kept, 9,029 of them in the selection tree.
 
+The quick status events and the sweeper's age rules (sections 5.2 and 7)
+then added 3,267 cells to the flat netlist, which has 78,702 in release 2.0
+(run r26). With the borders kept the bank arbiter takes 6,360 cells, 929
+more, with 233 more flip-flops for the eight parked head lengths and their
+subscribers, and the selection tree 45,062, 703 more, for the kept
+eligibility bits and the look-up of the event at the head.
+
 Release 1.1's flow placed its 65,526 synthesized cells as 73,312 (run r15),
 counted without taps, fill and macros, which is 11.9% more. With that growth
-the 75,435 synthesized cells at 16 give about 84,400 placed cells, and this
-is the planned placed size. The sign-off limit of 100,000 cells stays. It
-passes a synthesized netlist of up to 1.5 times the limit (150,000 cells),
-and the count at 16 is half of that. The placed estimate is 84% of the
-limit itself.
+the 78,702 synthesized cells of release 2.0 give about 88,000 placed cells,
+and this is the planned placed size. The sign-off limit of 100,000 cells
+stays. It passes a synthesized netlist of up to 1.5 times the limit (150,000
+cells), and the count at 16 is about half of that. The placed estimate is
+88% of the limit itself.
 
 Run r09, on release 1.0's outline, placed the same 65,526 cells as 71,687,
 9.4% more. Its growth is listed below by source.
