@@ -346,8 +346,9 @@ An aged refresh request goes ahead of a walk request that is not late,
 because the age belongs to the request that the sweeper shows. A walk that
 arrived as the refresh's age ripened would otherwise start aged, restart the
 age and leave the refresh unaged again, once in every 128 cycles. A walk
-request that is still waiting when its next slot falls due is late and goes
-first.
+request that is still waiting when its next slot falls due is late, and a
+late walk is shown ahead of an aged refresh. A walk hidden behind an aged
+refresh loses its age when the refresh starts, since the two share it.
 
 A register access to a subscriber whose own answer waits in the list goes
 after that answer, so that requests on one subscriber are served in the
@@ -423,15 +424,19 @@ The sweeper has two duties.
   every walk slot requests an operation, in idle too. At 12 subscribers a
   class the slots of indexes 12 to 15 requested nothing, so the walk now
   does a third more work (1,024 operations a pass against 768). A walk
-  request that has not started when the next is due is kept, and is then
-  aged (section 5.2). The next request is issued in the cycle after the kept
-  one starts, and the count of 128 cycles goes on, so the walk keeps its
-  pace and a subscriber's request is issued at most one aged wait late.
-  Each subscriber is refreshed within 131,072 cycles (16,384 ticks) plus
-  128 cycles and one aged wait, which section 5.6 bounds at 512 cycles in
-  all. No elapsed time then reaches the 15-bit clamp (262,144 cycles) and no
-  16-bit timestamp is ambiguous, so the clamp never stops a bucket short of
-  its burst.
+  request that has not started when the next is due is kept and marked
+  late (section 5.2). The next request is issued in the cycle after the
+  kept one starts, and the count of 128 cycles goes on. A slot that falls
+  due while a late request still waits is not issued, and the rest of the
+  pass then runs 128 cycles behind. A walk request waits at most 448 cycles
+  (section 5.6), under the 512 cycles that this section allows, so a slot is
+  lost only when a request waits over 128 cycles, which the bench saw only
+  in a bank that every grant uses (at most 3 slots in a run). If every slot
+  of one bank were lost, a pass would take 131,072 + 256 x 128 = 163,840
+  cycles and each subscriber would be refreshed within that plus 448
+  cycles. No elapsed time then reaches the 15-bit clamp (262,144 cycles) and
+  no 16-bit timestamp is ambiguous, so the clamp never stops a bucket short
+  of its burst.
 
 5.5 Entry wait
 --------------
@@ -495,11 +500,16 @@ only for that grant's write-back (section 3.3).
 
 An aged sweeper request waits for at most one window for its bank's earlier
 write, two for an operation running on its subscriber and one entry wait,
-96 cycles in all. With the 128 cycles for which a walk request is kept, a
-subscriber's walk refresh is at most 224 cycles late, inside the 512 cycles
-that section 5.4 allows. Consecutive walk requests fall in consecutive banks,
-so a request that waits for a bank that every grant uses is followed by one
-in another bank, and the lateness does not add up from slot to slot.
+96 cycles in all. A walk request hidden behind an aged refresh ages again
+after the refresh starts, so it waits at most 127 cycles to age, 96 for the
+refresh, 129 to age again and 96 of its own, 448 cycles in all, inside the
+512 cycles that section 5.4 allows. Consecutive walk requests fall in
+consecutive banks, so a request that waits for a bank that every grant uses
+is followed by one in another bank, and the lateness does not add up from
+slot to slot. In one bench run (``onebank`` with another seed of its start
+values) a walk request for a bank that no grant used waited 641 cycles, at a
+bank that was free only at decisions with no free entry. Its cause is not
+found, and the entry wait of section 5.5 did not end it.
 
 Register traffic cannot shut other requests out. An access starts only after
 the previous one's acknowledge has fallen, so at most one register operation
@@ -511,11 +521,11 @@ the other seven entries' answers, one each in turn in the 72 cycles that each
 register access leaves, and for the aged sweeper operations of 48 cycles
 between them. Aged sweeper operations start at most once in 128 cycles, and
 in a bank that every grant uses they can come that often, so in a wait of T
-cycles at most T / 128 + 1 of them fall. The wait is then
-T = 8 x 72 + 32 + 48 x (T / 128 + 1), and its subscriber is granted again
+cycles at most floor(T / 128) + 1 of them fall. The wait is then
+T = 8 x 72 + 32 + 48 x (floor(T / 128) + 1), and its subscriber is granted again
 within 1,040 cycles of the answer's acceptance (nine aged operations). The
-bench's phase of answers beside back-to-back accesses holds this wait to
-800 cycles. In a bank that no grant
+bench's phase of answers beside back-to-back accesses, in run ``events``,
+holds this wait to a tighter 800 cycles. In a bank that no grant
 uses an operation holds the bank for 10 cycles from its decision, and an
 answer is applied within 11 operations (110 cycles): the seven other answers,
 one register operation, one aged sweeper operation, one aged status event and
