@@ -428,10 +428,11 @@ The sweeper has two duties.
   late (section 5.2). The next request is issued in the cycle after the
   kept one starts, and the count of 128 cycles goes on. A slot that falls
   due while a late request still waits is not issued, and the rest of the
-  pass then runs 128 cycles behind. A walk request waits at most 448 cycles
-  (section 5.6), under the 512 cycles that this section allows, so a slot is
-  lost only when a request waits over 128 cycles, which the bench saw only
-  in a bank that every grant uses (at most 3 slots in a run). If every slot
+  pass then runs 128 cycles behind. By the derivation of section 5.6 a walk
+  request waits at most 448 cycles, under the 512 cycles that this section
+  allows, though one bench run exceeded it (section 5.6). A slot is lost
+  only when a request waits over 128 cycles, which was seen at most 3 times
+  in a run. If every slot
   of one bank were lost, a pass would take 131,072 + 256 x 128 = 163,840
   cycles and each subscriber would be refreshed within that plus 448
   cycles. No elapsed time then reaches the 15-bit clamp (262,144 cycles) and
