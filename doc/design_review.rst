@@ -771,3 +771,111 @@ findings are listed below with what covers each.
      - ``signoff lock``; the record run; the read-register check on the
        placed DEF in CI and on the final DEF at sign-off, with its failing
        case.
+
+9. Changes at 16 subscribers a class
+====================================
+
+Three RTL changes of release 2.0 were each read by a reviewer who did not
+write them, against the specification, with cases worked cycle by cycle
+and scratch simulations: the quick status events (Q1 to Q3), the sweeper's
+age across walk starts (S1, S2) and the aged refresh ahead of a walk (W1 to
+W4). The bench runs that first failed at 16 are listed as T1 and T2. The
+findings and what covers each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - ``classes`` lost one grant slot at 16: a blocked subscriber left with
+       its last packet was picked once its class refilled and emptied its
+       group under the next pick, which the specification allows.
+     - medium
+     - The bench takes the blocked subscribers off backlog before the
+       lone-class passes.
+     - Bench run ``classes`` on the RTL and both netlists.
+   * - T2
+     - ``onebank``: a refresh in a bank kept busy by answers and register
+       accesses never aged, since every walk start restarted the age and at
+       16 the walk requests at every slot. Subscriber 548 got no committed
+       service.
+     - high
+     - A walk start that is not aged leaves a waiting refresh its age
+       (specification, section 5.2).
+     - Bench run ``onebank``; subscriber 548 at 2,074.8 of 2,048.
+   * - Q1
+     - A subscriber served from its peak or excess budget has its committed
+       bit clear after each grant, so its status events stay event
+       operations. With the line-rate case at a committed rate of 0 the
+       RTL queued up to 370 packets (scratch run).
+     - medium
+     - None in release 2.0. The specification states the condition
+       (section 7).
+     - Open. No bench run offers line rate to subscribers above their
+       committed rates.
+   * - Q2
+     - A slot is freed only by its subscriber's next operation, and the
+       sweeper does not refresh a subscriber whose kept committed bit is
+       set, so eight subscribers parked in closed classes or ports shut the
+       quick path until the walk reaches them (scratch run: 0 quick events,
+       367 packets queued).
+     - medium
+     - None in release 2.0. The specification states it (section 7).
+     - Open.
+   * - Q3
+     - The quick-event bound counted one of the aged sweeper and register
+       decisions ahead, and the event-operation bounds left out the
+       look-up cycle.
+     - low
+     - Bounds derived again: 24, 62, 76 and 178 cycles (section 5.6).
+     - Bench runs ``events`` and ``onebank`` measure within the older,
+       tighter limits.
+   * - S1
+     - An aged walk start still took a waiting refresh's age, and the loss
+       could repeat every 128 cycles (a refresh waited 813 cycles).
+     - medium
+     - An aged refresh goes ahead of a walk that is not late (W1 follows
+       from it).
+     - Worst refresh wait 271 to 393 cycles in the reviewer's runs.
+   * - S2
+     - With the refresh keeping its age, aged sweeper operations can come
+       once in 128 cycles in a busy bank, so the answer and busy-bank event
+       bounds counted too few.
+     - medium
+     - Bounds derived again: 1,040 and 226 cycles (section 5.6; interface,
+       section 2).
+     - The bench holds the answer wait to 800 cycles in run ``events``.
+   * - W1
+     - A walk hidden behind an aged refresh loses its age when the refresh
+       starts, so it can wait past the 224 cycles first derived, and a slot
+       that falls due meanwhile is not issued (0 to 3 slots lost a run,
+       worst lateness 323 cycles).
+     - medium
+     - None in the RTL. The specification derives 448 cycles and shows
+       that a pass stays inside the elapsed-time clamp (sections 5.4 and
+       5.6).
+     - Open. The bench has no check of walk lateness or lost slots.
+   * - W2
+     - The bench's limits for the answer wait (800) and the busy-bank event
+       (64 + 176 + 8) are tighter than the re-derived bounds.
+     - low
+     - None. A tighter limit that passes loosens nothing.
+     - Runs ``events`` and ``onebank``.
+   * - W3
+     - The answer bound's equation needs the whole part of T / 128.
+     - low
+     - Written with its floor.
+     - Specification, section 5.6.
+   * - W4
+     - In ``onebank`` with another seed of its start values, a walk request
+       for a bank that no grant used waited 641 cycles, at a bank that was
+       free only at decisions with no free entry. Release 1.2's arbiter
+       does the same.
+     - medium
+     - None. Its cause was not found.
+     - Open (specification, section 5.6).
