@@ -1023,23 +1023,26 @@ bank arbiter between the bank columns, and the parent pipeline and port
 shapers around the register files at the south, with the register port
 between them and the south pins.
 
-In the placement of run r15 the units stand as expected, except the
-subscriber pipeline, which lies against the west columns as in release 1.0,
-so the read data of banks 2 and 3 crosses the selection tree. The bank
-arbiter and the event FIFO take the north-west. The placement of run r15
-is shown below beside its final layout coloured by unit, in which cells
-that synthesis left without a unit's name take the unit of the cells they
-connect to.
+In the placement of run r26 the selection tree takes the centre and the
+east half between the columns, under the north pins. The subscriber
+pipeline lies against the west columns as in releases 1.0 and 1.1, with
+the bank arbiter and the event FIFO north of it, and the parent pipeline
+and port shapers stand around the register files at the south. The read
+registers of banks 2 and 3 form narrow strips along the east columns' pin
+edges, so their read data crosses the selection tree from a register. The
+placement of run r26 is shown below beside its final layout coloured by
+unit, in which cells that synthesis left without a unit's name take the
+unit of the cells they connect to.
 
 .. list-table::
    :widths: 50 50
 
    * - .. image:: images/placement.png
           :width: 100%
-          :alt: Placed standard cells of run r15 between the four bank columns
+          :alt: Placed standard cells of run r26 between the four bank columns
      - .. image:: images/units.png
           :width: 100%
-          :alt: Final placement of run r15 with each unit in its own colour
+          :alt: Final placement of run r26 with each unit in its own colour
 
 11.4 Power grid
 ---------------
