@@ -4703,6 +4703,57 @@ module hqs_tb;
     csr_expect(ADDR_ID);
   endtask
 
+  // The bitmap keeps an idle subscriber's eligibility until its next grant,
+  // and a quick status event relies on it. Every subscriber of classes 0 and
+  // 1 is left eligible and idle, and rst_n clears every rate. With only the
+  // two classes and port 0 configured again, a status event for each must
+  // then get no grant, which check_eligibility would flag.
+  task automatic eligibility_over_rst();
+    int     group [];
+    longint loads_before [];
+    int     granted;
+    group        = new[2 * subscribers_per_class];
+    loads_before = new[group.size()];
+    foreach (group[index])
+      group[index] = subscriber_of(0, index / subscribers_per_class, index % subscribers_per_class);
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    port_target  = 8'hff;
+
+    // One grant each at full rates, then idle
+    configure_set(group);
+    foreach (group[index])
+      add_packets(group[index], 1, 64, 64);
+    wait_quiet();
+
+    // Events after rst_n, with the subscribers' rates at 0
+    pulse_rst(RST_MIN_NS);
+    wait_live();
+    configure_full(port_shaper(0), 0);
+    configure_full(class_shaper(0), 0);
+    configure_full(class_shaper(1), 0);
+    wait_cycles(500);
+    foreach (group[index]) begin
+      loads_before[index] = loads_sub[group[index]];
+      add_packets(group[index], 1, 64, 64);
+    end
+    wait_cycles(2000);
+    granted = 0;
+    foreach (group[index])
+      if (loads_sub[group[index]] != loads_before[index]) begin
+        granted++;
+        if (granted <= 8)
+          fail($sformatf("subscriber %0d granted after rst_n with its rates at 0", group[index]));
+      end
+    $display("eligibility over rst_n: %0d subscribers, %0d granted after the reset", group.size(), granted);
+
+    // Backlog cleared again
+    stop_all(group);
+    pulse_rst(RST_MIN_NS);
+    wait_live();
+  endtask
+
   task automatic run_reset_clk();
     int     mixed [];
     longint count;
@@ -7271,6 +7322,10 @@ module hqs_tb;
       reach_begin("reset_in_test_mode");
       reset_in_test_mode();
       reach_end("reset_in_test_mode", REACH_FIXED);
+      // Fixed subscribers, not chosen by index
+      reach_begin("eligibility_over_rst");
+      eligibility_over_rst();
+      reach_end("eligibility_over_rst", REACH_FIXED);
       finish_run();
     end
   end
