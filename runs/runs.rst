@@ -166,3 +166,8 @@ specification's cell budget. Its area and cells are the synthesized standard
 cells without the macros, and its slacks, which are estimates before any
 layout, are given in its record, "r22: first synthesis at 16 subscribers a
 class".
+
+The mutants check with five draws on release 2.0's RTL and bench, the
+earlier open survivors made again in that RTL, the bench phase added for
+one survivor and the coverage holes of the same bench are recorded in
+``m04_mutant_draws.rst``.
