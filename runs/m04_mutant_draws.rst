@@ -254,3 +254,34 @@ event then becomes an event operation, which sets the same backlog later.
 Seed 5 no. 111 clears the head event's wait at every cycle, so a status
 event never ages and loses the precedence of specification 5.2. The event
 bounds of the bench held without it.
+
+5. Coverage
+===========
+
+The sign-off run r26 was stopped before its coverage check ended. The
+coverage check was therefore run on this record's bench, with the new
+phase, at three threads (``--only coverage``). It passed in 75 s with
+lines 1,514 of 1,517 (99.8%) and branches 503 of 508 (99.0%), with no
+exclusion. COVERAGE_MAIN The table below gives the holes with the reason
+for each. They are the holes of m03 at release 2.0's line numbers, and the
+reasons are those of m02, section 4, not derived again for the new RTL.
+
+============================  ==========  ======================================
+Place                         Kind        Reason
+============================  ==========  ======================================
+``hqs_bank_arb.sv`` 648, 649  branch      a sweeper or walk start that reuses
+                              (else) and  an entry, which then holds a pending
+                              line        event, so an answer operation for the
+                                          same bank starts in that cycle and
+                                          holds the sweeper and walk off
+``hqs_parent_pipe.sv`` 526    branch      the clamp of a port's elapsed time,
+                                          since the walk keeps every port
+                                          timestamp under 2^15 ticks old
+``hqs_parent_pipe.sv`` 717    branch      a class or port level at -2^23,
+                                          unreachable if level forwarding is
+                                          correct, which the bench checks but
+                                          no proof shows
+``hqs_sub_pipe.sv`` 458, 461  branch and  a subscriber level at the floor,
+                              line        reachable only after about 8.3
+                                          million ticks, too long for the bench
+============================  ==========  ======================================
