@@ -185,7 +185,7 @@ seed 5   111  ``!head_valid`` stuck at 1 in the clear of      weakness: no test
 4.1 Carried over
 ----------------
 
-Seven survivors sit at points that m03 classed, in lines that release 2.0
+Ten survivors sit at points that m03 classed, in lines that release 2.0
 left unchanged (``hqs_csr.sv``, ``hqs_parent_pipe.sv``, ``hqs_rf_64x64.sv``
 and ``hqs_clock_gate.sv`` as a whole, and in ``hqs_bank_arb.sv`` the
 wait count, the G7 write strobes and ``active``). Seed 2 nos. 7, 8, 10 and
@@ -193,9 +193,9 @@ wait count, the G7 write strobes and ``active``). Seed 2 nos. 7, 8, 10 and
 seed 4 nos. 26, 90 and 106 are m03's seed 4 nos. 25, 90 and 105. Their
 arguments are those of m03, sections 2 and 3, and were not repeated. Seed 4
 no. 106 is the register port change of section 1. Seed 4 nos. 18 and 19
-are the selection and list changes of section 1, the second for one
-unrolled copy of the reuse term, and stay open for the reasons given
-there.
+are the selection and list changes of section 1, the second for one copy
+of the reuse term in the loop over the entries, which the check's text does
+not name, and they stay open for the reasons given there.
 
 4.2 New survivors
 -----------------
@@ -218,7 +218,11 @@ again, and sends one status event to each subscriber. Built from the seed
    ERROR 202671.88 ns cycle 162138: subscriber 27 granted after rst_n with its rates at 0
 
 It passed with no mutant selected, and all twelve runs passed on the RTL
-from both starts, in 22 s of run time together against the bench's 40 s.
+from both starts, in 22 s of run time together against the bench's 40 s,
+run one at a time. The phase adds 8,927 cycles to the ``resets`` run
+(162,384 against 153,457). The sign-off bench check on this record's bench
+(``--only bench``, three threads) passed its 16 items, and its twelve runs
+took 35.0 s together on the loaded machine.
 The seed 2 draw was not run again with the new phase, so its figure in
 section 2 is the one before the phase.
 
