@@ -266,7 +266,9 @@ The sign-off run r26 was stopped before its coverage check ended. The
 coverage check was therefore run on this record's bench, with the new
 phase, at three threads (``--only coverage``). It passed in 75 s with
 lines 1,514 of 1,517 (99.8%) and branches 503 of 508 (99.0%), with no
-exclusion. COVERAGE_MAIN The table below gives the holes with the reason
+exclusion. The coverage check of the whole sign-off run on the clean clone
+of e5a648a, whose bench has no new phase, also passed, and its
+``uncovered.txt`` lists the same places line for line. The table below gives the holes with the reason
 for each. They are the holes of m03 at release 2.0's line numbers, and the
 reasons are those of m02, section 4, not derived again for the new RTL.
 
