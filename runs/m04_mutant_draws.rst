@@ -25,22 +25,23 @@ the mutants check (``+verilator+rand+reset+1``). A copy with counters added
 to the RTL and no change counted how often each change can take effect.
 That copy passed all 24 runs.
 
-The table below gives each change and its outcome. None of the four is
-caught by any of the 24 runs. The class of the bank mask change comes
-from a proof of the seed 5 draw (section 2).
+The table below gives each change and its outcome. m03's seed 4 no. 17 is
+m02's seed 4 no. 17, and m02's seed 4 no. 103 is m03's seed 4 no. 105. None
+of the four is caught by any of the 24 runs. The class of the bank mask
+change comes from a proof of the seed 5 draw (section 2).
 
 ===========================  ============================================  ==================
 Earlier mutant               Change in release 2.0's RTL                   Class
 ===========================  ============================================  ==================
-m03 seed 4 no. 17 (m02       ``sweeper_expect_committed4 |                 open
-seed 4 no. 17)               sweeper_expect_committed6`` stuck at 0 in
+m03 seed 4 no. 17            ``sweeper_expect_committed4 |                 open
+                             sweeper_expect_committed6`` stuck at 0 in
                              ``keep_two_committed`` (``hqs_select.sv``
                              733)
 m03 seed 4 no. 18            ``next_running`` of list entry 6 not set at   open
                              a start that reuses it (``hqs_bank_arb.sv``
                              909)
-m02 seed 4 no. 103 (m03      ``csr_rdata`` loaded from ``cross_rdata`` at  invisible
-seed 4 no. 105)              every ``cross_ack_reg & ready``, in every
+m02 seed 4 no. 103           ``csr_rdata`` loaded from ``cross_rdata`` at  invisible
+                             every ``cross_ack_reg & ready``, in every
                              state of the port (``hqs_csr.sv`` 140)
 m02 seed 5 no. 103           ``|bank_mask_q`` left out of the bank         equivalent (seed 5
                              arbiter's ``wake`` (``hqs_bank_arb.sv``       no. 102)
@@ -59,8 +60,7 @@ Starts that meet the condition of m03 seed 4 no. 17          0; 0
 Reuses of list entry 6 with the entry not running            1; 4
 Reuses of entries 0 to 7 with the entry not running          84; 82
 Cycles with a bank mask set                                  570; 630
-Cycles with a bank mask set and no other wake of the         0; 0
-subscriber pipeline's gate
+Cycles with a bank mask set and no other gate wake           0; 0
 ===========================================================  ==============
 
 The selection change acts only when a walk or sweeper refresh starts on a
@@ -103,27 +103,29 @@ left open.
 
 The sign-off mutants check was run on commit 4ef7ac4, whose ``rtl/`` and
 ``tb/`` equal those of e5a648a, with ``--seed 2`` to ``--seed 5``, each in
-its own output folder at two threads. The default draw is the mutants check
-of the whole sign-off run on a clean clone of e5a648a. The table below
-gives the caught mutants of each draw, of 30 drawn over all modules and of
-20 in control logic, as the check's report gives them, and the check's
-wall time. The bars are 26 of 30 (at least 85%) and 14 of 20 (at least
-70%).
+its own output folder at two threads. The table below gives the caught
+mutants of each draw, of 30 drawn over all modules and of 20 in control
+logic, as the check's report gives them, and the check's wall time. The
+bars are 26 of 30 (at least 85%) and 14 of 20 (at least 70%).
 
-========  ============  ============  ==========  ==========================
-Draw      All           Control       Time (s)    Replaced
-========  ============  ============  ==========  ==========================
-DEFAULT_ROW
-seed 2    25 of 30      18 of 20      2,156       control: 1 set aside
-seed 3    30 of 30      19 of 20      2,141       all: 1 proved, 1 set aside;
-                                                  control: 1 proved
-seed 4    26 of 30      17 of 20      2,083       all: 1 set aside
-seed 5    28 of 30      17 of 20      2,233       control: 2 proved
-========  ============  ============  ==========  ==========================
+========  ==================  ==================  ==========  ============================
+Draw      All                 Control             Time (s)    Replaced
+========  ==================  ==================  ==========  ============================
+seed 2    25 of 30 (83.3%)    18 of 20 (90%)      2,156       control: 1 set aside
+seed 3    30 of 30 (100%)     19 of 20 (95%)      2,141       all: 1 proved, 1 set aside;
+                                                              control: 1 proved
+seed 4    26 of 30 (86.7%)    17 of 20 (85%)      2,083       all: 1 set aside
+seed 5    28 of 30 (93.3%)    17 of 20 (85%)      2,233       control: 2 proved
+========  ==================  ==================  ==========  ============================
 
-Seed 2 fails the first bar, with 83.3% against 85%. Every other draw
-clears both bars. A proved mutant changes no output, and a set-aside one
-changes only a memory's idle pins or scan mode, and each was redrawn.
+Seed 2 fails the first bar, and the other three draws clear both bars. A
+proved mutant changes no output, a set-aside one changes only a memory's
+idle pins or scan mode, and each was redrawn.
+
+The default draw has no figures here. The sign-off run r26, which was to
+hold it, was stopped before its mutants check had run any mutant. The
+mutants check of the whole sign-off run on a clean clone of e5a648a was
+still in its unmutated runs when this record was written.
 
 3. Survivors
 ============
@@ -140,7 +142,6 @@ and no run of the bench checks it. The arguments follow in section 4.
 =======  ===  ==============================================  ====================
 Draw     No.  Mutant                                          Class
 =======  ===  ==============================================  ====================
-DEFAULT_SURVIVORS
 seed 2   7    ``u_csr.cross_rdata[26]`` inverted at its       invisible
               flip-flop
 seed 2   8    event FIFO gate ``test_enable`` inverted        power only
