@@ -8,18 +8,17 @@ Reelfoot-HQS integration notes
 
 ``reelfoot_hqs`` is delivered as one hardened block on ASAP7, with its own
 clock trees for ``clk`` and ``reg_clk``, its scan chains and its M9 supply
-straps. These notes give what a chip needs to place, supply, clock, time and
-test it in release 1.1, and section 8 gives what changed in release 1.2.
-The figures of sections 1 to 7 are from run r15 (commit 451b9fe), the
-layout taken for release 1.1, whose pins stand in bit order within each bus,
-and a figure of release 1.0 names that release and its run r11. Run r15's
-whole sign-off run ended ``SIGNOFF PASS``. The sign-off figures below (IR
-drop, internal slack and clock arrivals with the port driver) come from the
-groups ``ir``, ``slack`` and ``clocks``, run again alone on the build
-described in section 7, and all three passed there too. The layout figures
-were read from that build's final database, whose DEF is byte for byte the
-one that r15's sign-off run read, and the timing views and their comparison
-with the flat block were made from that same database.
+straps. Release 2.0 schedules 1,024 queues, 16 subscribers in each of its
+64 classes. These notes give what a chip needs to place, supply, clock, time
+and test it, and section 8 gives what changed from release 1.2.
+
+The figures of sections 1 to 7 are from run r26, which laid the block out
+afresh on a wider outline, and a figure of release 1.2 names that release
+and its run r21. The layout figures were read from run r26's final
+database and the timing views and their comparison with the flat block were
+made from that same database. Run r26's sign-off run had not ended when
+these notes were written, so its figures (IR drop, internal slack and clock
+arrivals with the port driver) are not given here.
 
 1. Hand-off set
 ===============
@@ -75,72 +74,69 @@ shift is timed with the shift views.
 2.1 Outline and pins
 --------------------
 
-The die, and the abstract's size, is 177.768 x 134.190 um, against
-220.752 x 147.960 um in release 1.0. Signal pins are 0.024 x 0.084 um shapes
-on the die edge, on M5 at the north and south edges and on M4 at the east
-edge. Signals inside the block use M1 to M7. Every pin keeps its edge and
-layer from release 1.0, but every pin has moved, so a chip floorplan made
-for release 1.0 must take the new places. The pins are placed as in the
-table below, from west to east and from south to north, with the x or y of
-each pin's centre measured from the die's lower left corner.
+The die, and the abstract's size, is 189.324 x 134.190 um (25,405 um2).
+Signal pins are 0.024 x 0.084 um shapes on the die edge, on M5 at the north
+and south edges and on M4 at the east edge. Signals inside the block use M1
+to M7. The pins are placed as in the table below, from west to east and
+from south to north, with the x or y of each pin's centre measured from the
+die's lower left corner.
 
 =======================  ======  =====  ==================
 Pin                      Edge    Layer  Position (um)
 =======================  ======  =====  ==================
-``qm_backlog``           north   M5     x 47.29
-``qm_length[13:0]``      north   M5     x 48.83 to 68.70
-``qm_ready``             north   M5     x 70.24
-``qm_subscriber[9:0]``   north   M5     x 71.77 to 85.55
-``qm_valid``             north   M5     x 87.08
-``clk``                  north   M5     x 88.86
-``gnt_committed``        north   M5     x 91.07
-``gnt_port[2:0]``        north   M5     x 93.52 to 98.36
-``gnt_ready``            north   M5     x 100.81
-``gnt_subscriber[9:0]``  north   M5     x 103.26 to 125.15
-``gnt_valid``            north   M5     x 127.60
-``rst_n``                north   M5     x 130.04
+``qm_backlog``           north   M5     x 47.39
+``qm_length[13:0]``      north   M5     x 49.12 to 71.82
+``qm_ready``             north   M5     x 73.60
+``qm_subscriber[9:0]``   north   M5     x 75.32 to 91.07
+``qm_valid``             north   M5     x 92.80
+``clk``                  north   M5     x 94.67
+``gnt_committed``        north   M5     x 97.07
+``gnt_port[2:0]``        north   M5     x 99.80 to 105.37
+``gnt_ready``            north   M5     x 108.16
+``gnt_subscriber[9:0]``  north   M5     x 110.94 to 135.85
+``gnt_valid``            north   M5     x 138.64
+``rst_n``                north   M5     x 141.42
 ``port_ready[7:0]``      east    M4     y 130.28 to 132.92
-``reg_clk``              south   M5     x 46.81
-``reg_rst_n``            south   M5     x 47.34
-``csr_ack``              south   M5     x 47.87
-``csr_addr[15:0]``       south   M5     x 48.44 to 56.56
-``csr_rdata[31:0]``      south   M5     x 57.08 to 73.93
-``csr_req``              south   M5     x 74.46
-``csr_wdata[31:0]``      south   M5     x 74.99 to 119.29
-``csr_write``            south   M5     x 119.87
-``scan_en``              south   M5     x 120.40
-``scan_in[8:0]``         south   M5     x 120.92 to 125.29
-``scan_out[8:0]``        south   M5     x 125.82 to 130.14
-``test_mode``            south   M5     x 130.72
+``reg_clk``              south   M5     x 46.86
+``reg_rst_n``            south   M5     x 47.48
+``csr_ack``              south   M5     x 48.16
+``csr_addr[15:0]``       south   M5     x 48.83 to 58.62
+``csr_rdata[31:0]``      south   M5     x 59.24 to 79.50
+``csr_req``              south   M5     x 80.17
+``csr_wdata[31:0]``      south   M5     x 108.83 to 129.08
+``csr_write``            south   M5     x 129.76
+``scan_en``              south   M5     x 130.38
+``scan_in[8:0]``         south   M5     x 131.05 to 136.28
+``scan_out[8:0]``        south   M5     x 136.91 to 142.14
+``test_mode``            south   M5     x 142.76
 =======================  ======  =====  ==================
 
 ``clk`` stands on the track nearest the north centre, with the queue-manager
-pins west of it at a pitch of 1.49 to 1.54 um and the grant pins and
-``rst_n`` east of it at 2.40 to 2.45 um. The south pins stand at a pitch of
-0.53 to 0.58 um, with ``reg_clk`` and ``reg_rst_n`` at their west end, and
-the east pins at 0.34 to 0.38 um. The pins are spread evenly over each
-range, each on the nearest track inside it. Every bus stands in bit order,
-with bit 0 at its west end, or at its south end on the east edge. No south
-pin stands between x = 74.99 and 103.02 um, which covers the span of the two
-register files (80.02 to 97.74 um) and about 5 um on each side of it.
-``csr_wdata[0]`` stands west of the files and bits 1 to 31 east of them.
-``port_ready`` enters the east edge in the north channel, above the east
-bank columns, whose top is at y = 129.12 um. The pin centres were read from
-the final database of run r15.
+pins west of it at a pitch of 1.73 to 1.78 um and the grant pins and
+``rst_n`` east of it at 2.74 to 2.78 um. The south pins stand at a pitch of
+0.62 to 0.67 um, with ``reg_clk`` and ``reg_rst_n`` at their west end, and
+the east pins at 0.34 to 0.38 um. The north and south pins lie between
+x = 46.5 and 142.8 um, 6 um inside the pin edges of the inner bank columns,
+and each edge's pins are spread evenly over their range, each on the
+nearest track inside it. Every bus stands in bit order, with bit 0 at its
+west end, or at its south end on the east edge. No south pin stands between
+x = 80.17 and 108.83 um, which covers the span of the two register files
+(85.80 to 103.52 um) and about 5 um on each side of it, so the whole of
+``csr_wdata`` stands east of the files. ``port_ready`` enters the east edge
+in the north channel, above the east bank columns, whose top is at
+y = 129.12 um. The pin centres were read from the final DEF of run r26.
 
-The input pin loads in the SS func view of run r15 are 0.6 to 0.8 fF for
-the data and scan inputs and ``reg_rst_n``, with the exceptions listed
-below, and the outputs accept up to 92.2 fF and 320 ps of transition.
-``port_ready`` loads 0.6 fF on every bit, where the longer wires of release
-1.0 gave up to 6.3 fF.
+The input pin loads in the SS func view of run r26 are 0.6 to 0.8 fF for
+the data and scan inputs and both resets, with the exceptions listed below,
+and the outputs accept up to 92.2 fF and 320 ps of transition.
 
 ==============================  ============
 Pin                             Load (fF)
 ==============================  ============
-``test_mode``                   12.3
-``reg_clk``                     4.6
-``clk``                         3.2
-``rst_n``                       3.0
+``test_mode``                   10.8
+``reg_clk``                     3.3
+``clk``                         3.1
+``port_ready[2]``               2.3
 ==============================  ============
 
 2.2 Supplies
@@ -155,38 +151,24 @@ below.
 Net      Layer  Straps   Width (um)  Left edge of first and      Pitch (um)
                                      last strap (um)
 =======  =====  =======  ==========  ==========================  ============
-``VDD``  M9     16       1.6         4.88 to 166.88              10.8
-``VSS``  M9     17       1.6         2.28 to 175.08              10.8
+``VDD``  M9     17       1.6         4.88 to 177.68              10.8
+``VSS``  M9     18       1.6         2.28 to 185.88              10.8
 =======  =====  =======  ==========  ==========================  ============
 
 Every strap runs from y = 1.071 to 133.119 um, except the easternmost
 ``VSS`` strap, which reaches y = 133.480 um. The straps were read from the
-final database of run r15. Release 1.0 had 20 ``VDD`` and 21 ``VSS``
-straps of the same width, pitch and first offsets.
+final DEF of run r26.
 
 2.3 Static IR drop
 ------------------
 
 The static IR-drop limit is 2.5% per rail (17.5 mV at 0.7 V) at the cells,
 and it covers the chip's grid down to the block's pins as well as the
-block's own drop. The drop inside the block, with each rail fed over all
-its M9 pins, was measured by the sign-off command in run r15 and is given
-below with the share left to the chip grid. ``VDD`` drops most at the
-weight macro of bank 3 (``u_weight_ram_3``), in the east outer column at the
-south edge, and ``VSS`` at the register file ``u_class_level_rf``. The
-analysis drew 47.54 mW in all. Its SRAM currents rest on the macro power
-that the specification assumes (1.5 mW per 256x64, 1.0 mW per 256x32 and
-0.9 mW per 64x64 macro), so the figures are estimates.
-
-=======  ================  =============================  =========
-Rail     Block drop        Left to the chip grid          Run
-=======  ================  =============================  =========
-``VDD``  1.65% (11.5 mV)   0.85% (6.0 mV)                 r15
-``VSS``  1.10% (7.7 mV)    1.40% (9.8 mV)                 r15
-=======  ================  =============================  =========
-
-Release 1.0 left 0.82% on ``VDD`` and 0.93% on ``VSS`` to the chip grid
-(run r11), so a grid that met those shares also meets those of release 1.1.
+block's own drop. The drop inside the block is measured by the sign-off
+command with each rail fed over all its M9 pins, and its SRAM currents rest
+on the macro power that the specification assumes (1.5 mW per 256x64,
+1.0 mW per 256x32 and 0.9 mW per 64x64 macro), so the figures are
+estimates. The drop of run r26 is not given here (section 7).
 
 3. Clocks
 =========
@@ -199,73 +181,69 @@ end at the ``clk`` and ``reg_clk`` pins.
 3.1 Arrival at the registers
 ----------------------------
 
-The table gives the clock arrival at the block's registers after a clock
-edge at its pin, with no driver on the pin and the 5% derates of the block's
-constraints. The mean is midway between early and late arrival over all
-registers and macros. The minimum and maximum include the macros' clock
+The table gives the clock arrival at the block's registers after a rising
+clock edge at its pin, with no driver on the pin and the 5% derates of the
+block's constraints. The minimum and maximum are the views' clock tree arcs
+at a transition of 0 ps at the pin, and they include the macros' clock
 pins. The reference is the register that the port budgets count from
-(section 4.1). The views carry the minimum and maximum as their clock tree
-arcs.
+(section 4.1), as the views' ``_reference.txt`` files give it.
 
-===========  ======  ========  =======  =======  =================  =====
-Clock        Corner  Mean      Minimum  Maximum  Reference          Run
-                                                 (early / late)
-===========  ======  ========  =======  =======  =================  =====
-``clk``      SS      192.6 ps  166.1    262.6    177.07 / 208.07    r15
-``clk``      TT      146.4 ps  125.7    201.8    134.54 / 158.21    r15
-``clk``      FF      120.4 ps  103.2    168.4    110.56 / 130.24    r15
-``reg_clk``  SS      61.8 ps   56.6     67.7     57.36 / 66.14      r15
-``reg_clk``  TT      47.6 ps   43.5     52.0     44.31 / 50.95      r15
-``reg_clk``  FF      39.6 ps   35.8     43.0     36.84 / 42.37      r15
-===========  ======  ========  =======  =======  =================  =====
-
-The maximum of ``clk`` is the latest macro clock pin at every corner. At SS
-``clk`` arrives 10.2 ps earlier on average than in release 1.0 (202.8 ps in
-run r11), and its latest pin 6.8 ps earlier. ``reg_clk`` arrives 1.2 ps
-earlier (63.0 ps in run r11). Its pin stands at the west end of the south
-pins, 22 um west of its root buffer, which drives the ten leaf buffers of
-its 95 registers directly. A chip that balanced its clocks to release 1.0's
-arrivals must take the new ones.
+===========  ======  ========  ========  =================  =====
+Clock        Corner  Minimum   Maximum   Reference          Run
+                     (ps)      (ps)      (early / late)
+===========  ======  ========  ========  =================  =====
+``clk``      SS      181.4     261.7     191.73 / 229.63    r26
+``clk``      TT      135.9     196.2     146.65 / 171.45    r26
+``clk``      FF      108.2     159.7     118.69 / 141.70    r26
+``reg_clk``  SS      80.0      96.5      81.58 / 95.29      r26
+``reg_clk``  TT      61.1      74.2      62.60 / 72.98      r26
+``reg_clk``  FF      50.9      62.1      52.35 / 60.91      r26
+===========  ======  ========  ========  =================  =====
 
 The block's own constraints drive the clock pins from a BUFx2 cell, which
-adds its delay to every arrival. With it the sign-off command measured mean
-arrivals of 211.1, 158.9 and 129.4 ps for ``clk`` and 90.1, 65.4 and
-51.6 ps for ``reg_clk`` at SS, TT and FF in run r15. The views and the
-other figures in this document leave that driver out.
+adds its delay to every arrival. The views and the other figures in this
+document leave that driver out.
+
+At SS with that driver the latest ``clk`` pin is a macro's, at 281.9 ps,
+against 270.1 ps for the latest flip-flop (root gate report on run r26).
+The ``reg_clk`` pin drives the tree's root buffer, whose centre is 10.5 um
+from the pin. It drives one BUFx16f buffer 41.2 um further east, which
+drives the six leaf buffers of the domain's 95 registers.
 
 3.2 Root clock gates
 --------------------
 
 The ``clk`` pin drives one cell, the BUFx24 root buffer of the tree, whose
-centre is 7.8 um from the pin. The six root clock gates stand beside it
-under the pin, every gate within 8.7 um of the root buffer and every enable
-flip-flop within 2.3 um of its gate. The table gives their places from the
-gate report of run r15. Depth counts the tree buffers between the root
-buffer and the gate, and distances are Manhattan distances between cell
-centres.
+centre is 7.7 um from the pin. The six root clock gates stand beside it
+under the pin, every gate within 7.3 um of the root buffer and every enable
+flip-flop within 1.8 um of its gate. The table gives their places from the
+root gate report (``make gate-report``) on the final database of run r26
+and its extracted parasitics. Depth counts the tree buffers between the
+root buffer and the gate, and distances are Manhattan distances between
+cell centres.
 
 =========================  ===============  ===========  =====  ============
 Gate                       Gated logic      From root    Depth  Enable
                                             buffer (um)         flip-flop to
                                                                 gate (um)
 =========================  ===============  ===========  =====  ============
-``u_gate_sub_pipe``        subscriber       6.6          0      0.9
+``u_gate_sub_pipe``        subscriber       4.9          0      0.4
                            pipeline
-``u_gate_parent_pipe``     parent pipeline  6.9          0      0.9
-``u_gate_port_shapers``    port shapers     7.6          1      0.7
-``u_gate_pick``            pick stages      7.5          1      1.5
-``u_gate_csr``             register decode  7.7          2      2.3
-``u_gate_event``           event FIFO       8.7          3      1.0
+``u_gate_parent_pipe``     parent pipeline  5.1          0      1.8
+``u_gate_port_shapers``    port shapers     4.6          0      0.7
+``u_gate_pick``            pick stages      6.3          1      0.4
+``u_gate_csr``             register decode  6.2          2      1.0
+``u_gate_event``           event FIFO       7.3          3      1.0
 =========================  ===============  ===========  =====  ============
 
 A chip that drives ``clk`` therefore loads only the root buffer and its
-short wire (3.2 fF in the SS func view), and every gated branch and every
+short wire (3.1 fF in the SS func view), and every gated branch and every
 enable flip-flop takes its clock from that one buffer beside the pin. The
 chip's clock arrival at the pin adds equally to the whole tree. The gates'
 enable paths are launched and captured below the root buffer, so the chip's
 clock does not time them. With the BUFx2 driver of the block's constraints,
-the gates' clock pins see the edge 50.9 to 156.3 ps after it reaches the pin
-at SS (49.5 to 168.1 ps in run r11).
+the gates' clock pins see the edge 50.4 to 155.3 ps after it reaches the pin
+at SS.
 
 4. Port timing
 ==============
@@ -332,123 +310,90 @@ pessimism removed there (CRPR) is credited to the output's slack. A view
 cannot carry that credit, so it is taken off the flat figure before the
 comparison and listed on its own.
 
-The table gives the figures of mode ``func`` in ps from run r15, view
+The table gives the figures of mode ``func`` in ps from run r26, view
 first and flat block second. Slack is the worst over the group, and clock
 to output is the latest and earliest change at an output after the clock
 edge at the block's pin. CRPR is the flat block's credit on setup and hold
 slack, in that order.
 
-===================  ======  ===============  =============  =========  ==============  ==============
-Group                Corner  Setup slack      Hold slack     CRPR       Clock to        Clock to
-                                                                        output, late    output, early
-===================  ======  ===============  =============  =========  ==============  ==============
-``qm_*`` in          SS      509.6 / 509.8    66.1 / 66.0    ..         ..              ..
-``gnt_ready``        SS      256.5 / 256.6    79.5 / 79.5    ..         ..              ..
-``port_ready``       SS      242.5 / 242.7    99.5 / 99.4    ..         ..              ..
-``csr_*`` in         SS      5334.1 / 5334.2  51.8 / 51.7    ..         ..              ..
-``qm_ready``         SS      418.7 / 422.8    132.7 / 136.6  3.8 / 3.9  418.4 / 418.1   348.8 / 348.8
-``gnt_*`` out        SS      160.6 / 165.0    151.7 / 155.6  3.8 / 3.9  676.4 / 675.9   367.7 / 367.8
-``csr_*`` out        SS      5243.1 / 5246.7  128.2 / 131.5  3.2 / 3.3  284.2 / 283.9   202.4 / 202.4
-``qm_*`` in          TT      579.1 / 579.2    38.5 / 38.4    ..         ..              ..
-``gnt_ready``        TT      410.2 / 410.3    48.6 / 48.6    ..         ..              ..
-``port_ready``       TT      345.7 / 345.8    64.9 / 64.8    ..         ..              ..
-``csr_*`` in         TT      5377.9 / 5378.0  29.5 / 29.5    ..         ..              ..
-``qm_ready``         TT      502.5 / 505.5    80.1 / 83.1    2.8 / 2.8  292.1 / 291.9   246.4 / 246.5
-``gnt_*`` out        TT      336.5 / 339.7    102.3 / 105.1  2.9 / 2.8  458.0 / 457.7   268.5 / 268.5
-``csr_*`` out        TT      5323.1 / 5325.8  82.3 / 84.8    2.4 / 2.5  191.2 / 190.9   141.2 / 141.2
-``qm_*`` in          FF      610.5 / 611.0    24.4 / 24.8    ..         ..              ..
-``gnt_ready``        FF      490.2 / 490.7    31.4 / 31.8    ..         ..              ..
-``port_ready``       FF      397.7 / 398.2    42.2 / 42.6    ..         ..              ..
-``csr_*`` in         FF      5401.8 / 5401.9  17.6 / 17.5    ..         ..              ..
-``qm_ready``         FF      549.1 / 552.0    50.3 / 53.1    2.3 / 2.3  221.4 / 221.3   188.6 / 188.6
-``gnt_*`` out        FF      433.0 / 436.1    73.1 / 76.0    2.3 / 2.3  337.6 / 337.2   211.4 / 211.5
-``csr_*`` out        FF      5367.1 / 5369.2  56.0 / 58.0    2.0 / 2.1  139.8 / 139.6   106.4 / 106.4
-===================  ======  ===============  =============  =========  ==============  ==============
+===================  ======  ===============  =============  ===========  ==============  ==============
+Group                Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
+                                                                          output, late    output, early
+===================  ======  ===============  =============  ===========  ==============  ==============
+``qm_*`` in          SS      512.1 / 512.3    57.8 / 57.9    ..           ..              ..
+``gnt_ready``        SS      299.2 / 299.4    65.7 / 65.8    ..           ..              ..
+``port_ready``       SS      206.1 / 206.3    85.9 / 85.9    ..           ..              ..
+``csr_*`` in         SS      5320.7 / 5320.8  49.8 / 49.7    ..           ..              ..
+``qm_ready``         SS      429.6 / 448.1    113.9 / 132.0  18.0 / 18.1  422.2 / 421.8   351.5 / 351.5
+``gnt_*`` out        SS      208.8 / 219.7    140.0 / 150.3  10.3 / 10.3  643.0 / 642.5   377.6 / 377.6
+``csr_*`` out        SS      5226.6 / 5233.8  128.5 / 135.4  6.9 / 6.9    324.9 / 324.7   231.8 / 231.8
+``qm_*`` in          TT      580.7 / 581.0    34.7 / 34.7    ..           ..              ..
+``gnt_ready``        TT      439.8 / 440.0    42.0 / 42.0    ..           ..              ..
+``port_ready``       TT      316.6 / 316.8    60.5 / 60.5    ..           ..              ..
+``csr_*`` in         TT      5369.9 / 5370.0  27.1 / 27.1    ..           ..              ..
+``qm_ready``         TT      510.1 / 513.5    69.6 / 73.0    3.2 / 3.2    296.6 / 296.4   249.0 / 249.1
+``gnt_*`` out        TT      364.6 / 368.2    94.8 / 98.2    3.2 / 3.2    442.0 / 441.7   274.2 / 274.4
+``csr_*`` out        TT      5309.1 / 5319.4  81.8 / 86.9    10.2 / 5.1   223.5 / 223.4   162.8 / 162.8
+``qm_*`` in          FF      612.7 / 614.3    21.6 / 23.0    ..           ..              ..
+``gnt_ready``        FF      513.1 / 514.7    28.0 / 29.4    ..           ..              ..
+``port_ready``       FF      376.9 / 378.5    41.9 / 43.3    ..           ..              ..
+``csr_*`` in         FF      5396.6 / 5396.7  17.4 / 17.3    ..           ..              ..
+``qm_ready``         FF      552.6 / 556.8    41.5 / 45.6    2.6 / 2.6    226.1 / 226.0   191.2 / 191.2
+``gnt_*`` out        FF      451.6 / 455.9    61.9 / 66.0    2.6 / 2.6    327.1 / 326.8   211.6 / 211.6
+``csr_*`` out        FF      5355.3 / 5363.8  55.1 / 59.2    8.3 / 4.1    167.0 / 166.8   124.0 / 124.0
+===================  ======  ===============  =============  ===========  ==============  ==============
 
 In mode ``shift`` the shift views give the same figures for the register
 port, for ``qm_ready`` and for the ``gnt_*`` outputs, whose setup slack
 grows by the 8.75 ns of the longer period. The functional inputs are held
 low and untimed. The scan ports are given below in the same form.
 
-===============================  ======  ===============  =============  =========  ==============  ==============
-Group                            Corner  Setup slack      Hold slack     CRPR       Clock to        Clock to
-                                                                                    output, late    output, early
-===============================  ======  ===============  =============  =========  ==============  ==============
-``scan_in``, ``scan_en``         SS      4177.6 / 4177.7  48.1 / 48.1    ..         ..              ..
-``scan_out``                     SS      5007.2 / 5011.4  209.1 / 213.1  3.8 / 3.9  639.9 / 639.5   376.0 / 376.1
-``scan_in``, ``scan_en``         TT      4595.4 / 4595.6  30.5 / 30.5    ..         ..              ..
-``scan_out``                     TT      5152.9 / 5155.9  138.2 / 141.2  2.9 / 2.9  451.7 / 451.5   253.8 / 253.9
-``scan_in``, ``scan_en``         FF      4830.5 / 4831.0  19.5 / 19.4    ..         ..              ..
-``scan_out``                     FF      5234.9 / 5237.8  96.7 / 99.5    2.3 / 2.3  345.7 / 345.5   183.3 / 183.4
-===============================  ======  ===============  =============  =========  ==============  ==============
+===============================  ======  ===============  =============  ===========  ==============  ==============
+Group                            Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
+                                                                                      output, late    output, early
+===============================  ======  ===============  =============  ===========  ==============  ==============
+``scan_in``, ``scan_en``         SS      4136.5 / 4136.6  45.1 / 45.0    ..           ..              ..
+``scan_out``                     SS      4882.0 / 4900.6  268.0 / 278.7  18.0 / 10.4  779.7 / 779.3   440.2 / 440.3
+``scan_in``, ``scan_en``         TT      4547.9 / 4548.1  28.2 / 28.1    ..           ..              ..
+``scan_out``                     TT      5089.8 / 5093.7  170.0 / 173.5  3.2 / 3.2    526.9 / 526.2   298.1 / 298.3
+``scan_in``, ``scan_en``         FF      4781.7 / 4783.3  16.6 / 16.5    ..           ..              ..
+``scan_out``                     FF      5204.1 / 5208.4  112.0 / 116.2  2.6 / 2.6    384.6 / 384.4   216.0 / 216.0
+===============================  ======  ===============  =============  ===========  ==============  ==============
 
 Every figure of the six views is within 3 ps of the flat block once the
-CRPR credit is taken off. The largest difference is 0.8 ps, on the setup
-slack of the ``gnt_*`` outputs at FF, lower in the view. At SS the view's
-figures lie between 0.6 ps below and 0.5 ps above the flat block's, at TT
-within 0.3 ps of them, and at FF between 0.8 ps below and 0.4 ps above. In
-release 1.0 the largest difference was 1.3 ps, on the hold slack of
-``port_ready``.
-
-The grant outputs change later than in release 1.0 at every corner. At SS
-the latest change comes 676.4 ps after the clock edge at the block's pin,
-against 508.2 ps in run r11, and the setup slack of the group in the view
-falls from 338.7 to 160.6 ps. A chip that budgeted its grant paths on the
-figures of release 1.0 must check them again.
-
-In run r09, the func views written before the derates were added to their
-clock-to-output and clock tree arcs failed the same check on 36 figures.
-Their grant outputs changed 28.1 ps too early at the latest and 20.2 ps
-too late at the earliest, which hid 20 ps of hold pessimism from the chip.
-The outputs of the ``gnt_*`` group of run r09 compare as follows.
-
-================================  ======  ==============  =============
-Figure, ``gnt_*`` outputs         Corner  Before the fix  After the fix
-                                          (view / flat)   (view / flat)
-================================  ======  ==============  =============
-clock to output, late             SS      566.4 / 594.5   594.7 / 594.5
-clock to output, early            SS      403.6 / 383.4   383.4 / 383.4
-hold slack, less the CRPR credit  SS      170.7 / 150.7   150.5 / 150.7
-clock to output, late             FF      287.5 / 301.7   301.9 / 301.7
-clock to output, early            FF      220.6 / 209.6   209.6 / 209.6
-================================  ======  ==============  =============
+CRPR credit is taken off, and the check printed ``PASS`` in run r26. The
+largest difference is 1.7 ps, on the setup slack of the ``gnt_*`` outputs
+at FF in both modes and of ``scan_out`` at FF, lower in the view. At SS the
+view's figures lie between 0.6 ps below and 0.5 ps above the flat block's,
+at TT within 0.7 ps of them, and at FF between 1.7 ps below and 0.3 ps
+above.
 
 4.4 Hold margin at the boundary
 -------------------------------
 
-Hold inside the block had at least 13.8 ps of slack at FF in both modes in
-run r15. At the boundary a chip timed flat sees the figures of section 4.3.
+At the boundary a chip timed flat sees the figures of section 4.3.
 With the minimum delays of 0, an input meets hold if its data reaches the
 driver of the pin no earlier than the reference's early arrival less the
 group's hold slack, after the clock edge at the block's clock pin. The
-earliest such arrivals of run r15 are listed below for mode ``func``, each
-from the smaller of the view's and the flat block's hold slack, with those
-of run r11 beside them.
+earliest such arrivals of run r26 are listed below for mode ``func``, each
+from the smaller of the view's and the flat block's hold slack.
 
-===============  ========  ========  ========  ==================
-Inputs           SS        TT        FF        Run r11 (SS, TT,
-                                               FF)
-===============  ========  ========  ========  ==================
-``qm_*``         111.1 ps  96.1 ps   86.2 ps   109.8, 98.0, 88.8
-``gnt_ready``    97.6 ps   85.9 ps   79.2 ps   95.6, 87.7, 83.3
-``port_ready``   77.7 ps   69.7 ps   68.4 ps   129.3, 103.9, 90.2
-``csr_*``        5.7 ps    14.8 ps   19.3 ps   5.7, 14.9, 18.0
-===============  ========  ========  ========  ==================
+===============  ========  ========  ========
+Inputs           SS        TT        FF
+===============  ========  ========  ========
+``qm_*``         133.9 ps  112.0 ps  97.1 ps
+``gnt_ready``    126.0 ps  104.7 ps  90.7 ps
+``port_ready``   105.8 ps  86.2 ps   76.8 ps
+``csr_*``        31.9 ps   35.5 ps   35.1 ps
+===============  ========  ========  ========
 
 A chip path into an input meets hold when its launching register's clock
 arrival, counted from the clock edge at the block's pin, plus its delay to
 the pin is at least the figure above. The outputs change no earlier than
-the early clock-to-output figures of section 4.3, for example 211.4 ps
-after the clock edge at the block's pin for the grant outputs at FF
-(199.0 ps in run r11). A receiving register in the chip meets hold if its
-clock arrives no later than that, less its hold time and plus the wire to
-it.
-
-At SS the ``qm_*`` inputs need their data 1.3 ps later than in release 1.0
-and ``gnt_ready`` 2.0 ps later, and at FF the ``csr_*`` inputs 1.3 ps
-later. The other figures are no later than those of release 1.0. A chip
-path that met hold against the figures of release 1.0 by less than those
-amounts must be checked again against these.
+the early clock-to-output figures of section 4.3, for example 211.6 ps
+after the clock edge at the block's pin for the grant outputs at FF. A
+receiving register in the chip meets hold if its clock arrives no later
+than that, less its hold time and plus the wire to it.
 
 5. Test
 =======
@@ -456,19 +401,18 @@ amounts must be checked again against these.
 Scan runs with ``test_mode`` and ``scan_en`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and both resets are
 held released while the chains shift. The chains were traced from the final
-netlist of run r15 by ``scripts/trace_scan_chains.py``, and they are listed
+netlist of run r26 by ``scripts/trace_scan_chains.py``, and they are listed
 below. An inverting chain gives the complement of its input at its output.
-The lengths and inversions are those of release 1.0.
 
-========  ===========  ===========  ======  =========
-Chain     Clock        Flip-flops   Ports   Inverts
-========  ===========  ===========  ======  =========
-0         ``clk``      1,249        0       yes
-1 to 7    ``clk``      1,250 each   1 to 7  no
-8         ``reg_clk``  93           8       yes
-========  ===========  ===========  ======  =========
+==============  ===========  ===========  ==============  =========
+Chain           Clock        Flip-flops   Ports           Inverts
+==============  ===========  ===========  ==============  =========
+0, 2, 5         ``clk``      1,413 each   0, 2, 5         yes
+1, 3, 4, 6, 7   ``clk``      1,414 each   1, 3, 4, 6, 7   no
+8               ``reg_clk``  93           8               yes
+==============  ===========  ===========  ==============  =========
 
-The chains hold all 10,092 scan flip-flops. ``scan_out`` is held low while
+The chains hold all 11,402 scan flip-flops. ``scan_out`` is held low while
 ``test_mode`` is low. The clock gates take ``scan_en`` on their test enable,
 and the SRAM enables are held low while ``scan_en`` is high.
 
@@ -516,16 +460,14 @@ The 14 macros have typical-only abstract views, which the block uses at
 every corner with derates of 0.90 and 1.10. The following figures rest on
 them and are estimates:
 
-* internal setup and hold slack on the paths into and out of the SRAMs
-  (the worst setup path at SS, +57.2 ps in run r15, runs from a rate
-  register of the parent pipeline at G3 to its product register at G4 and
-  does not involve them);
+* internal setup and hold slack on the paths into and out of the SRAMs;
 * the block's power, and the IR drop of section 2.3, whose SRAM currents
   are assumed values.
 
 No port path passes through a macro, so the port checks and clock-to-output
 arcs of the views rest on the standard cells alone. The macros' clock pins
-do set the maximum clock tree arc of ``clk``.
+do set the maximum clock tree arc of ``clk``, so that arc and the figures
+of sections 3.1 and 8.6 that use it are estimates too.
 
 The following were not checked:
 
@@ -534,26 +476,24 @@ The following were not checked:
 * the reset inputs in the views, which the comparison leaves out;
 * the views at other port drivers and loads than those of the block's
   constraints;
-* the project's own checks on the build of section 7; they ran on r15's
-  own build.
+* the mean clock arrivals without the port driver, which no report of run
+  r26 gives, so section 3.1 gives the views' arcs;
+* the sign-off figures of run r26 (IR drop, power, internal slack and the
+  mean clock arrivals with the port driver), whose run had not ended.
 
-``make handoff`` and ``make views-check`` at three threads, on a copy of a
-build of commit 451b9fe in which the layout stages were not run again, took
-1 min 29 s and 25 s, and the views check passed. The content stamps of every
-layout stage matched the sources, so make ran none of them. The build is
-taken to hold r15's layout because the flow is deterministic, and its DEF
-has the same SHA-256 checksum as the one that r15's sign-off run read. The GDS was
-merged again in that build, and compared record by record with the build's
-own earlier merge it differs only in the time stamps of its library and
-structure headers, so the GDS checksum changes from one build to the next.
-No second build of the set from synthesis was made for release 1.1.
+The hand-off set of run r26 was read as ``make handoff`` left it. Its
+``SHA256SUMS`` lists 19 files, each matched its checksum, and the DEF,
+netlist, parasitics and GDS are the files of ``final/`` byte for byte. No
+second build of the set was made for release 2.0. The root gate report of
+section 3.2 was made from run r26's final database and parasitics with the
+constraints of the same sources, and no layout stage was run for it.
 
 8. Release 1.2
 ==============
 
 Release 1.2 is release 1.1's routed block with the register-port ECO laid
-into it. Sections 1 to 7 describe release 1.1, and this section gives what
-a chip must take from release 1.2 instead. The figures are from the release
+into it. This section gives what a chip took from release 1.2 instead of release
+1.1. The figures are from the release
 run r21 and from the ECO's views, built from the same final DEF.
 
 8.1 Unchanged
