@@ -488,126 +488,247 @@ second build of the set was made for release 2.0. The root gate report of
 section 3.2 was made from run r26's final database and parasitics with the
 constraints of the same sources, and no layout stage was run for it.
 
-8. Release 1.2
-==============
+8. Changes from release 1.2
+===========================
 
-Release 1.2 is release 1.1's routed block with the register-port ECO laid
-into it. This section gives what a chip took from release 1.2 instead of release
-1.1. The figures are from the release
-run r21 and from the ECO's views, built from the same final DEF.
+Release 2.0 is a new layout of the block at 16 subscribers a class, on a
+wider outline, with quick status events, new age rules for the sweeper and
+the read registers held beside the bank macros. Release 1.2 was release
+1.1's layout at 12 subscribers a class with a register-port ECO. The
+figures of release 1.2 below are from its release run r21, its ECO views
+and their check, and those of release 2.0 from run r26. The resets, the
+port list and widths, the budgets and the constraints are unchanged.
 
-8.1 Unchanged
--------------
+8.1 Queues and register map
+---------------------------
 
-The sign-off command's frozen check held the ports, the pin shapes and
-places, the pin order and the die and core outline to release 1.1's final
-layout. The abstract that ``make eco-handoff`` writes is byte for byte
-release 1.1's. The clock trees keep their cells and places. The final
-DEF's supply wiring and pin sections equal release 1.1's line for line.
-The register map is unchanged, and so are the resets and the scan ports.
+The block schedules 1,024 queues, against 768. Every subscriber block of
+the register map is mapped, those of indexes 12 to 15 of every class
+included, at ``0x2000 + 8 * s`` with ``s = {port, class, index}``. In
+release 1.2 those four indexes of every class were unmapped, read 0 and
+ignored writes. The port and class blocks, the ``ID`` and ``TICK`` words
+and the layout of every block are unchanged. The new subscribers start from
+the zero words that the initialization walk writes, like every other.
 
-8.2 Hand-off set
-----------------
+8.2 Grant subscriber range
+--------------------------
 
-``make eco-handoff`` builds the set of section 1 from the ECO's final
-database into ``build/eco/handoff``, with the same file names. ``make
-eco-views-check`` timed the views against the ECO's flat layout, and every
-figure lay within 3 ps.
+``gnt_subscriber`` is ``{port, class, index}`` as before, and it now
+carries indexes 12 to 15 of every class, so every value from 0 to 1,023
+can appear. Release 1.2 granted indexes 0 to 11 only. Events on
+``qm_subscriber`` for indexes 12 to 15 now reach subscribers of their own.
+A chip that decodes ``gnt_subscriber`` must take all 1,024 values.
 
-8.3 Clocks
-----------
+8.3 Outline and pins
+--------------------
 
-The clock wires were routed again, and 25 flip-flops were added to leaves
-of the two gated ``clk`` branches and of the free tree. With the
-constraints' BUFx2 driver on the pin, the sign-off command measured the
-mean arrivals below.
+The die is 189.324 x 134.190 um (25,405 um2), against 177.768 x
+134.190 um (23,855 um2), so a chip floorplan must make room for 11.556 um
+more width. The east bank columns moved east by that amount and the
+register files by half of it. Every pin keeps its edge, layer and order,
+and the east pins keep their places. The north and south pins were spread
+again over the wider range between the inner columns, and the gap in the
+south pins moved with the register files, so ``csr_wdata[0]``, which stood
+west of the files, now stands east of them with the rest of its bus. The
+pin ranges of the two releases, read from the final DEF of each run, are
+listed below.
 
-===========  ======  ===========  ===========
-Clock        Corner  Release 1.2  Release 1.1
-===========  ======  ===========  ===========
-``clk``      SS      216.1 ps     211.1 ps
-``clk``      TT      162.7 ps     158.9 ps
-``clk``      FF      132.4 ps     129.4 ps
-``reg_clk``  SS      87.8 ps      90.1 ps
-``reg_clk``  TT      63.9 ps      65.4 ps
-``reg_clk``  FF      50.6 ps      51.6 ps
-===========  ======  ===========  ===========
+=======================  ======  ==================  ==================
+Pin                      Edge    Release 1.2 (um)    Release 2.0 (um)
+=======================  ======  ==================  ==================
+``qm_backlog``           north   x 47.29             x 47.39
+``qm_length[13:0]``      north   x 48.83 to 68.70    x 49.12 to 71.82
+``qm_ready``             north   x 70.24             x 73.60
+``qm_subscriber[9:0]``   north   x 71.77 to 85.55    x 75.32 to 91.07
+``qm_valid``             north   x 87.08             x 92.80
+``clk``                  north   x 88.86             x 94.67
+``gnt_committed``        north   x 91.07             x 97.07
+``gnt_port[2:0]``        north   x 93.52 to 98.36    x 99.80 to 105.37
+``gnt_ready``            north   x 100.81            x 108.16
+``gnt_subscriber[9:0]``  north   x 103.26 to 125.15  x 110.94 to 135.85
+``gnt_valid``            north   x 127.60            x 138.64
+``rst_n``                north   x 130.04            x 141.42
+``port_ready[7:0]``      east    y 130.28 to 132.92  y 130.28 to 132.92
+``reg_clk``              south   x 46.81             x 46.86
+``reg_rst_n``            south   x 47.34             x 47.48
+``csr_ack``              south   x 47.87             x 48.16
+``csr_addr[15:0]``       south   x 48.44 to 56.56    x 48.83 to 58.62
+``csr_rdata[31:0]``      south   x 57.08 to 73.93    x 59.24 to 79.50
+``csr_req``              south   x 74.46             x 80.17
+``csr_wdata[31:0]``      south   x 74.99 to 119.29   x 108.83 to 129.08
+``csr_write``            south   x 119.87            x 129.76
+``scan_en``              south   x 120.40            x 130.38
+``scan_in[8:0]``         south   x 120.92 to 125.29  x 131.05 to 136.28
+``scan_out[8:0]``        south   x 125.82 to 130.14  x 136.91 to 142.14
+``test_mode``            south   x 130.72            x 142.76
+=======================  ======  ==================  ==================
 
-The budgets' reference register of ``clk`` at SS has an early and late
-arrival of 181.85 and 213.73 ps in the views, against 177.07 and 208.07 ps.
+The north pitch grew from 1.49 to 1.54 um to 1.73 to 1.78 um west of
+``clk`` and from 2.40 to 2.45 um to 2.74 to 2.78 um east of it, and the
+south pitch from 0.53 to 0.58 um to 0.62 to 0.67 um. In release 1.2 the
+gap in the south pins ran from x = 74.99 to 103.02 um, around files at
+80.02 to 97.74 um.
 
-8.4 Port timing
+8.4 Abstract
+------------
+
+The abstract's size is 189.324 x 134.190 um, against 177.768 x 134.190 um.
+It has the same 158 signal pins and the ``VDD`` and ``VSS`` pins, with the
+places of section 8.3 and the straps of section 8.5. Its obstructions are
+made as before: one rectangle over the whole outline on each of M1 to M9
+and on the six threshold layers, and no other.
+
+8.5 Supply straps
+-----------------
+
+The straps keep their layer, width, pitch, first offsets and north to
+south extent, and the wider outline adds one of each net at the east side.
+The straps of the two releases, read from the final DEF of each run, are
+listed below.
+
+=======  ===========  ===========  =======================  =======================
+Net      Straps, 1.2  Straps, 2.0  First and last left      First and last left
+                                   edge, 1.2 (um)           edge, 2.0 (um)
+=======  ===========  ===========  =======================  =======================
+``VDD``  16           17           4.88 to 166.88           4.88 to 177.68
+``VSS``  17           18           2.28 to 175.08           2.28 to 185.88
+=======  ===========  ===========  =======================  =======================
+
+In both releases the easternmost ``VSS`` strap reaches y = 133.480 um and
+every other strap ends at y = 133.119 um.
+
+8.6 Clock arrivals
+------------------
+
+The views' clock tree arcs, without a driver, compare as follows.
+
+===========  ======  ===================  ===================
+Clock        Corner  Minimum / maximum,   Minimum / maximum,
+                     2.0 (ps)             1.2 (ps)
+===========  ======  ===================  ===================
+``clk``      SS      181.4 / 261.7        169.9 / 265.1
+``clk``      TT      135.9 / 196.2        129.3 / 205.1
+``clk``      FF      108.2 / 159.7        106.4 / 171.5
+``reg_clk``  SS      80.0 / 96.5          56.3 / 67.5
+``reg_clk``  TT      61.1 / 74.2          43.3 / 51.8
+``reg_clk``  FF      50.9 / 62.1          35.6 / 42.9
+===========  ======  ===================  ===================
+
+The ``reg_clk`` tree gained a level. In release 1.2 its root buffer stood
+23 um from the pin and drove ten leaf buffers directly. In release 2.0 the
+root buffer stands 10.5 um from the pin and drives one BUFx16f buffer
+41.2 um away, which drives six leaf buffers, so the views' ``reg_clk``
+arcs are 23.7 to 29.0 ps later at SS. A chip that balanced its clocks to release 1.2's
+arrivals must take the new ones.
+
+8.7 Port timing
 ---------------
 
-The ECO changed the logic behind the grant outputs and the loads of
-``gnt_ready`` and ``port_ready``. The table compares the views of the two
-releases at SS in mode ``func``, where the changes are largest. Slack is
-against the port budgets of section 4.1, and the output times are the
-latest and earliest change after the clock edge at the pin.
+The table compares the views of the two releases at SS in mode ``func``.
+Slack is against the port budgets of section 4.1, and the output times are
+the latest and earliest change after the clock edge at the pin.
 
 =================  =================  =================  ==================  ===================
 Port group         Setup slack (ps)   Hold slack (ps)    Latest output (ps)  Earliest output (ps)
-                   1.2 / 1.1          1.2 / 1.1          1.2 / 1.1           1.2 / 1.1
+                   2.0 / 1.2          2.0 / 1.2          2.0 / 1.2           2.0 / 1.2
 =================  =================  =================  ==================  ===================
-``gnt_*``          96.6 / 160.6       161.9 / 151.7      745.3 / 676.4       383.6 / 367.7
-``gnt_ready``      152.4 / 256.5      97.5 / 79.5        ..                  ..
-``port_ready``     182.0 / 242.5      119.5 / 99.5       ..                  ..
-``qm_ready``       421.8 / 418.7      129.3 / 132.7      420.1 / 418.4       351.1 / 348.8
-``qm_*`` in        500.4 / 509.6      68.4 / 66.1        ..                  ..
-``csr_*`` out      5246.1 / 5243.1    130.1 / 128.2      280.9 / 284.2       203.9 / 202.4
+``gnt_*``          208.8 / 96.6       140.0 / 161.9      643.0 / 745.3       377.6 / 383.6
+``gnt_ready``      299.2 / 152.4      65.7 / 97.5        ..                  ..
+``port_ready``     206.1 / 182.0      85.9 / 119.5       ..                  ..
+``qm_ready``       429.6 / 421.8      113.9 / 129.3      422.2 / 420.1       351.5 / 351.1
+``qm_*`` in        512.1 / 500.4      57.8 / 68.4        ..                  ..
+``csr_*`` in       5320.7 / 5333.9    49.8 / 51.8        ..                  ..
+``csr_*`` out      5226.6 / 5246.1    128.5 / 130.1      324.9 / 280.9       231.8 / 203.9
 =================  =================  =================  ==================  ===================
 
-The grant outputs change up to 68.9 ps later than in release 1.1 at SS, and
-46.6 ps later at TT. A chip that met its grant paths with release 1.1's
-views must time them again with release 1.2's.
+The grant outputs change up to 102.3 ps earlier than in release 1.2 at SS,
+and their setup slack more than doubles. ``gnt_ready`` gains 146.8 ps of
+setup slack. Every input loses hold slack at every corner, and because the
+references of both clocks arrive later as well, each input needs its data
+later than before. The earliest arrivals at which the inputs meet hold (section
+4.4) are listed below for both releases.
 
-8.5 Hold inside the block
--------------------------
+===============  ========================  ========================
+Inputs           Release 2.0, SS / TT /    Release 1.2, SS / TT /
+                 FF (ps)                   FF (ps)
+===============  ========================  ========================
+``qm_*``         133.9 / 112.0 / 97.1      113.5 / 97.5 / 88.2
+``gnt_ready``    126.0 / 104.7 / 90.7      84.4 / 75.1 / 71.7
+``port_ready``   105.8 / 86.2 / 76.8       62.4 / 61.3 / 62.7
+``csr_*``        31.9 / 35.5 / 35.1        5.3 / 14.6 / 19.1
+===============  ========================  ========================
 
-The worst hold slack inside the block is +13.7 ps at FF, against +13.8 ps
-in release 1.1. The ECO's new logic was repaired with a margin of 5 ps
-instead of the flow's 15 ps. Flat timing of a chip can read a block's internal hold a few
-picoseconds worse than the block alone, so a chip's flat run should
-include the block's own registers.
+At SS ``gnt_ready`` and ``port_ready`` need their data 41.7 and 43.5 ps
+later than in release 1.2, ``qm_*`` 20.5 ps later and ``csr_*`` 26.6 ps
+later. A chip path that met hold against release 1.2's views must be timed
+again against release 2.0's. At the outputs, the register port's
+earliest change comes 27.9 ps later at SS and that of ``qm_ready`` no
+earlier than before, but the grant outputs' earliest change comes 6.0 ps
+earlier at SS and 9.1 ps earlier at FF (211.6 against 220.7 ps), so a chip
+register that takes them must be checked for hold again.
 
-8.6 Test
---------
+8.8 Scan chains
+---------------
 
-The ECO added 25 scan flip-flops and removed one, each added to one of the
-shortest ``clk`` chains. Every ``clk`` chain changed length, and chains 1
-to 6 now invert, since each took an odd number of new flip-flops. The
-chains of release 1.2, traced from the ECO's final netlist, are listed
-below. ``make eco-scan-shift`` shifted through all nine.
+Every ``clk`` chain is longer, and chains 0, 2 and 5 invert where release
+1.2 had chains 0 to 6 inverting. The ``reg_clk`` chain is unchanged. The
+chains of both releases, traced from each run's final netlist by
+``scripts/trace_scan_chains.py``, are listed below.
 
-========  ===========  ===========  ======  =========
-Chain     Clock        Flip-flops   Ports   Inverts
-========  ===========  ===========  ======  =========
-0         ``clk``      1,253        0       yes
-1 to 6    ``clk``      1,253 each   1 to 6  yes
-7         ``clk``      1,252        7       no
-8         ``reg_clk``  93           8       yes
-========  ===========  ===========  ======  =========
+==========  ===========  =====================  =====================
+Chain       Clock        Release 2.0 (run r26)  Release 1.2 (run r21)
+==========  ===========  =====================  =====================
+0           ``clk``      1,413, inverts         1,253, inverts
+1           ``clk``      1,414                  1,253, inverts
+2           ``clk``      1,413, inverts         1,253, inverts
+3           ``clk``      1,414                  1,253, inverts
+4           ``clk``      1,414                  1,253, inverts
+5           ``clk``      1,413, inverts         1,253, inverts
+6           ``clk``      1,414                  1,253, inverts
+7           ``clk``      1,414                  1,252
+8           ``reg_clk``  93, inverts            93, inverts
+==========  ===========  =====================  =====================
 
-The chains hold all 10,116 scan flip-flops. Test patterns made for release
-1.1 do not apply.
+The chains hold 11,402 scan flip-flops, against 10,116. Test patterns made
+for release 1.2 do not apply.
 
-8.7 Register behaviour
-----------------------
+8.9 Status events
+-----------------
 
-The registers and their fields are unchanged. The order in which the bank
-arbiter serves register accesses, answers, status events and the sweeper
-changed, and the interface's sections 2, 5.1 and 6 give the bounds that
-release 1.2 keeps. A register access completes within 200 ``reg_clk``
-cycles under every load that the interface allows. In release 1.1 a write
-was still not acknowledged after 1,000 ``reg_clk`` cycles with every grant
-in one bank and status events queued for it (the bench's ``onebank`` run).
-Software needs no change.
+A status event with ``qm_backlog`` 1 for a subscriber that is idle and
+committed-eligible is now applied as a quick event, without a bank
+operation. Its backlog bit is set and its head length is parked in one of
+eight slots until the subscriber's next operation, which writes it to the
+weight word. A register read of ``WEIGHT`` returns the parked length. A
+quick event waits for no bank, so it is no longer held by grants in its
+own bank, and the specification derives 24 cycles from acceptance to the
+backlog bit behind four quick events (section 5.6). With 64-byte frames
+from empty queues at line rate the status events are quick and the banks
+see only the grants (specification, section 5.7).
 
-8.8 Power and IR drop
----------------------
+The other status events are still event operations, as in release 1.2:
+those with ``qm_backlog`` 0, those for subscribers served from their peak
+or excess budget, whose committed bit is clear after each grant, and all
+of them while the eight slots are held. A status event for a subscriber in
+the in-flight list still merges into its entry. A slot held by a
+subscriber of a closed class or port is freed only when the walk reaches
+it, up to 131,072 cycles later.
 
-The idle to full-load ratio of the standard cells is 11.60% (1.848 mW
-against 15.929 mW, TT, extracted), against 11.20% in release 1.1. The
-static IR drop is 1.65% on ``VDD`` and 1.10% on ``VSS``, as in release
-1.1, and the block's total power in the sign-off command's figure is
-47.92 mW against 47.54 mW.
+The bounds of the interface, section 2, change as listed below.
+
+=============================================  ===========  ===========
+Bound on applying a status event               Release 2.0  Release 1.2
+=============================================  ===========  ===========
+no grant in its bank or an earlier event's     64 cycles    64 cycles
+each earlier event for a bank of every grant   226 cycles   176 cycles
+register accesses back to back in its bank     76 cycles    74 cycles
+=============================================  ===========  ===========
+
+The bound behind an event for a busy bank grew because an aged sweeper
+refresh now goes ahead of a walk request that is not late, so aged sweeper
+operations can start as often as once in 128 cycles and a second one can
+fall inside the wait. The bound beside back-to-back register accesses grew
+by the look-up cycle that comes before each decision (specification,
+section 5.6). The register access bound of
+200 ``reg_clk`` cycles and the handshakes of events, grants and
+``port_ready`` are unchanged.
