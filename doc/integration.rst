@@ -618,7 +618,12 @@ The ``reg_clk`` tree gained a level. In release 1.2 its root buffer stood
 23 um from the pin and drove ten leaf buffers directly. In release 2.0 the
 root buffer stands 10.5 um from the pin and drives one BUFx16f buffer
 41.2 um away, which drives six leaf buffers, so the views' ``reg_clk``
-arcs are 23.7 to 29.0 ps later at SS. A chip that balanced its clocks to release 1.2's
+arcs are 23.7 to 29.0 ps later at SS. The ``clk`` tree's earliest pin
+comes later and its latest earlier at every corner, and its spread at SS
+falls from 95.3 to 80.4 ps. The budgets' reference registers at SS have
+early and late arrivals of 191.73 and 229.63 ps for ``clk`` and 81.58 and
+95.29 ps for ``reg_clk`` in the views, against 181.85 and 213.73 ps and
+57.02 and 65.83 ps. A chip that balanced its clocks to release 1.2's
 arrivals must take the new ones.
 
 8.7 Port timing
