@@ -205,7 +205,9 @@ adds its delay to every arrival. The views and the other figures in this
 document leave that driver out.
 
 At SS with that driver the latest ``clk`` pin is a macro's, at 281.9 ps,
-against 270.1 ps for the latest flip-flop (root gate report on run r26).
+against 270.1 ps for the latest flip-flop (root gate report on run r26), so
+the maximum of ``clk`` rests on the macros' views and is an estimate
+(section 7).
 The ``reg_clk`` pin drives the tree's root buffer, whose centre is 10.5 um
 from the pin. It drives one BUFx16f buffer 41.2 um further east, which
 drives the six leaf buffers of the domain's 95 registers.
@@ -486,7 +488,8 @@ The hand-off set of run r26 was read as ``make handoff`` left it. Its
 netlist, parasitics and GDS are the files of ``final/`` byte for byte. No
 second build of the set was made for release 2.0. The root gate report of
 section 3.2 was made from run r26's final database and parasitics with the
-constraints of the same sources, and no layout stage was run for it.
+project's func constraints, unchanged since release 1.2, and no layout
+stage was run for it.
 
 8. Changes from release 1.2
 ===========================
@@ -719,7 +722,8 @@ the in-flight list still merges into its entry. A slot held by a
 subscriber of a closed class or port is freed only when the walk reaches
 it, up to 131,072 cycles later.
 
-The bounds of the interface, section 2, change as listed below.
+The bounds of the interface specification, section 2, change as listed
+below.
 
 =============================================  ===========  ===========
 Bound on applying a status event               Release 2.0  Release 1.2
@@ -734,6 +738,5 @@ refresh now goes ahead of a walk request that is not late, so aged sweeper
 operations can start as often as once in 128 cycles and a second one can
 fall inside the wait. The bound beside back-to-back register accesses grew
 by the look-up cycle that comes before each decision (specification,
-section 5.6). The register access bound of
-200 ``reg_clk`` cycles and the handshakes of events, grants and
-``port_ready`` are unchanged.
+section 5.6). The register access bound of 200 ``reg_clk`` cycles and the
+handshakes of events, grants and ``port_ready`` are unchanged.
