@@ -603,7 +603,11 @@ every other strap ends at y = 133.119 um.
 8.6 Clock arrivals
 ------------------
 
-The views' clock tree arcs, without a driver, compare as follows.
+With the constraints' BUFx2 driver on the pin, the sign-off command
+measured mean arrivals of 216.1, 162.7 and 132.4 ps for ``clk`` and 87.8,
+63.9 and 50.6 ps for ``reg_clk`` at SS, TT and FF in release 1.2 (run r21).
+Those of run r26 are not given here (section 7). The views' clock tree
+arcs, without a driver, compare as follows.
 
 ===========  ======  ===================  ===================
 Clock        Corner  Minimum / maximum,   Minimum / maximum,
