@@ -16,9 +16,10 @@ The figures of sections 1 to 7 are from run r26, which laid the block out
 afresh on a wider outline, and a figure of release 1.2 names that release
 and its run r21. The layout figures were read from run r26's final
 database and the timing views and their comparison with the flat block were
-made from that same database. Run r26's sign-off run had not ended when
-these notes were written, so its figures (IR drop, internal slack and clock
-arrivals with the port driver) are not given here.
+made from that same database. The sign-off figures (IR drop, power,
+internal slack and clock arrivals with the port driver) are from the record
+run r27, a clean build of the same sources whose final DEF is run r26's byte
+for byte.
 
 1. Hand-off set
 ===============
@@ -168,7 +169,20 @@ block's own drop. The drop inside the block is measured by the sign-off
 command with each rail fed over all its M9 pins, and its SRAM currents rest
 on the macro power that the specification assumes (1.5 mW per 256x64,
 1.0 mW per 256x32 and 0.9 mW per 64x64 macro), so the figures are
-estimates. The drop of run r26 is not given here (section 7).
+estimates. Run r27 gave the drops below, both worst at the register file
+``u_class_rate_rf`` (99.3, 15.0 um), with 48.11 mW drawn in all.
+
+=======  ================  =============================  =========
+Rail     Block drop        Left to the chip grid          Run
+=======  ================  =============================  =========
+``VDD``  1.39% (9.75 mV)   1.11% (7.75 mV)                r27
+``VSS``  1.31% (9.15 mV)   1.19% (8.35 mV)                r27
+=======  ================  =============================  =========
+
+Release 1.2 left 0.85% on ``VDD`` and 1.40% on ``VSS`` to the chip grid
+(run r21). Release 2.0 leaves 0.26% more on ``VDD`` and 0.21% less on
+``VSS``, so a chip grid that used release 1.2's whole share on ``VSS`` must
+be checked again.
 
 3. Clocks
 =========
@@ -397,6 +411,12 @@ after the clock edge at the block's pin for the grant outputs at FF. A
 receiving register in the chip meets hold if its clock arrives no later
 than that, less its hold time and plus the wire to it.
 
+Inside the block the worst hold slack is +13.9 ps at FF and +30.6 ps at SS
+in both modes, and the worst setup slack +63.9 ps in mode ``func`` and
++914 ps in mode ``shift`` at SS (sign-off, run r27). Flat timing of a chip
+can read a block's internal hold a few picoseconds worse than the block
+alone, so a chip's flat run should be read with that margin in mind.
+
 5. Test
 =======
 
@@ -479,9 +499,7 @@ The following were not checked:
 * the views at other port drivers and loads than those of the block's
   constraints;
 * the mean clock arrivals without the port driver, which no report of run
-  r26 gives, so section 3.1 gives the views' arcs;
-* the sign-off figures of run r26 (IR drop, power, internal slack and the
-  mean clock arrivals with the port driver), whose run had not ended.
+  r26 gives, so section 3.1 gives the views' arcs.
 
 The hand-off set of run r26 was read as ``make handoff`` left it. Its
 ``SHA256SUMS`` lists 19 files, each matched its checksum, and the DEF,
@@ -606,8 +624,9 @@ every other strap ends at y = 133.119 um.
 With the constraints' BUFx2 driver on the pin, the sign-off command
 measured mean arrivals of 216.1, 162.7 and 132.4 ps for ``clk`` and 87.8,
 63.9 and 50.6 ps for ``reg_clk`` at SS, TT and FF in release 1.2 (run r21).
-Those of run r26 are not given here (section 7). The views' clock tree
-arcs, without a driver, compare as follows.
+Release 2.0's are 227.7, 170.6 and 138.4 ps for ``clk`` and 107.4, 80.2
+and 65.2 ps for ``reg_clk`` (run r27), 11.6 ps and 19.6 ps later at SS. The
+views' clock tree arcs, without a driver, compare as follows.
 
 ===========  ======  ===================  ===================
 Clock        Corner  Minimum / maximum,   Minimum / maximum,

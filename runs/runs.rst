@@ -43,6 +43,11 @@ s06  e88291a  12   ECO, GDS      +24.4     0    +4.0    ..        0    10,249  7
 s07  9ac5815  12   ECO, GDS      +22.1     0    +10.4   ..        0    10,237  78,168
 r21  88b88f3  12   ECO, GDS      +22.1     0    +13.7   ..        0    10,276  78,557
 r22  2408a5d  16   synthesis     ..        ..   ..      ..        ..   9,396   75,435
+r23  2408a5d  16   final, GDS    +36.9     0    +12.2   0.090     0    10,955  83,636
+r24  ec9dbdb  16   final, GDS    ..        ..   ..      0.096     0    ..      ..
+r25  1044eee  16   final, GDS    ..        ..   ..      0.094     0    ..      ..
+r26  4ef7ac4  16   final, GDS    ..        ..   ..      0.099     0    ..      ..
+r27  e5a648a  16   final, GDS    +63.9     0    +13.9   0.099     0    11,450  87,395
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -171,3 +176,14 @@ The mutants check with five draws on release 2.0's RTL and bench, the
 earlier open survivors made again in that RTL, the bench phase added for
 one survivor and the coverage holes of the same bench are recorded in
 ``m04_mutant_draws.rst``.
+
+Runs r23 to r27 are release 2.0's layouts at 16 subscribers a class, on
+a die of 189.108 x 134.190 um (r23, r24) and 189.324 x 134.190 um (r25 to
+r27). r23 judged the outline and the held read registers and failed only
+on the bench, r24 placed the RTL with quick status events on the same
+outline (no sign-off run), and r25 and r26 had sign-off runs that were
+stopped part-way with every check passing so far. Their slacks at each
+stage are in "r23 and r24: the outline at 16 a class" and "r25 to r27:
+closure of release 2.0". r27 is the record run, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of e5a648a, whose final DEF is
+r26's byte for byte. It ended ``SIGNOFF PASS``.
