@@ -122,10 +122,31 @@ Seed 2 fails the first bar, and the other three draws clear both bars. A
 proved mutant changes no output, a set-aside one changes only a memory's
 idle pins or scan mode, and each was redrawn.
 
-The default draw has no figures here. The sign-off run r26, which was to
-hold it, was stopped before its mutants check had run any mutant. The
-mutants check of the whole sign-off run on a clean clone of e5a648a was
-still in its unmutated runs when this record was written.
+The default draw ran in the record run r27, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of e5a648a, whose bench lacks the
+phase ``eligibility_over_rst``. It caught 28 of 30 (93.3%) and 19 of 20 in control
+logic (95%), with bars of 85% and 70%, in 4,774 s at eight threads beside
+the other checks. Its three survivors are these:
+
+=======  =========================================================  ==========
+Mutant   Change                                                     Class
+=======  =========================================================  ==========
+no. 12   ``test_enable`` of class 0's bitmap gate stuck at 1 at      power only
+         the SE pin of class 20's gate cell (``hqs_clock_gate.sv``
+         12)
+no. 15   class 24, index 12: ``committed_q`` stuck at 1 where a      weakness
+         ``RATES`` or ``BURSTS`` write to an idle subscriber
+         clears it (``hqs_class_bitmap.sv`` 108)
+no. 98   ``enable_next`` of class 40's bitmap gate stuck at 1         power only
+         (``hqs_select.sv`` 545), control draw
+=======  =========================================================  ==========
+
+No. 15 keeps a subscriber committed-eligible after a write that should
+clear its kept bits, so its next quick status event could be granted as
+committed on a bucket that no longer conforms. The bench writes rates to
+idle subscribers, but none of its phases then sends such a subscriber a
+status event and checks the grant's kind. It was found after the release's
+bench was fixed, and no test was written for it in this release.
 
 3. Survivors
 ============
