@@ -118,7 +118,9 @@ seed 4    26 of 30 (86.7%)    17 of 20 (85%)      2,083       all: 1 set aside
 seed 5    28 of 30 (93.3%)    17 of 20 (85%)      2,233       control: 2 proved
 ========  ==================  ==================  ==========  ============================
 
-Seed 2 fails the first bar, and the other three draws clear both bars. A
+Seed 2 failed the first bar with the bench of e5a648a. Run again with the
+phase of section 4.2 on commit 5d02416, it caught 26 of 30 (86.7%) and 18
+of 20 (90%) in 1,697 s, so every draw now clears both bars. A
 proved mutant changes no output, a set-aside one changes only a memory's
 idle pins or scan mode, and each was redrawn.
 
@@ -245,8 +247,8 @@ run one at a time. The phase adds 8,927 cycles to the ``resets`` run
 (162,384 against 153,457). The sign-off bench check on this record's bench
 (``--only bench``, three threads) passed its 16 items, and its twelve runs
 took 35.0 s together on the loaded machine.
-The seed 2 draw was not run again with the new phase, so its figure in
-section 2 is the one before the phase.
+The seed 2 draw was run again with the new phase and caught no. 27, 26 of
+30 in all (section 2).
 
 No test was written for the survivors below in this run, so each is a
 weakness of the bench that stays listed.
