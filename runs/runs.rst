@@ -48,6 +48,7 @@ r24  ec9dbdb  16   final, GDS    ..        ..   ..      0.096     0    ..      .
 r25  1044eee  16   final, GDS    ..        ..   ..      0.094     0    ..      ..
 r26  4ef7ac4  16   final, GDS    ..        ..   ..      0.099     0    ..      ..
 r27  e5a648a  16   final, GDS    +63.9     0    +13.9   0.099     0    11,450  87,395
+r28  f67acc8  16   final, GDS    +63.9     0    +13.9   0.099     0    11,450  87,395
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -187,3 +188,9 @@ stage are in "r23 and r24: the outline at 16 a class" and "r25 to r27:
 closure of release 2.0". r27 is the record run, ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean clone of e5a648a, whose final DEF is
 r26's byte for byte. It ended ``SIGNOFF PASS``.
+
+Run r28 is the release run of 2.0, ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of f67acc8 with an empty build folder, in one pass. Its
+final DEF is r26's and r27's byte for byte, and it ended ``SIGNOFF PASS``
+under the release bars with every project check passing. It is recorded in
+"r28: release run 2.0".
