@@ -89,9 +89,10 @@ def summarize(path):
     # Launch clock up to the register's clock pin or the port's reference pin
     # A path delay bound times the data alone, from zero
     try:
-        launch_edge = rows[label(rows, "clock ", 0)]["time"] if label(rows, "clock ", 0) < arrival else 0.0
+        launch_index = label(rows, "clock ")
     except Unreadable:
-        launch_edge = 0.0
+        launch_index = arrival
+    launch_edge = rows[launch_index]["time"] if launch_index < arrival else 0.0
     data_start = None
     for index in range(arrival):
         row = rows[index]
