@@ -816,8 +816,9 @@ findings and what covers each are listed below.
      - medium
      - None in release 2.0. The specification states the condition
        (section 7).
-     - Open. No bench run offers line rate to subscribers above their
-       committed rates.
+     - Open. Shown by a scratch copy of the ``linerate`` run with the
+       committed rate at 0 and at 256 (not kept). No bench run offers line
+       rate to subscribers above their committed rates.
    * - Q2
      - A slot is freed only by its subscriber's next operation, and the
        sweeper does not refresh a subscriber whose kept committed bit is
@@ -826,7 +827,8 @@ findings and what covers each are listed below.
        367 packets queued).
      - medium
      - None in release 2.0. The specification states it (section 7).
-     - Open.
+     - Open. Shown by a scratch copy of the ``linerate`` run with 15
+       subscribers parked in a closed class (not kept).
    * - Q3
      - The quick-event bound counted one of the aged sweeper and register
        decisions ahead, and the event-operation bounds left out the
@@ -859,7 +861,9 @@ findings and what covers each are listed below.
      - None in the RTL. The specification derives 448 cycles and shows
        that a pass stays inside the elapsed-time clamp (sections 5.4 and
        5.6).
-     - Open. The bench has no check of walk lateness or lost slots.
+     - Open. Shown by a scratch monitor of the walk in ``onebank`` with seeds
+       1 to 9 of its start values and in ``events`` (not kept). The bench
+       has no check of walk lateness or lost slots.
    * - W2
      - The bench's limits for the answer wait (800) and the busy-bank event
        (64 + 176 + 8) are tighter than the re-derived bounds.
@@ -878,4 +882,5 @@ findings and what covers each are listed below.
        does the same.
      - medium
      - None. Its cause was not found.
-     - Open (specification, section 5.6).
+     - Open. Shown by the same monitor in ``onebank`` with seed 11
+       (specification, section 5.6).

@@ -94,6 +94,20 @@ full load (1.793 mW against 15.831 mW at TT).
 3. Faults found at 16
 =====================
 
+r23's sign-off run and the first ``linerate`` run on its RTL printed::
+
+    FAIL  bench        14 of 16 items passed, 316 s
+            fail run/test=classes: BENCH FAIL, after: ERROR 159431.25 ns cycle 127545: no grant for 3 cycles while work was waiting
+            fail run/test=onebank: BENCH FAIL, after: ERROR 209012.70 ns cycle 167210: subscriber 548 committed passed 3808 bytes below its saturated bound
+    SIGNOFF FAIL reelfoot_hqs (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, record
+    ERROR 109283.12 ns cycle 87426: linerate: 334 packets queued, at or above the limit of 256
+
+The global route of r23 ended with::
+
+    [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+
+Their causes and fixes follow.
+
 * ``classes`` lost one grant slot in a lone-class pass (199 grants in 400
   cycles). A subscriber of the run's blocked set was left with its last
   packet, was picked once its class refilled, and emptied its group under

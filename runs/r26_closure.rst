@@ -28,6 +28,15 @@ eight threads:
 1. Violations by class
 ======================
 
+r27's sign-off run ended, before the project's own checks, which all
+printed ``PASS``::
+
+    PASS  slack        39 of 39 items passed, 993 s
+    PASS  drc          3 of 3 items passed, 3839 s
+    PASS  mutants      2 of 2 items passed, 4774 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS reelfoot_hqs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The layout met every sign-off limit from the first pass of each run, so no
 layout violation was burnt down. The violations of release 2.0 were
 functional and were fixed at their causes in the RTL, the bench or the
