@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// hqs_class_bitmap.sv : bitmaps, round bit and summaries of one class
+// hqs_class_bitmap.sv : bitmaps, round count and summaries of one class
 // ----------------------------------------------------------------------------
 
 module hqs_class_bitmap #(
@@ -15,6 +15,7 @@ module hqs_class_bitmap #(
   input  logic [15:0] pick_onehot,
   input  logic [3:0]  pick_index,
   input  logic        round_start,
+  input  logic        round_double,
 
   // background operation in its G0
   input  logic        clear_hit,
@@ -31,6 +32,7 @@ module hqs_class_bitmap #(
   input  logic        write_peak_ok,
   input  logic        write_credit,
   input  logic        write_credit_value,
+  input  logic        write_next_round,
 
   // subscribers expected back from stages G4 and G6
   input  logic        expect_committed,
@@ -44,8 +46,10 @@ module hqs_class_bitmap #(
   output logic [15:0] eligible_peak,
   output logic [15:0] cand_committed,
   output logic [15:0] cand_peak,
-  output logic [15:0] credit,
-  output logic        round,
+  output logic [15:0] side_a,
+  output logic [15:0] side_b,
+  output logic        credit_side,
+  output logic [1:0]  round,
   output logic [3:0]  pointer,
 
   output logic        any_committed,
@@ -76,6 +80,23 @@ module hqs_class_bitmap #(
   // Bitmap bits
   // --------------------------------------------------------------------------
 
+  // The credit and next-round bits of the class are held in two sides, A
+  // and B. The credit side bit tells which side holds the credit bits; the
+  // other holds the next-round bits. A round start makes the next-round
+  // side the credit side and sets every bit of the side that becomes the
+  // next-round side; a double start sets both sides.
+  logic round_hit;
+  logic set_a;
+  logic set_b;
+  logic value_a;
+  logic value_b;
+
+  assign round_hit = pick_hit & round_start;
+  assign set_a     = round_hit & (~credit_side | round_double);
+  assign set_b     = round_hit & (credit_side | round_double);
+  assign value_a   = credit_side ? write_next_round : write_credit_value;
+  assign value_b   = credit_side ? write_credit_value : write_next_round;
+
   for (genvar j = 0; j < 16; j++) begin : g_index
     if (j < SUBSCRIBERS_PER_CLASS) begin : g_mapped
       logic write_here;
@@ -84,7 +105,8 @@ module hqs_class_bitmap #(
       logic backlog_q;
       logic committed_q;
       logic peak_q;
-      logic credit_q;
+      logic side_a_q;
+      logic side_b_q;
 
       assign write_here   = write_hit & write_onehot[j];
       assign clear_here   = (pick_hit & pick_onehot[j]) | (clear_hit & clear_onehot[j]);
@@ -95,7 +117,8 @@ module hqs_class_bitmap #(
           backlog_q   <= 1'b0;
           committed_q <= 1'b0;
           peak_q      <= 1'b0;
-          credit_q    <= 1'b0;
+          side_a_q    <= 1'b0;
+          side_b_q    <= 1'b1;
         end else begin
           backlog_q <= backlog_next;
 
@@ -110,8 +133,15 @@ module hqs_class_bitmap #(
             peak_q      <= 1'b0;
           end
 
-          if (write_here & write_credit) credit_q <= write_credit_value;
-          else if (pick_hit & round_start) credit_q <= 1'b1;
+          // Grants write their bits at odd edges and rounds start at even
+          // ones, so the two never meet.
+          if (write_here & write_credit) begin
+            side_a_q <= value_a;
+            side_b_q <= value_b;
+          end else begin
+            side_a_q <= side_a_q | set_a;
+            side_b_q <= side_b_q | set_b;
+          end
         end
       end
 
@@ -120,29 +150,36 @@ module hqs_class_bitmap #(
       assign eligible_peak[j]      = peak_q;
       assign cand_committed[j]     = committed_q & backlog_q & ~held[j];
       assign cand_peak[j]          = peak_q & backlog_q & ~held[j];
-      assign credit[j]             = credit_q;
+      assign side_a[j]             = side_a_q;
+      assign side_b[j]             = side_b_q;
     end else begin : g_unmapped
       assign backlog[j]            = 1'b0;
       assign eligible_committed[j] = 1'b0;
       assign eligible_peak[j]      = 1'b0;
       assign cand_committed[j]     = 1'b0;
       assign cand_peak[j]          = 1'b0;
-      assign credit[j]             = 1'b0;
+      assign side_a[j]             = 1'b0;
+      assign side_b[j]             = 1'b0;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Round bit and rotating pointer
+  // Round count and rotating pointer
   // --------------------------------------------------------------------------
 
-  // The pointer holds the index served last, and the next pick starts above it.
+  // The round count counts round starts modulo four, a double start as two,
+  // so that an update can tell one round start during its flight from two.
+  // The pointer holds the index served last, and the next pick starts above
+  // it.
   always_ff @(posedge class_clk) begin
     if (!reset_n) begin
-      round   <= 1'b0;
-      pointer <= 4'hf;
+      round       <= 2'd0;
+      pointer     <= 4'hf;
+      credit_side <= 1'b0;
     end else if (pick_hit) begin
-      round   <= round ^ round_start;
-      pointer <= pick_index;
+      round       <= round + {round_start & round_double, round_start & ~round_double};
+      pointer     <= pick_index;
+      credit_side <= credit_side ^ (round_start & ~round_double);
     end
   end
 

@@ -110,6 +110,7 @@ package hqs_pkg;
     logic       peak_ok;
     logic       write_credit;
     logic       credit;
+    logic       next_round;
   } bitmap_write_t;
 
   // subscriber expected back in the summaries

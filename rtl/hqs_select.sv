@@ -60,6 +60,10 @@ module hqs_select
   input  logic [9:0]                clear_subscriber,
   input  prediction_t               expect_g4,
   input  prediction_t               expect_g6,
+  input  logic                      spent_g3_valid,
+  input  logic [9:0]                spent_g3_subscriber,
+  input  logic                      spent_g5_valid,
+  input  logic [9:0]                spent_g5_subscriber,
 
   input  logic [9:0]                head_subscriber,
   output logic                      head_eligible,
@@ -74,10 +78,11 @@ module hqs_select
   output logic [15:0]               aux_backlog,
   output logic [15:0]               aux_committed,
   output logic [15:0]               aux_credit,
+  output logic [15:0]               aux_next_round,
   output logic [15:0]               aux_busy,
 
   output logic [63:0]               class_backlog,
-  output logic [63:0]               class_round,
+  output logic [63:0][1:0]          class_round,
   output logic                      wake
 );
 
@@ -90,7 +95,9 @@ module hqs_select
   logic [63:0][15:0] eligible_peak_bits;
   logic [63:0][15:0] committed_bits;
   logic [63:0][15:0] peak_bits;
-  logic [63:0][15:0] credit_bits;
+  logic [63:0][15:0] side_a_bits;
+  logic [63:0][15:0] side_b_bits;
+  logic [63:0]       credit_side_bits;
   logic [63:0][3:0]  class_pointer_bits;
   logic [63:0]       any_committed;
   logic [63:0]       any_peak;
@@ -321,7 +328,11 @@ module hqs_select
   logic [15:0] group_held;
   logic [15:0] group_committed;
   logic [15:0] group_peak;
+  logic [15:0] group_side_a;
+  logic [15:0] group_side_b;
+  logic        group_credit_side;
   logic [15:0] group_credit;
+  logic [15:0] group_next_round;
   logic [3:0]  group_pointer;
   logic [15:0] group_blocked;
   logic [15:0] group_bank_mask;
@@ -330,16 +341,23 @@ module hqs_select
     group_backlog            = 16'd0;
     group_eligible_committed = 16'd0;
     group_eligible_peak      = 16'd0;
-    group_credit             = 16'd0;
+    group_side_a             = 16'd0;
+    group_side_b             = 16'd0;
+    group_credit_side        = 1'b0;
     group_pointer            = 4'd0;
     for (int c = 0; c < 64; c++) begin
       group_backlog            = group_backlog            | ({16{sel_onehot[c]}} & backlog_bits[c]);
       group_eligible_committed = group_eligible_committed | ({16{sel_onehot[c]}} & eligible_committed_bits[c]);
       group_eligible_peak      = group_eligible_peak      | ({16{sel_onehot[c]}} & eligible_peak_bits[c]);
-      group_credit             = group_credit             | ({16{sel_onehot[c]}} & credit_bits[c]);
+      group_side_a             = group_side_a             | ({16{sel_onehot[c]}} & side_a_bits[c]);
+      group_side_b             = group_side_b             | ({16{sel_onehot[c]}} & side_b_bits[c]);
+      group_credit_side        = group_credit_side        | (sel_onehot[c] & credit_side_bits[c]);
       group_pointer            = group_pointer            | ({4{sel_onehot[c]}}  & class_pointer_bits[c]);
     end
   end
+
+  assign group_credit     = group_credit_side ? group_side_b : group_side_a;
+  assign group_next_round = group_credit_side ? group_side_a : group_side_b;
 
   // The held writes, which are late in the cycle, mask the group after the
   // class select rather than each bit before it.
@@ -396,9 +414,10 @@ module hqs_select
     end
   end
 
-  assign aux_backlog   = group_backlog;
-  assign aux_committed = group_committed;
-  assign aux_credit    = group_credit;
+  assign aux_backlog    = group_backlog;
+  assign aux_committed  = group_committed;
+  assign aux_credit     = group_credit;
+  assign aux_next_round = group_next_round;
 
   // stored eligibility of the subscriber at the head of the event FIFO
   assign head_eligible = eligible_committed_bits[head_subscriber[9:4]][head_subscriber[3:0]];
@@ -409,22 +428,79 @@ module hqs_select
 
   logic [15:0] sub_cand;
   logic [15:0] sub_with_credit;
+  logic [15:0] sub_with_next_round;
   logic        sub_any_credit;
+  logic        sub_any_next_round;
   logic        sub_any_cand;
+  logic [15:0] sub_spent;
+  logic [15:0] sub_away;
+  logic [15:0] sub_holders;
+  logic        class_busy;
+  logic        sub_wait;
   logic [15:0] sub_winner;
   logic [3:0]  sub_index;
   logic        pick_commit;
   logic        round_start;
+  logic        round_double;
 
-  assign sub_cand        = (cs_mode ? group_committed : group_peak) & ~group_blocked & ~group_bank_mask;
-  assign sub_with_credit = sub_cand & group_credit;
-  assign sub_any_credit  = |sub_with_credit;
-  assign sub_any_cand    = |sub_cand;
-  assign sub_winner      = rotate_pick16(sub_any_credit ? sub_with_credit : sub_cand, group_pointer);
-  assign sub_index       = encode16(sub_winner);
+  // four or more bits set
+  function automatic logic four_or_more(logic [15:0] bits);
+    logic [2:0] count [4];
+    logic [4:0] total;
+    for (int q = 0; q < 4; q++) begin
+      count[q] = 3'(bits[4*q]) + 3'(bits[4*q+1]) + 3'(bits[4*q+2]) + 3'(bits[4*q+3]);
+    end
+    total = 5'(count[0]) + 5'(count[1]) + 5'(count[2]) + 5'(count[3]);
+    return total >= 5'd4;
+  endfunction
 
-  assign pick_commit        = grant_edge & cs_valid & sub_any_cand & ~clk_stop;
-  assign round_start        = ~sub_any_credit;
+  // Grants of the class in G3 and G5 whose update leaves them without
+  // credit. Their credit bits still show the credit that they were picked
+  // with until G6 writes them.
+  always_comb begin
+    sub_spent = 16'd0;
+    if (spent_g3_valid && spent_g3_subscriber[9:4] == sel_class) begin
+      sub_spent = sub_spent | (16'd1 << spent_g3_subscriber[3:0]);
+    end
+    if (spent_g5_valid && spent_g5_subscriber[9:4] == sel_class) begin
+      sub_spent = sub_spent | (16'd1 << spent_g5_subscriber[3:0]);
+    end
+  end
+
+  assign sub_cand            = (cs_mode ? group_committed : group_peak) & ~group_blocked & ~group_bank_mask;
+  assign sub_with_credit     = sub_cand & group_credit;
+  assign sub_with_next_round = sub_cand & group_next_round;
+  assign sub_any_credit      = |sub_with_credit;
+  assign sub_any_next_round  = |sub_with_next_round;
+  assign sub_any_cand        = |sub_cand;
+
+  // Subscribers of the class with backlog that this pick cannot take:
+  // blocked by an operation in flight, or in a masked bank. Those among them
+  // that hold credit still have it unless their update is known to spend it.
+  assign sub_away    = (group_backlog & group_blocked)
+                     | ((cs_mode ? group_committed : group_peak) & group_bank_mask);
+  assign sub_holders = sub_away & group_credit & ~sub_spent;
+
+  // With no candidate with credit, the class waits for a subscriber that
+  // holds credit rather than start a round. With no candidate with the
+  // next-round bit either, it waits for every subscriber that is away, whose
+  // bits may give one, rather than start two rounds at once. It waits only
+  // while no other class has backlog and it has fewer than four subscribers
+  // with backlog, since otherwise the pick must not be lost (section 3.4).
+  assign class_busy   = (|(class_backlog & ~sel_onehot)) | four_or_more(group_backlog);
+  assign sub_wait     = ~sub_any_credit & ~class_busy
+                      & ((|sub_holders) | (~sub_any_next_round & (|sub_away)));
+
+  // A round start takes the candidates with the next-round bit, or all of
+  // them when none has it.
+  assign round_start  = ~sub_any_credit;
+  assign round_double = ~sub_any_next_round;
+  assign sub_winner   = rotate_pick16(sub_any_credit     ? sub_with_credit
+                                    : sub_any_next_round ? sub_with_next_round
+                                    :                      sub_cand, group_pointer);
+  assign sub_index    = encode16(sub_winner);
+
+  assign pick_commit  = grant_edge & cs_valid & sub_any_cand & ~sub_wait & ~clk_stop;
 
   assign pick_valid      = pick_commit;
   assign pick_subscriber = {sel_class, sub_index};
@@ -570,6 +646,7 @@ module hqs_select
       .pick_onehot          (sub_winner),
       .pick_index           (sub_index),
       .round_start          (round_start),
+      .round_double         (round_double),
       .clear_hit            (clear_valid & (clear_subscriber[9:4] == 6'(c))),
       .clear_onehot         (clear_onehot),
       .write_hit            (bitmap_write.valid & (bitmap_write.subscriber[9:4] == 6'(c))),
@@ -582,6 +659,7 @@ module hqs_select
       .write_peak_ok        (bitmap_write.peak_ok),
       .write_credit         (bitmap_write.write_credit),
       .write_credit_value   (bitmap_write.credit),
+      .write_next_round     (bitmap_write.next_round),
       .expect_committed     (expect_committed4[c] | expect_committed6[c]),
       .expect_peak          (expect_peak4[c] | expect_peak6[c]),
       .held                 (held),
@@ -590,7 +668,9 @@ module hqs_select
       .eligible_peak        (eligible_peak_bits[c]),
       .cand_committed       (committed_bits[c]),
       .cand_peak            (peak_bits[c]),
-      .credit               (credit_bits[c]),
+      .side_a               (side_a_bits[c]),
+      .side_b               (side_b_bits[c]),
+      .credit_side          (credit_side_bits[c]),
       .round                (class_round[c]),
       .pointer              (class_pointer_bits[c]),
       .any_committed        (any_committed[c]),

@@ -12,7 +12,7 @@ module hqs_sub_pipe
   input  logic                 g1_parked,
   input  logic [13:0]          g1_parked_length,
   input  logic [15:0]          tick,
-  input  logic [63:0]          class_round,
+  input  logic [63:0][1:0]     class_round,
 
   input  logic [3:0][63:0]     bucket_read_data,
   input  logic [3:0][63:0]     rate_read_data,
@@ -23,6 +23,7 @@ module hqs_sub_pipe
   input  logic [31:0]          cfg_wdata,
   input  logic [15:0]          aux_backlog,
   input  logic [15:0]          aux_credit,
+  input  logic [15:0]          aux_next_round,
 
   output logic [13:0]          grant_length_g2,
   output logic                 state_read,
@@ -36,6 +37,10 @@ module hqs_sub_pipe
   output bitmap_write_t        bitmap_write,
   output prediction_t          expect_g4,
   output prediction_t          expect_g6,
+  output logic                 spent_g3_valid,
+  output logic [9:0]           spent_g3_subscriber,
+  output logic                 spent_g5_valid,
+  output logic [9:0]           spent_g5_subscriber,
 
   output logic                 g7_valid,
   output logic                 g7_background,
@@ -70,13 +75,13 @@ module hqs_sub_pipe
   // G1: read in the macros
   // --------------------------------------------------------------------------
 
-  op_t  g1_op;
-  logic g1_round;
+  op_t        g1_op;
+  logic [1:0] g1_round;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       g1_op    <= '0;
-      g1_round <= 1'b0;
+      g1_round <= 2'd0;
     end else begin
       g1_op    <= g0_op;
       g1_round <= class_round[g0_op.subscriber[9:4]];
@@ -88,7 +93,7 @@ module hqs_sub_pipe
   // --------------------------------------------------------------------------
 
   op_t                g2_op;
-  logic               g2_round;
+  logic [1:0]         g2_round;
   logic [13:0]        g2_parked_length;
   logic [3:0][63:0]   bucket_q;
   logic [3:0][63:0]   rate_q;
@@ -99,7 +104,7 @@ module hqs_sub_pipe
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       g2_op            <= '0;
-      g2_round         <= 1'b0;
+      g2_round         <= 2'd0;
       g2_parked_length <= 14'd0;
       bucket_q         <= '0;
       rate_q           <= '0;
@@ -179,7 +184,7 @@ module hqs_sub_pipe
   // --------------------------------------------------------------------------
 
   op_t                g3_op;
-  logic               g3_round;
+  logic [1:0]         g3_round;
   logic [14:0]        g3_elapsed;
   logic [15:0]        g3_crate;
   logic [15:0]        g3_prate;
@@ -197,7 +202,7 @@ module hqs_sub_pipe
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       g3_op           <= '0;
-      g3_round        <= 1'b0;
+      g3_round        <= 2'd0;
       g3_elapsed      <= 15'd0;
       g3_crate        <= 16'd0;
       g3_prate        <= 16'd0;
@@ -251,12 +256,18 @@ module hqs_sub_pipe
   assign g3_deficit_owed = (g3_deficit <= 14'sd0) ? (g3_deficit + $signed({1'b0, g3_quantum}))
                                                   : g3_deficit;
 
+  // A grant whose debit will use up its credit, for the subscriber stage,
+  // whose credit bits show the credit it was picked with until G6.
+  assign spent_g3_valid      = g3_op.valid & (g3_op.kind == OP_GRANT)
+                             & (16'(g3_deficit_owed) <= $signed({3'd0, g3_cost}));
+  assign spent_g3_subscriber = g3_op.subscriber;
+
   // --------------------------------------------------------------------------
   // G4: second multiplier stage, debit amounts, deficit
   // --------------------------------------------------------------------------
 
   op_t                g4_op_q;
-  logic               g4_round;
+  logic [1:0]         g4_round;
   logic [22:0]        g4_committed_high;
   logic [14:0]        g4_committed_low;
   logic [22:0]        g4_peak_high;
@@ -278,7 +289,7 @@ module hqs_sub_pipe
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       g4_op_q           <= '0;
-      g4_round          <= 1'b0;
+      g4_round          <= 2'd0;
       g4_committed_high <= 23'd0;
       g4_committed_low  <= 15'd0;
       g4_peak_high      <= 23'd0;
@@ -319,8 +330,8 @@ module hqs_sub_pipe
     end
   end
 
-  // a register read of STATE takes its backlog and credit bits from the
-  // group read in G5
+  // a register read of STATE takes its backlog, credit and next-round bits
+  // from the group read in G5
   assign state_read  = g4_op_q.valid & (g4_op_q.kind == OP_REGISTER) & ~g4_op_q.write
                      & (g4_op_q.offset == WORD_STATE);
   assign state_class = g4_op_q.subscriber[9:4];
@@ -339,9 +350,6 @@ module hqs_sub_pipe
   logic signed [24:0] g4_committed_less_cap;
   logic signed [24:0] g4_peak_less_cap;
   logic               g4_write_back;
-  logic               g4_round_changed;
-  logic signed [13:0] g4_deficit_plain;
-  logic signed [13:0] g4_deficit_round;
   logic signed [13:0] g4_deficit_new;
 
   assign g4_grant           = g4_op_q.kind == OP_GRANT;
@@ -364,15 +372,8 @@ module hqs_sub_pipe
   // the stored level and timestamp stand and only the eligibility changes.
   assign g4_write_back = g4_grant | ((|g4_committed_add[22:6]) & (|g4_peak_add[22:6])) | g4_long_elapsed;
 
-  // Round starts happen at grant edges only, so the round bit read here is
-  // the one that stage G5 would see.
-  assign g4_round_changed = class_round[g4_op_q.subscriber[9:4]] != g4_round;
-  assign g4_deficit_plain = clip_deficit(16'(g4_deficit_owed) - $signed({3'd0, g4_cost}));
-  assign g4_deficit_round = clip_deficit(16'(clip_deficit(16'(g4_deficit_owed) + $signed({3'd0, g4_quantum})))
-                                         - $signed({3'd0, g4_cost}));
-  assign g4_deficit_new   = !g4_grant        ? g4_deficit
-                          : g4_round_changed ? g4_deficit_round
-                          :                    g4_deficit_plain;
+  // the deficit after the debit; G5 and G6 settle what is stored with it
+  assign g4_deficit_new = g4_grant ? clip_deficit(16'(g4_deficit_owed) - $signed({3'd0, g4_cost})) : g4_deficit;
 
   // --------------------------------------------------------------------------
   // G5: add, cap, debit, compare
@@ -390,6 +391,8 @@ module hqs_sub_pipe
   logic [15:0]        g5_now;
   logic [3:0]         g5_weight_field;
   logic signed [13:0] g5_deficit;
+  logic [12:0]        g5_quantum;
+  logic [1:0]         g5_round;
   logic [13:0]        g5_head;
   logic               g5_write_back;
   logic [31:0]        g5_reg_word;
@@ -408,6 +411,8 @@ module hqs_sub_pipe
       g5_now                      <= 16'd0;
       g5_weight_field             <= 4'd0;
       g5_deficit                  <= 14'sd0;
+      g5_quantum                  <= 13'd0;
+      g5_round                    <= 2'd0;
       g5_head                     <= 14'd0;
       g5_write_back               <= 1'b0;
       g5_reg_word                 <= 32'd0;
@@ -431,6 +436,8 @@ module hqs_sub_pipe
       g5_now                      <= g4_now;
       g5_weight_field             <= g4_weight_field;
       g5_deficit                  <= g4_deficit_new;
+      g5_quantum                  <= g4_quantum;
+      g5_round                    <= g4_round;
       g5_head                     <= g4_head;
       g5_write_back               <= g4_write_back;
       g5_reg_word                 <= g4_reg_word;
@@ -464,9 +471,40 @@ module hqs_sub_pipe
   // register STATE bits, read in the cycle between grant edges
   logic g5_state_backlog;
   logic g5_state_credit;
+  logic g5_state_next_round;
 
-  assign g5_state_backlog = aux_backlog[g5_op_q.subscriber[3:0]];
-  assign g5_state_credit  = aux_credit[g5_op_q.subscriber[3:0]];
+  assign g5_state_backlog    = aux_backlog[g5_op_q.subscriber[3:0]];
+  assign g5_state_credit     = aux_credit[g5_op_q.subscriber[3:0]];
+  assign g5_state_next_round = aux_next_round[g5_op_q.subscriber[3:0]];
+
+  // Deficit round robin after a grant's debit d. With d positive the
+  // subscriber keeps its credit. With d + quantum positive it gets credit at
+  // the next round start of its class, which owes it that quantum. Otherwise
+  // its debt outlasts one quantum: it sits out the next round start, the
+  // quantum of that round is added now, and the round after owes the next.
+  // Round starts of the class since the grant's read count as having
+  // happened: each moves the subscriber one step on, and the quantum that a
+  // step gives is added now.
+  logic signed [15:0] g5_deficit_one;
+  logic signed [15:0] g5_deficit_two;
+  logic               g5_credit_zero;
+  logic               g5_credit_one;
+  logic               g5_credit_two;
+  logic [1:0]         g5_rounds_since;
+  logic               g5_credit_now;
+
+  assign g5_deficit_one  = 16'(g5_deficit) + $signed({3'd0, g5_quantum});
+  assign g5_deficit_two  = g5_deficit_one + $signed({3'd0, g5_quantum});
+  assign g5_credit_zero  = g5_deficit > 14'sd0;
+  assign g5_credit_one   = g5_deficit_one > 16'sd0;
+  assign g5_credit_two   = g5_deficit_two > 16'sd0;
+
+  // for the subscriber stage, as for G3, with the round starts seen so far
+  assign g5_rounds_since = class_round[g5_op_q.subscriber[9:4]] - g5_round;
+  assign g5_credit_now   = g5_credit_zero | (g5_credit_one & (g5_rounds_since != 2'd0))
+                         | (g5_credit_two & g5_rounds_since[1]);
+  assign spent_g5_valid      = g5_op_q.valid & (g5_op_q.kind == OP_GRANT) & ~g5_credit_now;
+  assign spent_g5_subscriber = g5_op_q.subscriber;
 
   // --------------------------------------------------------------------------
   // G6: bitmap update, merge of events, write data
@@ -480,11 +518,18 @@ module hqs_sub_pipe
   logic               g6_peak_ok;
   logic [3:0]         g6_weight_field;
   logic signed [13:0] g6_deficit;
+  logic signed [13:0] g6_deficit_one;
+  logic signed [13:0] g6_deficit_two;
+  logic               g6_credit_zero;
+  logic               g6_credit_one;
+  logic               g6_credit_two;
+  logic [1:0]         g6_round;
   logic [13:0]        g6_head;
   logic               g6_write_back;
   logic [31:0]        g6_reg_word;
   logic               g6_state_backlog;
   logic               g6_state_credit;
+  logic               g6_state_next_round;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -496,11 +541,18 @@ module hqs_sub_pipe
       g6_peak_ok       <= 1'b0;
       g6_weight_field  <= 4'd0;
       g6_deficit       <= 14'sd0;
+      g6_deficit_one   <= 14'sd0;
+      g6_deficit_two   <= 14'sd0;
+      g6_credit_zero   <= 1'b0;
+      g6_credit_one    <= 1'b0;
+      g6_credit_two    <= 1'b0;
+      g6_round         <= 2'd0;
       g6_head          <= 14'd0;
       g6_write_back    <= 1'b0;
       g6_reg_word      <= 32'd0;
       g6_state_backlog <= 1'b0;
       g6_state_credit  <= 1'b0;
+      g6_state_next_round <= 1'b0;
     end else begin
       g6_op_q          <= g5_op_q;
       g6_clevel        <= g5_clevel_new;
@@ -510,11 +562,18 @@ module hqs_sub_pipe
       g6_peak_ok       <= g5_plevel_new > 24'sd0;
       g6_weight_field  <= g5_weight_field;
       g6_deficit       <= g5_deficit;
+      g6_deficit_one   <= clip_deficit(g5_deficit_one);
+      g6_deficit_two   <= clip_deficit(g5_deficit_two);
+      g6_credit_zero   <= g5_credit_zero;
+      g6_credit_one    <= g5_credit_one;
+      g6_credit_two    <= g5_credit_two;
+      g6_round         <= g5_round;
       g6_head          <= g5_head;
       g6_write_back    <= g5_write_back;
       g6_reg_word      <= g5_reg_word;
       g6_state_backlog <= g5_state_backlog;
       g6_state_credit  <= g5_state_credit;
+      g6_state_next_round <= g5_state_next_round;
     end
   end
 
@@ -529,7 +588,12 @@ module hqs_sub_pipe
   logic        g6_backlog;
   logic [13:0] g6_head_new;
   logic [3:0]  g6_weight_new;
+  logic [1:0]  g6_rounds_since;
+  logic        g6_steps_one;
+  logic        g6_steps_two;
+  logic signed [13:0] g6_deficit_stored;
   logic        g6_credit;
+  logic        g6_next_round;
   logic        g6_bucket_write;
   logic        g6_rate_write;
   logic        g6_weight_write;
@@ -543,7 +607,34 @@ module hqs_sub_pipe
   assign g6_head_new   = (g6_pending.valid && g6_pending.length_valid) ? g6_pending.length : g6_head;
   assign g6_weight_new = (g6_register && g6_op_q.write && g6_op_q.offset == WORD_WEIGHT)
                        ? cfg_wdata[3:0] : g6_weight_field;
-  assign g6_credit     = g6_deficit > 14'sd0;
+
+  // The round starts of the class since the read, seen here in the cycle
+  // that ends at the bitmap write, as one step or two (two or more).
+  assign g6_rounds_since = class_round[g6_op_q.subscriber[9:4]] - g6_round;
+  assign g6_steps_one    = g6_rounds_since == 2'd1;
+  assign g6_steps_two    = g6_rounds_since[1];
+
+  always_comb begin
+    g6_deficit_stored = g6_deficit;
+    g6_credit         = 1'b1;
+    g6_next_round     = 1'b1;
+    if (!g6_grant || g6_credit_zero) begin
+      g6_deficit_stored = g6_deficit;
+    end else if (g6_credit_one) begin
+      if (g6_steps_one || g6_steps_two) begin
+        g6_deficit_stored = g6_deficit_one;
+      end else begin
+        g6_credit         = 1'b0;
+      end
+    end else if (g6_steps_two) begin
+      g6_deficit_stored = g6_deficit_two;
+      g6_credit         = g6_credit_two;
+    end else begin
+      g6_deficit_stored = g6_deficit_one;
+      g6_credit         = 1'b0;
+      g6_next_round     = g6_steps_one;
+    end
+  end
 
   always_comb begin
     bitmap_write                = '0;
@@ -557,6 +648,7 @@ module hqs_sub_pipe
     bitmap_write.peak_ok        = g6_peak_ok;
     bitmap_write.write_credit   = g6_grant;
     bitmap_write.credit         = g6_credit;
+    bitmap_write.next_round     = g6_next_round;
     if (g6_op_q.quick) begin
       bitmap_write.write_backlog  = 1'b1;
       bitmap_write.backlog        = 1'b1;
@@ -599,14 +691,14 @@ module hqs_sub_pipe
     end
   end
 
-  assign g6_word32 = {g6_head_new, g6_deficit, g6_weight_new};
+  assign g6_word32 = {g6_head_new, g6_deficit_stored, g6_weight_new};
 
   always_comb begin
     if (g6_op_q.write) begin
       g6_rdata = 32'd0;
     end else if (g6_op_q.offset == WORD_STATE) begin
-      g6_rdata = {28'd0, g6_state_credit, g6_pending.valid ? g6_pending.backlog : g6_state_backlog,
-                  g6_peak_ok, g6_committed_ok};
+      g6_rdata = {27'd0, g6_state_next_round, g6_state_credit,
+                  g6_pending.valid ? g6_pending.backlog : g6_state_backlog, g6_peak_ok, g6_committed_ok};
     end else begin
       g6_rdata = g6_reg_word;
     end

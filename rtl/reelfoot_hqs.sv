@@ -299,9 +299,14 @@ module reelfoot_hqs
   logic [15:0]              aux_backlog;
   logic [15:0]              aux_committed;
   logic [15:0]              aux_credit;
+  logic [15:0]              aux_next_round;
   logic [15:0]              aux_busy;
   logic [63:0]              class_backlog;
-  logic [63:0]              class_round;
+  logic [63:0][1:0]         class_round;
+  logic                     spent_g3_valid;
+  logic [9:0]               spent_g3_subscriber;
+  logic                     spent_g5_valid;
+  logic [9:0]               spent_g5_subscriber;
   logic                     sweeper_view;
   logic [9:0]               sweeper_subscriber;
   logic                     sweeper_start;
@@ -358,6 +363,10 @@ module reelfoot_hqs
     .clear_subscriber   (g0_op.subscriber),
     .expect_g4          (expect_g4),
     .expect_g6          (expect_g6),
+    .spent_g3_valid      (spent_g3_valid),
+    .spent_g3_subscriber (spent_g3_subscriber),
+    .spent_g5_valid      (spent_g5_valid),
+    .spent_g5_subscriber (spent_g5_subscriber),
     .head_subscriber    (head_subscriber),
     .head_eligible      (head_eligible),
     .sweeper_view       (sweeper_view),
@@ -369,6 +378,7 @@ module reelfoot_hqs
     .aux_backlog        (aux_backlog),
     .aux_committed      (aux_committed),
     .aux_credit         (aux_credit),
+    .aux_next_round     (aux_next_round),
     .aux_busy           (aux_busy),
     .class_backlog      (class_backlog),
     .class_round        (class_round),
@@ -567,6 +577,7 @@ module reelfoot_hqs
     .cfg_wdata        (cfg_wdata),
     .aux_backlog      (aux_backlog),
     .aux_credit       (aux_credit),
+    .aux_next_round   (aux_next_round),
     .grant_length_g2  (grant_length_g2),
     .state_read       (state_read),
     .state_class      (state_class),
@@ -579,6 +590,10 @@ module reelfoot_hqs
     .bitmap_write     (bitmap_write),
     .expect_g4        (expect_g4),
     .expect_g6        (expect_g6),
+    .spent_g3_valid      (spent_g3_valid),
+    .spent_g3_subscriber (spent_g3_subscriber),
+    .spent_g5_valid      (spent_g5_valid),
+    .spent_g5_subscriber (spent_g5_subscriber),
     .g7_valid         (g7_valid),
     .g7_background    (g7_background),
     .g7_entry         (g7_entry),
