@@ -218,7 +218,9 @@ package hqs_model_pkg;
     return credit && (deficit <= 0);
   endfunction
 
-  function automatic int deficit_after_grant(int deficit, bit add_quantum, int weight, int length);
+  // Deficit after a grant's debit, before what a debt that outlasts one
+  // quantum has added
+  function automatic int deficit_debited(int deficit, bit add_quantum, int weight, int length);
     int result;
     result = deficit;
     if (add_quantum)
@@ -229,18 +231,38 @@ package hqs_model_pkg;
     return result;
   endfunction
 
-  // Subscribers of one class served as the subscriber stage serves them
+  // The next-round bit that a grant writes: the debit leaves a debt that one
+  // more quantum clears
+  function automatic bit next_round_after(int debited, int weight);
+    return debited + quantum(weight) > 0;
+  endfunction
+
+  // Deficit that the weight memory holds after a grant, with no round start
+  // of the class during its update. A debt that outlasts one quantum has the
+  // quantum of the round start that it sits out added at once.
+  function automatic int deficit_after_grant(int deficit, bit add_quantum, int weight, int length);
+    int result;
+    result = deficit_debited(deficit, add_quantum, weight, length);
+    if (!next_round_after(result, weight))
+      result = result + quantum(weight);
+    return result;
+  endfunction
+
+  // Subscribers of one class served as the subscriber stage serves them, for
+  // a class whose candidates with credit are never blocked at its picks
   class drr_model;
-    int weight  [INDEXES];
-    int deficit [INDEXES];
-    bit credit  [INDEXES];
+    int weight     [INDEXES];
+    int deficit    [INDEXES];
+    bit credit     [INDEXES];
+    bit next_round [INDEXES];
     int pointer;
 
     function new();
       for (int index = 0; index < INDEXES; index++) begin
-        weight[index]  = 0;
-        deficit[index] = 0;
-        credit[index]  = 0;
+        weight[index]     = 0;
+        deficit[index]    = 0;
+        credit[index]     = 0;
+        next_round[index] = 1;
       end
       pointer = 0;
     endfunction
@@ -248,21 +270,28 @@ package hqs_model_pkg;
     // Returns the index served, or -1 when no candidate is available
     function int serve(bit available [INDEXES], int length [INDEXES]);
       int  chosen;
+      int  debited;
       bit  any_credit;
+      bit  any_next_round;
       bit  any_candidate;
-      any_credit    = 0;
-      any_candidate = 0;
+      any_credit     = 0;
+      any_next_round = 0;
+      any_candidate  = 0;
       for (int index = 0; index < INDEXES; index++) begin
-        any_candidate = any_candidate | available[index];
-        any_credit    = any_credit | (available[index] & credit[index]);
+        any_candidate  = any_candidate | available[index];
+        any_credit     = any_credit | (available[index] & credit[index]);
+        any_next_round = any_next_round | (available[index] & next_round[index]);
       end
       if (!any_candidate)
         return -1;
 
-      // Round start
+      // Round start: the next-round bits become credit, or every subscriber
+      // gets credit when no candidate has the bit (two round starts at once)
       if (!any_credit)
-        for (int index = 0; index < INDEXES; index++)
-          credit[index] = 1;
+        for (int index = 0; index < INDEXES; index++) begin
+          credit[index]     = any_next_round ? next_round[index] : 1'b1;
+          next_round[index] = 1;
+        end
 
       chosen = -1;
       for (int step = 0; step < INDEXES && chosen < 0; step++) begin
@@ -271,9 +300,12 @@ package hqs_model_pkg;
         if (available[index] && credit[index])
           chosen = index;
       end
-      deficit[chosen] = deficit_after_grant(deficit[chosen], quantum_owed(credit[chosen], deficit[chosen]),
-                                            weight[chosen], length[chosen]);
-      credit[chosen] = deficit[chosen] > 0;
+      debited            = deficit_debited(deficit[chosen], quantum_owed(credit[chosen], deficit[chosen]),
+                                           weight[chosen], length[chosen]);
+      deficit[chosen]    = deficit_after_grant(deficit[chosen], quantum_owed(credit[chosen], deficit[chosen]),
+                                               weight[chosen], length[chosen]);
+      credit[chosen]     = debited > 0;
+      next_round[chosen] = next_round_after(debited, weight[chosen]);
       pointer = (chosen + 1) % INDEXES;
       return chosen;
     endfunction

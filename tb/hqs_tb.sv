@@ -128,6 +128,7 @@ module hqs_tb;
   logic [31:0]  shadow_weight    [SHAPERS];
   int           deficit_model    [SUBSCRIBERS];
   bit           deficit_known    [SUBSCRIBERS];
+  bit           next_round_model [SUBSCRIBERS];
   logic [15:0]  class_members    [CLASSES];
 
   // Reset tracking
@@ -424,6 +425,7 @@ module hqs_tb;
     for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
       deficit_model[subscriber]   = 0;
       deficit_known[subscriber]   = 1;
+      next_round_model[subscriber] = 1;
       queued[subscriber]          = 0;
       answer_waiting[subscriber]  = 0;
       status_waiting[subscriber]  = 0;
@@ -649,6 +651,10 @@ module hqs_tb;
       if (level > 0)
         remember_debit(shapers[level], load, committed ? length : 0, length);
     end
+    next_round_model[subscriber] = next_round_after(deficit_debited(deficit_model[subscriber],
+                                                                    deficit_model[subscriber] <= 0,
+                                                                    int'(shadow_weight[subscriber][3:0]), length),
+                                                    int'(shadow_weight[subscriber][3:0]));
     deficit_model[subscriber] = deficit_after_grant(deficit_model[subscriber], deficit_model[subscriber] <= 0,
                                                     int'(shadow_weight[subscriber][3:0]), length);
   endfunction
@@ -1281,7 +1287,7 @@ module hqs_tb;
                                     peak_model[shaper].upper(ticks.high(cycle)) <= 0)) ||
         (state_word[1] === 1'b1 && peak_model[shaper].upper(ticks.high(cycle)) <= 0))
       fail($sformatf("%s STATE 0x%0h eligible while its buckets cannot conform", name, state_word));
-    if ((is_subscriber(shaper) && state_word[31:4] !== 28'h0) ||
+    if ((is_subscriber(shaper) && (state_word[31:5] !== 27'h0 || (state_word[3] === 1'b1 && state_word[4] !== 1'b1))) ||
         (!is_subscriber(shaper) && state_word[31:2] !== 30'h0))
       fail($sformatf("%s STATE reads 0x%08h", name, state_word));
 
@@ -1299,13 +1305,16 @@ module hqs_tb;
                        book.head_length[shaper]));
       if (class_members[class_of(shaper)] == (16'h1 << (shaper & 15))) begin
         if (!deficit_known[shaper]) begin
-          deficit_model[shaper] = deficit_field(weight_word);
-          deficit_known[shaper] = 1;
+          deficit_model[shaper]    = deficit_field(weight_word);
+          next_round_model[shaper] = state_word[4];
+          deficit_known[shaper]    = 1;
         end
         if (deficit_field(weight_word) != deficit_model[shaper])
           fail($sformatf("%s deficit %0d, expected %0d", name, deficit_field(weight_word), deficit_model[shaper]));
         if (state_word[3] !== (deficit_model[shaper] > 0))
           fail($sformatf("%s credit bit %0d with deficit %0d", name, state_word[3], deficit_model[shaper]));
+        if (state_word[4] !== next_round_model[shaper])
+          fail($sformatf("%s next-round bit %0d, expected %0d", name, state_word[4], next_round_model[shaper]));
       end
     end
   endtask
@@ -2362,6 +2371,202 @@ module hqs_tb;
     reach_begin("rateless_beside_busy");
     rateless_beside_busy(all_classes);
     reach_end("rateless_beside_busy", REACH_CHOSEN);
+    reach_begin("credit_held_in_flight");
+    credit_held_in_flight();
+    reach_end("credit_held_in_flight", REACH_FIXED);
+    reach_begin("debt_beyond_a_quantum");
+    debt_beyond_a_quantum();
+    reach_end("debt_beyond_a_quantum", REACH_FIXED);
+    reach_begin("one_class_rate_under_weights");
+    one_class_rate_under_weights();
+    reach_end("one_class_rate_under_weights", REACH_FIXED);
+  endtask
+
+  // ==========================================================================
+  // weights: deficit round robin against the weights
+  // ==========================================================================
+
+  // Grants against the deficit round robin model, for subscribers of one
+  // class with packets of their own lengths, within two rounds of each
+  task automatic compare_lengths(string name, longint served [], int weights [], int lengths []);
+    longint total;
+    longint expected [];
+    int     per_round [];
+    int     tolerance [];
+    string  text;
+    total = 0;
+    foreach (served[index])
+      total += served[index];
+    per_round = new[weights.size()];
+    foreach (weights[index])
+      per_round[index] = (4 * quantum(weights[index]) + lengths[index] - 1) / lengths[index];
+    expected_grants(weights, lengths, total, expected);
+    round_tolerance(per_round, tolerance);
+    text = share_error(name, served, expected, tolerance);
+    $display("%s: %0d grants", name, total);
+    if (text != "")
+      fail(text);
+  endtask
+
+  // Bytes of two subscribers of equal weight, equal within two quanta and
+  // one packet of each
+  function automatic void compare_bytes(string name, longint bytes_a, longint bytes_b, int weight, int length_a,
+                                        int length_b);
+    longint allowed;
+    allowed = 2 * 4 * quantum(weight) + length_a + length_b;
+    $display("%s: %0d and %0d bytes", name, bytes_a, bytes_b);
+    if (bytes_a - bytes_b > allowed || bytes_b - bytes_a > allowed)
+      fail($sformatf("%s: %0d and %0d bytes, more than %0d apart", name, bytes_a, bytes_b, allowed));
+  endfunction
+
+  // A subscriber of weight 15 against one of weight 1, alone in a class
+  // whose bucket limits them, with packets of 1,024 bytes. The one with
+  // credit is blocked by its own update at every second pick, and the class
+  // must wait for it rather than start a round, or the shares fall towards
+  // one to one. Then the same pair with packets of 64 bytes, where nothing
+  // but the pick limits them.
+  task automatic credit_held_in_flight();
+    int     pair [];
+    longint earlier [];
+    longint later [];
+    longint served [];
+    longint count;
+    real    rate;
+    pair    = new[2];
+    pair[0] = subscriber_of(5, 2, 0);
+    pair[1] = subscriber_of(5, 2, 1);
+    configure_full(port_shaper(5), 0);
+    configure_full(class_shaper(class_of(pair[0])), 0);
+    configure_full(pair[0], 15);
+    configure_full(pair[1], 1);
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+
+    start_all(pair, 1024, 1024);
+    snapshot_subs(pair, earlier);
+    wait_cycles(16000);
+    snapshot_subs(pair, later);
+    difference(later, earlier, served);
+    $display("weights 15 and 1 alone in a class, packets of 1,024 bytes: %0d and %0d grants in 16,000 cycles",
+             served[0], served[1]);
+    compare_grants("weights 15 and 1 alone in a class, packets of 1,024 bytes", served, '{15, 1}, 1024);
+    stop_all(pair);
+    wait_quiet();
+
+    start_all(pair, 64, 64);
+    wait_cycles(200);
+    snapshot_subs(pair, earlier);
+    measure(4000, count, rate);
+    snapshot_subs(pair, later);
+    difference(later, earlier, served);
+    $display("weights 15 and 1 alone in a class, packets of 64 bytes: %0.1f M grants/s, %0d and %0d grants", rate,
+             served[0], served[1]);
+    compare_grants("weights 15 and 1 alone in a class, packets of 64 bytes", served, '{15, 1}, 64);
+    stop_all(pair);
+    wait_quiet();
+    check_shaper(pair[0]);
+    check_shaper(pair[1]);
+  endtask
+
+  // Packets longer than the quantum. With eight ports busy, one subscriber
+  // sending 2,048 bytes and one sending 64, both of weight 0, share their
+  // class's bytes equally: the first sits out every second round. Then a
+  // pair of weight 0 with frames of 1,500 and 64 bytes alone in a class that
+  // its bucket limits.
+  task automatic debt_beyond_a_quantum();
+    int     pair [];
+    int     busy [];
+    int     lengths [];
+    longint earlier [];
+    longint later [];
+    longint served [];
+    longint count;
+    real    rate;
+    pair    = new[2];
+    pair[0] = subscriber_of(3, 4, 0);
+    pair[1] = subscriber_of(3, 4, 1);
+    busy    = new[28];
+    for (int port = 0; port < PORTS; port++)
+      configure_full(port_shaper(port), 0);
+    for (int number = 0; number < 7; number++)
+      for (int index = 0; index < 4; index++) begin
+        busy[4 * number + index] = subscriber_of(number < 3 ? number : number + 1, 1, 4 + index);
+        configure_full(busy[4 * number + index], 0);
+      end
+    for (int number = 0; number < 7; number++)
+      configure_full(class_shaper(class_of(busy[4 * number])), 0);
+    configure_full(class_shaper(class_of(pair[0])), 0);
+    configure_full(pair[0], 0);
+    configure_full(pair[1], 0);
+
+    add_packets(pair[0], -1, 2048, 2048);
+    add_packets(pair[1], -1, 64, 64);
+    start_all(busy, 64, 64);
+    wait_cycles(600);
+    snapshot_subs(pair, earlier);
+    measure(12000, count, rate);
+    snapshot_subs(pair, later);
+    difference(later, earlier, served);
+    $display("packets of 2,048 and 64 bytes with eight busy ports: %0.1f M grants/s", rate);
+    if (rate < 400.0)
+      fail($sformatf("packets of 2,048 and 64 bytes with eight busy ports: %0.1f M grants/s", rate));
+    lengths = '{2048, 64};
+    compare_lengths("weight 0 with packets of 2,048 and 64 bytes", served, '{0, 0}, lengths);
+    compare_bytes("weight 0 with packets of 2,048 and 64 bytes", 2048 * served[0], 64 * served[1], 0, 2048, 64);
+    stop_all(pair);
+    stop_all(busy);
+    wait_quiet();
+
+    // the class at 128 bytes a tick with a burst of 1,024 bytes
+    configure(class_shaper(class_of(pair[0])), RATE_FULL / 2, RATE_FULL / 2, 16, 16, 0);
+    add_packets(pair[0], -1, 1500, 1500);
+    add_packets(pair[1], -1, 64, 64);
+    snapshot_subs(pair, earlier);
+    wait_cycles(12000);
+    snapshot_subs(pair, later);
+    difference(later, earlier, served);
+    lengths = '{1500, 64};
+    compare_lengths("weight 0 alone in a class with frames of 1,500 and 64 bytes", served, '{0, 0}, lengths);
+    compare_bytes("weight 0 alone in a class with frames of 1,500 and 64 bytes", 1500 * served[0],
+                  64 * served[1], 0, 1500, 64);
+    stop_all(pair);
+    wait_quiet();
+    check_shaper(pair[0]);
+    check_shaper(pair[1]);
+  endtask
+
+  // Section 3.4 under subscriber weights 15, 0, 0 and 0 in one class, one
+  // subscriber in each bank: the class must not wait for the one with credit
+  // while it is blocked.
+  task automatic one_class_rate_under_weights();
+    int     four [];
+    longint earlier [];
+    longint later [];
+    longint served [];
+    longint count;
+    real    rate;
+    four = new[4];
+    for (int index = 0; index < 4; index++)
+      four[index] = subscriber_of(6, 3, index);
+    configure_full(port_shaper(6), 0);
+    configure_full(class_shaper(class_of(four[0])), 0);
+    for (int index = 0; index < 4; index++)
+      configure_full(four[index], (index == 0) ? 15 : 0);
+    start_all(four, 64, 64);
+    wait_cycles(400);
+    snapshot_subs(four, earlier);
+    measure(3000, count, rate);
+    snapshot_subs(four, later);
+    difference(later, earlier, served);
+    $display("weights 15, 0, 0 and 0 in one class: %0.1f M grants/s, served %0d %0d %0d %0d", rate, served[0],
+             served[1], served[2], served[3]);
+    if (rate < 400.0)
+      fail($sformatf("weights 15, 0, 0 and 0 in one class: %0.1f M grants/s", rate));
+    stop_all(four);
+    wait_quiet();
+    check_set(four);
   endtask
 
   // ==========================================================================
@@ -3319,7 +3524,7 @@ module hqs_tb;
         if (!subscriber_exists(subscriber))
           continue;
         csr_read_word(shaper_address(subscriber, WORD_STATE), data);
-        if (data[2:0] !== 3'b111 || data[31:4] !== 28'h0) begin
+        if (data[2:0] !== 3'b111 || data[31:5] !== 27'h0) begin
           missing++;
           if (missing <= 8)
             fail($sformatf("subscriber %0d STATE 0x%08h after its status event, expected backlog and eligible",
@@ -4051,10 +4256,10 @@ module hqs_tb;
       rounds_checked++;
     end
 
-    // A round start at this pick adds a quantum to the previous grant of the
-    // class if it falls between that grant's read at edge 2 and its G5, which
+    // A round start at this pick moves the previous grant of the class on a
+    // round if it falls between that grant's read at edge 2 and its G6, which
     // the bench's deficit record does not follow
-    if (load - rounds_last_load[number] <= 4)
+    if (load - rounds_last_load[number] <= 6)
       rounds_unsure[16 * number + rounds_last_index[number]] = 1'b1;
     rounds_last_index[number] = index;
     rounds_last_load[number]  = load;
@@ -4083,9 +4288,9 @@ module hqs_tb;
       @(posedge clk);
     wait_cycles(100);
 
-    // Deficits and credit bits at the start. A subscriber whose deficit the
-    // bench has followed and found positive has its credit bit set, because
-    // only its own grant clears it. The others are read back.
+    // Deficits, credit and next-round bits at the start. A subscriber whose
+    // deficit the bench has followed and found positive has both bits set,
+    // because only its own grant clears them. The others are read back.
     unsure = 0;
     for (int number = 0; number < CLASSES; number++) begin
       rounds_model[number]         = new();
@@ -4095,10 +4300,12 @@ module hqs_tb;
         int          member;
         int          deficit;
         bit          credit;
+        bit          next_round;
         logic [31:0] data;
-        member  = 16 * number + index;
-        deficit = deficit_model[member];
-        credit  = 1'b1;
+        member     = 16 * number + index;
+        deficit    = deficit_model[member];
+        credit     = 1'b1;
+        next_round = 1'b1;
         if (!deficit_known[member] || rounds_unsure[member]) begin
           csr_read_word(shaper_address(member, WORD_WEIGHT), data);
           deficit = deficit_field(data);
@@ -4107,13 +4314,15 @@ module hqs_tb;
         end
         if (deficit <= 0) begin
           csr_read_word(shaper_address(member, WORD_STATE), data);
-          credit = data[3];
+          credit     = data[3];
+          next_round = data[4];
           unsure++;
         end
-        rounds_passed[member]               = 0;
-        rounds_model[number].weight[index]  = int'(shadow_weight[member][3:0]);
-        rounds_model[number].deficit[index] = deficit;
-        rounds_model[number].credit[index]  = credit;
+        rounds_passed[member]                  = 0;
+        rounds_model[number].weight[index]     = int'(shadow_weight[member][3:0]);
+        rounds_model[number].deficit[index]    = deficit;
+        rounds_model[number].credit[index]     = credit;
+        rounds_model[number].next_round[index] = next_round;
       end
     end
 
@@ -7103,7 +7312,7 @@ module hqs_tb;
       "workload":  watchdog_cycles = 60000;
       "idle":      watchdog_cycles = 200000;
       "shaping":   watchdog_cycles = 120000;
-      "weights":   watchdog_cycles = 100000;
+      "weights":   watchdog_cycles = 220000;
       "classes":   watchdog_cycles = 160000;
       "handshake": watchdog_cycles = 120000;
       "ports":     watchdog_cycles = 90000;
