@@ -22,8 +22,10 @@ set scan_master        SDFHx1_ASAP7_75t_R
 # Release 2.0 outline: the core height follows the bank columns and the
 # north channel, and the width gives the rows for the cells at the planned
 # row utilization. Release 1.1 grew from 9,084.1 um2 of cells at the
-# floorplan (flip-flops as scan cells) to 9,771.1 um2 routed (run r15).
-set row_utilization    0.71
+# floorplan (flip-flops as scan cells) to 9,771.1 um2 routed (run r15). The
+# next-round bits of the subscriber rounds raised the utilization in the
+# same outline from 0.71 to 0.77.
+set row_utilization    0.77
 set layout_growth      1.076
 # Outline fixed from that derivation: 187.164 x 132.030 um of core
 set core_rows          489
@@ -103,7 +105,7 @@ set m9_resistance          8.9e-3
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density          0.77
+set place_density          0.82
 set place_seed             1
 set scan_clk_chains        8
 

@@ -15,7 +15,7 @@ set target_die_area        25500.0
 set target_die_width       190.0
 set target_ratio_min       1.3
 set target_ratio_max       1.7
-set target_row_utilization 0.71
+set target_row_utilization 0.77
 set utilization_tolerance  0.01
 set target_pin_channel     6.0
 set target_macro_gap       1.0
