@@ -54,7 +54,9 @@ module hqs_class_bitmap #(
 
   output logic        any_committed,
   output logic        any_peak,
-  output logic        any_backlog
+  output logic        any_backlog,
+  output logic        backlog_rise,
+  output logic        backlog_fall
 );
 
   // --------------------------------------------------------------------------
@@ -190,5 +192,12 @@ module hqs_class_bitmap #(
   assign any_committed = (|cand_committed) | expect_committed;
   assign any_peak      = (|cand_peak) | expect_peak;
   assign any_backlog   = |backlog;
+
+  // a write that sets or clears a backlog bit, for the block's count
+  logic old_backlog;
+
+  assign old_backlog  = |(write_onehot & backlog);
+  assign backlog_rise = write_hit & write_backlog & write_backlog_value & ~old_backlog;
+  assign backlog_fall = write_hit & write_backlog & ~write_backlog_value & old_backlog;
 
 endmodule

@@ -105,11 +105,18 @@ module hqs_select
   logic [63:0]       expect_committed6;
   logic [63:0]       expect_peak4;
   logic [63:0]       expect_peak6;
+  logic [63:0]       backlog_rise;
+  logic [63:0]       backlog_fall;
 
   logic [63:0]       sum_any_committed_q;
   logic [63:0]       sum_any_peak_q;
   logic              sum_two_committed_q;
   logic              sum_two_peak_q;
+
+  // subscribers of the block with backlog
+  logic [10:0]       backlog_count;
+  logic [63:0]       class_open;
+  logic              block_busy;
 
   // port stage to class stage
   logic              ps_valid;
@@ -435,7 +442,6 @@ module hqs_select
   logic [15:0] sub_spent;
   logic [15:0] sub_away;
   logic [15:0] sub_holders;
-  logic        class_busy;
   logic        sub_wait;
   logic [15:0] sub_winner;
   logic [3:0]  sub_index;
@@ -484,12 +490,34 @@ module hqs_select
   // With no candidate with credit, the class waits for a subscriber that
   // holds credit rather than start a round. With no candidate with the
   // next-round bit either, it waits for every subscriber that is away, whose
-  // bits may give one, rather than start two rounds at once. It waits only
-  // while no other class has backlog and it has fewer than four subscribers
-  // with backlog, since otherwise the pick must not be lost (section 3.4).
-  assign class_busy   = (|(class_backlog & ~sel_onehot)) | four_or_more(group_backlog);
-  assign sub_wait     = ~sub_any_credit & ~class_busy
+  // bits may give one, rather than start two rounds at once. It does not
+  // wait while the block is busy (section 3.4).
+  assign sub_wait     = ~sub_any_credit & ~block_busy
                       & ((|sub_holders) | (~sub_any_next_round & (|sub_away)));
+
+  // subscribers of the block with backlog
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      backlog_count <= 11'd0;
+    end else begin
+      backlog_count <= backlog_count + 11'(|backlog_rise) - 11'(|backlog_fall);
+    end
+  end
+
+  // classes whose class and port shapers and port let them be picked
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      class_open[c] = port_ready_q[c / 8]
+                    & ((class_committed_ok[c] & port_committed_ok[c / 8])
+                       | (class_peak_ok[c] & port_peak_ok[c / 8]));
+    end
+  end
+
+  // Four or more subscribers of the block with backlog, of which some lie in
+  // another class that its shapers let be picked, or four in this class: the
+  // pick must then not be lost.
+  assign block_busy = (backlog_count >= 11'd4)
+                    & ((|(class_backlog & class_open & ~sel_onehot)) | four_or_more(group_backlog));
 
   // A round start takes the candidates with the next-round bit, or all of
   // them when none has it.
@@ -675,7 +703,9 @@ module hqs_select
       .pointer              (class_pointer_bits[c]),
       .any_committed        (any_committed[c]),
       .any_peak             (any_peak[c]),
-      .any_backlog          (class_backlog[c])
+      .any_backlog          (class_backlog[c]),
+      .backlog_rise         (backlog_rise[c]),
+      .backlog_fall         (backlog_fall[c])
     );
   end
 
