@@ -2424,9 +2424,10 @@ module hqs_tb;
   // credit is blocked by its own update at every second pick, and the class
   // must wait for it rather than start a round, or the shares fall towards
   // one to one. Then the same pair with packets of 64 bytes, where nothing
-  // but the pick limits them.
+  // but the pick limits them, and beside a third subscriber.
   task automatic credit_held_in_flight();
     int     pair [];
+    int     third;
     longint earlier [];
     longint later [];
     longint served [];
@@ -2435,6 +2436,7 @@ module hqs_tb;
     pair    = new[2];
     pair[0] = subscriber_of(5, 2, 0);
     pair[1] = subscriber_of(5, 2, 1);
+    third   = subscriber_of(2, 3, 6);
     configure_full(port_shaper(5), 0);
     configure_full(class_shaper(class_of(pair[0])), 0);
     configure_full(pair[0], 15);
@@ -2465,6 +2467,25 @@ module hqs_tb;
              served[0], served[1]);
     compare_grants("weights 15 and 1 alone in a class, packets of 64 bytes", served, '{15, 1}, 64);
     stop_all(pair);
+    wait_quiet();
+
+    // The same pair beside one subscriber of another port: with three
+    // subscribers backlogged the class still waits for the one with credit
+    configure_full(port_shaper(2), 0);
+    configure_full(class_shaper(class_of(third)), 0);
+    configure_full(third, 0);
+    start_all(pair, 1024, 1024);
+    add_packets(third, -1, 1024, 1024);
+    wait_cycles(200);
+    snapshot_subs(pair, earlier);
+    measure(6000, count, rate);
+    snapshot_subs(pair, later);
+    difference(later, earlier, served);
+    $display("weights 15 and 1 beside a subscriber of another port: %0.1f M grants/s, %0d and %0d grants", rate,
+             served[0], served[1]);
+    compare_grants("weights 15 and 1 beside a subscriber of another port", served, '{15, 1}, 1024);
+    stop_all(pair);
+    stop_packets(third);
     wait_quiet();
     check_shaper(pair[0]);
     check_shaper(pair[1]);
