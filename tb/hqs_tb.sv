@@ -2559,8 +2559,9 @@ module hqs_tb;
   endtask
 
   // Section 3.4 under subscriber weights 15, 0, 0 and 0 in one class, one
-  // subscriber in each bank: the class must not wait for the one with credit
-  // while it is blocked.
+  // subscriber in each bank, and under weights 15 and 0 in each of two
+  // classes: a class must not wait for the one with credit while it is
+  // blocked.
   task automatic one_class_rate_under_weights();
     int     four [];
     longint earlier [];
@@ -2585,6 +2586,31 @@ module hqs_tb;
              served[1], served[2], served[3]);
     if (rate < 400.0)
       fail($sformatf("weights 15, 0, 0 and 0 in one class: %0.1f M grants/s", rate));
+    stop_all(four);
+    wait_quiet();
+    check_set(four);
+
+    // Two classes of two in two ports, weights 15 and 0 in each: the four
+    // subscribers fill every pick only if each class serves the one without
+    // credit while the other is blocked
+    for (int index = 0; index < 4; index++) begin
+      four[index] = subscriber_of(index < 2 ? 1 : 4, 5, 2 * (index % 2) + (index / 2));
+      configure_full(four[index], (index % 2 == 0) ? 15 : 0);
+    end
+    configure_full(port_shaper(1), 0);
+    configure_full(port_shaper(4), 0);
+    configure_full(class_shaper(class_of(four[0])), 0);
+    configure_full(class_shaper(class_of(four[2])), 0);
+    start_all(four, 64, 64);
+    wait_cycles(400);
+    snapshot_subs(four, earlier);
+    measure(3000, count, rate);
+    snapshot_subs(four, later);
+    difference(later, earlier, served);
+    $display("weights 15 and 0 in each of two classes of two: %0.1f M grants/s, served %0d %0d %0d %0d", rate,
+             served[0], served[1], served[2], served[3]);
+    if (rate < 400.0)
+      fail($sformatf("weights 15 and 0 in each of two classes of two: %0.1f M grants/s", rate));
     stop_all(four);
     wait_quiet();
     check_set(four);
