@@ -49,7 +49,7 @@ module hqs_class_bitmap #(
   output logic [15:0] side_a,
   output logic [15:0] side_b,
   output logic        credit_side,
-  output logic [1:0]  round,
+  output logic [2:0]  round,
   output logic [3:0]  pointer,
 
   output logic        any_committed,
@@ -169,17 +169,18 @@ module hqs_class_bitmap #(
   // Round count and rotating pointer
   // --------------------------------------------------------------------------
 
-  // The round count counts round starts modulo four, a double start as two,
-  // so that an update can tell one round start during its flight from two.
+  // The round count counts round starts modulo eight, a double start as two,
+  // so that an update can tell one round start during its flight from two or
+  // more: up to three picks, each a double start, fall in a flight.
   // The pointer holds the index served last, and the next pick starts above
   // it.
   always_ff @(posedge class_clk) begin
     if (!reset_n) begin
-      round       <= 2'd0;
+      round       <= 3'd0;
       pointer     <= 4'hf;
       credit_side <= 1'b0;
     end else if (pick_hit) begin
-      round       <= round + {round_start & round_double, round_start & ~round_double};
+      round       <= round + {1'b0, round_start & round_double, round_start & ~round_double};
       pointer     <= pick_index;
       credit_side <= credit_side ^ (round_start & ~round_double);
     end

@@ -82,7 +82,7 @@ module hqs_select
   output logic [15:0]               aux_busy,
 
   output logic [63:0]               class_backlog,
-  output logic [63:0][1:0]          class_round,
+  output logic [63:0][2:0]          class_round,
   output logic                      wake
 );
 
@@ -113,10 +113,15 @@ module hqs_select
   logic              sum_two_committed_q;
   logic              sum_two_peak_q;
 
-  // subscribers of the block with backlog
+  // subscribers of the block with backlog, activity beside the chosen
+  // class, and the grants of the last three picks
   logic [10:0]       backlog_count;
   logic [63:0]       class_open;
+  logic              others_next;
+  logic              others_q;
   logic              block_busy;
+  logic [2:0]        update_valid;
+  logic [2:0][9:0]   update_subscriber;
 
   // port stage to class stage
   logic              ps_valid;
@@ -394,9 +399,27 @@ module hqs_select
     end
   end
 
+  // Another class that can take picks: one open to picks with a candidate
+  // or one returning, or one with a grant of the last three picks in its
+  // update
+  always_comb begin
+    others_next = |((sum_any_committed_q | sum_any_peak_q) & class_open & ~class_choice);
+    for (int u = 0; u < 3; u++) begin
+      if (update_valid[u] && !(update_subscriber[u][9:7] == ps_port_index
+                               && class_winner[update_subscriber[u][6:4]])) begin
+        others_next = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge pick_clk) begin
-    if (!reset_n)         blocked_q <= 16'd0;
-    else if (!grant_edge) blocked_q <= blocked_next;
+    if (!reset_n) begin
+      blocked_q <= 16'd0;
+      others_q  <= 1'b0;
+    end else if (!grant_edge) begin
+      blocked_q <= blocked_next;
+      others_q  <= others_next;
+    end
   end
 
   always_comb begin
@@ -440,8 +463,10 @@ module hqs_select
   logic        sub_any_next_round;
   logic        sub_any_cand;
   logic [15:0] sub_spent;
+  logic [15:0] sub_updating;
   logic [15:0] sub_away;
   logic [15:0] sub_holders;
+  logic [15:0] sub_in_play;
   logic        sub_wait;
   logic [15:0] sub_winner;
   logic [3:0]  sub_index;
@@ -460,10 +485,17 @@ module hqs_select
     return total >= 5'd4;
   endfunction
 
-  // Grants of the class in G3 and G5 whose update leaves them without
-  // credit. Their credit bits still show the credit that they were picked
-  // with until G6 writes them.
+  // Grants of the class in their update, picked at the last three picks and
+  // now in G1, G3 and G5, and those in G3 and G5 whose update leaves them
+  // without credit. Their bits show what they were picked with until G6
+  // writes them.
   always_comb begin
+    sub_updating = 16'd0;
+    for (int u = 0; u < 3; u++) begin
+      if (update_valid[u] && update_subscriber[u][9:4] == sel_class) begin
+        sub_updating = sub_updating | (16'd1 << update_subscriber[u][3:0]);
+      end
+    end
     sub_spent = 16'd0;
     if (spent_g3_valid && spent_g3_subscriber[9:4] == sel_class) begin
       sub_spent = sub_spent | (16'd1 << spent_g3_subscriber[3:0]);
@@ -480,12 +512,17 @@ module hqs_select
   assign sub_any_next_round  = |sub_with_next_round;
   assign sub_any_cand        = |sub_cand;
 
-  // Subscribers of the class with backlog that this pick cannot take:
-  // blocked by an operation in flight, or in a masked bank. Those among them
-  // that hold credit still have it unless their update is known to spend it.
-  assign sub_away    = (group_backlog & group_blocked)
-                     | ((cs_mode ? group_committed : group_peak) & group_bank_mask);
+  // Subscribers of the class that this pick cannot take for a moment: a
+  // grant in its update, or an eligible one in a masked bank. Those among
+  // them that hold credit still have it unless their update is known to
+  // spend it. A subscriber blocked for longer, by its answer or a background
+  // operation, is not waited for.
+  assign sub_away    = sub_updating | ((cs_mode ? group_committed : group_peak) & group_bank_mask);
   assign sub_holders = sub_away & group_credit & ~sub_spent;
+
+  // subscribers of the class that are candidates, blocked or not, or in
+  // their update
+  assign sub_in_play = (cs_mode ? group_committed : group_peak) | sub_updating;
 
   // With no candidate with credit, the class waits for a subscriber that
   // holds credit rather than start a round. With no candidate with the
@@ -513,11 +550,21 @@ module hqs_select
     end
   end
 
-  // Four or more subscribers of the block with backlog, of which some lie in
-  // another class that its shapers let be picked, or four in this class: the
-  // pick must then not be lost.
-  assign block_busy = (backlog_count >= 11'd4)
-                    & ((|(class_backlog & class_open & ~sel_onehot)) | four_or_more(group_backlog));
+  // Four or more subscribers of the block with backlog, and another class
+  // that can take picks or four of this class in play: the pick must then
+  // not be lost.
+  assign block_busy = (backlog_count >= 11'd4) & (others_q | four_or_more(sub_in_play));
+
+  // grants of the last three picks
+  always_ff @(posedge pick_clk) begin
+    if (!reset_n) begin
+      update_valid      <= 3'd0;
+      update_subscriber <= '0;
+    end else if (grant_edge) begin
+      update_valid      <= {update_valid[1:0], pick_commit};
+      update_subscriber <= {update_subscriber[1:0], {sel_class, sub_index}};
+    end
+  end
 
   // A round start takes the candidates with the next-round bit, or all of
   // them when none has it.

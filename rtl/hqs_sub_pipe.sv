@@ -12,7 +12,7 @@ module hqs_sub_pipe
   input  logic                 g1_parked,
   input  logic [13:0]          g1_parked_length,
   input  logic [15:0]          tick,
-  input  logic [63:0][1:0]     class_round,
+  input  logic [63:0][2:0]     class_round,
 
   input  logic [3:0][63:0]     bucket_read_data,
   input  logic [3:0][63:0]     rate_read_data,
@@ -76,12 +76,12 @@ module hqs_sub_pipe
   // --------------------------------------------------------------------------
 
   op_t        g1_op;
-  logic [1:0] g1_round;
+  logic [2:0] g1_round;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       g1_op    <= '0;
-      g1_round <= 2'd0;
+      g1_round <= 3'd0;
     end else begin
       g1_op    <= g0_op;
       g1_round <= class_round[g0_op.subscriber[9:4]];
@@ -93,7 +93,7 @@ module hqs_sub_pipe
   // --------------------------------------------------------------------------
 
   op_t                g2_op;
-  logic [1:0]         g2_round;
+  logic [2:0]         g2_round;
   logic [13:0]        g2_parked_length;
   logic [3:0][63:0]   bucket_q;
   logic [3:0][63:0]   rate_q;
@@ -104,7 +104,7 @@ module hqs_sub_pipe
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       g2_op            <= '0;
-      g2_round         <= 2'd0;
+      g2_round         <= 3'd0;
       g2_parked_length <= 14'd0;
       bucket_q         <= '0;
       rate_q           <= '0;
@@ -184,7 +184,7 @@ module hqs_sub_pipe
   // --------------------------------------------------------------------------
 
   op_t                g3_op;
-  logic [1:0]         g3_round;
+  logic [2:0]         g3_round;
   logic [14:0]        g3_elapsed;
   logic [15:0]        g3_crate;
   logic [15:0]        g3_prate;
@@ -202,7 +202,7 @@ module hqs_sub_pipe
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       g3_op           <= '0;
-      g3_round        <= 2'd0;
+      g3_round        <= 3'd0;
       g3_elapsed      <= 15'd0;
       g3_crate        <= 16'd0;
       g3_prate        <= 16'd0;
@@ -267,7 +267,7 @@ module hqs_sub_pipe
   // --------------------------------------------------------------------------
 
   op_t                g4_op_q;
-  logic [1:0]         g4_round;
+  logic [2:0]         g4_round;
   logic [22:0]        g4_committed_high;
   logic [14:0]        g4_committed_low;
   logic [22:0]        g4_peak_high;
@@ -289,7 +289,7 @@ module hqs_sub_pipe
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       g4_op_q           <= '0;
-      g4_round          <= 2'd0;
+      g4_round          <= 3'd0;
       g4_committed_high <= 23'd0;
       g4_committed_low  <= 15'd0;
       g4_peak_high      <= 23'd0;
@@ -392,7 +392,7 @@ module hqs_sub_pipe
   logic [3:0]         g5_weight_field;
   logic signed [13:0] g5_deficit;
   logic [12:0]        g5_quantum;
-  logic [1:0]         g5_round;
+  logic [2:0]         g5_round;
   logic [13:0]        g5_head;
   logic               g5_write_back;
   logic [31:0]        g5_reg_word;
@@ -412,7 +412,7 @@ module hqs_sub_pipe
       g5_weight_field             <= 4'd0;
       g5_deficit                  <= 14'sd0;
       g5_quantum                  <= 13'd0;
-      g5_round                    <= 2'd0;
+      g5_round                    <= 3'd0;
       g5_head                     <= 14'd0;
       g5_write_back               <= 1'b0;
       g5_reg_word                 <= 32'd0;
@@ -490,7 +490,7 @@ module hqs_sub_pipe
   logic               g5_credit_zero;
   logic               g5_credit_one;
   logic               g5_credit_two;
-  logic [1:0]         g5_rounds_since;
+  logic [2:0]         g5_rounds_since;
   logic               g5_credit_now;
 
   assign g5_deficit_one  = 16'(g5_deficit) + $signed({3'd0, g5_quantum});
@@ -501,8 +501,8 @@ module hqs_sub_pipe
 
   // for the subscriber stage, as for G3, with the round starts seen so far
   assign g5_rounds_since = class_round[g5_op_q.subscriber[9:4]] - g5_round;
-  assign g5_credit_now   = g5_credit_zero | (g5_credit_one & (g5_rounds_since != 2'd0))
-                         | (g5_credit_two & g5_rounds_since[1]);
+  assign g5_credit_now   = g5_credit_zero | (g5_credit_one & (g5_rounds_since != 3'd0))
+                         | (g5_credit_two & (|g5_rounds_since[2:1]));
   assign spent_g5_valid      = g5_op_q.valid & (g5_op_q.kind == OP_GRANT) & ~g5_credit_now;
   assign spent_g5_subscriber = g5_op_q.subscriber;
 
@@ -523,7 +523,7 @@ module hqs_sub_pipe
   logic               g6_credit_zero;
   logic               g6_credit_one;
   logic               g6_credit_two;
-  logic [1:0]         g6_round;
+  logic [2:0]         g6_round;
   logic [13:0]        g6_head;
   logic               g6_write_back;
   logic [31:0]        g6_reg_word;
@@ -546,7 +546,7 @@ module hqs_sub_pipe
       g6_credit_zero   <= 1'b0;
       g6_credit_one    <= 1'b0;
       g6_credit_two    <= 1'b0;
-      g6_round         <= 2'd0;
+      g6_round         <= 3'd0;
       g6_head          <= 14'd0;
       g6_write_back    <= 1'b0;
       g6_reg_word      <= 32'd0;
@@ -588,7 +588,7 @@ module hqs_sub_pipe
   logic        g6_backlog;
   logic [13:0] g6_head_new;
   logic [3:0]  g6_weight_new;
-  logic [1:0]  g6_rounds_since;
+  logic [2:0]  g6_rounds_since;
   logic        g6_steps_one;
   logic        g6_steps_two;
   logic signed [13:0] g6_deficit_stored;
@@ -611,8 +611,8 @@ module hqs_sub_pipe
   // The round starts of the class since the read, seen here in the cycle
   // that ends at the bitmap write, as one step or two (two or more).
   assign g6_rounds_since = class_round[g6_op_q.subscriber[9:4]] - g6_round;
-  assign g6_steps_one    = g6_rounds_since == 2'd1;
-  assign g6_steps_two    = g6_rounds_since[1];
+  assign g6_steps_one    = g6_rounds_since == 3'd1;
+  assign g6_steps_two    = |g6_rounds_since[2:1];
 
   always_comb begin
     g6_deficit_stored = g6_deficit;

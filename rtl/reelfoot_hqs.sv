@@ -302,7 +302,7 @@ module reelfoot_hqs
   logic [15:0]              aux_next_round;
   logic [15:0]              aux_busy;
   logic [63:0]              class_backlog;
-  logic [63:0][1:0]         class_round;
+  logic [63:0][2:0]         class_round;
   logic                     spent_g3_valid;
   logic [9:0]               spent_g3_subscriber;
   logic                     spent_g5_valid;
