@@ -2424,10 +2424,12 @@ module hqs_tb;
   // credit is blocked by its own update at every second pick, and the class
   // must wait for it rather than start a round, or the shares fall towards
   // one to one. Then the same pair with packets of 64 bytes, where nothing
-  // but the pick limits them, and beside a third subscriber.
+  // but the pick limits them, beside a third subscriber, and beside
+  // subscribers that their buckets hold back.
   task automatic credit_held_in_flight();
     int     pair [];
     int     third;
+    int     held [];
     longint earlier [];
     longint later [];
     longint served [];
@@ -2487,6 +2489,43 @@ module hqs_tb;
     stop_all(pair);
     stop_packets(third);
     wait_quiet();
+
+    // The same pair beside subscribers with backlog that their own buckets
+    // hold back, one in another port and then two in the pair's class:
+    // their backlog must not keep the class from waiting
+    held    = new[3];
+    held[0] = subscriber_of(2, 4, 5);
+    held[1] = subscriber_of(5, 2, 2);
+    held[2] = subscriber_of(5, 2, 3);
+    configure_full(class_shaper(class_of(held[0])), 0);
+    foreach (held[index])
+      configure(held[index], 1, 1, 1, 1, 0);
+    for (int round = 0; round < 2; round++) begin
+      string name;
+      name = (round == 0) ? "weights 15 and 1 beside a held subscriber of another port"
+                          : "weights 15 and 1 beside two held subscribers of their class";
+      start_all(pair, 1024, 1024);
+      if (round == 0) begin
+        add_packets(held[0], -1, 1024, 1024);
+      end else begin
+        add_packets(held[1], -1, 1024, 1024);
+        add_packets(held[2], -1, 1024, 1024);
+      end
+      wait_cycles(200);
+      snapshot_subs(pair, earlier);
+      measure(6000, count, rate);
+      snapshot_subs(pair, later);
+      difference(later, earlier, served);
+      $display("%s: %0.1f M grants/s, %0d and %0d grants", name, rate, served[0], served[1]);
+      compare_grants(name, served, '{15, 1}, 1024);
+      stop_all(pair);
+      stop_all(held);
+      wait_quiet();
+    end
+    foreach (held[index]) begin
+      configure_full(held[index], 0);
+      check_shaper(held[index]);
+    end
     check_shaper(pair[0]);
     check_shaper(pair[1]);
   endtask
