@@ -155,7 +155,10 @@ Each block has the words below. Levels are sign-extended to 32 bits. A
 level, timestamp or deficit read back is the value stored at the last
 write-back of that shaper, not refreshed to the time of the read. A refresh
 that gains less than 64 bytes in either bucket updates only the eligibility
-bits (specification, section 2.1).
+bits (specification, section 2.1). A subscriber's deficit, credit and
+next-round bits are those of the specification, section 2.3: after a debt
+that outlasts one quantum, the deficit already holds the quantum of the
+round start that the subscriber sits out.
 
 ======  ==============  ====  ====================================================
 Offset  Name            Kind  Fields
@@ -165,7 +168,8 @@ Offset  Name            Kind  Fields
 2       ``WEIGHT``      RW    [3:0] weight; subscribers only: [17:4] deficit and
                               [31:18] head length, read-only
 3       ``STATE``       RO    [0] committed-eligible, [1] peak-eligible;
-                              subscribers only: [2] backlog, [3] credit
+                              subscribers only: [2] backlog, [3] credit,
+                              [4] next round
 4       ``CLEVEL``      RO    committed level
 5       ``PLEVEL``      RO    peak level
 6       ``STAMP``       RO    [15:0] timestamp

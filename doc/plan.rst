@@ -14,7 +14,7 @@ Reelfoot-HQS is the egress hierarchical QoS shaper-scheduler behind one
 subscriber queues (8 ports, 8 classes per port, 16 subscribers per class) and
 issues at most one grant every two cycles of ``clk`` at 800 MHz, which is
 400 M grants/s. It is one flat hardened level, ``reelfoot_hqs``, on ASAP7
-with the approved cell list, with 14 SRAM macros and about 75,400 standard
+with the approved cell list, with 14 SRAM macros and about 84,100 standard
 cells after synthesis (section 13.1).
 
 Each subscriber, class and port has a committed and a peak token bucket.
@@ -100,27 +100,77 @@ When no candidate has a non-zero counter, a new round starts: every counter
 of that level (all ports, or all classes of the port) is reloaded and the
 pick proceeds among all candidates.
 
-Subscribers within a class are served by deficit round robin. The deficit is
-held in the weight memory, and the credit bitmap marks subscribers with
-credit in the current round. A grant first adds the quantum when the
-subscriber's credit bit was set and its deficit is not positive (the quantum
-owed from a round start), then subtracts ``(length + 3) >> 2``, saturating at
--8,192. The quantum is ``(weight + 1) * 256``, which is ``(weight + 1)``
-kilobytes, and additions saturate at 8,191. The credit bit written back is
-``deficit > 0``.
+Subscribers within a class are served by deficit round robin. The deficit
+is held in the weight memory, and two bitmaps hold each subscriber's place in
+the rounds of its class: its credit bit is set while it may be served in the
+current round, and its next-round bit while it may be served in the next.
+The quantum is ``(weight + 1) * 256``, which is ``(weight + 1)`` kilobytes.
+A grant first adds the quantum when its deficit is not positive (the quantum
+owed by the round start that set its credit bit), then subtracts ``(length +
+3) >> 2``. The deficit saturates at -8,192 and 8,191. With the result d, the
+grant writes back:
+
+==========================  ======  ==========  ===============
+Result of the debit         Credit  Next round  Deficit stored
+==========================  ======  ==========  ===============
+d > 0                       1       1           d
+d <= 0 < d + quantum        0       1           d
+d + quantum <= 0            0       0           d + quantum
+==========================  ======  ==========  ===============
+
+A subscriber of the last row owes more than one quantum. It sits out the
+next round start of its class, whose quantum is added at once, and takes
+credit at the round start after, which owes it the next quantum. A subscriber
+whose packets are at most two quanta long is thus served as deficit round
+robin serves it: with packets of 2,048 bytes at weight 0 it is served in
+every second round. A packet longer than two quanta leaves a debt that two
+quanta do not clear; the subscriber is then still served in every second
+round, ahead of its share, until its deficit saturates.
 
 A class starts a new subscriber round only when the subscriber stage is
 serving that class, finds available candidates, and none of them has credit.
-The class then toggles its round bit, sets the credit bit of all 16 of its
-subscribers, and picks among the candidates in rotating priority. Every
-operation carries the round bit of its class from its read to G5. When the
-bit has changed in between, G5 adds the quantum before the debit, so that a
-round start during the update is not lost when G6 writes the credit bit.
+The start moves the next-round bit of each of its 16 subscribers into the
+credit bit and sets every next-round bit, and the pick takes a candidate
+with the next-round bit in rotating priority. When no candidate has that bit,
+the start counts as two: every credit and next-round bit is set and the pick
+takes any candidate. The class counts its round starts modulo four, a double
+start as two, and every operation carries the count from its read to G6. A
+grant whose class has started rounds since its read moves its bits on by one
+row of the table for each start, up to two, before G6 writes them, and
+stores at once the quantum that a start gives it.
 
-Waiting for a round start until the serving class has no candidate with
-credit keeps the weights exact when the subscriber with credit is briefly
-blocked by its own update (a subscriber of weight 15 against one of weight 1
-gets 16 grants to 2, not 1 to 1).
+Before it starts a round, the subscriber stage waits, and the pick loads
+nothing, while a subscriber of the class with credit is away for a moment:
+the grant of one of the three picks before, in its update, unless G3 or G5
+finds that the grant uses up its credit, or an eligible subscriber in a
+masked bank. When no candidate has the next-round bit, it also waits for
+every subscriber of the class that is away so. A subscriber blocked for
+longer, by its answer or by a background operation, is not waited for. The
+stage does not wait while the block is busy: four or more of its
+subscribers have backlog, and either four of the class are candidates or in
+their update, or another class is open to picks (its port ready, its class
+and port eligible in a mode) and has a candidate or one returning, or has a
+grant in its update. The block counts its subscribers with backlog from the
+bitmap writes that set or clear a backlog bit. A busy block loses no pick to
+the wait, so section 3.4 holds.
+
+A class that waits serves its subscribers in proportion to ``weight + 1``.
+A subscriber of weight 15 against one of weight 1, with packets of 1,024
+bytes under a class bucket, gets 16 grants to 2 alone, beside a subscriber
+of another port, and beside subscribers that their own buckets hold back;
+with packets of 64 bytes it gets 16 to 2 as well, and the pair then takes
+111 M grants/s rather than 200. So does a class whose picks lie four or more
+picks apart, which finds each subscriber back from its last update. In a
+busy block, a class picked again while its subscriber with credit is in its
+update starts a round without it, and that subscriber keeps its credit. Its
+weights then hold only as far as the picks that the port and class counters
+give the class, each subscriber taking at most one in four (section 4.1),
+allow: with one class of two subscribers beside another port's class of
+two, all four always eligible, each subscriber gets a quarter of the grants
+whatever its weight. A subscriber that waits for its answer is away from
+the rounds until the answer is applied: with answers 40 cycles after each
+handshake, three subscribers of weights 15, 0 and 0 alone in a class take
+one third of the grants each.
 
 3. Scheduling
 =============
@@ -155,7 +205,7 @@ the subscriber stage of the previous pick.
   eligible class with a candidate.
 * The class stage chooses a class of that port by the class counters.
 * The subscriber stage takes the class's 16-bit group of each bitmap, masks
-  blocked subscribers and masked banks, applies the credit rule of section
+  blocked subscribers and masked banks, applies the round rules of section
   2.3 and runs a 16-way rotating-priority select. Its result loads the grant
   register or, when that is held, the skid register.
 
@@ -183,7 +233,8 @@ write is still in the buffer.
 
 A pick that finds no candidate in its subscriber stage loads nothing. This
 can happen when a summary's prediction fails (for example when a released
-subscriber's update made it ineligible) and costs one grant slot. Register
+subscriber's update made it ineligible) and costs one grant slot. So does a
+pick whose class waits for a subscriber with credit (section 2.3). Register
 operations and status events are not kept off a class's only candidate.
 
 3.3 Grant register and handshake
@@ -233,9 +284,10 @@ G2     bank select, tick sampled, elapsed time from the timestamp, clamp to
        15 bits, class and port timestamps forwarded
 G3     first multiplier stage (committed and peak, 15 x 16)
 G4     second multiplier stage
-G5     add to level, cap at burst, debit by length, compare, deficit update,
+G5     add to level, cap at burst, debit by length, compare, deficit debit,
        class and port levels forwarded
-G6     bitmap and summary update (edge 7), write data staged
+G6     deficit and round bits settled against the class's round starts,
+       bitmap and summary update (edge 7), write data staged
 G7     SRAM write (edge 8)
 =====  ======================================================================
 
@@ -876,10 +928,10 @@ floorplan script prints in its log:
    floorplan with every flip-flop at the scan cell's area, times the growth
    that release 1.1 measured from that point to its routed layout
    (9,084.1 um2 to 9,771.1 um2, 1.076, run r15).
-3. The width gives that area rows at a row utilization of 0.71, added to the
-   area that the macros and their keep-outs take from the rows. The rows in
-   the outer pin channels and the north channel count in the 0.71 but hold
-   few cells, so the logic between the columns is denser than that.
+3. The width gives that area rows at the planned row utilization, added to
+   the area that the macros and their keep-outs take from the rows. The rows
+   in the outer pin channels and the north channel count in it but hold few
+   cells, so the logic between the columns is denser than that.
 
 Release 1.1 chose 0.67 over 0.62 because the denser outline placed the
 units closer together and timed better at every stage (runs r13 and r14).
@@ -894,17 +946,26 @@ events on the outline of r23, at a row utilization of 0.714, with +17.3 ps
 of setup slack at detailed placement, +25.1 ps at global route and 5 gcell
 edges over the router's adjusted capacity, each with free tracks.
 
+The subscriber rounds of section 2.3 added 1,320 flip-flops and their
+logic, 963 um2 of cells at the floorplan, and at 0.71 the core would be
+198.2 um wide. The outline is held again, and the planned row utilization
+rises to 0.77; the netlist of release 2.1 gives 0.774 by the routed
+estimate. Run r29 placed an earlier form of the change (83,950 synthesized
+cells) at 79.1% of the core's free area, with +27 ps of setup slack at
+detailed placement, +60 ps at global route and 10 gcell edges over the
+adjusted capacity, each with free tracks, and routed it with no violation.
+
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
-standard cells at floorplan     10,672.1 um2 (11,402 flip-flops as scan cells)
-routed estimate                 11,483.2 um2 (growth 1.076)
+standard cells at floorplan     11,635.5 um2 (12,722 flip-flops as scan cells)
+routed estimate                 12,519.8 um2 (growth 1.076)
 macros                          7,490.6 um2
 macros and keep-outs            8,535.5 um2 out of the rows (estimate)
-planned row utilization         0.71
+planned row utilization         0.77
 core                            187.164 x 132.030 um, 24,711.3 um2
 rows and sites                  489 rows of 3,466 sites
-rows after the keep-outs        16,109.2 um2, row utilization 0.713
+rows after the keep-outs        16,109.2 um2, row utilization 0.774
 die (1.08 um margin)            189.324 x 134.190 um, 25,405.4 um2
 width to height                 1.411 (die), 1.418 (core)
 ==============================  ==========================================
@@ -1016,7 +1077,7 @@ the east edge and on M5 on the north and south edges. The six root clock
 gates stand under the ``clk`` pin (section 9.1).
 
 No region is set for any unit. The global placer arranges the units by
-their connections at a target density of 0.77, 0.1 above the planned row
+their connections at a target density of 0.82, 0.05 above the planned row
 utilization, so that every bin keeps room for its wires. The plan expects
 the selection tree under the north pins, the subscriber pipeline and the
 bank arbiter between the bank columns, and the parent pipeline and port
@@ -1096,7 +1157,7 @@ holds zero instances outside the list.
 The block is built with ``SUBSCRIBERS_PER_CLASS`` at 16, the top of its
 range. The first estimate of about 50,000 cells was exceeded at either end of
 the range (runs r01 and r02). The planned size is the measured count of
-release 2.0's RTL at 16: about 78,700 cells after synthesis and about 88,000
+release 2.1's RTL at 16: about 84,100 cells after synthesis and about 93,000
 placed.
 
 The table below gives the first estimate of each unit and its count in run
@@ -1158,13 +1219,21 @@ more, with 233 more flip-flops for the eight parked head lengths and their
 subscribers, and the selection tree 45,062, 703 more, for the kept
 eligibility bits and the look-up of the event at the head.
 
+The subscriber rounds of section 2.3 then added 5,369 cells to the flat
+netlist, which has 84,071 in release 2.1 (run r31), and 12,726 flip-flops
+against 11,406. With the borders kept the selection tree takes 51,955
+cells, 6,893 more, for the 1,024 next-round bits, the credit side bit and
+three-bit round count of each class, the group read of the second side, the
+block's count of subscribers with backlog and the wait.
+
 Release 1.1's flow placed its 65,526 synthesized cells as 73,312 (run r15),
-counted without taps, fill and macros, which is 11.9% more. With that growth
-the 78,702 synthesized cells of release 2.0 give about 88,000 placed cells,
+counted without taps, fill and macros, which is 11.9% more, and release
+2.0's placed its 78,702 as 87,395, 11.0% more (run r27). With that growth
+the 84,071 synthesized cells of release 2.1 give about 93,000 placed cells,
 and this is the planned placed size. The sign-off limit of 100,000 cells
 stays. It passes a synthesized netlist of up to 1.5 times the limit (150,000
-cells), and the count at 16 is about half of that. The placed estimate is
-88% of the limit itself.
+cells), and the count at 16 is well inside that. The placed estimate is
+93% of the limit itself.
 
 Run r09, on release 1.0's outline, placed the same 65,526 cells as 71,687,
 9.4% more. Its growth is listed below by source.
@@ -1217,7 +1286,7 @@ approved cells and SLVT     every checkpoint from synthesis to the final
                             at most 28% of logic instances
 floorplan and scan targets  the final database against the outline (die
                             at most 25,500 um2 and 190 um wide, width to
-                            height 1.3 to 1.7, row utilization 0.68),
+                            height 1.3 to 1.7, row utilization 0.77),
                             macro, pin, tap, layer and chain targets
 read registers              the placed and the final DEF, each bank's worst
                             read register at most 20 um from its macro's
