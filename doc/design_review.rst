@@ -884,3 +884,113 @@ findings and what covers each are listed below.
      - None. Its cause was not found.
      - Open. Shown by the same monitor in ``onebank`` with seed 11
        (specification, section 5.6).
+
+10. Subscriber rounds by weight
+===============================
+
+Two faults of the subscriber rounds of release 2.0 were reported with
+their failing cases (D1, D2). The change that answers them (specification,
+section 2.3) was then read by a reviewer who did not write it, against the
+specification and the RTL, with cases worked through and scratch
+simulations of the weights run and of probe runs (D3 to D8). R3's fix above
+is changed by it: a round still starts without a blocked subscriber with
+credit whenever the block is busy, and the class waits otherwise. The
+findings and what covers each are listed below; the figures are those of
+"b03: the subscriber rounds against the weights" unless a finding names
+another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - A class started a round while its subscriber with credit was blocked
+       by its own update, and that update added its quantum again: weights
+       15 and 1 alone in a class with packets of 1,024 bytes got 1,551
+       grants to 1,538.
+     - high
+     - The class waits for a grant in its update that keeps credit, unless
+       the block is busy, and a round start during an update adds a
+       quantum only where the start owes it.
+     - Phase ``credit_held_in_flight`` in run ``weights``: 1,998 to 250.
+   * - D2
+     - A round start gave credit to every subscriber, so one whose debt
+       outlasted a quantum was granted in every round: weight 0 with
+       packets of 2,048 bytes took 90,112 bytes to 45,184 for 64-byte
+       packets.
+     - high
+     - Next-round bits: a debt beyond one quantum sits out a round start
+       and gets its quantum at once.
+     - Phase ``debt_beyond_a_quantum``: 47,104 and 46,528 bytes, and
+       66,000 and 65,600 for frames of 1,500 and 64 bytes.
+   * - D3
+     - Packets longer than two quanta leave a debt that the one round start
+       sat out does not clear. Weight 0 with packets of 4,096 and 9,000
+       bytes against 64 took 311,296 and 684,000 bytes to 155,136 in
+       40,000 cycles with eight ports busy (reviewer's probe).
+     - high
+     - None. Exact service would need a count of the round starts to sit
+       out, about four more bits for each of the 1,024 subscribers, on top
+       of the 1,024 next-round bits that already raised the row utilization
+       to 0.77. The specification states the limit (section 2.3).
+     - Open. No bench phase has packets longer than two quanta; the model
+       holds the stated rule, not exact deficit round robin.
+   * - D4
+     - The wait was gated by the class alone, so any other backlog in the
+       block stopped it: weights 15 and 1 beside one subscriber of another
+       port got 1,000 grants to 1,001, and beside two subscribers of its
+       class held back by their own buckets 652 to 606 (reviewer's probe).
+     - high
+     - The block counts its subscribers with backlog and is busy only when
+       four have backlog and another class open to picks has a candidate
+       or a grant in its update, or four of the class are in play.
+     - ``credit_held_in_flight``: 750 to 94 beside a subscriber of another
+       port, 403 to 50 beside a held one, 164 to 21 beside two held ones
+       in the class.
+   * - D5
+     - The class waited for a subscriber blocked for its answer, so the
+       answer latency bounded the idle time: weights 15 and 1 alone with
+       packets of 64 bytes and answers 40 cycles after each handshake took
+       15.0 M grants/s, 142 and 8 grants (reviewer's probe).
+     - medium
+     - The class waits only for the grants of the three picks before, in
+       their update, and for eligible subscribers in a masked bank. A
+       subscriber waiting for its answer is left out of the rounds.
+     - Probe ``probe_busy`` (not kept): 142, 141 and 142 grants at 42.5 M
+       grants/s with answers after 40 cycles, 1,000, 64 and 64 at 112.8 M
+       grants/s with answers within three cycles.
+   * - D6
+     - The two-bit count of round starts wraps when three picks of a
+       flight are double starts (six), so a grant read four as none.
+     - medium
+     - The count is three bits, modulo eight.
+     - None by simulation. The width follows from at most three picks,
+       each a double start, between a grant's read and its G6.
+   * - D7
+     - In a busy block, a class picked again while its subscriber with
+       credit is in its update starts a round without it. With every
+       class held by its bucket, weights 15 and 1 beside three or four
+       subscribers of another port got 144 to 106 and 139 to 110.
+     - medium
+     - None. Where the picks that the port and class counters give a class
+       exceed what its subscriber with credit can take (one in four), one
+       grant every two cycles needs the others of the class. The
+       specification states it (section 2.3).
+     - Open. Probe ``probe_busy`` (not kept); the case of two classes of
+       two in phase ``one_class_rate_under_weights`` keeps 400.0 M grants/s
+       with a quarter of the grants each.
+   * - D8
+     - The specification, the interface and the bench had not followed the
+       change at the time of the review: section 2.3 still gave the round
+       bit, section 3.2 and the stage budget did not show the wait or the
+       settling at G6, ``STATE[4]`` was not listed, and the weights phases
+       ran every class alone.
+     - medium
+     - Sections 2.3, 3.2, 4.1, 11.1, 13.1 and 14 and interface section 5.3
+       rewritten; phases with other backlog added.
+     - Reading of the documents; run ``weights``.
