@@ -2522,10 +2522,12 @@ module hqs_tb;
       stop_all(held);
       wait_quiet();
     end
-    foreach (held[index]) begin
-      configure_full(held[index], 0);
+    // The held subscribers keep their last packet and their rates to the
+    // end of the run: a rate change while one is backlogged would need the
+    // bench's bucket model to follow the new rate over the whole time since
+    // its last refresh.
+    foreach (held[index])
       check_shaper(held[index]);
-    end
     check_shaper(pair[0]);
     check_shaper(pair[1]);
   endtask
