@@ -10,7 +10,7 @@ Two faults of the deficit round robin of release 2.0 (specification, section
 2.3), their cause, the change of the RTL and the bench phases that hold the
 result to the weights. Every figure below names the run that gave it. The
 bench runs were made with Verilator, built with the sign-off command's
-options, one run at a time; the layout runs are r29 and r30.
+options, one run at a time; the layout runs are r29 to r32.
 
 1. The faults
 =============
@@ -153,8 +153,10 @@ round starts, and the test of a busy block.
 4. Bench time
 =============
 
-The weights run grew from 88,456 to 160,990 cycles. On an idle machine the
-twelve runs of the sign-off's build of 962f487's parent bench took 48.8 s
-one after the other, against 43.6 s for release 2.0's bench measured the
-same way and at the same time; the sign-off command notes a total above
-40 s. Neither figure was measured on a machine without other work.
+The weights run grew from 88,456 to 175,527 cycles (from seed 1, commit
+125b00a). The sign-off command noted that the twelve runs took 53 s in all
+in r33 and 58 s in r32, each run beside other jobs on the machine, over the
+40 s beyond which it warns that gate-level runs and mutants slow down. The
+same command's bench check of release 2.0's bench, run on an idle machine
+before this change, gave no such note. No time of the twelve runs on an
+idle machine was taken for the new bench.

@@ -49,6 +49,11 @@ r25  1044eee  16   final, GDS    ..        ..   ..      0.094     0    ..      .
 r26  4ef7ac4  16   final, GDS    ..        ..   ..      0.099     0    ..      ..
 r27  e5a648a  16   final, GDS    +63.9     0    +13.9   0.099     0    11,450  87,395
 r28  f67acc8  16   final, GDS    +63.9     0    +13.9   0.099     0    11,450  87,395
+r29  1b44cd5  16   detail route  ..        ..   ..      ..        0    ..      ..
+r30  be96ac8  16   final, GDS    ..        ..   ..      ..        ..   ..      ..
+r31  962f487  16   final, GDS    ..        ..   ..      ..        ..   ..      ..
+r32  c26933f  16   final, GDS    +58.3     0    +13.5   0.090     0    12,625  94,824
+r33  125b00a  16   final, GDS    +58.3     0    +13.5   0.090     0    12,625  94,824
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -194,3 +199,14 @@ on a clean clone of f67acc8 with an empty build folder, in one pass. Its
 final DEF is r26's and r27's byte for byte, and it ended ``SIGNOFF PASS``
 under the release bars with every project check passing. It is recorded in
 "r28: release run 2.0".
+
+Runs r29 to r33 lay out release 2.1, whose subscriber rounds serve the
+weights in two more cases, afresh on release 2.0's outline at a planned row
+utilization of 0.77, on eight threads. r29 placed and routed the first form
+of the change without a sign-off run. r30 and r31 were sign-off runs
+stopped part-way when the RTL changed under them or after them, and r32,
+the record run of c26933f, failed only the gate-level weights run, on a
+bench phase that the next commit changed. r33 is the record run of
+125b00a; its final DEF is r32's byte for byte. They are recorded in "r29 to
+r33: layouts of the subscriber-round change", and the bench side in "b03:
+the subscriber rounds against the weights".
