@@ -949,7 +949,7 @@ edges over the router's adjusted capacity, each with free tracks.
 The subscriber rounds of section 2.3 added 1,320 flip-flops and their
 logic, 963 um2 of cells at the floorplan, and at 0.71 the core would be
 198.2 um wide. The outline is held again, and the planned row utilization
-rises to 0.77; the netlist of release 2.1 gives 0.774 by the routed
+rises to 0.77; the netlist of release 2.1 gives 0.777 by the routed
 estimate. Run r29 placed an earlier form of the change (83,950 synthesized
 cells) at 79.1% of the core's free area, with +27 ps of setup slack at
 detailed placement, +60 ps at global route and 10 gcell edges over the
@@ -965,7 +965,7 @@ macros and keep-outs            8,535.5 um2 out of the rows (estimate)
 planned row utilization         0.77
 core                            187.164 x 132.030 um, 24,711.3 um2
 rows and sites                  489 rows of 3,466 sites
-rows after the keep-outs        16,109.2 um2, row utilization 0.774
+rows after the keep-outs        16,109.2 um2, row utilization 0.777
 die (1.08 um margin)            189.324 x 134.190 um, 25,405.4 um2
 width to height                 1.411 (die), 1.418 (core)
 ==============================  ==========================================
@@ -1084,26 +1084,26 @@ bank arbiter between the bank columns, and the parent pipeline and port
 shapers around the register files at the south, with the register port
 between them and the south pins.
 
-In the placement of run r26 the selection tree takes the centre and the
-east half between the columns, under the north pins. The subscriber
-pipeline lies against the west columns as in releases 1.0 and 1.1, with
-the bank arbiter and the event FIFO north of it, and the parent pipeline
-and port shapers stand around the register files at the south. The read
-registers of banks 2 and 3 form narrow strips along the east columns' pin
-edges, so their read data crosses the selection tree from a register. The
-placement of run r26 is shown below beside its final layout coloured by
-unit, in which cells that synthesis left without a unit's name take the
-unit of the cells they connect to.
+In the placement of run r32 the selection tree takes the north half and
+the centre between the columns, under the north pins. The subscriber
+pipeline lies in the south-east against the east columns, with the bank
+arbiter and the event FIFO north of it, and the parent pipeline and port
+shapers fill the south-west and the west between the columns, around the
+register files. The read registers of every bank form narrow strips along
+its column's pin edge, so the read data of the west banks crosses the core
+from a register. The placement of run r32 is shown below beside its final
+layout coloured by unit, in which cells that synthesis left without a
+unit's name take the unit of the cells they connect to.
 
 .. list-table::
    :widths: 50 50
 
    * - .. image:: images/placement.png
           :width: 100%
-          :alt: Placed standard cells of run r26 between the four bank columns
+          :alt: Placed standard cells of run r32 between the four bank columns
      - .. image:: images/units.png
           :width: 100%
-          :alt: Final placement of run r26 with each unit in its own colour
+          :alt: Final placement of run r32 with each unit in its own colour
 
 11.4 Power grid
 ---------------
@@ -1220,7 +1220,7 @@ subscribers, and the selection tree 45,062, 703 more, for the kept
 eligibility bits and the look-up of the event at the head.
 
 The subscriber rounds of section 2.3 then added 5,369 cells to the flat
-netlist, which has 84,071 in release 2.1 (run r31), and 12,726 flip-flops
+netlist, which has 84,071 in release 2.1 (run r32), and 12,726 flip-flops
 against 11,406. With the borders kept the selection tree takes 51,955
 cells, 6,893 more, for the 1,024 next-round bits, the credit side bit and
 three-bit round count of each class, the group read of the second side, the
