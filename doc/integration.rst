@@ -8,18 +8,18 @@ Reelfoot-HQS integration notes
 
 ``reelfoot_hqs`` is delivered as one hardened block on ASAP7, with its own
 clock trees for ``clk`` and ``reg_clk``, its scan chains and its M9 supply
-straps. Release 2.0 schedules 1,024 queues, 16 subscribers in each of its
+straps. Release 2.1 schedules 1,024 queues, 16 subscribers in each of its
 64 classes. These notes give what a chip needs to place, supply, clock, time
-and test it, and section 8 gives what changed from release 1.2.
+and test it, and section 8 gives what changed from release 2.0.
 
-The figures of sections 1 to 7 are from run r26, which laid the block out
-afresh on a wider outline, and a figure of release 1.2 names that release
-and its run r21. The layout figures were read from run r26's final
-database and the timing views and their comparison with the flat block were
-made from that same database. The sign-off figures (IR drop, power,
-internal slack and clock arrivals with the port driver) are from the record
-run r27, a clean build of the same sources whose final DEF is run r26's byte
-for byte.
+The figures of sections 1 to 7 are from run r32, which laid release 2.1's
+RTL out afresh on release 2.0's outline, and a figure of release 2.0 names
+that release and its run r26 or r27. The layout figures were read from run
+r32's final database, and the timing views and their comparison with the
+flat block were made from that same database. The sign-off figures (IR
+drop, power, internal slack and clock arrivals with the port driver) are
+from the record run r33, a clean build of the same design whose final DEF
+is run r32's byte for byte.
 
 1. Hand-off set
 ===============
@@ -125,19 +125,27 @@ x = 80.17 and 108.83 um, which covers the span of the two register files
 (85.80 to 103.52 um) and about 5 um on each side of it, so the whole of
 ``csr_wdata`` stands east of the files. ``port_ready`` enters the east edge
 in the north channel, above the east bank columns, whose top is at
-y = 129.12 um. The pin centres were read from the final DEF of run r26.
+y = 129.12 um. The pin centres were read from the final DEF of run r32, and
+every one is where release 2.0 put it.
 
-The input pin loads in the SS func view of run r26 are 0.6 to 0.8 fF for
-the data and scan inputs and both resets, with the exceptions listed below,
-and the outputs accept up to 92.2 fF and 320 ps of transition.
+The input pin loads in the SS shift view of run r32, which lists the scan
+ports as well, are 0.6 to 0.9 fF for the data and scan inputs, with the
+exceptions listed below, and the outputs accept up to 92.2 fF and 320 ps of
+transition.
 
 ==============================  ============
 Pin                             Load (fF)
 ==============================  ============
-``test_mode``                   10.8
-``reg_clk``                     3.3
-``clk``                         3.1
-``port_ready[2]``               2.3
+``test_mode``                   9.5
+``port_ready[2]``               8.7
+``port_ready[5]``               4.6
+``clk``                         3.4
+``reg_rst_n``                   2.8
+``rst_n``                       2.6
+``reg_clk``                     2.4
+``port_ready[3]``               2.2
+``port_ready[1]``, ``[4]``      2.0
+``csr_wdata[21]``               1.0
 ==============================  ============
 
 2.2 Supplies
@@ -158,7 +166,7 @@ Net      Layer  Straps   Width (um)  Left edge of first and      Pitch (um)
 
 Every strap runs from y = 1.071 to 133.119 um, except the easternmost
 ``VSS`` strap, which reaches y = 133.480 um. The straps were read from the
-final DEF of run r26.
+final DEF of run r32, and they are release 2.0's.
 
 2.3 Static IR drop
 ------------------
@@ -169,20 +177,20 @@ block's own drop. The drop inside the block is measured by the sign-off
 command with each rail fed over all its M9 pins, and its SRAM currents rest
 on the macro power that the specification assumes (1.5 mW per 256x64,
 1.0 mW per 256x32 and 0.9 mW per 64x64 macro), so the figures are
-estimates. Run r27 gave the drops below, both worst at the register file
-``u_class_rate_rf`` (99.3, 15.0 um), with 48.11 mW drawn in all.
+estimates. Run r33 gave the drops below, both worst at the register file
+``u_class_rate_rf`` (99.3, 15.0 um), with 48.85 mW drawn in all.
 
 =======  ================  =============================  =========
 Rail     Block drop        Left to the chip grid          Run
 =======  ================  =============================  =========
-``VDD``  1.39% (9.75 mV)   1.11% (7.75 mV)                r27
-``VSS``  1.31% (9.15 mV)   1.19% (8.35 mV)                r27
+``VDD``  1.40% (9.81 mV)   1.10% (7.69 mV)                r33
+``VSS``  1.32% (9.23 mV)   1.18% (8.27 mV)                r33
 =======  ================  =============================  =========
 
-Release 1.2 left 0.85% on ``VDD`` and 1.40% on ``VSS`` to the chip grid
-(run r21). Release 2.0 leaves 0.26% more on ``VDD`` and 0.21% less on
-``VSS``, so a chip grid that used release 1.2's whole share on ``VSS`` must
-be checked again.
+Release 2.0 left 1.11% on ``VDD`` and 1.19% on ``VSS`` to the chip grid
+(run r27). Release 2.1 leaves 0.06 mV less on ``VDD`` and 0.08 mV less on
+``VSS``, so a chip grid that used release 2.0's whole share must be checked
+again.
 
 3. Clocks
 =========
@@ -206,34 +214,35 @@ pins. The reference is the register that the port budgets count from
 Clock        Corner  Minimum   Maximum   Reference          Run
                      (ps)      (ps)      (early / late)
 ===========  ======  ========  ========  =================  =====
-``clk``      SS      181.4     261.7     191.73 / 229.63    r26
-``clk``      TT      135.9     196.2     146.65 / 171.45    r26
-``clk``      FF      108.2     159.7     118.69 / 141.70    r26
-``reg_clk``  SS      80.0      96.5      81.58 / 95.29      r26
-``reg_clk``  TT      61.1      74.2      62.60 / 72.98      r26
-``reg_clk``  FF      50.9      62.1      52.35 / 60.91      r26
+``clk``      SS      171.1     260.2     184.27 / 220.33    r32
+``clk``      TT      131.1     194.8     141.01 / 165.77    r32
+``clk``      FF      106.0     158.3     115.66 / 136.45    r32
+``reg_clk``  SS      80.5      95.1      81.09 / 94.31      r32
+``reg_clk``  TT      61.5      72.7      61.99 / 71.84      r32
+``reg_clk``  FF      51.1      60.5      51.54 / 59.63      r32
 ===========  ======  ========  ========  =================  =====
 
 The block's own constraints drive the clock pins from a BUFx2 cell, which
 adds its delay to every arrival. The views and the other figures in this
 document leave that driver out.
 
-At SS with that driver the latest ``clk`` pin is a macro's, at 281.9 ps,
-against 270.1 ps for the latest flip-flop (root gate report on run r26), so
+At SS with that driver the latest ``clk`` pin is a macro's, at 281.8 ps,
+against 259.7 ps for the latest flip-flop (root gate report on run r32), so
 the maximum of ``clk`` rests on the macros' views and is an estimate
 (section 7).
-The ``reg_clk`` pin drives the tree's root buffer, whose centre is 10.5 um
-from the pin. It drives one BUFx16f buffer 41.2 um further east, which
-drives the six leaf buffers of the domain's 95 registers.
+The ``reg_clk`` pin drives the tree's root buffer, whose centre is 2.6 um
+from the pin. It drives one BUFx16f buffer 40.7 um further east and north,
+which drives the six leaf buffers of the domain's 95 registers (final DEF
+of run r32).
 
 3.2 Root clock gates
 --------------------
 
 The ``clk`` pin drives one cell, the BUFx24 root buffer of the tree, whose
-centre is 7.7 um from the pin. The six root clock gates stand beside it
-under the pin, every gate within 7.3 um of the root buffer and every enable
-flip-flop within 1.8 um of its gate. The table gives their places from the
-root gate report (``make gate-report``) on the final database of run r26
+centre is 9.3 um from the pin. The six root clock gates stand beside it
+under the pin, every gate within 6.6 um of the root buffer and every enable
+flip-flop within 1.1 um of its gate. The table gives their places from the
+root gate report (``make gate-report``) on the final database of run r32
 and its extracted parasitics. Depth counts the tree buffers between the
 root buffer and the gate, and distances are Manhattan distances between
 cell centres.
@@ -243,22 +252,22 @@ Gate                       Gated logic      From root    Depth  Enable
                                             buffer (um)         flip-flop to
                                                                 gate (um)
 =========================  ===============  ===========  =====  ============
-``u_gate_sub_pipe``        subscriber       4.9          0      0.4
+``u_gate_sub_pipe``        subscriber       2.8          0      0.8
                            pipeline
-``u_gate_parent_pipe``     parent pipeline  5.1          0      1.8
-``u_gate_port_shapers``    port shapers     4.6          0      0.7
-``u_gate_pick``            pick stages      6.3          1      0.4
-``u_gate_csr``             register decode  6.2          2      1.0
-``u_gate_event``           event FIFO       7.3          3      1.0
+``u_gate_parent_pipe``     parent pipeline  5.4          0      0.7
+``u_gate_port_shapers``    port shapers     4.3          0      0.6
+``u_gate_pick``            pick stages      3.8          1      1.1
+``u_gate_csr``             register decode  6.6          2      0.8
+``u_gate_event``           event FIFO       5.9          1      0.4
 =========================  ===============  ===========  =====  ============
 
 A chip that drives ``clk`` therefore loads only the root buffer and its
-short wire (3.1 fF in the SS func view), and every gated branch and every
+short wire (3.4 fF in the SS func view), and every gated branch and every
 enable flip-flop takes its clock from that one buffer beside the pin. The
 chip's clock arrival at the pin adds equally to the whole tree. The gates'
 enable paths are launched and captured below the root buffer, so the chip's
 clock does not time them. With the BUFx2 driver of the block's constraints,
-the gates' clock pins see the edge 50.4 to 155.3 ps after it reaches the pin
+the gates' clock pins see the edge 55.4 to 123.3 ps after it reaches the pin
 at SS.
 
 4. Port timing
@@ -326,7 +335,7 @@ pessimism removed there (CRPR) is credited to the output's slack. A view
 cannot carry that credit, so it is taken off the flat figure before the
 comparison and listed on its own.
 
-The table gives the figures of mode ``func`` in ps from run r26, view
+The table gives the figures of mode ``func`` in ps from run r32, view
 first and flat block second. Slack is the worst over the group, and clock
 to output is the latest and earliest change at an output after the clock
 edge at the block's pin. CRPR is the flat block's credit on setup and hold
@@ -336,27 +345,27 @@ slack, in that order.
 Group                Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
                                                                           output, late    output, early
 ===================  ======  ===============  =============  ===========  ==============  ==============
-``qm_*`` in          SS      512.1 / 512.3    57.8 / 57.9    ..           ..              ..
-``gnt_ready``        SS      299.2 / 299.4    65.7 / 65.8    ..           ..              ..
-``port_ready``       SS      206.1 / 206.3    85.9 / 85.9    ..           ..              ..
-``csr_*`` in         SS      5320.7 / 5320.8  49.8 / 49.7    ..           ..              ..
-``qm_ready``         SS      429.6 / 448.1    113.9 / 132.0  18.0 / 18.1  422.2 / 421.8   351.5 / 351.5
-``gnt_*`` out        SS      208.8 / 219.7    140.0 / 150.3  10.3 / 10.3  643.0 / 642.5   377.6 / 377.6
-``csr_*`` out        SS      5226.6 / 5233.8  128.5 / 135.4  6.9 / 6.9    324.9 / 324.7   231.8 / 231.8
-``qm_*`` in          TT      580.7 / 581.0    34.7 / 34.7    ..           ..              ..
-``gnt_ready``        TT      439.8 / 440.0    42.0 / 42.0    ..           ..              ..
-``port_ready``       TT      316.6 / 316.8    60.5 / 60.5    ..           ..              ..
-``csr_*`` in         TT      5369.9 / 5370.0  27.1 / 27.1    ..           ..              ..
-``qm_ready``         TT      510.1 / 513.5    69.6 / 73.0    3.2 / 3.2    296.6 / 296.4   249.0 / 249.1
-``gnt_*`` out        TT      364.6 / 368.2    94.8 / 98.2    3.2 / 3.2    442.0 / 441.7   274.2 / 274.4
-``csr_*`` out        TT      5309.1 / 5319.4  81.8 / 86.9    10.2 / 5.1   223.5 / 223.4   162.8 / 162.8
-``qm_*`` in          FF      612.7 / 614.3    21.6 / 23.0    ..           ..              ..
-``gnt_ready``        FF      513.1 / 514.7    28.0 / 29.4    ..           ..              ..
-``port_ready``       FF      376.9 / 378.5    41.9 / 43.3    ..           ..              ..
-``csr_*`` in         FF      5396.6 / 5396.7  17.4 / 17.3    ..           ..              ..
-``qm_ready``         FF      552.6 / 556.8    41.5 / 45.6    2.6 / 2.6    226.1 / 226.0   191.2 / 191.2
-``gnt_*`` out        FF      451.6 / 455.9    61.9 / 66.0    2.6 / 2.6    327.1 / 326.8   211.6 / 211.6
-``csr_*`` out        FF      5355.3 / 5363.8  55.1 / 59.2    8.3 / 4.1    167.0 / 166.8   124.0 / 124.0
+``qm_*`` in          SS      415.4 / 416.9    61.1 / 62.4    ..           ..              ..
+``gnt_ready``        SS      183.8 / 185.3    163.2 / 164.5  ..           ..              ..
+``port_ready``       SS      222.0 / 223.6    68.8 / 68.2    ..           ..              ..
+``csr_*`` in         SS      5322.6 / 5322.8  54.9 / 54.9    ..           ..              ..
+``qm_ready``         SS      184.0 / 190.8    333.6 / 340.2  4.9 / 5.0    660.2 / 659.8   561.9 / 562.2
+``gnt_*`` out        SS      167.5 / 174.2    188.7 / 195.1  4.9 / 5.0    676.8 / 676.4   417.0 / 417.1
+``csr_*`` out        SS      5215.8 / 5223.1  130.9 / 137.9  7.1 / 7.0    335.3 / 335.0   233.2 / 233.2
+``qm_*`` in          TT      513.2 / 512.6    38.5 / 37.8    ..           ..              ..
+``gnt_ready``        TT      365.8 / 365.3    105.9 / 105.2  ..           ..              ..
+``port_ready``       TT      324.9 / 324.4    51.7 / 48.9    ..           ..              ..
+``csr_*`` in         TT      5370.9 / 5371.0  30.0 / 29.9    ..           ..              ..
+``qm_ready``         TT      341.6 / 344.8    226.0 / 229.2  3.6 / 3.7    459.4 / 459.2   399.8 / 400.0
+``gnt_*`` out        TT      333.2 / 336.5    134.8 / 137.8  3.7 / 3.7    467.8 / 467.6   308.5 / 308.6
+``csr_*`` out        TT      5304.5 / 5309.8  83.9 / 89.1    5.2 / 5.2    227.5 / 227.4   163.8 / 163.8
+``qm_*`` in          FF      569.4 / 569.9    27.6 / 28.0    ..           ..              ..
+``gnt_ready``        FF      461.2 / 461.8    71.5 / 71.8    ..           ..              ..
+``port_ready``       FF      383.2 / 383.9    39.4 / 37.6    ..           ..              ..
+``csr_*`` in         FF      5397.7 / 5397.7  19.0 / 18.9    ..           ..              ..
+``qm_ready``         FF      428.1 / 431.8    158.3 / 161.9  3.0 / 3.0    347.5 / 347.3   302.8 / 302.9
+``gnt_*`` out        FF      424.8 / 438.0    97.1 / 110.0   12.5 / 12.5  350.9 / 350.6   241.5 / 241.5
+``csr_*`` out        FF      5353.1 / 5357.4  56.7 / 60.9    4.1 / 4.2    168.4 / 168.3   124.4 / 124.4
 ===================  ======  ===============  =============  ===========  ==============  ==============
 
 In mode ``shift`` the shift views give the same figures for the register
@@ -368,21 +377,21 @@ low and untimed. The scan ports are given below in the same form.
 Group                            Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
                                                                                       output, late    output, early
 ===============================  ======  ===============  =============  ===========  ==============  ==============
-``scan_in``, ``scan_en``         SS      4136.5 / 4136.6  45.1 / 45.0    ..           ..              ..
-``scan_out``                     SS      4882.0 / 4900.6  268.0 / 278.7  18.0 / 10.4  779.7 / 779.3   440.2 / 440.3
-``scan_in``, ``scan_en``         TT      4547.9 / 4548.1  28.2 / 28.1    ..           ..              ..
-``scan_out``                     TT      5089.8 / 5093.7  170.0 / 173.5  3.2 / 3.2    526.9 / 526.2   298.1 / 298.3
-``scan_in``, ``scan_en``         FF      4781.7 / 4783.3  16.6 / 16.5    ..           ..              ..
-``scan_out``                     FF      5204.1 / 5208.4  112.0 / 116.2  2.6 / 2.6    384.6 / 384.4   216.0 / 216.0
+``scan_in``, ``scan_en``         SS      4191.8 / 4193.3  55.6 / 55.5    ..           ..              ..
+``scan_out``                     SS      5004.7 / 5011.4  195.1 / 208.1  4.9 / 13.0   649.6 / 649.2   297.4 / 297.5
+``scan_in``, ``scan_en``         TT      4599.0 / 4598.4  35.7 / 35.6    ..           ..              ..
+``scan_out``                     TT      5155.2 / 5166.9  126.7 / 131.9  12.1 / 5.2   455.8 / 455.6   206.5 / 206.5
+``scan_in``, ``scan_en``         FF      4828.4 / 4828.9  23.9 / 23.9    ..           ..              ..
+``scan_out``                     FF      5240.4 / 5244.0  87.8 / 95.9    2.9 / 8.0    345.3 / 345.0   155.4 / 155.5
 ===============================  ======  ===============  =============  ===========  ==============  ==============
 
 Every figure of the six views is within 3 ps of the flat block once the
-CRPR credit is taken off, and the check printed ``PASS`` in run r26. The
-largest difference is 1.7 ps, on the setup slack of the ``gnt_*`` outputs
-at FF in both modes and of ``scan_out`` at FF, lower in the view. At SS the
-view's figures lie between 0.6 ps below and 0.5 ps above the flat block's,
-at TT within 0.7 ps of them, and at FF between 1.7 ps below and 0.3 ps
-above.
+CRPR credit is taken off, and the check printed ``PASS`` in run r32. The
+largest difference is 2.8 ps, on the hold slack of ``port_ready`` at TT,
+higher in the view; it is 1.8 ps at FF. At SS the view's figures lie
+between 1.9 ps below (setup slack of ``qm_ready``) and 0.6 ps above the
+flat block's, at TT between 0.2 ps below and 2.8 ps above, and at FF
+between 0.7 ps below and 1.8 ps above.
 
 4.4 Hold margin at the boundary
 -------------------------------
@@ -391,29 +400,29 @@ At the boundary a chip timed flat sees the figures of section 4.3.
 With the minimum delays of 0, an input meets hold if its data reaches the
 driver of the pin no earlier than the reference's early arrival less the
 group's hold slack, after the clock edge at the block's clock pin. The
-earliest such arrivals of run r26 are listed below for mode ``func``, each
+earliest such arrivals of run r32 are listed below for mode ``func``, each
 from the smaller of the view's and the flat block's hold slack.
 
 ===============  ========  ========  ========
 Inputs           SS        TT        FF
 ===============  ========  ========  ========
-``qm_*``         133.9 ps  112.0 ps  97.1 ps
-``gnt_ready``    126.0 ps  104.7 ps  90.7 ps
-``port_ready``   105.8 ps  86.2 ps   76.8 ps
-``csr_*``        31.9 ps   35.5 ps   35.1 ps
+``qm_*``         123.2 ps  103.2 ps  88.1 ps
+``gnt_ready``    21.1 ps   35.8 ps   44.2 ps
+``port_ready``   116.1 ps  92.1 ps   78.1 ps
+``csr_*``        26.2 ps   32.1 ps   32.6 ps
 ===============  ========  ========  ========
 
 A chip path into an input meets hold when its launching register's clock
 arrival, counted from the clock edge at the block's pin, plus its delay to
 the pin is at least the figure above. The outputs change no earlier than
-the early clock-to-output figures of section 4.3, for example 211.6 ps
+the early clock-to-output figures of section 4.3, for example 241.5 ps
 after the clock edge at the block's pin for the grant outputs at FF. A
 receiving register in the chip meets hold if its clock arrives no later
 than that, less its hold time and plus the wire to it.
 
-Inside the block the worst hold slack is +13.9 ps at FF and +30.6 ps at SS
-in both modes, and the worst setup slack +63.9 ps in mode ``func`` and
-+914 ps in mode ``shift`` at SS (sign-off, run r27). Flat timing of a chip
+Inside the block the worst hold slack is +13.5 ps at FF and +37.4 ps at SS
+in both modes, and the worst setup slack +58.3 ps in mode ``func`` and
++961.7 ps in mode ``shift`` at SS (sign-off, run r33). Flat timing of a chip
 can read a block's internal hold a few picoseconds worse than the block
 alone, so a chip's flat run should be read with that margin in mind.
 
@@ -423,18 +432,18 @@ alone, so a chip's flat run should be read with that margin in mind.
 Scan runs with ``test_mode`` and ``scan_en`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and both resets are
 held released while the chains shift. The chains were traced from the final
-netlist of run r26 by ``scripts/trace_scan_chains.py``, and they are listed
+netlist of run r32 by ``scripts/trace_scan_chains.py``, and they are listed
 below. An inverting chain gives the complement of its input at its output.
 
 ==============  ===========  ===========  ==============  =========
 Chain           Clock        Flip-flops   Ports           Inverts
 ==============  ===========  ===========  ==============  =========
-0, 2, 5         ``clk``      1,413 each   0, 2, 5         yes
-1, 3, 4, 6, 7   ``clk``      1,414 each   1, 3, 4, 6, 7   no
+0, 2, 5         ``clk``      1,578 each   0, 2, 5         no
+1, 3, 4, 6, 7   ``clk``      1,579 each   1, 3, 4, 6, 7   yes
 8               ``reg_clk``  93           8               yes
 ==============  ===========  ===========  ==============  =========
 
-The chains hold all 11,402 scan flip-flops. ``scan_out`` is held low while
+The chains hold all 12,722 scan flip-flops. ``scan_out`` is held low while
 ``test_mode`` is low. The clock gates take ``scan_en`` on their test enable,
 and the SRAM enables are held low while ``scan_en`` is high.
 
@@ -499,160 +508,67 @@ The following were not checked:
 * the views at other port drivers and loads than those of the block's
   constraints;
 * the mean clock arrivals without the port driver, which no report of run
-  r26 gives, so section 3.1 gives the views' arcs.
+  r32 gives, so section 3.1 gives the views' arcs.
 
-The hand-off set of run r26 was read as ``make handoff`` left it. Its
+The hand-off set of run r32 was read as ``make handoff`` left it. Its
 ``SHA256SUMS`` lists 19 files, each matched its checksum, and the DEF,
-netlist, parasitics and GDS are the files of ``final/`` byte for byte. No
-second build of the set was made for release 2.0. The root gate report of
-section 3.2 was made from run r26's final database and parasitics with the
-project's func constraints, unchanged since release 1.2, and no layout
-stage was run for it.
+netlist, parasitics and GDS are the files of ``final/`` byte for byte. Run
+r33 rebuilt the same final DEF; its GDS differs from r32's in bytes that
+were not examined further, and its hand-off set was not compared file by
+file. The
+root gate report of section 3.2 was made from run r32's final database and
+parasitics with the project's func constraints, unchanged since release
+1.2, and no layout stage was run for it.
 
-8. Changes from release 1.2
+8. Changes from release 2.0
 ===========================
 
-Release 2.0 is a new layout of the block at 16 subscribers a class, on a
-wider outline, with quick status events, new age rules for the sweeper and
-the read registers held beside the bank macros. Release 1.2 was release
-1.1's layout at 12 subscribers a class with a register-port ECO. The
-figures of release 1.2 below are from its release run r21, its ECO views
-and their check, and those of release 2.0 from run r26. The resets, the
-port list and widths, the budgets and the constraints are unchanged.
+Release 2.1 changes how the subscribers of a class share its grants and
+lays the block out afresh on release 2.0's outline. The figures of release
+2.0 below are from its runs r26 and r27, and those of release 2.1 from runs
+r32 and r33. The ports, their widths, edges, layers and places, the supply
+straps, the abstract's size, the resets, the budgets and the constraints
+are unchanged.
 
-8.1 Queues and register map
----------------------------
+8.1 Subscriber rounds and ``STATE``
+-----------------------------------
 
-The block schedules 1,024 queues, against 768. Every subscriber block of
-the register map is mapped, those of indexes 12 to 15 of every class
-included, at ``0x2000 + 8 * s`` with ``s = {port, class, index}``. In
-release 1.2 those four indexes of every class were unmapped, read 0 and
-ignored writes. The port and class blocks, the ``ID`` and ``TICK`` words
-and the layout of every block are unchanged. The new subscribers start from
-the zero words that the initialization walk writes, like every other.
+Subscribers of one class share its grants in proportion to ``weight + 1``
+in two cases where release 2.0 did not: when the subscriber with credit is
+blocked by its own update at its class's next picks, and when a packet is
+longer than the quantum (specification, section 2.3). A class may now let
+a pick go unused while it waits for a subscriber with credit in its update,
+but only while the block is not busy, so one grant every two cycles still
+holds where the specification promises it. ``STATE[4]`` of a subscriber
+reads its next-round bit, which release 2.0 read as 0. A deficit read from
+``WEIGHT`` after a debt of more than one quantum already holds the quantum
+of the round start that the subscriber sits out.
 
-8.2 Grant subscriber range
---------------------------
-
-``gnt_subscriber`` is ``{port, class, index}`` as before, and it now
-carries indexes 12 to 15 of every class, so every value from 0 to 1,023
-can appear. Release 1.2 granted indexes 0 to 11 only. Events on
-``qm_subscriber`` for indexes 12 to 15 now reach subscribers of their own.
-A chip that decodes ``gnt_subscriber`` must take all 1,024 values.
-
-8.3 Outline and pins
---------------------
-
-The die is 189.324 x 134.190 um (25,405 um2), against 177.768 x
-134.190 um (23,855 um2), so a chip floorplan must make room for 11.556 um
-more width. The east bank columns moved east by that amount and the
-register files by half of it. Every pin keeps its edge, layer and order,
-and the east pins keep their places. The north and south pins were spread
-again over the wider range between the inner columns, and the gap in the
-south pins moved with the register files, so ``csr_wdata[0]``, which stood
-west of the files, now stands east of them with the rest of its bus. The
-pin ranges of the two releases, read from the final DEF of each run, are
-listed below.
-
-=======================  ======  ==================  ==================
-Pin                      Edge    Release 1.2 (um)    Release 2.0 (um)
-=======================  ======  ==================  ==================
-``qm_backlog``           north   x 47.29             x 47.39
-``qm_length[13:0]``      north   x 48.83 to 68.70    x 49.12 to 71.82
-``qm_ready``             north   x 70.24             x 73.60
-``qm_subscriber[9:0]``   north   x 71.77 to 85.55    x 75.32 to 91.07
-``qm_valid``             north   x 87.08             x 92.80
-``clk``                  north   x 88.86             x 94.67
-``gnt_committed``        north   x 91.07             x 97.07
-``gnt_port[2:0]``        north   x 93.52 to 98.36    x 99.80 to 105.37
-``gnt_ready``            north   x 100.81            x 108.16
-``gnt_subscriber[9:0]``  north   x 103.26 to 125.15  x 110.94 to 135.85
-``gnt_valid``            north   x 127.60            x 138.64
-``rst_n``                north   x 130.04            x 141.42
-``port_ready[7:0]``      east    y 130.28 to 132.92  y 130.28 to 132.92
-``reg_clk``              south   x 46.81             x 46.86
-``reg_rst_n``            south   x 47.34             x 47.48
-``csr_ack``              south   x 47.87             x 48.16
-``csr_addr[15:0]``       south   x 48.44 to 56.56    x 48.83 to 58.62
-``csr_rdata[31:0]``      south   x 57.08 to 73.93    x 59.24 to 79.50
-``csr_req``              south   x 74.46             x 80.17
-``csr_wdata[31:0]``      south   x 74.99 to 119.29   x 108.83 to 129.08
-``csr_write``            south   x 119.87            x 129.76
-``scan_en``              south   x 120.40            x 130.38
-``scan_in[8:0]``         south   x 120.92 to 125.29  x 131.05 to 136.28
-``scan_out[8:0]``        south   x 125.82 to 130.14  x 136.91 to 142.14
-``test_mode``            south   x 130.72            x 142.76
-=======================  ======  ==================  ==================
-
-The north pitch grew from 1.49 to 1.54 um to 1.73 to 1.78 um west of
-``clk`` and from 2.40 to 2.45 um to 2.74 to 2.78 um east of it, and the
-south pitch from 0.53 to 0.58 um to 0.62 to 0.67 um. In release 1.2 the
-gap in the south pins ran from x = 74.99 to 103.02 um, around files at
-80.02 to 97.74 um.
-
-8.4 Abstract
-------------
-
-The abstract's size is 189.324 x 134.190 um, against 177.768 x 134.190 um.
-It has the same 158 signal pins and the ``VDD`` and ``VSS`` pins, with the
-places of section 8.3 and the straps of section 8.5. Its obstructions are
-made as before: one rectangle over the whole outline on each of M1 to M9
-and on the six threshold layers, and no other.
-
-8.5 Supply straps
------------------
-
-The straps keep their layer, width, pitch, first offsets and north to
-south extent, and the wider outline adds one of each net at the east side.
-The straps of the two releases, read from the final DEF of each run, are
-listed below.
-
-=======  ===========  ===========  =======================  =======================
-Net      Straps, 1.2  Straps, 2.0  First and last left      First and last left
-                                   edge, 1.2 (um)           edge, 2.0 (um)
-=======  ===========  ===========  =======================  =======================
-``VDD``  16           17           4.88 to 166.88           4.88 to 177.68
-``VSS``  17           18           2.28 to 175.08           2.28 to 185.88
-=======  ===========  ===========  =======================  =======================
-
-In both releases the easternmost ``VSS`` strap reaches y = 133.480 um and
-every other strap ends at y = 133.119 um.
-
-8.6 Clock arrivals
+8.2 Clock arrivals
 ------------------
 
-With the constraints' BUFx2 driver on the pin, the sign-off command
-measured mean arrivals of 216.1, 162.7 and 132.4 ps for ``clk`` and 87.8,
-63.9 and 50.6 ps for ``reg_clk`` at SS, TT and FF in release 1.2 (run r21).
-Release 2.0's are 227.7, 170.6 and 138.4 ps for ``clk`` and 107.4, 80.2
-and 65.2 ps for ``reg_clk`` (run r27), 11.6 ps and 19.6 ps later at SS. The
-views' clock tree arcs, without a driver, compare as follows.
+The views' clock tree arcs, without a driver, compare as follows.
 
 ===========  ======  ===================  ===================
 Clock        Corner  Minimum / maximum,   Minimum / maximum,
-                     2.0 (ps)             1.2 (ps)
+                     2.1 (ps)             2.0 (ps)
 ===========  ======  ===================  ===================
-``clk``      SS      181.4 / 261.7        169.9 / 265.1
-``clk``      TT      135.9 / 196.2        129.3 / 205.1
-``clk``      FF      108.2 / 159.7        106.4 / 171.5
-``reg_clk``  SS      80.0 / 96.5          56.3 / 67.5
-``reg_clk``  TT      61.1 / 74.2          43.3 / 51.8
-``reg_clk``  FF      50.9 / 62.1          35.6 / 42.9
+``clk``      SS      171.1 / 260.2        181.4 / 261.7
+``clk``      TT      131.1 / 194.8        135.9 / 196.2
+``clk``      FF      106.0 / 158.3        108.2 / 159.7
+``reg_clk``  SS      80.5 / 95.1          80.0 / 96.5
+``reg_clk``  TT      61.5 / 72.7          61.1 / 74.2
+``reg_clk``  FF      51.1 / 60.5          50.9 / 62.1
 ===========  ======  ===================  ===================
 
-The ``reg_clk`` tree gained a level. In release 1.2 its root buffer stood
-23 um from the pin and drove ten leaf buffers directly. In release 2.0 the
-root buffer stands 10.5 um from the pin and drives one BUFx16f buffer
-41.2 um away, which drives six leaf buffers, so the views' ``reg_clk``
-arcs are 23.7 to 29.0 ps later at SS. The ``clk`` tree's earliest pin
-comes later and its latest earlier at every corner, and its spread at SS
-falls from 95.3 to 80.4 ps. The budgets' reference registers at SS have
-early and late arrivals of 191.73 and 229.63 ps for ``clk`` and 81.58 and
-95.29 ps for ``reg_clk`` in the views, against 181.85 and 213.73 ps and
-57.02 and 65.83 ps. A chip that balanced its clocks to release 1.2's
-arrivals must take the new ones.
+The budgets' reference registers at SS have early and late arrivals of
+184.27 and 220.33 ps for ``clk`` and 81.09 and 94.31 ps for ``reg_clk``,
+against 191.73 and 229.63 ps and 81.58 and 95.29 ps. The ``clk`` tree's
+earliest pin comes 10.3 ps earlier at SS, so its spread grows from 80.3 to
+89.1 ps. A chip that balanced its clocks to release 2.0's arrivals must take
+the new ones.
 
-8.7 Port timing
+8.3 Port timing
 ---------------
 
 The table compares the views of the two releases at SS in mode ``func``.
@@ -661,105 +577,69 @@ the latest and earliest change after the clock edge at the pin.
 
 =================  =================  =================  ==================  ===================
 Port group         Setup slack (ps)   Hold slack (ps)    Latest output (ps)  Earliest output (ps)
-                   2.0 / 1.2          2.0 / 1.2          2.0 / 1.2           2.0 / 1.2
+                   2.1 / 2.0          2.1 / 2.0          2.1 / 2.0           2.1 / 2.0
 =================  =================  =================  ==================  ===================
-``gnt_*``          208.8 / 96.6       140.0 / 161.9      643.0 / 745.3       377.6 / 383.6
-``gnt_ready``      299.2 / 152.4      65.7 / 97.5        ..                  ..
-``port_ready``     206.1 / 182.0      85.9 / 119.5       ..                  ..
-``qm_ready``       429.6 / 421.8      113.9 / 129.3      422.2 / 420.1       351.5 / 351.1
-``qm_*`` in        512.1 / 500.4      57.8 / 68.4        ..                  ..
-``csr_*`` in       5320.7 / 5333.9    49.8 / 51.8        ..                  ..
-``csr_*`` out      5226.6 / 5246.1    128.5 / 130.1      324.9 / 280.9       231.8 / 203.9
+``gnt_*``          167.5 / 208.8      188.7 / 140.0      676.8 / 643.0       417.0 / 377.6
+``gnt_ready``      183.8 / 299.2      163.2 / 65.7       ..                  ..
+``port_ready``     222.0 / 206.1      68.8 / 85.9        ..                  ..
+``qm_ready``       184.0 / 429.6      333.6 / 113.9      660.2 / 422.2       561.9 / 351.5
+``qm_*`` in        415.4 / 512.1      61.1 / 57.8        ..                  ..
+``csr_*`` in       5322.6 / 5320.7    54.9 / 49.8        ..                  ..
+``csr_*`` out      5215.8 / 5226.6    130.9 / 128.5      335.3 / 324.9       233.2 / 231.8
 =================  =================  =================  ==================  ===================
 
-The grant outputs change up to 102.3 ps earlier than in release 1.2 at SS,
-and their setup slack more than doubles. ``gnt_ready`` gains 146.8 ps of
-setup slack. Every input loses hold slack at every corner, and because the
-references of both clocks arrive later as well, each input needs its data
-later than before. The earliest arrivals at which the inputs meet hold (section
-4.4) are listed below for both releases.
+Every group keeps positive slack, but ``qm_ready`` now changes up to
+238.0 ps later at SS and keeps 184.0 ps of its 560 ps output budget, where
+it kept 429.6 ps, and ``gnt_ready`` keeps 183.8 ps of its input budget,
+where it kept 299.2 ps. The grant outputs change up to 33.8 ps later. A
+chip path that met setup against release 2.0's views with less margin than
+these differences must be timed again. The earliest arrivals at which the
+inputs meet hold (section 4.4) are listed below for both releases.
 
 ===============  ========================  ========================
-Inputs           Release 2.0, SS / TT /    Release 1.2, SS / TT /
+Inputs           Release 2.1, SS / TT /    Release 2.0, SS / TT /
                  FF (ps)                   FF (ps)
 ===============  ========================  ========================
-``qm_*``         133.9 / 112.0 / 97.1      113.5 / 97.5 / 88.2
-``gnt_ready``    126.0 / 104.7 / 90.7      84.4 / 75.1 / 71.7
-``port_ready``   105.8 / 86.2 / 76.8       62.4 / 61.3 / 62.7
-``csr_*``        31.9 / 35.5 / 35.1        5.3 / 14.6 / 19.1
+``qm_*``         123.2 / 103.2 / 88.1      133.9 / 112.0 / 97.1
+``gnt_ready``    21.1 / 35.8 / 44.2        126.0 / 104.7 / 90.7
+``port_ready``   116.1 / 92.1 / 78.1       105.8 / 86.2 / 76.8
+``csr_*``        26.2 / 32.1 / 32.6        31.9 / 35.5 / 35.1
 ===============  ========================  ========================
 
-At SS ``gnt_ready`` and ``port_ready`` need their data 41.7 and 43.5 ps
-later than in release 1.2, ``qm_*`` 20.5 ps later and ``csr_*`` 26.6 ps
-later. A chip path that met hold against release 1.2's views must be timed
-again against release 2.0's. At the outputs, the register port's
-earliest change comes 27.9 ps later at SS and that of ``qm_ready`` no
-earlier than before, but the grant outputs' earliest change comes 6.0 ps
-earlier at SS and 9.1 ps earlier at FF (211.6 against 220.7 ps), so a chip
-register that takes them must be checked for hold again.
+``port_ready`` needs its data up to 10.3 ps later than in release 2.0, and
+every other input may arrive earlier. The functional outputs change no
+earlier than before at any corner. In mode ``shift`` ``scan_out`` changes
+as early as 297.4 ps after the clock edge at SS, against 440.2 ps, and
+155.4 ps at FF, against 216.0 ps, so a chip or tester path that takes it
+must be checked for hold again.
 
-8.8 Scan chains
+8.4 Scan chains
 ---------------
 
-Every ``clk`` chain is longer, and chains 0, 2 and 5 invert where release
-1.2 had chains 0 to 6 inverting. The ``reg_clk`` chain is unchanged. The
-chains of both releases, traced from each run's final netlist by
-``scripts/trace_scan_chains.py``, are listed below.
+Every ``clk`` chain is 165 flip-flops longer, and chains 1, 3, 4, 6 and 7
+now invert where chains 0, 2 and 5 did in release 2.0. The ``reg_clk`` chain
+is unchanged.
 
 ==========  ===========  =====================  =====================
-Chain       Clock        Release 2.0 (run r26)  Release 1.2 (run r21)
+Chain       Clock        Release 2.1 (run r32)  Release 2.0 (run r26)
 ==========  ===========  =====================  =====================
-0           ``clk``      1,413, inverts         1,253, inverts
-1           ``clk``      1,414                  1,253, inverts
-2           ``clk``      1,413, inverts         1,253, inverts
-3           ``clk``      1,414                  1,253, inverts
-4           ``clk``      1,414                  1,253, inverts
-5           ``clk``      1,413, inverts         1,253, inverts
-6           ``clk``      1,414                  1,253, inverts
-7           ``clk``      1,414                  1,252
+0           ``clk``      1,578                  1,413, inverts
+1           ``clk``      1,579, inverts         1,414
+2           ``clk``      1,578                  1,413, inverts
+3           ``clk``      1,579, inverts         1,414
+4           ``clk``      1,579, inverts         1,414
+5           ``clk``      1,578                  1,413, inverts
+6           ``clk``      1,579, inverts         1,414
+7           ``clk``      1,579, inverts         1,414
 8           ``reg_clk``  93, inverts            93, inverts
 ==========  ===========  =====================  =====================
 
-The chains hold 11,402 scan flip-flops, against 10,116. Test patterns made
-for release 1.2 do not apply.
+The chains hold 12,722 scan flip-flops, against 11,402. Test patterns made
+for release 2.0 do not apply.
 
-8.9 Status events
------------------
+8.5 Supply
+----------
 
-A status event with ``qm_backlog`` 1 for a subscriber that is idle and
-committed-eligible is now applied as a quick event, without a bank
-operation. Its backlog bit is set and its head length is parked in one of
-eight slots until the subscriber's next operation, which writes it to the
-weight word. A register read of ``WEIGHT`` returns the parked length. A
-quick event waits for no bank, so it is no longer held by grants in its
-own bank, and the specification derives 24 cycles from acceptance to the
-backlog bit behind four quick events (section 5.6). With 64-byte frames
-from empty queues at line rate the status events are quick and the banks
-see only the grants (specification, section 5.7).
-
-The other status events are still event operations, as in release 1.2:
-those with ``qm_backlog`` 0, those for subscribers served from their peak
-or excess budget, whose committed bit is clear after each grant, and all
-of them while the eight slots are held. A status event for a subscriber in
-the in-flight list still merges into its entry. A slot held by a
-subscriber of a closed class or port is freed only when the walk reaches
-it, up to 131,072 cycles later.
-
-The bounds of the interface specification, section 2, change as listed
-below.
-
-=============================================  ===========  ===========
-Bound on applying a status event               Release 2.0  Release 1.2
-=============================================  ===========  ===========
-no grant in its bank or an earlier event's     64 cycles    64 cycles
-each earlier event for a bank of every grant   226 cycles   176 cycles
-register accesses back to back in its bank     76 cycles    74 cycles
-=============================================  ===========  ===========
-
-The bound behind an event for a busy bank grew because an aged sweeper
-refresh now goes ahead of a walk request that is not late, so aged sweeper
-operations can start as often as once in 128 cycles and a second one can
-fall inside the wait. The bound beside back-to-back register accesses grew
-by the look-up cycle that comes before each decision (specification,
-section 5.6). The register access bound of 200 ``reg_clk`` cycles and the
-handshakes of events, grants and ``port_ready`` are unchanged.
+The drop inside the block rises by 0.06 mV on ``VDD`` and 0.08 mV on
+``VSS`` at the same register file (section 2.3), and the block draws
+48.85 mW with the macros' assumed power, against 48.11 mW.
