@@ -200,6 +200,15 @@ run at 100 MHz in mode ``shift``. The two clocks are asynchronous to each
 other. Each has its own tree inside the block, and the chip's tree should
 end at the ``clk`` and ``reg_clk`` pins.
 
+For bring-up or a tester that runs ``clk`` slower, the register port needs
+``clk`` faster than 4/3 of ``reg_clk`` (interface, section 5.1): at a
+``reg_clk`` of 100 MHz, above 133 MHz. The crossing's acknowledge falls at
+the fourth ``clk`` edge after its request falls, and an access that follows
+at once would otherwise take it for its own and return the previous read
+data. Mode ``shift`` runs both clocks at 100 MHz, below this ratio, so a
+register access that follows another at once is exposed to the same fault
+there; the scan shift itself does not use the register port.
+
 3.1 Arrival at the registers
 ----------------------------
 
@@ -476,9 +485,10 @@ A reset of one domain alone has the following effects.
   ``csr_ack`` from rising, and the ``clk`` domain starts its own reset only
   when the cleared flag has come back through a synchronizer. Until then it
   stops accepting events and loading grants but keeps its state. An access
-  pending when ``rst_n`` asserts is held and completed after the
-  initialization walk, and an access already acknowledged completes
-  normally.
+  acknowledged up to the third ``reg_clk`` edge after ``rst_n`` asserts
+  completed before the reset, which clears what it wrote. An access not
+  acknowledged by then is held and completed after the initialization
+  walk.
 
 After the ``clk`` domain leaves reset, an initialization walk writes every
 memory word with zero in 256 cycles. ``qm_ready`` stays low and register

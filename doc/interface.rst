@@ -56,22 +56,26 @@ and ``qm_ready`` are both high. ``qm_valid`` may wait for ``qm_ready``, and
 the event's fields must be stable while ``qm_valid`` is high and not yet
 accepted. ``qm_ready`` is low while the ``clk`` domain is in reset, during
 the initialization walk and while four events wait in the event FIFO.
+``qm_ready`` falls, and no grant is loaded, from the third ``clk`` edge after
+``rst_n`` asserts.
 
 The queue manager answers each grant that it takes with exactly one event
 for the same subscriber: ``qm_backlog`` 1 with the new head length, or 0
-when the queue is empty. Until that answer is accepted the subscriber gets
-no further grant. Any other event is a status event, which sets the
-subscriber's backlog bit and, when ``qm_backlog`` is 1, its head length. A
-status event for a subscriber that is already backlogged overwrites its head
-length. The sustained grant rate holds when each answer is accepted within
-four cycles of its grant's handshake.
+when the queue is empty. An event accepted at the edge at which its
+subscriber's grant is taken is that grant's answer. Until that answer is
+accepted the subscriber gets no further grant. Any other event is a status
+event, which sets the subscriber's backlog bit and, when ``qm_backlog`` is
+1, its head length. A status event for a subscriber that is already
+backlogged overwrites its head length. The sustained grant rate holds when
+each answer is accepted within four cycles of its grant's handshake.
 
 A status event is applied within 64 cycles of its acceptance when no grant
-uses its bank or the bank of an event ahead of it in the FIFO, and the
-subscriber can be granted in the pick after that. Each event ahead of it for
-a bank that every grant uses adds at most 226 cycles. While register
-accesses to subscribers of its bank run back to back, the event is applied
-within 76 cycles.
+uses its bank or the bank of an event ahead of it in the FIFO. It is applied
+when its backlog bit is set at the end of G6, and the first grant register
+load that can carry its subscriber comes four cycles later. Each event ahead
+of it for a bank that every grant uses adds at most 226 cycles. While
+register accesses to subscribers of its bank run back to back, the event is
+applied within 76 cycles.
 
 3. Grant interface
 ==================
@@ -112,7 +116,8 @@ effect for the picks that start two cycles after it is sampled.
 The register port uses a four-phase request and acknowledge in ``reg_clk``.
 The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` and keeps them stable until ``csr_ack`` is high. It then lowers
-``csr_req``, and the block lowers ``csr_ack`` after it sees ``csr_req`` low.
+``csr_req``, and the block lowers ``csr_ack`` at the second ``reg_clk`` edge
+after ``csr_req`` falls.
 A new request may start once ``csr_ack`` is low. ``csr_rdata`` is valid while
 ``csr_ack`` is high after a read and is 0 after a write. Every access is
 acknowledged, including those to unmapped addresses, which read 0 and ignore
@@ -127,6 +132,14 @@ grant's handshake, so the bound also holds while ``gnt_ready`` is low, also
 for the subscriber in the skid register. An access to a subscriber whose
 answer has been accepted and not yet applied waits for that answer. The
 specification derives the worst case in section 5.6: 35 ``reg_clk`` cycles.
+
+The register port needs ``clk`` faster than 4/3 of ``reg_clk``, above
+133 MHz at a ``reg_clk`` of 100 MHz. The crossing's acknowledge falls at the
+fourth ``clk`` edge after its request falls (two in the request's
+synchronizer, one for the enable of the decode clock gate, one in the
+decode), and it must be low at the third ``reg_clk`` edge after that, where
+an access that follows at once raises its request. With a slower ``clk`` that
+access takes the previous access's acknowledge and returns its read data.
 
 5.2 Address map
 ---------------
@@ -154,8 +167,10 @@ Address              Name                 Contents
 Each block has the words below. Levels are sign-extended to 32 bits. A
 level, timestamp or deficit read back is the value stored at the last
 write-back of that shaper, not refreshed to the time of the read. A refresh
-that gains less than 64 bytes in either bucket updates only the eligibility
-bits (specification, section 2.1). A subscriber's deficit, credit and
+whose additions ((elapsed * rate) >> 8, before the cap) are less than 64
+bytes in either bucket updates only the eligibility bits (specification,
+section 2.1). ``STATE[1:0]`` gives the compare of the read's own refresh.
+Bits outside the fields read 0. A subscriber's deficit, credit and
 next-round bits are those of the specification, section 2.3: after a debt
 that outlasts one quantum, the deficit already holds the quantum of the
 round start that the subscriber sits out.

@@ -33,7 +33,8 @@ The parameter ``SUBSCRIBERS_PER_CLASS`` (12 to 16) sets how many indexes of
 each class exist. The block is built with 16, so every index is mapped.
 Releases 1.0 to 1.2 were built with 12 (768 queues). At a smaller setting,
 indexes at or above it have no bitmap bits, are never granted or walked, and
-their register addresses are unmapped.
+their register addresses are unmapped. The queue manager sends no event for
+an index at or above it.
 
 2. Fields and units
 ===================
@@ -72,14 +73,17 @@ Every operation on a bucket performs these steps in order, with the tick
 
 The truncation in step 1 loses less than one byte at each write-back. A
 grant always writes its result back. A refresh without a debit writes back
-only when the additions to both of its buckets are at least 64 bytes each or
+only when the additions ((elapsed * rate) >> 8, before the cap) to both of
+its buckets are at least 64 bytes each or
 its elapsed time is at least 2^14 ticks, and otherwise updates only the
 eligibility bits. The stored level and
 timestamp then still describe the same bucket, so a slow shaper that is
 refreshed often loses at most 1/64 of its rate instead of all of it. Over any
 interval of ``T`` ticks a bucket with rate ``r`` and burst ``b`` passes at
 most ``b * 64 + r * T / 256 + 16,383`` bytes. The last term is the one packet
-that may take a level from just above zero to below it.
+that may take a level from just above zero to below it. For a class or port
+bucket the last term is five packets, since the four picks already past
+their port stage when its eligibility changes at G6 are not stopped.
 
 2.2 Eligibility
 ---------------
@@ -96,6 +100,8 @@ Ports within the block and classes within a port are served by pick
 counters. Each port and each class has a counter that is loaded with
 ``weight + 1`` when a round starts at its level. A pick takes, in rotating
 priority, a candidate whose counter is non-zero and decrements that counter.
+Rotating priority takes the first candidate above the one last chosen at
+that level, wrapping round.
 When no candidate has a non-zero counter, a new round starts: every counter
 of that level (all ports, or all classes of the port) is reloaded and the
 pick proceeds among all candidates.
@@ -316,6 +322,11 @@ register   read of any word, or write of a writable field with the other
            fields kept (section 6)
 =========  ===================================================================
 
+A register operation refreshes and compares like a sweeper refresh, writes
+no bucket word, and leaves the eligibility bits as its compare gives them,
+except that a ``RATES`` or ``BURSTS`` write clears them for a subscriber
+without backlog (section 7).
+
 An operation on a subscriber whose head length is parked (section 7) takes
 that length at G1 and writes it back with the weight word, whatever its
 kind. A quick status event passes G0 to G7 in a background slot without an
@@ -341,9 +352,10 @@ not for its handshake.
 The queue manager answers each accepted grant with exactly one event for
 that subscriber. An event accepted before its grant's G6 merges its backlog
 bit and head length into the grant's write-back and needs no bank slot.
-A later answer becomes an answer operation. Either way the subscriber's
-backlog bit and head length afterwards equal the answer's, and the
-subscriber stays blocked until the answer is applied.
+A later answer becomes an answer operation. Either way the backlog bit
+afterwards equals the answer's, and the head length too when
+``qm_backlog`` is 1, and the subscriber stays blocked until the answer is
+applied.
 A grant whose update started in the skid register has passed G6 before its
 handshake, so its answer always becomes an answer operation.
 
@@ -575,8 +587,13 @@ register access leaves, and for the aged sweeper operations of 48 cycles
 between them. Aged sweeper operations start at most once in 128 cycles, and
 in a bank that every grant uses they can come that often, so in a wait of T
 cycles at most floor(T / 128) + 1 of them fall. The wait is then
-T = 8 x 72 + 32 + 48 x (floor(T / 128) + 1), and its subscriber is granted again
-within 1,040 cycles of the answer's acceptance (nine aged operations). The
+T = 8 x 72 + 32 + 48 x (floor(T / 128) + 1), and its answer is applied within
+1,040 cycles of its acceptance (nine aged operations). The bound counts no
+status event for the answer's bank. An aged status event for that bank goes
+ahead of the answer (section 5.2) and holds the bank for two windows, so
+each one that ages during the wait adds up to 48 cycles, and the bound holds
+only while none does. A quick status event takes no bank and adds
+nothing. The
 bench's phase of answers beside back-to-back accesses, in run ``events``,
 holds this wait to a tighter 800 cycles. In a bank that no grant
 uses an operation holds the bank for 10 cycles from its decision, and an
@@ -698,7 +715,9 @@ the boundary register while the registered ``qm_ready`` falls, so that
 FIFO has room,
 the ``clk`` domain is out of reset and the initialization walk has ended.
 An event for a subscriber whose answer is outstanding (a grant for it was
-taken and no event for it accepted since) is that grant's answer. Any other
+taken and no event for it accepted since) is that grant's answer, and so is
+an event accepted at the edge at which its subscriber's grant is taken. Any
+other
 event is a status event: it sets the backlog bit to ``qm_backlog`` and, when
 that is 1, the head length to ``qm_length``. The FIFO splits answers from
 status events, so that an answer never waits behind a status event that is
@@ -730,6 +749,9 @@ when its backlog bit clears, as its last operation left them, and a
 subscriber is a candidate only while its backlog bit is set as well. A write
 of ``RATES`` or ``BURSTS`` to a subscriber without backlog clears its kept
 bits, because that operation compares with the words read before the write.
+A ``RATES`` or ``BURSTS`` write to a subscriber with backlog sets its
+eligibility from the words before the write, so one more grant can follow on
+the old rates.
 The grant after a quick event refreshes over the whole time since the last
 write-back. Its level is that of the skipped refresh followed by the grant's
 own, or at most one byte more, because one truncation fewer is made
@@ -789,11 +811,14 @@ The ``reg_clk`` domain first sees ``rst_n`` through a two-stage synchronizer
 and clears its ready flag, which stops ``csr_ack`` from rising. The ``clk``
 domain starts its internal reset only when the cleared flag has been
 synchronized back into ``clk``. Until then it stops accepting events and
-loading grants but keeps its state. This order keeps ``csr_ack`` and the read
-data of an access in progress free of any change caused by the reset. An
-access pending when ``rst_n`` asserts is held and completed after the
-initialization walk: a write is applied to the reset state and a read returns
-the value after the walk. An access already acknowledged completes normally.
+loading grants but keeps its state: ``qm_ready`` falls, and no grant is
+loaded, from the third ``clk`` edge after ``rst_n`` asserts. This order keeps
+``csr_ack`` and the read data of an access in progress free of any change
+caused by the reset. An access acknowledged up to the third ``reg_clk`` edge
+after ``rst_n`` asserts completed before the reset, which clears what it
+wrote. An access not acknowledged by then is held and completed after the
+initialization walk: a write is applied to the reset state and a read
+returns the value after the walk.
 
 8.3 Initialization walk
 -----------------------
