@@ -578,29 +578,28 @@ found, and the entry wait of section 5.5 did not end it.
 
 Register traffic cannot shut other requests out. An access starts only after
 the previous one's acknowledge has fallen, so at most one register operation
-starts in every 72 ``clk`` cycles (9 ``reg_clk`` cycles). In a bank that every
-grant uses it holds two windows, so register accesses back to back leave
-answers, status events and the sweeper at least one window in every three,
-and aged sweeper requests still go first. An answer then waits for at most
-the other seven entries' answers, one each in turn in the 72 cycles that each
-register access leaves, and for the aged sweeper operations of 48 cycles
-between them. Aged sweeper operations start at most once in 128 cycles, and
-in a bank that every grant uses they can come that often, so in a wait of T
-cycles at most floor(T / 128) + 1 of them fall. The wait is then
-T = 8 x 72 + 32 + 48 x (floor(T / 128) + 1), and its answer is applied within
-1,040 cycles of its acceptance (nine aged operations). The bound counts no
-status event for the answer's bank. An aged status event for that bank goes
-ahead of the answer (section 5.2) and holds the bank for two windows, so
-each one that ages during the wait adds up to 48 cycles, and the bound holds
-only while none does. A quick status event takes no bank and adds
-nothing. The
-bench's phase of answers beside back-to-back accesses, in run ``events``,
-holds this wait to a tighter 800 cycles. In a bank that no grant
-uses an operation holds the bank for 10 cycles from its decision, and an
-answer is applied within 11 operations (110 cycles): the seven other answers,
-one register operation, one aged sweeper operation, one aged status event and
-its own. An aged quick event takes one decision and no bank, so it adds 2
-cycles instead of 10.
+starts in every 72 ``clk`` cycles (9 ``reg_clk`` cycles). In a bank that
+every grant uses it holds two windows, so register accesses back to back
+leave answers, status events and the sweeper at least one window in every
+three, and aged sweeper requests still go first. An answer then waits for at
+most the other seven entries' answers, one each in turn in the 72 cycles
+that each register access leaves, and for the aged sweeper operations of 48
+cycles between them. Aged sweeper operations start at most once in 128
+cycles, and in a bank that every grant uses they can come that often, so in
+a wait of T cycles at most floor(T / 128) + 1 of them fall. The wait is then
+T = 8 x 72 + 32 + 48 x (floor(T / 128) + 1), and its answer is applied
+within 1,040 cycles of its acceptance (nine aged operations). The bound
+counts no status event for the answer's bank. An aged status event for that
+bank goes ahead of the answer (section 5.2) and holds the bank for two
+windows, so each one that ages during the wait adds up to 48 cycles, and the
+bound holds only while none does. A quick status event takes no bank and
+adds nothing. The bench's phase of answers beside back-to-back accesses, in
+run ``events``, holds this wait to a tighter 800 cycles. In a bank that no
+grant uses an operation holds the bank for 10 cycles from its decision, and
+an answer is applied within 11 operations (110 cycles): the seven other
+answers, one register operation, one aged sweeper operation, one aged status
+event and its own. An aged quick event takes one decision and no bank, so it
+adds 2 cycles instead of 10.
 
 A quick event waits for no bank. It reaches the head of the FIFO two edges
 after its acceptance and is decided at most three cycles later, after the
@@ -711,17 +710,15 @@ are seen by operations that read after the write's acknowledge.
 
 Events enter a FIFO of four entries with one more for the event that is in
 the boundary register while the registered ``qm_ready`` falls, so that
-``qm_ready`` stays high until four events wait. ``qm_ready`` is high when the
-FIFO has room,
-the ``clk`` domain is out of reset and the initialization walk has ended.
-An event for a subscriber whose answer is outstanding (a grant for it was
-taken and no event for it accepted since) is that grant's answer, and so is
-an event accepted at the edge at which its subscriber's grant is taken. Any
-other
-event is a status event: it sets the backlog bit to ``qm_backlog`` and, when
-that is 1, the head length to ``qm_length``. The FIFO splits answers from
-status events, so that an answer never waits behind a status event that is
-waiting for a bank slot.
+``qm_ready`` stays high until four events wait. ``qm_ready`` is high when
+the FIFO has room, the ``clk`` domain is out of reset and the initialization
+walk has ended. An event for a subscriber whose answer is outstanding (a
+grant for it was taken and no event for it accepted since) is that grant's
+answer, and so is an event accepted at the edge at which its subscriber's
+grant is taken. Any other event is a status event: it sets the backlog bit
+to ``qm_backlog`` and, when that is 1, the head length to ``qm_length``. The
+FIFO splits answers from status events, so that an answer never waits behind
+a status event that is waiting for a bank slot.
 
 A status event for a subscriber in the in-flight list merges into its entry
 and is applied at the entry's next G6. Any other status event at the head of
