@@ -2078,6 +2078,18 @@ module hqs_tb;
       counts[index] = loads_sub[subscribers[index]];
   endfunction
 
+  // Grants of each subscriber of a set, and the block's grant rate, over a
+  // window of cycles.
+  task automatic measure_served(int subscribers [], int window, output longint served [], output real rate);
+    longint earlier [];
+    longint later [];
+    longint count;
+    snapshot_subs(subscribers, earlier);
+    measure(window, count, rate);
+    snapshot_subs(subscribers, later);
+    difference(later, earlier, served);
+  endtask
+
   function automatic void snapshot_ports(int count, output longint counts []);
     counts = new[count];
     for (int port = 0; port < count; port++)
@@ -2433,7 +2445,6 @@ module hqs_tb;
     longint earlier [];
     longint later [];
     longint served [];
-    longint count;
     real    rate;
     pair    = new[2];
     pair[0] = subscriber_of(5, 2, 0);
@@ -2461,10 +2472,7 @@ module hqs_tb;
 
     start_all(pair, 64, 64);
     wait_cycles(200);
-    snapshot_subs(pair, earlier);
-    measure(4000, count, rate);
-    snapshot_subs(pair, later);
-    difference(later, earlier, served);
+    measure_served(pair, 4000, served, rate);
     $display("weights 15 and 1 alone in a class, packets of 64 bytes: %0.1f M grants/s, %0d and %0d grants", rate,
              served[0], served[1]);
     compare_grants("weights 15 and 1 alone in a class, packets of 64 bytes", served, '{15, 1}, 64);
@@ -2479,10 +2487,7 @@ module hqs_tb;
     start_all(pair, 1024, 1024);
     add_packets(third, -1, 1024, 1024);
     wait_cycles(200);
-    snapshot_subs(pair, earlier);
-    measure(6000, count, rate);
-    snapshot_subs(pair, later);
-    difference(later, earlier, served);
+    measure_served(pair, 6000, served, rate);
     $display("weights 15 and 1 beside a subscriber of another port: %0.1f M grants/s, %0d and %0d grants", rate,
              served[0], served[1]);
     compare_grants("weights 15 and 1 beside a subscriber of another port", served, '{15, 1}, 1024);
@@ -2512,10 +2517,7 @@ module hqs_tb;
         add_packets(held[2], -1, 1024, 1024);
       end
       wait_cycles(200);
-      snapshot_subs(pair, earlier);
-      measure(6000, count, rate);
-      snapshot_subs(pair, later);
-      difference(later, earlier, served);
+      measure_served(pair, 6000, served, rate);
       $display("%s: %0.1f M grants/s, %0d and %0d grants", name, rate, served[0], served[1]);
       compare_grants(name, served, '{15, 1}, 1024);
       stop_all(pair);
@@ -2544,7 +2546,6 @@ module hqs_tb;
     longint earlier [];
     longint later [];
     longint served [];
-    longint count;
     real    rate;
     pair    = new[2];
     pair[0] = subscriber_of(3, 4, 0);
@@ -2567,10 +2568,7 @@ module hqs_tb;
     add_packets(pair[1], -1, 64, 64);
     start_all(busy, 64, 64);
     wait_cycles(600);
-    snapshot_subs(pair, earlier);
-    measure(12000, count, rate);
-    snapshot_subs(pair, later);
-    difference(later, earlier, served);
+    measure_served(pair, 12000, served, rate);
     $display("packets of 2,048 and 64 bytes with eight busy ports: %0.1f M grants/s", rate);
     if (rate < 400.0)
       fail($sformatf("packets of 2,048 and 64 bytes with eight busy ports: %0.1f M grants/s", rate));
@@ -2605,10 +2603,7 @@ module hqs_tb;
   // blocked.
   task automatic one_class_rate_under_weights();
     int     four [];
-    longint earlier [];
-    longint later [];
     longint served [];
-    longint count;
     real    rate;
     four = new[4];
     for (int index = 0; index < 4; index++)
@@ -2619,10 +2614,7 @@ module hqs_tb;
       configure_full(four[index], (index == 0) ? 15 : 0);
     start_all(four, 64, 64);
     wait_cycles(400);
-    snapshot_subs(four, earlier);
-    measure(3000, count, rate);
-    snapshot_subs(four, later);
-    difference(later, earlier, served);
+    measure_served(four, 3000, served, rate);
     $display("weights 15, 0, 0 and 0 in one class: %0.1f M grants/s, served %0d %0d %0d %0d", rate, served[0],
              served[1], served[2], served[3]);
     if (rate < 400.0)
@@ -2644,10 +2636,7 @@ module hqs_tb;
     configure_full(class_shaper(class_of(four[2])), 0);
     start_all(four, 64, 64);
     wait_cycles(400);
-    snapshot_subs(four, earlier);
-    measure(3000, count, rate);
-    snapshot_subs(four, later);
-    difference(later, earlier, served);
+    measure_served(four, 3000, served, rate);
     $display("weights 15 and 0 in each of two classes of two: %0.1f M grants/s, served %0d %0d %0d %0d", rate,
              served[0], served[1], served[2], served[3]);
     if (rate < 400.0)
