@@ -78,6 +78,13 @@ weights 15 and 0 in each of two classes of two  400.0 M grants/s, 375, 375, 375,
                                                 376 grants
 ==============================================  ==============================
 
+The bench of 125b00a, which release 2.1 keeps, gives the figures of the
+table in its bench check (``signoff run --only bench`` on 82214c6, which
+folds the measuring steps of the weights phases into one task) except two:
+weight 0 alone with 1,500 and 64 bytes, 66,000 and 65,280 bytes, and
+weights 15, 0, 0 and 0, 375, 375, 375 and 376 grants at 400.0 M grants/s.
+Both pass.
+
 The last two cases pass on release 2.0's RTL too; they hold section 3.4
 against the new wait. The two cases beside held subscribers were added after
 the review below; on 17293f5, before its last change, the second got 144
