@@ -45,6 +45,60 @@ was laid into release 2.0's database. Every run used eight threads.
   caught through the rate change that 125b00a took out, survived with nos.
   4, 12, 27 and 98, which survived r32 too.
 
+The verdict lines of r33's sign-off command, in the order they were
+printed, and the project's own checks that ``make signoff`` ran after it
+(each named line is a make target of its own):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 77 s
+    PASS  size         2 of 2 items passed, 82 s
+    PASS  structure    6 of 6 items passed, 95 s
+    PASS  design       14 of 14 items passed, 107 s
+    PASS  grid         7 of 7 items passed, 113 s
+    PASS  crossings    11 of 11 items passed, 330 s
+    PASS  bench        16 of 16 items passed, 516 s
+    PASS  coverage     3 of 3 items passed, 555 s
+    PASS  equiv        6 of 6 items passed, 557 s
+    PASS  parasitics   3 of 3 items passed, 602 s
+    PASS  electrical   13 of 13 items passed, 603 s
+    PASS  corners      11 of 11 items passed, 607 s
+    PASS  slack        39 of 39 items passed, 607 s
+    PASS  lvs          7 of 7 items passed, 616 s
+    PASS  rtl          7 of 7 items passed, 1261 s
+    PASS  power        4 of 4 items passed, 1295 s
+    PASS  routing      6 of 6 items passed, 1445 s
+    PASS  ir           2 of 2 items passed, 1660 s
+    PASS  macros       15 of 15 items passed, 1909 s
+    PASS  clocks       16 of 16 items passed, 2479 s
+    PASS  exceptions   3 of 3 items passed, 2479 s
+    PASS  constrained  19 of 19 items passed, 2479 s
+    PASS  sdc          23 of 23 items passed, 2479 s
+    PASS  drc          3 of 3 items passed, 2538 s
+    PASS  gatesim      24 of 24 items passed, 2623 s
+    PASS  mutants      2 of 2 items passed, 3018 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS reelfoot_hqs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  check-cells-routed
+    PASS  check-floorplan-routed
+    PASS  read-registers
+    PASS  scan-shift
+    PASS  xprop
+    PASS  power-ratio
+    PASS  check-cases
+    PASS  gate-sim-cases
+    PASS  power-cases
+    PASS  handoff
+    PASS  views-check
+
 2. Placement and routing
 ========================
 
