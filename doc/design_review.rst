@@ -938,8 +938,9 @@ another run.
        out, about four more bits for each of the 1,024 subscribers, on top
        of the 1,024 next-round bits that already raised the row utilization
        to 0.77. The specification states the limit (section 2.3).
-     - Open. No bench phase has packets longer than two quanta; the model
-       holds the stated rule, not exact deficit round robin.
+     - Open. Shown by the reviewer's probe of the finding (not kept). No
+       bench phase has packets longer than two quanta;
+       the model holds the stated rule, not exact deficit round robin.
    * - D4
      - The wait was gated by the class alone, so any other backlog in the
        block stopped it: weights 15 and 1 beside one subscriber of another
