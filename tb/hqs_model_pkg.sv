@@ -27,6 +27,7 @@ package hqs_model_pkg;
   localparam int DEFICIT_MIN      = -8192;
   localparam int DEFICIT_MAX      = 8191;
   localparam int RATE_FULL        = 65280;
+  localparam int RATE_MAX         = 65535;
   localparam int BURST_FULL       = 65535;
 
   localparam logic [31:0] ID_VALUE = 32'h4851_5301;

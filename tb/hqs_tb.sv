@@ -200,6 +200,8 @@ module hqs_tb;
   longint       loads_port     [PORTS];
   longint       loads_class    [CLASSES];
   longint       loads_sub      [SUBSCRIBERS];
+  longint       bytes_sub      [SUBSCRIBERS];
+  longint       charged_sub    [SUBSCRIBERS];
   longint       committed_sub  [SUBSCRIBERS];
   longint       last_load_cycle;
   longint       accept_cycle [4];
@@ -714,6 +716,8 @@ module hqs_tb;
       halve_dropped = !halve_dropped;
     if (!(halve_on && subscriber == halve_subscriber && halve_dropped))
       loads_sub[subscriber]++;
+    bytes_sub[subscriber]   += length;
+    charged_sub[subscriber] += 4 * deficit_cost(length);
     reach_grant(subscriber);
     load_cycle_sub[subscriber] = load;
     if (status_at[subscriber] >= 0) begin
@@ -1418,6 +1422,10 @@ module hqs_tb;
     configure(shaper, RATE_FULL, RATE_FULL, BURST_FULL, BURST_FULL, weight);
   endtask
 
+  task automatic configure_max(int shaper, int weight);
+    configure(shaper, RATE_MAX, RATE_MAX, BURST_FULL, BURST_FULL, weight);
+  endtask
+
   // A subscriber with its class and port at full rate
   task automatic configure_path(int subscriber, int weight);
     configure_full(port_shaper(port_of(subscriber)), int'(shadow_weight[port_shaper(port_of(subscriber))][3:0]));
@@ -1643,6 +1651,41 @@ module hqs_tb;
   task automatic stop_all(int subscribers []);
     foreach (subscribers[index])
       stop_packets(subscribers[index]);
+  endtask
+
+  // The last packets of a stopped set granted and answered, then quiet. A
+  // bucket can hold a last packet for longer than wait_quiet waits.
+  task automatic wait_drained(int subscribers []);
+    bit pending;
+    for (int count = 0; ; count++) begin
+      pending = 0;
+      foreach (subscribers[index])
+        if (book.backlog[subscribers[index]] || book.outstanding[subscribers[index]] ||
+            answer_waiting[subscribers[index]] || status_waiting[subscribers[index]] > 0)
+          pending = 1;
+      if (!pending)
+        break;
+      if (count > 100000) begin
+        fail("last packets never granted");
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_quiet();
+  endtask
+
+  // Backlog that earlier phases left behind their subscribers' own buckets,
+  // emptied by status events
+  task automatic empty_backlog();
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      if (book.backlog[subscriber] && !book.outstanding[subscriber] && !answer_waiting[subscriber] &&
+          status_waiting[subscriber] == 0) begin
+        queued[subscriber] = 0;
+        push_status(subscriber, 1'b0, 0);
+      end
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    wait_quiet();
   endtask
 
   // Eight subscribers on ports 0 and 1, two classes each, all four banks
@@ -2090,6 +2133,30 @@ module hqs_tb;
     difference(later, earlier, served);
   endtask
 
+  function automatic void snapshot_bytes(int subscribers [], output longint sent [], output longint charged []);
+    sent    = new[subscribers.size()];
+    charged = new[subscribers.size()];
+    foreach (subscribers[index]) begin
+      sent[index]    = bytes_sub[subscribers[index]];
+      charged[index] = charged_sub[subscribers[index]];
+    end
+  endfunction
+
+  // Grants, bytes sent and bytes charged to the deficit of each subscriber
+  // of a set, and the block's grant rate, over a window of cycles
+  task automatic measure_sent(int subscribers [], int window, output longint served [], output longint sent [],
+                              output longint charged [], output real rate);
+    longint sent_before [];
+    longint sent_after [];
+    longint charged_before [];
+    longint charged_after [];
+    snapshot_bytes(subscribers, sent_before, charged_before);
+    measure_served(subscribers, window, served, rate);
+    snapshot_bytes(subscribers, sent_after, charged_after);
+    difference(sent_after, sent_before, sent);
+    difference(charged_after, charged_before, charged);
+  endtask
+
   function automatic void snapshot_ports(int count, output longint counts []);
     counts = new[count];
     for (int port = 0; port < count; port++)
@@ -2392,6 +2459,18 @@ module hqs_tb;
     reach_begin("one_class_rate_under_weights");
     one_class_rate_under_weights();
     reach_end("one_class_rate_under_weights", REACH_FIXED);
+    reach_begin("held_class_byte_shares");
+    held_class_byte_shares();
+    reach_end("held_class_byte_shares", REACH_FIXED);
+    reach_begin("weights_beside_busy_port");
+    weights_beside_busy_port();
+    reach_end("weights_beside_busy_port", REACH_FIXED);
+    reach_begin("debt_beyond_two_quanta");
+    debt_beyond_two_quanta();
+    reach_end("debt_beyond_two_quanta", REACH_FIXED);
+    reach_begin("one_class_rate_short_packets");
+    one_class_rate_short_packets();
+    reach_end("one_class_rate_short_packets", REACH_FIXED);
   endtask
 
   // ==========================================================================
@@ -2429,6 +2508,41 @@ module hqs_tb;
     $display("%s: %0d and %0d bytes", name, bytes_a, bytes_b);
     if (bytes_a - bytes_b > allowed || bytes_b - bytes_a > allowed)
       fail($sformatf("%s: %0d and %0d bytes, more than %0d apart", name, bytes_a, bytes_b, allowed));
+  endfunction
+
+  // Bytes charged to the deficits of subscribers of one class, against
+  // deficit round robin by their weights. At any moment a backlogged subscriber has been charged, since it
+  // became backlogged, between r - 1 and r quanta and less than one packet
+  // more, r being the rounds its class has started, so over a window the
+  // charges in quanta of two subscribers differ by less than two rounds and
+  // one packet of each.
+  function automatic void compare_byte_shares(string name, longint charged [], int weights [], int longest []);
+    string text;
+    string pairs;
+    text  = $sformatf("%s: rounds charged", name);
+    pairs = "";
+    foreach (charged[first]) begin
+      text = {text, $sformatf(" %0.1f", real'(charged[first]) / real'(4 * quantum(weights[first])))};
+      for (int second = first + 1; second < charged.size(); second++) begin
+        longint quantum_first;
+        longint quantum_second;
+        longint packet_first;
+        longint packet_second;
+        longint skew;
+        longint allowed;
+        quantum_first  = 4 * quantum(weights[first]);
+        quantum_second = 4 * quantum(weights[second]);
+        packet_first   = 4 * deficit_cost(longest[first]);
+        packet_second  = 4 * deficit_cost(longest[second]);
+        skew    = charged[first] * quantum_second - charged[second] * quantum_first;
+        allowed = 2 * quantum_first * quantum_second + packet_first * quantum_second + packet_second * quantum_first;
+        if (skew > allowed || -skew > allowed)
+          pairs = {pairs, $sformatf(" %0d-%0d", first, second)};
+      end
+    end
+    $display("%s", text);
+    if (pairs != "")
+      fail($sformatf("%s, more than two rounds and a packet of each apart for pairs%s", text, pairs));
   endfunction
 
   // A subscriber of weight 15 against one of weight 1, alone in a class
@@ -2643,6 +2757,199 @@ module hqs_tb;
       fail($sformatf("weights 15 and 0 in each of two classes of two: %0.1f M grants/s", rate));
     stop_all(four);
     wait_quiet();
+    check_set(four);
+  endtask
+
+  // Weights 0, 1, 3 and 7 in a class that its bucket holds to 256 bytes a
+  // tick, about an eighth of what its four subscribers offer with packets of
+  // 64 to 1,000 bytes, nothing else backlogged
+  task automatic held_class_byte_shares();
+    string  name;
+    int     four [];
+    int     weights [];
+    longint served [];
+    longint sent [];
+    longint charged [];
+    real    rate;
+    name    = "weights 0, 1, 3 and 7 under a class bucket";
+    four    = new[4];
+    weights = '{0, 1, 3, 7};
+    for (int index = 0; index < 4; index++)
+      four[index] = subscriber_of(7, 6, index);
+    configure_max(port_shaper(7), 0);
+    foreach (four[index])
+      configure_max(four[index], weights[index]);
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+    empty_backlog();
+
+    // The class bucket holds what it gathered since the class weights phase
+    // set it at full rate. A burst of 64 bytes cuts that at the first grants,
+    // so that the class is held from the start of the window.
+    configure(class_shaper(class_of(four[0])), RATE_MAX, RATE_MAX, 1, 1, 0);
+    start_all(four, 64, 1000);
+    wait_cycles(200);
+    stop_all(four);
+    wait_drained(four);
+    configure_max(class_shaper(class_of(four[0])), 0);
+
+    start_all(four, 64, 1000);
+    wait_cycles(1000);
+    measure_sent(four, 60000, served, sent, charged, rate);
+    $display("%s: %0.1f M grants/s, %0d %0d %0d %0d bytes, %0d %0d %0d %0d grants", name, rate, sent[0], sent[1],
+             sent[2], sent[3], served[0], served[1], served[2], served[3]);
+    compare_byte_shares(name, charged, weights, '{1000, 1000, 1000, 1000});
+    stop_all(four);
+    wait_drained(four);
+    check_set(four);
+    check_shaper(class_shaper(class_of(four[0])));
+  endtask
+
+  // Weights 15 and 1 with packets of 1,024 bytes under a class burst of
+  // 2 KB, beside four and then three subscribers of one class of the next
+  // port with packets of 1 to 40 bytes, which keep the block busy. Grants
+  // within two rounds of each, 32 and 4.
+  task automatic weights_beside_busy_port();
+    int     pair [];
+    int     beside [];
+    longint served [];
+    real    rate;
+    pair    = new[2];
+    pair[0] = subscriber_of(6, 4, 0);
+    pair[1] = subscriber_of(6, 4, 1);
+    beside  = new[4];
+    for (int index = 0; index < 4; index++)
+      beside[index] = subscriber_of(7, 5, 8 + index);
+    configure_max(port_shaper(6), 0);
+    configure(class_shaper(class_of(pair[0])), RATE_MAX, RATE_MAX, 32, 32, 0);
+    configure_max(pair[0], 15);
+    configure_max(pair[1], 1);
+    configure_max(port_shaper(7), 0);
+    configure_max(class_shaper(class_of(beside[0])), 0);
+    foreach (beside[index])
+      configure_max(beside[index], 0);
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+
+    for (int count = 4; count >= 3; count--) begin
+      string name;
+      name = $sformatf("weights 15 and 1 under a class burst of 2 KB beside %0d subscribers of port 7", count);
+      start_all(pair, 1024, 1024);
+      for (int index = 0; index < count; index++)
+        add_packets(beside[index], -1, 1, 40);
+      wait_cycles(600);
+      measure_served(pair, 30000, served, rate);
+      $display("%s: %0.1f M grants/s, %0d and %0d grants in 30,000 cycles", name, rate, served[0], served[1]);
+      compare_grants(name, served, '{15, 1}, 1024);
+
+      // Four beside are always eligible, one in each bank, so no pick may be
+      // lost. With three, whether a fourth is eligible rests with the pair's
+      // class bucket, and the rate is only printed.
+      if (count == 4 && rate < 400.0)
+        fail($sformatf("%s: %0.1f M grants/s", name, rate));
+      stop_all(pair);
+      stop_all(beside);
+      wait_drained(pair);
+    end
+    check_set(pair);
+    check_set(beside);
+  endtask
+
+  // Packets longer than two quanta at weight 0: packets of 4,096, 9,000 and
+  // 16,383 bytes against packets of 64 in one class of port 5, with one
+  // class of four subscribers busy in each other port
+  task automatic debt_beyond_two_quanta();
+    int     pair [];
+    int     busy [];
+    int     lengths [];
+    longint served [];
+    longint sent [];
+    longint charged [];
+    real    rate;
+    pair    = new[2];
+    pair[0] = subscriber_of(5, 6, 0);
+    pair[1] = subscriber_of(5, 6, 1);
+    busy    = new[28];
+    for (int port = 0; port < PORTS; port++)
+      configure_max(port_shaper(port), 0);
+    for (int number = 0; number < 7; number++) begin
+      for (int index = 0; index < 4; index++) begin
+        busy[4 * number + index] = subscriber_of(number < 5 ? number : number + 1, 7, 8 + index);
+        configure_max(busy[4 * number + index], 0);
+      end
+      configure_max(class_shaper(class_of(busy[4 * number])), 0);
+    end
+    configure_max(class_shaper(class_of(pair[0])), 0);
+    configure_max(pair[0], 0);
+    configure_max(pair[1], 0);
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+
+    lengths = '{4096, 9000, 16383};
+    foreach (lengths[trial]) begin
+      string name;
+      name = $sformatf("weight 0 with packets of %0d and 64 bytes with eight busy ports", lengths[trial]);
+      add_packets(pair[0], -1, lengths[trial], lengths[trial]);
+      add_packets(pair[1], -1, 64, 64);
+      start_all(busy, 1, 40);
+      wait_cycles(600);
+      measure_sent(pair, 60000, served, sent, charged, rate);
+      $display("%s: %0.1f M grants/s, %0d and %0d bytes, %0d and %0d grants", name, rate, sent[0], sent[1],
+               served[0], served[1]);
+      compare_byte_shares(name, charged, '{0, 0}, '{lengths[trial], 64});
+      stop_all(pair);
+      stop_all(busy);
+      wait_drained(pair);
+    end
+    check_set(pair);
+  endtask
+
+  // One grant every two cycles with answers 3 cycles after each handshake
+  // and packets of 1 to 48 bytes, four subscribers alone in a class at
+  // weight 0 and then at weights 0, 1, 3 and 7
+  task automatic one_class_rate_short_packets();
+    int     four [];
+    int     weights [];
+    longint served [];
+    real    rate;
+    four = new[4];
+    for (int index = 0; index < 4; index++)
+      four[index] = subscriber_of(4, 6, index);
+    configure_max(port_shaper(4), 0);
+    configure_max(class_shaper(class_of(four[0])), 0);
+    latency_low  = 3;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+
+    for (int setting = 0; setting < 2; setting++) begin
+      string name;
+      if (setting == 0)
+        weights = '{0, 0, 0, 0};
+      else
+        weights = '{0, 1, 3, 7};
+      name = $sformatf("weights %0d, %0d, %0d and %0d in one class, answers after 3 cycles", weights[0], weights[1],
+                       weights[2], weights[3]);
+      foreach (four[index])
+        configure_max(four[index], weights[index]);
+      start_all(four, 1, 48);
+      wait_cycles(400);
+      measure_served(four, 4000, served, rate);
+      $display("%s: %0.1f M grants/s, served %0d %0d %0d %0d", name, rate, served[0], served[1], served[2],
+               served[3]);
+      if (rate < 400.0)
+        fail($sformatf("%s: %0.1f M grants/s", name, rate));
+      stop_all(four);
+      wait_quiet();
+    end
+    latency_low  = 0;
+    latency_high = 3;
     check_set(four);
   endtask
 
@@ -7389,7 +7696,7 @@ module hqs_tb;
       "workload":  watchdog_cycles = 60000;
       "idle":      watchdog_cycles = 200000;
       "shaping":   watchdog_cycles = 120000;
-      "weights":   watchdog_cycles = 220000;
+      "weights":   watchdog_cycles = 600000;
       "classes":   watchdog_cycles = 160000;
       "handshake": watchdog_cycles = 120000;
       "ports":     watchdog_cycles = 90000;
