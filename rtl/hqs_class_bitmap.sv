@@ -14,7 +14,7 @@ module hqs_class_bitmap #(
   input  logic        pick_hit,
   input  logic [15:0] pick_onehot,
   input  logic [3:0]  pick_index,
-  input  logic        round_start,
+  input  logic        start_hit,
   input  logic        round_double,
 
   // background operation in its G0
@@ -33,6 +33,7 @@ module hqs_class_bitmap #(
   input  logic        write_credit,
   input  logic        write_credit_value,
   input  logic        write_next_round,
+  input  logic [1:0]  write_park,
 
   // subscribers expected back from stages G4 and G6
   input  logic        expect_committed,
@@ -48,6 +49,8 @@ module hqs_class_bitmap #(
   output logic [15:0] cand_peak,
   output logic [15:0] side_a,
   output logic [15:0] side_b,
+  output logic [15:0] two_starts,
+  output logic        credit_any,
   output logic        credit_side,
   output logic [2:0]  round,
   output logic [3:0]  pointer,
@@ -84,35 +87,45 @@ module hqs_class_bitmap #(
 
   // The credit and next-round bits of the class are held in two sides, A
   // and B. The credit side bit tells which side holds the credit bits; the
-  // other holds the next-round bits. A round start makes the next-round
-  // side the credit side and sets every bit of the side that becomes the
-  // next-round side; a double start sets both sides.
+  // other holds the next-round bits. A round start makes the next-round side
+  // the credit side and sets the bits of the side that becomes the next-round
+  // side. A double start is two starts at once. A subscriber with neither bit
+  // sits out the next start, and a parked one, whose park count is not zero,
+  // sits out every start until the count is zero. The count steps down at
+  // each wrap of the round count, every eighth start.
   logic round_hit;
-  logic set_a;
-  logic set_b;
+  logic wrap_first;
+  logic wrap_any;
   logic value_a;
   logic value_b;
 
-  assign round_hit = pick_hit & round_start;
-  assign set_a     = round_hit & (~credit_side | round_double);
-  assign set_b     = round_hit & (credit_side | round_double);
-  assign value_a   = credit_side ? write_next_round : write_credit_value;
-  assign value_b   = credit_side ? write_credit_value : write_next_round;
+  assign round_hit  = start_hit;
+  assign wrap_first = round == 3'd7;
+  assign wrap_any   = wrap_first | (round_double & (round == 3'd6));
+  assign value_a    = credit_side ? write_next_round : write_credit_value;
+  assign value_b    = credit_side ? write_credit_value : write_next_round;
 
   for (genvar j = 0; j < 16; j++) begin : g_index
     if (j < SUBSCRIBERS_PER_CLASS) begin : g_mapped
-      logic write_here;
-      logic clear_here;
-      logic backlog_next;
-      logic backlog_q;
-      logic committed_q;
-      logic peak_q;
-      logic side_a_q;
-      logic side_b_q;
+      logic       write_here;
+      logic       clear_here;
+      logic       backlog_next;
+      logic       backlog_q;
+      logic       committed_q;
+      logic       peak_q;
+      logic       side_a_q;
+      logic       side_b_q;
+      logic [1:0] park_q;
+      logic       unparked;
+      logic       set_credit_side;
+      logic       set_next_side;
 
-      assign write_here   = write_hit & write_onehot[j];
-      assign clear_here   = (pick_hit & pick_onehot[j]) | (clear_hit & clear_onehot[j]);
-      assign backlog_next = (write_here & write_backlog) ? write_backlog_value : backlog_q;
+      assign write_here      = write_hit & write_onehot[j];
+      assign clear_here      = (pick_hit & pick_onehot[j]) | (clear_hit & clear_onehot[j]);
+      assign backlog_next    = (write_here & write_backlog) ? write_backlog_value : backlog_q;
+      assign unparked        = park_q == 2'd0;
+      assign set_credit_side = round_hit & unparked;
+      assign set_next_side   = round_hit & round_double & (unparked | ((park_q == 2'd1) & wrap_first));
 
       always_ff @(posedge class_clk) begin
         if (!reset_n) begin
@@ -121,6 +134,7 @@ module hqs_class_bitmap #(
           peak_q      <= 1'b0;
           side_a_q    <= 1'b0;
           side_b_q    <= 1'b1;
+          park_q      <= 2'd0;
         end else begin
           backlog_q <= backlog_next;
 
@@ -140,9 +154,13 @@ module hqs_class_bitmap #(
           if (write_here & write_credit) begin
             side_a_q <= value_a;
             side_b_q <= value_b;
+            park_q   <= write_park;
           end else begin
-            side_a_q <= side_a_q | set_a;
-            side_b_q <= side_b_q | set_b;
+            side_a_q <= side_a_q | (credit_side ? set_next_side : set_credit_side);
+            side_b_q <= side_b_q | (credit_side ? set_credit_side : set_next_side);
+            if (round_hit & wrap_any & ~unparked) begin
+              park_q <= park_q - 2'd1;
+            end
           end
         end
       end
@@ -154,6 +172,7 @@ module hqs_class_bitmap #(
       assign cand_peak[j]          = peak_q & backlog_q & ~held[j];
       assign side_a[j]             = side_a_q;
       assign side_b[j]             = side_b_q;
+      assign two_starts[j]         = unparked;
     end else begin : g_unmapped
       assign backlog[j]            = 1'b0;
       assign eligible_committed[j] = 1'b0;
@@ -162,16 +181,20 @@ module hqs_class_bitmap #(
       assign cand_peak[j]          = 1'b0;
       assign side_a[j]             = 1'b0;
       assign side_b[j]             = 1'b0;
+      assign two_starts[j]         = 1'b0;
     end
   end
+
+  // candidates with credit in either mode, for the wait of a held class
+  assign credit_any = |(cand_peak & (credit_side ? side_b : side_a));
 
   // --------------------------------------------------------------------------
   // Round count and rotating pointer
   // --------------------------------------------------------------------------
 
   // The round count counts round starts modulo eight, a double start as two,
-  // so that an update can tell one round start during its flight from two or
-  // more: up to three picks, each a double start, fall in a flight.
+  // so that an update can tell how many starts fell in its flight: up to
+  // three picks, each a double start, fall in a flight.
   // The pointer holds the index served last, and the next pick starts above
   // it.
   always_ff @(posedge class_clk) begin
@@ -179,10 +202,14 @@ module hqs_class_bitmap #(
       round       <= 3'd0;
       pointer     <= 4'hf;
       credit_side <= 1'b0;
-    end else if (pick_hit) begin
-      round       <= round + {1'b0, round_start & round_double, round_start & ~round_double};
-      pointer     <= pick_index;
-      credit_side <= credit_side ^ (round_start & ~round_double);
+    end else begin
+      if (round_hit) begin
+        round       <= round + (round_double ? 3'd2 : 3'd1);
+        credit_side <= credit_side ^ ~round_double;
+      end
+      if (pick_hit) begin
+        pointer <= pick_index;
+      end
     end
   end
 

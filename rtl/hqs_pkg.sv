@@ -111,6 +111,7 @@ package hqs_pkg;
     logic       write_credit;
     logic       credit;
     logic       next_round;
+    logic [1:0] park;
   } bitmap_write_t;
 
   // subscriber expected back in the summaries

@@ -14,6 +14,7 @@ module hqs_select
   input  logic                      grant_edge,
   input  logic                      pick_allowed,
   input  logic                      clk_stop,
+  input  logic                      epoch,
 
   input  logic [7:0]                port_ready_q,
   input  logic                      gnt_ready,
@@ -97,6 +98,8 @@ module hqs_select
   logic [63:0][15:0] peak_bits;
   logic [63:0][15:0] side_a_bits;
   logic [63:0][15:0] side_b_bits;
+  logic [63:0][15:0] two_starts_bits;
+  logic [63:0]       credit_any;
   logic [63:0]       credit_side_bits;
   logic [63:0][3:0]  class_pointer_bits;
   logic [63:0]       any_committed;
@@ -120,6 +123,15 @@ module hqs_select
   logic              others_next;
   logic              others_q;
   logic              block_busy;
+  logic [63:0]       class_closed;
+  logic [63:0]       class_open_q;
+  logic [63:0]       held_now;
+  logic [63:0]       held_last;
+  logic [63:0]       class_held;
+  logic              sel_held;
+  logic [63:0]       holders_new;
+  logic [63:0]       wait_predicted;
+  logic [63:0]       start_onehot;
   logic [2:0]        update_valid;
   logic [2:0][9:0]   update_subscriber;
 
@@ -314,12 +326,14 @@ module hqs_select
       cs_mode    <= 1'b0;
       sel_onehot <= 64'd0;
       sel_class  <= 6'd0;
+      sel_held   <= 1'b0;
     end else if (!grant_edge) begin
       cs_valid <= ps_valid;
       if (ps_valid) begin
         cs_mode    <= ps_mode;
         sel_onehot <= class_choice;
         sel_class  <= {ps_port_index, encode8(class_winner)};
+        sel_held   <= |(class_choice & class_held);
       end
     end else begin
       cs_valid <= 1'b0;
@@ -342,6 +356,7 @@ module hqs_select
   logic [15:0] group_peak;
   logic [15:0] group_side_a;
   logic [15:0] group_side_b;
+  logic [15:0] group_two_starts;
   logic        group_credit_side;
   logic [15:0] group_credit;
   logic [15:0] group_next_round;
@@ -355,6 +370,7 @@ module hqs_select
     group_eligible_peak      = 16'd0;
     group_side_a             = 16'd0;
     group_side_b             = 16'd0;
+    group_two_starts         = 16'd0;
     group_credit_side        = 1'b0;
     group_pointer            = 4'd0;
     for (int c = 0; c < 64; c++) begin
@@ -363,6 +379,7 @@ module hqs_select
       group_eligible_peak      = group_eligible_peak      | ({16{sel_onehot[c]}} & eligible_peak_bits[c]);
       group_side_a             = group_side_a             | ({16{sel_onehot[c]}} & side_a_bits[c]);
       group_side_b             = group_side_b             | ({16{sel_onehot[c]}} & side_b_bits[c]);
+      group_two_starts         = group_two_starts         | ({16{sel_onehot[c]}} & two_starts_bits[c]);
       group_credit_side        = group_credit_side        | (sel_onehot[c] & credit_side_bits[c]);
       group_pointer            = group_pointer            | ({4{sel_onehot[c]}}  & class_pointer_bits[c]);
     end
@@ -387,7 +404,19 @@ module hqs_select
   // an event that arrives at that edge is compared in the subscriber stage.
   logic [15:0] blocked_next;
   logic [15:0] blocked_q;
+  logic [15:0] updating_next;
+  logic [15:0] updating_q;
   logic [15:0] event_blocked;
+
+  always_comb begin
+    updating_next = 16'd0;
+    for (int u = 0; u < 3; u++) begin
+      if (update_valid[u] && update_subscriber[u][9:7] == ps_port_index
+          && class_winner[update_subscriber[u][6:4]]) begin
+        updating_next = updating_next | (16'd1 << update_subscriber[u][3:0]);
+      end
+    end
+  end
 
   always_comb begin
     blocked_next = 16'd0;
@@ -414,11 +443,13 @@ module hqs_select
 
   always_ff @(posedge pick_clk) begin
     if (!reset_n) begin
-      blocked_q <= 16'd0;
-      others_q  <= 1'b0;
+      blocked_q  <= 16'd0;
+      updating_q <= 16'd0;
+      others_q   <= 1'b0;
     end else if (!grant_edge) begin
-      blocked_q <= blocked_next;
-      others_q  <= others_next;
+      blocked_q  <= blocked_next;
+      updating_q <= updating_next;
+      others_q   <= others_next;
     end
   end
 
@@ -459,8 +490,10 @@ module hqs_select
   logic [15:0] sub_cand;
   logic [15:0] sub_with_credit;
   logic [15:0] sub_with_next_round;
+  logic [15:0] sub_with_two_starts;
   logic        sub_any_credit;
   logic        sub_any_next_round;
+  logic        sub_any_two_starts;
   logic        sub_any_cand;
   logic [15:0] sub_spent;
   logic [15:0] sub_updating;
@@ -473,6 +506,8 @@ module hqs_select
   logic        pick_commit;
   logic        round_start;
   logic        round_double;
+  logic        sub_go;
+  logic        deep_start;
 
   // four or more bits set
   function automatic logic four_or_more(logic [15:0] bits);
@@ -488,14 +523,10 @@ module hqs_select
   // Grants of the class in their update, picked at the last three picks and
   // now in G1, G3 and G5, and those in G3 and G5 whose update leaves them
   // without credit. Their bits show what they were picked with until G6
-  // writes them.
+  // writes them. The first are found in the class stage.
+  assign sub_updating = updating_q;
+
   always_comb begin
-    sub_updating = 16'd0;
-    for (int u = 0; u < 3; u++) begin
-      if (update_valid[u] && update_subscriber[u][9:4] == sel_class) begin
-        sub_updating = sub_updating | (16'd1 << update_subscriber[u][3:0]);
-      end
-    end
     sub_spent = 16'd0;
     if (spent_g3_valid && spent_g3_subscriber[9:4] == sel_class) begin
       sub_spent = sub_spent | (16'd1 << spent_g3_subscriber[3:0]);
@@ -508,8 +539,10 @@ module hqs_select
   assign sub_cand            = (cs_mode ? group_committed : group_peak) & ~group_blocked & ~group_bank_mask;
   assign sub_with_credit     = sub_cand & group_credit;
   assign sub_with_next_round = sub_cand & group_next_round;
+  assign sub_with_two_starts = sub_cand & group_two_starts;
   assign sub_any_credit      = |sub_with_credit;
   assign sub_any_next_round  = |sub_with_next_round;
+  assign sub_any_two_starts  = |sub_with_two_starts;
   assign sub_any_cand        = |sub_cand;
 
   // Subscribers of the class that this pick cannot take for a moment: a
@@ -527,9 +560,10 @@ module hqs_select
   // With no candidate with credit, the class waits for a subscriber that
   // holds credit rather than start a round. With no candidate with the
   // next-round bit either, it waits for every subscriber that is away, whose
-  // bits may give one, rather than start two rounds at once. It does not
-  // wait while the block is busy (section 3.4).
-  assign sub_wait     = ~sub_any_credit & ~block_busy
+  // bits may give one, rather than start two rounds at once. A class that
+  // its shapers hold always waits. Any other class waits only while the
+  // block is not busy, so that section 3.4 holds.
+  assign sub_wait     = ~sub_any_credit & (sel_held | ~block_busy)
                       & ((|sub_holders) | (~sub_any_next_round & (|sub_away)));
 
   // subscribers of the block with backlog
@@ -566,16 +600,49 @@ module hqs_select
     end
   end
 
-  // A round start takes the candidates with the next-round bit, or all of
-  // them when none has it.
+  // A round start takes the candidates with the next-round bit, or, as a
+  // double start, those that two starts give credit. When every candidate
+  // sits out more than two starts, the double start takes place and the pick
+  // loads nothing.
   assign round_start  = ~sub_any_credit;
   assign round_double = ~sub_any_next_round;
   assign sub_winner   = rotate_pick16(sub_any_credit     ? sub_with_credit
                                     : sub_any_next_round ? sub_with_next_round
-                                    :                      sub_cand, group_pointer);
+                                    :                      sub_with_two_starts, group_pointer);
   assign sub_index    = encode16(sub_winner);
 
-  assign pick_commit  = grant_edge & cs_valid & sub_any_cand & ~sub_wait & ~clk_stop;
+  assign sub_go       = grant_edge & cs_valid & sub_any_cand & ~sub_wait & ~clk_stop;
+  assign pick_commit  = sub_go & (sub_any_credit | sub_any_next_round | sub_any_two_starts);
+  assign deep_start   = sub_go & ~sub_any_credit & ~sub_any_next_round & ~sub_any_two_starts;
+  assign start_onehot = {64{sub_go & round_start}} & sel_onehot;
+
+  // A class that its class or port shaper closed, with backlog, in this
+  // epoch of 512 cycles or the one before is held. It serves by weight at
+  // any cost in picks, since its shaper and not the picks sets its rate.
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      class_closed[c] = ~((class_committed_ok[c] & port_committed_ok[c / 8])
+                          | (class_peak_ok[c] & port_peak_ok[c / 8]));
+    end
+  end
+
+  always_ff @(posedge pick_clk) begin
+    if (!reset_n) begin
+      class_open_q <= 64'd0;
+      held_now     <= 64'd0;
+      held_last    <= 64'd0;
+    end else begin
+      class_open_q <= ~class_closed;
+      if (epoch) begin
+        held_now  <= class_open_q & class_closed & class_backlog;
+        held_last <= held_now;
+      end else begin
+        held_now  <= held_now | (class_open_q & class_closed & class_backlog);
+      end
+    end
+  end
+
+  assign class_held = held_now | held_last;
 
   assign pick_valid      = pick_commit;
   assign pick_subscriber = {sel_class, sub_index};
@@ -720,7 +787,7 @@ module hqs_select
       .pick_hit             (pick_commit & sel_onehot[c]),
       .pick_onehot          (sub_winner),
       .pick_index           (sub_index),
-      .round_start          (round_start),
+      .start_hit            (start_onehot[c]),
       .round_double         (round_double),
       .clear_hit            (clear_valid & (clear_subscriber[9:4] == 6'(c))),
       .clear_onehot         (clear_onehot),
@@ -735,6 +802,7 @@ module hqs_select
       .write_credit         (bitmap_write.write_credit),
       .write_credit_value   (bitmap_write.credit),
       .write_next_round     (bitmap_write.next_round),
+      .write_park           (bitmap_write.park),
       .expect_committed     (expect_committed4[c] | expect_committed6[c]),
       .expect_peak          (expect_peak4[c] | expect_peak6[c]),
       .held                 (held),
@@ -745,6 +813,8 @@ module hqs_select
       .cand_peak            (peak_bits[c]),
       .side_a               (side_a_bits[c]),
       .side_b               (side_b_bits[c]),
+      .two_starts           (two_starts_bits[c]),
+      .credit_any           (credit_any[c]),
       .credit_side          (credit_side_bits[c]),
       .round                (class_round[c]),
       .pointer              (class_pointer_bits[c]),
@@ -904,6 +974,24 @@ module hqs_select
                                     & ~sweeper_expect_peak4 & ~sweeper_expect_peak6}}
                               & sweeper_class_onehot;
 
+  // A held class without a candidate with credit, whose grant of the last
+  // two picks holds credit in its update, would wait at the pick that this
+  // port stage starts. It is left out, so that the pick goes to another
+  // class. The grant of the pick in the subscriber stage now is not yet
+  // known, and a wait that it causes costs that pick.
+  always_comb begin
+    holders_new = 64'd0;
+    for (int u = 0; u < 2; u++) begin
+      if (update_valid[u]) begin
+        holders_new = holders_new | (64'd1 << update_subscriber[u][9:4]);
+      end
+    end
+  end
+
+  // A committed pick may still wait where only an excess candidate has
+  // credit, and then costs its slot.
+  assign wait_predicted = class_held & holders_new & ~credit_any;
+
   // Registered at the edge after a grant edge, for the port stage that starts
   // there.
   always_ff @(posedge pick_clk) begin
@@ -913,8 +1001,8 @@ module hqs_select
       sum_two_committed_q <= 1'b0;
       sum_two_peak_q      <= 1'b0;
     end else if (!grant_edge) begin
-      sum_any_committed_q <= any_committed & ~drop_committed;
-      sum_any_peak_q      <= any_peak & ~drop_peak;
+      sum_any_committed_q <= any_committed & ~drop_committed & ~wait_predicted;
+      sum_any_peak_q      <= any_peak & ~drop_peak & ~wait_predicted;
       sum_two_committed_q <= chosen_two_committed & ~lose_two_committed;
       sum_two_peak_q      <= chosen_two_peak & ~lose_two_peak;
     end

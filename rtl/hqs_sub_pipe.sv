@@ -71,6 +71,22 @@ module hqs_sub_pipe
     else                               return value[13:0];
   endfunction
 
+  // Whole quanta in a debt of 'units' kilobytes, at most 15, and the
+  // kilobytes that they make
+  function automatic logic [8:0] split_debt(logic [4:0] units, logic [3:0] weight);
+    logic [3:0] quanta;
+    logic [4:0] kilobytes;
+    quanta    = 4'd0;
+    kilobytes = 5'd0;
+    for (int q = 1; q < 16; q++) begin
+      if (9'(q) * 9'({1'b0, weight} + 5'd1) <= 9'(units)) begin
+        quanta    = 4'(q);
+        kilobytes = 5'(q * (int'(weight) + 1));
+      end
+    end
+    return {quanta, kilobytes};
+  endfunction
+
   // --------------------------------------------------------------------------
   // G1: read in the macros
   // --------------------------------------------------------------------------
@@ -478,31 +494,37 @@ module hqs_sub_pipe
   assign g5_state_next_round = aux_next_round[g5_op_q.subscriber[3:0]];
 
   // Deficit round robin after a grant's debit d. With d positive the
-  // subscriber keeps its credit. With d + quantum positive it gets credit at
-  // the next round start of its class, which owes it that quantum. Otherwise
-  // its debt outlasts one quantum: it sits out the next round start, the
-  // quantum of that round is added now, and the round after owes the next.
-  // Round starts of the class since the grant's read count as having
-  // happened: each moves the subscriber one step on, and the quantum that a
-  // step gives is added now.
-  logic signed [15:0] g5_deficit_one;
-  logic signed [15:0] g5_deficit_two;
+  // subscriber keeps its credit. Otherwise it owes k whole quanta beyond the
+  // next round start (k = 0 while d + quantum is positive): it sits out k
+  // round starts and takes credit at the start after them, which owes it the
+  // next quantum. Round starts of the class since the grant's read count as
+  // having happened: the first k are sat out and the next gives credit,
+  // whose quantum is then added now. G6 adds the quanta of the starts that
+  // the subscriber will sit out.
+  logic [4:0]         g5_debt_units;
+  logic [8:0]         g5_split;
+  logic [3:0]         g5_sit_out;
+  logic signed [15:0] g5_deficit_base;
+  logic signed [15:0] g5_deficit_next;
   logic               g5_credit_zero;
-  logic               g5_credit_one;
-  logic               g5_credit_two;
   logic [2:0]         g5_rounds_since;
   logic               g5_credit_now;
 
-  assign g5_deficit_one  = 16'(g5_deficit) + $signed({3'd0, g5_quantum});
-  assign g5_deficit_two  = g5_deficit_one + $signed({3'd0, g5_quantum});
+  always_comb begin
+    logic [13:0] debt;
+    debt = (g5_deficit < 14'sd0) ? 14'(-g5_deficit) : 14'd0;
+    g5_debt_units = (debt[13:8] > 6'd31) ? 5'd31 : debt[12:8];
+  end
+
+  assign g5_split        = split_debt(g5_debt_units, g5_weight_field);
+  assign g5_sit_out      = g5_split[8:5];
+  assign g5_deficit_base = 16'(g5_deficit) + $signed({3'd0, g5_split[4:0], 8'd0});
+  assign g5_deficit_next = g5_deficit_base + $signed({3'd0, g5_quantum});
   assign g5_credit_zero  = g5_deficit > 14'sd0;
-  assign g5_credit_one   = g5_deficit_one > 16'sd0;
-  assign g5_credit_two   = g5_deficit_two > 16'sd0;
 
   // for the subscriber stage, as for G3, with the round starts seen so far
   assign g5_rounds_since = class_round[g5_op_q.subscriber[9:4]] - g5_round;
-  assign g5_credit_now   = g5_credit_zero | (g5_credit_one & (g5_rounds_since != 3'd0))
-                         | (g5_credit_two & (|g5_rounds_since[2:1]));
+  assign g5_credit_now   = g5_credit_zero | ({2'd0, g5_rounds_since} > {1'b0, g5_sit_out});
   assign spent_g5_valid      = g5_op_q.valid & (g5_op_q.kind == OP_GRANT) & ~g5_credit_now;
   assign spent_g5_subscriber = g5_op_q.subscriber;
 
@@ -518,11 +540,10 @@ module hqs_sub_pipe
   logic               g6_peak_ok;
   logic [3:0]         g6_weight_field;
   logic signed [13:0] g6_deficit;
-  logic signed [13:0] g6_deficit_one;
-  logic signed [13:0] g6_deficit_two;
+  logic signed [13:0] g6_deficit_base;
+  logic signed [13:0] g6_deficit_next;
+  logic [3:0]         g6_sit_out;
   logic               g6_credit_zero;
-  logic               g6_credit_one;
-  logic               g6_credit_two;
   logic [2:0]         g6_round;
   logic [13:0]        g6_head;
   logic               g6_write_back;
@@ -541,11 +562,10 @@ module hqs_sub_pipe
       g6_peak_ok       <= 1'b0;
       g6_weight_field  <= 4'd0;
       g6_deficit       <= 14'sd0;
-      g6_deficit_one   <= 14'sd0;
-      g6_deficit_two   <= 14'sd0;
+      g6_deficit_base  <= 14'sd0;
+      g6_deficit_next  <= 14'sd0;
+      g6_sit_out       <= 4'd0;
       g6_credit_zero   <= 1'b0;
-      g6_credit_one    <= 1'b0;
-      g6_credit_two    <= 1'b0;
       g6_round         <= 3'd0;
       g6_head          <= 14'd0;
       g6_write_back    <= 1'b0;
@@ -562,11 +582,10 @@ module hqs_sub_pipe
       g6_peak_ok       <= g5_plevel_new > 24'sd0;
       g6_weight_field  <= g5_weight_field;
       g6_deficit       <= g5_deficit;
-      g6_deficit_one   <= clip_deficit(g5_deficit_one);
-      g6_deficit_two   <= clip_deficit(g5_deficit_two);
+      g6_deficit_base  <= clip_deficit(g5_deficit_base);
+      g6_deficit_next  <= clip_deficit(g5_deficit_next);
+      g6_sit_out       <= g5_sit_out;
       g6_credit_zero   <= g5_credit_zero;
-      g6_credit_one    <= g5_credit_one;
-      g6_credit_two    <= g5_credit_two;
       g6_round         <= g5_round;
       g6_head          <= g5_head;
       g6_write_back    <= g5_write_back;
@@ -589,8 +608,7 @@ module hqs_sub_pipe
   logic [13:0] g6_head_new;
   logic [3:0]  g6_weight_new;
   logic [2:0]  g6_rounds_since;
-  logic        g6_steps_one;
-  logic        g6_steps_two;
+  logic [1:0]  g6_park;
   logic signed [13:0] g6_deficit_stored;
   logic        g6_credit;
   logic        g6_next_round;
@@ -609,30 +627,58 @@ module hqs_sub_pipe
                        ? cfg_wdata[3:0] : g6_weight_field;
 
   // The round starts of the class since the read, seen here in the cycle
-  // that ends at the bitmap write, as one step or two (two or more).
-  assign g6_rounds_since = class_round[g6_op_q.subscriber[9:4]] - g6_round;
-  assign g6_steps_one    = g6_rounds_since == 3'd1;
-  assign g6_steps_two    = |g6_rounds_since[2:1];
+  // that ends at the bitmap write. A subscriber that still owes k' starts
+  // sits out the next one with neither bit set, or is parked: with park
+  // count c it sits out the starts up to the c-th wrap of the class's round
+  // count and the one after. Of the sit-outs that fit within k', the most
+  // are taken, and the quanta of the rest stay owed in the deficit.
+  logic [3:0] g6_rounds_left;
+  logic [3:0] g6_to_wrap;
+  logic [4:0] g6_first_park;
+  logic [4:0] g6_second_park;
+  logic [2:0] g6_owed_rounds;
+  logic [7:0] g6_owed_kilobytes;
+
+  assign g6_rounds_since   = class_round[g6_op_q.subscriber[9:4]] - g6_round;
+  assign g6_rounds_left    = g6_sit_out - {1'b0, g6_rounds_since};
+  assign g6_to_wrap        = 4'd8 - {1'b0, class_round[g6_op_q.subscriber[9:4]]};
+  assign g6_first_park     = {1'b0, g6_to_wrap} + 5'd1;
+  assign g6_second_park    = {1'b0, g6_to_wrap} + 5'd9;
+  assign g6_owed_kilobytes = 8'(g6_owed_rounds) * (8'(g6_weight_field) + 8'd1);
 
   always_comb begin
-    g6_deficit_stored = g6_deficit;
-    g6_credit         = 1'b1;
-    g6_next_round     = 1'b1;
+    g6_credit      = 1'b1;
+    g6_next_round  = 1'b1;
+    g6_park        = 2'd0;
+    g6_owed_rounds = 3'd0;
+    if (!g6_grant || g6_credit_zero) begin
+      g6_credit      = 1'b1;
+    end else if ({1'b0, g6_rounds_since} > g6_sit_out) begin
+      g6_credit      = 1'b1;
+    end else if (g6_rounds_left == 4'd0) begin
+      g6_credit      = 1'b0;
+    end else begin
+      g6_credit      = 1'b0;
+      g6_next_round  = 1'b0;
+      if ({1'b0, g6_rounds_left} >= g6_second_park) begin
+        g6_park        = 2'd2;
+        g6_owed_rounds = 3'({1'b0, g6_rounds_left} - g6_second_park);
+      end else if ({1'b0, g6_rounds_left} >= g6_first_park) begin
+        g6_park        = 2'd1;
+        g6_owed_rounds = 3'({1'b0, g6_rounds_left} - g6_first_park);
+      end else begin
+        g6_owed_rounds = 3'(g6_rounds_left - 4'd1);
+      end
+    end
+  end
+
+  always_comb begin
     if (!g6_grant || g6_credit_zero) begin
       g6_deficit_stored = g6_deficit;
-    end else if (g6_credit_one) begin
-      if (g6_steps_one || g6_steps_two) begin
-        g6_deficit_stored = g6_deficit_one;
-      end else begin
-        g6_credit         = 1'b0;
-      end
-    end else if (g6_steps_two) begin
-      g6_deficit_stored = g6_deficit_two;
-      g6_credit         = g6_credit_two;
+    end else if (g6_credit) begin
+      g6_deficit_stored = g6_deficit_next;
     end else begin
-      g6_deficit_stored = g6_deficit_one;
-      g6_credit         = 1'b0;
-      g6_next_round     = g6_steps_one;
+      g6_deficit_stored = clip_deficit(16'(g6_deficit_base) - $signed({g6_owed_kilobytes, 8'd0}));
     end
   end
 
@@ -649,6 +695,7 @@ module hqs_sub_pipe
     bitmap_write.write_credit   = g6_grant;
     bitmap_write.credit         = g6_credit;
     bitmap_write.next_round     = g6_next_round;
+    bitmap_write.park           = g6_park;
     if (g6_op_q.quick) begin
       bitmap_write.write_backlog  = 1'b1;
       bitmap_write.backlog        = 1'b1;

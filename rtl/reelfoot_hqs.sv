@@ -115,6 +115,11 @@ module reelfoot_hqs
   // The cycles that end at a grant edge are the odd counts of the prescaler.
   assign grant_edge = tick_prescale[0];
 
+  // epoch of the held classes, every 64 ticks
+  logic held_epoch;
+
+  assign held_epoch = (tick_prescale == 3'(TICK_CYCLES - 1)) & (tick[5:0] == 6'h3f);
+
   // --------------------------------------------------------------------------
   // Root clock gates
   // --------------------------------------------------------------------------
@@ -322,6 +327,7 @@ module reelfoot_hqs
     .grant_edge         (grant_edge),
     .pick_allowed       (init_done & ~clk_stop),
     .clk_stop           (clk_stop),
+    .epoch              (held_epoch),
     .port_ready_q       (port_ready_q),
     .gnt_ready          (gnt_ready),
     .class_committed_ok (class_committed_ok),
