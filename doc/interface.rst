@@ -172,8 +172,8 @@ bytes in either bucket updates only the eligibility bits (specification,
 section 2.1). ``STATE[1:0]`` gives the compare of the read's own refresh.
 Bits outside the fields read 0. A subscriber's deficit, credit and
 next-round bits are those of the specification, section 2.3: after a debt
-that outlasts one quantum, the deficit already holds the quantum of the
-round start that the subscriber sits out.
+that outlasts one quantum, the deficit already holds the quanta of the round
+starts that the subscriber sits out. Its park count is not read.
 
 ======  ==============  ====  ====================================================
 Offset  Name            Kind  Fields

@@ -107,43 +107,51 @@ of that level (all ports, or all classes of the port) is reloaded and the
 pick proceeds among all candidates.
 
 Subscribers within a class are served by deficit round robin. The deficit
-is held in the weight memory, and two bitmaps hold each subscriber's place in
+is held in the weight memory, and bitmaps hold each subscriber's place in
 the rounds of its class: its credit bit is set while it may be served in the
-current round, and its next-round bit while it may be served in the next.
-The quantum is ``(weight + 1) * 256``, which is ``(weight + 1)`` kilobytes.
-A grant first adds the quantum when its deficit is not positive (the quantum
+current round, its next-round bit while it may be served in the next, and its
+two-bit park count is not zero while it sits out further round starts. The
+quantum Q is ``(weight + 1) * 256``, which is ``(weight + 1)`` kilobytes. A
+grant first adds the quantum when its deficit is not positive (the quantum
 owed by the round start that set its credit bit), then subtracts ``(length +
-3) >> 2``. The deficit saturates at -8,192 and 8,191. With the result d, the
-grant writes back:
+3) >> 2``. The deficit saturates at -8,192 and 8,191.
 
-==========================  ======  ==========  ===============
-Result of the debit         Credit  Next round  Deficit stored
-==========================  ======  ==========  ===============
-d > 0                       1       1           d
-d <= 0 < d + quantum        0       1           d
-d + quantum <= 0            0       0           d + quantum
-==========================  ======  ==========  ===============
+A grant whose result d is not positive owes k whole quanta beyond the next
+round start, ``k = min(min(-d >> 8, 31) / (weight + 1), 15)``. It sits out
+k round starts of its class and takes credit at the start after them, which
+owes it the next quantum. The class counts its round starts modulo eight, a
+double start as two, and every operation carries the count from its read to
+G6, where s starts since the read have already happened. With u = k - s
+starts still to sit out, G6 writes:
 
-A subscriber of the last row owes more than one quantum. It sits out the
-next round start of its class, whose quantum is added at once, and takes
-credit at the round start after, which owes it the next quantum. A subscriber
-whose packets are at most two quanta long is thus served as deficit round
-robin serves it: with packets of 2,048 bytes at weight 0 it is served in
-every second round. A packet longer than two quanta leaves a debt that two
-quanta do not clear; the subscriber is then still served in every second
-round, ahead of its share, until its deficit saturates.
+==============  ======  ==========  ==========  ====================
+Result          Credit  Next round  Park count  Deficit stored
+==============  ======  ==========  ==========  ====================
+d > 0           1       1           0           d
+s > k           1       1           0           d + (k + 1) * Q
+u = 0           0       1           0           d + k * Q
+u >= 1          0       0           c           d + (k - r) * Q
+==============  ======  ==========  ==========  ====================
+
+A subscriber with neither bit sits out the next round start. Its park count
+steps down at each start that wraps the class's round count to zero, and
+while the count is not zero it sits out every start. With w starts to the
+next wrap (8 less the round count at G6), a park count c of 0, 1 or 2 sits
+out 1, w + 1 or w + 9 starts. G6 takes the largest c whose starts do not
+exceed u, and the quanta of the r starts that this leaves, at most 7, stay
+owed in the deficit for the subscriber's next grant. A subscriber thus takes
+one quantum for each round start of its class, whatever the length of its
+packets, and is ahead of that share by less than eight quanta and one packet.
 
 A class starts a new subscriber round only when the subscriber stage is
 serving that class, finds available candidates, and none of them has credit.
 The start moves the next-round bit of each of its 16 subscribers into the
-credit bit and sets every next-round bit, and the pick takes a candidate
-with the next-round bit in rotating priority. When no candidate has that bit,
-the start counts as two: every credit and next-round bit is set and the pick
-takes any candidate. The class counts its round starts modulo four, a double
-start as two, and every operation carries the count from its read to G6. A
-grant whose class has started rounds since its read moves its bits on by one
-row of the table for each start, up to two, before G6 writes them, and
-stores at once the quantum that a start gives it.
+credit bit, sets the next-round bit of every subscriber whose park count is
+zero, and the pick takes a candidate with the next-round bit in rotating
+priority. When no candidate has that bit, the start counts as two, and the
+pick takes a candidate that two starts give credit, one with neither bit and
+a park count of zero. When every candidate is parked, the two starts take
+place and the pick loads nothing.
 
 Before it starts a round, the subscriber stage waits, and the pick loads
 nothing, while a subscriber of the class with credit is away for a moment:
@@ -151,32 +159,50 @@ the grant of one of the three picks before, in its update, unless G3 or G5
 finds that the grant uses up its credit, or an eligible subscriber in a
 masked bank. When no candidate has the next-round bit, it also waits for
 every subscriber of the class that is away so. A subscriber blocked for
-longer, by its answer or by a background operation, is not waited for. The
-stage does not wait while the block is busy: four or more of its
-subscribers have backlog, and either four of the class are candidates or in
-their update, or another class is open to picks (its port ready, its class
-and port eligible in a mode) and has a candidate or one returning, or has a
-grant in its update. The block counts its subscribers with backlog from the
-bitmap writes that set or clear a backlog bit. A busy block loses no pick to
-the wait, so section 3.4 holds.
+longer, by its answer or by a background operation, is not waited for.
 
-A class that waits serves its subscribers in proportion to ``weight + 1``.
-A subscriber of weight 15 against one of weight 1, with packets of 1,024
-bytes under a class bucket, gets 16 grants to 2 alone, beside a subscriber
-of another port, and beside subscribers that their own buckets hold back;
-with packets of 64 bytes it gets 16 to 2 as well, and the pair then takes
-111 M grants/s rather than 200. So does a class whose picks lie four or more
-picks apart, which finds each subscriber back from its last update. In a
-busy block, a class picked again while its subscriber with credit is in its
-update starts a round without it, and that subscriber keeps its credit. Its
-weights then hold only as far as the picks that the port and class counters
-give the class, each subscriber taking at most one in four (section 4.1),
-allow: with one class of two subscribers beside another port's class of
-two, all four always eligible, each subscriber gets a quarter of the grants
-whatever its weight. A subscriber that waits for its answer is away from
-the rounds until the answer is applied: with answers 40 cycles after each
-handshake, three subscribers of weights 15, 0 and 0 alone in a class take
-one third of the grants each.
+A class that its shapers hold always waits. A class is held when its class
+or port bucket closed it, with backlog, in the current or the previous
+period of 512 cycles, that is when the class went from eligible in a mode to
+eligible in neither. Its bucket and not its picks then sets its rate, so a
+pick lost to the wait costs it nothing. So that the wait costs no other
+class a pick, the class summaries (section 3.2) leave out a held class none
+of whose candidates has credit in either mode while the grant of one of the
+two picks before the summary's registration is of that class and in its
+update. The grant of the pick in the subscriber stage at that time is not
+yet known to the summaries, and a wait that it causes costs the next pick.
+So does a committed pick of a held class whose only candidate with credit is
+eligible in excess mode alone, or whose subscriber with credit is in a
+masked bank.
+
+A class that is not held does not wait while the block is busy: four or
+more of its subscribers have backlog, and either four of the class are
+candidates or in their update, or another class is open to picks (its port
+ready, its class and port eligible in a mode) and has a candidate or one
+returning, or has a grant in its update. The block counts its subscribers
+with backlog from the bitmap writes that set or clear a backlog bit. Where
+its picks and not a shaper limit such a class, one grant every two cycles
+comes first (section 3.4): a class picked again while its subscriber with
+credit is in its update starts a round without it, and that subscriber keeps
+its credit. Its weights then hold only as far as the picks that the port and
+class counters give the class, each subscriber taking at most one in four
+(section 4.1), allow: with one class of two subscribers beside another
+port's class of two, all four always eligible, each subscriber gets a
+quarter of the grants whatever its weight.
+
+A class that waits serves its subscribers in proportion to ``weight + 1``,
+whatever the length of their packets. The bench's weights run measures this
+(run record "b04: subscriber rounds of release 2.2"): four subscribers of
+weights 0, 1, 3 and 7 under a class bucket of 256 bytes a tick, with packets
+of 64 to 1,000 bytes and nothing else backlogged, share the class's bytes as
+1 : 2 : 4 : 8; a subscriber of weight 15 against one of weight 1, with
+packets of 1,024 bytes under a class bucket of 2 KB, gets 8 grants to 1
+beside four subscribers of another port, at one grant every two cycles; and
+two subscribers of weight 0 with packets of 4,096, 9,000 or 16,383 bytes
+against 64, with eight ports busy, get equal bytes. A subscriber that waits
+for its answer is away from the rounds until the answer is applied: with
+answers 40 cycles after each handshake, three subscribers of weights 15, 0
+and 0 alone in a class take one third of the grants each.
 
 3. Scheduling
 =============
@@ -222,7 +248,9 @@ a grant register load, so a subscriber that loads the grant register at edge
 the pick loading at edge 4. The port stage also masks the class that the
 previous pick's class stage chose unless that class has two or more
 candidates. The summaries count a blocked subscriber as available for the
-pick in which it will be released, and as blocked for the picks before.
+pick in which it will be released, and as blocked for the picks before. They
+leave out a held class that would wait for its subscriber with credit
+(section 2.3).
 
 A walk or sweeper refresh, which can wait without harm, does not start on a
 subscriber that is the only candidate (in the pick's mode) of a class that
@@ -240,7 +268,8 @@ write is still in the buffer.
 A pick that finds no candidate in its subscriber stage loads nothing. This
 can happen when a summary's prediction fails (for example when a released
 subscriber's update made it ineligible) and costs one grant slot. So does a
-pick whose class waits for a subscriber with credit (section 2.3). Register
+pick whose class waits for a subscriber with credit, or whose candidates are
+all parked (section 2.3). Register
 operations and status events are not kept off a class's only candidate.
 
 3.3 Grant register and handshake
@@ -292,8 +321,8 @@ G3     first multiplier stage (committed and peak, 15 x 16)
 G4     second multiplier stage
 G5     add to level, cap at burst, debit by length, compare, deficit debit,
        class and port levels forwarded
-G6     deficit and round bits settled against the class's round starts,
-       bitmap and summary update (edge 7), write data staged
+G6     deficit, round bits and park count settled against the class's
+       round starts, bitmap and summary update (edge 7), write data staged
 G7     SRAM write (edge 8)
 =====  ======================================================================
 
