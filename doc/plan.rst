@@ -959,7 +959,7 @@ stage.
 11.1 Outline
 ------------
 
-The die is at most 25,500 um2 and no wider than 190 um, a rectangle of
+The die is at most 30,200 um2 and no wider than 225 um, a rectangle of
 width to height between 1.3 and 1.7, with every interface on the edge it had
 in release 1.0. The chip places one instance per crossbar output, 32 in all,
 so each square micrometre of the block counts 32 times.
@@ -973,8 +973,8 @@ floorplan script prints in its log:
 
 1. The height follows the bank columns. A column of three macros, 42 um each
    with two 1 um gaps, is 128 um high, and the north channel above it adds
-   4 um. The core is the next whole number of rows above 132 um, so the
-   height is release 1.1's.
+   4 um (12 um from release 2.2). The core is the next whole number of rows
+   above 132 um, so the height was release 1.1's until release 2.2.
 2. The cells' area at the routed layout is the netlist's, measured at the
    floorplan with every flip-flop at the scan cell's area, times the growth
    that release 1.1 measured from that point to its routed layout
@@ -998,27 +998,33 @@ of setup slack at detailed placement, +25.1 ps at global route and 5 gcell
 edges over the router's adjusted capacity, each with free tracks.
 
 The subscriber rounds of section 2.3 added 1,320 flip-flops and their
-logic, 963 um2 of cells at the floorplan, and at 0.71 the core would be
-198.2 um wide. The outline is held again, and the planned row utilization
-rises to 0.77; the netlist of release 2.1 gives 0.777 by the routed
-estimate. Run r29 placed an earlier form of the change (83,950 synthesized
-cells) at 79.1% of the core's free area, with +27 ps of setup slack at
-detailed placement, +60 ps at global route and 10 gcell edges over the
-adjusted capacity, each with free tracks, and routed it with no violation.
+logic in release 2.1, and the outline was held at a planned row utilization
+of 0.77. Their park counts and held classes in release 2.2 add 2,259 more
+flip-flops and their logic, 3,241 um2 of cells at the floorplan, which the
+outline of release 2.1 cannot hold (a row utilization of 0.99). At 0.77 and
+release 2.1's height the die would be 224.3 um wide, 1.67 times its height;
+run r34 placed the netlist so with -18.6 ps of setup slack and a global
+placement overflow of 0.133, and 211 gcell edges were over the adjusted
+capacity at global route. A north channel of 12 um instead of 4 um makes
+the core 519 rows high, and the width at 0.77 then gives a 3:2 die of the
+same area. Run r35 placed it with +27.6 ps and an overflow of 0.080, with 38
+gcell edges over the adjusted capacity, each with free tracks. The die
+target grows from 25,500 um2 and 190 um of width to the figures above,
+within the sign-off limit of 32,663 um2.
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
-standard cells at floorplan     11,635.5 um2 (12,722 flip-flops as scan cells)
-routed estimate                 12,519.8 um2 (growth 1.076)
+standard cells at floorplan     14,876.4 um2 (14,981 flip-flops as scan cells)
+routed estimate                 16,007.0 um2 (growth 1.076)
 macros                          7,490.6 um2
 macros and keep-outs            8,535.5 um2 out of the rows (estimate)
 planned row utilization         0.77
-core                            187.164 x 132.030 um, 24,711.3 um2
-rows and sites                  489 rows of 3,466 sites
-rows after the keep-outs        16,109.2 um2, row utilization 0.777
-die (1.08 um margin)            189.324 x 134.190 um, 25,405.4 um2
-width to height                 1.411 (die), 1.418 (core)
+core                            209.304 x 140.130 um, 29,329.8 um2
+rows and sites                  519 rows of 3,876 sites
+rows after the keep-outs        20,794.3 um2, row utilization 0.770
+die (1.08 um margin)            211.464 x 142.290 um, 30,089.2 um2
+width to height                 1.486 (die), 1.494 (core)
 ==============================  ==========================================
 
 The outline is then fixed in the flow settings, and the floorplan script
@@ -1058,16 +1064,18 @@ tighter:
   M6, the only horizontal signal layer above the macros, whose M1 to M4 are
   obstructed. Over the 128 um column M6 has about 2,000 tracks, and about
   1,380 after the straps and the 20% routing adjustment.
-* A 4 um north channel, 3 um of rows, runs above every column. ``port_ready``
-  enters the east edge there, and wires reach the rows above the columns.
+* A 12 um north channel, 11 um of rows, runs above every column.
+  ``port_ready`` enters the east edge there, and wires reach the rows above
+  the columns.
 * Taps are placed in every row piece, including the short rows in the
   channels, and every piece is held to the 30 um tap distance.
 * The register files stand side by side at the south centre, backs 1 um
   apart and pins facing away from each other, so that the parent pipeline
   can sit on both sides of them.
 
-Between the inner columns' pin edges the logic has 108.1 um of width,
-against 96.7 um in release 1.1 and 135.7 um in release 1.0.
+Between the inner columns' pin edges the logic has 130.4 um of width,
+against 108.1 um in release 2.1, 96.7 um in release 1.1 and 135.7 um in
+release 1.0.
 
 The registers that capture each bank macro's read data at edge 2 (stage G1)
 stand beside the macro's pin edge, so that no SRAM output crosses the block
@@ -1088,13 +1096,15 @@ reports it for any checkpoint.
 
 Four other arrangements were set aside:
 
-* A 3:2 outline. At 25,500 um2 a 3:2 core is 128 um high, so a column of
-  three holds only with no north channel, and the east column, flush with
-  the core edge, then leaves ``port_ready`` no entry on the east edge.
-  Cutting the columns to two macros and moving the four weight macros
-  elsewhere, such as a row at the south centre, parts a bank's three macros:
-  one bank's G0 address and G7 write data go to two places, and the weight
-  word reaches the bank select from a second site.
+* A 3:2 outline at release 2.1's 25,500 um2. A 3:2 core is then 128 um
+  high, so a column of three holds only with no north channel, and the east
+  column, flush with the core edge, then leaves ``port_ready`` no entry on
+  the east edge. Cutting the columns to two macros and moving the four
+  weight macros elsewhere, such as a row at the south centre, parts a bank's
+  three macros: one bank's G0 address and G7 write data go to two places,
+  and the weight word reaches the bank select from a second site. At
+  release 2.2's area a 3:2 core 140 um high holds the columns with a north
+  channel of 12 um, which release 2.2 takes.
 * All four banks at the west edge. The subscriber pipeline would face every
   bank, but every column's pins face east, so the nets of three banks cross
   the easternmost column on M6: 1,059 nets on its 1,380 tracks before any
@@ -1336,7 +1346,7 @@ approved cells and SLVT     every checkpoint from synthesis to the final
                             included, against the derived list, with SLVT
                             at most 28% of logic instances
 floorplan and scan targets  the final database against the outline (die
-                            at most 25,500 um2 and 190 um wide, width to
+                            at most 30,200 um2 and 225 um wide, width to
                             height 1.3 to 1.7, row utilization 0.77),
                             macro, pin, tap, layer and chain targets
 read registers              the placed and the final DEF, each bank's worst

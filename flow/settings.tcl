@@ -19,21 +19,20 @@ set scan_master        SDFHx1_ASAP7_75t_R
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Release 2.0 outline: the core height follows the bank columns and the
+# Release 2.2 outline: the core height follows the bank columns and the
 # north channel, and the width gives the rows for the cells at the planned
 # row utilization. Release 1.1 grew from 9,084.1 um2 of cells at the
 # floorplan (flip-flops as scan cells) to 9,771.1 um2 routed (run r15). The
-# next-round bits of the subscriber rounds raised the utilization in the
-# same outline from 0.71 to 0.77.
+# north channel of 12 um brings the outline to 3:2 at release 2.2's area.
 set row_utilization    0.77
 set layout_growth      1.076
-# Outline fixed from that derivation: 187.164 x 132.030 um of core
-set core_rows          489
-set core_sites         3466
+# Outline fixed from that derivation: 209.304 x 140.130 um of core
+set core_rows          519
+set core_sites         3876
 set core_margin        1.08
 set pin_channel        6.0
 set macro_gap          1.0
-set north_channel      4.0
+set north_channel      12.0
 set macro_keepout      1.0
 set tap_pitch          40.0
 

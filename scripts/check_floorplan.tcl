@@ -11,15 +11,15 @@ source flow/setup.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-set target_die_area        25500.0
-set target_die_width       190.0
+set target_die_area        30200.0
+set target_die_width       215.0
 set target_ratio_min       1.3
 set target_ratio_max       1.7
 set target_row_utilization 0.77
 set utilization_tolerance  0.01
 set target_pin_channel     6.0
 set target_macro_gap       1.0
-set target_north_channel   4.0
+set target_north_channel   12.0
 set target_signal_top      M7
 set target_supply_layers   {M8 M9}
 set target_tap_distance    30.0
