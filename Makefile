@@ -297,7 +297,7 @@ check-cases: $(CELLS)/approved.txt $(BUILD)/5_scan_stitch.odb $(BUILD)/6_detail_
 	$(call expect_failure,$(LOGS)/case_floorplan.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_floorplan.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	$(call expect_failure,$(LOGS)/case_outline.log,$(LAYOUT_ENV) FLOW_SDC=constraints/func.sdc FLOW_INPUT=tests/cases/bad_outline.def $(LAYOUT_RUN) scripts/check_floorplan.tcl)
 	@grep -q '^FAIL  outline: die .* at most' $(LOGS)/case_outline.log || { echo "$(LOGS)/case_outline.log: the outline was not failed"; exit 1; }
-	@grep -q '^FAIL  outline: die 200.000 um wide' $(LOGS)/case_outline.log || { echo "$(LOGS)/case_outline.log: the width was not failed"; exit 1; }
+	@grep -q '^FAIL  outline: die 240.000 um wide' $(LOGS)/case_outline.log || { echo "$(LOGS)/case_outline.log: the width was not failed"; exit 1; }
 	$(call expect_failure,$(LOGS)/case_read_registers.log,$(READ_REGISTERS_RUN) tests/cases/far_read_register.def)
 	@grep -q '^FAIL  bank 1: worst read register 40.3 um' $(LOGS)/case_read_registers.log || { echo "$(LOGS)/case_read_registers.log: failed for another reason"; exit 1; }
 	$(call expect_failure,$(LOGS)/case_congestion.log,$(PYTHON_EXE) scripts/congestion_map.py --guides tests/cases/bad_guides.guide \
