@@ -2471,6 +2471,12 @@ module hqs_tb;
     reach_begin("one_class_rate_short_packets");
     one_class_rate_short_packets();
     reach_end("one_class_rate_short_packets", REACH_FIXED);
+    reach_begin("lone_long_packets_rate");
+    lone_long_packets_rate();
+    reach_end("lone_long_packets_rate", REACH_FIXED);
+    reach_begin("held_class_single_holder");
+    held_class_single_holder();
+    reach_end("held_class_single_holder", REACH_FIXED);
   endtask
 
   // ==========================================================================
@@ -2510,19 +2516,26 @@ module hqs_tb;
       fail($sformatf("%s: %0d and %0d bytes, more than %0d apart", name, bytes_a, bytes_b, allowed));
   endfunction
 
+  // Quanta that a park count can leave owed when it lets a subscriber back
+  // early, for packets of a length: none up to two quanta, at most 7
+  function automatic int park_lead(int weight, int length);
+    int quanta;
+    quanta = deficit_cost(length) / quantum(weight);
+    return (quanta <= 2) ? 0 : (quanta - 2 > 7) ? 7 : quanta - 2;
+  endfunction
+
   // Bytes charged to the deficits of subscribers of one class, against
   // deficit round robin by their weights. At any moment a backlogged subscriber has been charged, since it
   // became backlogged, between r - 1 and r quanta and less than one packet
   // more, r being the rounds its class has started, so over a window the
   // charges in quanta of two subscribers differ by less than two rounds and
-  // one packet of each.
-  function automatic void compare_byte_shares(string name, longint charged [], int weights [], int longest []);
-    string text;
+  // one packet of each. A park count may let a subscriber with packets of
+  // more than two quanta back before the last few quanta of its debt have
+  // passed, so each such subscriber may also be that many quanta ahead.
+  function automatic string byte_share_pairs(longint charged [], int weights [], int longest []);
     string pairs;
-    text  = $sformatf("%s: rounds charged", name);
     pairs = "";
-    foreach (charged[first]) begin
-      text = {text, $sformatf(" %0.1f", real'(charged[first]) / real'(4 * quantum(weights[first])))};
+    foreach (charged[first])
       for (int second = first + 1; second < charged.size(); second++) begin
         longint quantum_first;
         longint quantum_second;
@@ -2535,11 +2548,27 @@ module hqs_tb;
         packet_first   = 4 * deficit_cost(longest[first]);
         packet_second  = 4 * deficit_cost(longest[second]);
         skew    = charged[first] * quantum_second - charged[second] * quantum_first;
-        allowed = 2 * quantum_first * quantum_second + packet_first * quantum_second + packet_second * quantum_first;
+        allowed = (2 + park_lead(weights[first], longest[first]) + park_lead(weights[second], longest[second]))
+                  * quantum_first * quantum_second + packet_first * quantum_second + packet_second * quantum_first;
         if (skew > allowed || -skew > allowed)
           pairs = {pairs, $sformatf(" %0d-%0d", first, second)};
       end
-    end
+    return pairs;
+  endfunction
+
+  function automatic string rounds_charged(longint charged [], int weights []);
+    string text;
+    text = "";
+    foreach (charged[index])
+      text = {text, $sformatf(" %0.1f", real'(charged[index]) / real'(4 * quantum(weights[index])))};
+    return text;
+  endfunction
+
+  function automatic void compare_byte_shares(string name, longint charged [], int weights [], int longest []);
+    string text;
+    string pairs;
+    text  = $sformatf("%s: rounds charged%s", name, rounds_charged(charged, weights));
+    pairs = byte_share_pairs(charged, weights, longest);
     $display("%s", text);
     if (pairs != "")
       fail($sformatf("%s, more than two rounds and a packet of each apart for pairs%s", text, pairs));
@@ -2762,7 +2791,10 @@ module hqs_tb;
 
   // Weights 0, 1, 3 and 7 in a class that its bucket holds to 256 bytes a
   // tick, about an eighth of what its four subscribers offer with packets of
-  // 64 to 1,000 bytes, nothing else backlogged
+  // 64 to 1,000 bytes, nothing else backlogged. The window passes about
+  // 190 KB, 12 rounds of the 15 KB that the four take a round. Release 2.1
+  // shares the class's bytes almost equally, 42.6 rounds of weight 0 against
+  // 6.5 of weight 7 in this window, where 3.1 apart are allowed.
   task automatic held_class_byte_shares();
     string  name;
     int     four [];
@@ -2797,7 +2829,7 @@ module hqs_tb;
 
     start_all(four, 64, 1000);
     wait_cycles(1000);
-    measure_sent(four, 60000, served, sent, charged, rate);
+    measure_sent(four, 6000, served, sent, charged, rate);
     $display("%s: %0.1f M grants/s, %0d %0d %0d %0d bytes, %0d %0d %0d %0d grants", name, rate, sent[0], sent[1],
              sent[2], sent[3], served[0], served[1], served[2], served[3]);
     compare_byte_shares(name, charged, weights, '{1000, 1000, 1000, 1000});
@@ -2810,7 +2842,9 @@ module hqs_tb;
   // Weights 15 and 1 with packets of 1,024 bytes under a class burst of
   // 2 KB, beside four and then three subscribers of one class of the next
   // port with packets of 1 to 40 bytes, which keep the block busy. Grants
-  // within two rounds of each, 32 and 4.
+  // within two rounds of each, 32 and 4. The pair takes about 115 grants in
+  // the window, 14 of them for weight 1. Release 2.1 gives each 56, 42 more
+  // than weight 1 is due where 4 are allowed.
   task automatic weights_beside_busy_port();
     int     pair [];
     int     beside [];
@@ -2842,8 +2876,8 @@ module hqs_tb;
       for (int index = 0; index < count; index++)
         add_packets(beside[index], -1, 1, 40);
       wait_cycles(600);
-      measure_served(pair, 30000, served, rate);
-      $display("%s: %0.1f M grants/s, %0d and %0d grants in 30,000 cycles", name, rate, served[0], served[1]);
+      measure_served(pair, 4000, served, rate);
+      $display("%s: %0.1f M grants/s, %0d and %0d grants in 4,000 cycles", name, rate, served[0], served[1]);
       compare_grants(name, served, '{15, 1}, 1024);
 
       // Four beside are always eligible, one in each bank, so no pick may be
@@ -2861,7 +2895,10 @@ module hqs_tb;
 
   // Packets longer than two quanta at weight 0: packets of 4,096, 9,000 and
   // 16,383 bytes against packets of 64 in one class of port 5, with one
-  // class of four subscribers busy in each other port
+  // class of four subscribers busy in each other port. Each of the pair
+  // takes about 39 rounds of 1 KB in the window. Release 2.1 gives the long
+  // packets 2, 4.6 and 8 times the bytes of the short ones, 38, 138 and 266
+  // rounds apart in this window, where 8.1, 16.9 and 25.1 are allowed.
   task automatic debt_beyond_two_quanta();
     int     pair [];
     int     busy [];
@@ -2899,7 +2936,7 @@ module hqs_tb;
       add_packets(pair[1], -1, 64, 64);
       start_all(busy, 1, 40);
       wait_cycles(600);
-      measure_sent(pair, 60000, served, sent, charged, rate);
+      measure_sent(pair, 10000, served, sent, charged, rate);
       $display("%s: %0.1f M grants/s, %0d and %0d bytes, %0d and %0d grants", name, rate, sent[0], sent[1],
                served[0], served[1]);
       compare_byte_shares(name, charged, '{0, 0}, '{lengths[trial], 64});
@@ -2910,9 +2947,111 @@ module hqs_tb;
     check_set(pair);
   endtask
 
+  // One subscriber alone in its class with packets of 4,096 bytes at weight
+  // 0, beside three of other ports alone in theirs, all eligible: it takes
+  // credit at each grant instead of sitting out starts that would serve
+  // nobody, so every grant slot loads while its bucket lasts.
+  task automatic lone_long_packets_rate();
+    int     four [];
+    longint served [];
+    real    rate;
+    four = new[4];
+    four[0] = subscriber_of(1, 2, 0);
+    for (int index = 1; index < 4; index++)
+      four[index] = subscriber_of(1 + index, 2, index);
+    for (int port = 0; port < PORTS; port++)
+      configure_full(port_shaper(port), 0);
+    foreach (four[index]) begin
+      configure_max(class_shaper(class_of(four[index])), 0);
+      configure_max(four[index], 0);
+    end
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+
+    // about 93 packets of 4,096 bytes in the lone subscriber's buckets
+    wait_cycles(12000);
+    add_packets(four[0], -1, 4096, 4096);
+    for (int index = 1; index < 4; index++)
+      add_packets(four[index], -1, 64, 64);
+    wait_cycles(200);
+    measure_served(four, 600, served, rate);
+    $display("weight 0 alone with packets of 4,096 bytes beside three: %0.1f M grants/s, served %0d %0d %0d %0d",
+             rate, served[0], served[1], served[2], served[3]);
+    if (rate < 400.0)
+      fail($sformatf("weight 0 alone with packets of 4,096 bytes beside three: %0.1f M grants/s", rate));
+    if (4 * served[0] < 300 - 8)
+      fail($sformatf("weight 0 alone with packets of 4,096 bytes served %0d times in 300 slots", served[0]));
+    stop_all(four);
+    wait_drained(four);
+  endtask
+
+  // Weights 15, 0, 0 and 0 with packets of 64 bytes in a class held by a
+  // bucket of half the full rate and 1 KB of burst. Once the three of weight
+  // 0 have spent their quanta only the one of weight 15 holds credit and
+  // comes back once in four picks, so the class falls below its bucket; it
+  // must stay held and keep the weights. Alone, and then beside four
+  // subscribers of another port with the class's port at weight 7, where
+  // one grant every two cycles must hold.
+  task automatic held_class_single_holder();
+    int     four [];
+    int     beside [];
+    int     all [];
+    longint served [];
+    longint share [];
+    real    rate;
+    four   = new[4];
+    beside = new[4];
+    all    = new[8];
+    for (int index = 0; index < 4; index++) begin
+      four[index]   = subscriber_of(6, 0, index);
+      beside[index] = subscriber_of(7, 0, index);
+      all[index]     = four[index];
+      all[index + 4] = beside[index];
+    end
+    configure_full(port_shaper(6), 0);
+    configure_full(port_shaper(7), 0);
+    configure(class_shaper(class_of(four[0])), RATE_FULL / 2, RATE_FULL / 2, 16, 16, 0);
+    configure_full(class_shaper(class_of(beside[0])), 0);
+    foreach (four[index]) begin
+      configure_full(four[index], (index == 0) ? 15 : 0);
+      configure_full(beside[index], 0);
+    end
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+
+    start_all(four, 64, 64);
+    wait_cycles(2000);
+    measure_served(four, 8000, served, rate);
+    $display("weights 15, 0, 0 and 0 under a class bucket of half the full rate: %0.1f M grants/s, served %0d %0d %0d %0d",
+             rate, served[0], served[1], served[2], served[3]);
+    compare_grants("weights 15, 0, 0 and 0 under a class bucket of half the full rate", served, '{15, 0, 0, 0}, 64);
+
+    configure_full(port_shaper(6), 7);
+    start_all(beside, 64, 64);
+    wait_cycles(2000);
+    measure_served(all, 8000, served, rate);
+    $display("the same beside four of another port: %0.1f M grants/s, served %0d %0d %0d %0d", rate, served[0],
+             served[1], served[2], served[3]);
+    if (rate < 400.0)
+      fail($sformatf("held class beside four of another port: %0.1f M grants/s", rate));
+    share = new[4];
+    foreach (share[index])
+      share[index] = served[index];
+    compare_grants("weights 15, 0, 0 and 0 beside four of another port", share, '{15, 0, 0, 0}, 64);
+    stop_all(all);
+    wait_drained(all);
+    configure_full(port_shaper(6), 0);
+  endtask
+
   // One grant every two cycles with answers 3 cycles after each handshake
   // and packets of 1 to 48 bytes, four subscribers alone in a class at
-  // weight 0 and then at weights 0, 1, 3 and 7
+  // weight 0 and then at weights 0, 1, 3 and 7. Release 2.1 keeps this rate
+  // too; the check holds it against the waits of the subscriber rounds, and
+  // a window of 500 grant slots still shows a single lost slot.
   task automatic one_class_rate_short_packets();
     int     four [];
     int     weights [];
@@ -2939,8 +3078,8 @@ module hqs_tb;
       foreach (four[index])
         configure_max(four[index], weights[index]);
       start_all(four, 1, 48);
-      wait_cycles(400);
-      measure_served(four, 4000, served, rate);
+      wait_cycles(200);
+      measure_served(four, 1000, served, rate);
       $display("%s: %0.1f M grants/s, served %0d %0d %0d %0d", name, rate, served[0], served[1], served[2],
                served[3]);
       if (rate < 400.0)
@@ -4164,6 +4303,9 @@ module hqs_tb;
     reach_begin("deficit_rounds");
     deficit_rounds();
     reach_end("deficit_rounds", REACH_GRANTED);
+    reach_begin("parked_everyone_returns");
+    parked_everyone_returns();
+    reach_end("parked_everyone_returns", REACH_GRANTED);
 
     // Lone candidates under picks and sweeper refreshes
     latency_low  = 0;
@@ -4176,6 +4318,12 @@ module hqs_tb;
     for (int port = 0; port < PORTS; port++)
       solo_refresh_port(port, 400);
     reach_end("solo_refresh_port", REACH_CHOSEN);
+    reach_begin("lone_index_sweep");
+    lone_index_sweep();
+    reach_end("lone_index_sweep", REACH_GRANTED);
+    reach_begin("lone_candidate_spread");
+    lone_candidate_spread();
+    reach_end("lone_candidate_spread", REACH_CHOSEN);
   endtask
 
   // Five subscribers in each class of a port, three packets each, all
@@ -4734,6 +4882,287 @@ module hqs_tb;
       end
     $display("deficit rounds: %0d grants of %0d subscribers checked, %0d words read first, %0d passes of the model",
              rounds_checked, members.size(), unsure, rounds_passes);
+  endtask
+
+  // ==========================================================================
+  // registers: a lone candidate in every class
+  // ==========================================================================
+
+  // Index of the lone subscriber of a class: five indexes on from one class
+  // to the next, and four more from one quarter of the classes to the next,
+  // so that each index meets four class positions of its own
+  function automatic int spread_index(int number);
+    return (5 * number + 4 * (number / 16)) % 16;
+  endfunction
+
+  // A subscriber's committed bucket capped at 0, or given back its peak
+  // burst where a refresh pass capped it, with its other fields kept
+  task automatic set_committed_burst(int subscriber, bit on);
+    logic [31:0] bursts;
+    bursts = shadow_bursts[subscriber];
+    if (!on)
+      bursts[15:0] = 16'h0;
+    else if (bursts[15:0] == 16'h0)
+      bursts[15:0] = bursts[31:16];
+    configure(subscriber, int'(shadow_rates[subscriber][15:0]), int'(shadow_rates[subscriber][31:16]),
+              int'(bursts[15:0]), int'(bursts[31:16]), int'(shadow_weight[subscriber][3:0]));
+  endtask
+
+  // Every class holds one lone candidate, all 64 at once, class n at index
+  // (n + n / 8 + pass) % 16, so that the 16 passes reach every subscriber.
+  // The ports take turns fastest, and the term n / 8 puts the lone ones of
+  // consecutive ports in different banks: eight picks in a row in one bank
+  // would let a waiting background request mask it (section 5.3), which
+  // costs the pick of a class whose only candidate sits there. A packet of
+  // 2,048 bytes is two quanta at weight 0, so each grant owes one quantum
+  // beyond the next round start and leaves its subscriber with neither round
+  // bit and a park count of 0, and the double start of its class's next pick
+  // must serve it again (section 2.3). Every grant slot must load (section
+  // 3.4). The refresh passes leave every port excess-only and at weight 0.
+  task automatic lone_index_sweep();
+    int settle;
+    int window;
+    int short_passes;
+    settle       = 128;
+    window       = 384;
+    short_passes = 0;
+    set_ports(8'h00);
+    wait_quiet();
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    for (int pass = 0; pass < 16; pass++) begin
+      int     lone [CLASSES];
+      longint count;
+      real    rate;
+      for (int number = 0; number < CLASSES; number++) begin
+        lone[number] = existing_of(number / 8, number % 8, (number + number / 8 + pass) % 16);
+        add_packets(lone[number], -1, 2048, 2048);
+      end
+      while (status_sub.size() > 0 || event_on)
+        @(posedge clk);
+      set_ports(8'hff);
+      wait_cycles(settle);
+      flow_gap_limit = 2;
+      measure(window, count, rate);
+      flow_gap_limit = 0;
+      if (count < window / 2) begin
+        short_passes++;
+        fail($sformatf("lone subscribers of every class, pass %0d: %0d grants in %0d cycles", pass, count, window));
+      end
+      foreach (lone[number])
+        stop_packets(lone[number]);
+      set_ports(8'h00);
+      wait_quiet();
+    end
+    $display("lone subscribers of every class: 16 passes of %0d cycles, %0d below one grant every two cycles", window,
+             short_passes);
+  endtask
+
+  // Each class in turn holds one lone committed candidate, the only
+  // committed work of the block, beside three subscribers of one class of
+  // the port four ports on, which is excess-only and weighs 0 against 3. The
+  // lone one shares its class with an excess-only companion whose committed
+  // bucket is capped at 0, so the companion takes most excess picks of its
+  // port while the lone one is in its update. Its class must then show no
+  // committed candidate, so every grant slot must load (section 3.4), and a
+  // committed grant for the companion fails the eligibility check. The
+  // refresh passes leave every port excess-only and the subscribers and
+  // classes at the rates of the grant phases.
+  task automatic lone_candidate_spread();
+    int settle;
+    int window;
+    int passes;
+    int short_passes;
+    settle       = 48;
+    window       = 128;
+    passes       = 0;
+    short_passes = 0;
+    set_ports(8'h00);
+    wait_quiet();
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+
+    for (int port = 0; port < PORTS; port++) begin
+      int beside [3];
+      int beside_port;
+      beside_port = (port + 4) % PORTS;
+      for (int index = 0; index < 3; index++)
+        beside[index] = existing_of(beside_port, port, 5 * index + 1);
+      configure_full(port_shaper(port), 3);
+      configure(port_shaper(beside_port), RATE_FULL, RATE_FULL, 0, BURST_FULL, 0);
+
+      for (int class_in_port = 0; class_in_port < CLASSES_PER_PORT; class_in_port++) begin
+        int     number;
+        int     members [$];
+        int     lone;
+        int     companion;
+        longint count;
+        real    rate;
+        number    = 8 * port + class_in_port;
+        lone      = existing_of(port, class_in_port, spread_index(number));
+        companion = existing_of(port, class_in_port, (spread_index(number) + 8) % 16);
+        set_committed_burst(lone, 1'b1);
+        set_committed_burst(companion, 1'b0);
+        members.delete();
+        members.push_back(lone);
+        members.push_back(companion);
+        for (int index = 0; index < 3; index++)
+          members.push_back(beside[index]);
+        foreach (members[index])
+          add_packets(members[index], -1, 64, 64);
+        while (status_sub.size() > 0 || event_on)
+          @(posedge clk);
+
+        // The port's committed bucket, capped until now, conforms from the
+        // first grant's refresh on, which the first class of the port waits
+        // for
+        set_ports((8'h01 << port) | (8'h01 << beside_port));
+        wait_cycles((class_in_port == 0) ? 4 * settle : settle);
+        flow_gap_limit = 2;
+        measure(window, count, rate);
+        flow_gap_limit = 0;
+        passes++;
+        if (count < window / 2) begin
+          short_passes++;
+          fail($sformatf("lone committed subscriber %0d of class %0d beside port %0d: %0d grants in %0d cycles",
+                         lone, number, beside_port, count, window));
+        end
+        foreach (members[index])
+          stop_packets(members[index]);
+        set_ports(8'h00);
+        wait_quiet();
+      end
+    end
+    $display("lone committed candidate in every class: %0d passes of %0d cycles, %0d below one grant every two cycles",
+             passes, window, short_passes);
+  endtask
+
+  // ==========================================================================
+  // registers: every subscriber parked and back
+  // ==========================================================================
+
+  // Every subscriber, at weight 0, first sends one packet of 16,383 bytes.
+  // Its grant leaves a debt of 15 quanta. At most six round starts fall in
+  // its update, so at least nine remain to sit out, as many as a park count
+  // of 1 can cover, and every index of every class parks with a count of 1
+  // or 2. Packets of 1,024 bytes, one quantum each, follow. Every subscriber
+  // must be served again, and over a window after that the bytes charged to
+  // the subscribers of each class must stay within two rounds and a packet
+  // of each. The ports weigh the same meanwhile, so that every class takes
+  // as many rounds.
+  task automatic parked_everyone_returns();
+    int     everyone [$];
+    longint loads_before   [SUBSCRIBERS];
+    longint charged_before [SUBSCRIBERS];
+    longint started;
+    int     waiting;
+    int     wrong;
+    int     return_bound;
+    int     window;
+    real    least;
+    real    most;
+    int     port_weights [PORTS];
+
+    return_bound = 16000;
+    window       = 12288;
+    set_ports(8'h00);
+    wait_quiet();
+    latency_low  = 0;
+    latency_high = 3;
+    ready_mode   = READY_HIGH;
+    for (int port = 0; port < PORTS; port++) begin
+      port_weights[port] = int'(shadow_weight[port_shaper(port)][3:0]);
+      configure_full(port_shaper(port), 0);
+    end
+    // Only weights that differ are written. A command that writes nothing
+    // takes no time, and a thousand of them in one time step overrun a
+    // simulator's limit of passes through the active region.
+    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++)
+      if (subscriber_exists(subscriber)) begin
+        if (shadow_weight[subscriber][3:0] != 4'h0)
+          configure(subscriber, int'(shadow_rates[subscriber][15:0]), int'(shadow_rates[subscriber][31:16]),
+                    int'(shadow_bursts[subscriber][15:0]), int'(shadow_bursts[subscriber][31:16]), 0);
+        everyone.push_back(subscriber);
+      end
+
+    // The long packets shown while the ports are closed, the short ones
+    // queued behind them
+    foreach (everyone[index])
+      add_packets(everyone[index], 1, LENGTH_MAX, LENGTH_MAX);
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    foreach (everyone[index]) begin
+      add_packets(everyone[index], -1, 1024, 1024);
+      loads_before[everyone[index]] = loads_sub[everyone[index]];
+    end
+    set_ports(8'hff);
+
+    // Served again
+    started = cycle;
+    waiting = everyone.size();
+    while (waiting > 0 && cycle - started < return_bound) begin
+      wait_cycles(16);
+      waiting = 0;
+      foreach (everyone[index])
+        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < 2)
+          waiting++;
+    end
+    $display("every subscriber parked: %0d of %0d served again within %0d cycles", everyone.size() - waiting,
+             everyone.size(), cycle - started);
+    if (waiting > 0)
+      foreach (everyone[index])
+        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < 2)
+          fail($sformatf("subscriber %0d (class %0d, index %0d) granted %0d times in %0d cycles from %0d bytes",
+                         everyone[index], class_of(everyone[index]), everyone[index] & 15,
+                         loads_sub[everyone[index]] - loads_before[everyone[index]], return_bound, LENGTH_MAX));
+
+    // Shares of each class
+    foreach (everyone[index])
+      charged_before[everyone[index]] = charged_sub[everyone[index]];
+    wait_cycles(window);
+    wrong = 0;
+    least = 1.0e9;
+    most  = 0.0;
+    for (int number = 0; number < CLASSES; number++) begin
+      longint charged [];
+      int     weights [];
+      int     longest [];
+      int     members [$];
+      string  pairs;
+      members.delete();
+      for (int index = 0; index < INDEXES; index++)
+        if (subscriber_exists(16 * number + index))
+          members.push_back(16 * number + index);
+      charged = new[members.size()];
+      weights = new[members.size()];
+      longest = new[members.size()];
+      foreach (members[index]) begin
+        charged[index] = charged_sub[members[index]] - charged_before[members[index]];
+        weights[index] = 0;
+        longest[index] = 1024;
+        if (real'(charged[index]) / 1024.0 < least)
+          least = real'(charged[index]) / 1024.0;
+        if (real'(charged[index]) / 1024.0 > most)
+          most = real'(charged[index]) / 1024.0;
+      end
+      pairs = byte_share_pairs(charged, weights, longest);
+      if (pairs != "") begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("class %0d back from parking: rounds charged%s, apart for pairs%s", number,
+                         rounds_charged(charged, weights), pairs));
+      end
+    end
+    $display("every subscriber parked: %0.1f to %0.1f rounds charged in %0d cycles, %0d classes with shares apart",
+             least, most, window, wrong);
+
+    foreach (everyone[index])
+      stop_packets(everyone[index]);
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++)
+      configure_full(port_shaper(port), port_weights[port]);
   endtask
 
   // ==========================================================================
@@ -7696,12 +8125,12 @@ module hqs_tb;
       "workload":  watchdog_cycles = 60000;
       "idle":      watchdog_cycles = 200000;
       "shaping":   watchdog_cycles = 120000;
-      "weights":   watchdog_cycles = 600000;
+      "weights":   watchdog_cycles = 300000;
       "classes":   watchdog_cycles = 160000;
       "handshake": watchdog_cycles = 120000;
       "ports":     watchdog_cycles = 90000;
       "events":    watchdog_cycles = 220000;
-      "registers": watchdog_cycles = 700000;
+      "registers": watchdog_cycles = 780000;
       "onebank":   watchdog_cycles = 240000;
       "reset_clk": watchdog_cycles = 300000;
       "reset_reg": watchdog_cycles = 150000;
