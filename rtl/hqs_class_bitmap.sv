@@ -12,9 +12,11 @@ module hqs_class_bitmap #(
 
   // pick in this class
   input  logic        pick_hit,
+  input  logic        pick_go,
   input  logic [15:0] pick_onehot,
   input  logic [3:0]  pick_index,
   input  logic        start_hit,
+  input  logic        jump_hit,
   input  logic        round_double,
 
   // background operation in its G0
@@ -50,7 +52,8 @@ module hqs_class_bitmap #(
   output logic [15:0] side_a,
   output logic [15:0] side_b,
   output logic [15:0] two_starts,
-  output logic        credit_any,
+  output logic [15:0] credit_cand,
+  output logic        all_parked,
   output logic        credit_side,
   output logic [2:0]  round,
   output logic [3:0]  pointer,
@@ -92,14 +95,17 @@ module hqs_class_bitmap #(
   // side. A double start is two starts at once. A subscriber with neither bit
   // sits out the next start, and a parked one, whose park count is not zero,
   // sits out every start until the count is zero. The count steps down at
-  // each wrap of the round count, every eighth start.
+  // each wrap of the round count, every eighth start. A class whose
+  // candidates are all parked jumps to the wrap and two starts past it.
   logic round_hit;
+  logic round_jump;
   logic wrap_first;
   logic wrap_any;
   logic value_a;
   logic value_b;
 
   assign round_hit  = start_hit;
+  assign round_jump = jump_hit & enable_q;
   assign wrap_first = round == 3'd7;
   assign wrap_any   = wrap_first | (round_double & (round == 3'd6));
   assign value_a    = credit_side ? write_next_round : write_credit_value;
@@ -121,11 +127,12 @@ module hqs_class_bitmap #(
       logic       set_next_side;
 
       assign write_here      = write_hit & write_onehot[j];
-      assign clear_here      = (pick_hit & pick_onehot[j]) | (clear_hit & clear_onehot[j]);
+      assign clear_here      = (pick_go & pick_onehot[j]) | (clear_hit & clear_onehot[j]);
       assign backlog_next    = (write_here & write_backlog) ? write_backlog_value : backlog_q;
       assign unparked        = park_q == 2'd0;
-      assign set_credit_side = round_hit & unparked;
-      assign set_next_side   = round_hit & round_double & (unparked | ((park_q == 2'd1) & wrap_first));
+      assign set_credit_side = (round_hit & unparked) | (round_jump & ~park_q[1]);
+      assign set_next_side   = (round_hit & round_double & (unparked | ((park_q == 2'd1) & wrap_first)))
+                             | (round_jump & ~park_q[1]);
 
       always_ff @(posedge class_clk) begin
         if (!reset_n) begin
@@ -158,7 +165,7 @@ module hqs_class_bitmap #(
           end else begin
             side_a_q <= side_a_q | (credit_side ? set_next_side : set_credit_side);
             side_b_q <= side_b_q | (credit_side ? set_credit_side : set_next_side);
-            if (round_hit & wrap_any & ~unparked) begin
+            if (((round_hit & wrap_any) | round_jump) & ~unparked) begin
               park_q <= park_q - 2'd1;
             end
           end
@@ -186,7 +193,8 @@ module hqs_class_bitmap #(
   end
 
   // candidates with credit in either mode, for the wait of a held class
-  assign credit_any = |(cand_peak & (credit_side ? side_b : side_a));
+  assign credit_cand = cand_peak & (credit_side ? side_b : side_a);
+  assign all_parked  = (|cand_peak) & ~(|(cand_peak & two_starts));
 
   // --------------------------------------------------------------------------
   // Round count and rotating pointer
@@ -194,7 +202,8 @@ module hqs_class_bitmap #(
 
   // The round count counts round starts modulo eight, a double start as two,
   // so that an update can tell how many starts fell in its flight: up to
-  // three picks, each a double start, fall in a flight.
+  // three picks, each a double start, fall in a flight. A jump sets it two
+  // past the wrap, and only a class with no grant in flight jumps.
   // The pointer holds the index served last, and the next pick starts above
   // it.
   always_ff @(posedge class_clk) begin
@@ -206,6 +215,8 @@ module hqs_class_bitmap #(
       if (round_hit) begin
         round       <= round + (round_double ? 3'd2 : 3'd1);
         credit_side <= credit_side ^ ~round_double;
+      end else if (round_jump) begin
+        round       <= 3'd2;
       end
       if (pick_hit) begin
         pointer <= pick_index;

@@ -84,6 +84,8 @@ module hqs_select
 
   output logic [63:0]               class_backlog,
   output logic [63:0][2:0]          class_round,
+  output logic [63:0]               class_alone,
+  output logic [63:0]               class_alone_g4,
   output logic                      wake
 );
 
@@ -99,7 +101,11 @@ module hqs_select
   logic [63:0][15:0] side_a_bits;
   logic [63:0][15:0] side_b_bits;
   logic [63:0][15:0] two_starts_bits;
+  logic [63:0][15:0] credit_cand_bits;
   logic [63:0]       credit_any;
+  logic [63:0]       all_parked;
+  logic [63:0]       in_flight;
+  logic [63:0]       jump_onehot;
   logic [63:0]       credit_side_bits;
   logic [63:0][3:0]  class_pointer_bits;
   logic [63:0]       any_committed;
@@ -115,6 +121,7 @@ module hqs_select
   logic [63:0]       sum_any_peak_q;
   logic              sum_two_committed_q;
   logic              sum_two_peak_q;
+  logic              sum_two_credit_q;
 
   // subscribers of the block with backlog, activity beside the chosen
   // class, and the grants of the last three picks
@@ -185,9 +192,11 @@ module hqs_select
       logic previous;
       previous              = cs_valid & sel_onehot[c];
       class_ok_committed[c] = sum_any_committed_q[c] & class_committed_ok[c]
-                            & ~(previous & ~sum_two_committed_q);
+                            & ~(previous & ~sum_two_committed_q)
+                            & ~(previous & class_held[c] & ~sum_two_credit_q);
       class_ok_peak[c]      = sum_any_peak_q[c] & class_peak_ok[c]
-                            & ~(previous & ~sum_two_peak_q);
+                            & ~(previous & ~sum_two_peak_q)
+                            & ~(previous & class_held[c] & ~sum_two_credit_q);
     end
     for (int p = 0; p < 8; p++) begin
       port_cand_committed[p] = port_ready_q[p] & port_committed_ok[p]
@@ -507,6 +516,7 @@ module hqs_select
   logic        round_start;
   logic        round_double;
   logic        sub_go;
+  logic        sub_clear;
   logic        deep_start;
 
   // four or more bits set
@@ -612,6 +622,10 @@ module hqs_select
   assign sub_index    = encode16(sub_winner);
 
   assign sub_go       = grant_edge & cs_valid & sub_any_cand & ~sub_wait & ~clk_stop;
+
+  // The winner is empty when the pick loads nothing, so the winner's clear
+  // in the bitmaps needs neither the candidate tests nor the load.
+  assign sub_clear    = grant_edge & cs_valid & ~sub_wait & ~clk_stop;
   assign pick_commit  = sub_go & (sub_any_credit | sub_any_next_round | sub_any_two_starts);
   assign deep_start   = sub_go & ~sub_any_credit & ~sub_any_next_round & ~sub_any_two_starts;
   assign start_onehot = {64{sub_go & round_start}} & sel_onehot;
@@ -634,15 +648,46 @@ module hqs_select
     end else begin
       class_open_q <= ~class_closed;
       if (epoch) begin
-        held_now  <= class_open_q & class_closed & class_backlog;
+        held_now  <= (class_open_q & class_closed & class_backlog) | held_wait;
         held_last <= held_now;
       end else begin
-        held_now  <= held_now | (class_open_q & class_closed & class_backlog);
+        held_now  <= held_now | (class_open_q & class_closed & class_backlog) | held_wait;
       end
     end
   end
 
   assign class_held = held_now | held_last;
+
+  // A held class that waits, or that the summaries leave out for its wait,
+  // stays held, since the wait and not its shaper may then keep it below its
+  // shaper's rate.
+  logic [63:0] held_wait;
+
+  assign held_wait = ({64{grant_edge & cs_valid & sub_any_cand & sub_wait & sel_held & ~clk_stop}} & sel_onehot)
+                   | (wait_predicted & (any_committed | any_peak));
+
+  // A class whose candidates are all parked, with no grant in flight, jumps
+  // its rounds at a grant edge without a pick, unless the subscriber stage
+  // serves it then. The summaries leave it out meanwhile.
+  always_comb begin
+    in_flight = 64'd0;
+    for (int u = 0; u < 3; u++) begin
+      if (update_valid[u]) begin
+        in_flight = in_flight | (64'd1 << update_subscriber[u][9:4]);
+      end
+    end
+  end
+
+  assign jump_onehot = {64{grant_edge & ~clk_stop}} & all_parked & ~in_flight & ~({64{cs_valid}} & sel_onehot);
+
+  // Classes with no candidate and no grant in flight, for G6, and with no
+  // grant of the last two picks, for the grant of the third in G4
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      class_alone[c]    = ~(|peak_bits[c]) & ~in_flight[c];
+      class_alone_g4[c] = ~(|peak_bits[c]) & ~holders_new[c];
+    end
+  end
 
   assign pick_valid      = pick_commit;
   assign pick_subscriber = {sel_class, sub_index};
@@ -761,6 +806,7 @@ module hqs_select
     logic [15:0] held;
 
     assign enable_next = (!grant_edge & class_choice[c])
+                       | (!grant_edge & all_parked[c])
                        | (!grant_edge & start_valid & (start_class == 6'(c)))
                        | (write_next_valid & (write_next_class == 6'(c)));
 
@@ -785,9 +831,11 @@ module hqs_select
       .scan_en              (scan_en),
       .enable_next          (enable_next),
       .pick_hit             (pick_commit & sel_onehot[c]),
+      .pick_go              (sub_clear & sel_onehot[c]),
       .pick_onehot          (sub_winner),
       .pick_index           (sub_index),
       .start_hit            (start_onehot[c]),
+      .jump_hit             (jump_onehot[c]),
       .round_double         (round_double),
       .clear_hit            (clear_valid & (clear_subscriber[9:4] == 6'(c))),
       .clear_onehot         (clear_onehot),
@@ -814,7 +862,8 @@ module hqs_select
       .side_a               (side_a_bits[c]),
       .side_b               (side_b_bits[c]),
       .two_starts           (two_starts_bits[c]),
-      .credit_any           (credit_any[c]),
+      .credit_cand          (credit_cand_bits[c]),
+      .all_parked           (all_parked[c]),
       .credit_side          (credit_side_bits[c]),
       .round                (class_round[c]),
       .pointer              (class_pointer_bits[c]),
@@ -860,10 +909,13 @@ module hqs_select
   logic [7:0]       port_expect_peak6;
   logic             chosen_two_committed;
   logic             chosen_two_peak;
+  logic [7:0][15:0] port_credit_bits;
+  logic             chosen_two_credit;
 
   always_comb begin
     port_committed_bits    = '0;
     port_peak_bits         = '0;
+    port_credit_bits       = '0;
     port_expect_committed4 = 8'd0;
     port_expect_committed6 = 8'd0;
     port_expect_peak4      = 8'd0;
@@ -872,6 +924,7 @@ module hqs_select
       for (int i = 0; i < 8; i++) begin
         port_committed_bits[i]    = port_committed_bits[i] | ({16{ps_port[p]}} & committed_bits[p*8 + i]);
         port_peak_bits[i]         = port_peak_bits[i] | ({16{ps_port[p]}} & peak_bits[p*8 + i]);
+        port_credit_bits[i]       = port_credit_bits[i] | ({16{ps_port[p]}} & credit_cand_bits[p*8 + i]);
         port_expect_committed4[i] = port_expect_committed4[i] | (ps_port[p] & expect_committed4[p*8 + i]);
         port_expect_committed6[i] = port_expect_committed6[i] | (ps_port[p] & expect_committed6[p*8 + i]);
         port_expect_peak4[i]      = port_expect_peak4[i] | (ps_port[p] & expect_peak4[p*8 + i]);
@@ -883,7 +936,9 @@ module hqs_select
   always_comb begin
     chosen_two_committed = 1'b0;
     chosen_two_peak      = 1'b0;
+    chosen_two_credit    = 1'b0;
     for (int i = 0; i < 8; i++) begin
+      logic [1:0] credit_count;
       logic [1:0] committed_count;
       logic [1:0] peak_count;
       logic       committed_two;
@@ -896,8 +951,10 @@ module hqs_select
       peak_two        = peak_count[1]
                       | (peak_count[0] & (port_expect_peak4[i] | port_expect_peak6[i]))
                       | (port_expect_peak4[i] & port_expect_peak6[i]);
+      credit_count         = count_two(port_credit_bits[i]);
       chosen_two_committed = chosen_two_committed | (class_winner[i] & committed_two);
       chosen_two_peak      = chosen_two_peak | (class_winner[i] & peak_two);
+      chosen_two_credit    = chosen_two_credit | (class_winner[i] & credit_count[1]);
     end
   end
 
@@ -990,6 +1047,12 @@ module hqs_select
 
   // A committed pick may still wait where only an excess candidate has
   // credit, and then costs its slot.
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      credit_any[c] = |credit_cand_bits[c];
+    end
+  end
+
   assign wait_predicted = class_held & holders_new & ~credit_any;
 
   // Registered at the edge after a grant edge, for the port stage that starts
@@ -1000,11 +1063,13 @@ module hqs_select
       sum_any_peak_q      <= 64'd0;
       sum_two_committed_q <= 1'b0;
       sum_two_peak_q      <= 1'b0;
+      sum_two_credit_q    <= 1'b0;
     end else if (!grant_edge) begin
-      sum_any_committed_q <= any_committed & ~drop_committed & ~wait_predicted;
-      sum_any_peak_q      <= any_peak & ~drop_peak & ~wait_predicted;
+      sum_any_committed_q <= any_committed & ~drop_committed & ~wait_predicted & ~all_parked;
+      sum_any_peak_q      <= any_peak & ~drop_peak & ~wait_predicted & ~all_parked;
       sum_two_committed_q <= chosen_two_committed & ~lose_two_committed;
       sum_two_peak_q      <= chosen_two_peak & ~lose_two_peak;
+      sum_two_credit_q    <= chosen_two_credit;
     end
   end
 

@@ -13,6 +13,8 @@ module hqs_sub_pipe
   input  logic [13:0]          g1_parked_length,
   input  logic [15:0]          tick,
   input  logic [63:0][2:0]     class_round,
+  input  logic [63:0]          class_alone,
+  input  logic [63:0]          class_alone_g4,
 
   input  logic [3:0][63:0]     bucket_read_data,
   input  logic [3:0][63:0]     rate_read_data,
@@ -639,6 +641,12 @@ module hqs_sub_pipe
   logic [2:0] g6_owed_rounds;
   logic [7:0] g6_owed_kilobytes;
 
+  // A subscriber alone in its class, with no other candidate and no other
+  // grant in flight, takes credit at once: the starts that it would sit out
+  // would find nobody else to serve.
+  logic g6_alone;
+
+  assign g6_alone          = class_alone[g6_op_q.subscriber[9:4]];
   assign g6_rounds_since   = class_round[g6_op_q.subscriber[9:4]] - g6_round;
   assign g6_rounds_left    = g6_sit_out - {1'b0, g6_rounds_since};
   assign g6_to_wrap        = 4'd8 - {1'b0, class_round[g6_op_q.subscriber[9:4]]};
@@ -653,7 +661,7 @@ module hqs_sub_pipe
     g6_owed_rounds = 3'd0;
     if (!g6_grant || g6_credit_zero) begin
       g6_credit      = 1'b1;
-    end else if ({1'b0, g6_rounds_since} > g6_sit_out) begin
+    end else if (({1'b0, g6_rounds_since} > g6_sit_out) || (g6_alone && g6_rounds_left != 4'd0)) begin
       g6_credit      = 1'b1;
     end else if (g6_rounds_left == 4'd0) begin
       g6_credit      = 1'b0;
@@ -705,16 +713,24 @@ module hqs_sub_pipe
   end
 
   // A grant in G4 is expected back as the candidate that its pick found; an
-  // excess pick counts as peak-eligible only.
+  // excess pick counts as peak-eligible only. A grant that owes two quanta
+  // or more may come back parked, unless it is alone in its class, and one
+  // that G6 parks does, so neither is expected: a class of parked candidates
+  // is left to its jump.
+  logic signed [15:0] g4_two_quanta_left;
+
+  assign g4_two_quanta_left = 16'(g4_deficit_new) + $signed({2'd0, g4_quantum, 1'b0});
+
   always_comb begin
     expect_g4           = '0;
-    expect_g4.valid     = g4_op_q.valid & (g4_op_q.kind == OP_GRANT);
+    expect_g4.valid     = g4_op_q.valid & (g4_op_q.kind == OP_GRANT)
+                        & ((g4_two_quanta_left > 16'sd0) | class_alone_g4[g4_op_q.subscriber[9:4]]);
     expect_g4.class_id  = g4_op_q.subscriber[9:4];
     expect_g4.committed = g4_op_q.committed;
     expect_g4.peak      = 1'b1;
 
     expect_g6           = '0;
-    expect_g6.valid     = g6_op_q.valid & g6_grant & g6_release;
+    expect_g6.valid     = g6_op_q.valid & g6_grant & g6_release & (g6_park == 2'd0);
     expect_g6.class_id  = g6_op_q.subscriber[9:4];
     expect_g6.committed = g6_committed_ok & g6_backlog;
     expect_g6.peak      = g6_peak_ok & g6_backlog;

@@ -308,6 +308,8 @@ module reelfoot_hqs
   logic [15:0]              aux_busy;
   logic [63:0]              class_backlog;
   logic [63:0][2:0]         class_round;
+  logic [63:0]              class_alone;
+  logic [63:0]              class_alone_g4;
   logic                     spent_g3_valid;
   logic [9:0]               spent_g3_subscriber;
   logic                     spent_g5_valid;
@@ -388,6 +390,8 @@ module reelfoot_hqs
     .aux_busy           (aux_busy),
     .class_backlog      (class_backlog),
     .class_round        (class_round),
+    .class_alone        (class_alone),
+    .class_alone_g4     (class_alone_g4),
     .wake               (select_wake)
   );
 
@@ -575,6 +579,8 @@ module reelfoot_hqs
     .g1_parked_length (g1_parked_length),
     .tick             (tick),
     .class_round      (class_round),
+    .class_alone      (class_alone),
+    .class_alone_g4   (class_alone_g4),
     .bucket_read_data (bucket_read_data),
     .rate_read_data   (rate_read_data),
     .weight_read_data (weight_read_data),
