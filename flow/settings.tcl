@@ -26,9 +26,9 @@ set scan_master        SDFHx1_ASAP7_75t_R
 # north channel of 12 um brings the outline to 3:2 at release 2.2's area.
 set row_utilization    0.77
 set layout_growth      1.076
-# Outline fixed from that derivation: 209.304 x 140.130 um of core
+# Outline fixed from that derivation: 214.380 x 140.130 um of core
 set core_rows          519
-set core_sites         3876
+set core_sites         3970
 set core_margin        1.08
 set pin_channel        6.0
 set macro_gap          1.0

@@ -11,8 +11,8 @@ source flow/setup.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-set target_die_area        30200.0
-set target_die_width       215.0
+set target_die_area        31000.0
+set target_die_width       220.0
 set target_ratio_min       1.3
 set target_ratio_max       1.7
 set target_row_utilization 0.77

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # bad_outline.def : outline and columns breaking the floorplan plan
 # ----------------------------------------------------------------------------
-# The die is 240.000 x 134.190 um (32,206 um2, wider than 215 um, 1.79 to 1), bank 1 stands 4 um off bank
+# The die is 240.000 x 134.190 um (32,206 um2, wider than 220 um, 1.79 to 1), bank 1 stands 4 um off bank
 # 0's pin edge, u_rate_ram_2 sits 0.5 um under u_bucket_ram_2, bank 3 ends
 # 2 um under the core's north edge, port_ready[0] enters the east edge below
 # the east columns, the rows have no taps, and there is no grid, chain or
