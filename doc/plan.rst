@@ -122,7 +122,10 @@ k round starts of its class and takes credit at the start after them, which
 owes it the next quantum. The class counts its round starts modulo eight, a
 double start as two, and every operation carries the count from its read to
 G6, where s starts since the read have already happened. With u = k - s
-starts still to sit out, G6 writes:
+starts still to sit out, G6 writes the row below. A subscriber that sits out
+a start while its class has no other candidate and no other grant in flight
+takes credit at once instead, as in the second row, since those starts would
+find nobody else to serve.
 
 ==============  ======  ==========  ==========  ====================
 Result          Credit  Next round  Park count  Deficit stored
@@ -142,6 +145,12 @@ exceed u, and the quanta of the r starts that this leaves, at most 7, stay
 owed in the deficit for the subscriber's next grant. A subscriber thus takes
 one quantum for each round start of its class, whatever the length of its
 packets, and is ahead of that share by less than eight quanta and one packet.
+The deficit holds that only while r quanta and a packet fit in it, which
+they always do at weights 0 and 1. At weight 2 and above with packets of
+more than about 10 KB a debt can reach -8,192 and saturate, and the part
+cut off is not charged: by a model of the G5 and G6 arithmetic, not a
+simulation, weight 3 with packets of 16,351 bytes is served about 0.25%
+ahead of its share.
 
 A class starts a new subscriber round only when the subscriber stage is
 serving that class, finds available candidates, and none of them has credit.
@@ -150,8 +159,15 @@ credit bit, sets the next-round bit of every subscriber whose park count is
 zero, and the pick takes a candidate with the next-round bit in rotating
 priority. When no candidate has that bit, the start counts as two, and the
 pick takes a candidate that two starts give credit, one with neither bit and
-a park count of zero. When every candidate is parked, the two starts take
-place and the pick loads nothing.
+a park count of zero. A class whose candidates are all parked, with no grant
+of the class in flight, jumps at a grant edge without a pick: its round
+count moves to the next wrap and two starts past it, the park counts step
+down once, and the subscribers whose count reaches zero take credit. The
+class summaries leave such a class out until it has jumped. A grant that
+owes two quanta or more is not counted as returning in the summaries, unless
+its class is otherwise empty, and one that G6 parks is not counted either.
+When a pick still finds every candidate parked, two starts take place and
+the pick loads nothing.
 
 Before it starts a round, the subscriber stage waits, and the pick loads
 nothing, while a subscriber of the class with credit is away for a moment:
@@ -161,19 +177,28 @@ masked bank. When no candidate has the next-round bit, it also waits for
 every subscriber of the class that is away so. A subscriber blocked for
 longer, by its answer or by a background operation, is not waited for.
 
-A class that its shapers hold always waits. A class is held when its class
-or port bucket closed it, with backlog, in the current or the previous
-period of 512 cycles, that is when the class went from eligible in a mode to
-eligible in neither. Its bucket and not its picks then sets its rate, so a
-pick lost to the wait costs it nothing. So that the wait costs no other
-class a pick, the class summaries (section 3.2) leave out a held class none
-of whose candidates has credit in either mode while the grant of one of the
-two picks before the summary's registration is of that class and in its
-update. The grant of the pick in the subscriber stage at that time is not
-yet known to the summaries, and a wait that it causes costs the next pick.
-So does a committed pick of a held class whose only candidate with credit is
-eligible in excess mode alone, or whose subscriber with credit is in a
-masked bank.
+A class that its shapers hold always waits. A class becomes held when its
+class or port bucket closes it, with backlog, that is when the class goes
+from eligible in a mode to eligible in neither, and stays held for the rest
+of that period of 512 cycles and the next, or longer while it waits. The
+periods are counted only while the block has work. So that the wait costs no
+other class a pick, the class summaries (section 3.2) leave out a held class
+none of whose candidates has credit in either mode while a grant of one of
+the two picks before the summary's registration is of that class, whether or
+not that grant keeps its credit. The port stage also masks a held class that
+the previous pick's class stage chose unless it has two or more candidates
+with credit. A wait caused by a grant whose credit the summaries do not
+foresee still costs a pick, as does a committed pick of a held class whose
+only candidate with credit is eligible in excess mode alone, or whose
+subscriber with credit is in a masked bank.
+
+While one subscriber alone holds the credit of a held class, the class is
+served at most once in four picks, the rate at which that subscriber comes
+back from its update. A held class can then stay below its shaper's rate,
+and section 3.4's rate does not hold for a block whose only eligible
+subscribers are in such a class: weights 15, 0, 0 and 0 with packets of 64
+bytes, alone under a class bucket of about 200 M grants/s, get 960, 64, 64
+and 64 grants in 8,000 cycles, 115.2 M grants/s.
 
 A class that is not held does not wait while the block is busy: four or
 more of its subscribers have backlog, and either four of the class are
@@ -297,7 +322,9 @@ never waits for ``gnt_ready``.
 With four or more available and eligible subscribers in at least two banks,
 all ports ready, ``gnt_ready`` high and answers accepted within four cycles
 of each grant handshake, the block issues one grant every two cycles (400 M
-grants/s), in any classes and ports.
+grants/s), in any classes and ports. Subscribers without credit of a held
+class that waits for its subscriber with credit (section 2.3) do not count
+among the four.
 
 4. Grant loop
 =============
@@ -959,7 +986,7 @@ stage.
 11.1 Outline
 ------------
 
-The die is at most 30,200 um2 and no wider than 225 um, a rectangle of
+The die is at most 31,000 um2 and no wider than 220 um, a rectangle of
 width to height between 1.3 and 1.7, with every interface on the edge it had
 in release 1.0. The chip places one instance per crossbar output, 32 in all,
 so each square micrometre of the block counts 32 times.
@@ -999,32 +1026,33 @@ edges over the router's adjusted capacity, each with free tracks.
 
 The subscriber rounds of section 2.3 added 1,320 flip-flops and their
 logic in release 2.1, and the outline was held at a planned row utilization
-of 0.77. Their park counts and held classes in release 2.2 add 2,259 more
-flip-flops and their logic, 3,241 um2 of cells at the floorplan, which the
-outline of release 2.1 cannot hold (a row utilization of 0.99). At 0.77 and
-release 2.1's height the die would be 224.3 um wide, 1.67 times its height;
-run r34 placed the netlist so with -18.6 ps of setup slack and a global
+of 0.77. Their park counts and held classes in release 2.2 add 2,260 more
+flip-flops and their logic, 3,751 um2 of cells at the floorplan, which the
+outline of release 2.1 cannot hold. At 0.77 and release 2.1's height the die
+would be about 1.7 times as wide as high; run r34 placed an earlier form of
+the change so, at 224.262 um wide, with -18.6 ps of setup slack and a global
 placement overflow of 0.133, and 211 gcell edges were over the adjusted
 capacity at global route. A north channel of 12 um instead of 4 um makes
-the core 519 rows high, and the width at 0.77 then gives a 3:2 die of the
-same area. Run r35 placed it with +27.6 ps and an overflow of 0.080, with 38
-gcell edges over the adjusted capacity, each with free tracks. The die
+the core 519 rows high, and the width at 0.77 then gives a die near 3:2.
+Run r35 placed the same netlist so, 211.464 um wide, with +27.6 ps and an
+overflow of 0.080, and 38 gcell edges over the adjusted capacity, each with
+free tracks. The netlist of release 2.2 gives the outline below. The die
 target grows from 25,500 um2 and 190 um of width to the figures above,
 within the sign-off limit of 32,663 um2.
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
-standard cells at floorplan     14,876.4 um2 (14,981 flip-flops as scan cells)
-routed estimate                 16,007.0 um2 (growth 1.076)
+standard cells at floorplan     15,386.9 um2 (14,982 flip-flops as scan cells)
+routed estimate                 16,556.3 um2 (growth 1.076)
 macros                          7,490.6 um2
 macros and keep-outs            8,535.5 um2 out of the rows (estimate)
 planned row utilization         0.77
-core                            209.304 x 140.130 um, 29,329.8 um2
-rows and sites                  519 rows of 3,876 sites
-rows after the keep-outs        20,794.3 um2, row utilization 0.770
-die (1.08 um margin)            211.464 x 142.290 um, 30,089.2 um2
-width to height                 1.486 (die), 1.494 (core)
+core                            214.380 x 140.130 um, 30,041.1 um2
+rows and sites                  519 rows of 3,970 sites
+rows after the keep-outs        21,505.6 um2, row utilization 0.770
+die (1.08 um margin)            216.540 x 142.290 um, 30,811.5 um2
+width to height                 1.522 (die), 1.530 (core)
 ==============================  ==========================================
 
 The outline is then fixed in the flow settings, and the floorplan script
@@ -1073,7 +1101,7 @@ tighter:
   apart and pins facing away from each other, so that the parent pipeline
   can sit on both sides of them.
 
-Between the inner columns' pin edges the logic has 130.4 um of width,
+Between the inner columns' pin edges the logic has 135.5 um of width,
 against 108.1 um in release 2.1, 96.7 um in release 1.1 and 135.7 um in
 release 1.0.
 
@@ -1346,7 +1374,7 @@ approved cells and SLVT     every checkpoint from synthesis to the final
                             included, against the derived list, with SLVT
                             at most 28% of logic instances
 floorplan and scan targets  the final database against the outline (die
-                            at most 30,200 um2 and 225 um wide, width to
+                            at most 31,000 um2 and 220 um wide, width to
                             height 1.3 to 1.7, row utilization 0.77),
                             macro, pin, tap, layer and chain targets
 read registers              the placed and the final DEF, each bank's worst
