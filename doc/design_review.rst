@@ -938,9 +938,8 @@ another run.
        out, about four more bits for each of the 1,024 subscribers, on top
        of the 1,024 next-round bits that already raised the row utilization
        to 0.77. The specification states the limit (section 2.3).
-     - Open. Shown by the reviewer's probe of the finding (not kept). No
-       bench phase has packets longer than two quanta;
-       the model holds the stated rule, not exact deficit round robin.
+     - Closed in release 2.2 by park counts (E2, section 11). Phase
+       ``debt_beyond_two_quanta`` in run ``weights``.
    * - D4
      - The wait was gated by the class alone, so any other backlog in the
        block stopped it: weights 15 and 1 beside one subscriber of another
@@ -982,9 +981,11 @@ another run.
        exceed what its subscriber with credit can take (one in four), one
        grant every two cycles needs the others of the class. The
        specification states it (section 2.3).
-     - Open. Probe ``probe_busy`` (not kept); the case of two classes of
-       two in phase ``one_class_rate_under_weights`` keeps 400.0 M grants/s
-       with a quarter of the grants each.
+     - Closed in release 2.2 for classes that their shapers hold, which
+       wait whatever else has backlog (E1, section 11); a class that is
+       not held still starts a round without its holder in a busy block,
+       as section 2.3 states. Phase ``one_class_rate_under_weights`` keeps
+       400.0 M grants/s with a quarter of the grants each.
    * - D8
      - The specification, the interface and the bench had not followed the
        change at the time of the review: section 2.3 still gave the round
@@ -995,3 +996,118 @@ another run.
      - Sections 2.3, 3.2, 4.1, 11.1, 13.1 and 14 and interface section 5.3
        rewritten; phases with other backlog added.
      - Reading of the documents; run ``weights``.
+
+11. Subscriber rounds of release 2.2
+====================================
+
+Release 2.1 left two limits of the subscriber rounds open (D3, D7). They
+were reported again with their failing cases (E1, E2), and the change that
+answers them (specification, section 2.3) was read by a reviewer who did not
+write it, against the requirements, the specification and the RTL, with
+cases worked through, scratch simulations and a model of the deficit
+arithmetic (E3 to E8). The findings and what covers each are listed below;
+the figures are those of "b04: subscriber rounds of release 2.2" unless a
+finding names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - In a busy block a class held by its bucket started a round while its
+       subscriber with credit was in its update. Weights 0, 1, 3 and 7
+       under a class bucket of 256 bytes a tick, nothing else backlogged,
+       got 457,238, 482,632, 487,204 and 495,695 bytes; weights 15 and 1
+       under a class burst of 2 KB beside four subscribers of another port
+       got 417 and 418 grants.
+     - high
+     - A class that its class or port bucket closed is held and always
+       waits; the summaries leave it out while it would wait, so the pick
+       goes to another class.
+     - Phases ``held_class_byte_shares`` and ``weights_beside_busy_port``
+       in run ``weights``.
+   * - E2
+     - A debt of more than two quanta sat out one round start only: weight
+       0 with packets of 4,096, 9,000 and 16,383 bytes against 64 took
+       466,944, 1,017,000 and 1,867,662 bytes against about 232,700.
+     - high
+     - A two-bit park count for each subscriber, stepping at each wrap of
+       the class's round count, sits out the whole debt but for at most
+       seven quanta, which stay owed in the deficit.
+     - Phase ``debt_beyond_two_quanta``.
+   * - E3
+     - A class whose candidates were all parked loaded nothing at each pick
+       until one returned, up to nine picks: a subscriber of weight 0 with
+       packets of 16,383 bytes alone in its class, beside three of 64 bytes
+       alone in theirs, all eligible, took 312.7 M grants/s (reviewer's
+       probe).
+     - high
+     - A subscriber alone in its class takes credit at once instead of
+       sitting out starts that would serve nobody. A class whose
+       candidates are all parked, with no grant in flight, jumps to the
+       next wrap and two starts past it without a pick, and the summaries
+       leave it out until then; a grant that owes two quanta or more, or
+       that G6 parks, is not counted as returning.
+     - Phase ``lone_long_packets_rate``: 400.0 M grants/s. Probe (not
+       kept): 400.0 M grants/s with the reviewer's case while the bucket
+       lasts, and two subscribers of weight 0 with packets of 16,383 and
+       9,000 bytes alone in a class, eight ports busy, 1,884,045 and
+       1,881,000 bytes at 400.0 M grants/s.
+   * - E4
+     - The held flag lapsed because of the wait it caused: weights 15, 0, 0
+       and 0 with packets of 64 bytes under a class bucket of half the full
+       rate fell below the bucket once only the subscriber of weight 15
+       held credit, stopped being held and started rounds without it, 876
+       to 162 grants, 5.4 to 1 (reviewer's probe).
+     - high
+     - A held class that waits, or that the summaries leave out for its
+       wait, stays held.
+     - Phase ``held_class_single_holder``: 960, 64, 64 and 64 grants.
+   * - E5
+     - A held class that waits breaks section 3.4: the same class stood at
+       131 M grants/s with four eligible subscribers in four banks, and
+       beside four subscribers of another port, with the class's port at
+       weight 7 so that it was picked twice running, the block took
+       326.1 M grants/s (reviewer's probe). Section 2.3 claimed that a pick
+       lost to the wait cost the class nothing.
+     - medium
+     - The port stage masks a held class chosen by the previous pick unless
+       it has two candidates with credit. Sections 2.3 and 3.4 state that a
+       held class served by a single subscriber with credit stays below
+       one grant in four picks, and that its subscribers without credit do
+       not count toward section 3.4's four.
+     - ``held_class_single_holder``: 400.0 M grants/s beside four of
+       another port, with 960, 64, 64 and 64 grants for the held class;
+       alone, 115.2 M grants/s.
+   * - E6
+     - At weights 2 and above with packets of more than about 10 KB the
+       owed quanta and the next packet can take the deficit below -8,192,
+       and the part cut off is not charged. By a model of the G5 and G6
+       arithmetic, not simulated, weight 3 with packets of 16,351 bytes
+       gains about 800 KB in 80,000 grants, about 0.25%, against the
+       specification's bound of eight quanta and a packet.
+     - low
+     - None. The weight word has no room for a wider deficit, and taking a
+       longer park instead leaves a credit that overflows at the same
+       weights. The specification states the limit (section 2.3).
+     - Open. Reviewer's model (not kept).
+   * - E7
+     - Section 3.2 and the RTL said that the summaries leave out a held
+       class that would wait; the RTL leaves it out while a grant of the
+       last two picks is in its update, whether or not that grant keeps its
+       credit.
+     - low
+     - Sections 2.3 and 3.2 and the comment give the rule as built.
+     - Reading of the documents.
+   * - E8
+     - The held flags count periods of 512 cycles on the gated pick clock,
+       so periods while the block is idle are not counted, which section
+       2.3 did not say.
+     - low
+     - Section 2.3 says so.
+     - Reading of the documents.
