@@ -30,8 +30,13 @@ report_tns
 # Repair and incremental routing
 # ----------------------------------------------------------------------------
 
-# New and moved cells are routed again; every other wire stays.
+# New and moved cells are routed again; every other wire stays. A long net
+# that met its slew limit by the router's estimate can miss it once routed
+# (r37: 0.335 ns against 0.32 at a hold buffer 130 um from its driver), so
+# slew and capacitance are repaired on the extracted wires first.
+set eco_slew_margin 5
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
