@@ -5,6 +5,11 @@
 include = "signoff/reelfoot_hqs.limits.toml"
 design  = "design.json"
 
+# The constraint audit of mode func at SS had not finished after the
+# 60 minutes of the default patience at 125,000 placed cells beside other
+# runs (r35), so every time-out is five times the tool's own.
+patience = 5
+
 [files]
 synth = "build/flow/synth/reelfoot_hqs.v"
 def   = "build/flow/final/reelfoot_hqs.def"
