@@ -3006,12 +3006,12 @@ module hqs_tb;
     all    = new[8];
     for (int index = 0; index < 4; index++) begin
       four[index]   = subscriber_of(6, 0, index);
-      beside[index] = subscriber_of(7, 0, index);
+      beside[index] = subscriber_of(0, 0, index);
       all[index]     = four[index];
       all[index + 4] = beside[index];
     end
     configure_full(port_shaper(6), 0);
-    configure_full(port_shaper(7), 0);
+    configure_full(port_shaper(0), 0);
     configure(class_shaper(class_of(four[0])), RATE_FULL / 2, RATE_FULL / 2, 16, 16, 0);
     configure_full(class_shaper(class_of(beside[0])), 0);
     foreach (four[index]) begin
@@ -5157,6 +5157,53 @@ module hqs_tb;
     end
     $display("every subscriber parked: %0.1f to %0.1f rounds charged in %0d cycles, %0d classes with shares apart",
              least, most, window, wrong);
+
+    foreach (everyone[index])
+      stop_packets(everyone[index]);
+    set_ports(8'h00);
+    wait_quiet();
+
+    // Again with one subscriber of each class, index n mod 16 in class n,
+    // sending packets of 1,024 bytes only. Its picks keep its class's rounds
+    // going, so the others are never all parked at once: their park counts
+    // must step down at the wraps of the round count. Each of the others
+    // sends two packets of 16,383 bytes, the second of which parks it
+    // whatever deficit the first pass left, and one of 1,024, so that the
+    // rounds stay short. It must be served three times within its class's
+    // first 30 grants and twice 17 starts, each start taking the runner and
+    // the few back at the time, with every class backlogged.
+    return_bound = 24000;
+    foreach (everyone[index]) begin
+      if ((everyone[index] & 15) != class_of(everyone[index]) % 16) begin
+        add_packets(everyone[index], 2, LENGTH_MAX, LENGTH_MAX);
+        add_packets(everyone[index], 1, 1024, 1024);
+      end
+    end
+    while (status_sub.size() > 0 || event_on)
+      @(posedge clk);
+    foreach (everyone[index]) begin
+      if ((everyone[index] & 15) == class_of(everyone[index]) % 16)
+        add_packets(everyone[index], -1, 1024, 1024);
+      loads_before[everyone[index]] = loads_sub[everyone[index]];
+    end
+    set_ports(8'hff);
+    started = cycle;
+    waiting = everyone.size();
+    while (waiting > 0 && cycle - started < return_bound) begin
+      wait_cycles(16);
+      waiting = 0;
+      foreach (everyone[index])
+        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < 3)
+          waiting++;
+    end
+    $display("parked beside one runner a class: %0d of %0d served again within %0d cycles",
+             everyone.size() - waiting, everyone.size(), cycle - started);
+    if (waiting > 0)
+      foreach (everyone[index])
+        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < 3)
+          fail($sformatf("subscriber %0d (class %0d, index %0d) beside a runner granted %0d times in %0d cycles",
+                         everyone[index], class_of(everyone[index]), everyone[index] & 15,
+                         loads_sub[everyone[index]] - loads_before[everyone[index]], return_bound));
 
     foreach (everyone[index])
       stop_packets(everyone[index]);
