@@ -8,18 +8,19 @@ Reelfoot-HQS integration notes
 
 ``reelfoot_hqs`` is delivered as one hardened block on ASAP7, with its own
 clock trees for ``clk`` and ``reg_clk``, its scan chains and its M9 supply
-straps. Release 2.1 schedules 1,024 queues, 16 subscribers in each of its
+straps. Release 2.2 schedules 1,024 queues, 16 subscribers in each of its
 64 classes. These notes give what a chip needs to place, supply, clock, time
-and test it, and section 8 gives what changed from release 2.0.
+and test it, and section 8 gives what changed from release 2.1.
 
-The figures of sections 1 to 7 are from run r32, which laid release 2.1's
-RTL out afresh on release 2.0's outline, and a figure of release 2.0 names
-that release and its run r26 or r27. The layout figures were read from run
-r32's final database, and the timing views and their comparison with the
-flat block were made from that same database. The sign-off figures (IR
-drop, power, internal slack and clock arrivals with the port driver) are
-from the record run r33, a clean build of the same design whose final DEF
-is run r32's byte for byte.
+The figures of sections 1 to 7 are from the record run r37, which laid
+release 2.2's RTL out on its new outline, and a figure of release 2.1 names
+that release and its run r32 or r33. The layout figures were read from run
+r37's final database. The timing views, their comparison with the flat
+block and the root gate report were made from that same database and its
+extracted parasitics, and no layout stage was run again for them. The
+sign-off of run r37 was stopped before it wrote its report, so the IR drop,
+power and internal slack figures are release 2.1's, from its record run
+r33, and are marked as such.
 
 1. Hand-off set
 ===============
@@ -75,77 +76,84 @@ shift is timed with the shift views.
 2.1 Outline and pins
 --------------------
 
-The die, and the abstract's size, is 189.324 x 134.190 um (25,405 um2).
+The die, and the abstract's size, is 216.540 x 142.290 um (30,811 um2).
 Signal pins are 0.024 x 0.084 um shapes on the die edge, on M5 at the north
 and south edges and on M4 at the east edge. Signals inside the block use M1
 to M7. The pins are placed as in the table below, from west to east and
 from south to north, with the x or y of each pin's centre measured from the
 die's lower left corner.
 
-=======================  ======  =====  ==================
-Pin                      Edge    Layer  Position (um)
-=======================  ======  =====  ==================
-``qm_backlog``           north   M5     x 47.39
-``qm_length[13:0]``      north   M5     x 49.12 to 71.82
-``qm_ready``             north   M5     x 73.60
-``qm_subscriber[9:0]``   north   M5     x 75.32 to 91.07
-``qm_valid``             north   M5     x 92.80
-``clk``                  north   M5     x 94.67
-``gnt_committed``        north   M5     x 97.07
-``gnt_port[2:0]``        north   M5     x 99.80 to 105.37
-``gnt_ready``            north   M5     x 108.16
-``gnt_subscriber[9:0]``  north   M5     x 110.94 to 135.85
-``gnt_valid``            north   M5     x 138.64
-``rst_n``                north   M5     x 141.42
-``port_ready[7:0]``      east    M4     y 130.28 to 132.92
-``reg_clk``              south   M5     x 46.86
-``reg_rst_n``            south   M5     x 47.48
-``csr_ack``              south   M5     x 48.16
-``csr_addr[15:0]``       south   M5     x 48.83 to 58.62
-``csr_rdata[31:0]``      south   M5     x 59.24 to 79.50
-``csr_req``              south   M5     x 80.17
-``csr_wdata[31:0]``      south   M5     x 108.83 to 129.08
-``csr_write``            south   M5     x 129.76
-``scan_en``              south   M5     x 130.38
-``scan_in[8:0]``         south   M5     x 131.05 to 136.28
-``scan_out[8:0]``        south   M5     x 136.91 to 142.14
-``test_mode``            south   M5     x 142.76
-=======================  ======  =====  ==================
+========================  ======  =====  ==================
+Pin                       Edge    Layer  Position (um)
+========================  ======  =====  ==================
+``qm_backlog``            north   M5     x 47.63
+``qm_length[13:0]``       north   M5     x 49.88 to 79.12
+``qm_ready``              north   M5     x 81.37
+``qm_subscriber[9:0]``    north   M5     x 83.63 to 103.88
+``qm_valid``              north   M5     x 106.14
+``clk``                   north   M5     x 108.25
+``gnt_committed``         north   M5     x 111.04
+``gnt_port[2:0]``         north   M5     x 114.64 to 121.74
+``gnt_ready``             north   M5     x 125.34
+``gnt_subscriber[9:0]``   north   M5     x 128.89 to 161.10
+``gnt_valid``             north   M5     x 164.65
+``rst_n``                 north   M5     x 168.25
+``port_ready[7:0]``       east    M4     y 130.81 to 140.51
+``reg_clk``               south   M5     x 46.96
+``reg_rst_n``             south   M5     x 47.87
+``csr_ack``               south   M5     x 48.78
+``csr_addr[15:0]``        south   M5     x 49.69 to 63.37
+``csr_rdata[31:0]``       south   M5     x 64.28 to 92.60
+``csr_req``               south   M5     x 93.52
+``csr_wdata[0]``          south   M5     x 94.38
+``csr_wdata[31:1]``       south   M5     x 122.60 to 149.96
+``csr_write``             south   M5     x 150.88
+``scan_en``               south   M5     x 151.79
+``scan_in[8:0]``          south   M5     x 152.70 to 160.00
+``scan_out[8:0]``         south   M5     x 160.91 to 168.20
+``test_mode``             south   M5     x 169.12
+========================  ======  =====  ==================
 
 ``clk`` stands on the track nearest the north centre, with the queue-manager
-pins west of it at a pitch of 1.73 to 1.78 um and the grant pins and
-``rst_n`` east of it at 2.74 to 2.78 um. The south pins stand at a pitch of
-0.62 to 0.67 um, with ``reg_clk`` and ``reg_rst_n`` at their west end, and
-the east pins at 0.34 to 0.38 um. The north and south pins lie between
-x = 46.5 and 142.8 um, 6 um inside the pin edges of the inner bank columns,
+pins west of it at a pitch of 2.21 to 2.26 um and the grant pins and
+``rst_n`` east of it at 3.55 to 3.60 um. The south pins stand at a pitch of
+0.86 to 0.96 um, with ``reg_clk`` and ``reg_rst_n`` at their west end, and
+the east pins at 1.34 to 1.39 um. The north and south pins lie between
+x = 46.5 and 170.0 um, 6 um inside the pin edges of the inner bank columns,
 and each edge's pins are spread evenly over their range, each on the
 nearest track inside it. Every bus stands in bit order, with bit 0 at its
 west end, or at its south end on the east edge. No south pin stands between
-x = 80.17 and 108.83 um, which covers the span of the two register files
-(85.80 to 103.52 um) and about 5 um on each side of it, so the whole of
-``csr_wdata`` stands east of the files. ``port_ready`` enters the east edge
-in the north channel, above the east bank columns, whose top is at
-y = 129.12 um. The pin centres were read from the final DEF of run r32, and
-every one is where release 2.0 put it.
+x = 94.38 and 122.60 um, which covers the span of the two register files
+(99.41 to 117.13 um) and about 5 um on each side of it. ``csr_wdata[0]``
+therefore stands west of the files, next to ``csr_req``, and the other 31
+bits of the bus east of them. ``port_ready`` enters the east edge in the
+north channel, above the east bank columns, whose top is at y = 129.12 um.
+The pin centres were read from the final DEF of run r37.
 
-The input pin loads in the SS shift view of run r32, which lists the scan
-ports as well, are 0.6 to 0.9 fF for the data and scan inputs, with the
-exceptions listed below, and the outputs accept up to 92.2 fF and 320 ps of
-transition.
+The input pin loads in the SS shift view of run r37, which lists the scan
+ports as well, are 0.6 to 0.9 fF for the data, scan and reset inputs, with
+the exceptions listed below, and the outputs accept up to 92.2 fF and
+320 ps of transition.
 
 ==============================  ============
 Pin                             Load (fF)
 ==============================  ============
-``test_mode``                   9.5
-``port_ready[2]``               8.7
-``port_ready[5]``               4.6
-``clk``                         3.4
-``reg_rst_n``                   2.8
-``rst_n``                       2.6
-``reg_clk``                     2.4
-``port_ready[3]``               2.2
-``port_ready[1]``, ``[4]``      2.0
-``csr_wdata[21]``               1.0
+``scan_in[8]``                  17.4
+``scan_in[1]``                  12.6
+``qm_length[13]``               9.8
+``qm_length[12]``               7.5
+``scan_in[4]``                  7.2
+``clk``                         2.9
+``reg_clk``                     2.7
+``qm_subscriber[5]``            2.3
+``test_mode``                   2.1
+``scan_in[0]``                  2.0
+``port_ready[6]``               1.9
+``port_ready[5]``               1.6
+``gnt_ready``                   1.5
+``qm_subscriber[6]``            1.2
+``qm_subscriber[7]``            1.1
+``port_ready[4]``               1.1
 ==============================  ============
 
 2.2 Supplies
@@ -160,13 +168,12 @@ below.
 Net      Layer  Straps   Width (um)  Left edge of first and      Pitch (um)
                                      last strap (um)
 =======  =====  =======  ==========  ==========================  ============
-``VDD``  M9     17       1.6         4.88 to 177.68              10.8
-``VSS``  M9     18       1.6         2.28 to 185.88              10.8
+``VDD``  M9     20       1.6         4.88 to 210.08              10.8
+``VSS``  M9     20       1.6         2.28 to 207.48              10.8
 =======  =====  =======  ==========  ==========================  ============
 
-Every strap runs from y = 1.071 to 133.119 um, except the easternmost
-``VSS`` strap, which reaches y = 133.480 um. The straps were read from the
-final DEF of run r32, and they are release 2.0's.
+Every strap runs from y = 1.071 to 141.219 um. The straps were read from the
+final DEF of run r37.
 
 2.3 Static IR drop
 ------------------
@@ -177,20 +184,22 @@ block's own drop. The drop inside the block is measured by the sign-off
 command with each rail fed over all its M9 pins, and its SRAM currents rest
 on the macro power that the specification assumes (1.5 mW per 256x64,
 1.0 mW per 256x32 and 0.9 mW per 64x64 macro), so the figures are
-estimates. Run r33 gave the drops below, both worst at the register file
-``u_class_rate_rf`` (99.3, 15.0 um), with 48.85 mW drawn in all.
+estimates. The sign-off of run r37 was stopped before its IR-drop and power
+checks, so release 2.2's drop has not been measured. The figures below are
+release 2.1's, from its record run r33 on release 2.1's outline and straps,
+both worst at the register file ``u_class_rate_rf`` (99.3, 15.0 um), with
+48.85 mW drawn in all.
 
-=======  ================  =============================  =========
-Rail     Block drop        Left to the chip grid          Run
-=======  ================  =============================  =========
-``VDD``  1.40% (9.81 mV)   1.10% (7.69 mV)                r33
-``VSS``  1.32% (9.23 mV)   1.18% (8.27 mV)                r33
-=======  ================  =============================  =========
+=======  ================  =============================  =================
+Rail     Block drop        Left to the chip grid          Release and run
+=======  ================  =============================  =================
+``VDD``  1.40% (9.81 mV)   1.10% (7.69 mV)                2.1, r33
+``VSS``  1.32% (9.23 mV)   1.18% (8.27 mV)                2.1, r33
+=======  ================  =============================  =================
 
-Release 2.0 left 1.11% on ``VDD`` and 1.19% on ``VSS`` to the chip grid
-(run r27). Release 2.1 leaves 0.06 mV less on ``VDD`` and 0.08 mV less on
-``VSS``, so a chip grid that used release 2.0's whole share must be checked
-again.
+Release 2.2 has more cells and more straps on a larger die (section 8.6),
+so these figures do not carry over to it. A chip grid should not rely on
+the share left to it until release 2.2's drop is measured.
 
 3. Clocks
 =========
@@ -223,35 +232,35 @@ pins. The reference is the register that the port budgets count from
 Clock        Corner  Minimum   Maximum   Reference          Run
                      (ps)      (ps)      (early / late)
 ===========  ======  ========  ========  =================  =====
-``clk``      SS      171.1     260.2     184.27 / 220.33    r32
-``clk``      TT      131.1     194.8     141.01 / 165.77    r32
-``clk``      FF      106.0     158.3     115.66 / 136.45    r32
-``reg_clk``  SS      80.5      95.1      81.09 / 94.31      r32
-``reg_clk``  TT      61.5      72.7      61.99 / 71.84      r32
-``reg_clk``  FF      51.1      60.5      51.54 / 59.63      r32
+``clk``      SS      195.9     295.2     210.03 / 248.28    r37
+``clk``      TT      149.1     221.7     160.68 / 187.02    r37
+``clk``      FF      122.8     183.7     132.38 / 153.30    r37
+``reg_clk``  SS      106.0     123.1     106.79 / 122.36    r37
+``reg_clk``  TT      81.0      94.3      81.84 / 93.23      r37
+``reg_clk``  FF      66.7      78.1      67.37 / 77.07      r37
 ===========  ======  ========  ========  =================  =====
 
 The block's own constraints drive the clock pins from a BUFx2 cell, which
 adds its delay to every arrival. The views and the other figures in this
 document leave that driver out.
 
-At SS with that driver the latest ``clk`` pin is a macro's, at 281.8 ps,
-against 259.7 ps for the latest flip-flop (root gate report on run r32), so
+At SS with that driver the latest ``clk`` pin is a macro's, at 315.0 ps,
+against 296.6 ps for the latest flip-flop (root gate report on run r37), so
 the maximum of ``clk`` rests on the macros' views and is an estimate
 (section 7).
-The ``reg_clk`` pin drives the tree's root buffer, whose centre is 2.6 um
-from the pin. It drives one BUFx16f buffer 40.7 um further east and north,
-which drives the six leaf buffers of the domain's 95 registers (final DEF
-of run r32).
+The ``reg_clk`` pin drives the tree's root buffer, whose centre is 4.8 um
+from the pin. It drives one BUFx16f buffer 59.0 um further east and north,
+which drives four buffers, and these drive the eleven leaf buffers of the
+domain's 95 registers (final DEF of run r37).
 
 3.2 Root clock gates
 --------------------
 
 The ``clk`` pin drives one cell, the BUFx24 root buffer of the tree, whose
-centre is 9.3 um from the pin. The six root clock gates stand beside it
-under the pin, every gate within 6.6 um of the root buffer and every enable
-flip-flop within 1.1 um of its gate. The table gives their places from the
-root gate report (``make gate-report``) on the final database of run r32
+centre is 5.9 um from the pin. The six root clock gates stand beside it
+under the pin, every gate within 4.8 um of the root buffer and every enable
+flip-flop within 2.1 um of its gate. The table gives their places from the
+root gate report (``make gate-report``) on the final database of run r37
 and its extracted parasitics. Depth counts the tree buffers between the
 root buffer and the gate, and distances are Manhattan distances between
 cell centres.
@@ -261,22 +270,22 @@ Gate                       Gated logic      From root    Depth  Enable
                                             buffer (um)         flip-flop to
                                                                 gate (um)
 =========================  ===============  ===========  =====  ============
-``u_gate_sub_pipe``        subscriber       2.8          0      0.8
+``u_gate_sub_pipe``        subscriber       2.4          0      1.2
                            pipeline
-``u_gate_parent_pipe``     parent pipeline  5.4          0      0.7
-``u_gate_port_shapers``    port shapers     4.3          0      0.6
-``u_gate_pick``            pick stages      3.8          1      1.1
-``u_gate_csr``             register decode  6.6          2      0.8
-``u_gate_event``           event FIFO       5.9          1      0.4
+``u_gate_parent_pipe``     parent pipeline  2.8          1      1.4
+``u_gate_port_shapers``    port shapers     1.5          1      1.1
+``u_gate_pick``            pick stages      3.2          1      1.2
+``u_gate_csr``             register decode  3.8          2      2.1
+``u_gate_event``           event FIFO       4.8          3      0.4
 =========================  ===============  ===========  =====  ============
 
 A chip that drives ``clk`` therefore loads only the root buffer and its
-short wire (3.4 fF in the SS func view), and every gated branch and every
+short wire (2.9 fF in the SS func view), and every gated branch and every
 enable flip-flop takes its clock from that one buffer beside the pin. The
 chip's clock arrival at the pin adds equally to the whole tree. The gates'
 enable paths are launched and captured below the root buffer, so the chip's
 clock does not time them. With the BUFx2 driver of the block's constraints,
-the gates' clock pins see the edge 55.4 to 123.3 ps after it reaches the pin
+the gates' clock pins see the edge 48.9 to 152.7 ps after it reaches the pin
 at SS.
 
 4. Port timing
@@ -344,7 +353,7 @@ pessimism removed there (CRPR) is credited to the output's slack. A view
 cannot carry that credit, so it is taken off the flat figure before the
 comparison and listed on its own.
 
-The table gives the figures of mode ``func`` in ps from run r32, view
+The table gives the figures of mode ``func`` in ps from run r37, view
 first and flat block second. Slack is the worst over the group, and clock
 to output is the latest and earliest change at an output after the clock
 edge at the block's pin. CRPR is the flat block's credit on setup and hold
@@ -354,27 +363,27 @@ slack, in that order.
 Group                Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
                                                                           output, late    output, early
 ===================  ======  ===============  =============  ===========  ==============  ==============
-``qm_*`` in          SS      415.4 / 416.9    61.1 / 62.4    ..           ..              ..
-``gnt_ready``        SS      183.8 / 185.3    163.2 / 164.5  ..           ..              ..
-``port_ready``       SS      222.0 / 223.6    68.8 / 68.2    ..           ..              ..
-``csr_*`` in         SS      5322.6 / 5322.8  54.9 / 54.9    ..           ..              ..
-``qm_ready``         SS      184.0 / 190.8    333.6 / 340.2  4.9 / 5.0    660.2 / 659.8   561.9 / 562.2
-``gnt_*`` out        SS      167.5 / 174.2    188.7 / 195.1  4.9 / 5.0    676.8 / 676.4   417.0 / 417.1
-``csr_*`` out        SS      5215.8 / 5223.1  130.9 / 137.9  7.1 / 7.0    335.3 / 335.0   233.2 / 233.2
-``qm_*`` in          TT      513.2 / 512.6    38.5 / 37.8    ..           ..              ..
-``gnt_ready``        TT      365.8 / 365.3    105.9 / 105.2  ..           ..              ..
-``port_ready``       TT      324.9 / 324.4    51.7 / 48.9    ..           ..              ..
-``csr_*`` in         TT      5370.9 / 5371.0  30.0 / 29.9    ..           ..              ..
-``qm_ready``         TT      341.6 / 344.8    226.0 / 229.2  3.6 / 3.7    459.4 / 459.2   399.8 / 400.0
-``gnt_*`` out        TT      333.2 / 336.5    134.8 / 137.8  3.7 / 3.7    467.8 / 467.6   308.5 / 308.6
-``csr_*`` out        TT      5304.5 / 5309.8  83.9 / 89.1    5.2 / 5.2    227.5 / 227.4   163.8 / 163.8
-``qm_*`` in          FF      569.4 / 569.9    27.6 / 28.0    ..           ..              ..
-``gnt_ready``        FF      461.2 / 461.8    71.5 / 71.8    ..           ..              ..
-``port_ready``       FF      383.2 / 383.9    39.4 / 37.6    ..           ..              ..
-``csr_*`` in         FF      5397.7 / 5397.7  19.0 / 18.9    ..           ..              ..
-``qm_ready``         FF      428.1 / 431.8    158.3 / 161.9  3.0 / 3.0    347.5 / 347.3   302.8 / 302.9
-``gnt_*`` out        FF      424.8 / 438.0    97.1 / 110.0   12.5 / 12.5  350.9 / 350.6   241.5 / 241.5
-``csr_*`` out        FF      5353.1 / 5357.4  56.7 / 60.9    4.1 / 4.2    168.4 / 168.3   124.4 / 124.4
+``qm_*`` in          SS      504.5 / 504.3    47.4 / 47.2    ..           ..              ..
+``gnt_ready``        SS      227.6 / 227.4    51.0 / 50.7    ..           ..              ..
+``port_ready``       SS      229.0 / 228.9    37.9 / 37.6    ..           ..              ..
+``csr_*`` in         SS      5293.7 / 5293.8  55.3 / 55.2    ..           ..              ..
+``qm_ready``         SS      388.5 / 392.6    149.9 / 153.5  3.8 / 3.8    481.5 / 481.1   406.1 / 406.3
+``gnt_*`` out        SS      214.7 / 218.8    149.5 / 153.2  3.9 / 3.9    655.3 / 654.9   405.8 / 405.9
+``csr_*`` out        SS      5206.3 / 5217.4  129.9 / 145.2  10.8 / 15.3  370.5 / 370.2   260.3 / 260.3
+``qm_*`` in          TT      576.8 / 575.6    26.7 / 25.4    ..           ..              ..
+``gnt_ready``        TT      378.4 / 377.2    32.9 / 31.7    ..           ..              ..
+``port_ready``       TT      328.2 / 327.2    25.3 / 24.0    ..           ..              ..
+``csr_*`` in         TT      5351.7 / 5351.8  30.6 / 30.5    ..           ..              ..
+``qm_ready``         TT      482.3 / 484.2    92.9 / 94.6    2.8 / 2.9    338.4 / 338.1   287.9 / 288.0
+``gnt_*`` out        TT      366.2 / 368.1    100.6 / 102.4  2.9 / 2.8    454.5 / 454.3   295.6 / 295.8
+``csr_*`` out        TT      5298.0 / 5303.3  83.0 / 88.2    5.1 / 5.1    253.8 / 253.7   184.3 / 184.3
+``qm_*`` in          FF      612.0 / 611.5    16.1 / 15.0    ..           ..              ..
+``gnt_ready``        FF      464.4 / 463.4    20.3 / 19.2    ..           ..              ..
+``port_ready``       FF      380.7 / 379.8    17.1 / 16.0    ..           ..              ..
+``csr_*`` in         FF      5384.3 / 5384.3  19.6 / 19.6    ..           ..              ..
+``qm_ready``         FF      534.5 / 536.0    59.3 / 60.6    2.4 / 2.3    257.9 / 257.7   220.6 / 220.7
+``gnt_*`` out        FF      449.0 / 450.6    70.3 / 71.7    2.4 / 2.4    343.3 / 343.1   231.6 / 231.7
+``csr_*`` out        FF      5348.0 / 5355.1  55.6 / 65.0    6.9 / 9.4    189.3 / 189.2   140.7 / 140.7
 ===================  ======  ===============  =============  ===========  ==============  ==============
 
 In mode ``shift`` the shift views give the same figures for the register
@@ -386,21 +395,22 @@ low and untimed. The scan ports are given below in the same form.
 Group                            Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
                                                                                       output, late    output, early
 ===============================  ======  ===============  =============  ===========  ==============  ==============
-``scan_in``, ``scan_en``         SS      4191.8 / 4193.3  55.6 / 55.5    ..           ..              ..
-``scan_out``                     SS      5004.7 / 5011.4  195.1 / 208.1  4.9 / 13.0   649.6 / 649.2   297.4 / 297.5
-``scan_in``, ``scan_en``         TT      4599.0 / 4598.4  35.7 / 35.6    ..           ..              ..
-``scan_out``                     TT      5155.2 / 5166.9  126.7 / 131.9  12.1 / 5.2   455.8 / 455.6   206.5 / 206.5
-``scan_in``, ``scan_en``         FF      4828.4 / 4828.9  23.9 / 23.9    ..           ..              ..
-``scan_out``                     FF      5240.4 / 5244.0  87.8 / 95.9    2.9 / 8.0    345.3 / 345.0   155.4 / 155.5
+``scan_in``, ``scan_en``         SS      4158.4 / 4158.2  92.7 / 92.4    ..           ..              ..
+``scan_out``                     SS      4887.7 / 4891.5  248.9 / 263.8  3.8 / 15.0   792.3 / 792.2   424.4 / 424.6
+``scan_in``, ``scan_en``         TT      4574.1 / 4573.0  60.2 / 58.9    ..           ..              ..
+``scan_out``                     TT      5071.1 / 5073.7  162.8 / 169.4  2.9 / 7.7    559.6 / 558.7   292.4 / 292.6
+``scan_in``, ``scan_en``         FF      4807.6 / 4806.6  36.1 / 35.0    ..           ..              ..
+``scan_out``                     FF      5171.8 / 5173.5  113.9 / 117.7  2.3 / 4.8    430.6 / 430.2   217.4 / 217.5
 ===============================  ======  ===============  =============  ===========  ==============  ==============
 
 Every figure of the six views is within 3 ps of the flat block once the
-CRPR credit is taken off, and the check printed ``PASS`` in run r32. The
-largest difference is 2.8 ps, on the hold slack of ``port_ready`` at TT,
-higher in the view; it is 1.8 ps at FF. At SS the view's figures lie
-between 1.9 ps below (setup slack of ``qm_ready``) and 0.6 ps above the
-flat block's, at TT between 0.2 ps below and 2.8 ps above, and at FF
-between 0.7 ps below and 1.8 ps above.
+CRPR credit is taken off, and the check printed ``PASS`` in run r37. The
+largest difference is 1.3 ps, on the hold slack of the ``qm_*`` inputs, of
+``port_ready`` and of the scan inputs at TT, higher in the view. At SS the
+view's figures lie between 0.3 ps below (setup slack of ``qm_ready`` and of
+the register port's outputs) and 0.4 ps above the flat block's, at TT
+between 0.2 ps below and 1.3 ps above, and at FF between 0.2 ps below and
+1.1 ps above.
 
 4.4 Hold margin at the boundary
 -------------------------------
@@ -409,29 +419,31 @@ At the boundary a chip timed flat sees the figures of section 4.3.
 With the minimum delays of 0, an input meets hold if its data reaches the
 driver of the pin no earlier than the reference's early arrival less the
 group's hold slack, after the clock edge at the block's clock pin. The
-earliest such arrivals of run r32 are listed below for mode ``func``, each
+earliest such arrivals of run r37 are listed below for mode ``func``, each
 from the smaller of the view's and the flat block's hold slack.
 
 ===============  ========  ========  ========
 Inputs           SS        TT        FF
 ===============  ========  ========  ========
-``qm_*``         123.2 ps  103.2 ps  88.1 ps
-``gnt_ready``    21.1 ps   35.8 ps   44.2 ps
-``port_ready``   116.1 ps  92.1 ps   78.1 ps
-``csr_*``        26.2 ps   32.1 ps   32.6 ps
+``qm_*``         162.8 ps  135.3 ps  117.4 ps
+``gnt_ready``    159.3 ps  129.0 ps  113.2 ps
+``port_ready``   172.4 ps  136.7 ps  116.4 ps
+``csr_*``        51.6 ps   51.3 ps   47.8 ps
 ===============  ========  ========  ========
 
 A chip path into an input meets hold when its launching register's clock
 arrival, counted from the clock edge at the block's pin, plus its delay to
 the pin is at least the figure above. The outputs change no earlier than
-the early clock-to-output figures of section 4.3, for example 241.5 ps
+the early clock-to-output figures of section 4.3, for example 231.6 ps
 after the clock edge at the block's pin for the grant outputs at FF. A
 receiving register in the chip meets hold if its clock arrives no later
 than that, less its hold time and plus the wire to it.
 
-Inside the block the worst hold slack is +13.5 ps at FF and +37.4 ps at SS
-in both modes, and the worst setup slack +58.3 ps in mode ``func`` and
-+961.7 ps in mode ``shift`` at SS (sign-off, run r33). Flat timing of a chip
+The sign-off of run r37 passed every item of its slack check but was
+stopped before it wrote the worst slacks. In release 2.1 (sign-off, run
+r33) the worst hold slack inside the block was +13.5 ps at FF and +37.4 ps
+at SS in both modes, and the worst setup slack +58.3 ps in mode ``func``
+and +961.7 ps in mode ``shift`` at SS. Flat timing of a chip
 can read a block's internal hold a few picoseconds worse than the block
 alone, so a chip's flat run should be read with that margin in mind.
 
@@ -441,18 +453,18 @@ alone, so a chip's flat run should be read with that margin in mind.
 Scan runs with ``test_mode`` and ``scan_en`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and both resets are
 held released while the chains shift. The chains were traced from the final
-netlist of run r32 by ``scripts/trace_scan_chains.py``, and they are listed
+netlist of run r37 by ``scripts/trace_scan_chains.py``, and they are listed
 below. An inverting chain gives the complement of its input at its output.
 
 ==============  ===========  ===========  ==============  =========
 Chain           Clock        Flip-flops   Ports           Inverts
 ==============  ===========  ===========  ==============  =========
-0, 2, 5         ``clk``      1,578 each   0, 2, 5         no
-1, 3, 4, 6, 7   ``clk``      1,579 each   1, 3, 4, 6, 7   yes
+0 to 6          ``clk``      1,861 each   0 to 6          yes
+7               ``clk``      1,862        7               no
 8               ``reg_clk``  93           8               yes
 ==============  ===========  ===========  ==============  =========
 
-The chains hold all 12,722 scan flip-flops. ``scan_out`` is held low while
+The chains hold all 14,982 scan flip-flops. ``scan_out`` is held low while
 ``test_mode`` is low. The clock gates take ``scan_en`` on their test enable,
 and the SRAM enables are held low while ``scan_en`` is high.
 
@@ -508,7 +520,7 @@ them and are estimates:
 No port path passes through a macro, so the port checks and clock-to-output
 arcs of the views rest on the standard cells alone. The macros' clock pins
 do set the maximum clock tree arc of ``clk``, so that arc and the figures
-of sections 3.1 and 8.6 that use it are estimates too.
+of sections 3.1 and 8.3 that use it are estimates too.
 
 The following were not checked:
 
@@ -518,67 +530,121 @@ The following were not checked:
 * the views at other port drivers and loads than those of the block's
   constraints;
 * the mean clock arrivals without the port driver, which no report of run
-  r32 gives, so section 3.1 gives the views' arcs.
+  r37 gives, so section 3.1 gives the views' arcs.
 
-The hand-off set of run r32 was read as ``make handoff`` left it. Its
-``SHA256SUMS`` lists 19 files, each matched its checksum, and the DEF,
-netlist, parasitics and GDS are the files of ``final/`` byte for byte. Run
-r33 rebuilt the same final DEF; its GDS differs from r32's in bytes that
-were not examined further, and its hand-off set was not compared file by
-file. The
-root gate report of section 3.2 was made from run r32's final database and
-parasitics with the project's func constraints, unchanged since release
-1.2, and no layout stage was run for it.
+The hand-off set was built by ``make handoff`` from run r37's final
+database and read as it left it. Its ``SHA256SUMS`` lists 19 files, each
+matched its checksum, and the DEF, netlist, parasitics and GDS are the files
+of run r37's ``final/`` byte for byte. The views and the root gate report of
+section 3.2 were made from run r37's final database and parasitics with the
+project's constraints, unchanged since release 1.2, and no layout stage was
+run for them.
 
-8. Changes from release 2.0
+The sign-off of run r37 failed its electrical check at SS in both modes.
+One pin, the input of the buffer ``hold17965``, sees a slew of 334.7 ps
+against the limit of 320 ps. The run was stopped after that, before its
+IR-drop, power, DRC and several other checks had finished and before it
+wrote its report. Sections 2.3, 4.4 and 8.6 therefore give release 2.1's
+figures for the IR drop, the power and the worst internal slacks.
+
+Two limits of the subscriber rounds remain (specification, section 2.3, and
+design review, section 11). At weight 2 and above with packets of more than
+about 10 KB a subscriber's debt can reach the deficit's limit, and the part
+cut off is not charged. By a model of the arithmetic, not a simulation,
+weight 3 with packets of 16,351 bytes is served about 0.25% ahead of its
+share. A held class whose credit one subscriber alone holds is served at
+most once in four picks, so a block whose only eligible subscribers are in
+such a class stays below one grant every two cycles. Weights 15, 0, 0 and 0
+with packets of 64 bytes, alone under a class bucket of about 200 M
+grants/s, take 115.2 M grants/s.
+
+8. Changes from release 2.1
 ===========================
 
-Release 2.1 changes how the subscribers of a class share its grants and
-lays the block out afresh on release 2.0's outline. The figures of release
-2.0 below are from its runs r26 and r27, and those of release 2.1 from runs
-r32 and r33. The ports, their widths, edges, layers and places, the supply
-straps, the abstract's size, the resets, the budgets and the constraints
-are unchanged.
+Release 2.2 changes once more how the subscribers of a class share its
+grants, and it is laid out on a new outline to hold the added logic. The
+figures of release 2.1 below are from its runs r32 and r33, and those of
+release 2.2 from run r37. The ports, their widths, edges and layers, the
+resets, the budgets and the constraints are unchanged. The pins' places,
+the abstract's size and the supply straps change with the outline.
 
 8.1 Subscriber rounds and ``STATE``
 -----------------------------------
 
 Subscribers of one class share its grants in proportion to ``weight + 1``
-in two cases where release 2.0 did not: when the subscriber with credit is
-blocked by its own update at its class's next picks, and when a packet is
-longer than the quantum (specification, section 2.3). A class may now let
-a pick go unused while it waits for a subscriber with credit in its update,
-but only while the block is not busy, so one grant every two cycles still
-holds where the specification promises it. ``STATE[4]`` of a subscriber
-reads its next-round bit, which release 2.0 read as 0. A deficit read from
-``WEIGHT`` after a debt of more than one quantum already holds the quantum
-of the round start that the subscriber sits out.
+in the two cases that release 2.1 left open (specification, section 2.3).
+A grant whose debt is several quanta now sits out as many round starts of
+its class, counted by a two-bit park count for each subscriber, where
+release 2.1 let it sit out one. A class that its class or port bucket
+closes with backlog is held, and a held class waits for its subscriber with
+credit whether or not the block is busy, while the class summaries leave it
+out so that the pick goes to another class. A subscriber that would sit out
+starts while its class has no other candidate takes credit at once, and a
+class whose candidates are all parked jumps to its next round without a
+pick. The limits that remain are given in section 7.
 
-8.2 Clock arrivals
+``STATE`` is unchanged. A deficit read from ``WEIGHT`` after a debt of more
+than one quantum now holds the quanta of all the round starts that the
+subscriber sits out, where release 2.1's held the quantum of one. The park
+count cannot be read.
+
+8.2 Outline and pins
+--------------------
+
+The die grows to hold the park counts and held classes, and its north
+channel above the bank columns widens from 4 to 12 um. Every pin moves with
+the outline, and each keeps its edge, its layer and its order along the
+edge. The table compares the two releases.
+
+===============================  ========================  ========================
+Item                             Release 2.2 (run r37)     Release 2.1 (run r32)
+===============================  ========================  ========================
+Die and abstract (um)            216.540 x 142.290         189.324 x 134.190
+Die area                         30,811 um2                25,405 um2
+``clk``                          x 108.25                  x 94.67
+North and south pins             x 46.96 to 169.12         x 46.86 to 142.76
+Queue-manager pin pitch          2.21 to 2.26 um           1.73 to 1.78 um
+Grant pin pitch                  3.55 to 3.60 um           2.74 to 2.78 um
+South pin pitch                  0.86 to 0.96 um           0.62 to 0.67 um
+``port_ready``                   y 130.81 to 140.51        y 130.28 to 132.92
+East pin pitch                   1.34 to 1.39 um           0.34 to 0.38 um
+Register files                   x 99.41 to 117.13         x 85.80 to 103.52
+No south pin between             x 94.38 and 122.60        x 80.17 and 108.83
+===============================  ========================  ========================
+
+The register files stay at the south centre, and the south pins still
+leave them and about 5 um on each side clear. ``csr_wdata[0]`` now stands
+west of the files, next to ``csr_req``, where release 2.1 put the whole of
+``csr_wdata`` east of them. A chip that routed to release 2.1's pins must
+move every connection.
+
+8.3 Clock arrivals
 ------------------
 
 The views' clock tree arcs, without a driver, compare as follows.
 
 ===========  ======  ===================  ===================
 Clock        Corner  Minimum / maximum,   Minimum / maximum,
-                     2.1 (ps)             2.0 (ps)
+                     2.2 (ps)             2.1 (ps)
 ===========  ======  ===================  ===================
-``clk``      SS      171.1 / 260.2        181.4 / 261.7
-``clk``      TT      131.1 / 194.8        135.9 / 196.2
-``clk``      FF      106.0 / 158.3        108.2 / 159.7
-``reg_clk``  SS      80.5 / 95.1          80.0 / 96.5
-``reg_clk``  TT      61.5 / 72.7          61.1 / 74.2
-``reg_clk``  FF      51.1 / 60.5          50.9 / 62.1
+``clk``      SS      195.9 / 295.2        171.1 / 260.2
+``clk``      TT      149.1 / 221.7        131.1 / 194.8
+``clk``      FF      122.8 / 183.7        106.0 / 158.3
+``reg_clk``  SS      106.0 / 123.1        80.5 / 95.1
+``reg_clk``  TT      81.0 / 94.3          61.5 / 72.7
+``reg_clk``  FF      66.7 / 78.1          51.1 / 60.5
 ===========  ======  ===================  ===================
 
 The budgets' reference registers at SS have early and late arrivals of
-184.27 and 220.33 ps for ``clk`` and 81.09 and 94.31 ps for ``reg_clk``,
-against 191.73 and 229.63 ps and 81.58 and 95.29 ps. The ``clk`` tree's
-earliest pin comes 10.3 ps earlier at SS, so its spread grows from 80.3 to
-89.1 ps. A chip that balanced its clocks to release 2.0's arrivals must take
+210.03 and 248.28 ps for ``clk`` and 106.79 and 122.36 ps for ``reg_clk``,
+against 184.27 and 220.33 ps and 81.09 and 94.31 ps. At SS the ``clk``
+tree's earliest pin comes 24.9 ps later and its latest 35.0 ps later, so its
+spread grows from 89.1 to 99.3 ps. The ``reg_clk`` tree has a level of
+buffers more than in release 2.1, and its pins come 25.5 to 28.0 ps later
+at SS. A chip that balanced its clocks to release 2.1's arrivals must take
 the new ones.
 
-8.3 Port timing
+8.4 Port timing
 ---------------
 
 The table compares the views of the two releases at SS in mode ``func``.
@@ -587,69 +653,76 @@ the latest and earliest change after the clock edge at the pin.
 
 =================  =================  =================  ==================  ===================
 Port group         Setup slack (ps)   Hold slack (ps)    Latest output (ps)  Earliest output (ps)
-                   2.1 / 2.0          2.1 / 2.0          2.1 / 2.0           2.1 / 2.0
+                   2.2 / 2.1          2.2 / 2.1          2.2 / 2.1           2.2 / 2.1
 =================  =================  =================  ==================  ===================
-``gnt_*``          167.5 / 208.8      188.7 / 140.0      676.8 / 643.0       417.0 / 377.6
-``gnt_ready``      183.8 / 299.2      163.2 / 65.7       ..                  ..
-``port_ready``     222.0 / 206.1      68.8 / 85.9        ..                  ..
-``qm_ready``       184.0 / 429.6      333.6 / 113.9      660.2 / 422.2       561.9 / 351.5
-``qm_*`` in        415.4 / 512.1      61.1 / 57.8        ..                  ..
-``csr_*`` in       5322.6 / 5320.7    54.9 / 49.8        ..                  ..
-``csr_*`` out      5215.8 / 5226.6    130.9 / 128.5      335.3 / 324.9       233.2 / 231.8
+``gnt_*``          214.7 / 167.5      149.5 / 188.7      655.3 / 676.8       405.8 / 417.0
+``gnt_ready``      227.6 / 183.8      51.0 / 163.2       ..                  ..
+``port_ready``     229.0 / 222.0      37.9 / 68.8        ..                  ..
+``qm_ready``       388.5 / 184.0      149.9 / 333.6      481.5 / 660.2       406.1 / 561.9
+``qm_*`` in        504.5 / 415.4      47.4 / 61.1        ..                  ..
+``csr_*`` in       5293.7 / 5322.6    55.3 / 54.9        ..                  ..
+``csr_*`` out      5206.3 / 5215.8    129.9 / 130.9      370.5 / 335.3       260.3 / 233.2
 =================  =================  =================  ==================  ===================
 
-Every group keeps positive slack, but ``qm_ready`` now changes up to
-238.0 ps later at SS and keeps 184.0 ps of its 560 ps output budget, where
-it kept 429.6 ps, and ``gnt_ready`` keeps 183.8 ps of its input budget,
-where it kept 299.2 ps. The grant outputs change up to 33.8 ps later. A
-chip path that met setup against release 2.0's views with less margin than
-these differences must be timed again. The earliest arrivals at which the
-inputs meet hold (section 4.4) are listed below for both releases.
+Every group keeps positive slack, and setup slack grows for every ``clk``
+group. ``qm_ready`` changes up to 178.7 ps earlier at SS and keeps 388.5 ps
+of its 560 ps output budget, where it kept 184.0 ps. The register port's
+outputs change up to 35.2 ps later. Hold is where release 2.2 asks more of
+a chip. The ``qm_ready`` and grant outputs change earlier at every corner,
+as early as 406.1 and 405.8 ps after the clock edge at SS, against 561.9
+and 417.0 ps, and every functional input needs its data later. The
+earliest arrivals at which the inputs meet hold (section 4.4) are listed
+below for both releases.
 
 ===============  ========================  ========================
-Inputs           Release 2.1, SS / TT /    Release 2.0, SS / TT /
+Inputs           Release 2.2, SS / TT /    Release 2.1, SS / TT /
                  FF (ps)                   FF (ps)
 ===============  ========================  ========================
-``qm_*``         123.2 / 103.2 / 88.1      133.9 / 112.0 / 97.1
-``gnt_ready``    21.1 / 35.8 / 44.2        126.0 / 104.7 / 90.7
-``port_ready``   116.1 / 92.1 / 78.1       105.8 / 86.2 / 76.8
-``csr_*``        26.2 / 32.1 / 32.6        31.9 / 35.5 / 35.1
+``qm_*``         162.8 / 135.3 / 117.4     123.2 / 103.2 / 88.1
+``gnt_ready``    159.3 / 129.0 / 113.2     21.1 / 35.8 / 44.2
+``port_ready``   172.4 / 136.7 / 116.4     116.1 / 92.1 / 78.1
+``csr_*``        51.6 / 51.3 / 47.8        26.2 / 32.1 / 32.6
 ===============  ========================  ========================
 
-``port_ready`` needs its data up to 10.3 ps later than in release 2.0, and
-every other input may arrive earlier. The functional outputs change no
-earlier than before at any corner. In mode ``shift`` ``scan_out`` changes
-as early as 297.4 ps after the clock edge at SS, against 440.2 ps, and
-155.4 ps at FF, against 216.0 ps, so a chip or tester path that takes it
-must be checked for hold again.
+``gnt_ready`` needs its data up to 138.2 ps later than in release 2.1 and
+``port_ready`` up to 56.3 ps later, so every chip path into the inputs and
+out of ``qm_ready`` and the grant outputs must be checked for hold again.
 
-8.4 Scan chains
+In mode ``shift`` ``scan_out`` changes no earlier than 424.4 ps after the
+clock edge at SS, against 297.4 ps, and 217.4 ps at FF, against 155.4 ps,
+and no later than 792.3 ps at SS, against 649.6 ps. Its setup slack at SS
+falls from 5004.7 to 4887.7 ps.
+
+8.5 Scan chains
 ---------------
 
-Every ``clk`` chain is 165 flip-flops longer, and chains 1, 3, 4, 6 and 7
-now invert where chains 0, 2 and 5 did in release 2.0. The ``reg_clk`` chain
-is unchanged.
+Every ``clk`` chain is 282 or 283 flip-flops longer. Chains 0, 2 and 5 now
+invert, and chain 7 no longer does. The ``reg_clk`` chain is unchanged.
 
 ==========  ===========  =====================  =====================
-Chain       Clock        Release 2.1 (run r32)  Release 2.0 (run r26)
+Chain       Clock        Release 2.2 (run r37)  Release 2.1 (run r32)
 ==========  ===========  =====================  =====================
-0           ``clk``      1,578                  1,413, inverts
-1           ``clk``      1,579, inverts         1,414
-2           ``clk``      1,578                  1,413, inverts
-3           ``clk``      1,579, inverts         1,414
-4           ``clk``      1,579, inverts         1,414
-5           ``clk``      1,578                  1,413, inverts
-6           ``clk``      1,579, inverts         1,414
-7           ``clk``      1,579, inverts         1,414
+0           ``clk``      1,861, inverts         1,578
+1           ``clk``      1,861, inverts         1,579, inverts
+2           ``clk``      1,861, inverts         1,578
+3           ``clk``      1,861, inverts         1,579, inverts
+4           ``clk``      1,861, inverts         1,579, inverts
+5           ``clk``      1,861, inverts         1,578
+6           ``clk``      1,861, inverts         1,579, inverts
+7           ``clk``      1,862                  1,579, inverts
 8           ``reg_clk``  93, inverts            93, inverts
 ==========  ===========  =====================  =====================
 
-The chains hold 12,722 scan flip-flops, against 11,402. Test patterns made
-for release 2.0 do not apply.
+The chains hold 14,982 scan flip-flops, against 12,722. Test patterns made
+for release 2.1 do not apply.
 
-8.5 Supply
+8.6 Supply
 ----------
 
-The drop inside the block rises by 0.06 mV on ``VDD`` and 0.08 mV on
-``VSS`` at the same register file (section 2.3), and the block draws
-48.85 mW with the macros' assumed power, against 48.11 mW.
+The block has 20 ``VDD`` and 20 ``VSS`` straps on M9, against 17 and 18,
+at the same width of 1.6 um and pitch of 10.8 um, and each runs from
+y = 1.071 to 141.219 um, where release 2.1's ran to 133.119 um. Release
+2.2's IR drop and power were not measured, because the sign-off of run r37
+was stopped before those checks. Release 2.1 drew 48.85 mW with the macros'
+assumed power and left 1.10% on ``VDD`` and 1.18% on ``VSS`` to the chip
+grid (section 2.3).
