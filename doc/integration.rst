@@ -12,15 +12,17 @@ straps. Release 2.2 schedules 1,024 queues, 16 subscribers in each of its
 64 classes. These notes give what a chip needs to place, supply, clock, time
 and test it, and section 8 gives what changed from release 2.1.
 
-The figures of sections 1 to 7 are from the record run r37, which laid
-release 2.2's RTL out on its new outline, and a figure of release 2.1 names
-that release and its run r32 or r33. The layout figures were read from run
-r37's final database. The timing views, their comparison with the flat
-block and the root gate report were made from that same database and its
-extracted parasitics, and no layout stage was run again for them. The
-sign-off of run r37 was stopped before it wrote its report, so the IR drop,
-power and internal slack figures are release 2.1's, from its record run
-r33, and are marked as such.
+The figures of sections 1 to 7 are from run r37, which laid release 2.2's
+RTL out on its new outline, and from the record run r40, and a figure of
+release 2.1 names that release and its run r32 or r33. Run r40's layout is
+r37's with one buffer that the post-route repair added on one net of bank
+3's rate write data: its pins are r37's, its slow and fast budget
+references are r37's to the last digit, and its views against the flat
+block differ from r37's by at most 0.3 ps, at the typical corner. The
+layout figures were read from run r37's final database, and the timing
+views, their comparison with the flat block and the root gate report were
+made from that database and its extracted parasitics. The IR drop and the
+block's worst slacks are r40's, from its sign-off command.
 
 1. Hand-off set
 ===============
@@ -184,17 +186,15 @@ block's own drop. The drop inside the block is measured by the sign-off
 command with each rail fed over all its M9 pins, and its SRAM currents rest
 on the macro power that the specification assumes (1.5 mW per 256x64,
 1.0 mW per 256x32 and 0.9 mW per 64x64 macro), so the figures are
-estimates. The sign-off of run r37 was stopped before its IR-drop and power
-checks, so release 2.2's drop has not been measured. The figures below are
-release 2.1's, from its record run r33 on release 2.1's outline and straps,
-both worst at the register file ``u_class_rate_rf`` (99.3, 15.0 um), with
-48.85 mW drawn in all.
+estimates. The figures below are the record run r40's, both worst at the
+register file ``u_class_level_rf`` (103.6, 15.0 um); release 2.1's r33 gave
+1.40% and 1.32%.
 
 =======  ================  =============================  =================
 Rail     Block drop        Left to the chip grid          Release and run
 =======  ================  =============================  =================
-``VDD``  1.40% (9.81 mV)   1.10% (7.69 mV)                2.1, r33
-``VSS``  1.32% (9.23 mV)   1.18% (8.27 mV)                2.1, r33
+``VDD``  1.63% (11.4 mV)   0.87% (6.1 mV)                 2.2, r40
+``VSS``  1.53% (10.7 mV)   0.97% (6.8 mV)                 2.2, r40
 =======  ================  =============================  =================
 
 Release 2.2 has more cells and more straps on a larger die (section 8.6),
@@ -439,11 +439,10 @@ after the clock edge at the block's pin for the grant outputs at FF. A
 receiving register in the chip meets hold if its clock arrives no later
 than that, less its hold time and plus the wire to it.
 
-The sign-off of run r37 passed every item of its slack check but was
-stopped before it wrote the worst slacks. In release 2.1 (sign-off, run
-r33) the worst hold slack inside the block was +13.5 ps at FF and +37.4 ps
-at SS in both modes, and the worst setup slack +58.3 ps in mode ``func``
-and +961.7 ps in mode ``shift`` at SS. Flat timing of a chip
+In the record run r40 (sign-off command) the worst hold slack inside the
+block is +12.0 ps at FF and +32.9 ps at SS in both modes, and the worst
+setup slack +40.2 ps in mode ``func`` and +915.8 ps in mode ``shift`` at
+SS, against +13.5, +37.4, +58.3 and +961.7 ps in release 2.1 (run r33). Flat timing of a chip
 can read a block's internal hold a few picoseconds worse than the block
 alone, so a chip's flat run should be read with that margin in mind.
 
@@ -541,11 +540,10 @@ project's constraints, unchanged since release 1.2, and no layout stage was
 run for them.
 
 The sign-off of run r37 failed its electrical check at SS in both modes.
-One pin, the input of the buffer ``hold17965``, sees a slew of 334.7 ps
-against the limit of 320 ps. The run was stopped after that, before its
-IR-drop, power, DRC and several other checks had finished and before it
-wrote its report. Sections 2.3, 4.4 and 8.6 therefore give release 2.1's
-figures for the IR drop, the power and the worst internal slacks.
+One pin, the input of the buffer ``hold17965``, saw a slew of 334.7 ps
+against the limit of 320 ps. The post-route repair now repairs slew on the
+extracted wires, and the record run r40 added one buffer there and passed
+the electrical check.
 
 Two limits of the subscriber rounds remain (specification, section 2.3, and
 design review, section 11). At weight 2 and above with packets of more than
@@ -722,7 +720,5 @@ for release 2.1 do not apply.
 The block has 20 ``VDD`` and 20 ``VSS`` straps on M9, against 17 and 18,
 at the same width of 1.6 um and pitch of 10.8 um, and each runs from
 y = 1.071 to 141.219 um, where release 2.1's ran to 133.119 um. Release
-2.2's IR drop and power were not measured, because the sign-off of run r37
-was stopped before those checks. Release 2.1 drew 48.85 mW with the macros'
-assumed power and left 1.10% on ``VDD`` and 1.18% on ``VSS`` to the chip
-grid (section 2.3).
+2.2 leaves 0.87% on ``VDD`` and 0.97% on ``VSS`` to the chip grid, against
+1.10% and 1.18% in release 2.1 (section 2.3).
