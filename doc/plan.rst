@@ -1246,8 +1246,8 @@ holds zero instances outside the list.
 The block is built with ``SUBSCRIBERS_PER_CLASS`` at 16, the top of its
 range. The first estimate of about 50,000 cells was exceeded at either end of
 the range (runs r01 and r02). The planned size is the measured count of
-release 2.1's RTL at 16: about 84,100 cells after synthesis and about 93,000
-placed.
+release 2.2's RTL at 16: about 119,200 cells after synthesis and about
+132,000 placed.
 
 The table below gives the first estimate of each unit and its count in run
 r22, which synthesized the RTL with the six units' borders kept, at 12 and 16
@@ -1315,14 +1315,20 @@ cells, 6,893 more, for the 1,024 next-round bits, the credit side bit and
 three-bit round count of each class, the group read of the second side, the
 block's count of subscribers with backlog and the wait.
 
+The park counts and held classes of release 2.2 then added 35,089 cells to
+the flat netlist, which has 119,160 (d6dac81), and 14,986 flip-flops
+against 12,726: 2,048 park bits, 192 flip-flops of the held classes, and
+their logic, the class summaries' wait prediction and the group read of the
+parked bits (run record b04 lists the variants on the way).
+
 Release 1.1's flow placed its 65,526 synthesized cells as 73,312 (run r15),
 counted without taps, fill and macros, which is 11.9% more, and release
-2.0's placed its 78,702 as 87,395, 11.0% more (run r27). With that growth
-the 84,071 synthesized cells of release 2.1 give about 93,000 placed cells,
-and this is the planned placed size. The sign-off limit of 100,000 cells
-stays. It passes a synthesized netlist of up to 1.5 times the limit (150,000
-cells), and the count at 16 is well inside that. The placed estimate is
-93% of the limit itself.
+2.0's placed its 78,702 as 87,395, 11.0% more (run r27). Release 2.2's
+record run r40 placed its 119,160 as 131,880, 10.7% more. The sign-off's
+setting of 100,000 cells stays. Its check passes a synthesized netlist of up
+to 1.5 times the setting (150,000 cells), and the count at 16 is inside
+that at 79% of the bound. The placed count is 132% of the setting itself,
+which the sign-off command does not judge.
 
 Run r09, on release 1.0's outline, placed the same 65,526 cells as 71,687,
 9.4% more. Its growth is listed below by source.
