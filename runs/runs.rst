@@ -54,6 +54,13 @@ r30  be96ac8  16   final, GDS    ..        ..   ..      ..        ..   ..      .
 r31  962f487  16   final, GDS    ..        ..   ..      ..        ..   ..      ..
 r32  c26933f  16   final, GDS    +58.3     0    +13.5   0.090     0    12,625  94,824
 r33  125b00a  16   final, GDS    +58.3     0    +13.5   0.090     0    12,625  94,824
+r34  6a92e63  16   final, GDS    ..        ..   ..      0.133     ..   ..      ..
+r35  6a92e63  16   final, GDS    +56.3     0    +14.2   0.080     0    15,948  ..
+r36  d6dac81  16   final, GDS    ..        ..   ..      0.097     ..   ..      ..
+r37  357dfa5  16   final, GDS    ..        ..   ..      0.095     ..   ..      ..
+r38  f073bf0  16   final, GDS    ..        ..   ..      0.095     ..   ..      ..
+r39  cf233ec  16   final, GDS    ..        ..   ..      0.095     ..   ..      ..
+r40  01d5cce  16   final, GDS    +40.2     0    +12.0   0.095     0    16,597  131,880
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -210,3 +217,18 @@ bench phase that the next commit changed. r33 is the record run of
 125b00a; its final DEF is r32's byte for byte. They are recorded in "r29 to
 r33: layouts of the subscriber-round change", and the bench side in "b03:
 the subscriber rounds against the weights".
+
+Runs r34 to r40 lay out release 2.2, whose park counts and held classes
+needed a larger outline, on eight threads. r34 tried release 2.1's height,
+r35 the 12 um north channel that was kept, and r36 the outline derived for
+the RTL after the review. r35's sign-off run, in a copy of the checkout
+outside the project's folder, ran every check; its constraint audit ran
+past its time-out, and its mutants and record checks failed. r37 to r39
+were sign-off runs stopped part-way: r37 on an electrical failure that the
+post-route repair then took on, r38 and r39 when the sign-off's patience
+and then the bench changed. r40 is the record run of 01d5cce on the layout
+of r37 with one repair buffer. Runs r34 to r36 and r38 to r40 give the
+figures of their own sign-off reports where they reached them; r36's and
+r37's figures are the flow's. They are recorded in "r34 to r40: layouts of
+release 2.2", and the bench side in "b04: subscriber rounds of release
+2.2".

@@ -7,19 +7,19 @@ reelfoot_hqs,bench_linerate_grant_rate_mps,297.613
 reelfoot_hqs,bench_onebank_grant_rate_mps,388.8
 reelfoot_hqs,bench_workload_end_ns,52860.6
 reelfoot_hqs,bench_workload_start_ns,22859.4
-reelfoot_hqs,cell_area_um2,12624.7
-reelfoot_hqs,core_area_um2,24711.3
-reelfoot_hqs,die_area_um2,25405.4
+reelfoot_hqs,cell_area_um2,16597.1
+reelfoot_hqs,core_area_um2,30041.1
+reelfoot_hqs,die_area_um2,30811.5
 reelfoot_hqs,excepted_endpoints,356
 reelfoot_hqs,exceptions,12
-reelfoot_hqs,hold_slack_ns,0.013453
+reelfoot_hqs,hold_slack_ns,0.012021
 reelfoot_hqs,max_delays_ns,1.25
 reelfoot_hqs,period_ns,1.25
-reelfoot_hqs,power_mw,48.8496
-reelfoot_hqs,setup_slack_ns,0.058329
-reelfoot_hqs,synth_cells,84071
-reelfoot_hqs,timed_endpoints,65705
-reelfoot_hqs,wire_length_um,651342
+reelfoot_hqs,power_mw,49.5264
+reelfoot_hqs,setup_slack_ns,0.040231
+reelfoot_hqs,synth_cells,119146
+reelfoot_hqs,timed_endpoints,77005
+reelfoot_hqs,wire_length_um,1.03311e+06
 reelfoot_hqs_eco,bench_cycles,53381
 reelfoot_hqs_eco,bench_grant_rate_mps,400
 reelfoot_hqs_eco,bench_idle_end_ns,46418.1
