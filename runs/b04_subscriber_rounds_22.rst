@@ -132,6 +132,16 @@ The index rule of ``lone_candidate_spread``, (5n + 4(n / 16)) mod 16 for
 class n, was chosen knowing that the drawn no. 15 sits at class 24, index
 12, and the phase reaches 64 of the 1,024 positions only.
 
+The draw moves with the RTL. On d6dac81's RTL (record run r40) it leaves
+nos. 3, 12, 23, 27 and 29 alive, 25 of 30, below the bar. Commit 01d5cce
+added a second pass to ``parked_everyone_returns``, with one runner sending
+packets of 1,024 bytes in each class while the others send two packets of
+16,383 bytes and one of 1,024 (all 1,024 served three times within 9,744
+cycles), and moved ``held_class_single_holder``'s other port to port 0,
+class 0. Applied by hand, no. 29 (for class position 0) then fails the
+weights run at 399.8 M grants/s, and no. 27 still passes; r40's draw, on
+the sign-off's own mutated netlist, caught neither (signoff/pending).
+
 Two probes were made beside the kept phases and not kept: the reviewer's
 case of a lone subscriber with packets of 16,383 bytes takes 400.0 M
 grants/s while its bucket lasts (201, 200, 200 and 200 grants in 1,600
