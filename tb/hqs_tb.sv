@@ -5043,6 +5043,32 @@ module hqs_tb;
   // registers: every subscriber parked and back
   // ==========================================================================
 
+  // Waits until every subscriber of a set has taken the given number of
+  // grants since its count in loads_before, or until the bound, and fails
+  // each one short of it
+  task automatic wait_served_again(string name, int everyone [$], longint loads_before [SUBSCRIBERS], int grants,
+                                   int bound, string where, string from);
+    longint started;
+    int     waiting;
+    started = cycle;
+    waiting = everyone.size();
+    while (waiting > 0 && cycle - started < bound) begin
+      wait_cycles(16);
+      waiting = 0;
+      foreach (everyone[index])
+        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < grants)
+          waiting++;
+    end
+    $display("%s: %0d of %0d served again within %0d cycles", name, everyone.size() - waiting, everyone.size(),
+             cycle - started);
+    if (waiting > 0)
+      foreach (everyone[index])
+        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < grants)
+          fail($sformatf("subscriber %0d (class %0d, index %0d)%s granted %0d times in %0d cycles%s",
+                         everyone[index], class_of(everyone[index]), everyone[index] & 15, where,
+                         loads_sub[everyone[index]] - loads_before[everyone[index]], bound, from));
+  endtask
+
   // Every subscriber, at weight 0, first sends one packet of 16,383 bytes.
   // Its grant leaves a debt of 15 quanta. At most six round starts fall in
   // its update, so at least nine remain to sit out, as many as a park count
@@ -5056,8 +5082,6 @@ module hqs_tb;
     int     everyone [$];
     longint loads_before   [SUBSCRIBERS];
     longint charged_before [SUBSCRIBERS];
-    longint started;
-    int     waiting;
     int     wrong;
     int     return_bound;
     int     window;
@@ -5100,23 +5124,8 @@ module hqs_tb;
     set_ports(8'hff);
 
     // Served again
-    started = cycle;
-    waiting = everyone.size();
-    while (waiting > 0 && cycle - started < return_bound) begin
-      wait_cycles(16);
-      waiting = 0;
-      foreach (everyone[index])
-        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < 2)
-          waiting++;
-    end
-    $display("every subscriber parked: %0d of %0d served again within %0d cycles", everyone.size() - waiting,
-             everyone.size(), cycle - started);
-    if (waiting > 0)
-      foreach (everyone[index])
-        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < 2)
-          fail($sformatf("subscriber %0d (class %0d, index %0d) granted %0d times in %0d cycles from %0d bytes",
-                         everyone[index], class_of(everyone[index]), everyone[index] & 15,
-                         loads_sub[everyone[index]] - loads_before[everyone[index]], return_bound, LENGTH_MAX));
+    wait_served_again("every subscriber parked", everyone, loads_before, 2, return_bound, "",
+                      $sformatf(" from %0d bytes", LENGTH_MAX));
 
     // Shares of each class
     foreach (everyone[index])
@@ -5187,23 +5196,8 @@ module hqs_tb;
       loads_before[everyone[index]] = loads_sub[everyone[index]];
     end
     set_ports(8'hff);
-    started = cycle;
-    waiting = everyone.size();
-    while (waiting > 0 && cycle - started < return_bound) begin
-      wait_cycles(16);
-      waiting = 0;
-      foreach (everyone[index])
-        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < 3)
-          waiting++;
-    end
-    $display("parked beside one runner a class: %0d of %0d served again within %0d cycles",
-             everyone.size() - waiting, everyone.size(), cycle - started);
-    if (waiting > 0)
-      foreach (everyone[index])
-        if (loads_sub[everyone[index]] - loads_before[everyone[index]] < 3)
-          fail($sformatf("subscriber %0d (class %0d, index %0d) beside a runner granted %0d times in %0d cycles",
-                         everyone[index], class_of(everyone[index]), everyone[index] & 15,
-                         loads_sub[everyone[index]] - loads_before[everyone[index]], return_bound));
+    wait_served_again("parked beside one runner a class", everyone, loads_before, 3, return_bound,
+                      " beside a runner", "");
 
     foreach (everyone[index])
       stop_packets(everyone[index]);
