@@ -16,6 +16,8 @@ module hqs_parent_pipe (
   output logic [63:0]       class_peak_ok,
   output logic [7:0]        port_committed_ok,
   output logic [7:0]        port_peak_ok,
+  output logic [63:0]       class_peak_up,
+  output logic [7:0]        port_peak_up,
   output logic [63:0][3:0]  class_weight,
   output logic [7:0][3:0]   port_weight,
   input  logic              cfg_valid,
@@ -328,6 +330,8 @@ module hqs_parent_pipe (
   logic [BUCKETS-1:0]       g5_cap_positive;
   logic [BUCKETS-1:0][23:0] g5_level, g6_level, g7_level;
   logic [BUCKETS-1:0]       g6_conform;
+  logic [1:0][24:0]         g5_half_less_refill;
+  logic [1:0]               g6_up;
 
   // ==========================================================================
   // G0 : operation select
@@ -606,6 +610,7 @@ module hqs_parent_pipe (
   logic [BUCKETS-1:0][23:0] cap_less_debit;
   logic [BUCKETS-1:0]       cap_positive;
   logic [BUCKETS-1:0][23:0] older_level;
+  logic [1:0][24:0]         half_less_refill;
 
   // Port bursts are read from their flip-flops here
   assign burst[0] = g4_burst[0];
@@ -626,6 +631,13 @@ module hqs_parent_pipe (
     assign cap_less_refill[b]   = {3'd0, cap} - {10'd0, g4_product_low[b]} - {2'd0, g4_product_high[b]};
     assign cap_less_debit[b]    = {2'd0, cap} - {10'd0, debit};
     assign cap_positive[b]      = cap > {8'd0, debit};
+
+    // The room between the refill and half the cap, for the peak buckets,
+    // which tells the selection whether a held class waits
+    if (b % 2 == 1) begin : g_half
+      assign half_less_refill[b / 2] = {4'd0, burst[b], 5'd0} - {10'd0, g4_product_low[b]}
+                                     - {2'd0, g4_product_high[b]};
+    end
   end
 
   // An operation one ahead is forwarded in G5 instead
@@ -669,6 +681,7 @@ module hqs_parent_pipe (
       g5_cap_less_refill   <= '0;
       g5_cap_less_debit    <= '0;
       g5_cap_positive      <= '0;
+      g5_half_less_refill  <= '0;
     end else begin
       g5_class_valid       <= g4_class_valid;
       g5_port_valid        <= g4_port_valid;
@@ -685,6 +698,7 @@ module hqs_parent_pipe (
       g5_cap_less_refill   <= cap_less_refill;
       g5_cap_less_debit    <= cap_less_debit;
       g5_cap_positive      <= cap_positive;
+      g5_half_less_refill  <= half_less_refill;
     end
   end
 
@@ -694,6 +708,7 @@ module hqs_parent_pipe (
 
   logic [BUCKETS-1:0][23:0] new_level;
   logic [BUCKETS-1:0]       conform;
+  logic [1:0]               up;
 
   for (genvar b = 0; b < BUCKETS; b++) begin : g_update
     logic        previous;
@@ -717,6 +732,18 @@ module hqs_parent_pipe (
         new_level[b] = underflow ? 24'h800000 : sum[23:0];
         conform[b]   = ~sum[24] & (sum[23:0] != '0);
       end
+    end
+
+    // At a grant, a peak bucket goes up when its refill exceeds the debit
+    // while the refilled level, before the debit, is at least half its cap:
+    // the grants of its class or port then spend less than it gathers, and
+    // it nears its cap.
+    if (b % 2 == 1) begin : g_up
+      logic rising;
+      logic upper_half;
+      assign rising     = ~g5_refill_less_debit[b][24] & (|g5_refill_less_debit[b][23:0]);
+      assign upper_half = $signed({level[23], level}) >= $signed(g5_half_less_refill[b / 2]);
+      assign up[b / 2]  = g5_grant & rising & upper_half;
     end
   end
 
@@ -747,6 +774,7 @@ module hqs_parent_pipe (
       g6_now         <= '0;
       g6_level       <= '0;
       g6_conform     <= '0;
+      g6_up          <= '0;
     end else begin
       g6_class_valid <= g5_class_valid;
       g6_port_valid  <= g5_port_valid;
@@ -757,6 +785,7 @@ module hqs_parent_pipe (
       g6_now         <= g5_now;
       g6_level       <= new_level;
       g6_conform     <= conform;
+      g6_up          <= up;
     end
   end
 
@@ -768,9 +797,11 @@ module hqs_parent_pipe (
     if (!reset_n) begin
       class_committed_ok <= '0;
       class_peak_ok      <= '0;
+      class_peak_up      <= '0;
     end else if (g6_class_valid) begin
       class_committed_ok[g6_class] <= g6_conform[0] & g6_conform[1];
       class_peak_ok[g6_class]      <= g6_conform[1];
+      class_peak_up[g6_class]      <= g6_up[0];
     end
   end
 
@@ -862,9 +893,11 @@ module hqs_parent_pipe (
     if (!reset_n) begin
       port_committed_ok <= '0;
       port_peak_ok      <= '0;
+      port_peak_up      <= '0;
     end else if (g6_port_valid) begin
       port_committed_ok[g6_port] <= g6_conform[2] & g6_conform[3];
       port_peak_ok[g6_port]      <= g6_conform[3];
+      port_peak_up[g6_port]      <= g6_up[1];
     end
   end
 

@@ -22,6 +22,8 @@ module hqs_select
   input  logic [63:0]               class_peak_ok,
   input  logic [7:0]                port_committed_ok,
   input  logic [7:0]                port_peak_ok,
+  input  logic [63:0]               class_peak_up,
+  input  logic [7:0]                port_peak_up,
   input  logic [63:0][3:0]          class_weight,
   input  logic [7:0][3:0]           port_weight,
 
@@ -103,6 +105,7 @@ module hqs_select
   logic [63:0][15:0] two_starts_bits;
   logic [63:0][15:0] credit_cand_bits;
   logic [63:0]       credit_any;
+  logic [63:0]       excess_any;
   logic [63:0]       all_parked;
   logic [63:0]       in_flight;
   logic [63:0]       jump_onehot;
@@ -131,6 +134,9 @@ module hqs_select
   logic              others_q;
   logic              block_busy;
   logic [63:0]       class_closed;
+  logic [63:0]       class_closing;
+  logic [63:0]       closed_by_class;
+  logic [63:0]       class_release;
   logic [63:0]       class_open_q;
   logic [63:0]       held_now;
   logic [63:0]       held_last;
@@ -138,6 +144,7 @@ module hqs_select
   logic              sel_held;
   logic [63:0]       holders_new;
   logic [63:0]       wait_predicted;
+  logic [63:0]       credit_back;
   logic [63:0]       start_onehot;
   logic [2:0]        update_valid;
   logic [2:0][9:0]   update_subscriber;
@@ -147,10 +154,12 @@ module hqs_select
   logic [7:0]        ps_port;
   logic              ps_mode;
   logic [7:0]        ps_avail;
+  logic [7:0]        ps_commit_ok;
 
   // class stage to subscriber stage, or the auxiliary read
   logic              cs_valid;
   logic              cs_mode;
+  logic              sel_exclude;
   logic [63:0]       sel_onehot;
   logic [5:0]        sel_class;
 
@@ -186,17 +195,28 @@ module hqs_select
   logic        entries_ok;
   logic        pick_start;
   logic [7:0]  port_avail;
+  logic [7:0]  port_commit_ok;
+  logic [63:0] class_commit_ok;
 
+  // The class that the previous pick's class stage chose is masked in a mode
+  // unless a candidate of that mode is left for this pick once the previous
+  // pick has taken one (the two-or-more bits). In committed mode this holds
+  // only where the previous pick can take a committed candidate: an excess
+  // pick that leaves committed candidates out cannot. A held class is masked
+  // unless it has two candidates with credit or one returning with credit.
   always_comb begin
     for (int c = 0; c < 64; c++) begin
       logic previous;
       previous              = cs_valid & sel_onehot[c];
       class_ok_committed[c] = sum_any_committed_q[c] & class_committed_ok[c]
-                            & ~(previous & ~sum_two_committed_q)
+                            & ~(previous & (cs_mode | ~sel_exclude) & ~sum_two_committed_q)
                             & ~(previous & class_held[c] & ~sum_two_credit_q);
       class_ok_peak[c]      = sum_any_peak_q[c] & class_peak_ok[c]
                             & ~(previous & ~sum_two_peak_q)
                             & ~(previous & class_held[c] & ~sum_two_credit_q);
+    end
+    for (int c = 0; c < 64; c++) begin
+      class_commit_ok[c] = class_committed_ok[c] & port_committed_ok[c / 8];
     end
     for (int p = 0; p < 8; p++) begin
       port_cand_committed[p] = port_ready_q[p] & port_committed_ok[p]
@@ -222,11 +242,13 @@ module hqs_select
   assign pick_start = grant_edge & pick_allowed & (|port_cand) & room & entries_ok;
 
   always_comb begin
-    port_avail = 8'd0;
+    port_avail     = 8'd0;
+    port_commit_ok = 8'd0;
     for (int p = 0; p < 8; p++) begin
       if (port_winner[p]) begin
-        port_avail = port_avail | (port_mode ? class_ok_committed[p*8 +: 8]
-                                             : class_ok_peak[p*8 +: 8]);
+        port_avail     = port_avail | (port_mode ? class_ok_committed[p*8 +: 8]
+                                                 : class_ok_peak[p*8 +: 8]);
+        port_commit_ok = port_commit_ok | class_commit_ok[p*8 +: 8];
       end
     end
   end
@@ -237,6 +259,7 @@ module hqs_select
       ps_port      <= 8'd0;
       ps_mode      <= 1'b0;
       ps_avail     <= 8'd0;
+      ps_commit_ok <= 8'd0;
       port_count   <= '0;
       port_pointer <= 3'd7;
     end else if (grant_edge) begin
@@ -245,6 +268,7 @@ module hqs_select
         ps_port      <= port_winner;
         ps_mode      <= port_mode;
         ps_avail     <= port_avail;
+        ps_commit_ok <= port_commit_ok;
         port_pointer <= encode8(port_winner);
         for (int p = 0; p < 8; p++) begin
           if (!port_any_nonzero) begin
@@ -331,18 +355,20 @@ module hqs_select
   // ends at a grant edge, and with the auxiliary class for the cycle between.
   always_ff @(posedge pick_clk) begin
     if (!reset_n) begin
-      cs_valid   <= 1'b0;
-      cs_mode    <= 1'b0;
-      sel_onehot <= 64'd0;
-      sel_class  <= 6'd0;
-      sel_held   <= 1'b0;
+      cs_valid    <= 1'b0;
+      cs_mode     <= 1'b0;
+      sel_onehot  <= 64'd0;
+      sel_class   <= 6'd0;
+      sel_held    <= 1'b0;
+      sel_exclude <= 1'b0;
     end else if (!grant_edge) begin
       cs_valid <= ps_valid;
       if (ps_valid) begin
-        cs_mode    <= ps_mode;
-        sel_onehot <= class_choice;
-        sel_class  <= {ps_port_index, encode8(class_winner)};
-        sel_held   <= |(class_choice & class_held);
+        cs_mode     <= ps_mode;
+        sel_onehot  <= class_choice;
+        sel_class   <= {ps_port_index, encode8(class_winner)};
+        sel_held    <= |(class_choice & class_held);
+        sel_exclude <= (|(ps_commit_ok & class_winner)) & (|(class_choice & excess_any));
       end
     end else begin
       cs_valid <= 1'b0;
@@ -363,6 +389,8 @@ module hqs_select
   logic [15:0] group_held;
   logic [15:0] group_committed;
   logic [15:0] group_peak;
+  logic [15:0] group_excess;
+  logic [15:0] group_mode;
   logic [15:0] group_side_a;
   logic [15:0] group_side_b;
   logic [15:0] group_two_starts;
@@ -407,6 +435,14 @@ module hqs_select
 
   assign group_committed = group_eligible_committed & group_backlog & ~group_held;
   assign group_peak      = group_eligible_peak & group_backlog & ~group_held;
+
+  // The candidates of the pick's mode. Committed work is never served in
+  // excess mode: where the port stage found the class and its port
+  // committed-eligible and the class stage found an excess-only candidate,
+  // an excess pick leaves out the subscribers that are committed-eligible,
+  // which a committed pick takes.
+  assign group_excess    = group_peak & ~(group_eligible_committed & {16{sel_exclude}});
+  assign group_mode      = cs_mode ? group_committed : group_excess;
 
   // The subscribers that the class stage's choice must not pick are found in
   // the class stage, from the list as it will be after the coming edge. Only
@@ -546,7 +582,7 @@ module hqs_select
     end
   end
 
-  assign sub_cand            = (cs_mode ? group_committed : group_peak) & ~group_blocked & ~group_bank_mask;
+  assign sub_cand            = group_mode & ~group_blocked & ~group_bank_mask;
   assign sub_with_credit     = sub_cand & group_credit;
   assign sub_with_next_round = sub_cand & group_next_round;
   assign sub_with_two_starts = sub_cand & group_two_starts;
@@ -560,12 +596,12 @@ module hqs_select
   // them that hold credit still have it unless their update is known to
   // spend it. A subscriber blocked for longer, by its answer or a background
   // operation, is not waited for.
-  assign sub_away    = sub_updating | ((cs_mode ? group_committed : group_peak) & group_bank_mask);
+  assign sub_away    = sub_updating | (group_mode & group_bank_mask);
   assign sub_holders = sub_away & group_credit & ~sub_spent;
 
   // subscribers of the class that are candidates, blocked or not, or in
   // their update
-  assign sub_in_play = (cs_mode ? group_committed : group_peak) | sub_updating;
+  assign sub_in_play = group_mode | sub_updating;
 
   // With no candidate with credit, the class waits for a subscriber that
   // holds credit rather than start a round. With no candidate with the
@@ -631,40 +667,42 @@ module hqs_select
   assign start_onehot = {64{sub_go & round_start}} & sel_onehot;
 
   // A class that its class or port shaper closed, with backlog, in this
-  // epoch of 512 cycles or the one before is held. It serves by weight at
-  // any cost in picks, since its shaper and not the picks sets its rate.
+  // epoch of 512 cycles or the one before is held, since its shaper and not
+  // the picks may then set its rate, and it waits for its subscriber with
+  // credit to serve by weight. The class keeps which of its peak buckets
+  // closed it, its own or its port's. A grant that finds that bucket going
+  // up at half its cap or more releases the class until it closes again:
+  // the bucket gathers more than the grants spend, and a wait would cost
+  // grants that it passes.
   always_comb begin
     for (int c = 0; c < 64; c++) begin
-      class_closed[c] = ~((class_committed_ok[c] & port_committed_ok[c / 8])
-                          | (class_peak_ok[c] & port_peak_ok[c / 8]));
+      class_closed[c]  = ~((class_committed_ok[c] & port_committed_ok[c / 8])
+                           | (class_peak_ok[c] & port_peak_ok[c / 8]));
+      class_closing[c] = class_open_q[c] & class_closed[c] & class_backlog[c];
+      class_release[c] = closed_by_class[c] ? class_peak_up[c] : port_peak_up[c / 8];
     end
   end
 
   always_ff @(posedge pick_clk) begin
     if (!reset_n) begin
-      class_open_q <= 64'd0;
-      held_now     <= 64'd0;
-      held_last    <= 64'd0;
+      class_open_q    <= 64'd0;
+      closed_by_class <= 64'd0;
+      held_now        <= 64'd0;
+      held_last       <= 64'd0;
     end else begin
-      class_open_q <= ~class_closed;
+      class_open_q    <= ~class_closed;
+      closed_by_class <= (closed_by_class & ~class_closing) | (class_closing & ~class_peak_ok);
       if (epoch) begin
-        held_now  <= (class_open_q & class_closed & class_backlog) | held_wait;
-        held_last <= held_now;
+        held_now  <= class_closing;
+        held_last <= held_now & ~class_release;
       end else begin
-        held_now  <= held_now | (class_open_q & class_closed & class_backlog) | held_wait;
+        held_now  <= (held_now & ~class_release) | class_closing;
+        held_last <= held_last & ~class_release;
       end
     end
   end
 
   assign class_held = held_now | held_last;
-
-  // A held class that waits, or that the summaries leave out for its wait,
-  // stays held, since the wait and not its shaper may then keep it below its
-  // shaper's rate.
-  logic [63:0] held_wait;
-
-  assign held_wait = ({64{grant_edge & cs_valid & sub_any_cand & sub_wait & sel_held & ~clk_stop}} & sel_onehot)
-                   | (wait_predicted & (any_committed | any_peak));
 
   // A class whose candidates are all parked, with no grant in flight, jumps
   // its rounds at a grant edge without a pick, unless the subscriber stage
@@ -881,7 +919,11 @@ module hqs_select
 
   // The two-or-more bit is needed only for the class that the class stage
   // chooses, which the next port stage masks. It is counted over the eight
-  // classes of the chosen port and taken for the winner.
+  // classes of the chosen port and taken for the winner. It tells whether a
+  // candidate is left for the next pick once the pick now in the subscriber
+  // stage has taken one: two candidates, or one and the grant now in G6,
+  // which writes its bits before that pick's subscriber stage, or the grant
+  // now in G4, which returns after that pick and before the next.
   function automatic logic [1:0] count_two(logic [15:0] bits);
     logic [7:0] any1, two1;
     logic [3:0] any2, two2;
@@ -910,12 +952,14 @@ module hqs_select
   logic             chosen_two_committed;
   logic             chosen_two_peak;
   logic [7:0][15:0] port_credit_bits;
+  logic [7:0]       port_credit_back;
   logic             chosen_two_credit;
 
   always_comb begin
     port_committed_bits    = '0;
     port_peak_bits         = '0;
     port_credit_bits       = '0;
+    port_credit_back       = 8'd0;
     port_expect_committed4 = 8'd0;
     port_expect_committed6 = 8'd0;
     port_expect_peak4      = 8'd0;
@@ -925,6 +969,7 @@ module hqs_select
         port_committed_bits[i]    = port_committed_bits[i] | ({16{ps_port[p]}} & committed_bits[p*8 + i]);
         port_peak_bits[i]         = port_peak_bits[i] | ({16{ps_port[p]}} & peak_bits[p*8 + i]);
         port_credit_bits[i]       = port_credit_bits[i] | ({16{ps_port[p]}} & credit_cand_bits[p*8 + i]);
+        port_credit_back[i]       = port_credit_back[i] | (ps_port[p] & credit_back[p*8 + i]);
         port_expect_committed4[i] = port_expect_committed4[i] | (ps_port[p] & expect_committed4[p*8 + i]);
         port_expect_committed6[i] = port_expect_committed6[i] | (ps_port[p] & expect_committed6[p*8 + i]);
         port_expect_peak4[i]      = port_expect_peak4[i] | (ps_port[p] & expect_peak4[p*8 + i]);
@@ -946,15 +991,15 @@ module hqs_select
       committed_count = count_two(port_committed_bits[i]);
       peak_count      = count_two(port_peak_bits[i]);
       committed_two   = committed_count[1]
-                      | (committed_count[0] & (port_expect_committed4[i] | port_expect_committed6[i]))
-                      | (port_expect_committed4[i] & port_expect_committed6[i]);
+                      | (committed_count[0] & port_expect_committed6[i])
+                      | port_expect_committed4[i];
       peak_two        = peak_count[1]
-                      | (peak_count[0] & (port_expect_peak4[i] | port_expect_peak6[i]))
-                      | (port_expect_peak4[i] & port_expect_peak6[i]);
+                      | (peak_count[0] & port_expect_peak6[i])
+                      | port_expect_peak4[i];
       credit_count         = count_two(port_credit_bits[i]);
       chosen_two_committed = chosen_two_committed | (class_winner[i] & committed_two);
       chosen_two_peak      = chosen_two_peak | (class_winner[i] & peak_two);
-      chosen_two_credit    = chosen_two_credit | (class_winner[i] & credit_count[1]);
+      chosen_two_credit    = chosen_two_credit | (class_winner[i] & (credit_count[1] | port_credit_back[i]));
     end
   end
 
@@ -1014,11 +1059,11 @@ module hqs_select
   assign sweeper_expect_peak6      = expect_g6.valid & expect_g6.peak
                                    & (expect_g6.class_id == sweeper_subscriber[9:4]);
   assign keep_two_committed        = rest_committed[1]
-                                   | (rest_committed[0] & (sweeper_expect_committed4 | sweeper_expect_committed6))
-                                   | (sweeper_expect_committed4 & sweeper_expect_committed6);
+                                   | (rest_committed[0] & sweeper_expect_committed6)
+                                   | sweeper_expect_committed4;
   assign keep_two_peak             = rest_peak[1]
-                                   | (rest_peak[0] & (sweeper_expect_peak4 | sweeper_expect_peak6))
-                                   | (sweeper_expect_peak4 & sweeper_expect_peak6);
+                                   | (rest_peak[0] & sweeper_expect_peak6)
+                                   | sweeper_expect_peak4;
   assign lose_two_committed        = sweeper_start & sweeper_chosen & sweeper_committed & ~keep_two_committed;
   assign lose_two_peak             = sweeper_start & sweeper_chosen & sweeper_peak & ~keep_two_peak;
 
@@ -1033,9 +1078,10 @@ module hqs_select
 
   // A held class without a candidate with credit, whose grant of the last
   // two picks holds credit in its update, would wait at the pick that this
-  // port stage starts. It is left out, so that the pick goes to another
-  // class. The grant of the pick in the subscriber stage now is not yet
-  // known, and a wait that it causes costs that pick.
+  // port stage starts, unless the grant now in G4 comes back with credit for
+  // that pick. It is left out, so that the pick goes to another class. The
+  // grant of the pick in the subscriber stage now is not yet known, and a
+  // wait that it causes costs that pick.
   always_comb begin
     holders_new = 64'd0;
     for (int u = 0; u < 2; u++) begin
@@ -1046,14 +1092,25 @@ module hqs_select
   end
 
   // A committed pick may still wait where only an excess candidate has
-  // credit, and then costs its slot.
+  // credit, and then costs its slot. The classes with an excess-only
+  // candidate tell the class stage whether an excess pick may leave
+  // committed candidates out.
   always_comb begin
     for (int c = 0; c < 64; c++) begin
       credit_any[c] = |credit_cand_bits[c];
+      excess_any[c] = |(peak_bits[c] & ~committed_bits[c]);
     end
   end
 
-  assign wait_predicted = class_held & holders_new & ~credit_any;
+  // A grant now in G4 that keeps its credit is back for that pick.
+  always_comb begin
+    credit_back = 64'd0;
+    if (expect_g4.valid && expect_g4.credit) begin
+      credit_back = 64'd1 << expect_g4.class_id;
+    end
+  end
+
+  assign wait_predicted = class_held & holders_new & ~credit_any & ~credit_back;
 
   // Registered at the edge after a grant edge, for the port stage that starts
   // there.

@@ -263,6 +263,8 @@ module reelfoot_hqs
   logic [63:0]              class_peak_ok;
   logic [7:0]               port_committed_ok;
   logic [7:0]               port_peak_ok;
+  logic [63:0]              class_peak_up;
+  logic [7:0]               port_peak_up;
   logic [63:0][3:0]         class_weight;
   logic [7:0][3:0]          port_weight;
   logic                     free_two;
@@ -336,6 +338,8 @@ module reelfoot_hqs
     .class_peak_ok      (class_peak_ok),
     .port_committed_ok  (port_committed_ok),
     .port_peak_ok       (port_peak_ok),
+    .class_peak_up      (class_peak_up),
+    .port_peak_up       (port_peak_up),
     .class_weight       (class_weight),
     .port_weight        (port_weight),
     .gnt_valid          (gnt_valid),
@@ -727,6 +731,8 @@ module reelfoot_hqs
     .class_peak_ok       (class_peak_ok),
     .port_committed_ok   (port_committed_ok),
     .port_peak_ok        (port_peak_ok),
+    .class_peak_up       (class_peak_up),
+    .port_peak_up        (port_peak_up),
     .class_weight        (class_weight),
     .port_weight         (port_weight),
     .cfg_valid           (cfg_valid),
