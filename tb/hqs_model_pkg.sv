@@ -176,10 +176,15 @@ package hqs_model_pkg;
   // so a bucket keeps at least 63/64 of its refill less the byte lost at the
   // write-back that ends the span. A whole number of bytes per tick loses
   // nothing.
+  // The model splits time at the debits' earliest ticks, the block at its
+  // own operations, and each truncates every addition. The sum of truncated
+  // parts is at most the truncated whole, so where the rate has a fraction
+  // the upper bound of a part is rounded up instead: the block may have
+  // added it whole.
   function automatic longint refill_upper(int rate, longint ticks);
     if (ticks <= 0)
       return 0;
-    return (ticks * rate) >>> 8;
+    return (ticks * rate + 255) >>> 8;
   endfunction
 
   function automatic longint refill_lower(int rate, longint ticks);

@@ -2477,6 +2477,15 @@ module hqs_tb;
     reach_begin("held_class_single_holder");
     held_class_single_holder();
     reach_end("held_class_single_holder", REACH_FIXED);
+    reach_begin("held_class_released");
+    held_class_released();
+    reach_end("held_class_released", REACH_FIXED);
+    reach_begin("held_class_bucket_rate");
+    held_class_bucket_rate();
+    reach_end("held_class_bucket_rate", REACH_FIXED);
+    reach_begin("committed_beside_excess_mates");
+    committed_beside_excess_mates();
+    reach_end("committed_beside_excess_mates", REACH_FIXED);
   endtask
 
   // ==========================================================================
@@ -2988,18 +2997,25 @@ module hqs_tb;
   endtask
 
   // Weights 15, 0, 0 and 0 with packets of 64 bytes in a class held by a
-  // bucket of half the full rate and 1 KB of burst. Once the three of weight
-  // 0 have spent their quanta only the one of weight 15 holds credit and
-  // comes back once in four picks, so the class falls below its bucket; it
-  // must stay held and keep the weights. Alone, and then beside four
-  // subscribers of another port with the class's port at weight 7, where
-  // one grant every two cycles must hold.
+  // bucket of half the full rate and 1 KB of burst, alone and then beside
+  // four subscribers of another port with the class's port at weight 7.
+  // Once the three of weight 0 have spent their quanta only the one of
+  // weight 15 holds credit and comes back once in four picks, so a class
+  // that waited for it would take a quarter of the picks, 100 M grants/s,
+  // half its bucket's rate. The class must be released and take more than
+  // one and a half times that alone, and the block must give one grant every
+  // two cycles beside the four. Weight 15 must take more grants than each of
+  // its mates. Release 2.2 kept the class held: 115.2 M grants/s alone.
+  // The bucket's rate itself is not required here: with 1 KB of burst the
+  // bucket reaches its cap while the refresh scan has yet to reopen the
+  // class it closed, which loses refill whatever the waits; input B of
+  // held_class_bucket_rate holds a class to its bucket's rate with a burst
+  // of 4 KB.
   task automatic held_class_single_holder();
     int     four [];
     int     beside [];
     int     all [];
     longint served [];
-    longint share [];
     real    rate;
     four   = new[4];
     beside = new[4];
@@ -3026,9 +3042,14 @@ module hqs_tb;
     start_all(four, 64, 64);
     wait_cycles(2000);
     measure_served(four, 8000, served, rate);
-    $display("weights 15, 0, 0 and 0 under a class bucket of half the full rate: %0.1f M grants/s, served %0d %0d %0d %0d",
-             rate, served[0], served[1], served[2], served[3]);
-    compare_grants("weights 15, 0, 0 and 0 under a class bucket of half the full rate", served, '{15, 0, 0, 0}, 64);
+    $display("weights 15, 0, 0 and 0 under a class bucket of half the full rate: %0.1f M grants/s, %0d bytes, served %0d %0d %0d %0d",
+             rate, 64 * (served[0] + served[1] + served[2] + served[3]), served[0], served[1], served[2], served[3]);
+    if (rate < 150.0)
+      fail($sformatf("held class with a single holder alone: %0.1f M grants/s, held to its waits", rate));
+    for (int index = 1; index < 4; index++)
+      if (served[0] <= served[index])
+        fail($sformatf("held class with a single holder alone: weight 15 served %0d times, weight 0 %0d", served[0],
+                       served[index]));
 
     configure_full(port_shaper(6), 7);
     start_all(beside, 64, 64);
@@ -3038,13 +3059,176 @@ module hqs_tb;
              served[1], served[2], served[3]);
     if (rate < 400.0)
       fail($sformatf("held class beside four of another port: %0.1f M grants/s", rate));
-    share = new[4];
-    foreach (share[index])
-      share[index] = served[index];
-    compare_grants("weights 15, 0, 0 and 0 beside four of another port", share, '{15, 0, 0, 0}, 64);
+    for (int index = 1; index < 4; index++)
+      if (served[0] <= served[index])
+        fail($sformatf("held class with a single holder beside four: weight 15 served %0d times, weight 0 %0d",
+                       served[0], served[index]));
     stop_all(all);
     wait_drained(all);
     configure_full(port_shaper(6), 0);
+  endtask
+
+  // A class that its bucket held and that is then written to full rates:
+  // four subscribers of one class, indexes 0 to 3 in four banks, at weights
+  // 15, 0, 0 and 0, and then four of another class at weights 0, 1, 3 and 7,
+  // with packets of 1 to 48 bytes and nothing else backlogged. The class
+  // bucket first passes 4,000 (about 15.6 bytes a tick) with bursts of 256
+  // bytes, so that it closes the class with backlog again and again, and
+  // after 5,000 cycles it is written to rates and bursts of 65,535. From
+  // 1,600 cycles after that write each of three windows of 4,000 cycles must
+  // hold 2,000 grants (section 3.4). Release 2.2 kept such a class held while
+  // it waited, 600 and 816 grants a window.
+  task automatic held_class_released();
+    int     four [];
+    int     weights [];
+    longint served [];
+    real    rate;
+    four = new[4];
+    configure_max(port_shaper(5), 0);
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+    for (int setting = 0; setting < 2; setting++) begin
+      string name;
+      if (setting == 0)
+        weights = '{15, 0, 0, 0};
+      else
+        weights = '{0, 1, 3, 7};
+      name = $sformatf("weights %0d, %0d, %0d and %0d after their class bucket is written to full rate",
+                       weights[0], weights[1], weights[2], weights[3]);
+      for (int index = 0; index < 4; index++) begin
+        four[index] = subscriber_of(5, 2 + setting, index);
+        configure_max(four[index], weights[index]);
+      end
+      configure(class_shaper(class_of(four[0])), 4000, 4000, 4, 4, 0);
+      start_all(four, 1, 48);
+      wait_cycles(5000);
+      configure_max(class_shaper(class_of(four[0])), 0);
+      wait_cycles(1600);
+      for (int window = 0; window < 3; window++) begin
+        measure_served(four, 4000, served, rate);
+        $display("%s, window %0d: %0.1f M grants/s, served %0d %0d %0d %0d", name, window, rate, served[0],
+                 served[1], served[2], served[3]);
+        if (rate < 400.0)
+          fail($sformatf("%s, window %0d: %0.1f M grants/s", name, window, rate));
+      end
+      stop_all(four);
+      wait_drained(four);
+      check_set(four);
+    end
+  endtask
+
+  // The same four at weights 15, 0, 0 and 0 in a third class, whose bucket
+  // passes 12,544 (49 bytes a tick, about 200 M grants/s of these packets)
+  // with bursts of 4 KB. In 8,000 cycles, 1,000 ticks, the bucket gathers
+  // 49,000 bytes, and the class must take at least that less the 4 KB that
+  // the bucket can hold at the end and five packets of overshoot (section
+  // 2.1), 44,664 bytes. The subscriber of weight 15, which is due more than
+  // the one grant in four picks that it can take, must take at least a third
+  // of the class's grants, against a quarter for equal shares. Release 2.2
+  // gave 29,491 bytes, its wait keeping the bucket at its burst; release
+  // 2.1, which did not wait, shared the grants equally.
+  task automatic held_class_bucket_rate();
+    int     four [];
+    longint served [];
+    longint sent [];
+    longint charged [];
+    longint total;
+    real    rate;
+    string  name;
+    four = new[4];
+    name = "weights 15, 0, 0 and 0 under a class bucket of 49 bytes a tick";
+    configure_max(port_shaper(5), 0);
+    for (int index = 0; index < 4; index++) begin
+      four[index] = subscriber_of(5, 4, index);
+      configure_max(four[index], (index == 0) ? 15 : 0);
+    end
+    configure(class_shaper(class_of(four[0])), 12544, 12544, 64, 64, 0);
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+    start_all(four, 1, 48);
+    wait_cycles(400);
+    measure_sent(four, 8000, served, sent, charged, rate);
+    total = 0;
+    foreach (sent[index])
+      total += sent[index];
+    $display("%s: %0.1f M grants/s, %0d bytes, served %0d %0d %0d %0d", name, rate, total, served[0], served[1],
+             served[2], served[3]);
+    if (total < 44664)
+      fail($sformatf("%s: %0d bytes in 8,000 cycles, below 44,664", name, total));
+    if (3 * served[0] < served[0] + served[1] + served[2] + served[3])
+      fail($sformatf("%s: weight 15 served %0d of %0d times", name, served[0],
+                     served[0] + served[1] + served[2] + served[3]));
+    stop_all(four);
+    wait_drained(four);
+    check_set(four);
+    check_shaper(class_shaper(class_of(four[0])));
+  endtask
+
+  // One subscriber with committed and peak rates of 65,535 beside 1 to 5
+  // class mates of committed rate 0 and committed burst 0, which have excess
+  // work only, all at weight 0 with packets of 1 to 48 bytes and nothing
+  // else backlogged. Every grant of the committed one must be committed
+  // (section 3.1), and with four or more subscribers backlogged it must be
+  // taken at every pick that finds it back from its update, 500 in 4,000
+  // cycles but for one at each end. Release 2.2 granted it in excess mode:
+  // 303 of 491 grants with one mate, all of 500, 395 and 322 with three to
+  // five.
+  task automatic committed_beside_excess_mates();
+    int     committed_one;
+    int     mates [];
+    int     granted;
+    int     committed;
+    longint loads_before;
+    longint committed_before;
+    longint count;
+    real    rate;
+    committed_one = subscriber_of(3, 6, 0);
+    mates         = new[5];
+    configure_max(port_shaper(3), 0);
+    configure_max(class_shaper(class_of(committed_one)), 0);
+    configure_max(committed_one, 0);
+    foreach (mates[index]) begin
+      mates[index] = subscriber_of(3, 6, 1 + index);
+      configure(mates[index], 0, RATE_MAX, 0, BURST_FULL, 0);
+    end
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+    for (int number = 1; number <= 5; number++) begin
+      string name;
+      name = $sformatf("a committed subscriber beside %0d excess-only class mates", number);
+      add_packets(committed_one, -1, 1, 48);
+      for (int index = 0; index < number; index++)
+        add_packets(mates[index], -1, 1, 48);
+      wait_cycles(400);
+      loads_before     = loads_sub[committed_one];
+      committed_before = committed_sub[committed_one];
+      measure(4000, count, rate);
+      granted   = int'(loads_sub[committed_one] - loads_before);
+      committed = int'(committed_sub[committed_one] - committed_before);
+      $display("%s: %0.1f M grants/s, %0d of %0d grants, %0d of them committed", name, rate, granted, count,
+               committed);
+      if (committed != granted)
+        fail($sformatf("%s: %0d of its %0d grants in excess mode", name, granted - committed, granted));
+      if (number >= 3 && granted < 500 - 2)
+        fail($sformatf("%s: served %0d times in 4,000 cycles, below every pick that finds it back", name,
+                       granted));
+      stop_packets(committed_one);
+      for (int index = 0; index < number; index++)
+        stop_packets(mates[index]);
+      wait_drained('{committed_one});
+      wait_drained(mates);
+    end
+    foreach (mates[index])
+      if (committed_sub[mates[index]] != 0)
+        fail($sformatf("committed grant for subscriber %0d whose committed rate is 0", mates[index]));
+    check_set('{committed_one});
+    check_set(mates);
   endtask
 
   // One grant every two cycles with answers 3 cycles after each handshake
@@ -8166,7 +8350,7 @@ module hqs_tb;
       "workload":  watchdog_cycles = 60000;
       "idle":      watchdog_cycles = 200000;
       "shaping":   watchdog_cycles = 120000;
-      "weights":   watchdog_cycles = 300000;
+      "weights":   watchdog_cycles = 400000;
       "classes":   watchdog_cycles = 160000;
       "handshake": watchdog_cycles = 120000;
       "ports":     watchdog_cycles = 90000;
