@@ -72,6 +72,7 @@ module hqs_bank_arb
   input  logic [31:0]          reg_rdata,
 
   // selection
+  input  logic [3:0]           class_outside,
   output logic [3:0]           bank_mask,
   output logic [3:0]           held_valid,
   output logic [3:0][7:0]      held_row,
@@ -970,8 +971,12 @@ module hqs_bank_arb
 
   // A request or buffered write that has waited 16 edges for its bank masks
   // the bank for the next pick. Waits are counted in the decision cycles, two
-  // edges apart.
+  // edges apart. Where the class that the next pick's class stage chose has
+  // no candidate outside the bank, the mask falls on the pick after instead,
+  // whatever its class, so that it costs a grant only when two picks in a
+  // row find every candidate of their class in the bank.
   logic [3:0]      bank_waiting;
+  logic [3:0]      mask_deferred;
   logic [3:0]      answer_bank_hit;
   logic [3:0][2:0] wait_count;
   logic [3:0]      bank_mask_q;
@@ -993,18 +998,25 @@ module hqs_bank_arb
 
   always_ff @(posedge pipe_clk) begin
     if (!reset_n) begin
-      wait_count  <= '0;
-      bank_mask_q <= 4'd0;
+      wait_count    <= '0;
+      bank_mask_q   <= 4'd0;
+      mask_deferred <= 4'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (grant_edge) begin
           bank_mask_q[b] <= 1'b0;
         end else if (!walking) begin
           if (!bank_waiting[b]) begin
-            wait_count[b] <= 3'd0;
+            wait_count[b]    <= 3'd0;
+            mask_deferred[b] <= 1'b0;
           end else if (wait_count[b] == 3'(MASK_EDGES / 2 - 1)) begin
-            wait_count[b]  <= 3'd0;
-            bank_mask_q[b] <= 1'b1;
+            if (class_outside[b] || mask_deferred[b]) begin
+              wait_count[b]    <= 3'd0;
+              bank_mask_q[b]   <= 1'b1;
+              mask_deferred[b] <= 1'b0;
+            end else begin
+              mask_deferred[b] <= 1'b1;
+            end
           end else begin
             wait_count[b] <= wait_count[b] + 3'd1;
           end

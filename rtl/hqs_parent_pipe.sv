@@ -330,7 +330,6 @@ module hqs_parent_pipe (
   logic [BUCKETS-1:0]       g5_cap_positive;
   logic [BUCKETS-1:0][23:0] g5_level, g6_level, g7_level;
   logic [BUCKETS-1:0]       g6_conform;
-  logic [1:0][24:0]         g5_half_less_refill;
   logic [1:0]               g6_up;
 
   // ==========================================================================
@@ -610,7 +609,6 @@ module hqs_parent_pipe (
   logic [BUCKETS-1:0][23:0] cap_less_debit;
   logic [BUCKETS-1:0]       cap_positive;
   logic [BUCKETS-1:0][23:0] older_level;
-  logic [1:0][24:0]         half_less_refill;
 
   // Port bursts are read from their flip-flops here
   assign burst[0] = g4_burst[0];
@@ -631,13 +629,6 @@ module hqs_parent_pipe (
     assign cap_less_refill[b]   = {3'd0, cap} - {10'd0, g4_product_low[b]} - {2'd0, g4_product_high[b]};
     assign cap_less_debit[b]    = {2'd0, cap} - {10'd0, debit};
     assign cap_positive[b]      = cap > {8'd0, debit};
-
-    // The room between the refill and half the cap, for the peak buckets,
-    // which tells the selection whether a held class waits
-    if (b % 2 == 1) begin : g_half
-      assign half_less_refill[b / 2] = {4'd0, burst[b], 5'd0} - {10'd0, g4_product_low[b]}
-                                     - {2'd0, g4_product_high[b]};
-    end
   end
 
   // An operation one ahead is forwarded in G5 instead
@@ -681,7 +672,6 @@ module hqs_parent_pipe (
       g5_cap_less_refill   <= '0;
       g5_cap_less_debit    <= '0;
       g5_cap_positive      <= '0;
-      g5_half_less_refill  <= '0;
     end else begin
       g5_class_valid       <= g4_class_valid;
       g5_port_valid        <= g4_port_valid;
@@ -698,7 +688,6 @@ module hqs_parent_pipe (
       g5_cap_less_refill   <= cap_less_refill;
       g5_cap_less_debit    <= cap_less_debit;
       g5_cap_positive      <= cap_positive;
-      g5_half_less_refill  <= half_less_refill;
     end
   end
 
@@ -734,16 +723,13 @@ module hqs_parent_pipe (
       end
     end
 
-    // At a grant, a peak bucket goes up when its refill exceeds the debit
-    // while the refilled level, before the debit, is at least half its cap:
-    // the grants of its class or port then spend less than it gathers, and
-    // it nears its cap.
+    // At a grant, a peak bucket overflows when its refill reaches the cap
+    // and exceeds the debit: the grants of its class or port spend less than
+    // it gathers, and the rest of its refill is lost.
     if (b % 2 == 1) begin : g_up
       logic rising;
-      logic upper_half;
-      assign rising     = ~g5_refill_less_debit[b][24] & (|g5_refill_less_debit[b][23:0]);
-      assign upper_half = $signed({level[23], level}) >= $signed(g5_half_less_refill[b / 2]);
-      assign up[b / 2]  = g5_grant & rising & upper_half;
+      assign rising    = ~g5_refill_less_debit[b][24] & (|g5_refill_less_debit[b][23:0]);
+      assign up[b / 2] = g5_grant & rising & at_cap;
     end
   end
 

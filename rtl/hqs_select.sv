@@ -51,6 +51,7 @@ module hqs_select
   input  logic                      event_valid,
   input  logic [9:0]                event_subscriber,
   input  logic [3:0]                bank_mask,
+  output logic [3:0]                class_outside,
   input  logic [3:0]                held_valid,
   input  logic [3:0][7:0]           held_row,
 
@@ -105,7 +106,9 @@ module hqs_select
   logic [63:0][15:0] two_starts_bits;
   logic [63:0][15:0] credit_cand_bits;
   logic [63:0]       credit_any;
-  logic [63:0]       excess_any;
+  logic [7:0]        port_excess_any;
+  logic [7:0][3:0]   port_in_bank;
+  logic [3:0]        chosen_in_bank;
   logic [63:0]       all_parked;
   logic [63:0]       in_flight;
   logic [63:0]       jump_onehot;
@@ -368,7 +371,7 @@ module hqs_select
         sel_onehot  <= class_choice;
         sel_class   <= {ps_port_index, encode8(class_winner)};
         sel_held    <= |(class_choice & class_held);
-        sel_exclude <= (|(ps_commit_ok & class_winner)) & (|(class_choice & excess_any));
+        sel_exclude <= (|(ps_commit_ok & class_winner)) & (|(class_winner & port_excess_any));
       end
     end else begin
       cs_valid <= 1'b0;
@@ -978,6 +981,29 @@ module hqs_select
     end
   end
 
+  // Classes of the chosen port with an excess-only candidate, or one that G6
+  // returns before the subscriber stage, which tell the class stage whether
+  // an excess pick may leave committed candidates out; and the banks outside
+  // which the chosen class has a peak candidate. A bank masked for the pick
+  // that the bank arbiter decides at the end of the class stage's cycle
+  // would leave the pick without a candidate unless the class has one
+  // outside it; with no pick in the class stage the mask costs nothing.
+  always_comb begin
+    chosen_in_bank = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      port_excess_any[i] = (|(port_peak_bits[i] & ~port_committed_bits[i]))
+                         | (port_expect_peak6[i] & ~port_expect_committed6[i]);
+      for (int k = 0; k < 4; k++) begin
+        port_in_bank[i][k] = port_peak_bits[i][k] | port_peak_bits[i][k + 4]
+                           | port_peak_bits[i][k + 8] | port_peak_bits[i][k + 12];
+      end
+      chosen_in_bank = chosen_in_bank | ({4{class_winner[i]}} & port_in_bank[i]);
+    end
+    for (int b = 0; b < 4; b++) begin
+      class_outside[b] = ~ps_valid | (|(chosen_in_bank & ~(4'd1 << b)));
+    end
+  end
+
   always_comb begin
     chosen_two_committed = 1'b0;
     chosen_two_peak      = 1'b0;
@@ -1092,13 +1118,10 @@ module hqs_select
   end
 
   // A committed pick may still wait where only an excess candidate has
-  // credit, and then costs its slot. The classes with an excess-only
-  // candidate tell the class stage whether an excess pick may leave
-  // committed candidates out.
+  // credit, and then costs its slot.
   always_comb begin
     for (int c = 0; c < 64; c++) begin
       credit_any[c] = |credit_cand_bits[c];
-      excess_any[c] = |(peak_bits[c] & ~committed_bits[c]);
     end
   end
 

@@ -281,6 +281,7 @@ module reelfoot_hqs
   logic [ENTRIES-1:0]       busy_valid;
   logic [ENTRIES-1:0][9:0]  busy_subscriber;
   logic [3:0]               bank_mask;
+  logic [3:0]               class_outside;
   logic [3:0]               held_valid;
   logic [3:0][7:0]          held_row;
   bitmap_write_t            bitmap_write;
@@ -364,6 +365,7 @@ module reelfoot_hqs
     .event_valid        (event_valid),
     .event_subscriber   (qm_subscriber_q),
     .bank_mask          (bank_mask),
+    .class_outside      (class_outside),
     .held_valid         (held_valid),
     .held_row           (held_row),
     .bitmap_write       (bitmap_write),
@@ -528,6 +530,7 @@ module reelfoot_hqs
     .g7_word32         (g7_word32),
     .reg_done          (reg_done),
     .reg_rdata         (reg_rdata),
+    .class_outside     (class_outside),
     .bank_mask         (bank_mask),
     .held_valid        (held_valid),
     .held_row          (held_row),
