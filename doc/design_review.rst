@@ -1076,14 +1076,14 @@ finding names another run.
        326.1 M grants/s (reviewer's probe). Section 2.3 claimed that a pick
        lost to the wait cost the class nothing.
      - medium
-     - The port stage masks a held class chosen by the previous pick unless
-       it has two candidates with credit. Sections 2.3 and 3.4 state that a
-       held class served by a single subscriber with credit stays below
-       one grant in four picks, and that its subscribers without credit do
-       not count toward section 3.4's four.
-     - ``held_class_single_holder``: 400.0 M grants/s beside four of
-       another port, with 960, 64, 64 and 64 grants for the held class;
-       alone, 115.2 M grants/s.
+     - Release 2.3 (section 12, F1): a held class is released once a grant
+       finds the bucket that closed it overflowing, and is no longer held by
+       its own waits, so section 3.4 holds as release 2.1 stated it. The
+       port stage still masks a held class chosen by the previous pick
+       unless it has two candidates with credit or one returning with
+       credit.
+     - ``held_class_single_holder``, restated: 189.3 M grants/s alone and
+       400.0 beside four of another port; ``held_class_bucket_rate``.
    * - E6
      - At weights 2 and above with packets of more than about 10 KB the
        owed quanta and the next packet can take the deficit below -8,192,
@@ -1111,3 +1111,146 @@ finding names another run.
      - low
      - Section 2.3 says so.
      - Reading of the documents.
+
+12. Held classes and committed work of release 2.3
+==================================================
+
+Release 2.2 left two faults, reported with their failing cases (F1, F2):
+a held class stayed held by its own waits and kept a quarter of the picks
+whatever its shaper passed, and a committed subscriber beside excess-only
+class mates was granted in excess mode. The change that answers them
+(specification, sections 2.3, 3.1, 3.2 and 5.3) was checked with the
+bench in both simulators while it was written, which found F3, F7, F8 and
+F9, and the cases below were worked through and measured; it was not read
+by a second reviewer. The figures are those of "b05: held classes and
+committed work of release 2.3".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - Every wait of a held class, and every summary that left it out for a
+       wait, renewed its hold, and a held class waits for its subscriber
+       with credit. Four subscribers at weights 15, 0, 0 and 0 with packets
+       of 1 to 48 bytes took 120 M grants/s after their class bucket was
+       written to full rate, and 31,276 bytes in 8,000 cycles under a class
+       bucket of 49 bytes a tick and 4 KB of burst, against 49,000.
+     - high
+     - The renewal is gone. The class keeps which peak bucket closed it, and
+       a grant that finds that bucket overflowing, at its cap with a refill
+       above the grant's length, releases it until it closes again
+       (section 2.3).
+     - Phases ``held_class_released`` (400.0 M grants/s in all six
+       windows) and ``held_class_bucket_rate`` (49,665 bytes) of run
+       ``weights``.
+   * - F2
+     - The port stage masked the previous pick's class in committed mode
+       while one committed candidate was counted, even when that candidate
+       was the grant in G4, which the previous pick cannot take, and the
+       class stayed open in excess mode. A subscriber at committed and peak
+       rates of 65,535 beside one to five excess-only class mates took 262
+       of 481 grants in excess mode with one mate and all of them with
+       three to five.
+     - high
+     - The two-or-more bits count a return at G4 as left for the next pick,
+       an excess pick leaves committed-eligible subscribers out where the
+       class and port are committed-eligible and the class has an
+       excess-only candidate, and the committed mask follows only a pick
+       that can take a committed candidate (sections 3.1 and 3.2).
+     - Phase ``committed_beside_excess_mates``: every grant committed, 500
+       in 4,000 cycles with three mates or more.
+   * - F3
+     - With the exclusion of F2 taken from the class and port eligibility
+       bits at the class stage, a port whose committed bucket began to
+       conform between the port stage and the class stage had its excess
+       pick leave out the class's only candidate, and the slot was lost
+       (``lone_candidate_spread`` of run ``registers``, class 8).
+     - medium
+     - The port stage keeps the eligibility bits that it decided on for the
+       chosen port, and the class stage excludes only where the class has
+       an excess-only candidate.
+     - ``lone_candidate_spread``: 64 passes, none below one grant every two
+       cycles.
+   * - F4
+     - A class bucket whose burst is less than what it gathers while the
+       refresh scan reopens the closed class is at its cap when the class
+       reopens, so the class is released at once and its weights hold only
+       as the picks give them: weights 15, 0, 0 and 0 under a bucket of half
+       the full rate and 1 KB got 571, 441, 441 and 441 grants alone, and
+       the bucket loses at its cap what it gathers beyond 1 KB while the
+       class is closed (189.3 M grants/s against about 199). Release 2.1
+       gives 466 each alone and 186.3 M grants/s.
+     - low
+     - None; the refresh scan's interval is that of release 2.1. Section 2.3
+       states it.
+     - ``held_class_single_holder`` prints it and asks only for weight 15
+       ahead and the rate of a released class.
+   * - F5
+     - Where the picks limit a held class, its subscriber of weight 15 is
+       due more than one grant in four picks but takes fewer: 868 of 2,004
+       grants under a bucket of 49 bytes a tick, where 1,000 would be one
+       in four. The rest goes while the class is closed and to round starts
+       of its released phases, which give the others their quanta.
+     - low
+     - None. Section 2.3 gives the figure.
+     - ``held_class_bucket_rate`` asks for a third of the grants.
+   * - F6
+     - Section 3.1 holds at every pick but two: the pick after one that
+       waited in a class whose only committed candidate it counts as taken
+       may be made in excess mode elsewhere, and a subscriber that becomes
+       committed-eligible after the class stage of an excess pick that
+       found no excess-only candidate can be granted by it in excess mode.
+       Neither was measured.
+     - low
+     - None; both rest on summaries that are two cycles old. Section 3.1
+       states them.
+     - Open, by reasoning.
+   * - F7
+     - The bench's bucket model bounded a refill from above by the sum of
+       truncated parts split at the debits, while the block splits at its
+       own operations; subscribers at rate 65,535 with packets of 1 to 48
+       bytes read one byte above the bound in releases 2.2 and 2.3.
+     - low
+     - The upper bound rounds each part up where the rate has a fraction.
+     - Every run of the bench.
+   * - F8
+     - In Verilator, the sign-off's simulator, the committed subscriber with
+       two excess-only mates took 74 of 471 grants in excess mode: the
+       class stage looked for an excess-only candidate in the bitmaps only,
+       missed the one that G6 writes back before the subscriber stage, and
+       the pick took the committed subscriber in excess mode while the next
+       port stage masked its class in committed mode.
+     - medium
+     - The class stage counts an excess-only return at G6 too.
+     - ``committed_beside_excess_mates`` in Verilator with seed 1 and in the
+       four-state simulator.
+   * - F9
+     - In Verilator the ``onebank`` run lost one grant slot: a background
+       request masked its bank for a pick whose class had every available
+       candidate in that bank, while another port had candidates elsewhere.
+       Section 5.3 allowed the loss only when every available subscriber
+       is in the bank. It was the slot loss seen in b04 and left open; the
+       change of pick order made the run meet it.
+     - medium
+     - The class stage tells the bank arbiter in which banks its class has
+       a peak candidate, and where it has none outside the waiting bank the
+       mask falls on the next pick. A mask window grows to 26 cycles and
+       the bounds of section 5.6 follow it (37 ``reg_clk`` cycles for a
+       register access).
+     - ``onebank`` in Verilator with seed 1 loses the slot without the
+       change and keeps every slot with it; the bound checks of runs
+       ``onebank``, ``events`` and ``registers``.
+   * - F10
+     - The netlist with the flag at half the cap and the exclusion and bank
+       tests made over all 64 classes took 122,473 cells, 0.794 of the
+       outline's rows at the routed estimate, against 0.77 +- 0.01.
+     - medium
+     - The release flag is G5's cap test, and the exclusion and bank tests
+       are made on the chosen port's eight classes: 120,228 cells, 0.779.
+     - The floorplan check, routed and placed.

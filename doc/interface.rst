@@ -73,7 +73,7 @@ A status event is applied within 64 cycles of its acceptance when no grant
 uses its bank or the bank of an event ahead of it in the FIFO. It is applied
 when its backlog bit is set at the end of G6, and the first grant register
 load that can carry its subscriber comes four cycles later. Each event ahead
-of it for a bank that every grant uses adds at most 226 cycles. While
+of it for a bank that every grant uses adds at most 242 cycles. While
 register accesses to subscribers of its bank run back to back, the event is
 applied within 76 cycles.
 
@@ -131,7 +131,7 @@ flight waits for that grant's write-back, which does not wait for the
 grant's handshake, so the bound also holds while ``gnt_ready`` is low, also
 for the subscriber in the skid register. An access to a subscriber whose
 answer has been accepted and not yet applied waits for that answer. The
-specification derives the worst case in section 5.6: 35 ``reg_clk`` cycles.
+specification derives the worst case in section 5.6: 37 ``reg_clk`` cycles.
 
 The register port needs ``clk`` faster than 4/3 of ``reg_clk``, above
 133 MHz at a ``reg_clk`` of 100 MHz. The crossing's acknowledge falls at the

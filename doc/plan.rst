@@ -177,30 +177,45 @@ masked bank. When no candidate has the next-round bit, it also waits for
 every subscriber of the class that is away so. A subscriber blocked for
 longer, by its answer or by a background operation, is not waited for.
 
-A class that its shapers hold always waits. A class becomes held when its
-class or port bucket closes it, with backlog, that is when the class goes
-from eligible in a mode to eligible in neither, and stays held for the rest
-of that period of 512 cycles and the next, or longer while it waits. The
-periods are counted only while the block has work. So that the wait costs no
-other class a pick, the class summaries (section 3.2) leave out a held class
-none of whose candidates has credit in either mode while a grant of one of
-the two picks before the summary's registration is of that class, whether or
-not that grant keeps its credit. The port stage also masks a held class that
-the previous pick's class stage chose unless it has two or more candidates
-with credit. A wait caused by a grant whose credit the summaries do not
-foresee still costs a pick, as does a committed pick of a held class whose
-only candidate with credit is eligible in excess mode alone, or whose
-subscriber with credit is in a masked bank.
+A class that its shapers hold waits. A class becomes held when its class or
+port bucket closes it, with backlog, that is when the class goes from
+eligible in a mode to eligible in neither, and stays held for the rest of
+that period of 512 cycles and the next. The periods are counted only while
+the block has work. The class keeps which peak bucket closed it, its own or
+its port's, and a grant that finds that bucket overflowing releases it until
+the bucket closes it again. A bucket overflows at a grant when its level
+with the refill since its last write reaches the cap, before the debit, and
+the refill exceeds the grant's length: the class's grants then spend less
+than the bucket gathers, the rest of the refill is lost, and a longer wait
+would cost grants that its shaper passes. A released class is served as a
+class that is not held. A held class thus waits only while the bucket that
+closed it has room below its cap, so the wait defers grants that the bucket
+keeps for later, and the class takes the rate that its shapers pass
+wherever its subscribers can take it.
 
-While one subscriber alone holds the credit of a held class, the class is
-served at most once in four picks, the rate at which that subscriber comes
-back from its update. A held class can then stay below its shaper's rate,
-and section 3.4's rate does not hold for a block whose only eligible
-subscribers are in such a class: weights 15, 0, 0 and 0 with packets of 64
-bytes, alone under a class bucket of about 200 M grants/s, get 960, 64, 64
-and 64 grants in 8,000 cycles, 115.2 M grants/s.
+So that the wait costs no other class a pick, the class summaries (section
+3.2) leave out a held class none of whose candidates has credit in either
+mode while a grant of one of the two picks before the summary's
+registration is of that class, whether or not that grant keeps its credit,
+unless the grant now in G4 is of that class and keeps its credit, and so is
+back for that pick. The port stage also masks a held class that the
+previous pick's class stage chose unless it has two or more candidates with
+credit or such a grant in G4. A wait caused by a grant whose credit the
+summaries do not foresee still costs a pick, as does a committed pick of a
+held class whose only candidate with credit is eligible in excess mode
+alone, or whose subscriber with credit is in a masked bank.
 
-A class that is not held does not wait while the block is busy: four or
+A bucket whose burst is less than what it gathers while a closed class waits
+for the refresh scan to reopen it (up to about 150 cycles, section 6) is at
+its cap when the class reopens, and the class is released at its first
+grant that finds the bucket overflowing. Its weights then hold only as far
+as the picks give them: four subscribers of weights 15, 0, 0 and 0 with
+packets of 64 bytes, alone under a class bucket of half the full rate and
+1 KB of burst, got 571, 441, 441 and 441 grants in 8,000 cycles, 189.3 M
+grants/s, which is also below the bucket's rate of about 199 M grants/s by
+what the bucket loses at its cap while the class is closed.
+
+A class that is not held, or is released, does not wait while the block is busy: four or
 more of its subscribers have backlog, and either four of the class are
 candidates or in their update, or another class is open to picks (its port
 ready, its class and port eligible in a mode) and has a candidate or one
@@ -217,17 +232,23 @@ quarter of the grants whatever its weight.
 
 A class that waits serves its subscribers in proportion to ``weight + 1``,
 whatever the length of their packets. The bench's weights run measures this
-(run record "b04: subscriber rounds of release 2.2"): four subscribers of
-weights 0, 1, 3 and 7 under a class bucket of 256 bytes a tick, with packets
-of 64 to 1,000 bytes and nothing else backlogged, share the class's bytes as
-1 : 2 : 4 : 8; a subscriber of weight 15 against one of weight 1, with
-packets of 1,024 bytes under a class bucket of 2 KB, gets 8 grants to 1
-beside four subscribers of another port, at one grant every two cycles; and
-two subscribers of weight 0 with packets of 4,096, 9,000 or 16,383 bytes
-against 64, with eight ports busy, get equal bytes. A subscriber that waits
-for its answer is away from the rounds until the answer is applied: with
-answers 40 cycles after each handshake, three subscribers of weights 15, 0
-and 0 alone in a class take one third of the grants each.
+(run record "b05: held classes and committed work of release 2.3"): four
+subscribers of weights 0, 1, 3 and 7 under a class bucket of 256 bytes a
+tick, with packets of 64 to 1,000 bytes and nothing else backlogged, share
+the class's bytes as 1 : 2 : 4 : 8; a subscriber of weight 15 against one of
+weight 1, with packets of 1,024 bytes under a class bucket of 2 KB, gets 8
+grants to 1 beside four subscribers of another port, at one grant every two
+cycles; and two subscribers of weight 0 with packets of 4,096, 9,000 or
+16,383 bytes against 64, with eight ports busy, get equal bytes. Where the
+picks and not the bucket limit a held class, its weights hold as far as each
+subscriber's one grant in four picks allows: weights 15, 0, 0 and 0 with
+packets of 1 to 48 bytes under a class bucket of 49 bytes a tick and 4 KB
+of burst take 49,665 bytes in 8,000 cycles, against the bucket's 49,000,
+and weight 15 takes 868 of the 2,004 grants, where one grant in four picks
+would give it 1,000. A subscriber that waits for its answer is away from
+the rounds until the answer is applied: with answers 40 cycles after each
+handshake, three subscribers of weights 15, 0 and 0 alone in a class take
+one third of the grants each.
 
 3. Scheduling
 =============
@@ -248,7 +269,21 @@ excess     available and peak-eligible, class and port peak-eligible
 
 A port also needs its ``port_ready`` bit, registered at the boundary. Every
 level serves committed work ahead of excess work: a pick is made in excess
-mode only when no ready port has committed work.
+mode only when no ready port has committed work, and committed work is not
+granted in excess mode. Where the port stage finds a class and its port
+committed-eligible and the class stage finds an excess-only candidate of
+that class, present or written back by G6 before the subscriber stage, an
+excess pick leaves out the class's committed-eligible subscribers, which
+only a committed pick takes.
+
+Two cases remain, both decided on summaries that are two cycles old. A
+pick that waits in a class (section 2.3) takes none of its candidates, but
+the next pick's port stage, which runs beside it, still counts the class's
+only committed candidate as taken, so that pick may be made in excess mode
+in another class; the candidate is served at the pick after. And a
+subscriber that becomes committed-eligible, or gets backlog, after the
+class stage of an excess pick that finds no excess-only candidate in its
+class can be granted by that pick in excess mode.
 
 3.2 Pick stages
 ---------------
@@ -271,11 +306,16 @@ candidates and one bit for two or more. They are registered one cycle after
 a grant register load, so a subscriber that loads the grant register at edge
 0 is counted as blocked by the port stage that starts at edge 1 and serves
 the pick loading at edge 4. The port stage also masks the class that the
-previous pick's class stage chose unless that class has two or more
-candidates. The summaries count a blocked subscriber as available for the
-pick in which it will be released, and as blocked for the picks before. They
-leave out a held class that would wait for its subscriber with credit
-(section 2.3).
+previous pick's class stage chose, in a mode, unless a candidate of that
+mode is left once the previous pick has taken one: two or more candidates,
+one beside the grant now in G6, whose bits are written before the previous
+pick's subscriber stage, or the grant now in G4, which returns after that
+pick and before this one. In committed mode the class is masked only where
+the previous pick can take a committed candidate: a committed pick, or an
+excess pick that does not leave committed candidates out (section 3.1).
+The summaries count a blocked subscriber as available for the pick in which
+it will be released, and as blocked for the picks before. They leave out a
+held class that would wait for its subscriber with credit (section 2.3).
 
 A walk or sweeper refresh, which can wait without harm, does not start on a
 subscriber that is the only candidate (in the pick's mode) of a class that
@@ -322,9 +362,7 @@ never waits for ``gnt_ready``.
 With four or more available and eligible subscribers in at least two banks,
 all ports ready, ``gnt_ready`` high and answers accepted within four cycles
 of each grant handshake, the block issues one grant every two cycles (400 M
-grants/s), in any classes and ports. Subscribers without credit of a held
-class that waits for its subscriber with credit (section 2.3) do not count
-among the four.
+grants/s), in any classes and ports.
 
 4. Grant loop
 =============
@@ -509,13 +547,17 @@ as the load lasted.
 
 When every grant falls in one bank that bank has no free edge. A background
 request or buffered write that has waited 16 edges for its bank therefore
-masks that bank at the subscriber stage for one pick. This costs a grant only
-when every available subscriber is in the masked bank.
+masks that bank at the subscriber stage for one pick. The class stage tells
+the bank arbiter in which banks the class it chose has a peak candidate; if
+none is outside the waiting bank, the mask falls on the next pick instead,
+whatever its class. A mask therefore costs a grant only when the classes of
+two picks in a row have every available candidate in the masked bank.
 
 The masked pick's G6 comes six cycles after its load, and the decision in
 that cycle finds the bank free. A mask window, from the first waiting
-decision to the free decision, therefore lasts at most 24 cycles: 16 for the
-wait, 2 to the masked pick's edge and 6 to its G6. A buffered write retires
+decision to the free decision, therefore lasts at most 26 cycles: 16 for the
+wait, 2 when the mask falls on the next pick, 2 to the masked pick's edge
+and 6 to its G6. A buffered write retires
 at the first free edge, ahead of any start. A background operation in a bank
 that every grant uses reads in one window and, because its write meets a
 grant read, retires its write in the next, so it holds the bank for two
@@ -539,7 +581,7 @@ The sweeper has two duties.
   within 16 rotations (2,048 cycles and the pauses), and in a class whose 16
   subscribers all wait each offset chooses a different one. With every
   grant in one bank, the walk's request for that bank, one slot in four, can
-  pause the examination for up to 224 cycles (section 5.6).
+  pause the examination for up to 230 cycles (section 5.6).
 * It walks the 1,024 subscribers in index order, one every 128 cycles, and
   every walk slot requests an operation, in idle too. At 12 subscribers a
   class the slots of indexes 12 to 15 requested nothing, so the walk now
@@ -549,7 +591,7 @@ The sweeper has two duties.
   kept one starts, and the count of 128 cycles goes on. A slot that falls
   due while a late request still waits is not issued, and the rest of the
   pass then runs 128 cycles behind. By the derivation of section 5.6 a walk
-  request waits at most 448 cycles, under the 512 cycles that this section
+  request waits at most 460 cycles, under the 512 cycles that this section
   allows, though one bench run exceeded it (section 5.6). A slot is lost
   only when a request waits over 128 cycles, which was seen at most 3 times
   in a run. If every slot
@@ -587,7 +629,7 @@ bound below is therefore the same at 16 as at 12.
 The register port's bound of 200 ``reg_clk`` cycles (interface, section 5.1)
 is derived below for an access to a subscriber word with every grant in its
 bank, answers after G6 and every other wait at its worst. A window is a mask
-window of section 5.3, at most 24 ``clk`` cycles, and one ``reg_clk`` cycle
+window of section 5.3, at most 26 ``clk`` cycles, and one ``reg_clk`` cycle
 is 8 ``clk`` cycles. The waits add up as follows.
 
 =====  ==============================================  =======  ===========
@@ -595,24 +637,24 @@ Step   Wait                                            clk      reg_clk
 =====  ==============================================  =======  ===========
 1      ``csr_req`` sampled, crossing request raised    ..       2
 2      request synchronizer, decode, arbiter request   6        ..
-3      an earlier background write in the bank         24       ..
+3      an earlier background write in the bank         26       ..
        retires (one window)
-4      an aged sweeper request reads and retires       48       ..
+4      an aged sweeper request reads and retires       52       ..
        (two windows)
-5      the subscriber's own answer reads and retires   48       ..
+5      the subscriber's own answer reads and retires   52       ..
        (two windows)
-6      a second aged sweeper request, possible only    48       ..
+6      a second aged sweeper request, possible only    52       ..
        when steps 3 to 5 pass 128 cycles
 7      entry wait (section 5.5)                        24       ..
-8      the access reads (one window)                   24       ..
+8      the access reads (one window)                   26       ..
 9      G0 to G7 and the acknowledge register           9        ..
 10     acknowledge synchronizer and ``csr_ack``        ..       4
-..     total                                           231      35
+..     total                                           247      37
 =====  ==============================================  =======  ===========
 
 The access lets its own answer go first once (step 5), and no status event
 goes ahead of it. A quick status event takes no bank, so it adds no step.
-The worst access therefore completes within 35 ``reg_clk`` cycles. Accesses to indexes 12 to 15, which at 12 subscribers a class were
+The worst access therefore completes within 37 ``reg_clk`` cycles. Accesses to indexes 12 to 15, which at 12 subscribers a class were
 acknowledged without a bank operation, now take these steps too. An access
 to a port or class word takes no bank slot and completes in steps 1, 2, 9
 and 10 and the parent pipeline's next free cycle. An access to a subscriber whose
@@ -621,9 +663,9 @@ only for that grant's write-back (section 3.3).
 
 An aged sweeper request waits for at most one window for its bank's earlier
 write, two for an operation running on its subscriber and one entry wait,
-96 cycles in all. A walk request hidden behind an aged refresh ages again
-after the refresh starts, so it waits at most 127 cycles to age, 96 for the
-refresh, 129 to age again and 96 of its own, 448 cycles in all, inside the
+102 cycles in all. A walk request hidden behind an aged refresh ages again
+after the refresh starts, so it waits at most 127 cycles to age, 102 for the
+refresh, 129 to age again and 102 of its own, 460 cycles in all, inside the
 512 cycles that section 5.4 allows. Consecutive walk requests fall in
 consecutive banks, so a request that waits for a bank that every grant uses
 is followed by one in another bank, and the lateness does not add up from
@@ -639,15 +681,15 @@ every grant uses it holds two windows, so register accesses back to back
 leave answers, status events and the sweeper at least one window in every
 three, and aged sweeper requests still go first. An answer then waits for at
 most the other seven entries' answers, one each in turn in the 72 cycles
-that each register access leaves, and for the aged sweeper operations of 48
+that each register access leaves, and for the aged sweeper operations of 52
 cycles between them. Aged sweeper operations start at most once in 128
 cycles, and in a bank that every grant uses they can come that often, so in
 a wait of T cycles at most floor(T / 128) + 1 of them fall. The wait is then
-T = 8 x 72 + 32 + 48 x (floor(T / 128) + 1), and its answer is applied
-within 1,040 cycles of its acceptance (nine aged operations). The bound
+T = 8 x 72 + 32 + 52 x (floor(T / 128) + 1), and its answer is applied
+within 1,076 cycles of its acceptance (nine aged operations). The bound
 counts no status event for the answer's bank. An aged status event for that
 bank goes ahead of the answer (section 5.2) and holds the bank for two
-windows, so each one that ages during the wait adds up to 48 cycles, and the
+windows, so each one that ages during the wait adds up to 52 cycles, and the
 bound holds only while none does. A quick status event takes no bank and
 adds nothing. The bench's phase of answers beside back-to-back accesses, in
 run ``events``, holds this wait to a tighter 800 cycles. In a bank that no
@@ -681,7 +723,7 @@ after 32 cycles and then waits for at most one window for a buffered write,
 two for an aged sweeper request, two for a register access and one entry
 wait (section 5.5). A second aged sweeper operation can start 128 cycles
 after the first inside that wait and hold two more windows, so it starts
-within 2 + 32 + 8 x 24 = 226 cycles of reaching
+within 2 + 32 + 8 x 26 = 242 cycles of reaching
 the head, and each such event ahead adds that much.
 
 5.7 Service rates
@@ -700,7 +742,7 @@ quick status events          400 M/s     one decision every two cycles, shared
                                          with all background operations
 event and answer operations  80 M/s a    one every 10 cycles in a bank that no
                              bank        grant uses, 320 M/s in four banks
-event and answer operations  16.7 M/s    one every two windows (48 cycles) in a
+event and answer operations  15.4 M/s    one every two windows (52 cycles) in a
 in a bank of every grant                 bank that every grant uses
 answers before G6            400 M/s     merged into their grant, no slot
 ===========================  ==========  ========================================
@@ -723,7 +765,10 @@ register file and class rates and bursts in the other. Both are addressed in
 G1 and read at edge 2, and the level file is written at G7. The eight port
 shapers are flip-flops, written at G7 too, and each field is read where it is
 first needed (timestamp and rates at G2, bursts and levels at G4). The class
-and port eligibility bits are flip-flops, updated at G6.
+and port eligibility bits are flip-flops, updated at G6, and so are the
+flags that tell the selection that a grant found a class or port peak bucket
+overflowing (section 2.3), which G5 takes from its cap test and the refill
+less the debit.
 
 6.2 Refresh of non-conforming shapers
 -------------------------------------
