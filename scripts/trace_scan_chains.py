@@ -52,15 +52,24 @@ if len(scan_in) != len(clocks) or len(scan_out) != len(clocks):
 # test_mode and its buffered copies
 # ----------------------------------------------------------------------------
 
+# Buffers and pairs of inverters keep test_mode's value; the repair after
+# routing inserts either.
 test_mode_nets = set()
-pending = [netlist.net("test_mode")]
+pending = [(netlist.net("test_mode"), 0)]
+visited = set()
 while pending:
-    net = pending.pop()
-    test_mode_nets.add(net)
+    net, parity = pending.pop()
+    if (net, parity) in visited:
+        continue
+    visited.add((net, parity))
+    if parity == 0:
+        test_mode_nets.add(net)
     for instance, pin in netlist.loads.get(net, []):
         cell = base(netlist.instances[instance][0])
         if BUFFER.match(cell) and pin == "A":
-            pending.append(netlist.pin_net(instance, "Y"))
+            pending.append((netlist.pin_net(instance, "Y"), parity))
+        elif INVERTER.match(cell) and pin == "A":
+            pending.append((netlist.pin_net(instance, "Y"), parity ^ 1))
 
 # ----------------------------------------------------------------------------
 # Clock port of a flip-flop
