@@ -120,7 +120,6 @@ package hqs_pkg;
     logic [5:0] class_id;
     logic       committed;
     logic       peak;
-    logic       credit;
   } prediction_t;
 
   // pending event of an in-flight entry, applied at the entry's next G6

@@ -147,7 +147,6 @@ module hqs_select
   logic              sel_held;
   logic [63:0]       holders_new;
   logic [63:0]       wait_predicted;
-  logic [63:0]       credit_back;
   logic [63:0]       start_onehot;
   logic [2:0]        update_valid;
   logic [2:0][9:0]   update_subscriber;
@@ -206,7 +205,7 @@ module hqs_select
   // pick has taken one (the two-or-more bits). In committed mode this holds
   // only where the previous pick can take a committed candidate: an excess
   // pick that leaves committed candidates out cannot. A held class is masked
-  // unless it has two candidates with credit or one returning with credit.
+  // unless it has two candidates with credit.
   always_comb begin
     for (int c = 0; c < 64; c++) begin
       logic previous;
@@ -955,14 +954,12 @@ module hqs_select
   logic             chosen_two_committed;
   logic             chosen_two_peak;
   logic [7:0][15:0] port_credit_bits;
-  logic [7:0]       port_credit_back;
   logic             chosen_two_credit;
 
   always_comb begin
     port_committed_bits    = '0;
     port_peak_bits         = '0;
     port_credit_bits       = '0;
-    port_credit_back       = 8'd0;
     port_expect_committed4 = 8'd0;
     port_expect_committed6 = 8'd0;
     port_expect_peak4      = 8'd0;
@@ -972,7 +969,6 @@ module hqs_select
         port_committed_bits[i]    = port_committed_bits[i] | ({16{ps_port[p]}} & committed_bits[p*8 + i]);
         port_peak_bits[i]         = port_peak_bits[i] | ({16{ps_port[p]}} & peak_bits[p*8 + i]);
         port_credit_bits[i]       = port_credit_bits[i] | ({16{ps_port[p]}} & credit_cand_bits[p*8 + i]);
-        port_credit_back[i]       = port_credit_back[i] | (ps_port[p] & credit_back[p*8 + i]);
         port_expect_committed4[i] = port_expect_committed4[i] | (ps_port[p] & expect_committed4[p*8 + i]);
         port_expect_committed6[i] = port_expect_committed6[i] | (ps_port[p] & expect_committed6[p*8 + i]);
         port_expect_peak4[i]      = port_expect_peak4[i] | (ps_port[p] & expect_peak4[p*8 + i]);
@@ -1025,7 +1021,7 @@ module hqs_select
       credit_count         = count_two(port_credit_bits[i]);
       chosen_two_committed = chosen_two_committed | (class_winner[i] & committed_two);
       chosen_two_peak      = chosen_two_peak | (class_winner[i] & peak_two);
-      chosen_two_credit    = chosen_two_credit | (class_winner[i] & (credit_count[1] | port_credit_back[i]));
+      chosen_two_credit    = chosen_two_credit | (class_winner[i] & credit_count[1]);
     end
   end
 
@@ -1104,10 +1100,9 @@ module hqs_select
 
   // A held class without a candidate with credit, whose grant of the last
   // two picks holds credit in its update, would wait at the pick that this
-  // port stage starts, unless the grant now in G4 comes back with credit for
-  // that pick. It is left out, so that the pick goes to another class. The
-  // grant of the pick in the subscriber stage now is not yet known, and a
-  // wait that it causes costs that pick.
+  // port stage starts. It is left out, so that the pick goes to another
+  // class. The grant of the pick in the subscriber stage now is not yet
+  // known, and a wait that it causes costs that pick.
   always_comb begin
     holders_new = 64'd0;
     for (int u = 0; u < 2; u++) begin
@@ -1125,15 +1120,7 @@ module hqs_select
     end
   end
 
-  // A grant now in G4 that keeps its credit is back for that pick.
-  always_comb begin
-    credit_back = 64'd0;
-    if (expect_g4.valid && expect_g4.credit) begin
-      credit_back = 64'd1 << expect_g4.class_id;
-    end
-  end
-
-  assign wait_predicted = class_held & holders_new & ~credit_any & ~credit_back;
+  assign wait_predicted = class_held & holders_new & ~credit_any;
 
   // Registered at the edge after a grant edge, for the port stage that starts
   // there.

@@ -712,9 +712,8 @@ module hqs_sub_pipe
     end
   end
 
-  // A grant in G4 is expected back as the candidate that its pick found,
-  // with credit when its deficit stays positive; an excess pick counts as
-  // peak-eligible only. A grant that owes two quanta
+  // A grant in G4 is expected back as the candidate that its pick found; an
+  // excess pick counts as peak-eligible only. A grant that owes two quanta
   // or more may come back parked, unless it is alone in its class, and one
   // that G6 parks does, so neither is expected: a class of parked candidates
   // is left to its jump.
@@ -729,7 +728,6 @@ module hqs_sub_pipe
     expect_g4.class_id  = g4_op_q.subscriber[9:4];
     expect_g4.committed = g4_op_q.committed;
     expect_g4.peak      = 1'b1;
-    expect_g4.credit    = g4_deficit_new > 14'sd0;
 
     expect_g6           = '0;
     expect_g6.valid     = g6_op_q.valid & g6_grant & g6_release & (g6_park == 2'd0);
