@@ -3471,6 +3471,68 @@ module hqs_tb;
     end
   endtask
 
+  // A committed subscriber beside two and then three excess-only class mates
+  // in every class position of a port, one port each, as in
+  // committed_beside_excess_mates: the excess-only test and the exclusion
+  // of section 3.1 are made for each class position of the chosen port, so
+  // every position is tried. Every grant of the committed subscriber must
+  // be committed, and with three mates it must take every pick that finds
+  // it back from its update, 250 in 2,000 cycles but for one at each end.
+  task automatic committed_in_every_position();
+    int positions_failed;
+    positions_failed = 0;
+    latency_low  = 0;
+    latency_high = 3;
+    port_target  = 8'hff;
+    ready_mode   = READY_HIGH;
+    for (int position = 0; position < CLASSES_PER_PORT; position++) begin
+      int committed_one;
+      int mates [];
+      committed_one = subscriber_of(position, position, 0);
+      mates         = new[3];
+      configure_max(port_shaper(position), 0);
+      configure_max(class_shaper(class_of(committed_one)), 0);
+      configure_max(committed_one, 0);
+      foreach (mates[index]) begin
+        mates[index] = subscriber_of(position, position, 1 + index);
+        configure(mates[index], 0, RATE_MAX, 0, BURST_FULL, 0);
+      end
+      for (int number = 2; number <= 3; number++) begin
+        longint loads_before;
+        longint committed_before;
+        longint count;
+        real    rate;
+        int     granted;
+        int     committed;
+        add_packets(committed_one, -1, 1, 48);
+        for (int index = 0; index < number; index++)
+          add_packets(mates[index], -1, 1, 48);
+        wait_cycles(400);
+        loads_before     = loads_sub[committed_one];
+        committed_before = committed_sub[committed_one];
+        measure(2000, count, rate);
+        granted   = int'(loads_sub[committed_one] - loads_before);
+        committed = int'(committed_sub[committed_one] - committed_before);
+        $display("committed subscriber beside %0d excess-only mates in class position %0d: %0.1f M grants/s, %0d of %0d grants, %0d committed",
+                 number, position, rate, granted, count, committed);
+        if (committed != granted || (number == 3 && granted < 250 - 2)) begin
+          positions_failed++;
+          fail($sformatf("committed subscriber beside %0d excess-only mates in class position %0d: %0d of its %0d grants committed",
+                         number, position, committed, granted));
+        end
+        stop_packets(committed_one);
+        for (int index = 0; index < number; index++)
+          stop_packets(mates[index]);
+        wait_drained('{committed_one});
+        wait_drained(mates);
+      end
+      foreach (mates[index])
+        if (committed_sub[mates[index]] != 0)
+          fail($sformatf("committed grant for subscriber %0d whose committed rate is 0", mates[index]));
+    end
+    $display("committed subscriber in every class position: %0d of 16 cases failed", positions_failed);
+  endtask
+
   task automatic run_classes();
     int two [];
     int three [];
@@ -8351,7 +8413,7 @@ module hqs_tb;
       "idle":      watchdog_cycles = 200000;
       "shaping":   watchdog_cycles = 120000;
       "weights":   watchdog_cycles = 400000;
-      "classes":   watchdog_cycles = 160000;
+      "classes":   watchdog_cycles = 220000;
       "handshake": watchdog_cycles = 120000;
       "ports":     watchdog_cycles = 90000;
       "events":    watchdog_cycles = 220000;
@@ -8439,6 +8501,10 @@ module hqs_tb;
       reach_begin("class_reads_under_grants");
       class_reads_under_grants();
       reach_end("class_reads_under_grants", REACH_CHOSEN);
+      // Fixed subscribers, not chosen by index
+      reach_begin("committed_in_every_position");
+      committed_in_every_position();
+      reach_end("committed_in_every_position", REACH_FIXED);
       finish_run();
     end
   end
