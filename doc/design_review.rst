@@ -1080,9 +1080,8 @@ finding names another run.
        finds the bucket that closed it overflowing, and is no longer held by
        its own waits, so section 3.4 holds as release 2.1 stated it. The
        port stage still masks a held class chosen by the previous pick
-       unless it has two candidates with credit or one returning with
-       credit.
-     - ``held_class_single_holder``, restated: 189.3 M grants/s alone and
+       unless it has two candidates with credit.
+     - ``held_class_single_holder``, restated: 192.2 M grants/s alone and
        400.0 beside four of another port; ``held_class_bucket_rate``.
    * - E6
      - At weights 2 and above with packets of more than about 10 KB the
@@ -1147,7 +1146,7 @@ committed work of release 2.3".
        above the grant's length, releases it until it closes again
        (section 2.3).
      - Phases ``held_class_released`` (400.0 M grants/s in all six
-       windows) and ``held_class_bucket_rate`` (49,665 bytes) of run
+       windows) and ``held_class_bucket_rate`` (50,509 bytes) of run
        ``weights``.
    * - F2
      - The port stage masked the previous pick's class in committed mode
@@ -1182,9 +1181,9 @@ committed work of release 2.3".
        refresh scan reopens the closed class is at its cap when the class
        reopens, so the class is released at once and its weights hold only
        as the picks give them: weights 15, 0, 0 and 0 under a bucket of half
-       the full rate and 1 KB got 571, 441, 441 and 441 grants alone, and
+       the full rate and 1 KB got 669, 418, 418 and 418 grants alone, and
        the bucket loses at its cap what it gathers beyond 1 KB while the
-       class is closed (189.3 M grants/s against about 199). Release 2.1
+       class is closed (192.2 M grants/s against about 199). Release 2.1
        gives 466 each alone and 186.3 M grants/s.
      - low
      - None; the refresh scan's interval is that of release 2.1. Section 2.3
@@ -1193,7 +1192,7 @@ committed work of release 2.3".
        ahead and the rate of a released class.
    * - F5
      - Where the picks limit a held class, its subscriber of weight 15 is
-       due more than one grant in four picks but takes fewer: 868 of 2,004
+       due more than one grant in four picks but takes fewer: 798 of 2,079
        grants under a bucket of 49 bytes a tick, where 1,000 would be one
        in four. The rest goes while the class is closed and to round starts
        of its released phases, which give the others their quanta.
@@ -1252,5 +1251,9 @@ committed work of release 2.3".
        outline's rows at the routed estimate, against 0.77 +- 0.01.
      - medium
      - The release flag is G5's cap test, and the exclusion and bank tests
-       are made on the chosen port's eight classes: 120,228 cells, 0.779.
-     - The floorplan check, routed and placed.
+       are made on the chosen port's eight classes: 120,228 cells, still
+       0.781 of the rows (run r42). The flag that a grant in G4 returns with
+       credit, which let a held class's subscriber with credit be picked at
+       its return rather than a pick later and which no fault needs, was
+       then dropped: 118,996 cells, 0.779.
+     - The floorplan check, routed and placed (run r43).

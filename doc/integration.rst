@@ -8,21 +8,19 @@ Reelfoot-HQS integration notes
 
 ``reelfoot_hqs`` is delivered as one hardened block on ASAP7, with its own
 clock trees for ``clk`` and ``reg_clk``, its scan chains and its M9 supply
-straps. Release 2.2 schedules 1,024 queues, 16 subscribers in each of its
+straps. Release 2.3 schedules 1,024 queues, 16 subscribers in each of its
 64 classes. These notes give what a chip needs to place, supply, clock, time
-and test it, and section 8 gives what changed from release 2.1.
+and test it, and section 8 gives what changed from release 2.2.
 
-The figures of sections 1 to 7 are from run r37, which laid release 2.2's
-RTL out on its new outline, and from the record run r40, and a figure of
-release 2.1 names that release and its run r32 or r33. Run r40's layout is
-r37's with one buffer that the post-route repair added on one net of bank
-3's rate write data: its pins are r37's, its slow and fast budget
-references are r37's to the last digit, and its views against the flat
-block differ from r37's by at most 0.3 ps, at the typical corner. The
-layout figures were read from run r37's final database, and the timing
-views, their comparison with the flat block and the root gate report were
-made from that database and its extracted parasitics. The IR drop and the
-block's worst slacks are r40's, from its sign-off command.
+The figures of sections 1 to 7 are from run r43, the record run of release
+2.3 (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 2d02e4f),
+and a figure of release 2.2 names that release and its run r37 or r40.
+Release 2.3 keeps release 2.2's outline: the pins and the M9 straps of r43's
+final DEF are r37's to the last database unit. The layout figures were read
+from run r43's final database, and the timing views, their comparison with
+the flat block and the root gate report were made from a copy of that
+database and its extracted parasitics. The IR drop and the block's worst
+slacks are r43's, from its sign-off command.
 
 1. Hand-off set
 ===============
@@ -130,32 +128,36 @@ x = 94.38 and 122.60 um, which covers the span of the two register files
 therefore stands west of the files, next to ``csr_req``, and the other 31
 bits of the bus east of them. ``port_ready`` enters the east edge in the
 north channel, above the east bank columns, whose top is at y = 129.12 um.
-The pin centres were read from the final DEF of run r37.
+The pin centres were read from the final DEF of run r43.
 
-The input pin loads in the SS shift view of run r37, which lists the scan
-ports as well, are 0.6 to 0.9 fF for the data, scan and reset inputs, with
+The input pin loads in the SS shift view of run r43, which lists the scan
+ports as well, are 0.6 to 1.4 fF for the data, scan and reset inputs, with
 the exceptions listed below, and the outputs accept up to 92.2 fF and
 320 ps of transition.
 
 ==============================  ============
 Pin                             Load (fF)
 ==============================  ============
-``scan_in[8]``                  17.4
-``scan_in[1]``                  12.6
-``qm_length[13]``               9.8
-``qm_length[12]``               7.5
-``scan_in[4]``                  7.2
-``clk``                         2.9
-``reg_clk``                     2.7
-``qm_subscriber[5]``            2.3
-``test_mode``                   2.1
-``scan_in[0]``                  2.0
-``port_ready[6]``               1.9
-``port_ready[5]``               1.6
-``gnt_ready``                   1.5
-``qm_subscriber[6]``            1.2
-``qm_subscriber[7]``            1.1
-``port_ready[4]``               1.1
+``scan_in[1]``                  22.3
+``scan_in[8]``                  13.7
+``csr_write``                   12.7
+``scan_in[3]``                  8.7
+``qm_subscriber[2]``            5.2
+``scan_in[2]``                  4.8
+``qm_subscriber[1]``            4.7
+``qm_length[13]``               4.2
+``qm_length[12]``               3.5
+``scan_en``                     3.2
+``clk``                         3.0
+``reg_clk``                     3.0
+``qm_subscriber[9]``            2.9
+``qm_length[11]``               2.6
+``qm_length[1]``                2.3
+``qm_length[9]``                2.1
+``qm_length[0]``                1.8
+``qm_length[10]``               1.7
+``port_ready[5]``               1.7
+``gnt_ready``                   1.6
 ==============================  ============
 
 2.2 Supplies
@@ -175,7 +177,7 @@ Net      Layer  Straps   Width (um)  Left edge of first and      Pitch (um)
 =======  =====  =======  ==========  ==========================  ============
 
 Every strap runs from y = 1.071 to 141.219 um. The straps were read from the
-final DEF of run r37.
+final DEF of run r43.
 
 2.3 Static IR drop
 ------------------
@@ -186,20 +188,20 @@ block's own drop. The drop inside the block is measured by the sign-off
 command with each rail fed over all its M9 pins, and its SRAM currents rest
 on the macro power that the specification assumes (1.5 mW per 256x64,
 1.0 mW per 256x32 and 0.9 mW per 64x64 macro), so the figures are
-estimates. The figures below are the record run r40's, both worst at the
-register file ``u_class_level_rf`` (103.6, 15.0 um); release 2.1's r33 gave
-1.40% and 1.32%.
+estimates. The figures below are run r43's, both worst at the register
+file ``u_class_level_rf`` (103.6, 15.0 um); release 2.2's r40 gave 1.63%
+and 1.53%.
 
 =======  ================  =============================  =================
 Rail     Block drop        Left to the chip grid          Release and run
 =======  ================  =============================  =================
-``VDD``  1.63% (11.4 mV)   0.87% (6.1 mV)                 2.2, r40
-``VSS``  1.53% (10.7 mV)   0.97% (6.8 mV)                 2.2, r40
+``VDD``  1.66% (11.6 mV)   0.84% (5.9 mV)                 2.3, r43
+``VSS``  1.56% (10.9 mV)   0.94% (6.6 mV)                 2.3, r43
 =======  ================  =============================  =================
 
-Release 2.2 has more cells and more straps on a larger die (section 8.6),
-so these figures do not carry over to it. A chip grid should not rely on
-the share left to it until release 2.2's drop is measured.
+Release 2.3 keeps release 2.2's die and straps and has 808 more logic
+cells placed (section 8.2); its drop is 0.03% above release 2.2's on each
+rail.
 
 3. Clocks
 =========
@@ -232,35 +234,35 @@ pins. The reference is the register that the port budgets count from
 Clock        Corner  Minimum   Maximum   Reference          Run
                      (ps)      (ps)      (early / late)
 ===========  ======  ========  ========  =================  =====
-``clk``      SS      195.9     295.2     210.03 / 248.28    r37
-``clk``      TT      149.1     221.7     160.68 / 187.02    r37
-``clk``      FF      122.8     183.7     132.38 / 153.30    r37
-``reg_clk``  SS      106.0     123.1     106.79 / 122.36    r37
-``reg_clk``  TT      81.0      94.3      81.84 / 93.23      r37
-``reg_clk``  FF      66.7      78.1      67.37 / 77.07      r37
+``clk``      SS      199.4     284.8     215.92 / 253.70    r43
+``clk``      TT      152.5     215.8     164.09 / 192.41    r43
+``clk``      FF      125.9     177.4     135.53 / 157.26    r43
+``reg_clk``  SS      86.4      113.2     91.90 / 104.07     r43
+``reg_clk``  TT      64.5      88.5      71.18 / 80.62      r43
+``reg_clk``  FF      52.7      74.7      59.26 / 67.19      r43
 ===========  ======  ========  ========  =================  =====
 
 The block's own constraints drive the clock pins from a BUFx2 cell, which
 adds its delay to every arrival. The views and the other figures in this
 document leave that driver out.
 
-At SS with that driver the latest ``clk`` pin is a macro's, at 315.0 ps,
-against 296.6 ps for the latest flip-flop (root gate report on run r37), so
+At SS with that driver the latest ``clk`` pin is a macro's, at 304.4 ps,
+against 290.9 ps for the latest flip-flop (root gate report on run r43), so
 the maximum of ``clk`` rests on the macros' views and is an estimate
 (section 7).
-The ``reg_clk`` pin drives the tree's root buffer, whose centre is 4.8 um
-from the pin. It drives one BUFx16f buffer 59.0 um further east and north,
-which drives four buffers, and these drive the eleven leaf buffers of the
-domain's 95 registers (final DEF of run r37).
+The ``reg_clk`` pin drives the tree's root buffer, a BUFx24 whose centre is
+6.2 um from the pin. It drives one BUFx16f buffer 41.7 um further east,
+which drives the seven leaf buffers of the domain's 95 registers (final DEF
+of run r43).
 
 3.2 Root clock gates
 --------------------
 
 The ``clk`` pin drives one cell, the BUFx24 root buffer of the tree, whose
-centre is 5.9 um from the pin. The six root clock gates stand beside it
-under the pin, every gate within 4.8 um of the root buffer and every enable
-flip-flop within 2.1 um of its gate. The table gives their places from the
-root gate report (``make gate-report``) on the final database of run r37
+centre is 6.2 um from the pin. The six root clock gates stand beside it
+under the pin, every gate within 4.4 um of the root buffer and every enable
+flip-flop within 2.0 um of its gate. The table gives their places from the
+root gate report (``make gate-report``) on the final database of run r43
 and its extracted parasitics. Depth counts the tree buffers between the
 root buffer and the gate, and distances are Manhattan distances between
 cell centres.
@@ -270,22 +272,22 @@ Gate                       Gated logic      From root    Depth  Enable
                                             buffer (um)         flip-flop to
                                                                 gate (um)
 =========================  ===============  ===========  =====  ============
-``u_gate_sub_pipe``        subscriber       2.4          0      1.2
+``u_gate_sub_pipe``        subscriber       2.5          0      1.4
                            pipeline
-``u_gate_parent_pipe``     parent pipeline  2.8          1      1.4
-``u_gate_port_shapers``    port shapers     1.5          1      1.1
-``u_gate_pick``            pick stages      3.2          1      1.2
-``u_gate_csr``             register decode  3.8          2      2.1
-``u_gate_event``           event FIFO       4.8          3      0.4
+``u_gate_parent_pipe``     parent pipeline  3.6          1      2.0
+``u_gate_port_shapers``    port shapers     2.5          1      2.0
+``u_gate_pick``            pick stages      3.6          1      0.5
+``u_gate_csr``             register decode  4.3          2      2.0
+``u_gate_event``           event FIFO       4.4          2      1.0
 =========================  ===============  ===========  =====  ============
 
 A chip that drives ``clk`` therefore loads only the root buffer and its
-short wire (2.9 fF in the SS func view), and every gated branch and every
+short wire (3.0 fF in the SS func view), and every gated branch and every
 enable flip-flop takes its clock from that one buffer beside the pin. The
 chip's clock arrival at the pin adds equally to the whole tree. The gates'
 enable paths are launched and captured below the root buffer, so the chip's
 clock does not time them. With the BUFx2 driver of the block's constraints,
-the gates' clock pins see the edge 48.9 to 152.7 ps after it reaches the pin
+the gates' clock pins see the edge 47.5 to 129.4 ps after it reaches the pin
 at SS.
 
 4. Port timing
@@ -353,7 +355,7 @@ pessimism removed there (CRPR) is credited to the output's slack. A view
 cannot carry that credit, so it is taken off the flat figure before the
 comparison and listed on its own.
 
-The table gives the figures of mode ``func`` in ps from run r37, view
+The table gives the figures of mode ``func`` in ps from run r43, view
 first and flat block second. Slack is the worst over the group, and clock
 to output is the latest and earliest change at an output after the clock
 edge at the block's pin. CRPR is the flat block's credit on setup and hold
@@ -363,27 +365,27 @@ slack, in that order.
 Group                Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
                                                                           output, late    output, early
 ===================  ======  ===============  =============  ===========  ==============  ==============
-``qm_*`` in          SS      504.5 / 504.3    47.4 / 47.2    ..           ..              ..
-``gnt_ready``        SS      227.6 / 227.4    51.0 / 50.7    ..           ..              ..
-``port_ready``       SS      229.0 / 228.9    37.9 / 37.6    ..           ..              ..
-``csr_*`` in         SS      5293.7 / 5293.8  55.3 / 55.2    ..           ..              ..
-``qm_ready``         SS      388.5 / 392.6    149.9 / 153.5  3.8 / 3.8    481.5 / 481.1   406.1 / 406.3
-``gnt_*`` out        SS      214.7 / 218.8    149.5 / 153.2  3.9 / 3.9    655.3 / 654.9   405.8 / 405.9
-``csr_*`` out        SS      5206.3 / 5217.4  129.9 / 145.2  10.8 / 15.3  370.5 / 370.2   260.3 / 260.3
-``qm_*`` in          TT      576.8 / 575.6    26.7 / 25.4    ..           ..              ..
-``gnt_ready``        TT      378.4 / 377.2    32.9 / 31.7    ..           ..              ..
-``port_ready``       TT      328.2 / 327.2    25.3 / 24.0    ..           ..              ..
-``csr_*`` in         TT      5351.7 / 5351.8  30.6 / 30.5    ..           ..              ..
-``qm_ready``         TT      482.3 / 484.2    92.9 / 94.6    2.8 / 2.9    338.4 / 338.1   287.9 / 288.0
-``gnt_*`` out        TT      366.2 / 368.1    100.6 / 102.4  2.9 / 2.8    454.5 / 454.3   295.6 / 295.8
-``csr_*`` out        TT      5298.0 / 5303.3  83.0 / 88.2    5.1 / 5.1    253.8 / 253.7   184.3 / 184.3
-``qm_*`` in          FF      612.0 / 611.5    16.1 / 15.0    ..           ..              ..
-``gnt_ready``        FF      464.4 / 463.4    20.3 / 19.2    ..           ..              ..
-``port_ready``       FF      380.7 / 379.8    17.1 / 16.0    ..           ..              ..
-``csr_*`` in         FF      5384.3 / 5384.3  19.6 / 19.6    ..           ..              ..
-``qm_ready``         FF      534.5 / 536.0    59.3 / 60.6    2.4 / 2.3    257.9 / 257.7   220.6 / 220.7
-``gnt_*`` out        FF      449.0 / 450.6    70.3 / 71.7    2.4 / 2.4    343.3 / 343.1   231.6 / 231.7
-``csr_*`` out        FF      5348.0 / 5355.1  55.6 / 65.0    6.9 / 9.4    189.3 / 189.2   140.7 / 140.7
+``qm_*`` in          SS      398.2 / 397.1    48.8 / 47.5    ..           ..              ..
+``gnt_ready``        SS      180.0 / 178.9    124.2 / 123.0  ..           ..              ..
+``port_ready``       SS      220.9 / 219.8    120.5 / 119.3  ..           ..              ..
+``csr_*`` in         SS      5310.3 / 5310.4  53.3 / 53.2    ..           ..              ..
+``qm_ready``         SS      296.5 / 299.4    226.0 / 228.7  3.6 / 3.6    579.5 / 579.0   487.7 / 488.1
+``gnt_*`` out        SS      183.2 / 192.6    236.5 / 245.4  10.1 / 10.1  692.7 / 692.4   498.2 / 498.2
+``csr_*`` out        SS      5250.2 / 5257.1  105.3 / 111.9  6.6 / 6.6    311.7 / 311.4   217.4 / 217.4
+``qm_*`` in          TT      505.1 / 505.2    28.7 / 28.2    ..           ..              ..
+``gnt_ready``        TT      340.0 / 340.0    88.7 / 88.6    ..           ..              ..
+``port_ready``       TT      309.9 / 310.0    82.7 / 82.6    ..           ..              ..
+``csr_*`` in         TT      5361.9 / 5362.0  27.1 / 27.1    ..           ..              ..
+``qm_ready``         TT      415.1 / 418.1    150.3 / 153.0  2.8 / 2.7    409.0 / 408.7   350.7 / 350.8
+``gnt_*`` out        TT      337.2 / 345.1    160.1 / 167.6  7.4 / 7.4    486.9 / 486.3   360.5 / 360.7
+``csr_*`` out        TT      5329.1 / 5334.2  63.8 / 68.8    4.9 / 5.0    212.1 / 211.9   152.5 / 152.5
+``qm_*`` in          FF      566.0 / 565.9    19.8 / 19.5    ..           ..              ..
+``gnt_ready``        FF      429.4 / 429.3    64.4 / 64.1    ..           ..              ..
+``port_ready``       FF      360.6 / 360.5    56.4 / 56.1    ..           ..              ..
+``csr_*`` in         FF      5388.2 / 5388.2  14.2 / 14.2    ..           ..              ..
+``qm_ready``         FF      482.0 / 484.4    103.6 / 105.7  2.3 / 2.2    313.5 / 313.2   268.9 / 268.9
+``gnt_*`` out        FF      424.8 / 438.4    116.2 / 129.7  13.6 / 13.6  370.7 / 370.5   281.5 / 281.6
+``csr_*`` out        FF      5371.7 / 5375.9  40.6 / 44.7    4.0 / 4.1    157.6 / 157.4   115.8 / 115.8
 ===================  ======  ===============  =============  ===========  ==============  ==============
 
 In mode ``shift`` the shift views give the same figures for the register
@@ -395,22 +397,21 @@ low and untimed. The scan ports are given below in the same form.
 Group                            Corner  Setup slack      Hold slack     CRPR         Clock to        Clock to
                                                                                       output, late    output, early
 ===============================  ======  ===============  =============  ===========  ==============  ==============
-``scan_in``, ``scan_en``         SS      4158.4 / 4158.2  92.7 / 92.4    ..           ..              ..
-``scan_out``                     SS      4887.7 / 4891.5  248.9 / 263.8  3.8 / 15.0   792.3 / 792.2   424.4 / 424.6
-``scan_in``, ``scan_en``         TT      4574.1 / 4573.0  60.2 / 58.9    ..           ..              ..
-``scan_out``                     TT      5071.1 / 5073.7  162.8 / 169.4  2.9 / 7.7    559.6 / 558.7   292.4 / 292.6
-``scan_in``, ``scan_en``         FF      4807.6 / 4806.6  36.1 / 35.0    ..           ..              ..
-``scan_out``                     FF      5171.8 / 5173.5  113.9 / 117.7  2.3 / 4.8    430.6 / 430.2   217.4 / 217.5
+``scan_in``, ``scan_en``         SS      4084.4 / 4083.6  80.9 / 78.3    ..           ..              ..
+``scan_out``                     SS      5019.2 / 5028.6  228.9 / 238.1  10.1 / 10.2  666.7 / 666.3   363.0 / 363.2
+``scan_in``, ``scan_en``         TT      4498.9 / 4499.2  51.7 / 51.3    ..           ..              ..
+``scan_out``                     TT      5156.3 / 5168.3  145.2 / 156.6  11.4 / 11.3  477.8 / 477.1   248.4 / 248.5
+``scan_in``, ``scan_en``         FF      4733.0 / 4733.2  30.5 / 29.9    ..           ..              ..
+``scan_out``                     FF      5236.9 / 5242.8  98.5 / 104.2   5.9 / 5.9    368.6 / 368.4   184.0 / 184.0
 ===============================  ======  ===============  =============  ===========  ==============  ==============
 
 Every figure of the six views is within 3 ps of the flat block once the
-CRPR credit is taken off, and the check printed ``PASS`` in run r37. The
-largest difference is 1.3 ps, on the hold slack of the ``qm_*`` inputs, of
-``port_ready`` and of the scan inputs at TT, higher in the view. At SS the
-view's figures lie between 0.3 ps below (setup slack of ``qm_ready`` and of
-the register port's outputs) and 0.4 ps above the flat block's, at TT
-between 0.2 ps below and 1.3 ps above, and at FF between 0.2 ps below and
-1.1 ps above.
+CRPR credit is taken off, and the check printed ``PASS`` on run r43's
+final database. The largest difference is 2.6 ps, on the hold slack of the
+scan inputs at SS, higher in the view. At SS the view's figures lie between
+0.4 ps below (earliest change of ``qm_ready``) and 2.6 ps above the flat
+block's, at TT between 0.6 ps below and 0.7 ps above, and at FF between
+0.2 ps below and 0.6 ps above.
 
 4.4 Hold margin at the boundary
 -------------------------------
@@ -419,30 +420,30 @@ At the boundary a chip timed flat sees the figures of section 4.3.
 With the minimum delays of 0, an input meets hold if its data reaches the
 driver of the pin no earlier than the reference's early arrival less the
 group's hold slack, after the clock edge at the block's clock pin. The
-earliest such arrivals of run r37 are listed below for mode ``func``, each
+earliest such arrivals of run r43 are listed below for mode ``func``, each
 from the smaller of the view's and the flat block's hold slack.
 
 ===============  ========  ========  ========
 Inputs           SS        TT        FF
 ===============  ========  ========  ========
-``qm_*``         162.8 ps  135.3 ps  117.4 ps
-``gnt_ready``    159.3 ps  129.0 ps  113.2 ps
-``port_ready``   172.4 ps  136.7 ps  116.4 ps
-``csr_*``        51.6 ps   51.3 ps   47.8 ps
+``qm_*``         168.4 ps  135.9 ps  116.0 ps
+``gnt_ready``    92.9 ps   75.5 ps   71.4 ps
+``port_ready``   96.6 ps   81.5 ps   79.4 ps
+``csr_*``        38.7 ps   44.1 ps   45.1 ps
 ===============  ========  ========  ========
 
 A chip path into an input meets hold when its launching register's clock
 arrival, counted from the clock edge at the block's pin, plus its delay to
 the pin is at least the figure above. The outputs change no earlier than
-the early clock-to-output figures of section 4.3, for example 231.6 ps
+the early clock-to-output figures of section 4.3, for example 281.5 ps
 after the clock edge at the block's pin for the grant outputs at FF. A
 receiving register in the chip meets hold if its clock arrives no later
 than that, less its hold time and plus the wire to it.
 
-In the record run r40 (sign-off command) the worst hold slack inside the
-block is +12.0 ps at FF and +32.9 ps at SS in both modes, and the worst
-setup slack +40.2 ps in mode ``func`` and +915.8 ps in mode ``shift`` at
-SS, against +13.5, +37.4, +58.3 and +961.7 ps in release 2.1 (run r33). Flat timing of a chip
+In run r43 (sign-off command) the worst hold slack inside the block is
++9.8 ps at FF and +33.6 ps at SS in both modes, and the worst setup slack
++45.6 ps in mode ``func`` and +961.7 ps in mode ``shift`` at SS, against
++12.0, +32.9, +40.2 and +915.8 ps in release 2.2 (run r40). Flat timing of a chip
 can read a block's internal hold a few picoseconds worse than the block
 alone, so a chip's flat run should be read with that margin in mind.
 
@@ -452,18 +453,17 @@ alone, so a chip's flat run should be read with that margin in mind.
 Scan runs with ``test_mode`` and ``scan_en`` high and both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, and both resets are
 held released while the chains shift. The chains were traced from the final
-netlist of run r37 by ``scripts/trace_scan_chains.py``, and they are listed
+netlist of run r43 by ``scripts/trace_scan_chains.py``, and they are listed
 below. An inverting chain gives the complement of its input at its output.
 
 ==============  ===========  ===========  ==============  =========
 Chain           Clock        Flip-flops   Ports           Inverts
 ==============  ===========  ===========  ==============  =========
-0 to 6          ``clk``      1,861 each   0 to 6          yes
-7               ``clk``      1,862        7               no
+0 to 7          ``clk``      1,880 each   0 to 7          no
 8               ``reg_clk``  93           8               yes
 ==============  ===========  ===========  ==============  =========
 
-The chains hold all 14,982 scan flip-flops. ``scan_out`` is held low while
+The chains hold all 15,133 scan flip-flops. ``scan_out`` is held low while
 ``test_mode`` is low. The clock gates take ``scan_en`` on their test enable,
 and the SRAM enables are held low while ``scan_en`` is high.
 
@@ -529,92 +529,66 @@ The following were not checked:
 * the views at other port drivers and loads than those of the block's
   constraints;
 * the mean clock arrivals without the port driver, which no report of run
-  r37 gives, so section 3.1 gives the views' arcs.
+  r43 gives, so section 3.1 gives the views' arcs.
 
-The hand-off set was built by ``make handoff`` from run r37's final
-database and read as it left it. Its ``SHA256SUMS`` lists 19 files, each
-matched its checksum, and the DEF, netlist, parasitics and GDS are the files
-of run r37's ``final/`` byte for byte. The views and the root gate report of
-section 3.2 were made from run r37's final database and parasitics with the
-project's constraints, unchanged since release 1.2, and no layout stage was
-run for them.
+The hand-off set was built by ``make handoff`` in a copy of run r43's
+build folder and read as it left it. Its ``SHA256SUMS`` lists 19 files, each
+matched its checksum, and the DEF, netlist and parasitics are the files of
+run r43's ``final/`` byte for byte. The GDS was merged again in the copy
+from the same DEF; it differs from r43's only in the dates of its library
+and structure records. The views and the root gate report of section 3.2
+were made from the same database and parasitics with the project's
+constraints, unchanged since release 1.2, and no layout stage was run for
+them.
 
-The sign-off of run r37 failed its electrical check at SS in both modes.
-One pin, the input of the buffer ``hold17965``, saw a slew of 334.7 ps
-against the limit of 320 ps. The post-route repair now repairs slew on the
-extracted wires, and the record run r40 added one buffer there and passed
-the electrical check.
+Limits of the subscriber rounds remain (specification, sections 2.3 and
+3.1, and design review, sections 11 and 12). At weight 2 and above with
+packets of more than about 10 KB a subscriber's debt can reach the
+deficit's limit, and the part cut off is not charged. By a model of the
+arithmetic, not a simulation, weight 3 with packets of 16,351 bytes is
+served about 0.25% ahead of its share. A class whose shaper holds it waits
+for its subscriber with credit only until the bucket that closed it
+overflows; where the picks and not the bucket limit it, its weights hold
+only as far as each subscriber's one grant in four picks allows, and with a
+class burst of about 1 KB or less, which fills while the refresh scan
+reopens the class, only as the picks give them. Committed work is not
+granted in excess mode, but the pick after one that waited in a class can
+be made in excess mode elsewhere.
 
-Two limits of the subscriber rounds remain (specification, section 2.3, and
-design review, section 11). At weight 2 and above with packets of more than
-about 10 KB a subscriber's debt can reach the deficit's limit, and the part
-cut off is not charged. By a model of the arithmetic, not a simulation,
-weight 3 with packets of 16,351 bytes is served about 0.25% ahead of its
-share. A held class whose credit one subscriber alone holds is served at
-most once in four picks, so a block whose only eligible subscribers are in
-such a class stays below one grant every two cycles. Weights 15, 0, 0 and 0
-with packets of 64 bytes, alone under a class bucket of about 200 M
-grants/s, take 115.2 M grants/s.
-
-8. Changes from release 2.1
+8. Changes from release 2.2
 ===========================
 
-Release 2.2 changes once more how the subscribers of a class share its
-grants, and it is laid out on a new outline to hold the added logic. The
-figures of release 2.1 below are from its runs r32 and r33, and those of
-release 2.2 from run r37. The ports, their widths, edges and layers, the
-resets, the budgets and the constraints are unchanged. The pins' places,
-the abstract's size and the supply straps change with the outline.
+Release 2.3 changes how a class that its shaper holds waits, keeps committed
+work out of excess mode and moves a bank mask off a pick that it would
+leave without a candidate (specification, sections 2.3, 3.1 and 5.3). It
+keeps release 2.2's outline and was laid out again. The figures of release
+2.2 below are from its runs r37 and r40. The ports, their widths, edges and
+layers, the pins' places, the supply straps, the resets, the budgets and the
+constraints are unchanged.
 
-8.1 Subscriber rounds and ``STATE``
------------------------------------
+8.1 Scheduling and bounds
+-------------------------
 
-Subscribers of one class share its grants in proportion to ``weight + 1``
-in the two cases that release 2.1 left open (specification, section 2.3).
-A grant whose debt is several quanta now sits out as many round starts of
-its class, counted by a two-bit park count for each subscriber, where
-release 2.1 let it sit out one. A class that its class or port bucket
-closes with backlog is held, and a held class waits for its subscriber with
-credit whether or not the block is busy, while the class summaries leave it
-out so that the pick goes to another class. A subscriber that would sit out
-starts while its class has no other candidate takes credit at once, and a
-class whose candidates are all parked jumps to its next round without a
-pick. The limits that remain are given in section 7.
-
-``STATE`` is unchanged. A deficit read from ``WEIGHT`` after a debt of more
-than one quantum now holds the quanta of all the round starts that the
-subscriber sits out, where release 2.1's held the quantum of one. The park
-count cannot be read.
+A held class waits for its subscriber with credit only until a grant finds
+the bucket that closed it overflowing, and it is no longer kept held by its
+own waits, so a block whose only eligible subscribers are in such a class
+issues one grant every two cycles where release 2.2 could stay at a quarter
+of that. A subscriber whose own, class and port committed buckets conform
+is granted in committed mode (``gnt_committed`` 1), where release 2.2
+could grant it in excess mode beside excess-only class mates. A background
+request that masks a bank waits one more pick where the pick's class has no
+candidate outside that bank, so the worst register access rises from 35 to
+37 ``reg_clk`` cycles and each status event ahead in a bank that every
+grant uses adds up to 242 cycles instead of 226 (interface, sections 2 and
+5.1). The registers and their fields are unchanged.
 
 8.2 Outline and pins
 --------------------
 
-The die grows to hold the park counts and held classes, and its north
-channel above the bank columns widens from 4 to 12 um. Every pin moves with
-the outline, and each keeps its edge, its layer and its order along the
-edge. The table compares the two releases.
-
-===============================  ========================  ========================
-Item                             Release 2.2 (run r37)     Release 2.1 (run r32)
-===============================  ========================  ========================
-Die and abstract (um)            216.540 x 142.290         189.324 x 134.190
-Die area                         30,811 um2                25,405 um2
-``clk``                          x 108.25                  x 94.67
-North and south pins             x 46.96 to 169.12         x 46.86 to 142.76
-Queue-manager pin pitch          2.21 to 2.26 um           1.73 to 1.78 um
-Grant pin pitch                  3.55 to 3.60 um           2.74 to 2.78 um
-South pin pitch                  0.86 to 0.96 um           0.62 to 0.67 um
-``port_ready``                   y 130.81 to 140.51        y 130.28 to 132.92
-East pin pitch                   1.34 to 1.39 um           0.34 to 0.38 um
-Register files                   x 99.41 to 117.13         x 85.80 to 103.52
-No south pin between             x 94.38 and 122.60        x 80.17 and 108.83
-===============================  ========================  ========================
-
-The register files stay at the south centre, and the south pins still
-leave them and about 5 um on each side clear. ``csr_wdata[0]`` now stands
-west of the files, next to ``csr_req``, where release 2.1 put the whole of
-``csr_wdata`` east of them. A chip that routed to release 2.1's pins must
-move every connection.
+The die, the abstract, every pin and every M9 strap are release 2.2's: run
+r43's final DEF and run r37's give the same pins and straps to the last
+database unit. The netlist has 118,996 cells after synthesis against
+119,146, and 132,688 logic cells placed against 131,880.
 
 8.3 Clock arrivals
 ------------------
@@ -623,24 +597,22 @@ The views' clock tree arcs, without a driver, compare as follows.
 
 ===========  ======  ===================  ===================
 Clock        Corner  Minimum / maximum,   Minimum / maximum,
-                     2.2 (ps)             2.1 (ps)
+                     2.3 (ps)             2.2 (ps)
 ===========  ======  ===================  ===================
-``clk``      SS      195.9 / 295.2        171.1 / 260.2
-``clk``      TT      149.1 / 221.7        131.1 / 194.8
-``clk``      FF      122.8 / 183.7        106.0 / 158.3
-``reg_clk``  SS      106.0 / 123.1        80.5 / 95.1
-``reg_clk``  TT      81.0 / 94.3          61.5 / 72.7
-``reg_clk``  FF      66.7 / 78.1          51.1 / 60.5
+``clk``      SS      199.4 / 284.8        195.9 / 295.2
+``clk``      TT      152.5 / 215.8        149.1 / 221.7
+``clk``      FF      125.9 / 177.4        122.8 / 183.7
+``reg_clk``  SS      86.4 / 113.2         106.0 / 123.1
+``reg_clk``  TT      64.5 / 88.5          81.0 / 94.3
+``reg_clk``  FF      52.7 / 74.7          66.7 / 78.1
 ===========  ======  ===================  ===================
 
 The budgets' reference registers at SS have early and late arrivals of
-210.03 and 248.28 ps for ``clk`` and 106.79 and 122.36 ps for ``reg_clk``,
-against 184.27 and 220.33 ps and 81.09 and 94.31 ps. At SS the ``clk``
-tree's earliest pin comes 24.9 ps later and its latest 35.0 ps later, so its
-spread grows from 89.1 to 99.3 ps. The ``reg_clk`` tree has a level of
-buffers more than in release 2.1, and its pins come 25.5 to 28.0 ps later
-at SS. A chip that balanced its clocks to release 2.1's arrivals must take
-the new ones.
+215.92 and 253.70 ps for ``clk`` and 91.90 and 104.07 ps for ``reg_clk``,
+against 210.03 and 248.28 ps and 106.79 and 122.36 ps. At SS the ``clk``
+tree's spread falls from 99.3 to 85.4 ps. The ``reg_clk`` tree has a level
+of buffers fewer, and its pins come 9.9 to 19.6 ps earlier at SS. A chip
+that balanced its clocks to release 2.2's arrivals must take the new ones.
 
 8.4 Port timing
 ---------------
@@ -651,74 +623,59 @@ the latest and earliest change after the clock edge at the pin.
 
 =================  =================  =================  ==================  ===================
 Port group         Setup slack (ps)   Hold slack (ps)    Latest output (ps)  Earliest output (ps)
-                   2.2 / 2.1          2.2 / 2.1          2.2 / 2.1           2.2 / 2.1
+                   2.3 / 2.2          2.3 / 2.2          2.3 / 2.2           2.3 / 2.2
 =================  =================  =================  ==================  ===================
-``gnt_*``          214.7 / 167.5      149.5 / 188.7      655.3 / 676.8       405.8 / 417.0
-``gnt_ready``      227.6 / 183.8      51.0 / 163.2       ..                  ..
-``port_ready``     229.0 / 222.0      37.9 / 68.8        ..                  ..
-``qm_ready``       388.5 / 184.0      149.9 / 333.6      481.5 / 660.2       406.1 / 561.9
-``qm_*`` in        504.5 / 415.4      47.4 / 61.1        ..                  ..
-``csr_*`` in       5293.7 / 5322.6    55.3 / 54.9        ..                  ..
-``csr_*`` out      5206.3 / 5215.8    129.9 / 130.9      370.5 / 335.3       260.3 / 233.2
+``gnt_*``          183.2 / 214.7      236.5 / 149.5      692.7 / 655.3       498.2 / 405.8
+``gnt_ready``      180.0 / 227.6      124.2 / 51.0       ..                  ..
+``port_ready``     220.9 / 229.0      120.5 / 37.9       ..                  ..
+``qm_ready``       296.5 / 388.5      226.0 / 149.9      579.5 / 481.5       487.7 / 406.1
+``qm_*`` in        398.2 / 504.5      48.8 / 47.4        ..                  ..
+``csr_*`` in       5310.3 / 5293.7    53.3 / 55.3        ..                  ..
+``csr_*`` out      5250.2 / 5206.3    105.3 / 129.9      311.7 / 370.5       217.4 / 260.3
 =================  =================  =================  ==================  ===================
 
-Every group keeps positive slack, and setup slack grows for every ``clk``
-group. ``qm_ready`` changes up to 178.7 ps earlier at SS and keeps 388.5 ps
-of its 560 ps output budget, where it kept 184.0 ps. The register port's
-outputs change up to 35.2 ps later. Hold is where release 2.2 asks more of
-a chip. The ``qm_ready`` and grant outputs change earlier at every corner,
-as early as 406.1 and 405.8 ps after the clock edge at SS, against 561.9
-and 417.0 ps, and every functional input needs its data later. The
-earliest arrivals at which the inputs meet hold (section 4.4) are listed
-below for both releases.
+Every group keeps positive slack. Setup slack falls for the ``clk`` groups,
+most for the ``qm_*`` inputs (106.3 ps less) and ``qm_ready`` (92.0 ps
+less): ``qm_ready`` changes up to 98.0 ps later at SS and keeps 296.5 ps of
+its 560 ps output budget. Hold is where release 2.3 asks less of a chip:
+the grant outputs and ``qm_ready`` change no earlier than 498.2 and 487.7 ps
+after the clock edge at SS, against 405.8 and 406.1 ps, and ``gnt_ready``
+and ``port_ready`` can take their data earlier. The earliest arrivals at
+which the inputs meet hold (section 4.4) are listed below for both
+releases.
 
 ===============  ========================  ========================
-Inputs           Release 2.2, SS / TT /    Release 2.1, SS / TT /
+Inputs           Release 2.3, SS / TT /    Release 2.2, SS / TT /
                  FF (ps)                   FF (ps)
 ===============  ========================  ========================
-``qm_*``         162.8 / 135.3 / 117.4     123.2 / 103.2 / 88.1
-``gnt_ready``    159.3 / 129.0 / 113.2     21.1 / 35.8 / 44.2
-``port_ready``   172.4 / 136.7 / 116.4     116.1 / 92.1 / 78.1
-``csr_*``        51.6 / 51.3 / 47.8        26.2 / 32.1 / 32.6
+``qm_*``         168.4 / 135.9 / 116.0     162.8 / 135.3 / 117.4
+``gnt_ready``    92.9 / 75.5 / 71.4        159.3 / 129.0 / 113.2
+``port_ready``   96.6 / 81.5 / 79.4        172.4 / 136.7 / 116.4
+``csr_*``        38.7 / 44.1 / 45.1        51.6 / 51.3 / 47.8
 ===============  ========================  ========================
 
-``gnt_ready`` needs its data up to 138.2 ps later than in release 2.1 and
-``port_ready`` up to 56.3 ps later, so every chip path into the inputs and
-out of ``qm_ready`` and the grant outputs must be checked for hold again.
+The ``qm_*`` inputs need their data up to 5.6 ps later than in release 2.2
+at SS, so chip paths into them must be checked for hold again; the other
+inputs need it earlier. The register port's outputs change up to 58.8 ps
+earlier at SS.
 
-In mode ``shift`` ``scan_out`` changes no earlier than 424.4 ps after the
-clock edge at SS, against 297.4 ps, and 217.4 ps at FF, against 155.4 ps,
-and no later than 792.3 ps at SS, against 649.6 ps. Its setup slack at SS
-falls from 5004.7 to 4887.7 ps.
+In mode ``shift`` ``scan_out`` changes no earlier than 363.0 ps after the
+clock edge at SS, against 424.4 ps, and 184.0 ps at FF, against 217.4 ps,
+and no later than 666.7 ps at SS, against 792.3 ps. Its setup slack at SS
+grows from 4887.7 to 5019.2 ps.
 
 8.5 Scan chains
 ---------------
 
-Every ``clk`` chain is 282 or 283 flip-flops longer. Chains 0, 2 and 5 now
-invert, and chain 7 no longer does. The ``reg_clk`` chain is unchanged.
-
-==========  ===========  =====================  =====================
-Chain       Clock        Release 2.2 (run r37)  Release 2.1 (run r32)
-==========  ===========  =====================  =====================
-0           ``clk``      1,861, inverts         1,578
-1           ``clk``      1,861, inverts         1,579, inverts
-2           ``clk``      1,861, inverts         1,578
-3           ``clk``      1,861, inverts         1,579, inverts
-4           ``clk``      1,861, inverts         1,579, inverts
-5           ``clk``      1,861, inverts         1,578
-6           ``clk``      1,861, inverts         1,579, inverts
-7           ``clk``      1,862                  1,579, inverts
-8           ``reg_clk``  93, inverts            93, inverts
-==========  ===========  =====================  =====================
-
-The chains hold 14,982 scan flip-flops, against 12,722. Test patterns made
-for release 2.1 do not apply.
+Every ``clk`` chain holds 1,880 flip-flops, against 1,861 or 1,862, and no
+``clk`` chain inverts, where release 2.2's chains 0 to 6 did. The
+``reg_clk`` chain is unchanged, 93 flip-flops, inverting. The chains hold
+15,133 scan flip-flops, against 14,982. Test patterns made for release 2.2
+do not apply.
 
 8.6 Supply
 ----------
 
-The block has 20 ``VDD`` and 20 ``VSS`` straps on M9, against 17 and 18,
-at the same width of 1.6 um and pitch of 10.8 um, and each runs from
-y = 1.071 to 141.219 um, where release 2.1's ran to 133.119 um. Release
-2.2 leaves 0.87% on ``VDD`` and 0.97% on ``VSS`` to the chip grid, against
-1.10% and 1.18% in release 2.1 (section 2.3).
+The straps are release 2.2's. Release 2.3 leaves 0.84% on ``VDD`` and
+0.94% on ``VSS`` to the chip grid, against 0.87% and 0.97% in release 2.2
+(section 2.3).

@@ -14,7 +14,7 @@ Reelfoot-HQS is the egress hierarchical QoS shaper-scheduler behind one
 subscriber queues (8 ports, 8 classes per port, 16 subscribers per class) and
 issues at most one grant every two cycles of ``clk`` at 800 MHz, which is
 400 M grants/s. It is one flat hardened level, ``reelfoot_hqs``, on ASAP7
-with the approved cell list, with 14 SRAM macros and about 84,100 standard
+with the approved cell list, with 14 SRAM macros and about 119,000 standard
 cells after synthesis (section 13.1).
 
 Each subscriber, class and port has a committed and a peak token bucket.
@@ -196,14 +196,13 @@ wherever its subscribers can take it.
 So that the wait costs no other class a pick, the class summaries (section
 3.2) leave out a held class none of whose candidates has credit in either
 mode while a grant of one of the two picks before the summary's
-registration is of that class, whether or not that grant keeps its credit,
-unless the grant now in G4 is of that class and keeps its credit, and so is
-back for that pick. The port stage also masks a held class that the
-previous pick's class stage chose unless it has two or more candidates with
-credit or such a grant in G4. A wait caused by a grant whose credit the
-summaries do not foresee still costs a pick, as does a committed pick of a
-held class whose only candidate with credit is eligible in excess mode
-alone, or whose subscriber with credit is in a masked bank.
+registration is of that class, whether or not that grant keeps its credit.
+The port stage also masks a held class that the previous pick's class stage
+chose unless it has two or more candidates with credit. A wait caused by a
+grant whose credit the summaries do not foresee still costs a pick, as does
+a committed pick of a held class whose only candidate with credit is
+eligible in excess mode alone, or whose subscriber with credit is in a
+masked bank.
 
 A bucket whose burst is less than what it gathers while a closed class waits
 for the refresh scan to reopen it (up to about 150 cycles, section 6) is at
@@ -211,7 +210,7 @@ its cap when the class reopens, and the class is released at its first
 grant that finds the bucket overflowing. Its weights then hold only as far
 as the picks give them: four subscribers of weights 15, 0, 0 and 0 with
 packets of 64 bytes, alone under a class bucket of half the full rate and
-1 KB of burst, got 571, 441, 441 and 441 grants in 8,000 cycles, 189.3 M
+1 KB of burst, got 669, 418, 418 and 418 grants in 8,000 cycles, 192.2 M
 grants/s, which is also below the bucket's rate of about 199 M grants/s by
 what the bucket loses at its cap while the class is closed.
 
@@ -243,8 +242,8 @@ cycles; and two subscribers of weight 0 with packets of 4,096, 9,000 or
 picks and not the bucket limit a held class, its weights hold as far as each
 subscriber's one grant in four picks allows: weights 15, 0, 0 and 0 with
 packets of 1 to 48 bytes under a class bucket of 49 bytes a tick and 4 KB
-of burst take 49,665 bytes in 8,000 cycles, against the bucket's 49,000,
-and weight 15 takes 868 of the 2,004 grants, where one grant in four picks
+of burst take 50,509 bytes in 8,000 cycles, against the bucket's 49,000,
+and weight 15 takes 798 of the 2,079 grants, where one grant in four picks
 would give it 1,000. A subscriber that waits for its answer is away from
 the rounds until the answer is applied: with answers 40 cycles after each
 handshake, three subscribers of weights 15, 0 and 0 alone in a class take
@@ -1104,6 +1103,16 @@ The outline is then fixed in the flow settings, and the floorplan script
 prints the derivation beside it, so that a later netlist's distance from it
 can be read in the log.
 
+Release 2.3 keeps this outline and its pins. Its held classes, committed
+exclusion and bank masks (sections 2.3, 3.1 and 5.3) take the netlist to
+15,518.4 um2 of cells at the floorplan (15,133 flip-flops as scan cells),
+16,697.8 um2 at the routed estimate, a row utilization of 0.779 on the
+21,439.0 um2 of rows after the keep-outs, within the floorplan check's
+0.77 +- 0.01. At 0.77 the width would be derived as 3,994 sites, a die of
+217.836 x 142.290 um (30,996 um2), and the outline of release 2.2 is kept
+instead. A first form of the change, at 0.781, was made smaller to fit
+(design review, section 12, F10).
+
 11.2 Macros
 -----------
 
@@ -1291,8 +1300,8 @@ holds zero instances outside the list.
 The block is built with ``SUBSCRIBERS_PER_CLASS`` at 16, the top of its
 range. The first estimate of about 50,000 cells was exceeded at either end of
 the range (runs r01 and r02). The planned size is the measured count of
-release 2.2's RTL at 16: about 119,200 cells after synthesis and about
-132,000 placed.
+release 2.3's RTL at 16: about 119,000 cells after synthesis and about
+132,700 placed (run r43).
 
 The table below gives the first estimate of each unit and its count in run
 r22, which synthesized the RTL with the six units' borders kept, at 12 and 16

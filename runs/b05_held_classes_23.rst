@@ -7,7 +7,7 @@ b05: held classes and committed work of release 2.3
 ====================================================
 
 Two faults of release 2.2 (197a355), the bench phases that show them, the
-change (c347490 and c0b7d12) and the variants tried on the way. Bench
+change (c347490, c0b7d12 and 2d02e4f) and the variants tried on the way. Bench
 figures are from the four-state simulator, one phase at a time for the
 comparisons and the twelve runs for the result, unless they name Verilator,
 in which the sign-off command's bench check runs the same bench.
@@ -31,7 +31,8 @@ granted the committed subscriber there.
 
 Commit 1a91bbc added three phases at the end of the weights run and
 restated a fourth. They were run on release 2.2's RTL, on release 2.1's
-(8a36538), on c347490 and on c0b7d12, one phase at a time:
+(8a36538), on c347490 and on 2d02e4f, the RTL of release 2.3, one phase at
+a time:
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ restated a fourth. They were run on release 2.2's RTL, on release 2.1's
      - Release 2.2
      - Release 2.1
      - c347490
-     - c0b7d12
+     - 2d02e4f
    * - ``held_class_released``: weights 15, 0, 0 and 0, packets of 1 to 48
        bytes, class bucket of 4,000 and 256 bytes written to 65,535; three
        windows of 4,000 cycles from 1,600 cycles after the write (at least
@@ -61,7 +62,7 @@ restated a fourth. They were run on release 2.2's RTL, on release 2.1's
      - 31,276 bytes; 956, 115, 101 and 113 grants
      - 50,906 bytes; 521, 518, 518 and 520 grants
      - 50,792 bytes; 846, 400, 394 and 428 grants
-     - 50,714 bytes; 855, 434, 370 and 428 grants
+     - 49,090 bytes; 802, 391, 399 and 377 grants
    * - ``committed_beside_excess_mates``: grants of the committed subscriber
        in excess mode with one to five excess-only mates (none; 500 in
        4,000 cycles with three or more)
@@ -78,8 +79,8 @@ restated a fourth. They were run on release 2.2's RTL, on release 2.1's
      - 186.3 and 466 each alone; 486 each beside
      - 189.0 M grants/s, 475, 472, 472 and 471 alone; 400.0, 581, 464, 464
        and 464 beside
-     - 191.9 M grants/s, 643, 425, 425 and 426 alone; 400.0, 596, 445, 445
-       and 445 beside
+     - 192.5 M grants/s, 610, 438, 438 and 439 alone; 400.0, 637, 435, 434
+       and 434 beside
 
 Release 2.1 passes ``held_class_released`` and the bytes of
 ``held_class_bucket_rate``, since it never waited in a busy block; it fails
@@ -121,6 +122,13 @@ F10). Commit c0b7d12 answers them:
   excess-only and bank tests are made on the chosen port's eight classes,
   which the class stage already gathers.
 
+Run r42 on c0b7d12 still read 0.781 of the rows at the routed estimate, so
+2d02e4f drops the flag that the grant in G4 returns with credit, which no
+fault needs: 118,996 cells after synthesis and 0.779. A held class's
+subscriber with credit is then picked one pick after its return where the
+summaries left its class out; in the phases alone, weight 15 under a class
+bucket of half the full rate took 610 grants where c0b7d12 gave it 643.
+
 3. Variants not kept
 ====================
 
@@ -154,25 +162,25 @@ F10). Commit c0b7d12 answers them:
 4. Result
 =========
 
-All twelve runs of ``design.json``'s bench pass on c0b7d12 in the
+All twelve runs of ``design.json``'s bench pass on 2d02e4f in the
 four-state simulator and, with seed 1, in Verilator built as the sign-off
 bench check builds it. In the weights run the phases follow each other, so
 their figures differ from those of the phases run alone in section 1:
 
 * weights 0, 1, 3 and 7 under a class bucket of 256 bytes a tick were
-  charged 12.1, 12.0, 12.6 and 12.9 rounds in the window, within the two
+  charged 13.3, 12.1, 12.4 and 12.7 rounds in the window, within the two
   rounds allowed;
-* weights 15 and 1 under a class burst of 2 KB got 103 and 13 grants beside
-  four subscribers of port 7 at 400.0 M grants/s, and 100 and 12 beside
+* weights 15 and 1 under a class burst of 2 KB got 97 and 13 grants beside
+  four subscribers of port 7 at 400.0 M grants/s, and 110 and 14 beside
   three;
 * packets of 4,096, 9,000 and 16,383 bytes at weight 0 against 64 were
   charged 40.0, 43.9 and 32.0 rounds against 38.4, 38.8 and 38.9;
-* ``held_class_single_holder``: 189.3 M grants/s and 571, 441, 441 and 441
-  grants alone; 400.0 M grants/s and 671, 419, 419 and 419 beside four
+* ``held_class_single_holder``: 192.2 M grants/s and 669, 418, 418 and 418
+  grants alone; 400.0 M grants/s and 704, 413, 413 and 413 beside four
   subscribers of another port;
 * ``held_class_released``: 400.0 M grants/s in all six windows;
-* ``held_class_bucket_rate``: 49,665 bytes, 868 of 2,004 grants for
+* ``held_class_bucket_rate``: 50,509 bytes, 798 of 2,079 grants for
   weight 15;
 * ``committed_beside_excess_mates``: all grants of the committed subscriber
-  committed, 478 and 490 with one and two mates and 500 in each window with
+  committed, 486 with one mate and with two, and 500 in each window with
   three to five.
