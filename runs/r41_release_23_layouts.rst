@@ -68,3 +68,16 @@ estimates; the others are the sign-off command's.
   views against the flat block (every figure within 2.6 ps).
 * The pins and the M9 straps of the final DEF are r37's to the last
   database unit.
+
+3. Run r44
+==========
+
+r44 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 2bd43fe,
+whose build folder held a copy of r43's, so make rebuilt only the GDS and
+ran the sign-off command on r43's layout with 2bd43fe's bench. By 92
+minutes it had passed 23 checks, r43's 21 with routing (6 of 6) and gatesim
+(24 of 24), and its mutants check had caught 25 of 30 of the default draw
+(83.3%, against 85%), no. 18 now among the caught; its sdc, constrained,
+exceptions, clocks, levels, goals, faults and record checks were still
+running when this record was written.
+

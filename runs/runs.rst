@@ -64,6 +64,7 @@ r40  01d5cce  16   final, GDS    +40.2     0    +12.0   0.095     0    16,597  1
 r41  1a91bbc  16   final, GDS    ..        ..   ..      0.094     0    ..      ..
 r42  c0b7d12  16   final, GDS    ..        ..   ..      0.093     0    ..      ..
 r43  2d02e4f  16   final, GDS    +45.6     0    +9.8    0.089     0    ..      132,688
+r44  2bd43fe  16   final, GDS    +45.6     0    +9.8    0.089     0    ..      132,688
 ===  =======  ===  ============  ========  ===  ======  ========  ===  ======  ======
 
 SPC is ``SUBSCRIBERS_PER_CLASS``, area the standard-cell area in um2 and
@@ -236,7 +237,7 @@ r37's figures are the flow's. They are recorded in "r34 to r40: layouts of
 release 2.2", and the bench side in "b04: subscriber rounds of release
 2.2".
 
-Runs r41 to r43 lay out release 2.3 on release 2.2's outline, each with
+Runs r41 to r44 lay out release 2.3 on release 2.2's outline, each with
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone and an empty build
 folder, on eight threads. r41 (1a91bbc) and r42 (c0b7d12) were stopped
 part-way: r41 when the sign-off's bench failed two runs in Verilator and the
@@ -244,6 +245,7 @@ routed floorplan check read 0.794 of the rows, r42 when the floorplan check
 read 0.781 and the scan trace failed on a pair of inverters in test_mode.
 The kernel ended r43's sign-off command for lack of memory after 21
 checks had passed, beside a separate mutants check; its figures are those
-of its finished checks, and its area was not reported. They are recorded
+of its finished checks, and its area was not reported. r44 ran the
+sign-off of 2bd43fe on a copy of r43's build folder. They are recorded
 in "r41 to r43: layouts of release 2.3", and the bench side in "b05: held
 classes and committed work of release 2.3".
