@@ -81,3 +81,28 @@ minutes it had passed 23 checks, r43's 21 with routing (6 of 6) and gatesim
 exceptions, clocks, levels, goals, faults and record checks were still
 running when this record was written.
 
+The sign-off command's lines of r44 at 13:25, as it printed them::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 111 s
+    PASS  placement    4 of 4 items passed, 119 s
+    PASS  structure    6 of 6 items passed, 125 s
+    PASS  design       14 of 14 items passed, 152 s
+    PASS  grid         7 of 7 items passed, 155 s
+    PASS  crossings    11 of 11 items passed, 317 s
+    PASS  bench        16 of 16 items passed, 346 s
+    PASS  equiv        6 of 6 items passed, 370 s
+    PASS  coverage     3 of 3 items passed, 452 s
+    PASS  lvs          7 of 7 items passed, 806 s
+    PASS  macros       15 of 15 items passed, 822 s
+    PASS  electrical   13 of 13 items passed, 1096 s
+    PASS  parasitics   3 of 3 items passed, 1104 s
+    PASS  slack        39 of 39 items passed, 1111 s
+    PASS  corners      11 of 11 items passed, 1113 s
+    PASS  rtl          7 of 7 items passed, 1755 s
+    PASS  power        4 of 4 items passed, 1970 s
+    PASS  ir           2 of 2 items passed, 3015 s
+    PASS  drc          3 of 3 items passed, 3673 s
+    PASS  gatesim      24 of 24 items passed, 4056 s
+    PASS  routing      6 of 6 items passed, 4411 s
+    OPEN  mutants      1 of 2 items passed, 5547 s
